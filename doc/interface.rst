@@ -154,7 +154,9 @@ A fill beat writes one row of four records into both copies of the table. ``fill
 whenever the core domain is out of reset. Fills have priority over lookups. A lookup whose hit was
 accepted in the same cycle as a fill beat or later, and whose record lies in the filled row, reads
 the new records. A hit accepted before the fill beat may read either the old or the new record of
-that row, so you should fill the table before you send hits that use the rows being filled.
+that row, so you should fill the table before you send hits that use the rows being filled. A fill
+cycle stalls every lookup for one cycle without counting as a group conflict. A fill beat accepted
+in the last cycle before a core reset is seen is still written.
 
 Reset
 ~~~~~
@@ -210,8 +212,9 @@ Offset   Name             Type  Reset       Description
 
 Counters are 32 bits and wrap. A write loads the written value, and an event in the same core
 cycle as the write is lost. The wave counters count at the launch port, when the wave's last beat
-is taken. CNT_RAYS and CNT_HITS can add up to four in one cycle. Bits of a register that the table
-does not name read as zero.
+is taken. CNT_RAYS, CNT_HITS, CNT_CONFLICTS and CNT_CHUNK_WAIT can add up to four in one cycle. Bits of a register that the table
+does not name read as zero. A write to TABLE_BASE applies to hits accepted after the write has
+completed on the bus; hits in flight at that time may use either value.
 
 Partition boundaries
 --------------------
@@ -294,10 +297,6 @@ take                       in   1      the arbiter takes one beat of the head wa
 cfg_age_enable             in   1      CTRL.age_enable
 cfg_age_limit              in   15     AGE_LIMIT
 cfg_watermark              in   7      WATERMARK
-evt_wave_full              out  1      a wave was launched with reason full
-evt_wave_aged              out  1      reason aged
-evt_wave_evict             out  1      reason evicted for lack of chunks
-evt_wave_miss              out  1      reason evicted on a bin miss
 evt_chunk_wait             out  1      an entry waited for a free chunk this cycle
 scan_en, test_mode         in   1, 1
 scan_in                    in   4
@@ -316,9 +315,12 @@ zero. Both chain outputs are the OR of the bank's own part with ``chain_w_*`` an
 
 Wave request. ``wave_request`` is high when the bank's head wave can be streamed at one beat a
 cycle from the first ``take``. ``wave_ready_count`` gives the head wave's beats while
-``wave_request`` is high. The arbiter raises ``take`` for exactly that many consecutive cycles, and
-the bank lowers ``wave_request`` from the cycle after the first registered ``take`` until its next
-wave is ready. Event outputs are one-cycle pulses from registers.
+``wave_request`` is high. The arbiter raises ``take`` once for each beat of the wave. The takes of a
+wave are consecutive while the launch FIFO has room, and can pause when ``launch_ready`` has been
+low, so the bank must hold its next beat for as long as ``take`` is low. The bank lowers
+``wave_request`` from the cycle after the first registered ``take`` until its next wave is ready, so
+the arbiter must not read a bank's ``wave_request`` in the two cycles after it raised that bank's
+first ``take`` of a wave. Event outputs are one-cycle pulses from registers.
 
 Where requests meet
 -------------------

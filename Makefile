@@ -1,0 +1,28 @@
+# Exuma-RSD build
+
+NUM_CORES ?= 4
+export NUM_CORES
+
+LEVELS := rsd_bank rsd_lookup exuma_rsd
+
+.PHONY: all bench ci signoff model clean
+
+all: place-rsd_bank place-rsd_lookup place-exuma_rsd
+
+include flow/partitions.mk
+include flow/top.mk
+
+# Run the testbench and the source checks of every level
+bench:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; done
+
+# Measure the sustained workload on the reference model
+model:
+	python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
+
+# Checks that every landing must pass
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*

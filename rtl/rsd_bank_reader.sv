@@ -1,0 +1,205 @@
+// Sort bank reader and macro port arbiter
+
+module rsd_bank_reader #(
+  parameter int OUT_BEATS = 4,
+  parameter int SLOT_WIDTH = $clog2(OUT_BEATS)
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic [1:0]                 bank_id,
+  input  logic                       queue_valid,
+  input  logic [66:0]                queue_record,
+  output logic                       queue_pop,
+  input  logic [1:0]                 write_valid,
+  input  logic [1:0][1:0]            write_macro,
+  input  logic [1:0][7:0]            write_row,
+  output logic                       write_grant,
+  output logic [3:0]                 ram_enable,
+  output logic [3:0]                 ram_write,
+  output logic [3:0][7:0]            ram_address,
+  input  logic                       head_leave,
+  input  logic                       head_ready,
+  output logic [3:0]                 capture_valid,
+  output logic [3:0][SLOT_WIDTH-1:0] capture_slot,
+  output logic                       header_load,
+  output logic [SLOT_WIDTH-1:0]      header_slot,
+  output logic [63:0]                header_value,
+  output logic                       busy,
+  output logic [15:0]                wave_number,
+  output logic                       writes_pending,
+  output logic                       release_valid,
+  output logic [6:0]                 release_chunk
+);
+
+  // A read two beats behind the head is still in time for a take one beat a cycle
+  localparam int URGENT_BEATS = 2;
+  localparam int AHEAD_WIDTH = $clog2(OUT_BEATS + 1) + 1;
+
+  logic                   wave_valid;
+  logic [82:0]            wave_context;
+  logic [15:0]            wave_program;
+  logic [5:0]             wave_count;
+  logic [1:0]             wave_reason;
+  logic [3:0][6:0]        wave_chunks;
+  logic [14:0]            wave_age;
+  logic [15:0]            wave_counter;
+  logic [3:0]             wave_beats;
+  logic [2:0]             wave_chunk_total;
+  logic [3:0][3:0]        macro_beats;
+
+  logic [3:0][3:0]            read_beat;
+  logic [3:0][SLOT_WIDTH-1:0] read_slot;
+  logic [3:0][AHEAD_WIDTH-1:0] read_ahead;
+  logic [2:0]             release_index;
+
+  logic [3:0]             done;
+  logic [3:0][7:0]        read_row;
+  logic [3:0]             hazard;
+  logic [3:0]             permit;
+  logic [3:0]             urgent;
+  logic [3:0]             write_wants;
+  logic [3:0]             grant;
+  logic [3:0]             beat_read;
+  logic [3:0]             release_threshold;
+  logic                   finish;
+  logic                   load;
+  logic [3:0]             header_mask;
+
+  // Hold the wave being read, numbered in launch order
+  rsd_bank_gated_register #(
+    .WIDTH (83)
+  ) u_context (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (load),
+    .d       ({wave_counter, queue_record}),
+    .q       (wave_context)
+  );
+
+  assign wave_program = wave_context[15:0];
+  assign wave_count = wave_context[21:16];
+  assign wave_reason = wave_context[23:22];
+  assign wave_chunks = wave_context[51:24];
+  assign wave_age = wave_context[66:52];
+  assign wave_number = wave_context[82:67];
+
+  assign wave_beats = 4'((wave_count + 6'd3) >> 2);
+  assign wave_chunk_total = 3'((wave_count + 6'd7) >> 3);
+
+  // Count the beats that hold an entry of each macro
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      macro_beats[macro] = 4'((7'(wave_count) + 7'd3 - 7'(macro)) >> 2);
+    end
+  end
+
+  // Arbitrate each macro between its read and the head write. The head beat's read always wins.
+  // The next two beats win only while the head wave streams, or once the head beat is in,
+  // so that a new wave's reads mostly fill the macros that no write uses.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_macro
+    assign done[macro] = (read_beat[macro] == macro_beats[macro]);
+    assign read_row[macro] = {wave_chunks[read_beat[macro][2:1]], read_beat[macro][0]};
+    assign hazard[macro] = (write_valid[0] & (write_macro[0] == 2'(macro)) & (write_row[0] == read_row[macro]))
+                         | (write_valid[1] & (write_macro[1] == 2'(macro)) & (write_row[1] == read_row[macro]));
+    assign permit[macro] = wave_valid & ~done[macro] & ~hazard[macro]
+                         & (read_ahead[macro] < AHEAD_WIDTH'(OUT_BEATS));
+    assign urgent[macro] = (read_ahead[macro] == '0)
+                         | ((read_ahead[macro] <= AHEAD_WIDTH'(URGENT_BEATS)) & (head_leave | head_ready));
+    assign write_wants[macro] = write_valid[0] & (write_macro[0] == 2'(macro));
+    assign grant[macro] = permit[macro] & (urgent[macro] | ~write_wants[macro]);
+    assign ram_enable[macro] = grant[macro] | write_wants[macro];
+    assign ram_write[macro] = ~grant[macro];
+    assign ram_address[macro] = grant[macro] ? read_row[macro] : write_row[0];
+  end
+
+  assign write_grant = write_valid[0] & ~grant[write_macro[0]];
+
+  // Return a chunk once every row of it that holds rays of the wave has been read
+  always_comb begin
+    release_threshold = (4'(release_index) << 1) + 4'd2;
+    if (release_threshold > wave_beats) begin
+      release_threshold = wave_beats;
+    end
+    for (int macro = 0; macro < 4; macro++) begin
+      beat_read[macro] = done[macro] | (read_beat[macro] >= release_threshold);
+    end
+  end
+
+  assign release_valid = wave_valid & (release_index < wave_chunk_total) & (&beat_read);
+  assign release_chunk = wave_chunks[release_index[1:0]];
+
+  // Load the next wave when every read is issued and every chunk returned
+  assign finish = wave_valid & (&done) & ((release_index + 3'(release_valid)) == wave_chunk_total);
+  assign load = (~wave_valid | finish) & queue_valid;
+  assign queue_pop = load;
+  assign busy = wave_valid;
+
+  // Macro zero reads every beat, so its position is where the next wave starts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wave_valid <= 1'b0;
+      wave_counter <= 16'd0;
+      release_index <= 3'd0;
+      read_beat <= '0;
+      read_slot <= '0;
+      read_ahead <= '0;
+    end else begin
+      wave_valid <= load | (wave_valid & ~finish);
+      if (load) begin
+        wave_counter <= wave_counter + 16'd1;
+        release_index <= 3'd0;
+      end else begin
+        release_index <= release_index + 3'(release_valid);
+      end
+      for (int macro = 0; macro < 4; macro++) begin
+        if (load) begin
+          read_beat[macro] <= 4'd0;
+          read_slot[macro] <= read_slot[0];
+          read_ahead[macro] <= read_ahead[0] - AHEAD_WIDTH'(head_leave);
+        end else begin
+          read_beat[macro] <= read_beat[macro] + 4'(grant[macro]);
+          if (grant[macro]) begin
+            read_slot[macro] <= (read_slot[macro] == SLOT_WIDTH'(OUT_BEATS - 1)) ? '0 : read_slot[macro] + 1'b1;
+          end
+          read_ahead[macro] <= read_ahead[macro] + AHEAD_WIDTH'(grant[macro]) - AHEAD_WIDTH'(head_leave);
+        end
+      end
+    end
+  end
+
+  // Steer the read data of the next cycle into the output buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 4'd0;
+    end else begin
+      capture_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_slot <= read_slot;
+  end
+
+  // Write the beat header when macro zero reads its entry
+  for (genvar macro = 0; macro < 4; macro++) begin : g_mask
+    assign header_mask[macro] = (read_beat[0] < macro_beats[macro]);
+  end
+
+  assign header_load = grant[0];
+  assign header_slot = read_slot[0];
+  assign header_value = {wave_age, header_mask, read_beat[0][2:0], wave_number, bank_id, wave_reason, wave_count, wave_program};
+
+  // Flag a write still queued for a chunk of this wave
+  logic [1:0][3:0] chunk_written;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_pending
+    for (genvar chunk = 0; chunk < 4; chunk++) begin : g_chunk
+      assign chunk_written[entry][chunk] = write_valid[entry] & (write_row[entry][7:1] == wave_chunks[chunk])
+                                         & (3'(chunk) >= release_index) & (3'(chunk) < wave_chunk_total);
+    end
+  end
+
+  assign writes_pending = wave_valid & (|chunk_written);
+
+endmodule

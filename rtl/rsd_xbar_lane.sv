@@ -1,0 +1,89 @@
+// Crossbar lane slot tracker
+
+module rsd_xbar_lane (
+  input  logic        core_clk,
+  input  logic        rst,
+  input  logic [7:0]  slot_valid,
+  input  logic [15:0] slot_bank,
+  input  logic [3:0]  accept,
+  output logic [3:0]  request,
+  output logic [2:0]  chosen_slot
+);
+
+  logic [7:0] masked;
+  logic [7:0] seen_valid;
+  logic [7:0] arrived;
+  logic [7:0] available;
+  logic [7:0] in_bank [4];
+  logic [7:0] oldest [4];
+  logic [7:0] chosen;
+
+  // older[i][j] is set when slot i became valid before slot j
+  logic [7:0] older [8];
+
+  assign available = slot_valid & ~masked;
+  assign arrived = slot_valid & ~seen_valid;
+
+  // Keep one age bit for each pair. Of two slots arriving together the lower one counts as older.
+  // Compare with the updated bit, so that a slot is the youngest in its first valid cycle.
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < 8; j++) begin : g_pair
+      logic first;
+      logic first_next;
+
+      assign first_next = arrived[j] | (first & ~arrived[i]);
+
+      always_ff @(posedge core_clk) begin
+        if (rst) begin
+          first <= 1'b0;
+        end else begin
+          first <= first_next;
+        end
+      end
+
+      assign older[i][j] = first_next;
+      assign older[j][i] = ~first_next;
+    end
+  end
+
+  // Find the oldest available slot of each bank
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    localparam logic [1:0] BANK = b;
+
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+      assign in_bank[b][s] = available[s] & (slot_bank[2*s +: 2] == BANK);
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : g_oldest
+      logic [7:0] beaten_by;
+
+      for (genvar j = 0; j < 8; j++) begin : g_rival
+        assign beaten_by[j] = in_bank[b][j] & older[j][s];
+      end
+
+      assign oldest[b][s] = in_bank[b][s] & ~(|beaten_by);
+    end
+
+    assign request[b] = |in_bank[b];
+  end
+
+  // Take the oldest slot of the accepted bank
+  assign chosen = ({8{accept[0]}} & oldest[0]) | ({8{accept[1]}} & oldest[1])
+                | ({8{accept[2]}} & oldest[2]) | ({8{accept[3]}} & oldest[3]);
+  assign chosen_slot[0] = chosen[1] | chosen[3] | chosen[5] | chosen[7];
+  assign chosen_slot[1] = chosen[2] | chosen[3] | chosen[6] | chosen[7];
+  assign chosen_slot[2] = chosen[4] | chosen[5] | chosen[6] | chosen[7];
+
+  // Mask a granted slot until the lookup shows it empty
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      masked <= '0;
+      seen_valid <= '0;
+    end else begin
+      masked <= (masked & slot_valid) | chosen;
+      seen_valid <= slot_valid;
+    end
+  end
+
+endmodule

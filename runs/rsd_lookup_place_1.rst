@@ -1,0 +1,104 @@
+Lookup partition, first placement
+=================================
+
+The lookup partition was taken through synthesis, floorplan and detailed placement at the real
+clock (1,176 ps) on the RTL of the repository, with the flow constraints of the partition. It
+meets setup at the slow corner after placement, with a worst slack of +11.8 ps.
+
+Commands
+--------
+
+You can repeat the run from the repository root::
+
+   make place-rsd_lookup      # synthesis, floorplan and placement, each skipped if its inputs are unchanged
+   make check-rsd_lookup      # floorplan and scan check of the placed database
+   make image-rsd_lookup      # build/rsd_lookup/rsd_lookup_place.png
+
+On 4 threads the stages took 1 min 6 s (synthesis), 1 min 29 s (floorplan, scan swap, macros,
+taps, grid and pins) and 6 min 30 s (global placement 2 min 37 s, repair_design 1 min 30 s,
+repair_timing and detailed placement 1 min 49 s).
+
+Cells
+-----
+
+=============================  ==============  ==============
+Figure                         Synthesis       Placement
+=============================  ==============  ==============
+cells (no macros, taps)        30,467          31,841
+flops                          8,703 DFFHQN    8,703 SDFH
+clock gates (ICGx1)            70              70
+buffers                        1,899           3,274
+LVT                            9,127 (30.0%)   12,195 (38.3%)
+RVT                            19,103 (62.7%)  18,119 (56.9%)
+SLVT                           2,237 (7.3%)    1,527 (4.8%)
+taps and end caps              none            4,464
+macros                         8               8
+=============================  ==============  ==============
+
+Yosys reports ``30475 9.95E+03 cells`` and ``Chip area for module '\rsd_lookup': 9953.554840``,
+of which 5,617.9 um2 are the eight macros.
+
+Floorplan
+---------
+
+The die is 68.688 x 345.6 um and the core 67.608 x 344.52 um (0.54 um margins). The cells take
+4,336 um2 after synthesis, and the scan swap adds 0.073 um2 a flop (634 um2). With the taps and
+the macros the floorplan holds 10,832 um2, which is 46.5% of the core (target 45% within 5). Two
+columns of four macros stand back to back at mid-height, copy A (R0) with its pins towards the
+west band and copy B (MY) towards the east band, each band 14.9 um wide, with 1.08 um keep-outs.
+The hit ports sit on the west edge in four lane bands, the fill port on the south edge, and the
+crossbar ports in the same lane bands on the east edge, with the reset, configuration and scan
+ports between lanes 1 and 2.
+
+Timing
+------
+
+=========================  ================  ================
+Stage                      WNS (ps)          TNS (ps)
+=========================  ================  ================
+floorplan (no wires)       0.00              0.00
+global placement           -28.96            -514.14
+repair_design              -28.96            -514.14
+detailed placement         +11.80            0.00
+=========================  ================  ================
+
+The report of the detailed placement gives ``worst slack max 11.80`` and ``core_clk period_min =
+1164.20 fmax = 858.96``. Its worst path runs from ``grant_slot[7]`` (764 ps outside) through the
+input buffer and two buffers of the select fanout (12, 47 and 16 loads), an OA211, an OR3 and an
+OA21 into ``g_lane[2].u_lane.u_slots.lane_entry[71]``, that is, the granted slot's multiplexer
+into the lane output register, six cells in all.
+
+The first run timed ``scan_en`` at 764 ps like the other test inputs. Repair then had to build
+the 8,703-load enable tree to that budget, and ended at -1.41 ps. Since ``scan_en`` changes only
+with the 10 ns test clock, the flow constraints now time its setup over eight core cycles:
+
+=============================  ================  ================
+Figure                         ``scan_en`` at    ``scan_en`` over
+                               764 ps            eight cycles
+=============================  ================  ================
+WNS after placement            -1.41 ps          +11.80 ps
+TNS after placement            -1.41 ps          0.00
+buffers after placement        3,413             3,274
+=============================  ================  ================
+
+Check
+-----
+
+``make check-rsd_lookup`` passes every item: routing layers M2 to M6, the die as set, 46.5%
+utilization, eight macros unrotated in the core with clear keep-outs, all 1,663 signal ports on
+their planned edges on M4 or M5, 8,703 scan flops and no plain flop, four chains of
+2,176/2,176/2,176/2,175 flops from ``scan_in`` to ``scan_out``, every supply pin connected, both
+grids whole with their pins on M6, legal placement, no constraint that matches nothing, and no
+unconstrained endpoint.
+
+Not checked
+-----------
+
+The placement figures rest on estimated wires and ideal clocks, and the macros have a typical
+view only, so every figure is an estimate. Hold is left to the clock tree step: the macro
+addresses miss the 50 ps macro hold by about 6 ps at the fast corner with ideal clocks. The
+signoff configuration of the level did not exist yet, so ``signoff run --early`` was not run.
+The functional and shift constraints were read on this database in OpenSTA instead: neither has
+a name that matches nothing, and the functional mode has no unconstrained endpoint. In the shift
+mode the registers behind the clock gates have no clock, because OpenSTA passes no edge through
+an ICG whose test enable is held at 1, so they show as unconstrained there.

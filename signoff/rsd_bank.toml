@@ -1,0 +1,59 @@
+# Sort bank partition
+
+include = "signoff/rsd_bank.limits.toml"
+design = "designs/rsd_bank.json"
+patience = 4
+
+[files]
+synth = "build/rsd_bank/results/asap7/rsd_bank/base/1_2_yosys.v"
+odb = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.odb"
+gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rsd_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rsd_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Partition port budgets, derived from the top's in the design plan
+[[timing.port]]
+name = ["bank_in_*", "wave_*", "take", "cfg_*", "evt_*", "bank_id", "core_rst"]
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["chain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.776]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"

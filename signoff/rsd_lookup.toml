@@ -1,0 +1,67 @@
+# Lookup partition
+
+include = "signoff/rsd_lookup.limits.toml"
+design = "designs/rsd_lookup.json"
+patience = 4
+
+[files]
+synth = "build/rsd_lookup/results/asap7/rsd_lookup/base/1_2_yosys.v"
+odb = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.odb"
+gds = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rsd_lookup_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rsd_lookup_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Partition port budgets, derived from the top's in the design plan
+[[timing.port]]
+name = ["hit_*"]
+modes = ["func"]
+input_ns = [0.0, 0.630]
+output_ns = [0.0, 0.630]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.740]
+output_ns = [0.0, 0.740]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["slot_*", "grant_*", "lane_*", "cfg_*", "evt_*", "core_rst"]
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"

@@ -1,0 +1,2600 @@
+// Exuma-RSD top-level testbench
+
+module exuma_rsd_tb;
+
+  import rsd_tb_pkg::*;
+
+  // Bench limits
+  localparam int  RESET_CLOSE_CYCLES     = 8;
+  localparam int  RESET_OPEN_CYCLES      = 16;
+  localparam int  COUNTER_LAG            = 16;
+  localparam int  HISTORY                = 256;
+  localparam real FABRIC_PERIOD_NS       = 2.0;
+  localparam real FABRIC_PHASE_NS        = 0.317;
+  localparam real EDGE_GUARD_NS          = 0.02;
+  localparam real AHB_SEES_CORE_RESET_NS = 25.0;
+  localparam real AHB_CORE_SETTLE_NS     = 40.0;
+  localparam real MIN_RESET_NS           = 32.0;
+  localparam int  READY_MEMORY           = 16;
+
+  // Hit sources
+  localparam int HITS_QUEUED   = 0;
+  localparam int HITS_UNIFORM  = 1;
+  localparam int HITS_LISTED   = 2;
+  localparam int HITS_ROWS     = 3;
+
+  // launch_ready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_TOGGLE = 3;
+  localparam int READY_LOW    = 4;
+
+  // AHB outcomes
+  localparam int AHB_OKAY    = 0;
+  localparam int AHB_ERROR   = 1;
+  localparam int AHB_ABORTED = 2;
+
+  // Clocks, resets and ports
+  logic         core_clk = 1'b0;
+  logic         fabric_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         fabric_rst_n = 1'b1;
+  logic [3:0]   hit_valid = '0;
+  logic [639:0] hit_data = '0;
+  logic [3:0]   hit_ready;
+  logic         launch_valid;
+  logic [63:0]  launch_header;
+  logic [511:0] launch_data;
+  logic         launch_ready = 1'b0;
+  logic         fill_valid = 1'b0;
+  logic [7:0]   fill_addr = '0;
+  logic [255:0] fill_data = '0;
+  logic         fill_ready;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = HTRANS_IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = HSIZE_WORD;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  // Run control
+  string       test_name = "workload";
+  int          seed = 1;
+  int          fail_count = 0;
+  int          ahb_protocol_errors;
+  real         core_period_ns = 1.176;
+  real         core_half_ns = 0.588;
+  real         min_reset_ns = 32.94;
+  real         watchdog_ns = 60000.0;
+  logic [63:0] random_state = 64'h243F_6A88_85A3_08D3;
+
+  // Reset state seen by the bench
+  bit          core_armed = 1'b0;
+  bit          core_judged = 1'b0;
+  bit          fabric_armed = 1'b0;
+  longint      core_cycle = 0;
+  int          core_reset_edges = 0;
+  int          core_open_edges = 0;
+  real         core_fall_times[$];
+  real         core_rise_times[$];
+  real         core_pin_fall_ns = 0.0;
+  real         fabric_pin_fall_ns = 0.0;
+  real         fabric_rise_time = 0.0;
+  bit          hit_ready_seen[4];
+
+  // Shader table as written through the fill port
+  typedef struct {
+    longint      cycle;
+    logic [63:0] value;
+    bit          certain;
+  } table_write_t;
+
+  typedef struct {
+    longint cycle;
+    int     record;
+    int     position;
+  } recent_fill_t;
+
+  table_write_t table_history[TABLE_RECORDS][$];
+  logic [63:0]  table_now[TABLE_RECORDS];
+  logic [63:0]  table_file[TABLE_RECORDS];
+  recent_fill_t recent_fills[$];
+  int           program_records[int][$];
+  int           workload_programs[$];
+  int           bank_programs[4][$];
+
+  // Configuration registers and the aging settings over time
+  typedef struct {
+    longint      cycle;
+    bit          enable;
+    logic [14:0] limit;
+  } age_setting_t;
+
+  logic [31:0]  config_value[4];
+  bit           config_ambiguous[4];
+  logic [31:0]  config_alternative[4];
+  age_setting_t age_log[$];
+
+  // Events counted at the ports, and what each counter may read
+  longint       event_total[COUNTERS];
+  longint       event_ring[COUNTERS][HISTORY];
+  bit           counter_known[COUNTERS];
+  logic [31:0]  counter_written[COUNTERS];
+  longint       counter_origin_min[COUNTERS];
+  longint       counter_origin_max[COUNTERS];
+  bit           free_counters_quiet = 1'b0;
+  bit           status_known = 1'b1;
+  longint       status_clear_start = 0;
+  longint       status_clear_end = 0;
+
+  // Rays in flight
+  typedef struct {
+    logic [159:0] hit;
+    int           port;
+    longint       order;
+    longint       accept_cycle;
+    logic [9:0]   index;
+    bit           out_of_range;
+  } ray_t;
+
+  ray_t         pending_rays[logic [31:0]];
+  ray_t         dropped_rays[logic [31:0]];
+  bit           launched_ids[logic [31:0]];
+  bit           programs_seen[4][int];
+  longint       hit_order[4];
+  longint       ray_serial = 0;
+
+  // Wave being launched
+  bit           wave_open = 1'b0;
+  logic [63:0]  wave_fields;
+  logic [15:0]  wave_program;
+  int           wave_ray_count;
+  logic [1:0]   wave_reason;
+  logic [1:0]   wave_bank;
+  int           wave_age;
+  int           wave_beats;
+  int           wave_next_beat;
+  longint       wave_first_cycle;
+  longint       wave_earliest_accept;
+  bit           wave_ready_dropped;
+  longint       ready_low_cycle = -1000;
+  longint       wave_last_order[4];
+  int           expected_wave_number[4];
+  bit           launch_was_stalled = 1'b0;
+  logic [63:0]  stalled_header;
+  logic [511:0] stalled_data;
+  bit           previous_edge_in_reset = 1'b0;
+
+  // Statistics
+  longint       stat_hits = 0;
+  longint       stat_rays = 0;
+  longint       stat_waves = 0;
+  longint       stat_reason[4];
+  longint       stat_bank_waves[4];
+  longint       stat_short_waves[4];
+  int           last_wave_age;
+  logic [1:0]   last_wave_reason;
+
+  // Throughput window
+  bit           window_open = 1'b0;
+  longint       window_cycles = 0;
+  longint       window_rays = 0;
+  longint       window_hits = 0;
+  longint       window_launch_idle = 0;
+  longint       window_port_stall[4];
+
+  // Port sources
+  typedef struct {
+    logic [7:0]   row;
+    logic [255:0] data;
+  } fill_beat_t;
+
+  logic [159:0] hit_queue[4][$];
+  int           hit_source[4];
+  int           hit_rate[4];
+  int           lane_records[4][$];
+  int           hit_rows[$];
+  bit           hit_taken[4];
+  int           hit_stall[4];
+  int           hit_stall_limit = 3000;
+  fill_beat_t   fill_queue[$];
+  int           fill_rate = 100;
+  bit           fill_taken = 1'b0;
+  int           ready_pattern = READY_HIGH;
+  int           ready_percent = 50;
+  int           ready_low_left = 0;
+
+  // AHB-Lite transfers
+  typedef struct {
+    bit          select;
+    logic [1:0]  trans;
+    bit          write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;
+    int          idle_before;
+    int          other_waits;
+  } ahb_op_t;
+
+  typedef struct {
+    int          status;
+    logic [31:0] rdata;
+    real         start_ns;
+    real         end_ns;
+    longint      start_cycle;
+    longint      end_cycle;
+  } ahb_result_t;
+
+  ahb_op_t      ahb_ops[$];
+  ahb_result_t  ahb_results[$];
+  bit           ahb_request = 1'b0;
+  bit           ahb_owned = 1'b0;
+  bit           background_ahb = 1'b0;
+  bit           ahb_random_pins = 1'b0;
+  bit           other_owner = 1'b0;
+  int           other_wait = 0;
+  int           other_waits_next = 0;
+
+  // Bench steps, kept out of line so that Verilator does not copy them into every caller
+  class bench_steps;
+
+    static function void fail(input string message);
+      fail_count++;
+      if (fail_count <= 40) begin
+        $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+      end
+    endfunction
+
+    static function void note(input string message);
+      $display("[%0.1f ns] %s", $realtime, message);
+    endfunction
+
+    // Draw from the bench's own generator, so that a seed repeats a run exactly
+    static function logic [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[63:32];
+    endfunction
+
+    static function int random_below(input int limit);
+      if (limit <= 1) begin
+        return 0;
+      end
+      return int'(64'(random32()) % 64'(limit));
+    endfunction
+
+    static function int random_range(input int low, input int high);
+      return low + random_below(high - low + 1);
+    endfunction
+
+    static function bit chance(input int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    static function bit near_edge(input real time_ns);
+      real phase;
+      phase = time_ns - core_half_ns * $floor(time_ns / core_half_ns);
+      if (phase < EDGE_GUARD_NS || phase > core_half_ns - EDGE_GUARD_NS) begin
+        return 1'b1;
+      end
+      phase = (time_ns - FABRIC_PHASE_NS) - (FABRIC_PERIOD_NS / 2.0) * $floor((time_ns - FABRIC_PHASE_NS) / (FABRIC_PERIOD_NS / 2.0));
+      return phase < EDGE_GUARD_NS || phase > FABRIC_PERIOD_NS / 2.0 - EDGE_GUARD_NS;
+    endfunction
+
+    // Move a reset edge off every clock edge, so that no edge meets a clock in one time step
+    static task step_off_edges();
+      while (near_edge($realtime)) begin
+        #0.011;
+      end
+    endtask
+
+    // Drive a reset pin and note when it fell, before any process woken by the edge has run
+    static function void core_reset_pin(input logic level);
+      if (!level && core_rst_n) begin
+        core_pin_fall_ns = $realtime;
+      end
+      core_rst_n = level;
+    endfunction
+
+    // The master resets with the slave, so it drives IDLE from the moment the reset is asserted
+    static function void fabric_reset_pin(input logic level);
+      if (!level && fabric_rst_n) begin
+        fabric_pin_fall_ns = $realtime;
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+      end
+      fabric_rst_n = level;
+    endfunction
+
+    static task wait_until(input real time_ns);
+      if (time_ns > $realtime) begin
+        #(time_ns - $realtime);
+      end
+      step_off_edges();
+    endtask
+
+    static task wait_core(input int cycles);
+      repeat (cycles) begin
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task wait_fabric(input int cycles);
+      repeat (cycles) begin
+        @(posedge fabric_clk);
+      end
+    endtask
+
+    // True where a core reset lies anywhere within [from, to]
+    static function bit core_reset_between(input real from_ns, input real to_ns);
+      for (int i = 0; i < core_fall_times.size(); i++) begin
+        real rise;
+        rise = i < core_rise_times.size() ? core_rise_times[i] : 1.0e12;
+        if (core_fall_times[i] <= to_ns && rise >= from_ns) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // True where an access had to be refused because of a core reset
+    static function bit core_reset_refuses(input real start_ns, input real end_ns);
+      for (int i = 0; i < core_fall_times.size(); i++) begin
+        real fall;
+        real rise;
+        fall = core_fall_times[i];
+        rise = i < core_rise_times.size() ? core_rise_times[i] : 1.0e12;
+        if (start_ns >= fall + AHB_SEES_CORE_RESET_NS && start_ns <= rise) begin
+          return 1'b1;
+        end
+        if (start_ns < fall && end_ns > fall + AHB_SEES_CORE_RESET_NS + 4.0 && rise > fall + AHB_SEES_CORE_RESET_NS) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Rebuild the records of each program from the table as written
+    static function void index_programs();
+      program_records.delete();
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        program_records[int'(table_now[i][15:0])].push_back(i);
+      end
+    endfunction
+
+    static function void log_age_setting(input longint cycle, input logic [31:0] ctrl, input logic [31:0] limit);
+      age_setting_t setting;
+      setting.cycle = cycle;
+      setting.enable = ctrl[0];
+      setting.limit = limit[14:0];
+      age_log.push_back(setting);
+    endfunction
+
+    static function void reset_config();
+      for (int i = 0; i < 4; i++) begin
+        config_value[i] = register_reset(12'(4 * i));
+        config_ambiguous[i] = 1'b0;
+      end
+      log_age_setting(core_cycle, config_value[0], config_value[2]);
+    endfunction
+
+    // Settings that may have been in effect within [from, to], with the span of an access added
+    static function int least_age_limit(input longint from, input longint to);
+      int least;
+      least = 32767;
+      for (int i = 0; i < age_log.size(); i++) begin
+        bit later_exists;
+        later_exists = i + 1 < age_log.size();
+        if (age_log[i].cycle <= to && (!later_exists || age_log[i + 1].cycle + 64 >= from)) begin
+          if (int'(age_log[i].limit) < least) begin
+            least = int'(age_log[i].limit);
+          end
+        end
+      end
+      return least;
+    endfunction
+
+    static function bit aging_was_enabled(input longint from, input longint to);
+      for (int i = 0; i < age_log.size(); i++) begin
+        bit later_exists;
+        later_exists = i + 1 < age_log.size();
+        if (age_log[i].cycle <= to && (!later_exists || age_log[i + 1].cycle + 64 >= from) && age_log[i].enable) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    static function void count_event(input int counter, input int amount);
+      event_total[counter] += amount;
+    endfunction
+
+    static function longint events_at(input int counter, input longint cycle);
+      if (cycle > core_cycle) begin
+        cycle = core_cycle;
+      end
+      if (cycle <= core_cycle - HISTORY) begin
+        cycle = core_cycle - HISTORY + 1;
+      end
+      if (cycle < 0) begin
+        return 0;
+      end
+      return event_ring[counter][int'(cycle % HISTORY)];
+    endfunction
+
+    static function void restart_counters();
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter_known[k] = 1'b1;
+        counter_written[k] = '0;
+        counter_origin_min[k] = event_total[k];
+        counter_origin_max[k] = event_total[k];
+      end
+      status_known = 1'b1;
+      status_clear_start = event_total[CNT_RANGE];
+      status_clear_end = event_total[CNT_RANGE];
+    endfunction
+
+    // Make a ray identifier that no other hit of the run has
+    static function logic [31:0] next_ray_id();
+      ray_serial++;
+      return (32'(ray_serial) * 32'h9E37_79B1) ^ 32'h5bd1_e995;
+    endfunction
+
+    static function logic [63:0] table_base();
+      return 64'(config_value[1]);
+    endfunction
+
+    // Build a hit whose index sum, less the base, is a given value below 2^24
+    static function logic [159:0] hit_for_sum(input logic [63:0] sum);
+      logic [7:0]  multiplier;
+      logic [31:0] geometry;
+      logic [63:0] rest;
+      logic [7:0]  contribution;
+      multiplier = 8'(random32());
+      if (multiplier == 0) begin
+        geometry = random32();
+      end else begin
+        geometry = 32'(random_below(int'(sum / 64'(multiplier)) + 1));
+      end
+      rest = sum - 64'(geometry) * 64'(multiplier);
+      contribution = 8'(random_below(rest > 255 ? 256 : int'(rest) + 1));
+      return hit_record(next_ray_id(), random32(), 24'(random32()), geometry, 24'(rest - 64'(contribution)),
+                        multiplier, contribution);
+    endfunction
+
+    static function logic [159:0] hit_for_index(input int index);
+      logic [63:0] base;
+      base = table_base();
+      if (64'(index) < base) begin
+        fail($sformatf("bench: index %0d lies below TABLE_BASE %0d", index, base));
+        return hit_for_sum(0);
+      end
+      return hit_for_sum(64'(index) - base);
+    endfunction
+
+    // Accept a hit into the scoreboard
+    static function void accept_hit(input int port, input logic [159:0] hit, input bit droppable);
+      ray_t        ray;
+      logic [63:0] index;
+      logic [31:0] id;
+      id = hit_ray_id(hit);
+      index = hit_full_index(hit, config_value[1]);
+      ray.hit = hit;
+      ray.port = port;
+      ray.order = hit_order[port];
+      ray.accept_cycle = core_cycle;
+      ray.index = index[9:0];
+      ray.out_of_range = index >= 64'(TABLE_RECORDS);
+      hit_order[port]++;
+      if (pending_rays.exists(id) || dropped_rays.exists(id) || launched_ids.exists(id)) begin
+        fail($sformatf("bench: ray %08h offered twice", id));
+      end
+      if (droppable) begin
+        dropped_rays[id] = ray;
+        return;
+      end
+      pending_rays[id] = ray;
+      programs_seen[program_bank(table_now[ray.index][15:0])][int'(table_now[ray.index][15:0])] = 1'b1;
+      stat_hits++;
+      count_event(CNT_HITS, 1);
+      if (ray.out_of_range) begin
+        count_event(CNT_RANGE, 1);
+      end
+      if (window_open) begin
+        window_hits++;
+      end
+    endfunction
+
+    // Accept a fill beat into the table history
+    static function void accept_fill(input logic [7:0] row, input logic [255:0] data, input bit certain);
+      for (int k = 0; k < 4; k++) begin
+        table_write_t write;
+        recent_fill_t recent;
+        int           record;
+        record = 4 * int'(row) + k;
+        write.cycle = core_cycle;
+        write.value = data[64 * k +: 64];
+        write.certain = certain;
+        table_history[record].push_back(write);
+        table_now[record] = write.value;
+        recent.cycle = core_cycle;
+        recent.record = record;
+        recent.position = table_history[record].size() - 1;
+        recent_fills.push_back(recent);
+      end
+      while (recent_fills.size() > 0 && recent_fills[0].cycle < core_cycle - RESET_CLOSE_CYCLES) begin
+        void'(recent_fills.pop_front());
+      end
+      if (certain) begin
+        count_event(CNT_FILLS, 1);
+      end
+    endfunction
+
+    // The record that a ray may have read: the one written last at or before its acceptance, or any later one
+    static function bit record_fits(input ray_t ray, input logic [127:0] entry, input logic [15:0] program_index,
+                                       output logic [63:0] expected);
+      int first;
+      int size;
+      size = table_history[ray.index].size();
+      expected = '0;
+      if (size == 0) begin
+        return 1'b0;
+      end
+      first = 0;
+      for (int i = size - 1; i >= 0; i--) begin
+        if (table_history[ray.index][i].certain && table_history[ray.index][i].cycle <= ray.accept_cycle) begin
+          first = i;
+          break;
+        end
+      end
+      expected = table_history[ray.index][first].value;
+      for (int i = first; i < size; i++) begin
+        logic [63:0] record;
+        record = table_history[ray.index][i].value;
+        if (ray_entry(ray.hit, record) == entry && record[15:0] == program_index) begin
+          expected = record;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    static function void check_ray(input logic [127:0] entry);
+      logic [31:0] id;
+      ray_t        ray;
+      logic [63:0] record;
+      id = entry[31:0];
+      if (pending_rays.exists(id)) begin
+        ray = pending_rays[id];
+        pending_rays.delete(id);
+      end else if (dropped_rays.exists(id)) begin
+        ray = dropped_rays[id];
+        dropped_rays.delete(id);
+      end else if (launched_ids.exists(id)) begin
+        fail($sformatf("ray %08h launched twice (program %04h)", id, wave_program));
+        return;
+      end else begin
+        fail($sformatf("launched entry %032h matches no accepted hit (program %04h)", entry, wave_program));
+        return;
+      end
+      launched_ids[id] = 1'b1;
+      if (!record_fits(ray, entry, wave_program, record)) begin
+        fail($sformatf("ray %08h from port %0d, index %0d, accepted in cycle %0d: entry %032h under program %04h, expected %032h under program %04h",
+                       id, ray.port, ray.index, ray.accept_cycle, entry, wave_program, ray_entry(ray.hit, record), record[15:0]));
+      end
+      if (ray.order <= wave_last_order[ray.port]) begin
+        fail($sformatf("ray %08h of port %0d leaves before an earlier hit of that port in wave %0d of bank %0d",
+                       id, ray.port, header_wave_number(wave_fields), wave_bank));
+      end
+      wave_last_order[ray.port] = ray.order;
+      if (ray.accept_cycle < wave_earliest_accept) begin
+        wave_earliest_accept = ray.accept_cycle;
+      end
+    endfunction
+
+    static function void open_wave(input logic [63:0] header);
+      int number;
+      wave_open = 1'b1;
+      wave_fields = header_wave_fields(header);
+      wave_program = header_program(header);
+      wave_ray_count = header_ray_count(header);
+      wave_reason = header_reason(header);
+      wave_bank = header_bank(header);
+      wave_age = header_age(header);
+      wave_beats = (wave_ray_count + 3) / 4;
+      wave_next_beat = 0;
+      wave_first_cycle = core_cycle;
+      wave_earliest_accept = core_cycle;
+
+      // A drop of launch_ready while the wave's first beats waited in the FIFO also allows a gap
+      wave_ready_dropped = core_cycle - ready_low_cycle <= READY_MEMORY;
+      for (int p = 0; p < 4; p++) begin
+        wave_last_order[p] = -1;
+      end
+      number = header_wave_number(header);
+      if (wave_ray_count < 1 || wave_ray_count > 32) begin
+        fail($sformatf("wave header %016h has ray_count %0d", header, wave_ray_count));
+        wave_beats = 8;
+      end
+      if (wave_bank != program_bank(wave_program)) begin
+        fail($sformatf("wave of program %04h carries bank %0d, its fold is %0d", wave_program, wave_bank, program_bank(wave_program)));
+      end
+      if (number != expected_wave_number[wave_bank]) begin
+        fail($sformatf("bank %0d launched wave_number %0d, expected %0d", wave_bank, number, expected_wave_number[wave_bank]));
+      end
+      expected_wave_number[wave_bank] = (number + 1) % 65536;
+      if (wave_reason == REASON_FULL && wave_ray_count != 32) begin
+        fail($sformatf("wave %0d of bank %0d has reason full with %0d rays", number, wave_bank, wave_ray_count));
+      end
+      if (wave_reason == REASON_MISS && programs_seen[wave_bank].num() <= 32) begin
+        fail($sformatf("wave %0d of bank %0d was evicted on a bin miss, but the bank has seen only %0d programs since reset",
+                       number, wave_bank, programs_seen[wave_bank].num()));
+      end
+    endfunction
+
+    static function void close_wave();
+      longint span;
+      span = wave_first_cycle - wave_earliest_accept;
+      if (span < 32767 && longint'(wave_age) > span) begin
+        fail($sformatf("wave %0d of bank %0d has age %0d, but its first ray was accepted %0d cycles before its first beat",
+                       header_wave_number(wave_fields), wave_bank, wave_age, span));
+      end
+      if (wave_reason == REASON_AGED) begin
+        int least;
+        least = least_age_limit(wave_earliest_accept, wave_first_cycle);
+        if (!aging_was_enabled(wave_earliest_accept, wave_first_cycle)) begin
+          fail($sformatf("wave %0d of bank %0d aged out while CTRL.age_enable was 0", header_wave_number(wave_fields), wave_bank));
+        end
+        if (wave_age + 1 < least) begin
+          fail($sformatf("wave %0d of bank %0d aged out at age %0d, AGE_LIMIT %0d",
+                         header_wave_number(wave_fields), wave_bank, wave_age, least));
+        end
+      end
+      if (core_rst_n) begin
+        count_event(CNT_WAVES, 1);
+        count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
+      end
+      last_wave_age = wave_age;
+      last_wave_reason = wave_reason;
+      stat_waves++;
+      stat_reason[wave_reason]++;
+      stat_bank_waves[wave_bank]++;
+      if (wave_ray_count <= 4 || (wave_ray_count >= 17 && wave_ray_count <= 20)) begin
+        stat_short_waves[wave_bank]++;
+      end
+      wave_open = 1'b0;
+    endfunction
+
+    // Check one beat taken at the launch port
+    static function void take_beat(input logic [63:0] header, input logic [511:0] data);
+      int         beat;
+      logic [3:0] mask;
+      logic [3:0] expected_mask;
+      int         rays;
+      beat = header_beat(header);
+      mask = header_entry_mask(header);
+      if (!wave_open) begin
+        if (beat != 0) begin
+          fail($sformatf("a wave starts with beat %0d (header %016h)", beat, header));
+        end
+        open_wave(header);
+      end else if (header_wave_fields(header) != wave_fields) begin
+        fail($sformatf("beat %0d header %016h differs from the wave's first beat %016h in its wave fields",
+                       beat, header, wave_fields));
+      end
+      if (beat != wave_next_beat) begin
+        fail($sformatf("beat %0d of wave %0d (bank %0d) arrives where beat %0d is due",
+                       beat, header_wave_number(wave_fields), wave_bank, wave_next_beat));
+      end
+      expected_mask = beat_mask(wave_ray_count, wave_next_beat);
+      if (mask != expected_mask) begin
+        fail($sformatf("beat %0d of a %0d-ray wave has entry_mask %04b, expected %04b", wave_next_beat, wave_ray_count, mask, expected_mask));
+      end
+      rays = 0;
+      for (int k = 0; k < 4; k++) begin
+        logic [127:0] entry;
+        entry = data[128 * k +: 128];
+        if (mask[k]) begin
+          check_ray(entry);
+          rays++;
+        end else if (entry != '0) begin
+          fail($sformatf("entry %0d of beat %0d lies outside entry_mask %04b and is not zero", k, beat, mask));
+        end
+      end
+      if (core_rst_n) begin
+        count_event(CNT_RAYS, rays);
+      end
+      stat_rays += rays;
+      if (window_open) begin
+        window_rays += rays;
+      end
+      wave_next_beat++;
+      if (wave_next_beat >= wave_beats) begin
+        close_wave();
+      end
+    endfunction
+
+    static function logic [159:0] next_hit(input int port);
+      int index;
+      case (hit_source[port])
+        HITS_UNIFORM: begin
+          index = random_range(int'(table_base() > 1023 ? 1023 : table_base()), 1023);
+        end
+        HITS_LISTED: begin
+          index = lane_records[port][random_below(lane_records[port].size())];
+        end
+        HITS_ROWS: begin
+          index = 4 * hit_rows[random_below(hit_rows.size())] + random_below(4);
+        end
+        default: begin
+          index = 0;
+        end
+      endcase
+      return hit_for_index(index);
+    endfunction
+
+    // Scramble the pins that an idle bus does not use
+    static task drive_idle();
+      ahb_hsel = chance(50);
+      ahb_htrans = chance(80) || !fabric_rst_n ? HTRANS_IDLE : HTRANS_BUSY;
+      ahb_haddr = 12'(random32());
+      ahb_hwrite = chance(50);
+      ahb_hsize = chance(80) ? HSIZE_WORD : 3'(random32());
+      other_waits_next = 0;
+    endtask
+
+    static task drive_address(input ahb_op_t op);
+      ahb_hsel = op.select;
+      ahb_htrans = op.trans;
+      ahb_haddr = op.address;
+      ahb_hwrite = op.write;
+      ahb_hsize = op.size;
+      other_waits_next = op.select ? 0 : op.other_waits;
+    endtask
+
+    static function ahb_op_t plain_op(input bit write, input logic [11:0] address, input logic [31:0] data);
+      ahb_op_t op;
+      op.select = 1'b1;
+      op.trans = HTRANS_NONSEQ;
+      op.write = write;
+      op.address = address;
+      op.size = HSIZE_WORD;
+      op.data = data;
+      op.idle_before = 0;
+      op.other_waits = 0;
+      return op;
+    endfunction
+
+    // Take an aging setting into account from the start of its write, since it may act before the answer
+    static function void write_seen(input ahb_op_t op);
+      if (!op.write || !access_legal(op.address, op.size)) begin
+        return;
+      end
+      if (op.address == REG_CTRL) begin
+        log_age_setting(core_cycle, op.data, config_value[2]);
+      end
+      if (op.address == REG_AGE_LIMIT) begin
+        log_age_setting(core_cycle, config_value[0], op.data);
+      end
+    endfunction
+
+    // A write whose outcome was cut off by a fabric reset may or may not have been performed
+    static function void write_cut_off(input ahb_op_t op, input longint cycle);
+      if (!op.write || !access_legal(op.address, op.size)) begin
+        return;
+      end
+      if (op.address <= REG_WATERMARK) begin
+        int number;
+        number = config_number(op.address);
+        config_ambiguous[number] = 1'b1;
+        config_alternative[number] = op.data & register_mask(op.address);
+        if (number == 0) begin
+          log_age_setting(cycle, config_alternative[0], config_value[2]);
+        end
+        if (number == 2) begin
+          log_age_setting(cycle, config_value[0], config_alternative[2]);
+        end
+      end else if (op.address == REG_STATUS) begin
+        if (op.data[0]) begin
+          status_known = 1'b0;
+        end
+      end else begin
+        counter_known[counter_number(op.address)] = 1'b0;
+      end
+    endfunction
+
+    static function void apply_write(input ahb_op_t op, input ahb_result_t result);
+      if (op.address <= REG_WATERMARK) begin
+        int number;
+        number = config_number(op.address);
+        config_value[number] = op.data & register_mask(op.address);
+        config_ambiguous[number] = 1'b0;
+        if (number == 0 || number == 2) begin
+          log_age_setting(core_cycle, config_value[0], config_value[2]);
+        end
+      end else if (op.address == REG_STATUS) begin
+        if (op.data[0]) begin
+          status_known = 1'b1;
+          status_clear_start = events_at(CNT_RANGE, result.start_cycle - COUNTER_LAG);
+          status_clear_end = events_at(CNT_RANGE, result.end_cycle);
+        end
+      end else begin
+        int k;
+        k = counter_number(op.address);
+        counter_known[k] = 1'b1;
+        counter_written[k] = op.data;
+        counter_origin_min[k] = events_at(k, result.start_cycle - COUNTER_LAG);
+        counter_origin_max[k] = events_at(k, result.end_cycle);
+      end
+    endfunction
+
+    static function void check_read(input ahb_op_t op, input ahb_result_t result);
+      logic [31:0] value;
+      value = result.rdata;
+      if (op.address <= REG_WATERMARK) begin
+        int number;
+        number = config_number(op.address);
+        if (value == config_value[number]) begin
+          config_ambiguous[number] = 1'b0;
+        end else if (config_ambiguous[number] && value == config_alternative[number]) begin
+          config_value[number] = value;
+          config_ambiguous[number] = 1'b0;
+        end else begin
+          fail($sformatf("%s read %08h, expected %08h%s", register_name(op.address), value, config_value[number],
+                         config_ambiguous[number] ? $sformatf(" or %08h", config_alternative[number]) : ""));
+        end
+      end else if (op.address == REG_STATUS) begin
+        longint surely;
+        longint possibly;
+        if (value[31:1] != '0) begin
+          fail($sformatf("STATUS read %08h: unnamed bits are not zero", value));
+        end
+        if (status_known) begin
+          surely = events_at(CNT_RANGE, result.start_cycle - COUNTER_LAG) - status_clear_end;
+          possibly = events_at(CNT_RANGE, result.end_cycle) - status_clear_start;
+          if (surely > 0 && !value[0]) begin
+            fail($sformatf("STATUS.range_error reads 0 after %0d out-of-range hits since it was cleared", surely));
+          end
+          if (possibly <= 0 && value[0]) begin
+            fail("STATUS.range_error reads 1 with no out-of-range hit since it was cleared");
+          end
+        end
+      end else begin
+        int     k;
+        longint low;
+        longint high;
+        longint delta;
+        k = counter_number(op.address);
+        if (!counter_known[k]) begin
+          return;
+        end
+        if (k == CNT_CONFLICTS || k == CNT_CHUNK_WAIT) begin
+          if (free_counters_quiet && value != counter_written[k]) begin
+            fail($sformatf("%s read %0d with no traffic, expected %0d", register_name(op.address), value, counter_written[k]));
+          end
+          return;
+        end
+        low = events_at(k, result.start_cycle - COUNTER_LAG) - counter_origin_max[k];
+        high = events_at(k, result.end_cycle) - counter_origin_min[k];
+        if (low < 0) begin
+          low = 0;
+        end
+        delta = longint'(value - counter_written[k]);
+        if (delta < low || delta > high) begin
+          if (low == high) begin
+            fail($sformatf("%s read %0d, expected %0d", register_name(op.address), value, 32'(low) + counter_written[k]));
+          end else begin
+            fail($sformatf("%s read %0d, expected %0d to %0d", register_name(op.address), value,
+                           32'(low) + counter_written[k], 32'(high) + counter_written[k]));
+          end
+        end
+      end
+    endfunction
+
+    // Judge one completed transfer against the register model and the reset rules
+    static function void judge_access(input ahb_op_t op, input ahb_result_t result);
+      bit overlap;
+      bit refuse;
+      bit settled;
+      string what;
+      if (op.write) begin
+        what = $sformatf("write of %s (size %0d)", register_name(op.address), op.size);
+      end else begin
+        what = $sformatf("read of %s (size %0d)", register_name(op.address), op.size);
+      end
+      if (!op.select || !op.trans[1]) begin
+        if (result.status != AHB_OKAY) begin
+          fail($sformatf("transfer with hsel %0b htrans %02b answered ERROR", op.select, op.trans));
+        end
+        return;
+      end
+      if (!access_legal(op.address, op.size)) begin
+        if (result.status != AHB_ERROR) begin
+          fail($sformatf("illegal %s answered OKAY", what));
+        end
+        return;
+      end
+      overlap = core_reset_between(result.start_ns, result.end_ns);
+      refuse = core_reset_refuses(result.start_ns, result.end_ns);
+      settled = !core_reset_between(result.start_ns - AHB_CORE_SETTLE_NS, result.end_ns);
+      if (refuse && result.status == AHB_OKAY) begin
+        fail($sformatf("%s during a core reset answered OKAY", what));
+      end
+      if (settled && result.status != AHB_OKAY) begin
+        fail($sformatf("%s with the core domain out of reset answered ERROR", what));
+      end
+      if (result.status != AHB_OKAY || overlap) begin
+        return;
+      end
+      if (op.write) begin
+        apply_write(op, result);
+      end else begin
+        check_read(op, result);
+      end
+    endfunction
+
+    static task ahb_run();
+      ahb_request = 1'b1;
+      wait (!ahb_request);
+    endtask
+
+    static task ahb_transfers();
+      int  count;
+      int  next;
+      int  done;
+      int  idle_left;
+      bit  phase_valid;
+      int  phase_index;
+      bit  presented;
+      count = ahb_ops.size();
+      ahb_results.delete();
+      for (int i = 0; i < count; i++) begin
+        ahb_result_t blank;
+        blank.status = AHB_ABORTED;
+        blank.rdata = '0;
+        blank.start_ns = 0.0;
+        blank.end_ns = 0.0;
+        blank.start_cycle = 0;
+        blank.end_cycle = 0;
+        ahb_results.push_back(blank);
+      end
+      next = 0;
+      done = 0;
+      phase_valid = 1'b0;
+      phase_index = 0;
+      idle_left = count > 0 ? ahb_ops[0].idle_before : 0;
+      while (done < count) begin
+        @(negedge fabric_clk);
+        if (phase_valid && ahb_ops[phase_index].write) begin
+          ahb_hwdata = ahb_ops[phase_index].data;
+        end else begin
+          ahb_hwdata = random32();
+        end
+        presented = next < count && idle_left == 0 && fabric_rst_n;
+        if (presented) begin
+          drive_address(ahb_ops[next]);
+        end else begin
+          drive_idle();
+        end
+        @(posedge fabric_clk);
+        if (!fabric_rst_n) begin
+          if (phase_valid) begin
+            write_cut_off(ahb_ops[phase_index], core_cycle);
+          end
+          return;
+        end
+        if (ahb_hready) begin
+          if (phase_valid) begin
+            ahb_results[phase_index].status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+            ahb_results[phase_index].rdata = ahb_hrdata;
+            ahb_results[phase_index].end_ns = $realtime;
+            ahb_results[phase_index].end_cycle = core_cycle;
+            judge_access(ahb_ops[phase_index], ahb_results[phase_index]);
+            done++;
+          end
+          if (presented) begin
+            write_seen(ahb_ops[next]);
+            phase_valid = 1'b1;
+            phase_index = next;
+            ahb_results[next].start_ns = $realtime;
+            ahb_results[next].start_cycle = core_cycle;
+            next++;
+            idle_left = next < count ? ahb_ops[next].idle_before : 0;
+          end else begin
+            phase_valid = 1'b0;
+            if (idle_left > 0) begin
+              idle_left--;
+            end
+          end
+        end
+      end
+      @(negedge fabric_clk);
+      drive_idle();
+    endtask
+
+    // Take the bus from the background traffic
+    static task ahb_claim();
+      while (ahb_owned) begin
+        @(posedge fabric_clk);
+      end
+      ahb_owned = 1'b1;
+    endtask
+
+    static task ahb_release();
+      ahb_owned = 1'b0;
+    endtask
+
+    static task ahb_single(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output int status, output logic [31:0] rdata);
+      ahb_ops.delete();
+      ahb_ops.push_back(plain_op(write, address, data));
+      ahb_run();
+      status = ahb_results[0].status;
+      rdata = ahb_results[0].rdata;
+    endtask
+
+    static task reg_write(input logic [11:0] address, input logic [31:0] data);
+      int          status;
+      logic [31:0] rdata;
+      ahb_claim();
+      ahb_single(1'b1, address, data, status, rdata);
+      ahb_release();
+    endtask
+
+    static task reg_read(input logic [11:0] address, output logic [31:0] data);
+      int status;
+      ahb_claim();
+      ahb_single(1'b0, address, '0, status, data);
+      ahb_release();
+    endtask
+
+    // Read every named register; the model judges each value
+    static task read_all_registers();
+      ahb_claim();
+      ahb_ops.delete();
+      for (int a = 0; a <= int'(REG_STATUS); a += 4) begin
+        ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
+      end
+      for (int a = int'(REG_CNT_HITS); a <= int'(REG_CNT_CHUNK_WAIT); a += 4) begin
+        ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
+      end
+      ahb_run();
+      for (int i = 0; i < ahb_ops.size(); i++) begin
+        if (ahb_results[i].status == AHB_OKAY) begin
+          string name;
+          name = register_name(ahb_ops[i].address);
+          while (name.len() < 16) begin
+            name = {name, " "};
+          end
+          $display("  %s %h %0d", name, ahb_results[i].rdata, ahb_results[i].rdata);
+        end
+      end
+      ahb_release();
+    endtask
+
+    static task initial_reset();
+      #0.1;
+      core_reset_pin(1'b0);
+      fabric_reset_pin(1'b0);
+      #(min_reset_ns + 6.0);
+      step_off_edges();
+      fabric_reset_pin(1'b1);
+      #1.3;
+      step_off_edges();
+      core_reset_pin(1'b1);
+      wait_core(RESET_OPEN_CYCLES + 4);
+      wait_fabric(20);
+    endtask
+
+    static task queue_fill(input int row, input logic [255:0] data);
+      fill_beat_t beat;
+      beat.row = 8'(row);
+      beat.data = data;
+      fill_queue.push_back(beat);
+    endtask
+
+    static task wait_fills_done(input int limit);
+      int waited;
+      waited = 0;
+      while ((fill_queue.size() > 0 || fill_valid) && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("fill port took no beat for %0d cycles (%0d beats left)", limit, fill_queue.size()));
+      end
+      wait_core(2);
+    endtask
+
+    static task load_table(input logic [63:0] records[TABLE_RECORDS]);
+      for (int row = 0; row < TABLE_RECORDS / 4; row++) begin
+        queue_fill(row, {records[4 * row + 3], records[4 * row + 2], records[4 * row + 1], records[4 * row]});
+      end
+      wait_fills_done(4000);
+      index_programs();
+    endtask
+
+    static task load_table_file();
+      logic [63:0] records[TABLE_RECORDS];
+      workload_programs.delete();
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        records[i] = table_file[i];
+      end
+      note("filling the shader table");
+      load_table(records);
+      for (int b = 0; b < 4; b++) begin
+        bank_programs[b].delete();
+      end
+      foreach (program_records[program_index]) begin
+        workload_programs.push_back(program_index);
+        bank_programs[program_bank(16'(program_index))].push_back(program_index);
+      end
+    endtask
+
+    // Load a table in which each bank has its own set of programs
+    static task load_table_banks(input int programs_per_bank, input int first_number);
+      logic [63:0] records[TABLE_RECORDS];
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        int bank;
+        int number;
+        bank = i % 4;
+        number = first_number + (i / 4) % programs_per_bank;
+        records[i] = {16'(random32()), random32(), program_of_bank(2'(bank), number)};
+      end
+      note($sformatf("filling the shader table with %0d programs per bank", programs_per_bank));
+      load_table(records);
+    endtask
+
+    static function int bank_program(input int bank, input int number);
+      return int'(program_of_bank(2'(bank), number));
+    endfunction
+
+    // List the records of a table group and a bank for a port, group -1 meaning every group
+    static function void list_records(input int port, input int group, input int bank);
+      lane_records[port].delete();
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        if ((group < 0 || i % 4 == group) && int'(program_bank(table_now[i][15:0])) == bank) begin
+          lane_records[port].push_back(i);
+        end
+      end
+      if (lane_records[port].size() == 0) begin
+        fail($sformatf("bench: the table has no record of group %0d and bank %0d", group, bank));
+        lane_records[port].push_back(0);
+      end
+    endfunction
+
+    // Queue a number of hits of one program, spread over the ports
+    static function void queue_program_hits(input int program_index, input int count, inout int port);
+      for (int n = 0; n < count; n++) begin
+        int index;
+        index = program_records[program_index][random_below(program_records[program_index].size())];
+        hit_queue[port].push_back(hit_for_index(index));
+        port = (port + 1) % 4;
+      end
+    endfunction
+
+    static task set_sources(input int source, input int rate);
+      for (int p = 0; p < 4; p++) begin
+        hit_source[p] = source;
+        hit_rate[p] = rate;
+      end
+    endtask
+
+    // Stop new hits and wait until every offered one is taken
+    static task stop_hits(input int limit);
+      int waited;
+      set_sources(HITS_QUEUED, 100);
+      waited = 0;
+      while ((hit_queue[0].size() + hit_queue[1].size() + hit_queue[2].size() + hit_queue[3].size() > 0 || hit_valid != 0)
+             && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("hit ports still hold hits after %0d cycles", limit));
+        for (int p = 0; p < 4; p++) begin
+          hit_queue[p].delete();
+        end
+        @(negedge core_clk);
+        hit_valid = '0;
+      end
+    endtask
+
+    static task wait_launched(input int limit);
+      int waited;
+      waited = 0;
+      while (pending_rays.num() > 0 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (pending_rays.num() > 0) begin
+        int shown;
+        fail($sformatf("%0d accepted rays not launched within %0d cycles", pending_rays.num(), limit));
+        shown = 0;
+        foreach (pending_rays[id]) begin
+          if (shown < 5) begin
+            $display("  missing ray %08h: port %0d, index %0d, accepted in cycle %0d, program %04h", id, pending_rays[id].port,
+                     pending_rays[id].index, pending_rays[id].accept_cycle, table_now[pending_rays[id].index][15:0]);
+          end
+          shown++;
+        end
+        pending_rays.delete();
+      end
+    endtask
+
+    // Launch everything that is left, by a short age limit
+    static task drain();
+      note("draining the banks");
+      stop_hits(20000);
+      ready_pattern = READY_HIGH;
+      reg_write(REG_AGE_LIMIT, 32'd24);
+      reg_write(REG_CTRL, 32'd1);
+      wait_launched(20000);
+      wait_core(40);
+    endtask
+
+    static task check_counters();
+      note("reading the registers");
+      wait_core(COUNTER_LAG + 8);
+      read_all_registers();
+    endtask
+
+    static task print_statistics();
+      note($sformatf("hits %0d, rays %0d, waves %0d (full %0d, aged %0d, evicted %0d, miss %0d), waves per bank %0d %0d %0d %0d",
+                     stat_hits, stat_rays, stat_waves, stat_reason[0], stat_reason[1], stat_reason[2], stat_reason[3],
+                     stat_bank_waves[0], stat_bank_waves[1], stat_bank_waves[2], stat_bank_waves[3]));
+    endtask
+
+    static task open_window();
+      window_cycles = 0;
+      window_rays = 0;
+      window_hits = 0;
+      window_launch_idle = 0;
+      for (int p = 0; p < 4; p++) begin
+        window_port_stall[p] = 0;
+      end
+      window_open = 1'b1;
+    endtask
+
+    static task close_window();
+      window_open = 1'b0;
+      note($sformatf("window of %0d cycles: %0.3f hits and %0.3f rays per cycle, launch port idle %0.1f%%, hit ports stalled %0.1f%% %0.1f%% %0.1f%% %0.1f%%",
+                     window_cycles, real'(window_hits) / real'(window_cycles), real'(window_rays) / real'(window_cycles),
+                     100.0 * real'(window_launch_idle) / real'(window_cycles), 100.0 * real'(window_port_stall[0]) / real'(window_cycles),
+                     100.0 * real'(window_port_stall[1]) / real'(window_cycles), 100.0 * real'(window_port_stall[2]) / real'(window_cycles),
+                     100.0 * real'(window_port_stall[3]) / real'(window_cycles)));
+    endtask
+
+    // Sustained workload: 32 programs, 1,024 records, four ports at full rate
+    static task test_workload();
+      real         rays_per_cycle;
+      real         start_ns;
+      logic [31:0] value;
+      load_table_file();
+      note("four ports at full rate, uniform indices");
+      set_sources(HITS_UNIFORM, 100);
+      ready_pattern = READY_HIGH;
+      wait_core(1500);
+      open_window();
+      start_ns = $realtime;
+      for (int i = 0; i < 4; i++) begin
+        wait_core(1000);
+        reg_read(REG_CNT_RAYS, value);
+      end
+      close_window();
+      rays_per_cycle = real'(window_rays) / real'(window_cycles);
+      note($sformatf("steady window: %0d cycles, %0d hits taken, %0d rays launched", window_cycles, window_hits, window_rays));
+      $display("FIGURE launch_rays_per_cycle %0.3f", rays_per_cycle);
+      $display("FIGURE steady_start_ns %0.1f", start_ns);
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      if (rays_per_cycle < 3.0) begin
+        fail($sformatf("sustained workload launches %0.3f rays per cycle, below 3.0", rays_per_cycle));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Every port at full rate, first each to its own bank, then all to one
+    static task test_full_rate();
+      real rate;
+      load_table_file();
+      reg_write(REG_CNT_CONFLICTS, 32'd0);
+      note("each port to its own table group and bank");
+      for (int p = 0; p < 4; p++) begin
+        list_records(p, p, p);
+      end
+      set_sources(HITS_LISTED, 100);
+      ready_pattern = READY_HIGH;
+      wait_core(600);
+      open_window();
+      wait_core(2000);
+      close_window();
+      rate = real'(window_hits) / real'(window_cycles);
+      note($sformatf("%0.3f hits taken per cycle, %0.3f rays launched per cycle", rate, real'(window_rays) / real'(window_cycles)));
+      if (rate < 3.95) begin
+        fail($sformatf("four ports to four banks take %0.3f hits per cycle, expected 4", rate));
+      end
+      stop_hits(2000);
+      free_counters_quiet = 1'b1;
+      wait_core(COUNTER_LAG + 8);
+      note("CNT_CONFLICTS must be zero with one port per table group");
+      read_all_registers();
+      free_counters_quiet = 1'b0;
+      drain();
+      check_counters();
+
+      for (int bank = 0; bank < 4; bank += 3) begin
+        logic [31:0] conflicts;
+        note($sformatf("every port to bank %0d, all in table group 2", bank));
+        for (int p = 0; p < 4; p++) begin
+          list_records(p, 2, bank);
+        end
+        set_sources(HITS_LISTED, 100);
+        wait_core(300);
+        open_window();
+        wait_core(1000);
+        close_window();
+        note($sformatf("%0.3f hits taken per cycle into one bank", real'(window_hits) / real'(window_cycles)));
+        stop_hits(4000);
+        reg_read(REG_CNT_CONFLICTS, conflicts);
+        if (conflicts == 0) begin
+          fail("four ports reading one table group counted no conflict");
+        end
+        drain();
+      end
+      check_counters();
+    endtask
+
+    // Rewrite rows while hits read them
+    static task test_fill_during();
+      load_table_file();
+      note("hits over the whole table while random rows are rewritten");
+      set_sources(HITS_UNIFORM, 80);
+      fill_rate = 60;
+      for (int i = 0; i < 300; i++) begin
+        int row;
+        row = random_below(256);
+        queue_fill(row, {table_file[random_below(1024)][63:16] ^ 48'(random32()), 16'(workload_programs[random_below(32)]),
+                         table_file[random_below(1024)][63:16] ^ 48'(random32()), 16'(workload_programs[random_below(32)]),
+                         table_file[random_below(1024)][63:16] ^ 48'(random32()), 16'(workload_programs[random_below(32)]),
+                         table_file[random_below(1024)][63:16] ^ 48'(random32()), 16'(workload_programs[random_below(32)])});
+      end
+      wait_fills_done(4000);
+      index_programs();
+
+      note("hits on eight rows while those rows are rewritten");
+      hit_rows.delete();
+      for (int i = 0; i < 8; i++) begin
+        hit_rows.push_back(random_below(256));
+      end
+      set_sources(HITS_ROWS, 100);
+      fill_rate = 40;
+      for (int i = 0; i < 600; i++) begin
+        queue_fill(hit_rows[random_below(8)], {48'(random32()) << 8, 16'(workload_programs[random_below(32)]),
+                                               48'(random32()) << 8, 16'(workload_programs[random_below(32)]),
+                                               48'(random32()) << 8, 16'(workload_programs[random_below(32)]),
+                                               48'(random32()) << 8, 16'(workload_programs[random_below(32)])});
+      end
+      wait_fills_done(6000);
+
+      note("fill beats in every cycle for 200 cycles");
+      fill_rate = 100;
+      for (int i = 0; i < 200; i++) begin
+        queue_fill(hit_rows[random_below(8)], {64'(random32()) << 16 | 64'(workload_programs[random_below(32)]),
+                                               64'(random32()) << 16 | 64'(workload_programs[random_below(32)]),
+                                               64'(random32()) << 16 | 64'(workload_programs[random_below(32)]),
+                                               64'(random32()) << 16 | 64'(workload_programs[random_below(32)])});
+      end
+      wait_fills_done(2000);
+      index_programs();
+      drain();
+      check_counters();
+    endtask
+
+    // Random launch_ready in several patterns
+    static task test_launch_stall();
+      load_table_file();
+      set_sources(HITS_UNIFORM, 100);
+      note("launch_ready random, 50%");
+      ready_pattern = READY_RANDOM;
+      ready_percent = 50;
+      wait_core(1500);
+      note("launch_ready low in bursts of up to 40 cycles");
+      ready_pattern = READY_BURSTS;
+      wait_core(1500);
+      note("launch_ready toggling every cycle");
+      ready_pattern = READY_TOGGLE;
+      wait_core(500);
+      note("launch_ready low for 400 cycles");
+      ready_pattern = READY_LOW;
+      wait_core(400);
+      note("launch_ready random, 90%");
+      ready_pattern = READY_RANDOM;
+      ready_percent = 90;
+      wait_core(800);
+      note("launch_ready random, 10%");
+      ready_percent = 10;
+      wait_core(600);
+      drain();
+      check_counters();
+    endtask
+
+    // One bank written in every cycle
+    static task test_stream();
+      load_table_file();
+      ready_pattern = READY_HIGH;
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("all ports to bank %0d", bank));
+        for (int p = 0; p < 4; p++) begin
+          list_records(p, -1, bank);
+        end
+        set_sources(HITS_LISTED, 100);
+        wait_core(200);
+        open_window();
+        wait_core(1000);
+        close_window();
+        note($sformatf("bank %0d takes %0.3f entries per cycle and launches %0.3f rays per cycle", bank,
+                       real'(window_hits) / real'(window_cycles), real'(window_rays) / real'(window_cycles)));
+        stop_hits(4000);
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Indices out of range
+    static task test_range();
+      logic [31:0] status;
+      int          port;
+      load_table_file();
+
+      note("in-range indices, including 0 and 1023");
+      port = 0;
+      for (int i = 0; i < 200; i++) begin
+        hit_queue[port].push_back(hit_for_index(i < 8 ? 0 : i < 16 ? 1023 : random_below(1024)));
+        port = (port + 1) % 4;
+      end
+      stop_hits(4000);
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_CNT_RANGE, status);
+
+      note("index sums of 1024 and more, and product overflow");
+      for (int i = 0; i < 200; i++) begin
+        logic [31:0] geometry;
+        logic [23:0] offset;
+        logic [7:0]  multiplier;
+        logic [7:0]  contribution;
+        int          below;
+        geometry = random32();
+        offset = 24'(random32());
+        multiplier = 8'(random32());
+        contribution = 8'(random32());
+        case (i % 5)
+          0: begin
+            below = random_below(200);
+            geometry = '0;
+            offset = 24'(1024 - below);
+            contribution = 8'(below + random_below(8));
+          end
+          1: begin
+            geometry = 32'hFFFF_FFFF;
+            multiplier = 8'hFF;
+          end
+          2: begin
+            multiplier = 8'(random_range(1, 255));
+          end
+          3: begin
+            geometry = 32'(random_range(4, 200));
+            offset = 24'(random_below(1024));
+            multiplier = 8'(random_range(6, 255));
+          end
+          default: begin
+            geometry = '0;
+            offset = 24'hFF_FFFF - 24'(random_below(4));
+            contribution = 8'hFF;
+          end
+        endcase
+        hit_queue[i % 4].push_back(hit_record(next_ray_id(), random32(), 24'(random32()), geometry, offset, multiplier, contribution));
+      end
+      stop_hits(4000);
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_CNT_RANGE, status);
+      note("STATUS: a zero write leaves range_error set, a one clears it");
+      reg_write(REG_STATUS, 32'hFFFF_FFFE);
+      reg_read(REG_STATUS, status);
+      if (!status[0]) begin
+        fail("writing 0 to STATUS.range_error cleared it");
+      end
+      reg_write(REG_STATUS, 32'h0000_0001);
+      reg_read(REG_STATUS, status);
+      if (status[0]) begin
+        fail("writing 1 to STATUS.range_error left it set");
+      end
+
+      note("TABLE_BASE near 2^32, so that the sum overflows 32 bits");
+      drain();
+      reg_write(REG_TABLE_BASE, 32'hFFFF_FFF0);
+      wait_core(8);
+      for (int i = 0; i < 120; i++) begin
+        hit_queue[i % 4].push_back(hit_record(next_ray_id(), random32(), 24'(random32()), 32'(random_below(4)),
+                                              24'(random_range(0, 2000)), 8'(random_below(3)), 8'(random32())));
+      end
+      stop_hits(4000);
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_STATUS, status);
+      drain();
+
+      note("TABLE_BASE 100, sums of 0 to 924");
+      reg_write(REG_STATUS, 32'h0000_0001);
+      reg_write(REG_TABLE_BASE, 32'd100);
+      wait_core(8);
+      port = 0;
+      for (int i = 0; i < 200; i++) begin
+        hit_queue[port].push_back(hit_for_sum(i < 10 ? 64'd923 : i < 20 ? 64'd924 : 64'(random_below(925))));
+        port = (port + 1) % 4;
+      end
+      stop_hits(4000);
+      drain();
+      reg_write(REG_TABLE_BASE, 32'd0);
+      check_counters();
+    endtask
+
+    // AHB-Lite protocol and registers
+    static task test_ahb();
+      logic [31:0] value;
+      logic [11:0] unmapped[10];
+      note("register reset values");
+      free_counters_quiet = 1'b1;
+      read_all_registers();
+
+      note("write and read back every register");
+      ahb_claim();
+      for (int round = 0; round < 3; round++) begin
+        ahb_ops.delete();
+        for (int a = 0; a <= int'(REG_CNT_CHUNK_WAIT); a += 4) begin
+          logic [31:0] data;
+          if (a == 'h14 || a == 'h18 || a == 'h1C) begin
+            continue;
+          end
+          data = round == 0 ? 32'hFFFF_FFFF : round == 1 ? 32'h0000_0000 : random32();
+          ahb_ops.push_back(plain_op(1'b1, 12'(a), data));
+          ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
+        end
+        ahb_run();
+      end
+
+      note("illegal sizes, unaligned and unmapped addresses");
+      for (int size = 0; size < 8; size++) begin
+        if (size == int'(HSIZE_WORD)) begin
+          continue;
+        end
+        ahb_ops.delete();
+        for (int a = 0; a <= int'(REG_CNT_CHUNK_WAIT); a += 12) begin
+          ahb_op_t op;
+          op = plain_op(chance(50), 12'(a), random32());
+          op.size = 3'(size);
+          ahb_ops.push_back(op);
+          ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
+        end
+        ahb_run();
+      end
+      ahb_ops.delete();
+      for (int a = 0; a < 24; a++) begin
+        logic [11:0] address;
+        address = 12'(4 * random_below(19) + random_range(1, 3));
+        ahb_ops.push_back(plain_op(chance(50), address, random32()));
+        ahb_ops.push_back(plain_op(1'b0, address & 12'hFFC, '0));
+      end
+      foreach (ahb_ops[i]) begin
+        ahb_ops[i].idle_before = random_below(2);
+      end
+      ahb_run();
+      ahb_ops.delete();
+      unmapped = '{12'h014, 12'h018, 12'h01C, 12'h04C, 12'h050, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      for (int i = 0; i < 10; i++) begin
+        ahb_ops.push_back(plain_op(chance(50), unmapped[i], random32()));
+      end
+      ahb_run();
+
+      note("IDLE and BUSY transfers, unselected transfers, and waits from another slave");
+      ahb_ops.delete();
+      for (int i = 0; i < 40; i++) begin
+        ahb_op_t op;
+        int      kind;
+        kind = random_below(5);
+        op = plain_op(chance(50), 12'(4 * random_below(5)), random32());
+        case (kind)
+          0: op.trans = HTRANS_IDLE;
+          1: op.trans = HTRANS_BUSY;
+          2: begin
+            op.select = 1'b0;
+            op.other_waits = random_range(0, 4);
+          end
+          default: begin
+          end
+        endcase
+        op.idle_before = random_below(2);
+        ahb_ops.push_back(op);
+      end
+      ahb_run();
+
+      note("random legal and illegal accesses, back to back");
+      for (int round = 0; round < 6; round++) begin
+        ahb_ops.delete();
+        for (int i = 0; i < 30; i++) begin
+          ahb_op_t op;
+          op = plain_op(chance(50), 12'(4 * random_below(19)), random32());
+          if (chance(15)) begin
+            op.size = 3'(random32());
+          end
+          if (chance(10)) begin
+            op.address = 12'(random32());
+          end
+          op.idle_before = chance(70) ? 0 : random_range(1, 3);
+          ahb_ops.push_back(op);
+        end
+        ahb_run();
+      end
+      ahb_release();
+      free_counters_quiet = 1'b0;
+      read_all_registers();
+
+      note("counters against traffic, written while it runs");
+      reg_write(REG_TABLE_BASE, 32'd0);
+      reg_write(REG_CTRL, 32'd1);
+      reg_write(REG_AGE_LIMIT, 32'd1024);
+      reg_write(REG_WATERMARK, 32'd8);
+      load_table_file();
+      set_sources(HITS_UNIFORM, 70);
+      ready_pattern = READY_RANDOM;
+      ready_percent = 70;
+      for (int i = 0; i < 12; i++) begin
+        wait_core(random_range(50, 150));
+        if (chance(50)) begin
+          reg_write(12'(int'(REG_CNT_HITS) + 4 * random_below(9)), random32());
+        end else begin
+          reg_read(12'(int'(REG_CNT_HITS) + 4 * random_below(9)), value);
+        end
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // Short aged waves, evictions under the watermark, and a full bank
+    static task test_waves();
+      int     port;
+      int     sizes[8];
+      longint evicted_before;
+      sizes = '{1, 2, 3, 4, 17, 18, 19, 20};
+      load_table_file();
+      reg_write(REG_AGE_LIMIT, 32'd48);
+      ready_pattern = READY_HIGH;
+
+      // Time one aged ray alone in the block, where nothing can delay its launch
+      note("one ray alone in each bank ages out at AGE_LIMIT 48");
+      for (int b = 0; b < 4; b++) begin
+        port = b;
+        queue_program_hits(bank_programs[b][0], 1, port);
+        stop_hits(1000);
+        wait_launched(1000);
+        if (last_wave_reason != REASON_AGED || last_wave_age < 47 || last_wave_age > 50) begin
+          fail($sformatf("a lone ray in bank %0d left with reason %0d at age %0d, expected aged at 48", b, last_wave_reason,
+                         last_wave_age));
+        end
+      end
+
+      note("200 short aged waves per bank of 1 to 4 and 17 to 20 rays");
+      for (int b = 0; b < 4; b++) begin
+        stat_short_waves[b] = 0;
+        stat_bank_waves[b] = 0;
+      end
+      for (int round = 0; round < 25; round++) begin
+        port = random_below(4);
+        for (int n = 0; n < 8; n++) begin
+          for (int b = 0; b < 4; b++) begin
+            queue_program_hits(bank_programs[b][n], sizes[random_below(8)], port);
+          end
+        end
+        stop_hits(4000);
+        wait_launched(2000);
+      end
+      note($sformatf("short waves per bank: %0d %0d %0d %0d", stat_short_waves[0], stat_short_waves[1], stat_short_waves[2],
+                     stat_short_waves[3]));
+      for (int b = 0; b < 4; b++) begin
+        if (stat_bank_waves[b] < 200) begin
+          fail($sformatf("bank %0d launched %0d waves in the short-wave phase, expected 200", b, stat_bank_waves[b]));
+        end
+      end
+      if (stat_reason[REASON_AGED] == 0) begin
+        fail("no wave aged out with AGE_LIMIT 48");
+      end
+
+      note("evictions under WATERMARK 100 with aging off");
+      load_table_banks(33, 200);
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WATERMARK, 32'd100);
+      port = 0;
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 200 + n), 20, port);
+        end
+      end
+      stop_hits(8000);
+      wait_core(200);
+      if (stat_reason[REASON_EVICT] == 0) begin
+        fail("no wave was evicted for lack of chunks with WATERMARK 100");
+      end
+      drain();
+
+      note("a full bank: 31 bins of 25 to 31 rays and one of 20, WATERMARK 1, aging off");
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WATERMARK, 32'd1);
+      evicted_before = stat_reason[REASON_EVICT];
+      port = 0;
+      for (int n = 0; n < 32; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 200 + n), n == 31 ? 20 : random_range(25, 31), port);
+        end
+      end
+      stop_hits(8000);
+      wait_core(100);
+      note("more hits into the full banks must still be taken");
+      for (int n = 0; n < 8; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 200 + n), 9, port);
+        end
+      end
+      stop_hits(8000);
+      wait_core(100);
+      if (stat_reason[REASON_EVICT] == evicted_before) begin
+        fail("no bin was evicted for chunks while the full banks held bank_in_ready low");
+      end
+      reg_write(REG_WATERMARK, 32'd8);
+      drain();
+      check_counters();
+    endtask
+
+    // One program more than a bank has bins, with aging off
+    static task test_bins();
+      int port;
+      load_table_banks(33, 500);
+      reg_write(REG_CTRL, 32'd0);
+      note("33 programs per bank in turn, aging off");
+      hit_stall_limit = 300;
+      ready_pattern = READY_HIGH;
+      port = 0;
+      for (int round = 0; round < 6; round++) begin
+        for (int n = 0; n < 33; n++) begin
+          for (int b = 0; b < 4; b++) begin
+            queue_program_hits(bank_program(b, 500 + n), random_range(1, 3), port);
+          end
+        end
+      end
+      stop_hits(8000);
+      wait_core(100);
+      if (stat_reason[REASON_MISS] == 0) begin
+        fail("no wave was evicted on a bin miss with 33 programs per bank");
+      end
+      note("the same with launch_ready random");
+      ready_pattern = READY_RANDOM;
+      ready_percent = 40;
+      for (int round = 0; round < 4; round++) begin
+        for (int n = 0; n < 33; n++) begin
+          for (int b = 0; b < 4; b++) begin
+            queue_program_hits(bank_program(b, 500 + (n + 7 * round) % 33), random_range(1, 6), port);
+          end
+        end
+      end
+      stop_hits(8000);
+      hit_stall_limit = 3000;
+      drain();
+      check_counters();
+    endtask
+
+    // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
+    static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
+      step_off_edges();
+      if (core && (!fabric || skew_ns >= 0.0)) begin
+        core_reset_pin(1'b0);
+        if (fabric) begin
+          #(skew_ns);
+          step_off_edges();
+          fabric_reset_pin(1'b0);
+        end
+      end else if (fabric) begin
+        fabric_reset_pin(1'b0);
+        if (core) begin
+          #(-skew_ns);
+          step_off_edges();
+          core_reset_pin(1'b0);
+        end
+      end
+      fork
+        if (core) begin
+          wait_until(core_pin_fall_ns + core_ns);
+          core_reset_pin(1'b1);
+        end
+        if (fabric) begin
+          fabric_reset_with_first_access(fabric_pin_fall_ns + fabric_ns - $realtime, first_access_op());
+        end
+      join
+    endtask
+
+    // A read of a configuration register or a write of WATERMARK
+    static function ahb_op_t first_access_op();
+      if (chance(50)) begin
+        return plain_op(1'b1, REG_WATERMARK, 32'(random_range(4, 16)));
+      end
+      return plain_op(1'b0, 12'(4 * random_below(4)), '0);
+    endfunction
+
+    // Release the fabric reset and start an access in the first full cycle after it, as a master leaving reset would
+    static task fabric_reset_with_first_access(input real length_ns, input ahb_op_t op);
+      ahb_claim();
+      if (fabric_rst_n) begin
+        step_off_edges();
+        fabric_reset_pin(1'b0);
+      end
+      ahb_ops.delete();
+      ahb_ops.push_back(op);
+      #(length_ns > 0.0 ? length_ns : 0.0);
+      @(negedge fabric_clk);
+      #(0.05 + 0.001 * real'(random_below(1900)));
+      step_off_edges();
+      fabric_reset_pin(1'b1);
+      @(posedge fabric_clk);
+      ahb_run();
+      if (ahb_results[0].status == AHB_ABORTED) begin
+        fail("the first access after the fabric reset did not complete");
+      end else if (ahb_results[0].start_ns - fabric_rise_time > 2.0 * FABRIC_PERIOD_NS) begin
+        fail("the first access after the fabric reset was not taken in the first cycle (hready low)");
+      end
+      ahb_release();
+    endtask
+
+    // Read the configuration until the core domain answers OKAY
+    static task access_until_okay(input int limit);
+      for (int i = 0; i < limit; i++) begin
+        ahb_claim();
+        ahb_ops.delete();
+        ahb_ops.push_back(plain_op(1'b0, 12'(4 * random_below(4)), '0));
+        ahb_run();
+        ahb_release();
+        if (ahb_results[0].status == AHB_OKAY) begin
+          return;
+        end
+      end
+      fail($sformatf("no AHB access answered OKAY within %0d tries after a reset", limit));
+    endtask
+
+    static task start_traffic();
+      set_sources(HITS_UNIFORM, 90);
+      hit_rate[random_below(4)] = 100;
+      ready_pattern = READY_RANDOM;
+      ready_percent = 80;
+      fill_rate = 20;
+      for (int i = 0; i < 200; i++) begin
+        queue_fill(random_below(256), {table_file[random_below(1024)], table_file[random_below(1024)],
+                                       table_file[random_below(1024)], table_file[random_below(1024)]});
+      end
+      background_ahb = 1'b1;
+    endtask
+
+    static task stop_traffic();
+      background_ahb = 1'b0;
+      fill_queue.delete();
+      wait_fills_done(1000);
+      ahb_claim();
+      ahb_release();
+    endtask
+
+    static task test_resets();
+      int order;
+      note("random start: traffic on every port before any reset");
+      ahb_random_pins = 1'b1;
+      set_sources(HITS_UNIFORM, 70);
+      ready_pattern = READY_RANDOM;
+      fill_rate = 50;
+      for (int i = 0; i < 40; i++) begin
+        queue_fill(random_below(256), {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()});
+      end
+      #(40.0 + 0.001 * real'(random_below(160000)));
+      note("both resets at their minimum length, in random order");
+      order = random_below(3);
+      ahb_random_pins = 1'b0;
+      step_off_edges();
+      if (order == 0) begin
+        core_reset_pin(1'b0);
+        #(0.001 * real'(random_below(9000)));
+        step_off_edges();
+        fabric_reset_pin(1'b0);
+      end else begin
+        fabric_reset_pin(1'b0);
+        #(0.001 * real'(random_below(9000)));
+        step_off_edges();
+        core_reset_pin(1'b0);
+      end
+      @(negedge fabric_clk);
+      drive_idle();
+      fill_queue.delete();
+      set_sources(HITS_QUEUED, 100);
+
+      // Withdraw the hits of the random start, which would read a table that is not loaded yet
+      @(negedge core_clk);
+      hit_valid = '0;
+      fill_valid = 1'b0;
+      ready_pattern = READY_HIGH;
+      #(min_reset_ns);
+      step_off_edges();
+      if (chance(50)) begin
+        core_reset_pin(1'b1);
+        #(0.001 * real'(random_below(5000)));
+        step_off_edges();
+        fabric_reset_pin(1'b1);
+      end else begin
+        fabric_reset_pin(1'b1);
+        #(0.001 * real'(random_below(5000)));
+        step_off_edges();
+        core_reset_pin(1'b1);
+      end
+      wait_core(RESET_OPEN_CYCLES + 4);
+      wait_fabric(30);
+      free_counters_quiet = 1'b1;
+      read_all_registers();
+      free_counters_quiet = 1'b0;
+
+      load_table_file();
+      note("traffic on every port with register accesses");
+      start_traffic();
+      wait_core(400);
+
+      note("core reset alone, 150 ns, in mid-traffic");
+      pulse_resets(1'b1, 1'b0, 150.0, 0.0, 0.0);
+      access_until_okay(40);
+      wait_core(400);
+
+      note("fabric reset alone, 60 ns, in mid-traffic, access in its first cycle");
+      pulse_resets(1'b0, 1'b1, 0.0, 60.0, 0.0);
+      wait_core(300);
+
+      note("core reset alone at its minimum length");
+      pulse_resets(1'b1, 1'b0, min_reset_ns, 0.0, 0.0);
+      access_until_okay(40);
+      wait_core(300);
+
+      note("fabric reset alone at its minimum length, access in its first cycle");
+      pulse_resets(1'b0, 1'b1, 0.0, min_reset_ns, 0.0);
+      wait_core(300);
+
+      note("both resets together at their minimum length");
+      pulse_resets(1'b1, 1'b1, min_reset_ns, min_reset_ns, 0.0);
+      access_until_okay(40);
+      wait_core(300);
+
+      for (int i = 0; i < 8; i++) begin
+        real skew;
+        real core_length;
+        real fabric_length;
+        skew = 0.001 * real'(random_range(-20000, 20000));
+        core_length = min_reset_ns + 0.001 * real'(random_below(i < 4 ? 1000 : 80000));
+        fabric_length = min_reset_ns + 0.001 * real'(random_below(i < 4 ? 1000 : 80000));
+        case (random_below(3))
+          0: begin
+            note($sformatf("core reset of %0.1f ns in mid-traffic", core_length));
+            pulse_resets(1'b1, 1'b0, core_length, 0.0, 0.0);
+          end
+          1: begin
+            note($sformatf("fabric reset of %0.1f ns in mid-traffic", fabric_length));
+            pulse_resets(1'b0, 1'b1, 0.0, fabric_length, 0.0);
+          end
+          default: begin
+            note($sformatf("core reset of %0.1f ns and fabric reset of %0.1f ns, %0.1f ns apart", core_length, fabric_length, skew));
+            pulse_resets(1'b1, 1'b1, core_length, fabric_length, skew);
+          end
+        endcase
+        access_until_okay(40);
+        wait_core(random_range(100, 400));
+      end
+
+      note("end of traffic");
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    // A reset in each cycle of a register transfer between the clocks
+    static task test_reset_sweep();
+      ahb_op_t     op;
+      int          span;
+      real         start;
+      logic [31:0] value;
+      note("length of a write in core cycles");
+      ahb_claim();
+      start = $realtime;
+      ahb_ops.delete();
+      ahb_ops.push_back(plain_op(1'b1, REG_AGE_LIMIT, 32'd777));
+      ahb_run();
+      span = int'((ahb_results[0].end_ns - ahb_results[0].start_ns) / core_period_ns) + 1;
+      ahb_release();
+      note($sformatf("a write takes %0d core cycles", span));
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int write = 0; write < 2; write++) begin
+          string which;
+          string access;
+          which = kind == 0 ? "core" : "fabric";
+          if (kind == 2) begin
+            which = "core and fabric";
+          end
+          access = write ? "write" : "read";
+          note($sformatf("%s reset in each cycle of a %s", which, access));
+          for (int offset = -3; offset <= span + 3; offset++) begin
+            logic [11:0] address;
+            logic [31:0] data;
+            real         delay;
+            address = 12'(4 * random_below(4));
+            data = random32() & register_mask(address);
+            if (address == REG_AGE_LIMIT && data < 32'd64) begin
+              data = 32'd64;
+            end
+            op = plain_op(write[0], address, data);
+            delay = FABRIC_PERIOD_NS * 1.5 + core_period_ns * (real'(offset) + 0.001 * real'(random_below(1000)));
+            ahb_claim();
+            ahb_ops.delete();
+            ahb_ops.push_back(op);
+            fork
+              ahb_run();
+              begin
+                @(negedge fabric_clk);
+                #(delay > 0.0 ? delay : 0.01);
+                step_off_edges();
+                if (kind != 1) begin
+                  core_reset_pin(1'b0);
+                end
+                if (kind != 0) begin
+                  if (kind == 2) begin
+                    #(0.001 * real'(random_below(3000)));
+                    step_off_edges();
+                  end
+                  fabric_reset_pin(1'b0);
+                end
+              end
+            join
+            ahb_release();
+
+            // Release at the minimum length or a little later, in either order, with an access in the first cycle
+            if (kind == 0) begin
+              wait_until(core_pin_fall_ns + min_reset_ns + 0.001 * real'(random_below(2000)));
+              core_reset_pin(1'b1);
+              access_until_okay(40);
+            end else if (kind == 1) begin
+              fabric_reset_with_first_access(fabric_pin_fall_ns + min_reset_ns - $realtime, plain_op(1'b0, address, '0));
+            end else if (chance(50)) begin
+              wait_until(core_pin_fall_ns + min_reset_ns + 0.001 * real'(random_below(4000)));
+              core_reset_pin(1'b1);
+              fabric_reset_with_first_access(fabric_pin_fall_ns + min_reset_ns - $realtime, plain_op(1'b0, address, '0));
+              access_until_okay(40);
+            end else begin
+              fabric_reset_with_first_access(fabric_pin_fall_ns + min_reset_ns - $realtime, plain_op(1'b0, address, '0));
+              wait_until(core_pin_fall_ns + min_reset_ns + 0.001 * real'(random_below(4000)));
+              core_reset_pin(1'b1);
+              access_until_okay(40);
+            end
+
+            // Overwrite the register and read everything back: an ERROR write or a replay would show here
+            ahb_claim();
+            ahb_ops.delete();
+            ahb_ops.push_back(plain_op(1'b0, address, '0));
+            data = (data ^ 32'h0000_0F0F) & register_mask(address);
+            if (address == REG_AGE_LIMIT && data < 32'd64) begin
+              data = data | 32'd64;
+            end
+            ahb_ops.push_back(plain_op(1'b1, address, data));
+            for (int a = 0; a < 4; a++) begin
+              ahb_ops.push_back(plain_op(1'b0, 12'(4 * a), '0));
+            end
+            ahb_ops.push_back(plain_op(1'b0, REG_CNT_HITS, '0));
+            ahb_run();
+            ahb_release();
+            wait_fabric(random_below(4));
+          end
+        end
+      end
+      reg_read(REG_CTRL, value);
+    endtask
+
+    static task finish_run();
+      int failures;
+      failures = fail_count + ahb_protocol_errors;
+      print_statistics();
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  exuma_rsd dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .hit_valid     (hit_valid),
+    .hit_data      (hit_data),
+    .hit_ready     (hit_ready),
+    .launch_valid  (launch_valid),
+    .launch_header (launch_header),
+    .launch_data   (launch_data),
+    .launch_ready  (launch_ready),
+    .fill_valid    (fill_valid),
+    .fill_addr     (fill_addr),
+    .fill_data     (fill_data),
+    .fill_ready    (fill_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Core clock from +period_ns
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    core_half_ns = core_period_ns / 2.0;
+    forever begin
+      #(core_half_ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Start the fabric clock at an odd phase so that the two clocks never line up
+  initial begin
+    #(FABRIC_PHASE_NS);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Bench state at time zero
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      hit_source[p] = HITS_QUEUED;
+      hit_rate[p] = 100;
+      hit_taken[p] = 1'b0;
+      hit_stall[p] = 0;
+      hit_order[p] = 0;
+      expected_wave_number[p] = 0;
+      stat_reason[p] = 0;
+      stat_bank_waves[p] = 0;
+      stat_short_waves[p] = 0;
+      hit_ready_seen[p] = 1'b0;
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_total[k] = 0;
+      for (int i = 0; i < HISTORY; i++) begin
+        event_ring[k][i] = 0;
+      end
+    end
+    bench_steps::reset_config();
+    bench_steps::restart_counters();
+  end
+
+  // Drive sources on the falling edge, away from every register's sampling edge
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (hit_taken[p]) begin
+        hit_valid[p] = 1'b0;
+        hit_taken[p] = 1'b0;
+      end
+      if (!hit_valid[p] && bench_steps::chance(hit_rate[p])) begin
+        if (hit_queue[p].size() > 0) begin
+          hit_data[160 * p +: 160] = hit_queue[p].pop_front();
+          hit_valid[p] = 1'b1;
+        end else if (hit_source[p] != HITS_QUEUED) begin
+          hit_data[160 * p +: 160] = bench_steps::next_hit(p);
+          hit_valid[p] = 1'b1;
+        end
+      end
+    end
+
+    if (fill_taken) begin
+      fill_valid = 1'b0;
+      fill_taken = 1'b0;
+    end
+    if (!fill_valid && fill_queue.size() > 0 && bench_steps::chance(fill_rate)) begin
+      fill_beat_t beat;
+      beat = fill_queue.pop_front();
+      fill_addr = beat.row;
+      fill_data = beat.data;
+      fill_valid = 1'b1;
+    end
+
+    case (ready_pattern)
+      READY_HIGH: begin
+        launch_ready = 1'b1;
+      end
+      READY_RANDOM: begin
+        launch_ready = bench_steps::chance(ready_percent);
+      end
+      READY_BURSTS: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          launch_ready = 1'b0;
+        end else if (bench_steps::chance(6)) begin
+          ready_low_left = bench_steps::random_range(0, 40);
+          launch_ready = 1'b0;
+        end else begin
+          launch_ready = 1'b1;
+        end
+      end
+      READY_TOGGLE: begin
+        launch_ready = ~launch_ready;
+      end
+      default: begin
+        launch_ready = 1'b0;
+      end
+    endcase
+  end
+
+  // Core-domain monitor
+  always @(posedge core_clk) begin
+    bit closed;
+    bit in_reset;
+    core_cycle++;
+    in_reset = !core_rst_n;
+    if (in_reset) begin
+      core_reset_edges++;
+    end else begin
+      core_open_edges++;
+    end
+    closed = in_reset && core_reset_edges > RESET_CLOSE_CYCLES;
+
+    // Hit ports
+    for (int p = 0; p < 4; p++) begin
+      if (hit_valid[p] && hit_ready[p]) begin
+        hit_taken[p] = 1'b1;
+        hit_stall[p] = 0;
+        if (core_judged) begin
+          if (closed) begin
+            bench_steps::fail($sformatf("hit port %0d took a hit %0d cycles into a core reset", p, core_reset_edges));
+          end
+          bench_steps::accept_hit(p, hit_data[160 * p +: 160], in_reset);
+        end
+      end else if (hit_valid[p] && core_judged && !in_reset && core_open_edges > RESET_OPEN_CYCLES) begin
+        hit_stall[p]++;
+        if (hit_stall[p] == hit_stall_limit) begin
+          bench_steps::fail($sformatf("hit port %0d has waited %0d cycles for hit_ready", p, hit_stall_limit));
+        end
+      end
+      if (core_armed && closed && hit_ready[p]) begin
+        bench_steps::fail($sformatf("hit_ready[%0d] high %0d cycles into a core reset", p, core_reset_edges));
+      end
+      if (hit_ready[p] && !in_reset) begin
+        hit_ready_seen[p] = 1'b1;
+      end
+    end
+
+    // Fill port
+    if (fill_valid && fill_ready) begin
+      fill_taken = 1'b1;
+      if (core_judged) begin
+        if (closed) begin
+          bench_steps::fail($sformatf("fill port took a beat %0d cycles into a core reset", core_reset_edges));
+        end
+        bench_steps::accept_fill(fill_addr, fill_data, !in_reset);
+      end
+    end
+    if (core_armed && closed && fill_ready) begin
+      bench_steps::fail($sformatf("fill_ready high %0d cycles into a core reset", core_reset_edges));
+    end
+    if (core_judged && !in_reset && core_open_edges == RESET_OPEN_CYCLES) begin
+      if (!fill_ready) begin
+        bench_steps::fail($sformatf("fill_ready still low %0d cycles after core_rst_n rose", RESET_OPEN_CYCLES));
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (!hit_ready_seen[p]) begin
+          bench_steps::fail($sformatf("hit_ready[%0d] not yet high %0d cycles after core_rst_n rose", p, RESET_OPEN_CYCLES));
+        end
+      end
+    end
+    if (core_judged && !in_reset && core_open_edges > RESET_OPEN_CYCLES && !fill_ready) begin
+      bench_steps::fail("fill_ready low while the core domain is out of reset");
+    end
+
+    // Launch port
+    if (core_armed && closed && launch_valid) begin
+      bench_steps::fail($sformatf("launch_valid high %0d cycles into a core reset", core_reset_edges));
+    end
+    if (core_judged) begin
+      if (launch_was_stalled && !in_reset && !previous_edge_in_reset) begin
+        if (!launch_valid) begin
+          bench_steps::fail("launch_valid fell before its beat was taken");
+        end else if (launch_header != stalled_header || launch_data != stalled_data) begin
+          bench_steps::fail($sformatf("launch beat changed while launch_ready was low: header %016h became %016h", stalled_header, launch_header));
+        end
+      end
+      if (!launch_ready) begin
+        ready_low_cycle = core_cycle;
+        wave_ready_dropped = wave_ready_dropped || wave_open;
+      end
+      if (wave_open && !launch_valid && !wave_ready_dropped && !in_reset) begin
+        bench_steps::fail($sformatf("idle cycle inside wave %0d of bank %0d after beat %0d, with launch_ready high throughout",
+                       header_wave_number(wave_fields), wave_bank, wave_next_beat - 1));
+        wave_ready_dropped = 1'b1;
+      end
+      if (launch_valid && launch_ready) begin
+        if (!in_reset || !closed) begin
+          bench_steps::take_beat(launch_header, launch_data);
+        end
+      end
+      launch_was_stalled = launch_valid && !launch_ready;
+      stalled_header = launch_header;
+      stalled_data = launch_data;
+    end
+    previous_edge_in_reset = in_reset;
+
+    if (window_open) begin
+      window_cycles++;
+      if (!launch_valid && launch_ready) begin
+        window_launch_idle++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (hit_valid[p] && !hit_ready[p]) begin
+          window_port_stall[p]++;
+        end
+      end
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_ring[k][int'(core_cycle % HISTORY)] = event_total[k];
+    end
+  end
+
+  // Start of a core reset
+  always @(negedge core_rst_n) begin
+    core_armed = 1'b1;
+    core_reset_edges = 0;
+    core_fall_times.push_back($realtime);
+
+    // Everything in flight may now be dropped
+    foreach (pending_rays[id]) begin
+      dropped_rays[id] = pending_rays[id];
+    end
+    pending_rays.delete();
+
+    // Beats accepted just before the reset may not have been written
+    foreach (recent_fills[i]) begin
+      table_history[recent_fills[i].record][recent_fills[i].position].certain = 1'b0;
+    end
+    bench_steps::reset_config();
+  end
+
+  // End of a core reset: counts and wave numbers restart
+  always @(posedge core_rst_n) begin
+    if (core_fall_times.size() > core_rise_times.size()) begin
+      core_rise_times.push_back($realtime);
+    end
+    core_judged = core_armed;
+    core_open_edges = 0;
+    dropped_rays.delete();
+    wave_open = 1'b0;
+    launch_was_stalled = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      expected_wave_number[b] = 0;
+      programs_seen[b].delete();
+      hit_ready_seen[b] = 1'b0;
+    end
+    bench_steps::restart_counters();
+  end
+
+  // Fabric reset edges
+  always @(negedge fabric_rst_n) begin
+    fabric_armed = 1'b1;
+  end
+
+  always @(posedge fabric_rst_n) begin
+    fabric_rise_time = $realtime;
+  end
+
+  // Another slave on the bus, which can stretch its own data phases
+  assign ahb_hready = other_owner ? (other_wait == 0) : ahb_hreadyout;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      other_owner <= 1'b0;
+      other_wait <= 0;
+    end else if (ahb_hready) begin
+      other_owner <= !ahb_hsel && ahb_htrans[1] && other_waits_next > 0;
+      other_wait <= other_waits_next;
+    end else if (other_owner && other_wait > 0) begin
+      other_wait <= other_wait - 1;
+    end
+  end
+
+  rsd_tb_ahb_checker u_ahb_checker (
+    .clk       (fabric_clk),
+    .rst_n     (fabric_rst_n),
+    .armed     (fabric_armed),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hsize     (ahb_hsize),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .errors    (ahb_protocol_errors)
+  );
+
+  // Run the queued transfers back to back, each address phase in the previous data phase
+  initial begin
+    forever begin
+      wait (ahb_request);
+      bench_steps::ahb_transfers();
+      ahb_request = 1'b0;
+    end
+  end
+
+  // Random register traffic beside the test's own accesses
+  initial begin
+    int count;
+    forever begin
+      wait (background_ahb && !ahb_owned && fabric_rst_n);
+      ahb_owned = 1'b1;
+      ahb_ops.delete();
+      count = bench_steps::random_range(1, 4);
+      for (int i = 0; i < count; i++) begin
+        ahb_op_t op;
+        int      pick;
+        pick = bench_steps::random_below(10);
+        if (pick < 5) begin
+          op = bench_steps::plain_op(1'b0, 12'(4 * bench_steps::random_below(5)), '0);
+          if (bench_steps::chance(60)) begin
+            op.address = 12'(int'(REG_CNT_HITS) + 4 * bench_steps::random_below(COUNTERS));
+          end
+        end else if (pick < 7) begin
+          op = bench_steps::plain_op(1'b1, REG_AGE_LIMIT, 32'(bench_steps::random_range(300, 2000)));
+        end else if (pick < 9) begin
+          op = bench_steps::plain_op(1'b1, REG_WATERMARK, 32'(bench_steps::random_range(4, 16)));
+        end else begin
+          op = bench_steps::plain_op(bench_steps::chance(50), 12'h100 + 12'(4 * bench_steps::random_below(16)), bench_steps::random32());
+        end
+        op.idle_before = bench_steps::random_below(3);
+        ahb_ops.push_back(op);
+      end
+      bench_steps::ahb_run();
+      ahb_owned = 1'b0;
+      bench_steps::wait_fabric(bench_steps::random_range(1, 12));
+    end
+  end
+
+  // Random pins before the first reset, for a random start state
+  initial begin
+    forever begin
+      @(negedge fabric_clk);
+      if (ahb_random_pins) begin
+        ahb_hsel = bench_steps::chance(50);
+        ahb_htrans = 2'(bench_steps::random32());
+        ahb_haddr = 12'(bench_steps::random32());
+        ahb_hwrite = bench_steps::chance(50);
+        ahb_hsize = 3'(bench_steps::random32());
+        ahb_hwdata = bench_steps::random32();
+      end
+    end
+  end
+
+  // Stop a run that hangs
+  always @(posedge core_clk) begin
+    if ($realtime > watchdog_ns) begin
+      bench_steps::fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+      bench_steps::finish_run();
+    end
+    if (fail_count + ahb_protocol_errors > 200) begin
+      bench_steps::finish_run();
+    end
+  end
+
+  // Main sequence
+  initial begin
+    $readmemh("tests/cases/rsd_table.hex", table_file);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    foreach (test_name[i]) begin
+      random_state = random_state ^ (64'(test_name[i]) << (8 * (i % 8)));
+    end
+    void'(bench_steps::random32());
+    #0;
+    min_reset_ns = MIN_RESET_NS;
+    if (28.0 * core_period_ns > min_reset_ns) begin
+      min_reset_ns = 28.0 * core_period_ns;
+    end
+    if (16.0 * FABRIC_PERIOD_NS > min_reset_ns) begin
+      min_reset_ns = 16.0 * FABRIC_PERIOD_NS;
+    end
+    min_reset_ns += 0.01;
+    bench_steps::note($sformatf("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, minimum reset %0.3f ns",
+                   test_name, seed, core_period_ns, FABRIC_PERIOD_NS, min_reset_ns));
+
+    if (test_name != "resets") begin
+      bench_steps::initial_reset();
+    end
+    case (test_name)
+      "workload": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_workload();
+      end
+      "full_rate": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_full_rate();
+      end
+      "fill_during": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_fill_during();
+      end
+      "launch_stall": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_launch_stall();
+      end
+      "stream": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_stream();
+      end
+      "range": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_range();
+      end
+      "ahb": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_ahb();
+      end
+      "waves": begin
+        watchdog_ns = 40000.0;
+        bench_steps::test_waves();
+      end
+      "bins": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_bins();
+      end
+      "resets": begin
+        watchdog_ns = 40000.0;
+        bench_steps::test_resets();
+      end
+      "reset_sweep": begin
+        watchdog_ns = 60000.0;
+        bench_steps::test_reset_sweep();
+      end
+      default: begin
+        bench_steps::fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    bench_steps::wait_core(10);
+    bench_steps::finish_run();
+  end
+
+endmodule
