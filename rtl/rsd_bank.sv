@@ -1,5 +1,6 @@
 // Sort bank partition
 
+// OUT_BEATS must be at least 3, because a wave is requested with its first three beats held
 module rsd_bank #(
   parameter int BINS = 32,
   parameter int OUT_BEATS = 4

@@ -233,7 +233,8 @@ module rsd_bank_bins #(
   assign miss_waits = miss_evicts & ~((candidate_kind == KIND_OLDEST) & candidate_ready);
   assign target_onehot = free_valid ? free_onehot : candidate_onehot;
 
-  // Accept the head entry
+  // Accept the head entry. The bin stage stops while the launch queue is full, which can
+  // happen only while the launch port is held, since queued waves hold chunks rather than bins.
   assign needs_chunk = ~hit | hit_boundary;
   assign entry_ready = head_valid & write_room & launch_room;
   assign miss_ready = entry_ready & staged_valid & ~miss_waits;

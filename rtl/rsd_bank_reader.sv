@@ -37,7 +37,7 @@ module rsd_bank_reader #(
   localparam int AHEAD_WIDTH = $clog2(OUT_BEATS + 1) + 1;
 
   logic                   wave_valid;
-  logic [82:0]            wave_context;
+  logic [101:0]           wave_context;
   logic [15:0]            wave_program;
   logic [5:0]             wave_count;
   logic [1:0]             wave_reason;
@@ -47,6 +47,9 @@ module rsd_bank_reader #(
   logic [3:0]             wave_beats;
   logic [2:0]             wave_chunk_total;
   logic [3:0][3:0]        macro_beats;
+  logic [5:0]             queue_count;
+  logic [3:0][3:0]        queue_macro_beats;
+  logic [3:0][3:0]        read_beat_next;
 
   logic [3:0][3:0]            read_beat;
   logic [3:0][SLOT_WIDTH-1:0] read_slot;
@@ -66,14 +69,21 @@ module rsd_bank_reader #(
   logic                   load;
   logic [3:0]             header_mask;
 
-  // Hold the wave being read, numbered in launch order
+  // Count the beats that hold an entry of each macro, and the chunks of the wave
+  assign queue_count = queue_record[21:16];
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_beats
+    assign queue_macro_beats[macro] = 4'((7'(queue_count) + 7'd3 - 7'(macro)) >> 2);
+  end
+
+  // Hold the wave being read, numbered in launch order, with its counts
   rsd_bank_gated_register #(
-    .WIDTH (83)
+    .WIDTH (102)
   ) u_context (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (load),
-    .d       ({wave_counter, queue_record}),
+    .d       ({3'((queue_count + 6'd7) >> 3), queue_macro_beats, wave_counter, queue_record}),
     .q       (wave_context)
   );
 
@@ -83,23 +93,14 @@ module rsd_bank_reader #(
   assign wave_chunks = wave_context[51:24];
   assign wave_age = wave_context[66:52];
   assign wave_number = wave_context[82:67];
-
-  assign wave_beats = 4'((wave_count + 6'd3) >> 2);
-  assign wave_chunk_total = 3'((wave_count + 6'd7) >> 3);
-
-  // Count the beats that hold an entry of each macro
-  always_comb begin
-    for (int macro = 0; macro < 4; macro++) begin
-      macro_beats[macro] = 4'((7'(wave_count) + 7'd3 - 7'(macro)) >> 2);
-    end
-  end
+  assign macro_beats = wave_context[98:83];
+  assign wave_chunk_total = wave_context[101:99];
+  assign wave_beats = macro_beats[0];
 
   // Arbitrate each macro between its read and the head write. The head beat's read always wins.
   // The next two beats win only while the head wave streams, or once the head beat is in,
   // so that a new wave's reads mostly fill the macros that no write uses.
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
-    assign done[macro] = (read_beat[macro] == macro_beats[macro]);
-    assign read_row[macro] = {wave_chunks[read_beat[macro][2:1]], read_beat[macro][0]};
     assign hazard[macro] = (write_valid[0] & (write_macro[0] == 2'(macro)) & (write_row[0] == read_row[macro]))
                          | (write_valid[1] & (write_macro[1] == 2'(macro)) & (write_row[1] == read_row[macro]));
     assign permit[macro] = wave_valid & ~done[macro] & ~hazard[macro]
@@ -134,6 +135,30 @@ module rsd_bank_reader #(
   assign load = (~wave_valid | finish) & queue_valid;
   assign queue_pop = load;
   assign busy = wave_valid;
+
+  // Keep each macro's next row and whether it is done in registers, so that the arbitration
+  // starts from registers
+  for (genvar macro = 0; macro < 4; macro++) begin : g_position
+    assign read_beat_next[macro] = read_beat[macro] + 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        done[macro] <= 1'b1;
+      end else if (load) begin
+        done[macro] <= (queue_macro_beats[macro] == 4'd0);
+      end else if (grant[macro]) begin
+        done[macro] <= (read_beat_next[macro] == macro_beats[macro]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        read_row[macro] <= {queue_record[30:24], 1'b0};
+      end else if (grant[macro]) begin
+        read_row[macro] <= {wave_chunks[read_beat_next[macro][2:1]], read_beat_next[macro][0]};
+      end
+    end
+  end
 
   // Macro zero reads every beat, so its position is where the next wave starts
   always_ff @(posedge clk) begin

@@ -57,3 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
+
+# The lookup's memories, simulated where the bank is tested in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]

@@ -65,3 +65,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
+
+# The banks' memories, simulated where the lookup is tested in the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
