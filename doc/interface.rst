@@ -161,23 +161,27 @@ in the last cycle before a core reset is seen is still written.
 Reset
 ~~~~~
 
-Each reset must be held low for at least 32 ns, which is 16 cycles of ``fabric_clk`` and 28 cycles
-of ``core_clk``. A reset of either domain alone:
+Each reset must be held low for at least 33 ns, which is 28 cycles of ``core_clk`` and 16.5 cycles
+of ``fabric_clk``. Below, E1 is the first rising edge of the named clock after the reset pin
+changes, E2 the second, and so on. A reset of either domain alone:
 
 - ``core_rst_n``: every core-domain register and counter returns to its reset value, all hits,
   entries and waves in the block are dropped, and the table contents are kept. ``hit_ready``,
-  ``fill_ready`` and ``launch_valid`` are low from the first rising edge of ``core_clk`` on which the
-  reset is seen and stay low until the first cycle after the internal reset ends. An AHB access
-  that is open, or that starts before the core domain is out of reset, ends with an ERROR
-  response and has no effect.
+  ``fill_ready`` and ``launch_valid`` are low from E2 of ``core_clk`` after the fall, so a transfer
+  at E1 may be taken and then dropped. They stay low until the internal reset ends and are high
+  again by E8 after the rise. An AHB access whose address phase is at E1 of ``fabric_clk`` after
+  the fall or later, up to E6 after the rise, ends with an ERROR response and has no effect. An
+  access at E7 after the rise or later is performed.
 - ``fabric_rst_n``: the AHB-Lite slave and both halves of the register bridge return to idle.
-  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A write that had reached the
-  core domain before the reset was seen there is performed once. Core-domain traffic on the hit,
-  fill and launch ports continues.
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the fall, without waiting for an edge. At
+  E1 after the fall an open access is dropped and the bus is ignored. A write that had reached the
+  core domain before the reset was seen there is performed once. The master must drive IDLE
+  while the pin is low, as AHB-Lite requires. An address phase at E1 or later after the rise is
+  taken: it is performed and answered OKAY, or it gets ERROR if the core domain is in reset.
+  Core-domain traffic on the hit, fill and launch ports continues.
 
-After both resets, the first AHB access may start in the first ``fabric_clk`` cycle after
-``fabric_rst_n`` rises and the core domain is out of reset, and the first hit and fill may be
-offered while ``hit_ready`` is still low.
+The first hit and fill may be offered while ``hit_ready`` is still low, and are taken at the first
+edge at which ready is high.
 
 AHB-Lite registers
 ------------------
@@ -331,8 +335,10 @@ Case                                          Outcome
 fill beat and a lookup on the same record      the fill is written first; see Fill port
 more than two lanes read one table group       two are served, the others retry next cycle, in
 in a cycle                                     round-robin order between lanes
-several lanes hold slots for one bank          one slot a cycle goes to the bank, lanes in round-robin
-                                               order, oldest slot first within a lane
+several lanes hold slots for one bank          one slot a cycle goes to the bank, chosen by a
+                                               wavefront arbiter whose priority rotates every cycle,
+                                               so that any two lanes win a bank equally often over
+                                               eight cycles; oldest slot first within a lane
 one lane holds slots for several banks         at most one slot a cycle leaves the lane
 a launch and an allocation on one bin          the launched bin is free for allocation in the same
                                                cycle (this revision)

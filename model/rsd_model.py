@@ -82,9 +82,9 @@ class Params:
         self.write_depth = 2
         self.write_room = "registered"
         self.slot_release = "clear"
-        self.slot_view = "registered"
+        self.slot_view = "direct"
         self.arbiter_register = False
-        self.matching = "greedy"
+        self.matching = "wavefront"
         self.read_lead = 2
         self.launch_queue = 32
         self.fifo_beats = 4
@@ -296,6 +296,7 @@ class Crossbar:
         self.out_bank = [None] * LANES
         self.xout = [None] * BANKS
         self.pointer = 0
+        self.turn = 0
         self.bank_pointer = [0] * BANKS
         self.lane_pointer = [0] * LANES
 
@@ -353,6 +354,33 @@ class Crossbar:
             allowed[lane] = [bank == best[step] for bank in range(BANKS)]
         return allowed
 
+    def wavefront_matching(self, open_bank):
+        # Grant along the diagonals of the lane-by-bank requests. The first diagonal moves on every
+        # cycle and the diagonals turn the other way every four cycles, in the RTL's order.
+        wanted = [[False] * BANKS for _ in range(LANES)]
+        for lane in range(LANES):
+            for slot in range(self.params.lane_slots):
+                if self.seen_valid[lane][slot] and not self.mask[lane][slot]:
+                    bank = self.seen_bank[lane][slot]
+                    if open_bank[bank]:
+                        wanted[lane][bank] = True
+        start = self.turn % 4
+        backward = self.turn >= 4
+        lane_free = [True] * LANES
+        bank_free = [True] * BANKS
+        allowed = [[False] * BANKS for _ in range(LANES)]
+        for step in range(4):
+            for lane in range(LANES):
+                if backward:
+                    bank = (start + step + BANKS - lane) % BANKS
+                else:
+                    bank = (start + step + lane) % BANKS
+                if wanted[lane][bank] and lane_free[lane] and bank_free[bank]:
+                    allowed[lane][bank] = True
+                    lane_free[lane] = False
+                    bank_free[bank] = False
+        return allowed
+
     def step(self, cycle, lane_slots, lane_out, bank_credit, bank_ready):
         counters = self.counters
         measure = self.measure
@@ -383,6 +411,8 @@ class Crossbar:
             chosen = self.maximum_matching(open_bank)
         elif self.params.matching == "offer":
             chosen = self.offer_matching(open_bank)
+        elif self.params.matching == "wavefront":
+            chosen = self.wavefront_matching(open_bank)
         for step in range(LANES):
             lane = (self.pointer + step) % LANES
             seen_valid = self.seen_valid[lane]
@@ -408,6 +438,7 @@ class Crossbar:
             elif waiting and measure:
                 counters.add("crossbar_unmatched")
         self.pointer = (self.pointer + 1) % LANES
+        self.turn = (self.turn + 1) % 8
         self.grant = grant
         self.grant_bank = grant_bank
 
@@ -1012,7 +1043,7 @@ def main():
     parser.add_argument("--slot-release", choices=("grant", "clear", "output"), default=None)
     parser.add_argument("--slot-view", choices=("registered", "direct"), default=None)
     parser.add_argument("--arbiter-register", action="store_const", const=True, default=None)
-    parser.add_argument("--matching", choices=("greedy", "offer", "maximum"), default=None)
+    parser.add_argument("--matching", choices=("wavefront", "greedy", "offer", "maximum"), default=None)
     parser.add_argument("--ready-percent", type=int, default=70)
     parser.add_argument("--dump", default=None, help="write every launched beat to this file")
     parser.add_argument("--quiet", action="store_true")

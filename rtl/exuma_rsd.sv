@@ -357,6 +357,7 @@ module exuma_rsd (
   rsd_ahb u_ahb (
     .fabric_clk           (fabric_clk),
     .front_reset          (~fabric_sync_rst_n),
+    .front_reset_late     (fabric_reset_stage[0]),
     .bridge_reset         (fabric_reset_stage[2]),
     .scan_en              (scan_en),
     .ahb_hsel             (ahb_hsel),

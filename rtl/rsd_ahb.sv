@@ -3,6 +3,7 @@
 module rsd_ahb (
   input  logic        fabric_clk,
   input  logic        front_reset,
+  input  logic        front_reset_late,
   input  logic        bridge_reset,
   input  logic        scan_en,
   input  logic        ahb_hsel,
@@ -33,13 +34,8 @@ module rsd_ahb (
   localparam logic [2:0] OPEN   = 3'b001;
 
   logic [2:0] state;
-  logic [2:0] state_next;
-  logic       transfer;
-  logic       legal;
-  logic       mapped;
-  logic [4:0] word;
-  logic [1:0] recent_transfer;
-  logic       idle_reset;
+  logic       taken_in_reset;
+  logic       hold_idle;
   logic [1:0] acknowledge_sync;
   logic       acknowledge_seen;
   logic       core_in_reset;
@@ -49,8 +45,19 @@ module rsd_ahb (
   logic       data_clk;
   logic       read_clk;
 
-  assign ahb_hreadyout = state[2];
-  assign ahb_hresp = state[1];
+  // Decode the address phase. The registers below call these from their own processes, so that the
+  // pins are read at the rising edge and nowhere else.
+  function automatic logic address_phase(input logic select, input logic ready, input logic [1:0] trans);
+    return select & ready & trans[1];
+  endfunction
+
+  function automatic logic access_legal(input logic [11:0] address, input logic [2:0] size);
+    logic [4:0] word;
+    logic       mapped;
+    word = address[6:2];
+    mapped = (address[11:7] == 5'd0) & ((word <= 5'd4) | ((word >= 5'd8) & (word <= 5'd18)));
+    return (size == 3'b010) & (address[1:0] == 2'b00) & mapped;
+  endfunction
 
   // See the core's answer and reset through synchronizers
   rsd_sync #(
@@ -75,77 +82,71 @@ module rsd_ahb (
   assign bridge_clear = bridge_reset | core_in_reset;
   assign answered = acknowledge_seen == request_toggle;
 
-  // Decode the address phase
-  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign word = ahb_haddr[6:2];
-  assign mapped = (ahb_haddr[11:7] == 5'd0) & ((word <= 5'd4) | ((word >= 5'd8) & (word <= 5'd18)));
-  assign legal = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00) & mapped;
-
-  // Keep an access that arrives while the synchronized reset is still high after the pin has risen.
-  // A master drives IDLE during reset, so a transfer seen in reset belongs to the first cycles after it.
+  // Take an address phase once the synchronized reset has been high for an edge. The synchronizer
+  // is still high at the first two edges after fabric_rst_n rises, and a master drives IDLE while the
+  // pin is low, so only those two edges of a reset carry one.
   always_ff @(posedge fabric_clk) begin
-    recent_transfer[0] <= transfer;
-    recent_transfer[1] <= recent_transfer[0];
+    taken_in_reset <= front_reset_late & address_phase(ahb_hsel, ahb_hready, ahb_htrans);
   end
 
-  assign idle_reset = front_reset & ~transfer & ~recent_transfer[0] & ~recent_transfer[1];
+  // Force the idle response while the synchronized reset is high. It is forced after the registers
+  // because the first edge of a reset after power-up starts from an unknown state.
+  assign hold_idle = front_reset & ~taken_in_reset;
+  assign ahb_hreadyout = state[2] | hold_idle;
+  assign ahb_hresp = state[1] & ~hold_idle;
+
+  // Start the toggle handshake once both halves of the bridge are clear
+  assign launch = (state == WAIT) & ~bridge_clear;
 
   // Answer IDLE at once, an illegal access or one during a core reset with ERROR, and wait for the
-  // core otherwise
-  always_comb begin
-    case (state)
-      IDLE, ERROR2: begin
-        if (!transfer) begin
-          state_next = IDLE;
-        end else if (legal && !core_in_reset) begin
-          state_next = WAIT;
-        end else begin
-          state_next = ERROR1;
-        end
-      end
-      WAIT: begin
-        if (core_in_reset) begin
-          state_next = ERROR1;
-        end else if (!bridge_clear) begin
-          state_next = OPEN;
-        end else begin
-          state_next = WAIT;
-        end
-      end
-      OPEN: begin
-        if (bridge_clear) begin
-          state_next = ERROR1;
-        end else if (!answered) begin
-          state_next = OPEN;
-        end else if (acknowledge_sync[1]) begin
-          state_next = IDLE;
-        end else begin
-          state_next = ERROR1;
-        end
-      end
-      ERROR1: begin
-        state_next = ERROR2;
-      end
-      default: begin
-        state_next = IDLE;
-      end
-    endcase
-  end
-
-  assign launch = (state == WAIT) & ~bridge_clear & ~idle_reset;
-
+  // core otherwise. A reset drops the open access unless it was taken in the reset itself.
   always_ff @(posedge fabric_clk) begin
-    if (idle_reset) begin
+    if (hold_idle && !(front_reset_late && address_phase(ahb_hsel, ahb_hready, ahb_htrans))) begin
       state <= IDLE;
     end else begin
-      state <= state_next;
+      case (state)
+        IDLE, ERROR2: begin
+          if (!address_phase(ahb_hsel, ahb_hready, ahb_htrans)) begin
+            state <= IDLE;
+          end else if (access_legal(ahb_haddr, ahb_hsize) && !core_in_reset) begin
+            state <= WAIT;
+          end else begin
+            state <= ERROR1;
+          end
+        end
+        WAIT: begin
+          if (core_in_reset) begin
+            state <= ERROR1;
+          end else if (launch) begin
+            state <= OPEN;
+          end
+        end
+        OPEN: begin
+          if (bridge_clear) begin
+            state <= ERROR1;
+          end else if (!answered) begin
+            state <= OPEN;
+          end else if (acknowledge_sync[1]) begin
+            state <= IDLE;
+          end else begin
+            state <= ERROR1;
+          end
+        end
+        ERROR1: begin
+          state <= ERROR2;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
     end
   end
 
-  // Capture the access in its address phase
+  // Capture the access in its address phase. Only an idle data phase may load, so that a bus that
+  // the reset shows ready never overwrites an access still open at the core.
   always_ff @(posedge fabric_clk) begin
-    if (transfer && legal) begin
-      request_index <= word;
+    if (state[2] && address_phase(ahb_hsel, ahb_hready, ahb_htrans) && access_legal(ahb_haddr, ahb_hsize)) begin
+      request_index <= ahb_haddr[6:2];
       request_write <= ahb_hwrite;
     end
   end

@@ -198,12 +198,13 @@ module rsd_lookup_lane (
   assign request = queue_valid[0] && !reserved_count[3];
   assign request_index = queue_index[0];
 
-  // Count reserved slots: a table read reserves one, and it returns a cycle after its slot is granted
+  // Count reserved slots: a table read reserves one, and it returns when its slot is granted, at
+  // the edge that clears the slot
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved_count <= 4'd0;
     end else begin
-      reserved_count <= reserved_count + 4'(request_grant) - 4'(lane_valid);
+      reserved_count <= reserved_count + 4'(request_grant) - 4'(grant_valid);
     end
   end
 

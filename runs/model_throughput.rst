@@ -18,11 +18,13 @@ lookup lane            hit register (with one skid place), product, sum, request
                        arbitration, two reads a group, losers retry in order, round robin), SRAM
                        output, entry register, lane buffer of 8 slots. A request needs a slot
                        reserved: occupied slots plus the SRAM output and entry stages below 8. A
-                       slot counts as free from the cycle after the grant clears it.
-crossbar (top)         ``slot_valid`` and ``slot_bank`` captured, greedy match in round-robin lane
-                       order, oldest visible slot first, grant register, mask until seen empty,
-                       crossbar output register. 8 credits a bank, a returned credit usable two
-                       cycles after ``bank_in_credit``.
+                       slot counts as free once the lane's output register has shown its entry,
+                       two cycles after the grant clears it.
+crossbar (top)         ``slot_valid`` and ``slot_bank`` matched as the lookup drives them, wavefront
+                       match over the lane-by-bank requests (first diagonal moves every cycle,
+                       direction turns every four cycles), oldest visible slot of the granted bank,
+                       grant register, mask until seen empty, crossbar output register. 8 credits
+                       a bank, a returned credit usable two cycles after ``bank_in_credit``.
 sort bank              input register, 8-place input buffer, one-cycle bin stage (32 bins, 128
                        chunks), a two-entry write queue per macro whose room is judged from the
                        registered count, output buffer of OUT_BEATS beats filled entry by entry,
@@ -61,6 +63,11 @@ You can repeat every figure below from the repository root::
    python3 model/rsd_model.py --workload sustained --matching offer
    python3 model/rsd_model.py --workload sustained --arbiter-register --slot-release output \
        --matching offer --slot-view direct --seed S                           # S = 1..3
+   python3 model/rsd_model.py --workload sustained --matching greedy --slot-view registered \
+       --slot-release clear                                                   # earlier model
+
+Figures under *Settled parameters* and *Other results* come from the earlier model, so repeat
+them with ``--matching greedy --slot-view registered --slot-release clear`` added.
 
 The other patterns are ``own_bank`` (each lane to its own bank and table group), ``one_bank``,
 ``stream`` (one lane writes one program into bank 0 every cycle), ``random_ready`` (70%
@@ -70,34 +77,63 @@ The other patterns are ``own_bank`` (each lane to its own bank and table group),
 Sustained workload
 ------------------
 
-With the parameters settled below, the model gives 3.38 launched rays per cycle::
+With the parameters settled below, the model gives 3.30 launched rays per cycle::
 
-   FIGURE launch_rays_per_cycle 3.380
-   FIGURE accepted_hits_per_cycle 3.383
-   FIGURE loss_lookup_conflict 0.156
-   FIGURE loss_lane_buffer_full 0.461
-   FIGURE bank_stall_write 0.0044
+   FIGURE launch_rays_per_cycle 3.296
+   FIGURE accepted_hits_per_cycle 3.295
+   FIGURE loss_lookup_conflict 0.139
+   FIGURE loss_lane_buffer_full 0.566
+   FIGURE bank_stall_write 0.0038
    FIGURE idle_cycles_inside_waves 0
-   FIGURE min_hit_to_bin_cycles 13
+   FIGURE min_hit_to_bin_cycles 12
 
-Seeds 1 to 5 give 3.364 to 3.388. Only full waves are launched, no bank ever drops
-``bank_in_ready`` (at least 96 chunks stay free), and a launch queue holds at most 5 waves.
+Seeds 1 to 5 give 3.287 to 3.297, just under the 3.3 that the plan asks of the model before the
+RTL is frozen. Only full waves are launched, no bank ever drops ``bank_in_ready`` (at least 96
+chunks stay free), and a launch queue holds at most 5 waves.
 
 ==================================  ===================  ======================
 Loss                                Plan budget          Model (rays a cycle)
 ==================================  ===================  ======================
-table group conflicts               5% (0.20)            0.156
-crossbar matching, lane buffers     3% (0.12)            0.461
+table group conflicts               5% (0.20)            0.139
+crossbar matching, lane buffers     3% (0.12)            0.566
 bank stalls                         3% (0.12)            under 0.02
 partial beats                       4% (0.16)            0
-launched                            3.4                  3.38
+launched                            3.4                  3.30
 ==================================  ===================  ======================
 
-The crossbar loss is four times its budget. The workload loads every bank at exactly its rate
-of one entry a cycle, so a lane whose visible slots all wait on banks that other lanes took in
-that cycle gets no grant. A slot is held at least three cycles by the registered loop, and two
+The crossbar loss is nearly five times its budget. The workload loads every bank at exactly its
+rate of one entry a cycle, so a lane whose visible slots all wait on banks that other lanes took
+in that cycle gets no grant. A slot is held at least three cycles by the registered loop, and two
 more are reserved for reads in flight, so only three slots of a lane absorb that contention. The
-partial-beat budget is not used, so the total still comes out near the plan's 3.4.
+partial-beat budget is not used, which keeps the total near 3.3.
+
+Crossbar match
+--------------
+
+The RTL crossbar matches lanes to banks along the diagonals of the 4x4 request matrix. Cells of one
+diagonal share no lane and no bank, so each diagonal grants all its open requests at once, and four
+diagonals in a row give a maximal match in one cycle. The first diagonal moves on every cycle, and
+the diagonals turn the other way every four cycles, so any two lanes that want one bank win it
+equally often. The model now uses the same order (``--matching wavefront``, the default), and its
+slot loop follows the RTL in two more points. The crossbar matches on ``slot_valid`` and
+``slot_bank`` as the lookup drives them, with no capture register, and the lane frees a slot's
+reservation only when its output register has shown the entry, one cycle later than before. The
+two changes cancel in the loop, so the figure moves with the match alone (seed 1):
+
+======================================================================  =========  ==========
+Model                                                                   Sustained  Hit to bin
+======================================================================  =========  ==========
+earlier model: greedy match, captured slots, release after the clear    3.380      13
+wavefront match                                                         3.301      13
+wavefront match, no capture register                                    3.379      12
+wavefront match, no capture, release when the output shows it (now)     3.296      12
+======================================================================  =========  ==========
+
+The wavefront match loses 0.08 rays a cycle against the greedy match, in which each lane in turn
+took its oldest visible slot. The other workloads give ``own_bank`` 3.998, ``one_bank`` 0.988,
+``stream`` 1.000 and ``random_ready`` 2.767, with no idle cycle inside a wave and no check error.
+Releasing the reservation in the cycle after the clear, as the earlier model did
+(``--slot-release clear``), would bring the sustained figure back to 3.379.
 
 Settled parameters
 ------------------
@@ -147,12 +183,12 @@ Other results
 -------------
 
 The figure depends most on the lane's slot loop, the crossbar match and the bank's write path,
-which the plan leaves partly open. Each row changes one thing in the model above (seed 1):
+which the plan leaves partly open. Each row changes one thing in the earlier model (seed 1):
 
 ==================================================================  =========  ==========
 Variant (option)                                                    Sustained  Hit to bin
 ==================================================================  =========  ==========
-model as above                                                      3.380      13
+earlier model                                                       3.380      13
 slot free in the cycle of its grant (``--slot-release grant``)      3.464      13
 slot free a cycle after it is cleared (``--slot-release output``)   3.273      13
 register between group arbiter and macros (``--arbiter-register``)  3.272      14
@@ -173,11 +209,11 @@ uncaptured ``slot_valid``, it brings the figure under the 3.0 that the RTL must 
 cycle: one write register per macro, with the bin stage waiting while the register of its macro
 holds a write at the start of the cycle, also gives 0.80 on ``one_bank``, against 0.99 with two.
 
-The shortest time from a hit's acceptance to its bin stage is 13 cycles, one more than the
-requirement's 12. The plan's count has no cycle for the register that captures ``slot_valid`` at
-the top, and every boundary signal must be captured by a register. Letting the bin stage take an entry from the bank input register
-when the buffer is empty removes one cycle and also gives the credit loop one cycle of margin.
-Matching on ``slot_valid`` without the capture register also gives 12 cycles.
+In the earlier model the shortest time from a hit's acceptance to its bin stage was 13 cycles, one
+more than the requirement's 12. The plan's count has no cycle for the register that captures
+``slot_valid`` at the top, and the RTL has none, so the model now gives 12. Letting the bin stage
+take an entry from the bank input register when the buffer is empty would remove one more cycle
+and also give the credit loop one cycle of margin.
 
 The model reads the watermark rule as one eviction each time the free chunks fall below
 WATERMARK, because an eviction in every cycle below it would empty all bins before the first
@@ -188,6 +224,6 @@ Not checked
 -----------
 
 The model does not cover fills during traffic, resets, the AHB-Lite registers, counters or
-configuration changes. It says nothing about logic depth: the greedy match over four lanes in one
-cycle and the bin stage are assumed to close at 850 MHz. All figures come from seeds 1 to 5 of the
-workload.
+configuration changes. It says nothing about logic depth: the wavefront match over four diagonals
+in one cycle and the bin stage are assumed to close at 850 MHz. All figures come from seeds 1 to 5
+of the workload.

@@ -14,7 +14,7 @@ module exuma_rsd_tb;
   localparam real EDGE_GUARD_NS          = 0.02;
   localparam real AHB_SEES_CORE_RESET_NS = 25.0;
   localparam real AHB_CORE_SETTLE_NS     = 40.0;
-  localparam real MIN_RESET_NS           = 32.0;
+  localparam real MIN_RESET_NS           = 33.0;
   localparam int  READY_MEMORY           = 16;
 
   // Hit sources
