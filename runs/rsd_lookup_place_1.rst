@@ -3,7 +3,8 @@ Lookup partition, first placement
 
 The lookup partition was taken through synthesis, floorplan and detailed placement at the real
 clock (1,176 ps) on the RTL of the repository, with the flow constraints of the partition. It
-meets setup at the slow corner after placement, with a worst slack of +11.8 ps.
+meets setup at the slow corner after placement, with a worst slack of +16.0 ps and no violating
+endpoint.
 
 Commands
 --------
@@ -14,9 +15,9 @@ You can repeat the run from the repository root::
    make check-rsd_lookup      # floorplan and scan check of the placed database
    make image-rsd_lookup      # build/rsd_lookup/rsd_lookup_place.png
 
-On 4 threads the stages took 1 min 6 s (synthesis), 1 min 29 s (floorplan, scan swap, macros,
-taps, grid and pins) and 6 min 30 s (global placement 2 min 37 s, repair_design 1 min 30 s,
-repair_timing and detailed placement 1 min 49 s).
+On 4 threads the stages took 43 s (synthesis), 1 min 16 s (floorplan, scan swap, macros, taps,
+grid and pins) and 4 min 57 s (global placement 2 min 8 s, repair_design 1 min 7 s, repair_timing
+and detailed placement 1 min 19 s).
 
 Cells
 -----
@@ -24,13 +25,13 @@ Cells
 =============================  ==============  ==============
 Figure                         Synthesis       Placement
 =============================  ==============  ==============
-cells (no macros, taps)        30,467          31,841
+cells (no macros, taps)        30,467          31,975
 flops                          8,703 DFFHQN    8,703 SDFH
 clock gates (ICGx1)            70              70
-buffers                        1,899           3,274
-LVT                            9,127 (30.0%)   12,195 (38.3%)
-RVT                            19,103 (62.7%)  18,119 (56.9%)
-SLVT                           2,237 (7.3%)    1,527 (4.8%)
+buffers                        1,899           3,301
+LVT                            9,127 (30.0%)   12,251 (38.3%)
+RVT                            19,103 (62.7%)  18,383 (57.5%)
+SLVT                           2,237 (7.3%)    1,341 (4.2%)
 taps and end caps              none            4,464
 macros                         8               8
 =============================  ==============  ==============
@@ -43,12 +44,12 @@ Floorplan
 
 The die is 68.688 x 345.6 um and the core 67.608 x 344.52 um (0.54 um margins). The cells take
 4,336 um2 after synthesis, and the scan swap adds 0.073 um2 a flop (634 um2). With the taps and
-the macros the floorplan holds 10,832 um2, which is 46.5% of the core (target 45% within 5). Two
+the macros the floorplan holds 10,846 um2, which is 46.6% of the core (target 45% within 5). Two
 columns of four macros stand back to back at mid-height, copy A (R0) with its pins towards the
 west band and copy B (MY) towards the east band, each band 14.9 um wide, with 1.08 um keep-outs.
 The hit ports sit on the west edge in four lane bands, the fill port on the south edge, and the
-crossbar ports in the same lane bands on the east edge, with the reset, configuration and scan
-ports between lanes 1 and 2.
+crossbar ports in the same lane bands on the east edge, with the clock, reset, configuration and
+scan ports between lanes 1 and 2.
 
 Timing
 ------
@@ -56,17 +57,16 @@ Timing
 =========================  ================  ================
 Stage                      WNS (ps)          TNS (ps)
 =========================  ================  ================
-floorplan (no wires)       0.00              0.00
-global placement           -28.96            -514.14
-repair_design              -28.96            -514.14
-detailed placement         +11.80            0.00
+global placement           -18.99            -641.90
+repair_design              -18.99            -650.31
+detailed placement         +15.97            0.00
 =========================  ================  ================
 
-The report of the detailed placement gives ``worst slack max 11.80`` and ``core_clk period_min =
-1164.20 fmax = 858.96``. Its worst path runs from ``grant_slot[7]`` (764 ps outside) through the
-input buffer and two buffers of the select fanout (12, 47 and 16 loads), an OA211, an OR3 and an
-OA21 into ``g_lane[2].u_lane.u_slots.lane_entry[71]``, that is, the granted slot's multiplexer
-into the lane output register, six cells in all.
+The report of the detailed placement gives ``worst slack max 15.97`` and ``core_clk period_min =
+1160.03 fmax = 862.05``. Its worst path runs from ``grant_slot[10]`` (764 ps outside) through the
+input buffer, an inverter and a buffer of the select fanout (14, 17 and 79 loads), an OA211, an
+AO21 and an OA21 into ``g_lane[3].u_lane.u_slots.lane_program[14]``, that is, the granted slot's
+multiplexer into the lane output register, seven cells in all.
 
 The first run timed ``scan_en`` at 764 ps like the other test inputs. Repair then had to build
 the 8,703-load enable tree to that budget, and ended at -1.41 ps. Since ``scan_en`` changes only
@@ -76,29 +76,34 @@ with the 10 ns test clock, the flow constraints now time its setup over eight co
 Figure                         ``scan_en`` at    ``scan_en`` over
                                764 ps            eight cycles
 =============================  ================  ================
-WNS after placement            -1.41 ps          +11.80 ps
+WNS after placement            -1.41 ps          +15.97 ps
 TNS after placement            -1.41 ps          0.00
-buffers after placement        3,413             3,274
+buffers after placement        3,413             3,301
 =============================  ================  ================
+
+A trial global route of the placed database (layer adjustment 0.25, M2 to M6) found no overflow,
+with 20% of the resources used, and a worst slack of -59 ps on its parasitics before any repair.
 
 Check
 -----
 
-``make check-rsd_lookup`` passes every item: routing layers M2 to M6, the die as set, 46.5%
+``make check-rsd_lookup`` passes every item: routing layers M2 to M6, the die as set, 46.6%
 utilization, eight macros unrotated in the core with clear keep-outs, all 1,663 signal ports on
 their planned edges on M4 or M5, 8,703 scan flops and no plain flop, four chains of
 2,176/2,176/2,176/2,175 flops from ``scan_in`` to ``scan_out``, every supply pin connected, both
 grids whole with their pins on M6, legal placement, no constraint that matches nothing, and no
 unconstrained endpoint.
 
+``signoff run signoff/rsd_lookup.toml --early`` on this database passes lock, placement (taps),
+exceptions and constrained, and fails sdc on one point: the configuration gives no budget for
+``scan_in`` and ``scan_out`` in func mode, where the constraints time them at 764 ps as the plan
+says.
+
 Not checked
 -----------
 
 The placement figures rest on estimated wires and ideal clocks, and the macros have a typical
-view only, so every figure is an estimate. Hold is left to the clock tree step: the macro
-addresses miss the 50 ps macro hold by about 6 ps at the fast corner with ideal clocks. The
-signoff configuration of the level did not exist yet, so ``signoff run --early`` was not run.
-The functional and shift constraints were read on this database in OpenSTA instead: neither has
-a name that matches nothing, and the functional mode has no unconstrained endpoint. In the shift
-mode the registers behind the clock gates have no clock, because OpenSTA passes no edge through
-an ICG whose test enable is held at 1, so they show as unconstrained there.
+view only, so every figure is an estimate. Hold is left to the clock tree step: the macro inputs
+miss the 50 ps macro hold by up to 8 ps at the fast corner with ideal clocks. In OpenSTA the shift
+constraints leave the registers behind the clock gates without a clock, because no edge passes an
+ICG whose test enable is held at 1, so those registers show as unconstrained there.

@@ -1,0 +1,37 @@
+# Box list of a placed database for the layout picture
+
+# Run it as: ODB=X.odb BOXES=Y.txt openroad -exit -no_init layout_boxes.tcl
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set out [open $::env(BOXES) w]
+
+proc box_line {kind box} {
+  return "$kind [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+}
+
+puts $out [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set kind tap
+  } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+    set kind register
+  } else {
+    set kind cell
+  }
+  puts $out [box_line $kind [$inst getBBox]]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $out [box_line pin $box]
+    }
+  }
+}
+close $out
+puts "layout_boxes: wrote $::env(BOXES)"

@@ -1,0 +1,64 @@
+# Sort bank constraints, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Hold the scan controls in their functional values
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates, 10% more on the macros, whose only view is typical
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+
+# Budgets count from the mean clock arrival at the registers
+set outside [at_mean_arrival core_clk]
+
+# Reset
+set_input_delay {*}$outside -max 764 [get_ports core_rst]
+set_input_delay {*}$outside -min 0 [get_ports core_rst]
+
+# Input buffer
+set buffer_inputs [get_ports {bank_in_valid bank_in_program[*] bank_in_entry[*]}]
+set buffer_outputs [get_ports {bank_in_credit bank_in_ready}]
+set_input_delay {*}$outside -max 764 $buffer_inputs
+set_input_delay {*}$outside -min 0 $buffer_inputs
+set_output_delay {*}$outside -max 764 $buffer_outputs
+set_output_delay {*}$outside -min 0 $buffer_outputs
+
+# Launch chain, a feed-through from the neighbours' outputs within one cycle
+set chain_inputs [get_ports {chain_w_* chain_n_*}]
+set chain_outputs [get_ports {chain_out_*}]
+set_input_delay {*}$outside -max 450 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max 450 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# Wave request and take
+set_input_delay {*}$outside -max 764 [get_ports take]
+set_input_delay {*}$outside -min 0 [get_ports take]
+set_output_delay {*}$outside -max 764 [get_ports {wave_request wave_ready_count[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {wave_request wave_ready_count[*]}]
+
+# Configuration and events
+set_input_delay {*}$outside -max 764 [get_ports {bank_id[*] cfg_*}]
+set_input_delay {*}$outside -min 0 [get_ports {bank_id[*] cfg_*}]
+set_output_delay {*}$outside -max 764 [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+
+# Scan ports at the functional clock, as in the flow
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 764 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 764 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,69 @@
+# Exuma-RSD top level
+
+export EXUMA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_FLOW = $(EXUMA_ROOT)/flow/exuma_rsd
+
+export DESIGN_NAME = exuma_rsd
+export DESIGN_NICKNAME = exuma_rsd
+export PLATFORM = asap7
+
+# Partition views (LEF, slow and fast Liberty), written by make abstract-NAME
+export TOP_VIEWS ?= $(EXUMA_ROOT)/build/abstract
+export TOP_PARTITIONS = rsd_lookup rsd_bank
+TOP_PARTITION_LEFS = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p)/$(p).lef)
+TOP_FAKERAMS = fakeram_256x64 fakeram_256x128
+
+# Synthesis, the partitions as black boxes (TOP_RTL_FILES comes from flow/top.mk)
+export VERILOG_FILES = $(TOP_RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = $(TOP_PARTITIONS)
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/blackboxes.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SDC_FILE = $(EXUMA_ROOT)/flow/constraints/exuma_rsd_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+export ADDITIONAL_LEFS = $(TOP_PARTITION_LEFS)
+# Synthesis takes the partitions' ports from their RTL, since the parser gives the black
+# boxes parameters that a Liberty cell lacks. The SRAM views let it resolve the partitions' wrappers.
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Corners for repair, partitions and SRAMs in both lists
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+  $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p)/$(p)_slow.lib) \
+  $(foreach m,$(TOP_FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p)/$(p)_fast.lib) \
+  $(foreach m,$(TOP_FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Floorplan: die from the partitions and the channels (derivation in floorplan.tcl)
+export DIE_AREA ?= 0 0 435.348 348.3
+export CORE_AREA ?= 0.54 0.54 434.808 347.76
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+# The partitions are placed by script, so the macro placer only checks them
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MAX_ROUTING_LAYER = M7
+
+# Wire parasitics and the derates, which the SDC written by each step leaves out
+export LAYER_PARASITICS_FILE = $(EXUMA_ROOT)/flow/common/parasitics.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(EXUMA_ROOT)/flow/common/repair_place.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS ?= 0
+
+# Final report needs resistance on M8 and M9
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

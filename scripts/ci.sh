@@ -1,0 +1,71 @@
+#!/bin/bash
+# Landing checks: sources, bench, the bank through global placement, early sign-off
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export NUM_CORES=4
+export TMPDIR=/tmp
+mkdir -p build/ci
+status=0
+
+# Run one step in the background with its own log
+start() {
+  local name=$1
+  shift
+  echo "ci: start $name"
+  ( "$@" > build/ci/$name.log 2>&1; echo $? > build/ci/$name.rc ) &
+}
+
+# Report a step's result and its last lines
+finish() {
+  local name=$1
+  local rc
+  rc=$(cat build/ci/$name.rc 2>/dev/null || echo 1)
+  echo "ci: $name exit $rc"
+  tail -n 25 build/ci/$name.log | sed "s/^/  $name | /"
+  [ "$rc" = 0 ] || status=1
+}
+
+# Run the testbench and the source checks of every level
+bench() {
+  for level in rsd_bank rsd_lookup exuma_rsd; do
+    signoff run signoff/$level.toml --only lock,design,bench -j 3 --out build/signoff/$level.ci || return 1
+  done
+}
+
+# Place the bank and the lookup, then synthesize the top on their views
+flow() {
+  make ci-rsd_bank &&
+  make synth-rsd_lookup &&
+  make synth-exuma_rsd
+}
+
+rm -f build/ci/*.rc
+start bench bench
+start flow flow
+wait
+finish bench
+finish flow
+
+# Judge each level's constraints before routing
+if [ -f build/ci/flow.rc ] && [ "$(cat build/ci/flow.rc)" = 0 ]; then
+  signoff run signoff/rsd_bank.toml --early build/rsd_bank/results/asap7/rsd_bank/base/3_3_place_gp.odb \
+    > build/ci/early_bank.log 2>&1; echo $? > build/ci/early_bank.rc
+  finish early_bank
+  signoff run signoff/rsd_lookup.toml --early build/rsd_lookup/results/asap7/rsd_lookup/base/1_2_yosys.v \
+    > build/ci/early_lookup.log 2>&1; echo $? > build/ci/early_lookup.rc
+  finish early_lookup
+  signoff run signoff/exuma_rsd.toml --early build/exuma_rsd/results/asap7/exuma_rsd/base/1_2_yosys.v \
+    > build/ci/early_top.log 2>&1; echo $? > build/ci/early_top.rc
+  finish early_top
+else
+  echo "ci: early checks not run, since the flow failed"
+  status=1
+fi
+
+if [ $status = 0 ]; then
+  echo "ci: 1 passed, 0 failed"
+else
+  echo "ci: 0 passed, 1 failed"
+fi
+exit $status
