@@ -59,7 +59,9 @@
   "model": "model/rsd_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rsd_lookup",
+    "rsd_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,9 +1,12 @@
 // Sort bank partition
 
-// OUT_BEATS must be at least 3, because a wave is requested with its first three beats held
+// OUT_BEATS must be at least 3, because a wave is requested with its first three beats held.
+// INPUT_PLACES must equal the credits that the top holds for the bank.
 module rsd_bank #(
-  parameter int BINS = 32,
-  parameter int OUT_BEATS = 4
+  parameter int BINS = 24,
+  parameter int OUT_BEATS = 4,
+  parameter int INPUT_PLACES = 8,
+  parameter int LAUNCH_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
@@ -31,10 +34,6 @@ module rsd_bank #(
   input  logic         cfg_age_enable,
   input  logic [14:0]  cfg_age_limit,
   input  logic [6:0]   cfg_watermark,
-  output logic         evt_wave_full,
-  output logic         evt_wave_aged,
-  output logic         evt_wave_evict,
-  output logic         evt_wave_miss,
   output logic         evt_chunk_wait,
   input  logic         scan_en,
   input  logic         test_mode,
@@ -49,10 +48,11 @@ module rsd_bank #(
   logic [14:0]  age_limit;
   logic [6:0]   watermark;
 
-  logic         head_valid;
-  logic [15:0]  head_program;
-  logic [127:0] head_entry;
+  logic         entry_valid;
+  logic [15:0]  entry_program;
+  logic [127:0] entry_data;
   logic         next_load;
+  logic         next_at_pins;
   logic [15:0]  next_program;
   logic         accept;
 
@@ -62,14 +62,13 @@ module rsd_bank #(
   logic         release_valid;
   logic [6:0]   release_chunk;
 
-  logic         write_room;
+  logic [3:0]   write_room;
   logic [1:0]   write_macro;
   logic [7:0]   write_row;
-  logic [1:0]   write_valid;
-  logic [1:0][1:0] write_entry_macro;
-  logic [1:0][7:0] write_entry_row;
-  logic [127:0] write_data;
-  logic         write_grant;
+  logic [3:0][1:0] write_valid;
+  logic [3:0][1:0][7:0] write_entry_row;
+  logic [3:0][127:0] write_data;
+  logic [3:0]   write_grant;
 
   logic         launch_valid;
   logic [66:0]  launch_record;
@@ -107,20 +106,23 @@ module rsd_bank #(
   end
 
   // Input buffer
-  rsd_bank_input u_input (
-    .clk          (core_clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .in_valid     (bank_in_valid),
-    .in_program   (bank_in_program),
-    .in_entry     (bank_in_entry),
-    .head_take    (accept),
-    .head_valid   (head_valid),
-    .head_program (head_program),
-    .head_entry   (head_entry),
-    .next_load    (next_load),
-    .next_program (next_program),
-    .credit       (bank_in_credit)
+  rsd_bank_input #(
+    .PLACES (INPUT_PLACES)
+  ) u_input (
+    .clk           (core_clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .in_valid      (bank_in_valid),
+    .in_program    (bank_in_program),
+    .in_entry      (bank_in_entry),
+    .accept        (accept),
+    .entry_valid   (entry_valid),
+    .entry_program (entry_program),
+    .entry_data    (entry_data),
+    .next_load     (next_load),
+    .next_at_pins  (next_at_pins),
+    .next_program  (next_program),
+    .credit        (bank_in_credit)
   );
 
   // Bin stage
@@ -133,10 +135,12 @@ module rsd_bank #(
     .age_enable     (age_enable),
     .age_limit      (age_limit),
     .watermark      (watermark),
-    .head_valid     (head_valid),
-    .head_program   (head_program),
+    .entry_valid    (entry_valid),
+    .entry_program  (entry_program),
     .next_load      (next_load),
+    .next_at_pins   (next_at_pins),
     .next_program   (next_program),
+    .pin_program    (bank_in_program),
     .accept         (accept),
     .staged_valid   (staged_valid),
     .staged_chunk   (staged_chunk),
@@ -149,10 +153,6 @@ module rsd_bank #(
     .waves_waiting  (queue_waiting | reader_busy),
     .launch_valid   (launch_valid),
     .launch_record  (launch_record),
-    .evt_wave_full  (evt_wave_full),
-    .evt_wave_aged  (evt_wave_aged),
-    .evt_wave_evict (evt_wave_evict),
-    .evt_wave_miss  (evt_wave_miss),
     .evt_chunk_wait (evt_chunk_wait)
   );
 
@@ -169,26 +169,26 @@ module rsd_bank #(
     .bank_in_ready (bank_in_ready)
   );
 
-  // Write queue
-  rsd_bank_write_queue u_write_queue (
-    .clk         (core_clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .push        (accept),
-    .push_macro  (write_macro),
-    .push_row    (write_row),
-    .push_data   (head_entry),
-    .pop         (write_grant),
-    .room        (write_room),
-    .entry_valid (write_valid),
-    .entry_macro (write_entry_macro),
-    .entry_row   (write_entry_row),
-    .head_data   (write_data)
-  );
+  // Write queues, one per macro, so that a write held by a read stops only its own macro
+  for (genvar macro = 0; macro < 4; macro++) begin : g_write
+    rsd_bank_write_queue u_write_queue (
+      .clk         (core_clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .push        (accept & (write_macro == 2'(macro))),
+      .push_row    (write_row),
+      .push_data   (entry_data),
+      .pop         (write_grant[macro]),
+      .room        (write_room[macro]),
+      .entry_valid (write_valid[macro]),
+      .entry_row   (write_entry_row[macro]),
+      .head_data   (write_data[macro])
+    );
+  end
 
-  // Launch queue, one place per bin
+  // Launch queue
   rsd_bank_launch_queue #(
-    .DEPTH (BINS)
+    .DEPTH (LAUNCH_DEPTH)
   ) u_launch_queue (
     .clk           (core_clk),
     .rst           (rst),
@@ -214,7 +214,6 @@ module rsd_bank #(
     .queue_record   (queue_record),
     .queue_pop      (queue_pop),
     .write_valid    (write_valid),
-    .write_macro    (write_entry_macro),
     .write_row      (write_entry_row),
     .write_grant    (write_grant),
     .ram_enable     (ram_enable),
@@ -240,7 +239,7 @@ module rsd_bank #(
     .enable       (ram_enable[0]),
     .write_enable (ram_write[0]),
     .address      (ram_address[0]),
-    .write_data   (write_data),
+    .write_data   (write_data[0]),
     .read_data    (ram_read_data[0])
   );
 
@@ -249,7 +248,7 @@ module rsd_bank #(
     .enable       (ram_enable[1]),
     .write_enable (ram_write[1]),
     .address      (ram_address[1]),
-    .write_data   (write_data),
+    .write_data   (write_data[1]),
     .read_data    (ram_read_data[1])
   );
 
@@ -258,7 +257,7 @@ module rsd_bank #(
     .enable       (ram_enable[2]),
     .write_enable (ram_write[2]),
     .address      (ram_address[2]),
-    .write_data   (write_data),
+    .write_data   (write_data[2]),
     .read_data    (ram_read_data[2])
   );
 
@@ -267,7 +266,7 @@ module rsd_bank #(
     .enable       (ram_enable[3]),
     .write_enable (ram_write[3]),
     .address      (ram_address[3]),
-    .write_data   (write_data),
+    .write_data   (write_data[3]),
     .read_data    (ram_read_data[3])
   );
 
@@ -308,5 +307,66 @@ module rsd_bank #(
 
   // Chains are stitched by the flow
   assign scan_out = 4'd0;
+
+  // Checks for simulation. The flag starts clear so that nothing is checked before the first
+  // reset, because the bank's state is arbitrary until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  function automatic int chunks_of_count(input logic [5:0] count);
+    return (int'(count) + 7) / 8;
+  endfunction
+
+  function automatic int free_chunks();
+    int total;
+    total = int'(u_chunks.staged_valid);
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      total += int'(u_chunks.free_map[chunk]);
+    end
+    return total;
+  endfunction
+
+  function automatic int binned_chunks();
+    int total;
+    total = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (u_bins.bin_valid[bin]) begin
+        total += u_bins.bin_full[bin] ? 4 : chunks_of_count({1'b0, u_bins.bin_count[bin]});
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int queued_chunks();
+    int total;
+    int offset;
+    total = u_launch_queue.stage_valid ? chunks_of_count(u_launch_queue.stage_record[21:16]) : 0;
+    for (int place = 0; place < LAUNCH_DEPTH; place++) begin
+      offset = (place + LAUNCH_DEPTH - int'(u_launch_queue.read_pointer)) % LAUNCH_DEPTH;
+      if (offset < int'(u_launch_queue.fill_count)) begin
+        total += chunks_of_count(u_launch_queue.queue_record[place][21:16]);
+      end
+    end
+    if (u_reader.wave_valid) begin
+      total += int'(u_reader.wave_chunk_total) - int'(u_reader.release_index);
+    end
+    return total;
+  endfunction
+
+  // Check chunk conservation and the input buffer's places
+  always_ff @(posedge core_clk) begin
+    if (checks_armed & ~rst) begin
+      chunks_conserved: assert (free_chunks() + binned_chunks() + queued_chunks() == 128);
+      free_count_exact: assert (free_chunks() == int'(u_chunks.free_count));
+      binned_count_exact: assert (binned_chunks() == int'(u_bins.binned_now));
+      input_within_credits: assert (int'(u_input.port_valid) + int'(u_input.head_valid) + int'(u_input.fill_count) <= INPUT_PLACES);
+      input_array_room: assert (~u_input.push | u_input.pop | (int'(u_input.fill_count) < INPUT_PLACES - 1));
+    end
+  end
 
 endmodule

@@ -1,7 +1,7 @@
 // Sort bank bin stage
 
 module rsd_bank_bins #(
-  parameter int BINS = 32,
+  parameter int BINS = 24,
   parameter int INDEX_WIDTH = $clog2(BINS)
 ) (
   input  logic         clk,
@@ -10,26 +10,24 @@ module rsd_bank_bins #(
   input  logic         age_enable,
   input  logic [14:0]  age_limit,
   input  logic [6:0]   watermark,
-  input  logic         head_valid,
-  input  logic [15:0]  head_program,
+  input  logic         entry_valid,
+  input  logic [15:0]  entry_program,
   input  logic         next_load,
+  input  logic         next_at_pins,
   input  logic [15:0]  next_program,
+  input  logic [15:0]  pin_program,
   output logic         accept,
   input  logic         staged_valid,
   input  logic [6:0]   staged_chunk,
   output logic         chunk_take,
   input  logic         bank_ready,
-  input  logic         write_room,
+  input  logic [3:0]   write_room,
   output logic [1:0]   write_macro,
   output logic [7:0]   write_row,
   input  logic         launch_room,
   input  logic         waves_waiting,
   output logic         launch_valid,
   output logic [66:0]  launch_record,
-  output logic         evt_wave_full,
-  output logic         evt_wave_aged,
-  output logic         evt_wave_evict,
-  output logic         evt_wave_miss,
   output logic         evt_chunk_wait
 );
 
@@ -71,21 +69,28 @@ module rsd_bank_bins #(
 
   // Bin stage terms
   logic [BINS-1:0]        match;
+  logic [BINS-1:0]        match_held;
   logic [BINS-1:0]        match_ahead;
   logic [BINS-1:0]        match_next;
   logic                   same_program;
+  logic                   from_pins;
+  logic [BINS-1:0]        pin_equal;
+  logic                   entry_equal;
+  logic [BINS-1:0]        allocated_last;
   logic [BINS-1:0]        at_boundary;
   logic [BINS-1:0]        at_last;
+  logic [BINS-1:0]        slot_room;
   logic [6:0]             current_chunk [BINS];
   logic                   hit;
   logic                   hit_boundary;
   logic                   hit_last;
+  logic                   hit_room;
   logic [INDEX_WIDTH-1:0] hit_index;
   logic                   hit_background;
   logic [4:0]             hit_slot;
   logic [6:0]             hit_chunk;
   logic                   needs_chunk;
-  logic                   entry_ready;
+  logic                   stage_ready;
   logic                   miss_ready;
   logic [BINS-1:0]        hit_update;
   logic [BINS-1:0]        allocate;
@@ -146,6 +151,7 @@ module rsd_bank_bins #(
   assign hit = |match;
   assign hit_boundary = |(match & at_boundary);
   assign hit_last = |(match & at_last);
+  assign hit_room = |(match & slot_room);
 
   // Choose the launch candidate a cycle ahead, so that its record is read with an early select:
   // a full bin first, then an aged bin, then the fullest bin when chunks run short, and
@@ -233,14 +239,15 @@ module rsd_bank_bins #(
   assign miss_waits = miss_evicts & ~((candidate_kind == KIND_OLDEST) & candidate_ready);
   assign target_onehot = free_valid ? free_onehot : candidate_onehot;
 
-  // Accept the head entry. The bin stage stops while the launch queue is full, which can
-  // happen only while the launch port is held, since queued waves hold chunks rather than bins.
+  // Accept the entry when the write queue of its macro has room. While the launch queue is
+  // full, the bin stage and every launch wait, so no wave is lost, and the reader frees a place
+  // with each wave it loads.
   assign needs_chunk = ~hit | hit_boundary;
-  assign entry_ready = head_valid & write_room & launch_room;
-  assign miss_ready = entry_ready & staged_valid & ~miss_waits;
-  assign accept = hit ? (entry_ready & (staged_valid | ~hit_boundary)) : miss_ready;
+  assign stage_ready = entry_valid & launch_room;
+  assign miss_ready = stage_ready & write_room[0] & staged_valid & ~miss_waits;
+  assign accept = hit ? (stage_ready & hit_room & (staged_valid | ~hit_boundary)) : miss_ready;
   assign chunk_take = accept & needs_chunk;
-  assign hit_update = match & {BINS{entry_ready}} & ({BINS{staged_valid}} | ~at_boundary);
+  assign hit_update = match & {BINS{stage_ready}} & slot_room & ({BINS{staged_valid}} | ~at_boundary);
   assign allocate = {BINS{miss_ready & ~hit}} & target_onehot;
 
   // Decide the launch of this cycle, one at most
@@ -278,29 +285,43 @@ module rsd_bank_bins #(
   assign write_macro = hit ? hit_slot[1:0] : 2'd0;
   assign write_row = {(needs_chunk ? staged_chunk : hit_chunk), (hit & hit_slot[2])};
 
-  // Compare the program of the next head entry with every bin a cycle ahead. Only the bins
-  // that this cycle allocates, launches or fills can change, and their terms enter last, so
-  // the registered match is exact for the head entry of the next cycle.
-  assign same_program = (next_program == head_program);
+  // Compare the program of the next entry with every bin a cycle ahead. Only the bins that
+  // this cycle allocates, launches or fills can change, and their terms enter last, so the
+  // held match is exact for the entry of the next cycle.
+  assign same_program = (next_program == entry_program);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      match <= '0;
+      match_held <= '0;
+      from_pins <= 1'b0;
+      allocated_last <= '0;
     end else begin
-      match <= match_next;
+      match_held <= match_next;
+      from_pins <= next_load & next_at_pins;
+      allocated_last <= allocate;
     end
   end
+
+  // An entry that is still at the input pins is held as a match and compared with the tags
+  // straight into registers, because the pins arrive late in the cycle. The bin stage then
+  // combines the two, taking the allocated bin's new tag from the entry it allocated for.
+  always_ff @(posedge clk) begin
+    entry_equal <= (pin_program == entry_program);
+  end
+
+  assign match = match_held & ({BINS{~from_pins}} | (allocated_last & {BINS{entry_equal}}) | (~allocated_last & pin_equal));
 
   // Update the bin records
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     logic [27:0] chunks_next;
     logic [4:0]  count_next;
 
-    assign match_ahead[bin] = bin_valid[bin] & ~bin_full[bin] & (bin_tag[bin] == next_program);
-    assign match_next[bin] = allocate[bin] ? (~next_load | same_program)
+    assign match_ahead[bin] = bin_valid[bin] & ~bin_full[bin] & (next_at_pins | (bin_tag[bin] == next_program));
+    assign match_next[bin] = allocate[bin] ? (~next_load | next_at_pins | same_program)
                            : ((next_load ? match_ahead[bin] : match[bin]) & ~launched[bin] & ~(hit_update[bin] & at_last[bin]));
     assign at_boundary[bin] = (bin_count[bin][2:0] == 3'd0);
     assign at_last[bin] = (bin_count[bin] == 5'd31);
+    assign slot_room[bin] = write_room[bin_count[bin][1:0]];
     assign current_chunk[bin] = 7'(bin_chunks[bin] >> (7 * bin_count[bin][4:3]));
     assign bin_settled[bin] = (bin_age[bin] > 15'(OLDEST_STAGES));
     assign count_keys[5*bin +: 5] = bin_count[bin];
@@ -321,9 +342,13 @@ module rsd_bank_bins #(
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (hit_update[bin] | allocate[bin]),
-      .d       ({head_program, count_next, chunks_next}),
+      .d       ({entry_program, count_next, chunks_next}),
       .q       ({bin_tag[bin], bin_count[bin], bin_chunks[bin]})
     );
+
+    always_ff @(posedge clk) begin
+      pin_equal[bin] <= (bin_tag[bin] == pin_program);
+    end
 
     // Count the age from one in the cycle after allocation, saturating
     always_ff @(posedge clk) begin
@@ -420,20 +445,12 @@ module rsd_bank_bins #(
     end
   end
 
-  // Register the events
+  // Register the chunk wait event
   always_ff @(posedge clk) begin
     if (rst) begin
-      evt_wave_full <= 1'b0;
-      evt_wave_aged <= 1'b0;
-      evt_wave_evict <= 1'b0;
-      evt_wave_miss <= 1'b0;
       evt_chunk_wait <= 1'b0;
     end else begin
-      evt_wave_full <= background_go & (candidate_kind == KIND_FULL);
-      evt_wave_aged <= background_go & (candidate_kind == KIND_AGED);
-      evt_wave_evict <= background_go & (candidate_kind == KIND_EVICT);
-      evt_wave_miss <= miss_launch;
-      evt_chunk_wait <= head_valid & needs_chunk & ~staged_valid;
+      evt_chunk_wait <= entry_valid & needs_chunk & ~staged_valid;
     end
   end
 

@@ -1,7 +1,7 @@
 // Sort bank launch queue
 
 module rsd_bank_launch_queue #(
-  parameter int DEPTH = 32,
+  parameter int DEPTH = 8,
   parameter int RECORD_WIDTH = 67
 ) (
   input  logic                    clk,

@@ -11,10 +11,9 @@ module rsd_bank_reader #(
   input  logic                       queue_valid,
   input  logic [66:0]                queue_record,
   output logic                       queue_pop,
-  input  logic [1:0]                 write_valid,
-  input  logic [1:0][1:0]            write_macro,
-  input  logic [1:0][7:0]            write_row,
-  output logic                       write_grant,
+  input  logic [3:0][1:0]            write_valid,
+  input  logic [3:0][1:0][7:0]       write_row,
+  output logic [3:0]                 write_grant,
   output logic [3:0]                 ram_enable,
   output logic [3:0]                 ram_write,
   output logic [3:0][7:0]            ram_address,
@@ -97,24 +96,23 @@ module rsd_bank_reader #(
   assign wave_chunk_total = wave_context[101:99];
   assign wave_beats = macro_beats[0];
 
-  // Arbitrate each macro between its read and the head write. The head beat's read always wins.
+  // Arbitrate each macro between its read and its head write. The head beat's read always wins.
   // The next two beats win only while the head wave streams, or once the head beat is in,
   // so that a new wave's reads mostly fill the macros that no write uses.
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
-    assign hazard[macro] = (write_valid[0] & (write_macro[0] == 2'(macro)) & (write_row[0] == read_row[macro]))
-                         | (write_valid[1] & (write_macro[1] == 2'(macro)) & (write_row[1] == read_row[macro]));
+    assign hazard[macro] = (write_valid[macro][0] & (write_row[macro][0] == read_row[macro]))
+                         | (write_valid[macro][1] & (write_row[macro][1] == read_row[macro]));
     assign permit[macro] = wave_valid & ~done[macro] & ~hazard[macro]
                          & (read_ahead[macro] < AHEAD_WIDTH'(OUT_BEATS));
     assign urgent[macro] = (read_ahead[macro] == '0)
                          | ((read_ahead[macro] <= AHEAD_WIDTH'(URGENT_BEATS)) & (head_leave | head_ready));
-    assign write_wants[macro] = write_valid[0] & (write_macro[0] == 2'(macro));
+    assign write_wants[macro] = write_valid[macro][0];
     assign grant[macro] = permit[macro] & (urgent[macro] | ~write_wants[macro]);
     assign ram_enable[macro] = grant[macro] | write_wants[macro];
     assign ram_write[macro] = ~grant[macro];
-    assign ram_address[macro] = grant[macro] ? read_row[macro] : write_row[0];
+    assign ram_address[macro] = grant[macro] ? read_row[macro] : write_row[macro][0];
+    assign write_grant[macro] = write_wants[macro] & ~grant[macro];
   end
-
-  assign write_grant = write_valid[0] & ~grant[write_macro[0]];
 
   // Return a chunk once every row of it that holds rays of the wave has been read
   always_comb begin
@@ -216,12 +214,15 @@ module rsd_bank_reader #(
   assign header_value = {wave_age, header_mask, read_beat[0][2:0], wave_number, bank_id, wave_reason, wave_count, wave_program};
 
   // Flag a write still queued for a chunk of this wave
-  logic [1:0][3:0] chunk_written;
+  logic [3:0][1:0][3:0] chunk_written;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_pending
-    for (genvar chunk = 0; chunk < 4; chunk++) begin : g_chunk
-      assign chunk_written[entry][chunk] = write_valid[entry] & (write_row[entry][7:1] == wave_chunks[chunk])
-                                         & (3'(chunk) >= release_index) & (3'(chunk) < wave_chunk_total);
+  for (genvar macro = 0; macro < 4; macro++) begin : g_pending
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      for (genvar chunk = 0; chunk < 4; chunk++) begin : g_chunk
+        assign chunk_written[macro][entry][chunk] = write_valid[macro][entry]
+                                                  & (write_row[macro][entry][7:1] == wave_chunks[chunk])
+                                                  & (3'(chunk) >= release_index) & (3'(chunk) < wave_chunk_total);
+      end
     end
   end
 

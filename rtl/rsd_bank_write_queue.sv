@@ -1,35 +1,33 @@
-// Sort bank write queue
+// Sort bank write queue of one macro
 
 module rsd_bank_write_queue (
   input  logic            clk,
   input  logic            rst,
   input  logic            scan_en,
   input  logic            push,
-  input  logic [1:0]      push_macro,
   input  logic [7:0]      push_row,
   input  logic [127:0]    push_data,
   input  logic            pop,
   output logic            room,
   output logic [1:0]      entry_valid,
-  output logic [1:0][1:0] entry_macro,
   output logic [1:0][7:0] entry_row,
   output logic [127:0]    head_data
 );
 
   // Two places used as a ring, so the late pop only moves a pointer and never the data
   logic [1:0]   place_valid;
-  logic [137:0] place_word [2];
+  logic [135:0] place_word [2];
   logic         read_pointer;
   logic         write_pointer;
 
   for (genvar place = 0; place < 2; place++) begin : g_place
     rsd_bank_gated_register #(
-      .WIDTH (138)
+      .WIDTH (136)
     ) u_word (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (push & (write_pointer == 1'(place))),
-      .d       ({push_macro, push_row, push_data}),
+      .d       ({push_row, push_data}),
       .q       (place_word[place])
     );
   end
@@ -56,14 +54,12 @@ module rsd_bank_write_queue (
     end
   end
 
-  // Take a new write only while one place is empty
+  // Take a new write only while one place is empty at the start of the cycle
   assign room = ~(&place_valid);
 
   // Present the head first
   assign entry_valid = read_pointer ? {place_valid[0], place_valid[1]} : place_valid;
-  assign entry_macro[0] = place_word[read_pointer][137:136];
   assign entry_row[0] = place_word[read_pointer][135:128];
-  assign entry_macro[1] = place_word[~read_pointer][137:136];
   assign entry_row[1] = place_word[~read_pointer][135:128];
   assign head_data = place_word[read_pointer][127:0];
 

@@ -636,7 +636,8 @@ module exuma_rsd_tb;
       if (wave_reason == REASON_FULL && wave_ray_count != 32) begin
         fail($sformatf("wave %0d of bank %0d has reason full with %0d rays", number, wave_bank, wave_ray_count));
       end
-      if (wave_reason == REASON_MISS && programs_seen[wave_bank].num() <= 32) begin
+      // A bank has at least 24 bins, so a miss eviction needs more programs than that
+      if (wave_reason == REASON_MISS && programs_seen[wave_bank].num() <= 24) begin
         fail($sformatf("wave %0d of bank %0d was evicted on a bin miss, but the bank has seen only %0d programs since reset",
                        number, wave_bank, programs_seen[wave_bank].num()));
       end
@@ -1676,6 +1677,7 @@ module exuma_rsd_tb;
       int     port;
       int     sizes[8];
       longint evicted_before;
+      longint missed_before;
       sizes = '{1, 2, 3, 4, 17, 18, 19, 20};
       load_table_file();
       reg_write(REG_AGE_LIMIT, 32'd48);
@@ -1741,6 +1743,7 @@ module exuma_rsd_tb;
       reg_write(REG_CTRL, 32'd0);
       reg_write(REG_WATERMARK, 32'd1);
       evicted_before = stat_reason[REASON_EVICT];
+      missed_before = stat_reason[REASON_MISS];
       port = 0;
       for (int n = 0; n < 32; n++) begin
         for (int b = 0; b < 4; b++) begin
@@ -1757,8 +1760,10 @@ module exuma_rsd_tb;
       end
       stop_hits(8000);
       wait_core(100);
-      if (stat_reason[REASON_EVICT] == evicted_before) begin
-        fail("no bin was evicted for chunks while the full banks held bank_in_ready low");
+      // With fewer bins than the 32 of the case, the bins cannot hold 127 chunks and misses evict
+      // instead, so either kind of eviction shows that the bank made room.
+      if (stat_reason[REASON_EVICT] == evicted_before && stat_reason[REASON_MISS] == missed_before) begin
+        fail("no bin was evicted while 32 programs filled each bank");
       end
       reg_write(REG_WATERMARK, 32'd8);
       drain();
