@@ -19,8 +19,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(NUM_CORES) \
   TOP_VIEWS=$(TOP_VIEWS) 'TOP_RTL_FILES=$(TOP_RTL_FILES)' 'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
-TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _fast.lib))
-TOP_FLOW_FILES = $(TOP_CONFIG) $(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.tcl) \
+TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _typ.lib _fast.lib))
+TOP_FLOW_FILES = $(TOP_CONFIG) $(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.tcl $(TOP_ROOT)/flow/exuma_rsd/*.awk) \
   $(TOP_ROOT)/flow/common/parasitics.tcl $(TOP_ROOT)/flow/common/repair_place.tcl
 
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(TOP_RTL_FILES) $(TOP_ROOT)/flow/constraints/exuma_rsd_flow.sdc \
@@ -30,11 +30,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES) \
   $(TOP_PARTITION_VIEWS)
 
-# Run a stage when the content of its inputs differs from the hash kept beside its result
-# (1 stage, 2 result, 3 inputs, 4 flow targets)
+# Run a stage when the content of its inputs, or the tools, differ from the hash kept beside its
+# result (1 stage, 2 result, 3 inputs, 4 flow targets)
 define top_stage
 	@mkdir -p $(dir $(2))
-	@hash=$$( { echo '$(4) $(TOP_DONT_USE)'; cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(3)); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { yosys -V; openroad -version; echo '$(4) $(TOP_DONT_USE)'; \
+	  cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(3)); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(2) ] && [ "$$(cat $(2).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "exuma_rsd $(1): inputs unchanged, result kept"; \
 	else \
@@ -56,7 +57,8 @@ floorplan-exuma_rsd: synth-exuma_rsd
 place-exuma_rsd: floorplan-exuma_rsd
 	$(call top_stage,place,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_INPUTS),do-place)
 
-# Partition views, from the placed databases until the routed ones exist (TOP_ABSTRACT_STAGE = 6_final)
+# Partition views (LEF, and Liberty at the slow, typical and fast corners), from the placed
+# databases until the routed ones exist (TOP_ABSTRACT_STAGE = 6_final)
 TOP_ABSTRACT_STAGE ?= 3_place
 TOP_ABSTRACT_SCRIPT = $(TOP_ROOT)/scripts/abstract.tcl
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -83,7 +85,7 @@ abstract-rsd_lookup: place-rsd_lookup
 abstract-rsd_bank abstract-rsd_lookup: abstract-%:
 	@mkdir -p $(TOP_VIEWS)/$*
 	@result=$(TOP_VIEWS)/$*/$*.lef; \
-	hash=$$( { echo '$(TOP_ABSTRACT_STAGE)'; \
+	hash=$$( { openroad -version; echo '$(TOP_ABSTRACT_STAGE) slow typ fast'; \
 	  sha256sum $(call top_partition_db,$*).odb $(call top_partition_db,$*).sdc $(TOP_ABSTRACT_SCRIPT) \
 	  $(wildcard $(call top_partition_db,$*).spef) | sed 's| /.*/| |'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $$result ] && [ "$$(cat $$result.sha256 2>/dev/null)" = "$$hash" ]; then \
@@ -91,6 +93,7 @@ abstract-rsd_bank abstract-rsd_lookup: abstract-%:
 	else \
 	  rm -f $$result.sha256; \
 	  $(call top_abstract_corner,$*,slow,SS,1) && \
+	  $(call top_abstract_corner,$*,typ,TT,0) && \
 	  $(call top_abstract_corner,$*,fast,FF,0) && \
 	  echo $$hash > $$result.sha256; \
 	fi; \

@@ -307,8 +307,12 @@ foreach inst [$block getInsts] {
   }
 }
 result supply_pins [expr {![llength $floating]}] "[llength $floating] unconnected supply pins [lrange $floating 0 3]"
+# A globally placed database has its cells off the rails, so only the grid and
+# the fixed cells are judged there
+set global_only [string match *_gp* [file tail $::env(ODB)]]
+set grid_options [expr {$global_only ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-  set whole [expr {![catch {check_power_grid -net $net} message]}]
+  set whole [expr {![catch {check_power_grid -net $net {*}$grid_options} message]}]
   result "grid_$net" $whole [expr {$whole ? "connected" : $message}]
   set pins_layer {}
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -329,7 +333,7 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
-if {[string match *_gp* [file tail $::env(ODB)]]} {
+if {$global_only} {
   result placement [expr {$unplaced == 0}] "$unplaced unplaced, legality left to detailed placement"
 } else {
   set legal [expr {![catch {check_placement} message]}]

@@ -60,21 +60,29 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 800 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan chains, 30% of the cycle outside. Chain 23 is on fabric_clk.
-set core_scan_inputs {}
-set core_scan_outputs {}
+# Scan chains, timed in the shift mode. Here scan_en is held at 0 and the chains carry nothing,
+# so their ports only get a bound like the resets. Chain 23 is on fabric_clk.
+set scan_inputs {}
+set scan_outputs {}
 for {set chain 0} {$chain < 23} {incr chain} {
-  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 353 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 353 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 600 [get_ports {scan_in[23]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$fabric -max 600 [get_ports {scan_out[23]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
+set_input_delay -clock core_clk 0 $scan_inputs
+set_output_delay -clock core_clk 0 $scan_outputs
+set_input_delay -clock fabric_clk 0 [get_ports {scan_in[23]}]
+set_output_delay -clock fabric_clk 0 [get_ports {scan_out[23]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Bound the scan inputs to one core cycle, without clock latency, since they carry nothing here
+set_max_delay 1176 -ignore_clock_latency -from $scan_inputs
+# Leave out their hold check, for the same reason
+set_false_path -hold -from $scan_inputs
+# Bound the scan outputs to one core cycle, without clock latency, since they carry nothing here
+set_max_delay 1176 -ignore_clock_latency -to $scan_outputs
+# Leave out their hold check, for the same reason
+set_false_path -hold -to $scan_outputs
 
 # Test controls, held by case analysis
 set test_controls [get_ports {scan_en test_mode}]

@@ -38,9 +38,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p)/$(p)_fast.lib) \
   $(foreach m,$(TOP_FAKERAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Floorplan: die from the partitions and the channels (derivation in floorplan.tcl)
-export DIE_AREA ?= 0 0 435.348 348.3
-export CORE_AREA ?= 0.54 0.54 434.808 347.76
+# Floorplan: die from the partitions' views and the channels (derivation in floorplan.tcl)
+TOP_DIE := $(shell awk -f $(TOP_FLOW)/die.awk $(TOP_VIEWS)/rsd_bank/rsd_bank.lef $(TOP_VIEWS)/rsd_lookup/rsd_lookup.lef 2>/dev/null)
+export DIE_AREA ?= 0 0 $(word 1,$(TOP_DIE)) $(word 2,$(TOP_DIE))
+export CORE_AREA ?= 0.54 0.54 $(word 3,$(TOP_DIE)) $(word 4,$(TOP_DIE))
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

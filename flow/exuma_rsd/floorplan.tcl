@@ -8,24 +8,26 @@
 # place_macro then moves each partition by up to one track (0.048 um) to put its pins on the
 # tracks, which must keep every channel within 12 um:
 #
-#   channel (X, V, LAUNCH)  = 221 sites of 0.054 um                       = 11.934 um
-#   channel (south, Hm)     = 44 rows of 0.27 um                          = 11.880 um
-#   die height              = south + 2 * bank height + Hm + margin
-#   LK column               = margin + 4 rows + row halo + LK height + margin, at most the die height
-#   die width               = 1.25 * die height, in whole sites
+#   channel (X, V, LAUNCH)  = 221 sites of 0.054 um                           = 11.934 um
+#   channel (south, Hm)     = 44 rows of 0.27 um                              = 11.880 um
+#   bank column             = south + 2 * bank height + Hm + margin
+#   LK column               = margin + 4 rows + row halo + LK height + margin
+#   die height              = the taller column, in whole rows
+#   die width               = 1.25 * die height, or the width that LK, two banks, three
+#                             channels and the hit strip need, in whole sites
+#   hit strip, at least     = margin + 2.16 um of rows + row halo         = 3.780 um
 #   hit strip               = die width - LK width - 2 * bank width - 3 * 11.934
 #
 # The core keeps a margin of two rows (0.54 um) inside the die, so that no rail or strap ends on
-# the die's edge beside a pin, and rows keep MACRO_ROWS_HALO_X and _Y from the partitions. With
-# the placed abstracts (bank 163.296 x 162.0 um, LK 68.688 x 345.6 um):
+# the die's edge beside a pin, and rows keep MACRO_ROWS_HALO_X and _Y from the partitions.
+# die.awk computes DIE_AREA and CORE_AREA from the views in the same way, and this script checks
+# the die against the abstracts. With the bank at 158.544 x 155.52 um and LK at 73.44 x 332.64 um:
 #
-#   die height  = 11.88 + 2 * 162.0 + 11.88 + 0.54                       = 348.300 um
-#   LK column   = 0.54 + 1.08 + 0.54 + 345.6 + 0.54                       = 348.300 um
-#   die width   = 1.25 * 348.3 = 435.375, 8,062 sites                     = 435.348 um
-#   hit strip   = 435.348 - 68.688 - 2 * 163.296 - 3 * 11.934            = 4.266 um
-#
-# DIE_AREA and CORE_AREA in config.mk hold the result, and this script checks it against the
-# abstracts.
+#   bank column = 11.88 + 2 * 155.52 + 11.88 + 0.54                    = 335.340 um
+#   LK column   = 0.54 + 1.08 + 0.54 + 332.64 + 0.54                   = 335.340 um
+#   die width   = 73.44 + 2 * 158.544 + 3 * 11.934 + 3.78, over 1.25 * 335.34 = 419.175
+#                                                                       = 430.110 um
+#   hit strip   = 430.110 - 73.44 - 2 * 158.544 - 3 * 11.934           = 3.780 um
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -33,7 +35,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set vertical_channel 11.934
 set horizontal_channel 11.88
-set hit_strip_min 2.0
+set hit_strip_min 3.78
 set margin 0.54
 set fill_rows 1.08
 set row_halo $::env(MACRO_ROWS_HALO_Y)
@@ -56,20 +58,24 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # Check the die against the partitions and channels
-set expected_height [expr {$horizontal_channel + 2 * $bank_height + $horizontal_channel + $margin}]
-if {abs($expected_height - $die_height) > 0.01} {
-  utl::error FLW 902 "Die height $die_height um differs from the partitions' $expected_height um."
+set bank_column [expr {$horizontal_channel + 2 * $bank_height + $horizontal_channel + $margin}]
+set lookup_column [expr {$margin + $fill_rows + $row_halo + $lookup_height + $margin}]
+if {$die_height < max($bank_column, $lookup_column) - 0.01} {
+  utl::error FLW 902 "Die height $die_height um is under the partitions' [expr {max($bank_column, $lookup_column)}] um."
+}
+if {$die_height > max($bank_column, $lookup_column) + 0.28} {
+  utl::error FLW 904 "Die height $die_height um leaves a channel over 12 um."
 }
 set hit_strip [expr {$die_width - $lookup_width - 2 * $bank_width - 3 * $vertical_channel}]
-if {$hit_strip < $hit_strip_min} {
+if {$hit_strip < $hit_strip_min - 0.001} {
   utl::error FLW 903 "Hit strip of $hit_strip um is under $hit_strip_min um."
 }
-set lookup_column [expr {$margin + $fill_rows + $row_halo + $lookup_height + $margin}]
-if {$lookup_column > $die_height + 0.01} {
-  utl::error FLW 904 "u_lookup ($lookup_height um) with its fill rows is taller than the die."
+set aspect [expr {$die_width / $die_height}]
+utl::info FLW 905 [format "Die %.3f x %.3f um (%.3f:1), hit strip %.3f um, channels %.3f and %.3f um." \
+  $die_width $die_height $aspect $hit_strip $vertical_channel $horizontal_channel]
+if {$aspect > 1.2501 || $aspect < 1.2499} {
+  utl::warn FLW 914 [format "The die is %.3f:1, not 1.25:1, because the partitions are too wide for it." $aspect]
 }
-utl::info FLW 905 [format "Die %.3f x %.3f um, hit strip %.3f um, channels %.3f and %.3f um." \
-  $die_width $die_height $hit_strip $vertical_channel $horizontal_channel]
 
 # Place the partitions, banks along the outer edges with mirrored copies in the north row
 set lookup_x $hit_strip

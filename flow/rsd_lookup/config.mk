@@ -16,13 +16,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# Synthesis gives 4,336 um2 of cells with 8,703 flops. Scan adds 0.073 um2 a
-# flop (634 um2), taps about 150 um2, the eight macros 5,618 um2: 10,738 um2,
-# so 23,862 um2 of core at 45%. The height is the die's less the margins, the
-# width follows, both whole multiples of 2.16 and 0.432 um. Core 67.608 x
-# 344.52 um, 23,293 um2, 46.1%.
-export DIE_AREA = 0 0 68.688 345.6
-export CORE_AREA = 0.54 0.54 68.148 345.06
+# Synthesis gives 4,336 um2 of cells (30,475 cells, 8,703 flops) and the eight
+# macros 5,618 um2. At floorplan the scan swap (0.073 um2 a flop), taps and tie
+# cells bring the total to 10,846 um2, so 45% needs 24,100 um2 of core. The
+# height is the die's less 2 um for the margins, the width follows, both whole
+# multiples of 2.16 and 0.432 um: die 73.44 x 332.64 um, core 72.36 x 331.56 um
+# = 23,992 um2, 45.2%.
+export DIE_AREA = 0 0 73.44 332.64
+export CORE_AREA = 0.54 0.54 72.9 332.1
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 
