@@ -9,7 +9,11 @@ Every finding was accepted and the plan was fixed. A second review of the fixed 
 more cases, which are in the second table.
 
 The last column says whether the test or run that covers a finding has passed. Testbench runs are
-named by their plusargs, and the model run is ``model/rsd_model.py`` on the sustained workload.
+named by their plusargs, and every one of them passes at this revision. The model run is
+``model/rsd_model.py`` on the sustained workload (run *Reference model throughput*). Placement
+figures come from the first placement of each level and are estimates. Clock trees, routing, GDS,
+the sign-off runs, the scan shift simulation, flat timing and IR drop have not been run yet, so the
+findings that need them are still open.
 
 First review
 ------------
@@ -32,38 +36,41 @@ First review
      - Lane buffers in the lookup whose slots leave in any order (now eight slots, DR-19). The
        top scheduler sees every slot's bank and grants, so a lane's flow control stays inside the
        lookup.
-     - ``+test=full_rate`` (each lane to its own bank at four hits a cycle, all lanes to one
-       bank), ``+test=workload``, model run
-     - not yet run
+     - ``+test=full_rate`` (each lane to its own bank at 4.000 hits a cycle, all lanes to one
+       bank), ``+test=workload`` (3.309 rays a cycle), model run (3.379)
+     - passed
    * - DR-2
      - serious
      - Crossbar entry storage of 16 x 2 x 144 bits, about 1,900 um2 of scan flops, filled 69% of
        the 12 um channel X before its multiplexers and wiring.
      - The entry storage moved into the lookup's lane buffers. The top keeps the scheduler, the
        4x4 multiplexer and the output registers, and the planned sizes were corrected.
-     - Top placement with partition abstracts (density in X), top global route (overflow), the
-       floorplan check script
-     - not yet run
+     - Top placement with partition abstracts (X at 25.3% utilization), top global route
+       estimate (4,782 overflows in X, 18,900 pushed over the partitions), the floorplan check
+       script
+     - open: X overflows
    * - DR-3
      - serious
      - Merging the banks at the east edge put two 577-bit buses on each of banks 2 and 3, that is
        577 to 1,154 vertical nets in the 12 um LAUNCH channel, which has 578 usable tracks.
      - A wired-OR launch chain through the banks (0 to 2 and 1 to 3 across V, 3 to 2 across Hm).
        Only bank 2's east edge feeds the launch FIFO.
-     - Top global route with bank abstracts (overflow in LAUNCH, V and Hm), flat timing of the
-       chain at SS
-     - not yet run
+     - Top global route estimate with bank abstracts (559 overflows in LAUNCH, 36 in Hm, none in
+       V, but X overflows), flat timing of the chain at SS (not run)
+     - open: X overflows
    * - DR-4
      - serious
      - A two-beat output buffer with writes always winning the macro. A bank written every cycle
        lost one or two cycles inside each full wave, and the port fell to 2.7 to 3.1 rays a
        cycle.
      - The read for the beat due next wins its macro, except against a write to the same row
-       (DR-15). The model sets the output buffer at two to four beats, so that no wave has an
-       idle cycle.
+       (DR-15), and so does a read for either of the next two beats while the head wave streams.
+       The output buffer holds four beats. The model shows no idle cycle inside a wave from two
+       beats, and fewer writes losing their macro with more (3.15 to 3.18 rays a cycle at two
+       beats, 3.36 to 3.39 at four).
      - ``+test=stream`` (one entry a cycle into a streaming bank, no idle cycle inside a wave),
        ``+test=workload``, model run
-     - not yet run
+     - passed
    * - DR-5
      - serious
      - A 20-ray aged wave leaves the second row of its third chunk unread. Returning a chunk only
@@ -72,7 +79,7 @@ First review
      - A chunk returns when the last of its rows that holds rays of the wave has been read.
      - ``+test=waves`` (200 aged waves of 1 to 4 and 17 to 20 rays in each bank, asserting in
        every cycle that free, binned and queued chunks add up to 128)
-     - not yet run
+     - passed
    * - DR-6
      - serious
      - The AHB bridge's toggle handshake across resets. A write answered ERROR during a core
@@ -81,10 +88,10 @@ First review
      - First, each side loaded the other side's synchronized toggle on reset, and the
        acknowledge carried an executed bit. That still failed (DR-16). Now either reset clears
        both halves, accesses are refused with ERROR while the core domain is in reset, and each
-       reset lasts at least 32 ns, which covers the round trip.
-     - ``+test=resets`` (each reset at its minimum length in every cycle of a read and a write,
-       from a random start, and an access in the first fabric cycle after)
-     - not yet run
+       reset lasts at least 33 ns, which covers the round trip.
+     - ``+test=resets`` and ``+test=reset_sweep`` (each reset at its minimum length in every cycle
+       of a read and a write, from a random start, and an access in the first fabric cycle after)
+     - passed
    * - DR-7
      - serious
      - With only buffers between the AHB pins and registers, ``ahb_hreadyout`` in a data phase
@@ -94,7 +101,7 @@ First review
        ``ahb_hresp`` registers, with about 1.16 ns inside the block.
      - ``+test=ahb`` (IDLE zero-wait OKAY, two-cycle ERROR, read after write,
        ``ahb_hreadyout`` high in reset)
-     - not yet run
+     - passed
    * - DR-8
      - major
      - ``launch_ready`` could fall with up to six beats in flight in registered stages that could
@@ -104,15 +111,15 @@ First review
        cycle.
      - ``+test=launch_stall`` (random ``launch_ready`` drops mid-wave, each ray launched exactly
        once, the beats of a wave contiguous)
-     - not yet run
+     - passed
    * - DR-9
      - major
      - ``BINS`` + 1 programs in one bank, no bin full and free chunks above the watermark. The
        miss waited for the age limit, and with aging off the block hung.
      - A miss that finds no free bin evicts the oldest bin at once as a partial wave.
-     - ``+test=waves`` (``BINS`` + 1 programs hashed to one bank, with a bound on forward
+     - ``+test=bins`` (33 programs of one bank in turn, aging off, with a bound on forward
        progress)
-     - not yet run
+     - passed
    * - DR-10
      - major
      - ``hit_ready``, with a synchronous reset, fell one cycle after ``core_rst`` rose, so a hit
@@ -121,7 +128,7 @@ First review
        last, and stay low until the local reset falls.
      - ``+test=resets`` (core reset in mid-traffic with ``hit_valid`` held high, accepted and
        launched hits matched, an access in the first cycle after the reset)
-     - not yet run
+     - passed
    * - DR-11
      - major
      - Port registers at a mean latency of 450 ps, against neighbours balanced to 600 ps.
@@ -131,7 +138,7 @@ First review
        with a padded trunk.
      - Flat timing with the neighbours as a clock at 600 ps latency (setup at SS, hold at FF),
        the clock latency script of each level, sign-off of each level
-     - not yet run
+     - not yet run, needs the clock trees
    * - DR-12
      - major
      - ``BINS`` chosen on synthesized cells. About five hold buffers per SRAM input (2,760 a
@@ -140,8 +147,10 @@ First review
      - SRAM clock pins about 60 ps early, so that macro hold needs no delay buffers. ``BINS`` is
        set from the growth that the first placement shows, and the expected placed count is
        stated.
-     - Placement of each level (placed against synthesized cells, hold buffers counted)
-     - not yet run
+     - Placement of each level (synthesized to placed: lookup 30,574 to 31,956, bank 32,345 to
+       33,347, top 14,662 to 19,709 with 2,899 tie cells). ``BINS`` is 24, and the corrected sizes
+       are stated in the design plan. Hold buffers are counted after the clock tree (not run).
+     - open: hold buffers
    * - DR-13
      - major
      - Shift-mode constants in the flow's SDC held the test enable of every ICG at 1, so OpenSTA
@@ -149,13 +158,13 @@ First review
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off SDCs set
        them.
      - Sign-off of each level (shift-mode hold at the fast corner), the scan shift simulation
-     - not yet run
+     - not yet run, needs the clock trees and sign-off
    * - DR-14
      - minor
      - The top's grid had straps only on M7 to M9, so its own cells in the channels had no rails.
      - Channel rows get M1 and M2 rails and M5 and M6 straps, tied to the M7 straps.
      - Sign-off of the top (grid and IR drop)
-     - not yet run
+     - not yet run, needs sign-off
 
 Found without a fault: the die and partition areas at 45%, the pin counts on every edge, the Hm
 feed of banks 2 and 3 (about 300 signals), the port budgets against register placement, SRAM path
@@ -163,15 +172,18 @@ timing with the derate, clock insertion adding up to at most 600 ps, and the IR 
 
 Not checked by the review, and covered instead by a later run:
 
-=============================================  ==============================================
-Item                                           Run
-=============================================  ==============================================
-logic depth of the bin loop at SS              first synthesis of ``rsd_bank``
-lookup conflict rate with in-order retries     model run
+=============================================  ================================================
+Item                                           Run and result
+=============================================  ================================================
+logic depth of the bin loop at SS              first placement of ``rsd_bank``: no bin-stage
+                                               endpoint fails (worst slack -12.2 ps, on the
+                                               launch chain feed-through only), estimate
+lookup conflict rate with in-order retries     model run: 0.139 rays a cycle
 IR drop with real bump sources                 chip integration, beyond the block's M9 pins
-SLVT share                                     threshold-voltage script after each placement
-cells moved by each ECO                        each ECO's run
-=============================================  ==============================================
+SLVT share                                     first placements: lookup 4.2%, bank 14.8%,
+                                               top 10.4%, estimates
+cells moved by each ECO                        each ECO's run, not yet run
+=============================================  ================================================
 
 Second review
 -------------
@@ -193,18 +205,19 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
      - A read could overtake the waiting write of the same ray. Bin P holds one ray, and the
        second ray's write waits behind the last beat of the previous wave. P ages out, and the
        read of its only beat wins the macro before the write, so the wave carries stale data.
-     - Accepted. A read never passes a pending write to the same macro and row, which goes
+     - Accepted. A read never passes a queued write to the same macro and row, which goes
        first.
-     - ``+test=stream`` and ``+test=waves`` (directed short waves)
-     - not yet run
+     - The reader's queued-write hazard check, and ``+test=stream`` and ``+test=waves``, which
+       check every ray's data. No top-level run forces the exact sequence of two conflicts.
+     - passed
    * - DR-16
      - serious
      - The toggle handshake did not settle after a fabric reset with repeated register
        accesses, because copying the toggles on reset let a pulse circulate between the halves.
      - Accepted. Toggles are never copied. Either reset, synchronized into the other domain,
        clears both halves, and an access while the core domain is in reset ends with ERROR.
-     - ``+test=resets``
-     - not yet run
+     - ``+test=resets``, ``+test=reset_sweep``
+     - passed
    * - DR-17
      - major
      - A bank could stop taking rays with nothing to launch. With 31 bins of 25 to 31 rays, one
@@ -212,21 +225,24 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
        evicted and no bin is full. The first ECO widens the case.
      - Accepted. The fullest bin is evicted whenever ``bank_in_ready`` is low for lack of chunks
        and no launched wave is waiting to be read, in both revisions at their thresholds.
-     - ``+test=waves``, and the same run on the ECO revision
-     - not yet run
+     - ``+test=waves``, whose full-bank phase passes with no hang. At 24 bins the bins cannot
+       hold 127 chunks, and the case resolves by miss evictions. The same run on the ECO
+       revision is not yet run.
+     - passed, ECO revision open
    * - DR-18
      - serious
      - A three-beat launch FIFO with a registered ``take`` carried at most three beats in four
        cycles.
      - Accepted. The FIFO holds four beats, ``take`` is registered inside the bank, and the bank
        drives its beat in the cycle after ``take``.
-     - ``+test=workload``, ``+test=stream``
-     - not yet run
+     - ``+test=workload``, ``+test=stream``, model run (three beats carry 0.75 beat a cycle, four
+       carry 1.0)
+     - passed
    * - DR-19
      - serious
      - Four slots per lane cost the crossbar far more than the 3% in the throughput budget,
        because a slot is busy for three cycles even when its bank is free.
      - Accepted. Eight slots per lane, with wider slot and grant ports and a larger lookup
-       partition. The model must confirm the 3%.
-     - Model run, ``+test=workload``
-     - not yet run
+       partition.
+     - Model run (2.39 rays a cycle with four slots, 3.38 with eight), ``+test=workload``
+     - passed

@@ -1,7 +1,8 @@
 Exuma-RSD integration notes
 ===========================
 
-Exuma-RSD is a hard block of 381 x 305 um in ASAP7, designed for 850 MHz at the SS corner. It takes
+Exuma-RSD is a hard block of 430.110 x 335.340 um in ASAP7 (from its first placement, an
+estimate), designed for 850 MHz at the SS corner. It takes
 ray hits from four traversal units on its west edge, sorts them by shader program and launches
 waves to the wave launcher on its east edge. The die carries sixteen instances, one per shader
 engine, all copies of the same layout. Each instance has its own pins, and nothing is shared
@@ -14,8 +15,9 @@ Hand-off
 --------
 
 The block is handed over in two revisions, the frozen netlist and the ECO revision, which adds the
-two ECOs described in *Exuma-RSD design plan*, section ECOs. ``make handoff`` writes the views of
-each revision to ``build/handoff/frozen/`` and ``build/handoff/eco/``.
+two ECOs described in *Exuma-RSD design plan*, section ECOs. Each revision's views go to
+``build/handoff/frozen/`` and ``build/handoff/eco/``. No view has been written yet, because no
+level has been routed, and the build target that writes them is still to come.
 
 ===================================  ===========================================================
 View                                 Files in each revision's folder
@@ -103,7 +105,9 @@ bits). Only 32-bit, word-aligned accesses are legal, and the others get the two-
 access while the core domain is in reset also gets ERROR and has no effect. A legal access waits
 five to seven ``fabric_clk`` cycles while it crosses to the core domain and back. The registers are
 listed in *Exuma-RSD interface*, section AHB-Lite registers, and the ECO revision adds
-``CNT_PARTIAL`` at offset 0x04C.
+``CNT_PARTIAL`` at offset 0x04C. ``ahb_hreadyout`` and ``ahb_hresp`` pass one gate after their
+registers, which holds them at ready and OKAY from the fall of ``fabric_rst_n``, so their
+clock-to-output includes that gate.
 
 Scan
 ----
@@ -115,14 +119,25 @@ Each instance has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Ch
 Status
 ------
 
-The design is not signed off yet. Until every level of both revisions passes sign-off, the views
-come from the best routed database, and each open item stands in ``signoff/pending`` with its
-figure. These are still open:
+The design is not signed off. Every level has been synthesized and placed at the real clock, and
+every testbench run passes on the RTL. These have not been run at any level yet: clock trees,
+routing, GDS, the sign-off runs, the scan shift simulation, flat timing, IR drop and the two ECOs.
+Until every level of both revisions passes sign-off, each open item stands in ``signoff/pending``
+with its figure. These are open:
 
-- ``BINS`` and the partition sizes are set at the first placement, so the cell counts and the
-  layout can change.
-- The sustained workload's throughput has not been measured on the reference model or in the
-  testbench.
+- The block places at about 185,000 cells against the requirement's 113,000, with ``BINS`` at 24,
+  the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
+  Levels, and every level stays within its sign-off limit.
+- The die is 1.283:1, not 1.25:1, because the placed partitions are too wide for a 1.25:1 die of
+  their height.
+- The top's global route estimate overflows in channel X. The lookup's crossbar ports and the
+  banks' input ports must move towards mid-height.
+- The sort bank's first placement missed setup by 12.2 ps on the launch chain feed-through, under
+  chain budgets that have since changed to 150 ps in and 726 ps out. The whole chain is judged
+  only by flat timing of the top.
 - The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate.
 - The IR drop rests on assumed macro powers of 4 and 7 mW.
 - ECO 1 awaits the approval of the wave-launcher team.
+
+The sustained workload gives 3.309 launched rays a cycle in the testbench (``+test=workload``)
+against the required 3.0.

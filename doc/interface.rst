@@ -19,17 +19,17 @@ Hit record
 
 A hit port carries one 160-bit record per transfer. Port ``n`` uses ``hit_data[160*n+159:160*n]``.
 
-============  =========  ===========================================================
-Bits          Field      Meaning
-============  =========  ===========================================================
-31:0          ray_id     ray identifier, returned unchanged in the ray entry
-63:32         hit_t      hit distance (IEEE single), returned unchanged
-87:64         prim_id    primitive index, returned unchanged
-119:88        geom_index geometry index within the instance
-143:120       inst_off   instance shader-table offset
-151:144       geom_mult  multiplier for the geometry contribution
-159:152       ray_contr  ray contribution to the shader-table index
-============  =========  ===========================================================
+============  ==========  ===========================================================
+Bits          Field       Meaning
+============  ==========  ===========================================================
+31:0          ray_id      ray identifier, returned unchanged in the ray entry
+63:32         hit_t       hit distance (IEEE single), returned unchanged
+87:64         prim_id     primitive index, returned unchanged
+119:88        geom_index  geometry index within the instance
+143:120       inst_off    instance shader-table offset
+151:144       geom_mult   multiplier for the geometry contribution
+159:152       ray_contr   ray contribution to the shader-table index
+============  ==========  ===========================================================
 
 The shader-table index of a hit is computed without truncation:
 
@@ -199,7 +199,8 @@ Offset   Name             Type  Reset       Description
 0x000    CTRL             RW    0x00000001  bit 0 age_enable: bins launch when their age reaches AGE_LIMIT
 0x004    TABLE_BASE       RW    0x00000000  base added to every shader-table index
 0x008    AGE_LIMIT        RW    0x00000400  bits 14:0, age in cycles at which a bin launches
-0x00C    WATERMARK        RW    0x00000008  bits 6:0, free chunks below which the fullest bin is evicted
+0x00C    WATERMARK        RW    0x00000008  bits 6:0, the fullest bin is evicted when free chunks plus the
+                                            chunks held by launched waves fall below this value
 0x010    STATUS           W1C   0x00000000  bit 0 range_error, set by an out-of-range index
 0x020    CNT_HITS         RW    0           hits accepted on all ports
 0x024    CNT_RAYS         RW    0           rays launched (entries of beats taken at the launch port)
@@ -234,32 +235,32 @@ unregistered input to clear its port handshake registers one cycle early.
 Lookup partition (``rsd_lookup``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================  ===  =====  ================================================================
-Port                    Dir  Width  Description
-======================  ===  =====  ================================================================
+======================  ===  ======  ================================================================
+Port                    Dir  Width   Description
+======================  ===  ======  ================================================================
 core_clk                in   1
-core_rst                in   1      reset, active high, synchronous
-hit_valid, hit_data     in   4, 640 as at the top
-hit_ready               out  4      as at the top
-fill_valid, fill_addr,  in   1, 8,  as at the top
+core_rst                in   1       reset, active high, synchronous
+hit_valid, hit_data     in   4, 640  as at the top
+hit_ready               out  4       as at the top
+fill_valid, fill_addr,  in   1, 8,   as at the top
 fill_data                    256
-fill_ready              out  1      as at the top
-slot_valid              out  32     lane buffer slot holds an entry, bit ``8*lane+slot``
-slot_bank               out  64     bank of each slot's entry, bits ``2*(8*lane+slot)+1:2*(8*lane+slot)``
-grant_valid             in   4      the top grants one slot of the lane
-grant_slot              in   12     granted slot, bits ``3*lane+2:3*lane``
-lane_valid              out  4      output register of the lane holds the granted entry
-lane_program            out  64     program of the lane's output entry, 16 bits a lane
-lane_entry              out  512    ray entry of the lane's output, 128 bits a lane
-cfg_table_base          in   32     TABLE_BASE
-evt_hit                 out  4      a hit was accepted on the lane
-evt_range               out  4      a lane's index was out of range
-evt_conflict            out  4      a lane lost a table group arbitration
-evt_fill                out  1      a fill beat was accepted
+fill_ready              out  1       as at the top
+slot_valid              out  32      lane buffer slot holds an entry, bit ``8*lane+slot``
+slot_bank               out  64      bank of each slot's entry, bits ``2*(8*lane+slot)+1:2*(8*lane+slot)``
+grant_valid             in   4       the top grants one slot of the lane
+grant_slot              in   12      granted slot, bits ``3*lane+2:3*lane``
+lane_valid              out  4       output register of the lane holds the granted entry
+lane_program            out  64      program of the lane's output entry, 16 bits a lane
+lane_entry              out  512     ray entry of the lane's output, 128 bits a lane
+cfg_table_base          in   32      TABLE_BASE
+evt_hit                 out  4       a hit was accepted on the lane
+evt_range               out  4       a lane's index was out of range
+evt_conflict            out  4       a lane lost a table group arbitration
+evt_fill                out  1       a fill beat was accepted
 scan_en, test_mode      in   1, 1
 scan_in                 in   4
 scan_out                out  4
-======================  ===  =====  ================================================================
+======================  ===  ======  ================================================================
 
 Each lane has an eight-slot buffer whose slots can leave in any order. A slot's ``slot_valid`` bit
 is the slot's own valid register. When ``grant_valid[lane]`` is high in a cycle, the lane loads the
@@ -342,9 +343,10 @@ several lanes hold slots for one bank          one slot a cycle goes to the bank
 one lane holds slots for several banks         at most one slot a cycle leaves the lane
 a launch and an allocation on one bin          the launched bin is free for allocation in the same
                                                cycle (this revision)
-bank read and write on one macro               the read of the beat due next wins, other reads yield,
-                                               and a read never passes a pending write to the same
-                                               macro row
+bank read and write on one macro               a read for the head beat of the output buffer, or for
+                                               either of the next two beats while the head wave
+                                               streams, wins, and other reads yield. A read never
+                                               passes a queued write to the same macro and row
 several banks request a launch                 the arbiter grants one whole wave at a time, banks in
                                                round-robin order
 AHB access during a core reset                 ERROR, no effect

@@ -13,55 +13,79 @@ of them, one per shader engine.
 This document is the specification of the design, with its floorplan and clocking. What you see at
 the ports, the registers and the partition boundaries is given in *Exuma-RSD interface* and is not
 repeated here. Figures marked *estimate* rest on the fakeram macros, which have a typical timing
-view only, or on cell counts that the first synthesis will replace.
+view only, or on placement with estimated wires and ideal clocks. Every figure names the run that
+made it.
 
 Levels
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 16 14 14 26
+   :widths: 16 12 16 12 12 12 20
 
    * - Level
      - Module
      - Instances
-     - Own cells, first estimate
-     - Own cells, planned
+     - First estimate
+     - Synthesized
+     - Placed
      - Macros
    * - top
      - ``exuma_rsd``
      - 1
      - 11,000
-     - 9,000
+     - 14,662
+     - 19,709
      - none of its own
    * - lookup partition
      - ``rsd_lookup``
      - ``u_lookup``
      - 22,000
-     - 30,000
+     - 30,574
+     - 31,956
      - 8 x ``fakeram_256x64``
    * - sort bank partition
      - ``rsd_bank``
      - ``u_bank0`` to ``u_bank3``
      - 20,000
-     - 21,000 at ``BINS`` = 32
+     - 32,345
+     - 33,347
      - 4 x ``fakeram_256x128`` each
 
-``rsd_lookup`` and ``rsd_bank`` are hardened once each, and the bank's layout is placed four times.
-The lookup is larger than its first estimate because it holds the crossbar's entry storage as lane
-buffers: 32 slots of 147 bits (4,704 flops) with their read multiplexers, about 8,000 cells. The top
-keeps the scheduler, the 4x4 multiplexer, the four-beat launch FIFO and the register block.
+Cell counts leave out macros, taps and end caps. The synthesized and placed figures come from the
+first placement of each level (runs *Lookup partition, first placement*, *Sort bank partition,
+first placement* and *Top level, first placement*). They rest on estimated wires and ideal clocks,
+so they are estimates, and the clock tree and hold repair will add to them.
 
-``BINS``, the number of bins in a bank, sets the size of the design. It is 32 in this plan and may
-lie between 24 and 48. The requirement counts placed cells, so ``BINS`` is chosen after the first
-placement of each level, from the growth between synthesized and placed cells that the placement
-shows, to bring the placed total nearest to 113,000. A bin costs about 250 cells (a 66-bit record,
-its tag compare and its share of the fullest-bin and oldest-bin selection), so one step of ``BINS``
-moves the block by about 1,000 cells. At the planned counts (123,000 synthesized at 32 bins) and a
-growth of about 10%, the placed total is about 135,000 at 32 bins and about 126,000 at 24. Unless
-the first synthesis comes out smaller, you should expect ``BINS`` = 24, and this section will then
-state the corrected sizes. No logic is added or removed to reach a count. All figures in this
-section are estimates.
+``rsd_lookup`` and ``rsd_bank`` are hardened once each, and the bank's layout is placed four times.
+The lookup holds the crossbar's entry storage as lane buffers (32 slots of 146 data bits with their
+read multiplexers). The top keeps the scheduler, the 4x4 multiplexer, the four-beat launch FIFO and
+the register block.
+
+``BINS``, the number of bins in a bank, may lie between 24 and 48, and it is 24, the lowest value
+allowed. At that value the bank synthesizes to 32,345 cells, 7,677 of them flops, with a launch
+queue of eight waves. At 32 bins with a launch queue of ``BINS`` waves it came to about 39,000
+cells. The block places at about 185,000 cells (31,956 + 4 x 33,347 + 19,709), against the
+requirement's estimate of about 113,000. One bin costs about 250 cells, so no value of ``BINS`` in
+range comes near 113,000, and the planned sizes are corrected instead:
+
+==========  ================  ====================  =========================
+Level       Requirement       Planned, as built     Sign-off limit
+==========  ================  ====================  =========================
+top         11,000            about 20,000          22,000
+lookup      22,000            about 32,000          44,000
+bank        20,000 (x 4)      about 33,500 (x 4)    40,000
+block       113,000           about 185,000
+==========  ================  ====================  =========================
+
+The excess has two causes. The units are register-heavy (8,703 flops in the lookup, most of them in
+the lane buffer slots, 7,677 in a bank, in its output and input buffers, write queues, bin records
+and launch queue, and 3,713 in the top, most of them in the launch FIFO). The ASAP7 cells are
+small, so the wide multiplexers and selects around those registers map to many cells. The top's
+placed count also holds 2,899 tie cells for the chain inputs that no bank drives.
+Nothing was padded or cut to reach a count. The sign-off limits give planned sizes of 44,000 for
+the lookup, 40,000 for a bank and 22,000 for the top, twice the requirement's estimates, and every
+level stays within them.
 
 Clocks and modes
 ----------------
@@ -98,9 +122,9 @@ What each reset does at the ports is given in *Exuma-RSD interface*, section Res
 Core reset pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-The synchronized core reset runs through a pipeline of registers, so that it can reach five
-partitions and the top's own logic across the die in whole cycles. Edges are counted from
-``core_rst_n`` falling, edge 1 being the first rising edge of ``core_clk`` after it.
+The synchronized core reset runs through a register stage, so that it can reach five partitions
+and the top's own logic across the die in whole cycles. Edges are counted from ``core_rst_n``
+falling, edge 1 being the first rising edge of ``core_clk`` after it.
 
 .. list-table::
    :header-rows: 1
@@ -112,27 +136,22 @@ partitions and the top's own logic across the die in whole cycles. Edges are cou
    * - synchronizer output
      - south channel
      - at once
-   * - reset stage 1
+   * - ``core_rst``, to every partition and to the top
      - south channel
      - edge 1
-   * - reset stage 2
-     - south channel
-     - edge 2
-   * - ``core_rst``, one for each partition and one for the top
-     - beside each partition's reset pin
-     - edge 3
    * - local reset, in each partition and in the top
      - inside each level
-     - edge 4
+     - edge 2
 
 Every level registers ``core_rst`` once more as its local reset, so all levels leave reset in the
 same cycle. The port handshake registers (``hit_ready``, ``fill_ready``, ``launch_valid``) are
-cleared by ``core_rst`` itself. They fall at edge 4 and stay low until the local reset has fallen,
-so no port is open in a cycle in which the logic behind it is reset. A hit taken at edge 4 is
+cleared by ``core_rst`` itself. They fall at edge 2 and stay low until the local reset has fallen,
+so no port is open in a cycle in which the logic behind it is reset. A hit taken at edge 1 is
 dropped with the rest of the block's contents.
 
-On release the synchronizer output rises at the second or third edge after the pin rises, and the
-local reset falls four edges later. The ports open at the first edge after that. The pipeline
+On release the synchronizer output rises at the second or third edge after the pin rises,
+``core_rst`` falls one edge later and the local reset one edge after that. The ports open at the
+next edge, within the eight edges that *Exuma-RSD interface*, section Reset, allows. The pipeline
 delays both edges of the reset alike, so its depth adds latency and never shortens the reset.
 
 A clock gate whose group holds registers with a reset value (the configuration registers, for
@@ -143,8 +162,8 @@ Register bridge under reset
 
 Toggles are never copied across on reset. Each half of the bridge is cleared by its own domain's
 reset and by the other domain's reset, which reaches it through a two-stage synchronizer
-(``rsd_sync``). The core half takes the fabric's synchronizer output, and the fabric half takes the
-top's local core reset. Clearing sets the half's toggle to zero and drops any access that it holds.
+(``rsd_sync``). The core half takes the fabric's synchronizer output, and the fabric half takes
+``core_rst``, so that it sees a core reset end about when the ports open. Clearing sets the half's toggle to zero and drops any access that it holds.
 The synchronizers that carry the toggles have no reset. They settle because the toggle at their
 input is held at zero for longer than three cycles of the receiving clock before the receiving half
 leaves reset.
@@ -158,8 +177,8 @@ reset alone, a write that had been performed in the core domain stays performed 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 32 ns, which is 16 ``fabric_clk`` cycles, or 28
-``core_clk`` cycles rounded up. The length has to cover everything that the reset clears.
+Each reset must be held low for at least 33 ns, which covers 28 ``core_clk`` cycles (32.9 ns)
+and 16.5 ``fabric_clk`` cycles. The length has to cover everything that the reset clears.
 
 - Every register with a reset needs one edge of its local reset. The core reset pipeline and the
   synchronizers hold the local resets for longer than the pin is low, so any length gives this.
@@ -177,9 +196,9 @@ receiving clock (two edges, and one more when the first stage resolves to the ol
 
    * - Step
      - Worst case
-   * - **Core reset alone**, from the core half's local reset rising
+   * - **Core reset alone**, from ``core_rst`` rising
      -
-   * - local core reset through the fabric half's synchronizer
+   * - ``core_rst`` through the fabric half's synchronizer
      - 3 fabric_clk cycles, 6.0 ns
    * - fabric half clears its request toggle
      - 1 fabric_clk cycle, 2.0 ns
@@ -187,8 +206,8 @@ receiving clock (two edges, and one more when the first stage resolves to the ol
      - 3 core_clk cycles, 3.5 ns
    * - needed
      - 11.5 ns
-   * - core half held in reset by a 32 ns pulse
-     - at least 29 core_clk cycles, 34.1 ns
+   * - core half held in reset by a 33 ns pulse
+     - at least 33 ns
    * - **Fabric reset alone**, from ``fabric_rst_n`` falling
      -
    * - synchronized fabric reset through the core half's synchronizer
@@ -199,10 +218,10 @@ receiving clock (two edges, and one more when the first stage resolves to the ol
      - 3 fabric_clk cycles, 6.0 ns
    * - needed
      - 10.7 ns
-   * - fabric half held in reset by a 32 ns pulse
-     - at least 34 ns after the pin falls
+   * - fabric half held in reset by a 33 ns pulse
+     - at least 33 ns after the pin falls
 
-Both cases need less than 12 ns, so 32 ns leaves about 20 ns. When both resets overlap, each half is
+Both cases need less than 12 ns, so 33 ns leaves about 21 ns. When both resets overlap, each half is
 held by its own reset or by the other's copy, whichever ends later. The round trip of the reset that
 ends last then runs as in the table, from whatever state the other reset left.
 Because both halves are clear by the time either leaves reset, the fabric half refuses accesses only
@@ -257,33 +276,42 @@ valid bit. A new entry goes into the lowest free slot, and slots leave in any or
 for at least three cycles even when its bank is free at once. It is written, granted by the top and
 cleared, and it can take a new entry only in the cycle after it is cleared. With four slots, a lane
 at one entry a cycle had a single slot of choice between banks, and the crossbar lost far more than
-the 3% in the throughput budget. Eight slots leave five for entries whose bank is busy. The slot
+the 3% in the throughput budget (2.39 rays a cycle in the reference model, against 3.38 with
+eight). Eight slots leave five for entries whose bank is busy. The slot
 registers, 146 data bits each, are clocked through one clock gate a slot.
 
 Crossbar
 ~~~~~~~~
 
-The scheduler in channel X sees ``slot_valid`` and ``slot_bank`` of all 32 slots. Each cycle it
-grants at most one slot of each lane and one slot to each bank, and only to banks that have credit
-and whose ``bank_in_ready`` is high. Lanes that hold slots for one bank take turns in round-robin
-order, and within a lane the oldest slot for that bank goes first. The scheduler learns the age
-order of a lane's slots from the cycle in which each ``slot_valid`` bit rises, at most one a cycle.
-``grant_valid`` and ``grant_slot`` are registered. A granted slot stays masked until
+The scheduler in channel X sees ``slot_valid`` and ``slot_bank`` of all 32 slots as the lookup
+drives them, with no capture register at the top. Each cycle it grants at most one slot of each
+lane and one slot to each bank, and only to banks that have credit and whose ``bank_in_ready`` is
+high.
+
+The match is a wavefront arbiter over the 4x4 lane-by-bank request matrix. The cells of one
+diagonal share no lane and no bank, so each diagonal grants all its open requests at once, and
+four diagonals give a maximal match in one cycle. The first diagonal moves on every cycle and the
+direction turns every four cycles, so any two lanes that want one bank win it equally often over
+eight cycles. Within a lane the oldest slot for the granted bank goes first. The scheduler learns
+the age order of a lane's slots from the cycle in which each ``slot_valid`` bit rises, at most one
+a cycle. ``grant_valid`` and ``grant_slot`` are registered, and a granted slot stays masked until
 ``slot_valid`` shows it empty.
 
-The lookup loads the granted entry into its output register. The top passes ``lane_program`` and
-``lane_entry`` through a registered 4x4 multiplexer, selected by the grant delayed to match, onto
-``bank_in_*`` of each bank. The crossbar holds no entries, so a blocked bank never stops a lane
-that has entries for other banks.
+The lookup loads the granted entry into its output register and returns the slot's reservation at
+the grant edge. The top passes ``lane_program`` and ``lane_entry`` through a registered 4x4
+multiplexer, selected by the grant delayed to match, onto ``bank_in_*`` of each bank. The crossbar
+holds no entries, so a blocked bank never stops a lane that has entries for other banks.
 
 Bank input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has an input buffer of eight places. The top holds eight credits for each bank after
-reset, spends one with each grant, and gets one back for each cycle in which ``bank_in_credit`` is
-high. A credit comes back six cycles after the grant that spent it (lookup output, crossbar output,
-bank input, bin stage, credit register, credit count), so six credits carry one entry a cycle, and
-the other two cover entries that wait for a chunk.
+Each bank has an input buffer of eight places (``INPUT_PLACES``), and the top holds eight credits
+for each bank after reset. It spends one with each grant and gets one back for each cycle in which
+``bank_in_credit`` is high. When the input buffer is empty, the bin stage takes the entry straight
+from the boundary register, so the entry skips the buffer. The credit loop is then seven cycles
+(grant decision, grant register, lookup output register, crossbar output register, bank input
+register with the bin stage, ``bank_in_credit`` register, and the count at the top). Seven credits
+carry one entry a cycle, and the eighth covers an entry that waits for a chunk or a write queue.
 
 ``bank_in_ready`` is a register that is low when one free chunk or fewer is left, and the top then
 grants the bank nothing. Up to three entries granted before the top saw it fall still arrive. An
@@ -302,8 +330,7 @@ chunk numbers.
 The entry at position ``p`` of a bin goes into the bin's chunk number ``p/8``. If that chunk is
 ``c`` in the pool, the entry lies at row ``2c + (p mod 8)/4`` of macro ``p mod 4``. The four
 entries of one beat thus lie in one row across the four macros, and a beat is read in one cycle.
-Writes reach the macros in order. A write that loses its macro to a read waits, and the entries
-behind it wait in the input buffer.
+Writes reach each macro in order through its write queue (see Reader and macro port rule).
 
 Chunk pool
 ~~~~~~~~~~
@@ -324,56 +351,71 @@ Reason  Name                    Condition
 ======  ======================  =================================================================
 0       full                    its 32nd entry is placed
 1       aged                    ``CTRL.age_enable`` is set and its age reaches ``AGE_LIMIT``
-2       evicted for chunks      the fullest bin, when free chunks fall below ``WATERMARK``, or
-                                whenever ``bank_in_ready`` is low and no launched wave is waiting
-                                to be read
+2       evicted for chunks      the fullest bin, when free chunks plus the chunks held by launched
+                                waves fall below ``WATERMARK``, or when ``bank_in_ready`` is low
+                                and no wave is staged, queued or being read
 3       evicted on a miss       the oldest bin, at once, when a miss finds no free bin
 ======  ======================  =================================================================
 
-At most one bin launches in a cycle. A launch caused by the entry in the bin stage (full or miss)
-goes first, then an eviction for chunks, then an aged bin, the oldest first. Among equally full bins
-the lowest-numbered goes. A launched bin is free for allocation in the same cycle, so a miss that
-evicts the oldest bin allocates it at once.
+At most one bin launches in a cycle. A full bin goes first, then an aged bin (the lowest-numbered
+of those due), then the fullest bin for chunks. A miss that finds no free bin takes the bin that
+launches in the same cycle, and only when none launches does it evict the oldest bin. Among
+equally full bins the lowest-numbered goes.
+
+The watermark counts the chunks held by launched waves as well as the free ones. Counting free
+chunks alone, an eviction in every cycle below the watermark would empty every bin before the
+first evicted wave is read and returns its chunks.
 
 The eviction on ``bank_in_ready`` low closes a hang that the watermark alone leaves open. With
-``WATERMARK`` at 1, 31 bins of 25 to 31 rays and one of 20 hold 127 chunks, so the one free chunk
-holds ``bank_in_ready`` low. No bin is full and free chunks are not below the watermark, so
-without this rule nothing launches and no entry arrives. The rule holds in both revisions, each at
-its own threshold, since ``bank_in_ready`` falls at one free chunk in this revision and at two in
-the ECO revision. It waits while a launched wave is queued, because reading that wave returns its
-chunks.
+``WATERMARK`` at 1 and 32 bins, 31 bins of 25 to 31 rays and one of 20 hold 127 chunks, so the one
+free chunk holds ``bank_in_ready`` low. No bin is full and the watermark is not reached, so without
+this rule nothing launches and no entry arrives. At 24 bins the bins hold at most 96 of the 128
+chunks, so the rule can fire only while launched waves wait in the launch queue. It stays for the
+ECO revision, where ``bank_in_ready`` falls at two free chunks, and for larger values of ``BINS``.
 
 Launch queue
 ~~~~~~~~~~~~
 
 A launched bin enters the bank's launch queue as a descriptor (program, ray count, reason, wave
 number, age and chunk numbers), and its record is free at once. Wave numbers count launches of the
-bank from 0 after reset. Waves leave in queue order. While the queue is full no bin launches. The
-reference model sets its depth, and eight descriptors are planned.
+bank from 0 after reset. Waves leave in queue order.
+
+The queue holds eight waves (``LAUNCH_DEPTH``). While it is full, the bin stage and every launch
+decision wait, and nothing is dropped. The reference model shows at most five waves queued in a
+bank on the sustained workload, and gives the same figure with eight places as with 32 when
+``launch_ready`` is random (runs *Reference model throughput*).
 
 Reader and macro port rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader reads the head wave's beats in order into the output buffer, one row across the four
-macros for each beat. Each macro has one port, and in each cycle it serves, in this order:
+macros for each beat. Writes from the bin stage wait in a two-place write queue for each macro, and
+the bin stage takes an entry only when the queue of its macro has room. Each macro has one port,
+and in each cycle it serves, in this order:
 
-#. a pending write to the same macro and row as the read of the beat due next, which goes first
-#. the read of the beat due next, while the write waits
-#. a write, while any other read waits
+#. a queued write to the same macro and row as the read of the beat due next, which goes first
+#. a read for the head beat of the output buffer, or for either of the next two beats while the
+   head wave streams, while the write waits
+#. a queued write, while any other read waits
 
-The first rule keeps stale data out of a wave. The bin stage counts a ray before its write lands,
-so without the rule a bin could launch with a ray whose write is still waiting behind the last beat
-of the previous wave, and its read could reach the row first.
+A read lands in the output buffer two cycles after it wins, so a read for one of the two beats
+behind the head must also win, or the beat is late. The first rule keeps stale data out of a wave.
+The bin stage counts a ray before its write lands, so without the rule a bin could launch with a
+ray whose write is still queued, and its read could reach the row first.
 
 Output buffer and wave request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output buffer holds two to four beats. Its depth is the least at which the reference model shows
-no idle cycle inside a wave at the workload's write rate. The bank builds each beat's header from the
-descriptor, its ``bank_id`` and the beat number, and drives entries beyond the ray count as zero.
+The output buffer holds four beats (``OUT_BEATS``). The reference model shows that no wave has an
+idle cycle at any depth from two beats, and that the depth sets how often writes lose their macro:
+two beats put the sustained figure under 3.3 rays a cycle (runs *Reference model throughput*).
+The bank builds each beat's header from the descriptor, its ``bank_id`` and the beat number, and
+drives entries beyond the ray count as zero.
 
-``wave_request`` is high when the head wave can leave at one beat a cycle from its first ``take``.
-``wave_ready_count`` then gives the wave's beats, ``ceil(c/4)`` for ``c`` rays.
+``wave_request`` rises when the first three beats of the head wave are in the output buffer (or
+all of them, for a shorter wave) and none of its writes is queued. ``wave_ready_count`` then gives
+the wave's beats, ``ceil(c/4)`` for ``c`` rays. The bank lowers ``wave_request`` from the cycle
+after the first registered ``take`` until its next wave is ready.
 
 Launch chain and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,24 +505,28 @@ Cycle budget
 ------------
 
 A hit must reach its bin stage within 12 cycles of acceptance when nothing contends for it. The
-plan takes 11.
+design takes 11, counted from the edge that accepts the hit to the end of the bin-stage cycle.
 
-=====  ====================================  ============
-Cycle  Stage                                 Level
-=====  ====================================  ============
-0      hit register                          lookup
-1      multiply                              lookup
-2      add and range check                   lookup
-3      table group arbitration               lookup
-4      SRAM read                             lookup
-5      record multiplexer, entry and bank    lookup
-6      lane buffer write                     lookup
-7      crossbar grant register               top
-8      lookup output register                lookup
-9      crossbar output register              top
-10     bank input register                   bank
-11     bin stage                             bank
-=====  ====================================  ============
+=====  =====================================================  ============
+Cycle  Stage                                                  Level
+=====  =====================================================  ============
+0      hit register                                           lookup
+1      multiply                                               lookup
+2      add and range check                                    lookup
+3      table group arbitration                                lookup
+4      SRAM read                                              lookup
+5      record multiplexer, entry and bank                     lookup
+6      lane buffer write                                      lookup
+7      crossbar grant register                                top
+8      lookup output register                                 lookup
+9      crossbar output register                               top
+10     bank input register                                    bank
+11     bin stage, straight from the input register            bank
+=====  =====================================================  ============
+
+The bin stage takes the entry from the bank input register only when the input buffer is empty.
+The reference model, which has no such bypass, gives 12 cycles (runs *Reference model
+throughput*).
 
 Throughput budget
 -----------------
@@ -501,7 +547,23 @@ idle cycles inside or between waves                     none
 expected rate                                           3.4 rays a cycle
 =====================================================  ==============
 
-The crossbar figure holds only with eight slots a lane. The reference model must confirm it.
+The reference model's breakdown (runs *Reference model throughput*, with the slot reservation
+returned one cycle later than the RTL returns it) gives 0.139 rays a cycle for group conflicts,
+0.566 for crossbar matching, under 0.02 for bank stalls, no partial beats and no idle cycle inside
+a wave. The crossbar loses far more than planned, and the unused partial-beat share makes up part
+of it.
+
+=====================================================  ==============  ================================
+Figure                                                 Rays a cycle    Run
+=====================================================  ==============  ================================
+sustained workload, testbench                          3.309           ``+test=workload``
+sustained workload, reference model                    3.379           runs *Reference model
+                                                                       throughput*
+sustained workload, model with four slots a lane       2.39            the same
+each lane to its own bank, hits accepted               4.000           ``+test=full_rate``
+=====================================================  ==============  ================================
+
+Four slots a lane fall far short, so the lanes keep eight.
 
 Memories
 --------
@@ -583,7 +645,15 @@ Interface     Clock       Outside       Inside
 
 In shift mode every port has 30% of the 10 ns cycle outside. Every top port is captured or driven by
 a register, with nothing between pin and register but a load enable, the launch FIFO's read enable
-from ``launch_ready``, and the AHB address-phase decode.
+from ``launch_ready``, and the AHB address-phase decode. ``ahb_hreadyout`` and ``ahb_hresp`` are
+the exception, with one gate after their registers. The gate holds them at ready and OKAY while
+``fabric_rst_n`` is low, because the bus must see the slave ready from the fall of the pin, before
+any ``fabric_clk`` edge.
+
+``scan_en`` and ``test_mode`` change only between shift and capture, so the flow constraints of the
+top bound them by 7,000 ps (the 70% of the 10 ns shift cycle that is left inside the block) rather
+than time them against a clock. The partitions' flow constraints time ``scan_en`` over eight
+``core_clk`` cycles for the same reason.
 
 Partitions, func mode, derived from the top:
 
@@ -612,10 +682,13 @@ Partitions, func mode, derived from the top:
      - 764 ps
      - as for the lookup's crossings
    * - ``rsd_bank``
-     - ``chain_w_*``, ``chain_n_*`` in, ``chain_out_*``, ``chain_out_n_*`` out
-     - 450 ps
-     - leaves 726 ps from the bank's own output register to a chain output, and 276 ps for the
-       feed-through from a chain input to a chain output
+     - ``chain_w_*``, ``chain_n_*`` in
+     - 150 ps
+     - see below
+   * - ``rsd_bank``
+     - ``chain_out_*``, ``chain_out_n_*`` out
+     - 726 ps
+     - see below
    * - both
      - ``core_rst``
      - 764 ps
@@ -629,10 +702,12 @@ The slot and grant crossing holds the scheduler. The lookup drives ``slot_*`` fr
 registers within its 412 ps, and the scheduler's match and the grant register's setup use the
 764 ps outside.
 
-The chain shares bound each bank's part of the chain alone. The longest path, one bank's output,
-two feed-throughs and three crossings, must fit in one cycle as a whole (1,141 ps after the
-uncertainty). The shares alone don't ensure that, since 726 ps and two times 276 ps add up to more
-than a cycle, so only the flat timing of the top shows it.
+The chain budgets give a bank's own beat 450 ps from its output register to a chain output
+(1,176 less 726 ps) and each feed-through 300 ps from a chain input to a chain output (1,176 less
+150 and 726 ps). The worst chain runs from bank 1's output register through banks 3 and 2 to the
+launch FIFO, 450 + 300 + 300 = 1,050 ps. That leaves 91 ps of the 1,141 ps (the period less the
+setup uncertainty) for the three channel crossings and the FIFO's setup. The budgets bound each
+bank alone, so only the flat timing of the top shows the whole path.
 
 Floorplan
 ---------
@@ -659,115 +734,108 @@ its long buses run north and south in the channels and its east-west hops stay s
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 14 14 34
+   :widths: 26 22 52
 
    * - Region
-     - x (um)
-     - y (um)
      - Size (um)
      - Contents
    * - die
-     - 0 to 381
-     - 0 to 305
-     - 381 x 305
-     - 1.25:1
+     - 430.110 x 335.340
+     - 1.283:1, see below
    * - LK, ``u_lookup``
-     - 1 to 73
-     - 1 to 304
-     - 72 x 303
-     - macros in two columns of four at mid-height, lanes in bands from the west edge, fill
-       logic at the south
+     - 73.44 x 332.64
+     - macros in two columns of four at mid-height (copy A in R0, copy B in MY), lanes in bands
+       from the west edge, fill logic at the south
+   * - hit strip
+     - 3.78 wide
+     - the top's hit port buffers, west of the lookup
    * - X, channel
-     - 73 to 85
-     - 0 to 305
-     - 12 wide
+     - 11.952 wide
      - scheduler, 4x4 multiplexer and output registers at mid-height
    * - south channel
-     - 85 to 369
-     - 0 to 12
-     - 12 high
+     - 11.904 high
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
        bank 0
-   * - ``u_bank0`` (R0), ``u_bank1`` (MX)
-     - 85 to 221
-     - 12 to 152, 164 to 304
-     - 136 x 140
-     - macros along the outer edge (south in R0, north in MX), logic towards Hm
-   * - ``u_bank2`` (R0), ``u_bank3`` (MX)
-     - 233 to 369
-     - 12 to 152, 164 to 304
-     - 136 x 140
-     - as banks 0 and 1
+   * - ``u_bank0`` (R0), ``u_bank1`` (MX), ``u_bank2`` (R0), ``u_bank3`` (MX)
+     - 158.544 x 155.52
+     - macros on the outer edge (south in R0, north in MX) in two back-to-back pairs (R0 and
+       MY), logic towards Hm
    * - Hm, channels
-     - 85 to 221, 233 to 369
-     - 152 to 164
-     - 12 high
+     - 11.832 high
      - feeds of banks 2 and 3, chain from bank 3 to bank 2, wave request and take wires
    * - V, channel
-     - 221 to 233
-     - 0 to 305
-     - 12 wide
+     - 11.904 wide
      - chain from banks 0 and 1, configuration, event and reset wires of banks 2 and 3
    * - LAUNCH, channel
-     - 369 to 381
-     - 0 to 305
-     - 12 wide
+     - 11.934 wide
      - launch arbiter, and the launch FIFO beside bank 2
 
-The floorplan script snaps these edges to the placement grid (0.27 um rows, 0.054 um sites).
+The sizes are those of the first placements (runs *Lookup partition, first placement*, *Sort bank
+partition, first placement* and *Top level, first placement*), and the channel widths are those
+left after the partitions' pins were put on the tracks. ``flow/exuma_rsd/floorplan.tcl`` derives
+the die from the partitions' views. The bank column (south channel, two banks, Hm and the core
+margin) is 335.340 um high, and the lookup column, with four rows under it for the fill port's
+buffers, is the same height. The lookup, three channels, two banks and the hit strip then need
+430.110 um of width, 11 um more than a 1.25:1 die of that height, so the die is 1.283:1 and misses
+the requirement's aspect ratio.
 
-The lookup reaches over the whole height of the die, 1 um inside the west, north and south edges,
-so the hit and fill pins of the top sit right beside its own. At a height of 293 um above the south
-channel, the lookup with eight-slot lane buffers would need 75 um of width, 2 um more than the die
-has beside the banks and channels. It therefore takes the whole height, and the fill port enters it
-straight from the south edge.
+The lookup takes the whole height of the die beside the banks, so the hit and fill pins of the top
+sit right beside its own, and the fill port enters it straight from the south edge. In a bank the
+four macros stand on the outer edge with their pins towards a west, a middle and an east band of
+equal width.
 
 Each wide bus crosses a channel as a short hop between facing edges: the lanes into X, the feeds of
 banks 2 and 3 along Hm (about 300 signals), the chain across V and across Hm, and bank 2's east edge
 into the launch FIFO. The wave request and take wires of banks 0 and 1 run through V, then along Hm
 and the south channel to LAUNCH. Pins of each partition face the neighbour that they talk to.
 
+The global route estimate of the placed top overflows in X (4,782 gcell overflows there, and
+18,900 over the partitions, 6,947 of them over bank 0), with V, Hm, LAUNCH and the south channel
+nearly clear (run *Top level, first placement*). The lookup drives its lanes from bands along its
+whole east edge, while the banks take their feeds near one end, so every bank's multiplexer
+gathers lanes from the whole height of X. This is open: the lookup's crossbar ports and the banks'
+input ports must move towards mid-height before the top's clock tree and routing.
+
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-A partition starts at 45% utilization, cells and macros over its area, at 0.14 um2 a cell with the
-taps included. These sizes will be corrected at the first synthesis.
+A partition starts at 45% utilization, cells, taps and macros over its core, sized from its
+synthesis. The scan swap adds 0.073 um2 a flop.
 
 ===================================  =====================  =====================
                                      ``rsd_lookup``         ``rsd_bank``
 ===================================  =====================  =====================
-planned cells                        30,000                 21,000
-cell area at 0.14 um2                4,200 um2              2,940 um2
-macro area                           8 x 702.24 um2         4 x 1,404.48 um2
-                                     = 5,617.9 um2          = 5,617.9 um2
-cells and macros                     9,817.9 um2            8,557.9 um2
-area at 45%                          21,817.6 um2           19,017.6 um2
-chosen size                          72 x 303 um            136 x 140 um
-                                     = 21,816 um2           = 19,040 um2
-utilization                          45.0%                  44.9%
+synthesized cells                    30,574                 32,345
+cells, scan swap, taps, tie cells    10,842 um2             10,960 um2
+and macros at floorplan
+core                                 72.36 x 331.56 um      157.464 x 154.44 um
+                                     = 23,992 um2           = 24,319 um2
+utilization                          45.2%                  45.1%
+die, with 0.54 um margins            73.44 x 332.64 um      158.544 x 155.52 um
 ===================================  =====================  =====================
 
-The height of the lookup is the die's less 2 um, and its width follows from the area. A bank takes
-about half of the height that the south channel and Hm leave, and its width follows from its area.
+The height of the lookup is the die's less the margins and the fill rows, and its width follows
+from its area. The bank is shaped so that the block's die stays near 1.25:1.
 
 Channels
 ~~~~~~~~
 
-The top's own cells sit in the channels. Channels are at most 12 um wide.
+The top's own cells sit in the channels. Channels are at most 12 um wide. The figures come from the
+first placement of the top (estimates).
 
-==============  ===========  ==================================================  =================
-Channel         Area         Top logic (estimate)                                Density
-==============  ===========  ==================================================  =================
-X               3,660 um2    crossbar, about 3,400 cells, 500 um2                14%
-LAUNCH          3,660 um2    FIFO and arbiter, about 3,800 cells, 1,000 um2      27%, about 60%
-                                                                                 beside bank 2
-south channel   3,408 um2    register block, AHB, resets, about 1,900 cells,     10%
-                             330 um2
-==============  ===========  ==================================================  =================
+==============  ===========  ==============  ===========
+Channel         Rows         Cells, taps     Utilization
+==============  ===========  ==============  ===========
+X               3,150 um2    796 um2         25.3%
+LAUNCH          3,341 um2    910 um2         27.2%
+Hm west         1,627 um2    238 um2         14.6%
+Hm east         1,627 um2    411 um2         25.3%
+V               3,161 um2    118 um2         3.7%
+south channel   3,811 um2    417 um2         11.0%
+==============  ===========  ==============  ===========
 
-The launch FIFO (2,308 flops) and the arbiter take about 60% of LAUNCH beside bank 2, where the
-FIFO's head must stay. The FIFO's other places may spread north beside Hm and bank 3 if the
-placement needs the room.
+The crossbar sits in X with a part in the west end of Hm, and the launch FIFO in LAUNCH beside
+bank 2 with its north end along the east end of Hm.
 
 Clock plan
 ----------
@@ -895,8 +963,8 @@ Two functional changes follow the netlist freeze, and together they make the ECO
      - wanted by the driver team for the next stepping
 
 In the ECO revision a miss that evicts the oldest bin allocates it one cycle later. The eviction on
-``bank_in_ready`` low holds there at the new threshold, and without it the hang described under
-Launch conditions becomes more likely.
+``bank_in_ready`` low holds there at the new threshold. At 24 bins it can fire only while launched
+waves wait in the launch queue, as described under Launch conditions.
 
 The partial-wave count is register ``CNT_PARTIAL`` at offset 0x04C, read only, bits 7:0, reset 0.
 A partial wave has fewer than 32 rays. The count rises when such a wave's last beat is taken at the

@@ -3,10 +3,9 @@ Top level, first placement
 
 The top level was taken through synthesis, floorplan and detailed placement at the real clocks
 (``core_clk`` 1,176 ps, ``fabric_clk`` 2,000 ps) on the RTL of the repository, with the
-partitions as hard macros from views of their placed databases. It meets setup at the slow corner
-after placement with a worst slack of +72.2 ps. A global route estimate of the placed top shows
-channel X overflowing, which confirms the concern of DR-2 and DR-3 for X and leaves V, Hm, LAUNCH
-and the south channel nearly clear.
+partitions as hard macros from views of their placed databases. It meets setup at the slow
+corner after placement with a worst slack of +120.3 ps and no failing endpoint. A global route estimate of the placed top shows channel X overflowing, which confirms
+the concern of DR-2 and DR-3 for X and leaves V, Hm, LAUNCH and the south channel nearly clear.
 
 Commands
 --------
@@ -16,128 +15,146 @@ From the repository root::
    make abstract-rsd_lookup abstract-rsd_bank   # views of the placed partitions, one corner a session
    make place-exuma_rsd                         # synthesis, floorplan and placement of the top
 
-Each stage is skipped when the hash of its inputs' content, kept beside its result, is unchanged.
-On 4 threads the top took 1 min (synthesis), 1 min 30 s (floorplan, scan swap, partitions, pins,
-rows, taps and grid) and 5 min (global placement 2 min 30 s, repair_design 1 min, setup repair
-and detailed placement 1 min 10 s). The views take half a minute a partition.
+Each stage is skipped when the hash of its inputs' content and of the tools, kept beside its
+result, is unchanged; a second ``make place-exuma_rsd`` printed ``inputs unchanged, result
+kept`` for every stage. On 4 threads the top took 1 min (synthesis), 1 min 15 s (floorplan, scan
+swap, partitions, pins, rows, taps and grid) and 4 min 47 s (global placement 2 min 24 s,
+repair_design 56 s, setup repair and detailed placement 59 s). The views take half a minute a
+partition, three corners each.
 
 Floorplan
 ---------
 
-The die follows from the placed partitions (bank 163.296 x 162.0 um, lookup 68.688 x 345.6 um)
-and channels of 221 sites (11.934 um) and 44 rows (11.88 um), as derived in
-``flow/exuma_rsd/floorplan.tcl``:
+The die follows from the placed partitions (bank 158.544 x 155.52 um, lookup 73.44 x 332.64 um)
+and channels of 221 sites (11.934 um) and 44 rows (11.88 um). ``flow/exuma_rsd/die.awk`` computes
+it from the views, and ``flow/exuma_rsd/floorplan.tcl`` holds the derivation and checks it:
 
 ==========================  =====================================================  ============
 Figure                      Derivation                                             Value
 ==========================  =====================================================  ============
-die height                  11.88 + 2 x 162.0 + 11.88 + 0.54 (core margin)         348.300 um
-lookup column               0.54 + 1.08 (fill rows) + 0.54 (halo) + 345.6 + 0.54   348.300 um
-die width                   1.25 x 348.3, in whole sites                           435.348 um
-hit strip                   435.348 - 68.688 - 2 x 163.296 - 3 x 11.934            4.266 um
+bank column                 11.88 + 2 x 155.52 + 11.88 + 0.54 (core margin)         335.340 um
+lookup column               0.54 + 1.08 (fill rows) + 0.54 (halo) + 332.64 + 0.54   335.340 um
+die width                   73.44 + 2 x 158.544 + 3 x 11.934 + 3.78 (hit strip)     430.110 um
+die width at 1.25:1         1.25 x 335.34                                           419.175 um
 ==========================  =====================================================  ============
 
-After ``place_macro`` put the partitions' pins on the tracks, the channels are X 11.952 um,
-V 11.952 um, LAUNCH 11.892 um, south 11.904 um and Hm 11.832 um. The rows cover 18,279 um2, all
-in the channels, the hit strip and four rows under the lookup for the fill port's buffers.
+The partitions are 11 um too wide for a 1.25:1 die, so the die is 430.110 x 335.340 um
+(1.283:1) and the flow warns (FLW-0914). After ``place_macro`` put the partitions' pins on the
+tracks, the channels are X 11.952 um, V 11.904 um, LAUNCH 11.934 um, south 11.904 um and Hm
+11.832 um. The rows cover 17,519 um2, all in the channels, the hit strip and four rows under the
+lookup for the fill port's buffers.
 
 Cells and utilization
 ---------------------
 
-=============================  ==============  ==============
-Figure                         Synthesis       Placement
-=============================  ==============  ==============
-cells (no macros, taps)        14,662          19,762
-flops                          3,713 DFFHQN    3,717 (3,713 SDFH, 4 DFFASRHQN)
-buffers                        ..              3,256
-LVT / RVT / SLVT                               50.6% / 39.1% / 10.3%
-cell area                      2,134.6 um2     3,046 um2 with taps
-=============================  ==============  ==============
+=============================  ==================  ==================
+Figure                         Synthesis           Placement
+=============================  ==================  ==================
+cells (no macros, taps)        14,662              19,709
+flops                          3,713 DFFHQN,       3,713 SDFH,
+                               4 DFFASRHQN         4 DFFASRHQN
+clock gates (ICGx1)            23                  23
+buffers                        1,048               3,203
+tie cells                      2                   2,899
+LVT / RVT / SLVT               ..                  50.4% / 39.2% / 10.4%
+cell area                      2,134.6 um2         3,029 um2 with taps
+=============================  ==================  ==================
 
 =============  ============  ============  ===========
 Region         Cells, taps   Rows          Utilization
 =============  ============  ============  ===========
-X              823 um2       3,276 um2     25.1%
-LAUNCH         935 um2       3,457 um2     27.1%
-Hm west        237 um2       1,675 um2     14.2%
-Hm east        386 um2       1,675 um2     23.1%
-V              123 um2       3,287 um2     3.7%
-south          397 um2       3,914 um2     10.1%
-hit strip      122 um2       920 um2       13.3%
-fill rows      22 um2        74 um2        30.1%
-all            3,046 um2     18,279 um2    16.7%
+X              797 um2       3,150 um2     25.3%
+LAUNCH         910 um2       3,341 um2     27.2%
+Hm west        237 um2       1,627 um2     14.6%
+Hm east        411 um2       1,627 um2     25.3%
+V              118 um2       3,161 um2     3.7%
+south          417 um2       3,811 um2     10.9%
+hit strip      119 um2       723 um2       16.5%
+fill rows      20 um2        79 um2        24.8%
+all            3,029 um2     17,519 um2    17.3%
 =============  ============  ============  ===========
 
 The crossbar sits in X with a part in the west end of Hm, the launch FIFO in LAUNCH beside bank 2
-with its north end along Hm, and the register block and AHB slave in the south channel under X
-and bank 0. The 2,884 tie cells of the chain inputs that no bank drives are spread along the
-banks' west and Hm edges.
+with its north end along the east end of Hm, and the register block and AHB slave in the south
+channel under X and bank 0. Nearly all tie cells hold the chain inputs that no bank drives, and
+lie along the banks' west and Hm edges.
+
+The top's own chains take 1,210, 1,210 and 1,208 core flops (chains 20 to 22) and the 85 fabric
+flops (chain 23). In each chain a synchronizer's first stage is followed by its second stage.
+
+Two faults of the bring-up changed the scripts. The partitions' scan swap joins four chains
+from ``scan_in[0]`` to ``scan_in[3]`` and removes the instance that drove each ``scan_out``; at
+the top those are the lookup's own chains, so it removed ``u_lookup``. The top now has its own
+swap and stitch (``flow/exuma_rsd/scan*.tcl``). The swap also rebuilds every flop, which emptied
+the ``-from`` lists of the bridge's exceptions, so that the written SDC of the floorplan could
+not be read again (``STA-0562``). The exceptions now name the nets into the synchronizers and out
+of the held registers, which the swap keeps.
 
 Timing
 ------
 
-The placement report gives ``worst slack max 72.22`` and ``tns max 0.00``. A separate OpenSTA
+The placement report gives ``worst slack max 120.33`` and ``tns max 0.00``. A separate OpenSTA
 session on ``3_place.odb`` with both corners gives the same figures, a clean ``check_setup`` and
-a worst hold slack of -0.10 ps before the clock tree. The worst paths at SS:
+a worst hold slack of -0.06 ps before the clock tree, which is left to the tree step. The worst paths at SS:
 
-======================================================  ========  ===============================
-Endpoint                                                Slack     Path
-======================================================  ========  ===============================
-``u_launch_fifo.store_count[0]``                        +72.2 ps  ``launch_ready`` (590 ps
-                                                                  outside), two wire buffers,
-                                                                  four gates
-``u_launch_fifo.read_pointer[0]``                       +106.9    ``launch_ready``
-``u_xbar.grant_slot[0]``                                +116.4    ``u_lookup/slot_*`` to the
-                                                                  scheduler
-bridge crossings (``set_max_delay 1176``)               +157.6    ``fabric_rst_n`` to
-                                                                  ``ahb_hresp``
-======================================================  ========  ===============================
+=====================================  ========  ============================================
+Endpoint                               Slack     Path
+=====================================  ========  ============================================
+``ahb_hreadyout``                      +120.3    ``fabric_rst_n`` through the test-mode bypass
+                                                 (``set_max_delay 1176`` and 800 ps outside)
+``launch_valid``                       +122.1    FIFO head register, three wire buffers to
+                                                 the east edge (590 ps outside)
+``u_xbar.grant_slot[0]``               +143.2    ``u_lookup/slot_*`` into the scheduler
+``u_regs.g_counter[6]...count[31]``    +149.5    counter carry
+=====================================  ========  ============================================
 
-The first run with the partitions' views bounded ``scan_en`` and ``test_mode`` by one core
-cycle. Each bank's view gives ``scan_en`` a setup time of 1,103 ps, since inside the bank the
-enable is timed against its 764 ps budget and reaches about 10,000 flops, so the top could not
-meet the bound. Both controls change only between shift and capture, so the flow constraints now
-bound them by the 70% of the 10 ns shift cycle that is left inside the block:
+The first run with the partitions' views (then 163.296 x 162.0 and 68.688 x 345.6 um) bounded
+``scan_en`` and ``test_mode`` by one core cycle. Each bank's view gives ``scan_en`` a setup time
+of 1,103 ps, since inside the bank the enable is timed against its 764 ps budget and reaches
+about 10,000 flops, so the top could not meet the bound. Both controls change only between shift
+and capture, so the flow constraints now bound them by the 70% of the 10 ns shift cycle that is
+left inside the block:
 
-=========================  ================  ================
-Figure                     bound 1,176 ps    bound 7,000 ps
-=========================  ================  ================
-WNS after placement        -224.2 ps         +72.2 ps
-TNS after placement        -620.6 ps         0.00
-failing endpoints          4 (``u_bank*/scan_en``)  0
-=========================  ================  ================
+=========================  ==========================  ================
+Figure                     bound 1,176 ps              bound 7,000 ps
+=========================  ==========================  ================
+WNS after placement        -224.2 ps                   +72.2 ps
+TNS after placement        -620.6 ps                   0.00
+failing endpoints          4 (``u_bank*/scan_en``)     0
+=========================  ==========================  ================
 
 Congestion
 ----------
 
 A global route of the placed top (M2 to M7, the platform's 0.25 adjustment, 10 rounds of
-congestion repair) reports ``Total 3201156 749952 23.43% 16 / 23 / 33792``, that is 23.4% of
-the resources used and 33,792 gcell overflows, 20,327 of them on M3 and 8,556 on M2. Sorted by
-where the overflowing gcells lie:
+congestion repair) reports ``Total 3092669 712196 23.03% 14 / 19 / 25026``, that is 23.0% of
+the resources used and 25,026 gcell overflows, 13,383 of them on M3 and 8,157 on M2. By where
+the overflowing gcells lie:
 
 ==================  ===============  ==========
 Region              Gcells           Overflow
 ==================  ===============  ==========
-X                   2,157            4,958
-LAUNCH              198              414
-Hm west             18               51
-Hm east             8                14
+X                   2,390            4,646
+LAUNCH              219              556
+Hm west             9                17
+Hm east             17               19
 V                   0                0
 south channel       0                0
-over partitions     16,969           21,491
+over partitions     16,309           19,078
 ==================  ===============  ==========
 
-The overflow over the partitions has no capacity under it: it is wiring that the router could
-not fit into X and pushed across bank 0, most of it within 60 um of the corner where X meets Hm,
-and the nets are ``bank_in_entry``, ``lane_entry``, ``bank_in_program`` and ``lane_program``.
-The lookup drives its four lanes from bands along its whole east edge, while the banks take
-their feeds 16 to 74 um from their south end (north end when mirrored, or through Hm and V for
-banks 2 and 3), so every bank's multiplexer gathers lanes from over the whole height of X. Only
-M3, M5 and M7 run along X, about 580 usable tracks, and the crossing at mid-height needs several
-times 144 bits. The plan's remedy of DR-2 removed the entry storage from X but not this vertical
-traffic. Before the tree and global route of the top, the crossbar ports of the lookup should
-meet X near mid-height, where the scheduler and the feeds into Hm are, and the banks' input
-ports should move towards their Hm end.
+The overflow over the partitions (bank 0 7,034, bank 1 6,990, lookup 3,900, bank 2 1,154) has no
+capacity under it: it is wiring that the router could not fit into X and pushed across the
+partitions, 6,258 of bank 0's within 60 um of the corner where X meets Hm. Most of it is
+``bank_in_entry`` (7,321 gcells), then ``lane_entry``, the crossbar's ``entry_next`` and
+``bank_in_program``. The lookup drives its four lanes from bands along its whole east edge,
+while the banks take their feeds 16 to 74 um from their south end (north end when mirrored, or
+through Hm and V for banks 2 and 3), so every bank's multiplexer gathers lanes from over the
+whole height of X. Only M3, M5 and M7 run along X, about 580 usable tracks, and a crossing at
+mid-height carries several times 144 bits. The remedy of DR-2 took the entry storage out of X but
+not this traffic along it. Before the top's tree and global route, the lookup's crossbar ports
+should meet X near mid-height, where the scheduler and the feeds into Hm are, and the banks'
+input ports should move towards their Hm end.
 
 Not checked
 -----------
@@ -145,8 +162,8 @@ Not checked
 Every figure rests on estimated wires, ideal clocks and partition views written from placed
 databases with ideal clocks, and the SRAMs have a typical view only, so all are estimates. The
 global route was an estimate in a scratch session, with 10 rather than 50 rounds of congestion
-repair (a run with 50 rounds passed 25 rounds in 40 minutes and was stopped). ``signoff run
---early`` passed on this database (lock, sdc, constrained, exceptions and taps) in both modes,
-with a scratch configuration that added the partitions' typical views, which the level's
-configuration still lacks. Clock tree, hold repair, routing, the M8 and M9 resistance for the
-drop analysis, and the chain stitching's crossings check were not reached.
+repair (a run with 50 rounds on an earlier placement passed 25 rounds in 40 minutes and was
+stopped). ``signoff run --early`` passed on this database (lock, sdc, constrained, exceptions and
+taps, in both modes) with a scratch configuration that added the partitions' typical views,
+which the level's configuration still lacks. Clock tree, hold repair, routing, the drop analysis
+with M8 and M9 resistance, and the crossings check of the stitched chains were not reached.

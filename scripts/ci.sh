@@ -26,10 +26,10 @@ finish() {
   [ "$rc" = 0 ] || status=1
 }
 
-# Run the testbench and the source checks of every level
+# Run the testbench, its coverage and mutants, and the source checks of every level
 bench() {
   for level in rsd_bank rsd_lookup exuma_rsd; do
-    signoff run signoff/$level.toml --only lock,design,bench -j 3 --out build/signoff/$level.ci || return 1
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/$level.ci || return 1
   done
 }
 

@@ -29,16 +29,51 @@ model = ["sim/fakeram_256x128.sv"]
 name = "rsd_lookup"
 lef = "build/abstract/rsd_lookup/rsd_lookup.lef"
 gds = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds"
-lib = { slow = "build/abstract/rsd_lookup/rsd_lookup_slow.lib", fast = "build/abstract/rsd_lookup/rsd_lookup_fast.lib" }
+lib = { slow = "build/abstract/rsd_lookup/rsd_lookup_slow.lib", typical = "build/abstract/rsd_lookup/rsd_lookup_typ.lib", fast = "build/abstract/rsd_lookup/rsd_lookup_fast.lib" }
 
 [[macro]]
 name = "rsd_bank"
 lef = "build/abstract/rsd_bank/rsd_bank.lef"
 gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
-lib = { slow = "build/abstract/rsd_bank/rsd_bank_slow.lib", fast = "build/abstract/rsd_bank/rsd_bank_fast.lib" }
+lib = { slow = "build/abstract/rsd_bank/rsd_bank_slow.lib", typical = "build/abstract/rsd_bank/rsd_bank_typ.lib", fast = "build/abstract/rsd_bank/rsd_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through u_core_reset_sync and u_fabric_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins around the synchronizers, and the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle*", "u_fabric_reset_pipe.stage[0]*"]
+to = ["u_regs.u_request_sync.first_stage*", "u_regs.u_fabric_reset_sync.first_stage*"]
+reason = "register bridge request toggle and fabric reset stage, two-stage synchronizers into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_toggle*", "u_regs.acknowledge_executed*", "u_core_reset_pipe.stage[0]*"]
+to = ["u_ahb.u_acknowledge_sync.first_stage*", "u_ahb.u_core_reset_sync.first_stage*"]
+reason = "acknowledge toggle, its executed bit and the core reset stage, two-stage synchronizers into fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_index*", "u_ahb.request_write*", "u_ahb.request_data*"]
+reason = "held from the request toggle until the acknowledge returns, used only when u_regs.u_request_sync differs from the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data*"]
+reason = "held until the next request, taken into ahb_hrdata through u_ahb.u_read_gate, enabled from u_ahb.u_acknowledge_sync"

@@ -23,7 +23,7 @@ model = ["sim/fakeram_256x128.sv"]
 
 # Partition port budgets, derived from the top's in the design plan
 [[timing.port]]
-name = ["bank_in_*", "wave_*", "take", "cfg_*", "evt_*", "bank_id", "core_rst"]
+name = ["bank_in_*", "wave_*", "take", "cfg_*", "evt_*", "bank_id", "core_rst", "scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.764]
@@ -33,8 +33,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["chain_*"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.776]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.726]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,6 +1,6 @@
 # Box list of a placed database for the layout picture
 
-# Run it as: ODB=X.odb BOXES=Y.txt openroad -exit -no_init layout_boxes.tcl
+# Read the database named by ODB, write the boxes to BOXES
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]

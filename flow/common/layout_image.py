@@ -1,9 +1,8 @@
 # Layout picture of a placed partition
 
-# Run it as: klayout -zz -rd boxes=X.txt -rd out_file=Y.png -rd size=N -r layout_image.py
 import pya
 
-# Colours, fill and frame, drawn in this order
+# Colors, fill and frame, drawn in this order
 kinds = {
     "die": (0xffffff, 0x000000),
     "tap": (0xd9d9d9, 0xd9d9d9),
@@ -18,7 +17,8 @@ layout.dbu = 0.001
 top = layout.create_cell("placement")
 indexes = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
-# Draw each box on its kind's layer; pins are widened to stay visible
+# Draw each box of the list (klayout -rd boxes=...) on its kind's layer.
+# Pins are widened to stay visible.
 with open(boxes) as listing:
     for line in listing:
         kind, x0, y0, x1, y1 = line.split()

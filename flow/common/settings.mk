@@ -6,7 +6,8 @@ export COMMON_DIR = $(REPO_ROOT)/flow/common
 
 export PLATFORM = asap7
 
-# Synthesis
+# Synthesis, mapped for delay without the kit's adder cells. LVT comes first,
+# so flops and tie cells are LVT.
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -28,6 +29,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# Keep rows 1.08 um (four row heights) clear of each macro
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
@@ -39,8 +41,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
+# Hold is repaired after the clock tree, with 10 ps to spare
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
-
-# Reports
-export SKIP_REPORT_METRICS = 0

@@ -7,7 +7,7 @@ export DESIGN_NAME = exuma_rsd
 export DESIGN_NICKNAME = exuma_rsd
 export PLATFORM = asap7
 
-# Partition views (LEF, slow and fast Liberty), written by make abstract-NAME
+# Partition views (LEF and Liberty), written by make abstract-NAME
 export TOP_VIEWS ?= $(EXUMA_ROOT)/build/abstract
 export TOP_PARTITIONS = rsd_lookup rsd_bank
 TOP_PARTITION_LEFS = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p)/$(p).lef)
@@ -66,5 +66,5 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS ?= 0
 
-# Final report needs resistance on M8 and M9
+# Resistance on M8 and M9 for the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -37,13 +37,14 @@ proc scan_clock_port {iterm} {
   return ""
 }
 
-# Return the flop that a synchronizer's first stage feeds, directly or through one inverter
+# Return the flop that a synchronizer's first stage feeds, directly or through inverters and
+# buffers, leaving out the scan inputs that an earlier join connected
 proc scan_second_stage {inst} {
   set net [[$inst findITerm QN] getNet]
-  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
         lappend loads $iterm
       }
     }
@@ -55,7 +56,7 @@ proc scan_second_stage {inst} {
     if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
       return [$load getInst]
     }
-    if {![string match INV* $master]} {
+    if {![regexp {^(INV|BUF)} $master]} {
       return "NULL"
     }
     set net [[[$load getInst] findITerm Y] getNet]
@@ -99,17 +100,17 @@ proc scan_join {flops_by_port} {
         }
       }
     }
+    # Leave each second stage out until its first stage has been placed
     set placed [dict create]
+    dict for {first second} $followers {
+      dict set placed [$second getName] 1
+    }
     foreach inst [dict get $flops_by_port $clock] {
       if {[dict exists $placed [$inst getName]]} continue
       lappend ordered $inst
       dict set placed [$inst getName] 1
       if {[dict exists $followers [$inst getName]]} {
-        set second [dict get $followers [$inst getName]]
-        if {![dict exists $placed [$second getName]]} {
-          lappend ordered $second
-          dict set placed [$second getName] 1
-        }
+        lappend ordered [dict get $followers [$inst getName]]
       }
     }
 

@@ -16,16 +16,20 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
-# Synthesis gives 4,510 um2 of cells (31,991 cells, 7,772 flops) and the four
+# Synthesis gives 4,562 um2 of cells (32,345 cells, 7,677 flops) and the four
 # macros 5,618 um2. At floorplan the scan swap (0.073 um2 a flop), taps and tie
-# cells bring the total to 10,929 um2, so 45% needs 24,290 um2 of core. The
-# height is chosen for a 1.25:1 die, and both sides are whole multiples of the
-# rows (2.16 um) and of the sites and M4/M5 tracks (0.432 um): die 158.544 x
-# 155.52 um, core 157.464 x 154.44 um = 24,319 um2, 44.9%.
-export DIE_AREA = 0 0 158.544 155.52
-export CORE_AREA = 0.54 0.54 158.004 154.98
+# cells bring the total to 10,960 um2, so 45% needs 24,360 um2 of core. The
+# height sets the top die: two banks, Hm, the south channel and the margin give
+# 2 x 159.84 + 24.3 = 343.98 um, and the lookup, two banks, three channels and
+# the hit strip give 430.11 um of width, 1.25:1. Both sides are whole multiples
+# of the rows (2.16 um) and of the sites and M4/M5 tracks (0.432 um): die
+# 158.544 x 159.84 um, core 157.464 x 158.76 um = 24,999 um2, 43.8%.
+export DIE_AREA = 0 0 158.544 159.84
+export CORE_AREA = 0.54 0.54 158.004 159.3
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 
 # Placement
+# Leave a third of each bin free for repair and for the hold buffers that the
+# macro inputs will need. A trial global route of the placement had no overflow.
 export PLACE_DENSITY = 0.62

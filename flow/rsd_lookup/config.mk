@@ -16,9 +16,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# Synthesis gives 4,336 um2 of cells (30,475 cells, 8,703 flops) and the eight
+# Synthesis gives 4,350 um2 of cells (30,582 cells, 8,703 flops) and the eight
 # macros 5,618 um2. At floorplan the scan swap (0.073 um2 a flop), taps and tie
-# cells bring the total to 10,846 um2, so 45% needs 24,100 um2 of core. The
+# cells bring the total to 10,842 um2, so 45% needs 24,090 um2 of core. The
 # height is the die's less 2 um for the margins, the width follows, both whole
 # multiples of 2.16 and 0.432 um: die 73.44 x 332.64 um, core 72.36 x 331.56 um
 # = 23,992 um2, 45.2%.
@@ -28,4 +28,6 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 
 # Placement
+# Leave a third of each bin free for repair and for the hold buffers that the
+# macro inputs will need. A trial global route of the placement had no overflow.
 export PLACE_DENSITY = 0.62
