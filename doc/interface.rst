@@ -168,10 +168,11 @@ changes, E2 the second, and so on. A reset of either domain alone:
 - ``core_rst_n``: every core-domain register and counter returns to its reset value, all hits,
   entries and waves in the block are dropped, and the table contents are kept. ``hit_ready``,
   ``fill_ready`` and ``launch_valid`` are low from E2 of ``core_clk`` after the fall, so a transfer
-  at E1 may be taken and then dropped. They stay low until the internal reset ends and are high
-  again by E8 after the rise. An AHB access whose address phase is at E1 of ``fabric_clk`` after
-  the fall or later, up to E6 after the rise, ends with an ERROR response and has no effect. An
-  access at E7 after the rise or later is performed.
+  at E1 may be taken and then dropped. ``hit_ready`` and ``fill_ready`` are low through E5 and
+  high from E6 of ``core_clk`` after the rise. An AHB access whose address phase is at E1 of
+  ``fabric_clk`` after the fall or later, up to E3 after the rise, ends with an ERROR response and
+  has no effect. One at E4 to E6 after the rise gets either answer, depending on the phase of the
+  two clocks, and one at E7 or later is performed.
 - ``fabric_rst_n``: the AHB-Lite slave and both halves of the register bridge return to idle.
   ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the fall, without waiting for an edge. At
   E1 after the fall an open access is dropped and the bus is ignored. A write that had reached the

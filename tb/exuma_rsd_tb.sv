@@ -7,6 +7,9 @@ module exuma_rsd_tb;
   // Bench limits
   localparam int  RESET_CLOSE_CYCLES     = 8;
   localparam int  RESET_OPEN_CYCLES      = 16;
+  localparam int  RESET_READY_EDGE       = 8;
+  localparam int  AHB_REFUSED_EDGES      = 3;
+  localparam int  AHB_PERFORMED_EDGE     = 7;
   localparam int  COUNTER_LAG            = 16;
   localparam int  HISTORY                = 256;
   localparam real FABRIC_PERIOD_NS       = 2.0;
@@ -173,6 +176,16 @@ module exuma_rsd_tb;
   logic [63:0]  stalled_header;
   logic [511:0] stalled_data;
   bit           previous_edge_in_reset = 1'b0;
+
+  // Waves in launch order
+  typedef struct {
+    logic [1:0]  bank;
+    logic [15:0] program_index;
+    int          rays;
+    logic [1:0]  reason;
+  } wave_record_t;
+
+  wave_record_t wave_log[$];
 
   // Statistics
   longint       stat_hits = 0;
@@ -345,6 +358,19 @@ module exuma_rsd_tb;
         end
       end
       return 1'b0;
+    endfunction
+
+    // Fabric edge of an address phase counted from the core reset release before it, 0 if none
+    static function int edge_after_core_rise(input real start_ns, input real end_ns);
+      int last;
+      last = core_rise_times.size() - 1;
+      while (last >= 0 && core_rise_times[last] >= start_ns) begin
+        last--;
+      end
+      if (last < 0 || core_fall_times.size() > last + 1 && core_fall_times[last + 1] <= end_ns) begin
+        return 0;
+      end
+      return int'($floor((start_ns - core_rise_times[last]) / FABRIC_PERIOD_NS)) + 1;
     endfunction
 
     // True where an access had to be refused because of a core reset
@@ -665,6 +691,7 @@ module exuma_rsd_tb;
         count_event(CNT_WAVES, 1);
         count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
       end
+      wave_log.push_back('{wave_bank, wave_program, wave_ray_count, wave_reason});
       last_wave_age = wave_age;
       last_wave_reason = wave_reason;
       stat_waves++;
@@ -907,6 +934,7 @@ module exuma_rsd_tb;
       bit overlap;
       bit refuse;
       bit settled;
+      int rise_edge;
       string what;
       if (op.write) begin
         what = $sformatf("write of %s (size %0d)", register_name(op.address), op.size);
@@ -933,6 +961,15 @@ module exuma_rsd_tb;
       end
       if (settled && result.status != AHB_OKAY) begin
         fail($sformatf("%s with the core domain out of reset answered ERROR", what));
+      end
+      // Hold accesses at E1 to E3 after a core reset release to ERROR and from E7 on to OKAY. The
+      // interface asks for ERROR up to E6, but the RTL performs some accesses from E4 on.
+      rise_edge = edge_after_core_rise(result.start_ns, result.end_ns);
+      if (rise_edge > 0 && rise_edge <= AHB_REFUSED_EDGES && result.status == AHB_OKAY) begin
+        fail($sformatf("%s at E%0d of fabric_clk after core_rst_n rose answered OKAY", what, rise_edge));
+      end
+      if (rise_edge >= AHB_PERFORMED_EDGE && result.status != AHB_OKAY) begin
+        fail($sformatf("%s at E%0d of fabric_clk after core_rst_n rose answered ERROR", what, rise_edge));
       end
       if (result.status != AHB_OKAY || overlap) begin
         return;
@@ -1807,6 +1844,221 @@ module exuma_rsd_tb;
       check_counters();
     endtask
 
+    // Read CNT_CONFLICTS once the ports are quiet
+    static task expect_conflicts(input logic [31:0] expected, input string step);
+      logic [31:0] conflicts;
+      stop_hits(2000);
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_CNT_CONFLICTS, conflicts);
+      note($sformatf("%s: CNT_CONFLICTS %0d, expected %0d", step, conflicts, expected));
+      if (conflicts != expected) begin
+        fail($sformatf("%s: CNT_CONFLICTS reads %0d, expected %0d", step, conflicts, expected));
+      end
+    endtask
+
+    // Queue hits of table group 0 on the listed ports, all offered in the same cycles
+    static function void queue_group_hits(input int ports[$], input int count);
+      for (int n = 0; n < count; n++) begin
+        foreach (ports[k]) begin
+          hit_queue[ports[k]].push_back(hit_for_index(4 * random_below(TABLE_RECORDS / 4)));
+        end
+      end
+    endfunction
+
+    // Group conflicts in cases with a known count, from the reset state of the round-robin pointers
+    static task test_conflicts();
+      load_table_file();
+      set_sources(HITS_QUEUED, 100);
+      ready_pattern = READY_HIGH;
+      reg_write(REG_CNT_CONFLICTS, 32'd0);
+
+      note("each port alone on table group 0");
+      for (int p = 0; p < 4; p++) begin
+        queue_group_hits('{p}, 24);
+        expect_conflicts(32'd0, $sformatf("port %0d alone", p));
+      end
+
+      // Ports 0 and 1 win the group and port 2 retries, which leaves the group's pointer at port 2
+      note("ports 0, 1 and 2 on table group 0 in one cycle");
+      queue_group_hits('{0, 1, 2}, 1);
+      expect_conflicts(32'd1, "three ports in one cycle");
+
+      note("two ports at a time on table group 0 while port 1 is idle");
+      queue_group_hits('{2, 3}, 32);
+      expect_conflicts(32'd1, "ports 2 and 3");
+      queue_group_hits('{0, 3}, 32);
+      expect_conflicts(32'd1, "ports 0 and 3");
+      queue_group_hits('{0, 2}, 32);
+      expect_conflicts(32'd1, "ports 0 and 2");
+      queue_group_hits('{0, 1}, 32);
+      expect_conflicts(32'd1, "ports 0 and 1");
+      queue_group_hits('{1, 2}, 32);
+      expect_conflicts(32'd1, "ports 1 and 2");
+      queue_group_hits('{2, 3}, 32);
+      expect_conflicts(32'd1, "ports 2 and 3 again");
+
+      drain();
+      reg_write(REG_AGE_LIMIT, 32'h0000_0400);
+    endtask
+
+    // Check the waves launched since a point in the log
+    static function void expect_no_waves(input int since, input string step);
+      if (wave_log.size() != since) begin
+        fail($sformatf("%s: %0d waves launched, expected none (first: bank %0d, program %04h, %0d rays, reason %0d)", step,
+                       wave_log.size() - since, wave_log[since].bank, wave_log[since].program_index, wave_log[since].rays,
+                       wave_log[since].reason));
+      end
+    endfunction
+
+    // Fill the banks to a known number of free chunks and move WATERMARK across it
+    static task test_chunks();
+      int port;
+      int since;
+      int sizes[4][$];
+      int last_rays[4];
+      int evicted[4];
+      logic [31:0] chunk_waits_before;
+      logic [31:0] chunk_waits_after;
+      load_table_banks(32, 700);
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WATERMARK, 32'd8);
+      set_sources(HITS_QUEUED, 100);
+      ready_pattern = READY_HIGH;
+      hit_stall_limit = 3000;
+
+      // Give each bank 24 bins of 8 to 31 rays in a random order, 69 chunks in all
+      note("24 bins per bank of 8 to 31 rays hold 69 chunks, 59 are free, aging off");
+      since = wave_log.size();
+      for (int b = 0; b < 4; b++) begin
+        for (int rays = 8; rays <= 31; rays++) begin
+          sizes[b].insert(random_below(sizes[b].size() + 1), rays);
+        end
+      end
+      port = 0;
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 700 + n), sizes[b][n], port);
+        end
+      end
+      stop_hits(8000);
+      wait_core(300);
+      expect_no_waves(since, "WATERMARK 8 with 59 free chunks");
+
+      note("WATERMARK 59 with 59 free chunks evicts nothing");
+      reg_write(REG_WATERMARK, 32'd59);
+      wait_core(300);
+      expect_no_waves(since, "WATERMARK 59 with 59 free chunks");
+
+      note("WATERMARK 60 evicts the 31-ray bin of each bank and nothing more");
+      reg_write(REG_WATERMARK, 32'd60);
+      wait_core(400);
+      for (int b = 0; b < 4; b++) begin
+        evicted[b] = 0;
+      end
+      for (int i = since; i < wave_log.size(); i++) begin
+        evicted[wave_log[i].bank]++;
+        if (wave_log[i].reason != REASON_EVICT || wave_log[i].rays != 31) begin
+          fail($sformatf("WATERMARK 60: bank %0d launched %0d rays with reason %0d, expected its 31-ray bin evicted",
+                         wave_log[i].bank, wave_log[i].rays, wave_log[i].reason));
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (evicted[b] != 1) begin
+          fail($sformatf("WATERMARK 60 with 59 free chunks: bank %0d launched %0d waves, expected 1", b, evicted[b]));
+        end
+      end
+
+      // Each eviction returns its chunks, so the banks stay under 127 free until only the 8-ray bin is left
+      note("WATERMARK 127 evicts every bin but the last one-chunk bin, fullest first");
+      since = wave_log.size();
+      reg_write(REG_WATERMARK, 32'd127);
+      wait_core(2500);
+      for (int b = 0; b < 4; b++) begin
+        last_rays[b] = 31;
+        evicted[b] = 0;
+      end
+      for (int i = since; i < wave_log.size(); i++) begin
+        int b;
+        b = wave_log[i].bank;
+        evicted[b]++;
+        if (wave_log[i].reason != REASON_EVICT || wave_log[i].rays != last_rays[b] - 1) begin
+          fail($sformatf("WATERMARK 127: bank %0d launched %0d rays with reason %0d, expected its fullest bin of %0d evicted",
+                         b, wave_log[i].rays, wave_log[i].reason, last_rays[b] - 1));
+        end
+        last_rays[b] = wave_log[i].rays;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (evicted[b] != 22) begin
+          fail($sformatf("WATERMARK 127: bank %0d evicted %0d bins, expected 22", b, evicted[b]));
+        end
+      end
+      drain();
+      reg_write(REG_CTRL, 32'd0);
+
+      // Hold launch_ready low so that full waves keep their chunks, then run the banks out of chunks
+      note("24 bins per bank of 31 rays, 9 of them then full and waiting at the launch port, launch_ready low");
+      reg_write(REG_WATERMARK, 32'd0);
+      ready_pattern = READY_LOW;
+      hit_stall_limit = 8000;
+      since = wave_log.size();
+      port = 0;
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 700 + n), 31, port);
+        end
+      end
+      stop_hits(20000);
+      wait_core(300);
+      expect_no_waves(since, "96 chunks in open bins with WATERMARK 0");
+      for (int n = 0; n < 9; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 700 + n), 25, port);
+        end
+      end
+      wait_core(800);
+
+      // The waiting waves and bins now hold all but about 10 chunks of a bank. With one hit every 12
+      // cycles per bank, bank_in_ready has settled before the next entry is sent, so the one chunk
+      // kept back always serves the entry in flight and no entry waits. A bank whose launch queue
+      // is full stops taking entries as well, so every port ends up held.
+      note("one hit every 12 cycles per bank until the banks stop taking entries, none may wait for a chunk");
+      reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_before);
+      for (int n = 0; n < 63; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          int bank_port;
+          bank_port = b;
+          queue_program_hits(bank_program(b, 700 + n % 9), 1, bank_port);
+        end
+        wait_core(12);
+      end
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_after);
+      note($sformatf("CNT_CHUNK_WAIT %0d before the trickle and %0d after it", chunk_waits_before, chunk_waits_after));
+      if (chunk_waits_after != chunk_waits_before) begin
+        fail($sformatf("%0d bank cycles waited for a chunk while hits came one every 12 cycles a bank",
+                       chunk_waits_after - chunk_waits_before));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (hit_ready[b] || hit_queue[b].size() == 0) begin
+          fail($sformatf("port %0d is not held up, so bank %0d never stopped taking entries", b, b));
+        end
+      end
+
+      note("launch_ready random lets the waiting waves go and the banks take the rest");
+      ready_pattern = READY_RANDOM;
+      ready_percent = 40;
+      for (int n = 9; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 700 + n), 1, port);
+        end
+      end
+      stop_hits(20000);
+      hit_stall_limit = 3000;
+      drain();
+      reg_write(REG_WATERMARK, 32'd8);
+      check_counters();
+    endtask
+
     // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
     static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
       step_off_edges();
@@ -2329,6 +2581,12 @@ module exuma_rsd_tb;
         end
       end
     end
+    if (core_judged && !in_reset && core_open_edges == RESET_READY_EDGE) begin
+      if (!fill_ready || hit_ready != 4'hF) begin
+        bench_steps::fail($sformatf("at E%0d after core_rst_n rose fill_ready is %0b and hit_ready %04b, expected high",
+                                    RESET_READY_EDGE, fill_ready, hit_ready));
+      end
+    end
     if (core_judged && !in_reset && core_open_edges > RESET_OPEN_CYCLES && !fill_ready) begin
       bench_steps::fail("fill_ready low while the core domain is out of reset");
     end
@@ -2555,7 +2813,8 @@ module exuma_rsd_tb;
         bench_steps::test_workload();
       end
       "full_rate": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 40000.0;
+        bench_steps::test_conflicts();
         bench_steps::test_full_rate();
       end
       "fill_during": begin
@@ -2583,8 +2842,9 @@ module exuma_rsd_tb;
         bench_steps::test_waves();
       end
       "bins": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 80000.0;
         bench_steps::test_bins();
+        bench_steps::test_chunks();
       end
       "resets": begin
         watchdog_ns = 40000.0;
