@@ -3,9 +3,10 @@ Sort bank partition, first placement
 
 The sort bank partition was taken through synthesis, floorplan and detailed placement at the real
 clock (1,176 ps) with the flow constraints of the partition, on the bank RTL that takes entries
-into the bin stage from the boundary register (24 bins). After placement it misses setup at the
-slow corner by 12.2 ps (TNS -54.3 ps), on the launch chain feed-through only, which is within the
-5% of the period that placement is allowed.
+into the bin stage from the boundary register (24 bins). With the chain budgets of the plan
+(150 ps outside on the chain inputs, 726 ps on the chain outputs) and the die of 158.544 x 159.84
+um it misses setup at the slow corner by 0.25 ps after placement, on one chain feed-through. The
+runs before it, with 450 ps on both sides of the chain, are described below.
 
 Commands
 --------
@@ -17,9 +18,9 @@ You can repeat the run from the repository root::
    make image-rsd_bank      # build/rsd_bank/rsd_bank_place.png
    make ci-rsd_bank         # the check on the global placement alone, as CI runs it
 
-On 4 threads the stages took 1 min 10 s (synthesis), 1 min 37 s (floorplan, scan swap, macros,
-taps, grid and pins) and 7 min 48 s (global placement 3 min 23 s, repair_design 1 min 48 s,
-repair_timing and detailed placement 2 min 8 s).
+For the run at 155.52 um height, on 4 threads the stages took 1 min 10 s (synthesis), 1 min 37 s
+(floorplan, scan swap, macros, taps, grid and pins) and 7 min 48 s (global placement 3 min 23 s,
+repair_design 1 min 48 s, repair_timing and detailed placement 2 min 8 s).
 
 Cells
 -----
@@ -45,12 +46,12 @@ between 31,991 and 39,759 synthesized cells.
 Floorplan
 ---------
 
-The die is 158.544 x 155.52 um and the core 157.464 x 154.44 um (0.54 um margins), sized from
-the synthesis before this one (31,991 cells) for 45% and shaped so that the block's die stays near
-1.25:1. With the scan swap, taps, tie cells and macros the floorplan holds 10,960 um2, which is
-45.1% of the core (target 45% within 5). The four macros sit on the south edge in two
-back-to-back pairs, R0 and MY, so that their pins face a west, a middle and an east band of
-equal width (27.3 um), with 1.08 um keep-outs.
+For the runs with 450 ps on the chain, the die is 158.544 x 155.52 um and the core 157.464 x 154.44
+um (0.54 um margins), sized from the synthesis before this one (31,991 cells) for 45% and shaped so
+that the block's die stays near 1.25:1. With the scan swap, taps, tie cells and macros the floorplan
+holds 10,960 um2, which is 45.1% of the core (target 45% within 5). The four macros sit on the south
+edge in two back-to-back pairs, R0 and MY, so that their pins face a west, a middle and an east band
+of equal width (27.3 um), with 1.08 um keep-outs.
 
 The chain inputs ``chain_w_*`` and outputs ``chain_out_*`` stand at equal heights on the west and
 east edges, every other track in the 55 um below the north edge. The Hm pairs (``chain_n_*``
@@ -107,27 +108,51 @@ changed and this run has none of them. A trial global route of this run (layer a
 M2 to M6) found no overflow, with 28% of the resources used, and -21.8 ps of worst slack on its
 parasitics before any repair.
 
+Present budgets and die
+-----------------------
+
+The plan then gave the chain 150 ps outside on its inputs and 726 ps on its outputs, so that a
+bank's own beat has 450 ps and each feed-through 300 ps, and the bank grew to 159.84 um for a
+1.25:1 die. On the same netlist:
+
+=============================  ==================  ==================
+Figure                         450/450 ps,         150/726 ps,
+                               155.52 um high      159.84 um high
+=============================  ==================  ==================
+utilization at floorplan       45.1%               43.9%
+cells after placement          33,347              33,444
+WNS after global placement     -22.2 ps            -27.1 ps
+WNS after placement            -12.2 ps            -0.25 ps
+TNS after placement            -54.3 ps            -0.25 ps
+=============================  ==================  ==================
+
+The report gives ``worst slack max -0.25`` and ``core_clk period_min = 1176.25 fmax = 850.16``.
+The worst path runs from ``chain_w_header[29]`` through the input buffer (44.2 ps), the OR4x2 that
+merges the chain inputs with the own beat (60.6 ps), a BUFx6f driving 24 fF across the bank and a
+BUFx24 to ``chain_out_header[29]``: 265.25 ps, against the 265 ps that the 300 ps share leaves
+after the uncertainty.
+
 Check
 -----
 
-``make check-rsd_bank`` passes every item: routing layers M2 to M6, the die as set, 45.1%
-utilization, four macros unrotated in the core with clear keep-outs, all 2,499 signal ports on
-their planned edges on M4 or M5, each ``chain_n_*`` pin one track beside its ``chain_out_n_*``
-pin and each ``chain_w_*`` pin level with its ``chain_out_*`` pin, 7,677 scan flops and no plain
-flop, four chains of 1,920/1,920/1,920/1,917 flops from ``scan_in`` to ``scan_out``, every supply
-pin connected, both grids whole with their pins on M6, legal placement, no constraint that matches
-nothing, and no unconstrained endpoint.
+``make check-rsd_bank`` passes every item on both placements: routing layers M2 to M6, the die as
+set, 45.1% and 43.9% utilization, four macros unrotated in the core with clear keep-outs, all 2,499
+signal ports on their planned edges on M4 or M5, each ``chain_n_*`` pin one track beside its
+``chain_out_n_*`` pin and each ``chain_w_*`` pin level with its ``chain_out_*`` pin, 7,677 scan
+flops and no plain flop, four chains of 1,920/1,920/1,920/1,917 flops from ``scan_in`` to
+``scan_out``, every supply pin connected, both grids whole with their pins on M6, legal placement,
+no constraint that matches nothing, and no unconstrained endpoint. ``make ci-rsd_bank`` runs the
+same check on the global placement alone and passes.
 
-``signoff run signoff/rsd_bank.toml --early`` on this database passes lock, placement (taps),
-exceptions and constrained, and fails sdc on two points. The configuration gives no budget for
-``scan_in`` and ``scan_out`` in func mode, where the constraints time them at 764 ps as the plan
-says, and it asks for at least 776 ps outside on the chain outputs, where the plan gives 450 ps.
+``signoff run signoff/rsd_bank.toml --early`` on the placement with the present budgets passes
+lock, placement (taps), exceptions, constrained and sdc, which is SIGNOFF PARTIAL, the best that
+an early run gives. The runs with 450 ps on the chain outputs failed sdc there, as the
+configuration asks for the plan's 726 ps.
 
 Not checked
 -----------
 
 The placement figures rest on estimated wires and ideal clocks, and the macros have a typical
 view only, so every figure is an estimate. Hold is left to the clock tree step: the macro inputs
-miss the 50 ps macro hold by up to 11 ps at the fast corner with ideal clocks. The sum of the
-chain shares across two banks (one bank's 726 ps plus two feed-throughs) is more than a cycle, as
-the plan says, and only flat timing of the top can judge it.
+miss the 50 ps macro hold by about 11 ps at the fast corner with ideal clocks. The whole chain, one
+bank's own beat and two feed-throughs, is judged only by flat timing of the top.

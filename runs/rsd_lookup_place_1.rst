@@ -104,9 +104,7 @@ out (``FAIL sdc_names``, ``FAIL constrained ... There are 14 unconstrained endpo
 ``make ci-rsd_lookup`` runs the same check on the global placement alone and passes.
 
 ``signoff run signoff/rsd_lookup.toml --early`` on this database passes lock, placement (taps),
-exceptions and constrained, and fails sdc on one point: the configuration gives no budget for
-``scan_in`` and ``scan_out`` in func mode, where the constraints time them at 764 ps as the plan
-says.
+exceptions, constrained and sdc, which is SIGNOFF PARTIAL, the best that an early run gives.
 
 Not checked
 -----------
