@@ -73,8 +73,9 @@ if {$hit_strip < $hit_strip_min - 0.001} {
 set aspect [expr {$die_width / $die_height}]
 utl::info FLW 905 [format "Die %.3f x %.3f um (%.3f:1), hit strip %.3f um, channels %.3f and %.3f um." \
   $die_width $die_height $aspect $hit_strip $vertical_channel $horizontal_channel]
-if {$aspect > 1.2501 || $aspect < 1.2499} {
-  utl::warn FLW 914 [format "The die is %.3f:1, not 1.25:1, because the partitions are too wide for it." $aspect]
+# Allow the rounding to whole sites and rows, under 0.1%
+if {abs($aspect - 1.25) > 0.001} {
+  utl::warn FLW 914 [format "The die is %.4f:1, not 1.25:1, so the partitions do not fit a 1.25:1 die." $aspect]
 }
 
 # Place the partitions, banks along the outer edges with mirrored copies in the north row
