@@ -167,3 +167,25 @@ stopped). ``signoff run --early`` passed on this database (lock, sdc, constraine
 taps, in both modes) with a scratch configuration that added the partitions' typical views,
 which the level's configuration still lacks. Clock tree, hold repair, routing, the drop analysis
 with M8 and M9 resistance, and the crossings check of the stitched chains were not reached.
+
+Second placement, 1.25:1 die
+----------------------------
+
+The first die came out at 1.283:1, because the partitions were about 11 um too wide for a
+1.25:1 die of their height. The bank was made 159.84 um tall (74 rows of 2.16 um; 43.9%
+utilization at floorplan, inside the 45% +-5 target), which makes the die
+11.88 + 2 x 159.84 + 11.88 + 0.54 = 343.98 um tall and 430.110 um wide, 1.2504:1. The flow's
+aspect warning now allows the rounding to whole sites and rows (0.1%). The placement was run
+again with ``make place-exuma_rsd`` on views of the re-placed partitions:
+
+==============================  ================  ================
+Figure                          First placement   Second placement
+==============================  ================  ================
+die                             430.110 x 335.340 430.110 x 343.980
+aspect                          1.283:1           1.2504:1
+worst slack at SS               +120.3 ps         +129.8 ps
+TNS at SS                       0.00              0.00
+==============================  ================  ================
+
+The picture above the README is this second placement. The global route estimate was not
+repeated on it; channel X keeps its width and its traffic, so its overflow stands.
