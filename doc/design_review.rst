@@ -176,7 +176,7 @@ Not checked by the review, and covered instead by a later run:
 Item                                           Run and result
 =============================================  ================================================
 logic depth of the bin loop at SS              first placement of ``rsd_bank``: no bin-stage
-                                               endpoint fails (worst slack -12.2 ps, on the
+                                               endpoint fails (worst slack -0.25 ps, on the
                                                launch chain feed-through only), estimate
 lookup conflict rate with in-order retries     model run: 0.139 rays a cycle
 IR drop with real bump sources                 chip integration, beyond the block's M9 pins

@@ -1,7 +1,7 @@
 Exuma-RSD integration notes
 ===========================
 
-Exuma-RSD is a hard block of 430.110 x 335.340 um in ASAP7 (from its first placement, an
+Exuma-RSD is a hard block of 430.110 x 343.980 um in ASAP7 (from its second placement, an
 estimate), designed for 850 MHz at the SS corner. It takes
 ray hits from four traversal units on its west edge, sorts them by shader program and launches
 waves to the wave launcher on its east edge. The die carries sixteen instances, one per shader
@@ -128,13 +128,11 @@ with its figure. These are open:
 - The block places at about 185,000 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Levels, and every level stays within its sign-off limit.
-- The die is 1.283:1, not 1.25:1, because the placed partitions are too wide for a 1.25:1 die of
-  their height.
 - The top's global route estimate overflows in channel X. The lookup's crossbar ports and the
   banks' input ports must move towards mid-height.
-- The sort bank's first placement missed setup by 12.2 ps on the launch chain feed-through, under
-  chain budgets that have since changed to 150 ps in and 726 ps out. The whole chain is judged
-  only by flat timing of the top.
+- The sort bank misses setup by 0.25 ps after placement on the launch chain feed-through, under
+  chain budgets of 150 ps in and 726 ps out. The whole chain is judged only by flat timing of
+  the top.
 - The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate.
 - The IR drop rests on assumed macro powers of 4 and 7 mW.
 - ECO 1 awaits the approval of the wave-launcher team.

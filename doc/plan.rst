@@ -740,8 +740,8 @@ its long buses run north and south in the channels and its east-west hops stay s
      - Size (um)
      - Contents
    * - die
-     - 430.110 x 335.340
-     - 1.283:1, see below
+     - 430.110 x 343.980
+     - 1.25:1, see below
    * - LK, ``u_lookup``
      - 73.44 x 332.64
      - macros in two columns of four at mid-height (copy A in R0, copy B in MY), lanes in bands
@@ -757,7 +757,7 @@ its long buses run north and south in the channels and its east-west hops stay s
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
        bank 0
    * - ``u_bank0`` (R0), ``u_bank1`` (MX), ``u_bank2`` (R0), ``u_bank3`` (MX)
-     - 158.544 x 155.52
+     - 158.544 x 159.84
      - macros on the outer edge (south in R0, north in MX) in two back-to-back pairs (R0 and
        MY), logic towards Hm
    * - Hm, channels
@@ -774,10 +774,10 @@ The sizes are those of the first placements (runs *Lookup partition, first place
 partition, first placement* and *Top level, first placement*), and the channel widths are those
 left after the partitions' pins were put on the tracks. ``flow/exuma_rsd/floorplan.tcl`` derives
 the die from the partitions' views. The bank column (south channel, two banks, Hm and the core
-margin) is 335.340 um high, and the lookup column, with four rows under it for the fill port's
-buffers, is the same height. The lookup, three channels, two banks and the hit strip then need
-430.110 um of width, 11 um more than a 1.25:1 die of that height, so the die is 1.283:1 and misses
-the requirement's aspect ratio.
+margin) is 11.88 + 2 x 159.84 + 11.88 + 0.54 = 343.980 um high, and the lookup column, with four
+rows under it for the fill port's buffers, fits inside it. The lookup, three channels, two banks
+and the hit strip need 430.110 um of width, so the die is 1.2504:1. The bank is taller than its
+45% shape so that the die meets the 1.25:1 aspect, which lowers its utilization to 43.9%.
 
 The lookup takes the whole height of the die beside the banks, so the hit and fill pins of the top
 sit right beside its own, and the fill port enters it straight from the south edge. In a bank the
@@ -808,14 +808,14 @@ synthesis. The scan swap adds 0.073 um2 a flop.
 synthesized cells                    30,574                 32,345
 cells, scan swap, taps, tie cells    10,842 um2             10,960 um2
 and macros at floorplan
-core                                 72.36 x 331.56 um      157.464 x 154.44 um
-                                     = 23,992 um2           = 24,319 um2
-utilization                          45.2%                  45.1%
-die, with 0.54 um margins            73.44 x 332.64 um      158.544 x 155.52 um
+core                                 72.36 x 331.56 um      157.464 x 158.76 um
+                                     = 23,992 um2           = 24,999 um2
+utilization                          45.2%                  43.9%
+die, with 0.54 um margins            73.44 x 332.64 um      158.544 x 159.84 um
 ===================================  =====================  =====================
 
 The height of the lookup is the die's less the margins and the fill rows, and its width follows
-from its area. The bank is shaped so that the block's die stays near 1.25:1.
+from its area. The bank's height sets the block's die at 1.25:1.
 
 Channels
 ~~~~~~~~

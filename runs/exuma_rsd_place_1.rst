@@ -178,14 +178,14 @@ utilization at floorplan, inside the 45% +-5 target), which makes the die
 aspect warning now allows the rounding to whole sites and rows (0.1%). The placement was run
 again with ``make place-exuma_rsd`` on views of the re-placed partitions:
 
-==============================  ================  ================
-Figure                          First placement   Second placement
-==============================  ================  ================
-die                             430.110 x 335.340 430.110 x 343.980
-aspect                          1.283:1           1.2504:1
-worst slack at SS               +120.3 ps         +129.8 ps
-TNS at SS                       0.00              0.00
-==============================  ================  ================
+==============================  ==================  ==================
+Figure                          First placement     Second placement
+==============================  ==================  ==================
+die (um)                        430.110 x 335.340   430.110 x 343.980
+aspect                          1.283:1             1.2504:1
+worst slack at SS               +120.3 ps           +129.8 ps
+TNS at SS                       0.00                0.00
+==============================  ==================  ==================
 
 The picture above the README is this second placement. The global route estimate was not
 repeated on it; channel X keeps its width and its traffic, so its overflow stands.
