@@ -5,7 +5,7 @@ export NUM_CORES
 
 LEVELS := rsd_bank rsd_lookup exuma_rsd
 
-.PHONY: all bench ci signoff model clean
+.PHONY: all bench ci model four-state clean
 
 all: place-rsd_bank place-rsd_lookup place-exuma_rsd
 
@@ -19,6 +19,10 @@ bench:
 # Measure the sustained workload on the reference model
 model:
 	python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
+
+# Check that no control output is unknown after reset, in a four-state simulation
+four-state:
+	scripts/four_state.sh
 
 # Checks that every landing must pass
 ci:

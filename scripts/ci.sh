@@ -41,6 +41,11 @@ flow() {
 }
 
 rm -f build/ci/*.rc
+
+# Check the reset in a four-state simulation
+scripts/four_state.sh > build/ci/four_state.log 2>&1; echo $? > build/ci/four_state.rc
+finish four_state
+
 start bench bench
 start flow flow
 wait

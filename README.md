@@ -60,7 +60,8 @@ Open, each listed in signoff/pending where the sign-off command judges it:
   launch, so the eviction for a bank that is not ready (second review, case 3) is kept for the
   ECO revision but no test reaches it, and one bank mutant in the free-chunk count survives.
 - Scan shift simulation, clock trees, routing, GDS, partition views from routed databases, flat
-  timing, the four-state simulation, IR drop and the whole sign-off runs (the first full pass).
+  timing, the four-state simulation of the final netlist (it passes on the RTL), IR drop and the
+  whole sign-off runs (the first full pass).
 - The two ECOs.
 
 ## Using the repository
@@ -74,6 +75,7 @@ Verilator 5 and Python 3.
 | `make ci` | the landing checks, also run by `.ci/run`: sources, bench, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make model` | the reference model on the sustained workload |
+| `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make place-rsd_lookup` | a partition through detailed placement |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF and Liberty views |
 | `make place-exuma_rsd` | the top through detailed placement on the partitions' views |
