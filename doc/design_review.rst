@@ -246,3 +246,35 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
        partition.
      - Model run (2.39 rays a cycle with four slots, 3.38 with eight), ``+test=workload``
      - passed
+
+Changes after the first placement
+---------------------------------
+
+The first top placement showed a fault that the reviews did not. The change below moves ports of
+both partitions to other places on their edges, and the bank's input port to another edge. It has
+not had a review of its own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-20
+     - serious
+     - With the lookup's crossbar ports in lane bands along its whole east edge and the banks'
+       input ports spread over the lower half of their west edges, every lane bus and every bank
+       feed runs along channel X to the scheduler at mid-height. The global route estimate of the
+       first top placement overflowed 25,026 gcells, 4,646 of them in X and most of the rest over
+       the partitions beside it.
+     - The lookup's crossbar ports all sit within about 50 um of mid-height, every other track,
+       and each bank's ``bank_in_*`` ports sit at the west end of its north edge, which faces
+       Hm, so that the lane buses, the scheduler and the feeds of banks 0 and 1 meet at the
+       corner where X meets Hm, and the feeds of banks 2 and 3 run along Hm.
+     - Top global route estimate on placed partitions (run *Top level, first route*): 8,165
+       gcell overflows, 36 of them in X, the rest at the corner of X and Hm and in LAUNCH
+     - open

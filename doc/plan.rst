@@ -607,7 +607,8 @@ Edge        Ports
 ==========  ======================================================================================
 west        hit ports, spread over the edge in lane bands
 south       fill port
-east        ``slot_*``, ``grant_*``, ``lane_*``, ``cfg_table_base``, ``evt_*``, ``core_rst``, scan
+east        ``slot_*``, ``grant_*``, ``lane_*``, ``cfg_table_base``, ``evt_*``, ``core_rst``, scan,
+            all within about 100 um of mid-height, where channel X meets Hm
 ==========  ======================================================================================
 
 Sort bank partition (``rsd_bank``), edges as placed in R0:
@@ -615,10 +616,10 @@ Sort bank partition (``rsd_bank``), edges as placed in R0:
 ==========  ======================================================================================
 Edge        Ports
 ==========  ======================================================================================
-west        ``bank_in_*``, ``bank_in_credit``, ``bank_in_ready``, ``chain_w_*``, ``cfg_*``,
-            ``evt_*``, ``bank_id``, ``core_rst``, scan
-north       ``chain_n_*`` and ``chain_out_n_*``, interleaved one track apart so that the pins of
-            a mirrored copy meet them across Hm
+west        ``chain_w_*``, ``cfg_*``, ``evt_*``, ``bank_id``, ``core_rst``, scan
+north       ``bank_in_*``, ``bank_in_credit`` and ``bank_in_ready`` at the west end, then
+            ``chain_n_*`` and ``chain_out_n_*``, interleaved one track apart so that the pins of
+            a mirrored copy meet them across Hm, with ``core_clk`` between their two halves
 east        ``chain_out_*``, ``wave_request``, ``wave_ready_count``, ``take``
 ==========  ======================================================================================
 

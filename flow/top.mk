@@ -20,8 +20,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TOP_VIEWS=$(TOP_VIEWS) 'TOP_RTL_FILES=$(TOP_RTL_FILES)' 'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
 TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _typ.lib _fast.lib))
-TOP_FLOW_FILES = $(TOP_CONFIG) $(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.tcl $(TOP_ROOT)/flow/exuma_rsd/*.awk) \
-  $(TOP_ROOT)/flow/common/parasitics.tcl $(TOP_ROOT)/flow/common/repair_place.tcl
+TOP_CTS_FILES = $(TOP_ROOT)/flow/exuma_rsd/cts_pre.tcl $(TOP_ROOT)/flow/exuma_rsd/cts_post.tcl \
+  $(TOP_ROOT)/flow/common/clock_procs.tcl
+TOP_FLOW_FILES = $(TOP_CONFIG) $(filter-out $(TOP_CTS_FILES),$(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.tcl)) \
+  $(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.awk) $(TOP_ROOT)/flow/common/parasitics.tcl $(TOP_ROOT)/flow/common/repair_place.tcl
 
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(TOP_RTL_FILES) $(TOP_ROOT)/flow/constraints/exuma_rsd_flow.sdc \
   $(TOP_PARTITION_VIEWS)
@@ -29,6 +31,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
   $(TOP_PARTITION_VIEWS)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES) \
   $(TOP_PARTITION_VIEWS)
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_FILES) $(TOP_CTS_FILES) \
+  $(TOP_PARTITION_VIEWS) $(foreach p,rsd_lookup rsd_bank,$(TOP_VIEWS)/$(p)/$(p)_slow_clock.txt)
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS)
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS) \
+  $(foreach p,rsd_lookup rsd_bank,$(TOP_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
 
 # Run a stage when the content of its inputs, or the tools, differ from the hash kept beside its
 # result (1 stage, 2 result, 3 inputs, 4 flow targets)
@@ -46,7 +53,7 @@ define top_stage
 	test -f $(2).sha256
 endef
 
-.PHONY: synth-exuma_rsd floorplan-exuma_rsd place-exuma_rsd
+.PHONY: synth-exuma_rsd floorplan-exuma_rsd place-exuma_rsd cts-exuma_rsd route-exuma_rsd final-exuma_rsd
 
 synth-exuma_rsd:
 	$(call top_stage,synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_SYNTH_INPUTS),clean_synth synth)
@@ -57,9 +64,19 @@ floorplan-exuma_rsd: synth-exuma_rsd
 place-exuma_rsd: floorplan-exuma_rsd
 	$(call top_stage,place,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_INPUTS),do-place)
 
-# Partition views (LEF, and Liberty at the slow, typical and fast corners), from the placed
-# databases until the routed ones exist (TOP_ABSTRACT_STAGE = 6_final)
-TOP_ABSTRACT_STAGE ?= 3_place
+cts-exuma_rsd: place-exuma_rsd
+	$(call top_stage,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_CTS_INPUTS),do-cts)
+
+route-exuma_rsd: cts-exuma_rsd
+	$(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),do-route)
+
+# Final report, parasitics, netlist and GDS with the partitions' layouts
+final-exuma_rsd: route-exuma_rsd final-rsd_lookup final-rsd_bank
+	$(call top_stage,final,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_INPUTS),do-finish do-gds)
+
+# Partition views (LEF, and Liberty at the slow, typical and fast corners), from the routed
+# databases, or from the placed ones (TOP_ABSTRACT_STAGE = 3_place) for a trial of the top
+TOP_ABSTRACT_STAGE ?= 6_final
 TOP_ABSTRACT_SCRIPT = $(TOP_ROOT)/scripts/abstract.tcl
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
@@ -80,8 +97,9 @@ define top_abstract_corner
 endef
 
 .PHONY: abstract-rsd_bank abstract-rsd_lookup
-abstract-rsd_bank: place-rsd_bank
-abstract-rsd_lookup: place-rsd_lookup
+TOP_ABSTRACT_AFTER = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,final)
+abstract-rsd_bank: $(TOP_ABSTRACT_AFTER)-rsd_bank
+abstract-rsd_lookup: $(TOP_ABSTRACT_AFTER)-rsd_lookup
 abstract-rsd_bank abstract-rsd_lookup: abstract-%:
 	@mkdir -p $(TOP_VIEWS)/$*
 	@result=$(TOP_VIEWS)/$*/$*.lef; \

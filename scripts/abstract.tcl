@@ -50,6 +50,39 @@ if {$::env(ABSTRACT_PROPAGATED)} {
   puts "abstract: ideal clocks"
 }
 
+# Write the registers' and macros' clock latency from the clock pin, which the top's trunk
+# must allow for
+set latencies {}
+set register_latencies {}
+sta::worst_slack_cmd max
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    set pin_name CLK
+  } elseif {[string match fakeram_* $master]} {
+    set pin_name clk
+  } else {
+    continue
+  }
+  set vertex [lindex [[sta::find_pin [$inst getName]/$pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "abstract: no clock arrival at [$inst getName]/$pin_name"
+  }
+  lappend latencies [expr {[$path arrival] * 1e12}]
+  if {$pin_name eq "CLK"} {
+    lappend register_latencies [expr {[$path arrival] * 1e12}]
+  }
+}
+set latencies [lsort -real $latencies]
+set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+set report [open $out/${design}_${corner}_clock.txt w]
+puts $report [format "sinks %d\nregister_mean_ps %.1f\nmin_ps %.1f\nmax_ps %.1f" [llength $latencies] $mean \
+  [lindex $latencies 0] [lindex $latencies end]]
+close $report
+puts [format "abstract: %d clock sinks, latency %.1f to %.1f ps, registers' mean %.1f ps" [llength $latencies] \
+  [lindex $latencies 0] [lindex $latencies end] $mean]
+
 # Leave the source latency out of the model, which counts from the clock pin
 set_clock_latency -source 0 [all_clocks]
 

@@ -4,7 +4,7 @@
 set plans {
   rsd_bank {
     macro fakeram_256x128 macros 4 chains 4
-    edges {chain_out_n_* north chain_out_* east chain_n_* north wave_* east take east core_clk north * west}
+    edges {bank_in_* north chain_out_n_* north chain_out_* east chain_n_* north wave_* east take east core_clk north * west}
     pairs {{chain_n_ chain_out_n_ north} {chain_w_ chain_out_ across}}
   }
   rsd_lookup {

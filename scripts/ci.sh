@@ -37,7 +37,7 @@ bench() {
 flow() {
   make ci-rsd_bank &&
   make synth-rsd_lookup &&
-  make synth-exuma_rsd
+  make synth-exuma_rsd TOP_ABSTRACT_STAGE=3_place
 }
 
 rm -f build/ci/*.rc

@@ -39,7 +39,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["slot_*", "grant_*", "lane_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
+name = ["grant_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["slot_*", "lane_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.764]

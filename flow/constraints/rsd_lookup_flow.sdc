@@ -38,10 +38,12 @@ set_input_delay {*}$outside -min 0 $fill_inputs
 set_output_delay {*}$outside -max 740 [get_ports fill_ready]
 set_output_delay {*}$outside -min 0 [get_ports fill_ready]
 
-# Lane buffers and grants, across the crossbar channel
+# Lane buffers and grants, across the crossbar channel. The grant comes from the
+# scheduler's register beside the lookup's ports at mid-height, so it takes 600 ps
+# outside and leaves the rest for the wire to the lanes' bands and the slot select.
 set lane_inputs [get_ports {grant_valid[*] grant_slot[*]}]
 set lane_outputs [get_ports {slot_valid[*] slot_bank[*] lane_valid[*] lane_program[*] lane_entry[*]}]
-set_input_delay {*}$outside -max 764 $lane_inputs
+set_input_delay {*}$outside -max 600 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 764 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs

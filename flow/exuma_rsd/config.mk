@@ -68,3 +68,20 @@ export SKIP_REPORT_METRICS ?= 0
 
 # Resistance on M8 and M9 for the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# Clock tree: the builder balances the top's own registers, and the hooks pad
+# them and build the trunk to the partitions' clock pins
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Final stage: the partitions' layouts go into the GDS, and the SRAMs have none
+export ADDITIONAL_GDS = $(foreach p,$(TOP_PARTITIONS),$(EXUMA_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Routing: the crossbar's junction of channels X and Hm overflows the global
+# route (runs/exuma_rsd_route_1.rst), so the route goes on with the overflow,
+# and detailed routing is bounded to leave time for the rest of the run
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -1,0 +1,140 @@
+# Clock tree, after the builder
+
+source $::env(REPO_ROOT)/flow/common/clock_procs.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Measure the registers' mean arrival
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set total [expr {$total + [rise_arrival [$inst getName]/CLK]}]
+    incr count
+  }
+}
+if {!$count} {
+  error "cts_post: no scan flop clock pins found"
+}
+set register_mean [expr {$total / $count}]
+puts [format "cts_post: %d registers, mean clock arrival %.1f ps" $count $register_mean]
+
+# Collect the buffer outputs of the ungated tree below a net, with their
+# arrival and place. The SRAMs must stay off the clock gates' branches.
+proc ungated_drivers {net} {
+  set drivers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      lappend drivers [list $next [rise_arrival [$inst getName]/Y] $x $y]
+      lappend nets $next
+    }
+  }
+  return $drivers
+}
+
+# Give each SRAM's clock pin a buffer of its own beside the macro, fed from the
+# ungated tree net whose arrival, with the wire and the buffer, comes nearest
+# to 60 ps before the registers. The macros need 50 ps of hold on every input,
+# which the early clock gives without delay chains. A second round corrects
+# each estimate by the error that the first one showed.
+set target [expr {$register_mean - 60.0}]
+set ::wire_ps_per_um 0.3
+set ::buffer_ps 20.0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set correction [dict create]
+foreach entry $::sram_clock_pins {
+  dict set correction [lindex $entry 0] 0.0
+}
+
+proc best_source {drivers pin_x pin_y goal} {
+  set best ""
+  set best_cost 1e9
+  foreach driver $drivers {
+    lassign $driver net arrival x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set predicted [expr {$arrival + $::wire_ps_per_um * $distance + $::buffer_ps}]
+    set cost [expr {abs($predicted - $goal) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $predicted]
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set predictions [dict create]
+  foreach entry $::sram_clock_pins {
+    lassign $entry name old_net
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [$block findInst ${name}_clock_buffer]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] $pin_y
+      $buffer setPlacementStatus PLACED
+    } else {
+      [$buffer findITerm A] disconnect
+    }
+    set drivers [ungated_drivers [$block findNet $old_net]]
+    if {![llength $drivers]} {
+      error "cts_post: no ungated clock buffer below $old_net for $name"
+    }
+    lassign [best_source $drivers $pin_x $pin_y [expr {$target - [dict get $correction $name]}]] source predicted
+    [$buffer findITerm A] connect $source
+    dict set predictions $name $predicted
+    puts [format "cts_post: round %d, %s/clk from %s, %.1f ps expected" $round $name [$source getName] $predicted]
+  }
+
+  # Measure and correct the estimates
+  estimate_parasitics -placement
+  foreach entry $::sram_clock_pins {
+    set name [lindex $entry 0]
+    set arrival [rise_arrival $name/clk]
+    dict set correction $name [expr {[dict get $correction $name] + $arrival - [dict get $predictions $name] + 0.0}]
+    puts [format "cts_post: round %d, %s/clk at %.1f ps, %.1f ps before the registers' mean" \
+      $round $name $arrival [expr {$register_mean - $arrival}]]
+  }
+}
+
+# Keep repair off the SRAMs' clock buffers
+foreach entry $::sram_clock_pins {
+  [$block findInst [lindex $entry 0]_clock_buffer] setDoNotTouch 1
+}
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(REPO_ROOT)/flow/constraints/$::env(DESIGN_NAME)_flow.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_min_period
+
+# Repair setup and hold on the built tree. Nearly every scan input needs a hold
+# buffer, which is more than the default limit of a fifth of the cells.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,14 @@
+# Partition settings of the clock tree, routing and final stages
+
+# These reach the flow from the environment rather than from config.mk, so
+# that a change to them reruns only the stages that read them.
+STAGES_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Clock tree
+export PRE_CTS_TCL = $(STAGES_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(STAGES_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Final stage: the SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,143 @@
+# Top clock tree, after the builder
+
+source $::env(EXUMA_ROOT)/flow/common/clock_procs.tcl
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+
+# Every core_clk register and macro is clocked 500 to 600 ps after the pin at
+# SS, and the port registers 560 to 600 ps, so the top's registers and the
+# partitions' mean aim at 575 ps, which leaves room for routing.
+set ::target 575.0
+set pad_master BUFx4_ASAP7_75t_L
+set drive_master BUFx12_ASAP7_75t_L
+
+# Read each partition's own latency from its views
+set ::partition_latency {}
+foreach name {rsd_lookup rsd_bank} {
+  set file $::env(TOP_VIEWS)/$name/${name}_slow_clock.txt
+  if {![file exists $file]} {
+    error "cts_post: no clock latency of $name ($file)"
+  }
+  set source [open $file]
+  regexp {register_mean_ps ([0-9.]+)} [read $source] -> latency
+  close $source
+  # Views of a placed partition have ideal clocks: take the planned 300 ps
+  if {$latency < 1.0} {
+    puts "cts_post: $name views have ideal clocks, taking the planned 300 ps"
+    set latency 300.0
+  }
+  dict set ::partition_latency $name $latency
+  puts [format "cts_post: %s registers %.1f ps after its clock pin" $name $latency]
+}
+
+# Pad the top's own tree at its root until its registers reach the target
+estimate_parasitics -placement
+set top_sinks [clock_sinks $port_net]
+set top_mean [mean_arrival $top_sinks]
+puts [format "cts_post: %d top registers at %.1f ps after the builder" [llength $top_sinks] $top_mean]
+set top_root $port_net
+for {set round 0} {$round < 6 && $top_mean < $::target - 10.0} {incr round} {
+  set count [expr {max(1, int(($::target - $top_mean) / 25.0))}]
+  set top_root [insert_chain $top_root $count $pad_master clock_pad_top $port_x [expr {$port_y + 2.0 + 6.0 * $round}] 0.0 1.0]
+  estimate_parasitics -placement
+  set top_mean [mean_arrival $top_sinks]
+  puts [format "cts_post: %d more pad buffers, top registers at %.1f ps" $count $top_mean]
+}
+
+# Trunk to the partitions: up channel V from the pin to Hm, then west to banks
+# 0 and 1 and on to the lookup, and east to banks 2 and 3
+proc pin_location {inst_name} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm core_clk]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "cts_post: $inst_name/core_clk has no shape"
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+lassign [pin_location u_bank0] west_x hm_y
+lassign [pin_location u_bank2] east_x
+lassign [pin_location u_lookup] lookup_x lookup_y
+
+set trunk [insert_chain $port_net 1 $drive_master clock_trunk [expr {$port_x + 1.0}] [expr {$port_y + 2.0}]]
+set trunk_pad $trunk
+set rise [expr {$hm_y - $port_y}]
+set trunk [insert_chain $trunk 3 $drive_master clock_trunk_v [expr {$port_x + 1.0}] [expr {$port_y + $rise / 4}] 0.0 [expr {$rise / 4}]]
+set west [odb::dbNet_create $block clock_trunk_west]
+set east [odb::dbNet_create $block clock_trunk_east]
+set lookup_mid [odb::dbNet_create $block clock_trunk_lookup_mid]
+set lookup [odb::dbNet_create $block clock_trunk_lookup]
+foreach {net} [list $west $east $lookup_mid $lookup] {
+  $net setSigType CLOCK
+}
+proc add_driver {name master input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+add_driver clock_trunk_west_driver $drive_master $trunk $west $west_x $hm_y
+add_driver clock_trunk_east_driver $drive_master $trunk $east $east_x $hm_y
+add_driver clock_trunk_lookup_mid_driver $drive_master $trunk $lookup_mid [expr {$west_x + 2.0}] $hm_y
+add_driver clock_trunk_lookup_driver $drive_master $lookup_mid $lookup [expr {$lookup_x + 6.0}] $lookup_y
+foreach {inst net} [list u_bank0 $west u_bank1 $west u_bank2 $east u_bank3 $east u_lookup $lookup] {
+  [[$block findInst $inst] findITerm core_clk] connect $net
+}
+
+# Pad the trunk until each partition's registers reach the target: the common
+# part by the least need, and the lookup's or the banks' branch by the rest
+proc partition_need {} {
+  set need {}
+  foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
+    set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+    set arrival [rise_arrival $inst/core_clk]
+    dict set need $inst [expr {$::target - [dict get $::partition_latency $master] - $arrival}]
+    puts [format "cts_post: %s clock pin at %.1f ps, %.1f ps short" $inst $arrival [dict get $need $inst]]
+  }
+  return $need
+}
+estimate_parasitics -placement
+set need [partition_need]
+set common [tcl::mathfunc::min {*}[dict values $need]]
+if {$common > 10.0} {
+  set count [expr {int($common / 25.0)}]
+  if {$count} {
+    insert_chain $trunk_pad $count $pad_master clock_pad_trunk [expr {$port_x - 1.0}] [expr {$port_y + 2.0}] 0.0 1.0
+  }
+}
+estimate_parasitics -placement
+set need [partition_need]
+set lookup_need [dict get $need u_lookup]
+set bank_need [tcl::mathfunc::min [dict get $need u_bank0] [dict get $need u_bank1] [dict get $need u_bank2] [dict get $need u_bank3]]
+if {$lookup_need > 12.0} {
+  insert_chain $lookup [expr {max(1, int($lookup_need / 25.0))}] $pad_master clock_pad_lookup [expr {$lookup_x + 3.0}] $lookup_y 0.0 1.0
+}
+if {$bank_need > 12.0} {
+  foreach net [list $west $east] x [list $west_x $east_x] {
+    insert_chain $net [expr {max(1, int($bank_need / 25.0))}] $pad_master clock_pad_[$net getName] $x [expr {$hm_y + 1.0}] 1.0 0.0
+  }
+}
+
+# Legalize the new buffers and report the arrivals
+detailed_placement
+estimate_parasitics -placement
+partition_need
+puts [format "cts_post: top registers at %.1f ps" [mean_arrival $top_sinks]]
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(EXUMA_ROOT)/flow/constraints/exuma_rsd_flow.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair setup and hold on the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

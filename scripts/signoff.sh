@@ -1,0 +1,49 @@
+#!/bin/bash
+# Whole sign-off: every level to GDS, the signoff command and the project's own checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/signoff_logs
+failed=()
+
+# Run one step with its own log and note a failure
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name"
+  if "$@" > build/signoff_logs/$name.log 2>&1; then
+    echo "signoff: $name passed"
+  else
+    echo "signoff: $name FAILED (build/signoff_logs/$name.log)"
+    tail -n 15 build/signoff_logs/$name.log | sed "s/^/  $name | /"
+    failed+=("$name")
+  fi
+}
+
+# Build every level to GDS, the partitions side by side
+step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
+step build_top make final-exuma_rsd
+step handoff make handoff
+
+# Run the command on every level
+for level in rsd_bank rsd_lookup exuma_rsd; do
+  step signoff_$level signoff run signoff/$level.toml --out build/signoff/$level
+  grep -E '^SIGNOFF ' build/signoff_logs/signoff_$level.log | tail -n 1
+done
+
+# Run the project's own checks
+for level in rsd_bank rsd_lookup exuma_rsd; do
+  step scan_shift_$level make scan-shift-$level
+  step area_$level make area-$level
+done
+step clock_tree make clock-tree
+step flat_timing make flat-timing
+step four_state make four-state
+step four_state_netlist make four-state-netlist
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "signoff: ${#failed[@]} steps failed: ${failed[*]}"
+  exit 1
+fi
+echo "signoff: every step passed"
