@@ -11,6 +11,8 @@ all: final-exuma_rsd
 
 include flow/partitions.mk
 include flow/top.mk
+include flow/scan.mk
+include flow/area.mk
 
 # Run the testbench and the source checks of every level
 bench:

@@ -45,14 +45,15 @@ if [ $compile_rc != 0 ] || grep -qi "sorry" "$work/compile.log"; then
   grep -i "error\|sorry" "$work/compile.log" | head -n 20 | sed "s/^/  /"
   fail "Icarus could not compile the sources, see $work/compile.log"
 fi
-echo "four_state: compiled with $(grep -c "warning" "$work/compile.log") warnings, see $work/compile.log"
+echo "four_state: compiled in $(( $(date +%s) - start )) s with $(grep -c "warning" "$work/compile.log") warnings, see $work/compile.log"
 
 # Simulate
 echo "four_state: simulating"
+sim_start=$(date +%s)
 timeout 900 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1
 sim_rc=$?
 sed "s/^/  /" "$work/sim.log"
-echo "four_state: compiled and simulated in $(( $(date +%s) - start )) s"
+echo "four_state: simulated in $(( $(date +%s) - sim_start )) s, $(( $(date +%s) - start )) s in all"
 
 # Judge the result
 [ $sim_rc = 0 ] || fail "simulation exit $sim_rc"

@@ -91,3 +91,166 @@ proc insert_chain {net count master prefix x y {step_x 0.0} {step_y 1.0}} {
   }
   return $previous
 }
+
+# Swap every clock gate to a stronger one of the same flavour. The wrappers'
+# ICGx1 drives its branch with about 130 ps of slew at SS, 100 ps of delay.
+proc strengthen_clock_gates {from to} {
+  set master [[ord::get_db] findMaster $to]
+  if {$master eq "NULL"} {
+    error "clock: no master $to"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  puts "clock: $count clock gates from $from to $to"
+}
+
+# Return the register clock pins below a net, grouped by the clock gate that
+# they are behind, with "" for the ungated ones
+proc gate_groups {net} {
+  set groups [dict create]
+  set queue [list [list $net ""]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net gate
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        dict lappend groups $gate [$inst getName]/CLK
+      } elseif {[regexp {^(BUF|CLKBUF|INV|ICG)} $master]} {
+        set next_gate [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $next_gate]
+          }
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+# Return whether a load's branch reaches a clock gate
+proc branch_has_gate {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|CLKBUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+          if {[branch_has_gate $load]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Put count buffers between a net and one of its loads, beside the load
+proc insert_before {iterm count master prefix} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  set previous [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $lib_master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {$x - [ord::microns_to_dbu [expr {1.0 + $k}]]}] $y
+    $inst setPlacementStatus PLACED
+    set previous $output
+  }
+  $iterm disconnect
+  $iterm connect $previous
+}
+
+# Find the branch of a net that leads to registers and no clock gate: walk down
+# until exactly one load does. Returns the load, or "" where there is none.
+proc ungated_branch {net} {
+  set current $net
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set free {}
+    set mixed {}
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![branch_has_gate $iterm]} {
+        lappend free $iterm
+      } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend mixed $iterm
+      }
+    }
+    if {[llength $free] == 1} {
+      return [lindex $free 0]
+    } elseif {![llength $free] && [llength $mixed] == 1} {
+      set current [[[[lindex $mixed 0] getInst] findITerm Y] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Balance the branches of a clock: delay each clock gate's input, and the
+# ungated registers' branch, until every group's mean meets the latest one.
+# The builder balances the gates' inputs with the registers and leaves out
+# each gate's own branch, which differ by up to 200 ps.
+proc balance_clock_gates {net} {
+  set groups [gate_groups $net]
+  if {[dict size $groups] < 2} {
+    puts "clock: [$net getName] has one group of registers, nothing to balance"
+    return
+  }
+  set ungated_load [ungated_branch $net]
+  for {set round 0} {$round < 3} {incr round} {
+    set means [dict create]
+    dict for {gate pins} $groups {
+      dict set means $gate [mean_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "clock: round %d, %d groups of %s from %.1f to %.1f ps" $round [dict size $groups] \
+      [$net getName] $earliest $latest]
+    set inserted 0
+    dict for {gate mean} $means {
+      set count [expr {int(($latest - $mean) / 21.0 + 0.3)}]
+      if {$count < 1} {
+        continue
+      }
+      if {$gate eq ""} {
+        if {$ungated_load eq ""} {
+          puts "clock: the ungated registers of [$net getName] have no branch of their own, left early"
+          continue
+        }
+        insert_before $ungated_load $count BUFx12_ASAP7_75t_L clock_balance
+      } else {
+        insert_before [[[ord::get_db_block] findInst $gate] findITerm CLK] $count BUFx12_ASAP7_75t_L clock_balance
+      }
+      incr inserted $count
+    }
+    puts "clock: round $round, $inserted delay buffers"
+    if {!$inserted} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}

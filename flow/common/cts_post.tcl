@@ -4,6 +4,9 @@ source $::env(REPO_ROOT)/flow/common/clock_procs.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Balance the clock gates' branches
+balance_clock_gates [[$block findBTerm core_clk] getNet]
+
 # Measure the registers' mean arrival
 set total 0.0
 set count 0

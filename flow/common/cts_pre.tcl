@@ -4,6 +4,11 @@
 # (51 ohm/um) is more than twice M5's
 set_wire_rc -clock -layer M5
 
+source $::env(REPO_ROOT)/flow/common/clock_procs.tcl
+
+# Drive each gated branch from a stronger gate
+strengthen_clock_gates ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
+
 # Take the SRAMs' clock pins off the clock net. The builder would put them on a
 # macro tree of their own, clocked well before the registers; they are hung on
 # the register tree once it is built.

@@ -42,17 +42,45 @@ proc chain_tail {port} {
   return $tail
 }
 
-# Order the scan flops along stripes, alternating direction
-set flops {}
+# Return the clock gate that drives a flop's clock, or "" for the ungated clock
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Order the scan flops along stripes, alternating direction, with the flops of
+# each clock gate together. Neighbours in a chain then share a branch of the
+# clock tree, so that shift paths need few hold buffers; the first stitch, by
+# location alone, needed one on most scan inputs.
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     set row [expr {$y / $stripe}]
-    lappend flops [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    dict lappend groups [clock_gate_of $inst] [list $inst $row [expr {$row % 2 ? -$x : $x}]]
   }
 }
-set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
-set flops [lmap flop $flops {lindex $flop 0}]
+set ordered_groups {}
+dict for {gate members} $groups {
+  set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
+  set middle [lindex $members [expr {[llength $members] / 2}]]
+  lappend ordered_groups [list [lindex $middle 1] [lindex $middle 2] $members]
+}
+set flops {}
+foreach group [lsort -integer -index 0 [lsort -integer -index 1 $ordered_groups]] {
+  foreach member [lindex $group 2] {
+    lappend flops [lindex $member 0]
+  }
+}
+puts "scan_stitch: [dict size $groups] clock gate groups"
 puts "scan_stitch: [llength $flops] scan flops"
 
 foreach inst $flops {

@@ -9,6 +9,10 @@ export PRE_CTS_TCL = $(STAGES_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(STAGES_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters within 25 um: the builder's own choice left flops 39 ps of wire
+# and 118 ps of slew from their leaf buffer at SS
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25
 
 # Final stage: the SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -33,15 +33,30 @@ foreach name {rsd_lookup rsd_bank} {
   puts [format "cts_post: %s registers %.1f ps after its clock pin" $name $latency]
 }
 
-# Pad the top's own tree at its root until its registers reach the target
+# Balance the clock gates' branches of both clocks
 estimate_parasitics -placement
+balance_clock_gates $port_net
+balance_clock_gates [[$block findBTerm fabric_clk] getNet]
+
+# Pad the top's own tree at its root until its registers reach the target
 set top_sinks [clock_sinks $port_net]
 set top_mean [mean_arrival $top_sinks]
 puts [format "cts_post: %d top registers at %.1f ps after the builder" [llength $top_sinks] $top_mean]
+# The pad goes beside the tree's root buffer, so that the port still drives
+# the long wire to it as the builder planned
+set root [[lindex [$port_net getITerms] 0] getInst]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+lassign [$root getLocation] root_x root_y
+set root_x [ord::dbu_to_microns $root_x]
+set root_y [ord::dbu_to_microns $root_y]
 set top_root $port_net
 for {set round 0} {$round < 6 && $top_mean < $::target - 10.0} {incr round} {
   set count [expr {max(1, int(($::target - $top_mean) / 25.0))}]
-  set top_root [insert_chain $top_root $count $pad_master clock_pad_top $port_x [expr {$port_y + 2.0 + 6.0 * $round}] 0.0 1.0]
+  set top_root [insert_chain $top_root $count $pad_master clock_pad_top [expr {$root_x - 1.0}] [expr {$root_y + 1.0 + 4.0 * $round}] 0.0 1.0]
   estimate_parasitics -placement
   set top_mean [mean_arrival $top_sinks]
   puts [format "cts_post: %d more pad buffers, top registers at %.1f ps" $count $top_mean]
@@ -134,8 +149,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Repair setup and hold on the built tree
-repair_timing_helper
+# Repair setup and hold on the built tree. Nearly every scan input needs a hold
+# buffer, which is more than the default limit of a fifth of the cells.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

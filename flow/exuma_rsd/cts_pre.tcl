@@ -3,6 +3,11 @@
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
+source $::env(EXUMA_ROOT)/flow/common/clock_procs.tcl
+
+# Drive each gated branch from a stronger gate
+strengthen_clock_gates ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
+
 # Take the partitions' clock pins off core_clk. The builder then balances the
 # top's own registers alone, and the trunk to the partitions is built after it.
 set ::partition_clock_pins {}

@@ -89,6 +89,7 @@ proc scan_chain_head {port} {
 proc scan_join {flops_by_port} {
   upvar 1 chain_ports chain_ports
   set block [ord::get_db_block]
+  set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
   dict for {clock chains} $chain_ports {
     set ordered {}
     set followers [dict create]
@@ -166,8 +167,13 @@ proc scan_join {flops_by_port} {
         }
       }
       utl::info FLW 930 "scan chain $chain on $clock: [llength $members] flops"
+      puts $report "chain $chain scan_in\[$chain\] [llength $members] flops, output QN inverted at each"
+      foreach inst $members {
+        puts $report "  [$inst getName]"
+      }
     }
   }
+  close $report
 }
 
 # Collect the top's scan flops by clock port
