@@ -254,3 +254,31 @@ proc balance_clock_gates {net} {
     estimate_parasitics -placement
   }
 }
+
+# Take a buffer out of a clock net: its loads move to its input net
+proc bypass_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Take out the delay buffers with which the builder balanced the registers'
+# tree against the clock gates' inputs
+proc remove_delay_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      bypass_buffer $inst
+      incr count
+    }
+  }
+  puts "clock: $count delay buffers of the builder taken out"
+}

@@ -4,7 +4,10 @@ source $::env(REPO_ROOT)/flow/common/clock_procs.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Balance the clock gates' branches
+# Take out the builder's delay buffers, which held the ungated registers
+# 110 ps late, and balance the clock gates' branches
+remove_delay_buffers
+estimate_parasitics -placement
 balance_clock_gates [[$block findBTerm core_clk] getNet]
 
 # Measure the registers' mean arrival

@@ -33,7 +33,9 @@ foreach name {rsd_lookup rsd_bank} {
   puts [format "cts_post: %s registers %.1f ps after its clock pin" $name $latency]
 }
 
-# Balance the clock gates' branches of both clocks
+# Take out the builder's delay buffers and balance the clock gates' branches
+# of both clocks
+remove_delay_buffers
 estimate_parasitics -placement
 balance_clock_gates $port_net
 balance_clock_gates [[$block findBTerm fabric_clk] getNet]
@@ -62,8 +64,8 @@ for {set round 0} {$round < 6 && $top_mean < $::target - 10.0} {incr round} {
   puts [format "cts_post: %d more pad buffers, top registers at %.1f ps" $count $top_mean]
 }
 
-# Trunk to the partitions: up channel V from the pin to Hm, then west to banks
-# 0 and 1 and on to the lookup, and east to banks 2 and 3
+# Trunk to the partitions: up channel X from the pin to Hm, where the lookup's
+# clock pin is, then east along Hm to banks 0 and 1 and on to banks 2 and 3
 proc pin_location {inst_name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm core_clk]
   lassign [$iterm getAvgXY] found x y
@@ -75,18 +77,8 @@ proc pin_location {inst_name} {
 lassign [pin_location u_bank0] west_x hm_y
 lassign [pin_location u_bank2] east_x
 lassign [pin_location u_lookup] lookup_x lookup_y
+set ::trunk_x [expr {$port_x - 3.0}]
 
-set trunk [insert_chain $port_net 1 $drive_master clock_trunk [expr {$port_x + 1.0}] [expr {$port_y + 2.0}]]
-set trunk_pad $trunk
-set rise [expr {$hm_y - $port_y}]
-set trunk [insert_chain $trunk 3 $drive_master clock_trunk_v [expr {$port_x + 1.0}] [expr {$port_y + $rise / 4}] 0.0 [expr {$rise / 4}]]
-set west [odb::dbNet_create $block clock_trunk_west]
-set east [odb::dbNet_create $block clock_trunk_east]
-set lookup_mid [odb::dbNet_create $block clock_trunk_lookup_mid]
-set lookup [odb::dbNet_create $block clock_trunk_lookup]
-foreach {net} [list $west $east $lookup_mid $lookup] {
-  $net setSigType CLOCK
-}
 proc add_driver {name master input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
@@ -94,16 +86,30 @@ proc add_driver {name master input output x y} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
 }
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk [insert_chain $port_net 1 $drive_master clock_trunk $::trunk_x [expr {$port_y + 2.0}]]
+set trunk_pad $trunk
+set rise [expr {$lookup_y - $port_y}]
+set trunk [insert_chain $trunk 3 $drive_master clock_trunk_x $::trunk_x [expr {$port_y + $rise / 4}] 0.0 [expr {$rise / 4}]]
+set lookup [add_net clock_trunk_lookup]
+set west [add_net clock_trunk_west]
+set middle [add_net clock_trunk_middle]
+set east [add_net clock_trunk_east]
+add_driver clock_trunk_lookup_driver $drive_master $trunk $lookup $::trunk_x [expr {$lookup_y + 1.0}]
 add_driver clock_trunk_west_driver $drive_master $trunk $west $west_x $hm_y
-add_driver clock_trunk_east_driver $drive_master $trunk $east $east_x $hm_y
-add_driver clock_trunk_lookup_mid_driver $drive_master $trunk $lookup_mid [expr {$west_x + 2.0}] $hm_y
-add_driver clock_trunk_lookup_driver $drive_master $lookup_mid $lookup [expr {$lookup_x + 6.0}] $lookup_y
+add_driver clock_trunk_middle_driver $drive_master $trunk $middle [expr {$west_x + 40.0}] $hm_y
+add_driver clock_trunk_east_driver $drive_master $middle $east $east_x $hm_y
 foreach {inst net} [list u_bank0 $west u_bank1 $west u_bank2 $east u_bank3 $east u_lookup $lookup] {
   [[$block findInst $inst] findITerm core_clk] connect $net
 }
 
 # Pad the trunk until each partition's registers reach the target: the common
-# part by the least need, and the lookup's or the banks' branch by the rest
+# part by the least need, then each branch by the rest of its own
 proc partition_need {} {
   set need {}
   foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
@@ -117,22 +123,16 @@ proc partition_need {} {
 estimate_parasitics -placement
 set need [partition_need]
 set common [tcl::mathfunc::min {*}[dict values $need]]
-if {$common > 10.0} {
-  set count [expr {int($common / 25.0)}]
-  if {$count} {
-    insert_chain $trunk_pad $count $pad_master clock_pad_trunk [expr {$port_x - 1.0}] [expr {$port_y + 2.0}] 0.0 1.0
-  }
+if {$common > 12.0} {
+  insert_chain $trunk_pad [expr {max(1, int($common / 25.0))}] $pad_master clock_pad_trunk [expr {$::trunk_x - 1.0}] [expr {$port_y + 2.0}] 0.0 1.0
+  estimate_parasitics -placement
+  set need [partition_need]
 }
-estimate_parasitics -placement
-set need [partition_need]
-set lookup_need [dict get $need u_lookup]
-set bank_need [tcl::mathfunc::min [dict get $need u_bank0] [dict get $need u_bank1] [dict get $need u_bank2] [dict get $need u_bank3]]
-if {$lookup_need > 12.0} {
-  insert_chain $lookup [expr {max(1, int($lookup_need / 25.0))}] $pad_master clock_pad_lookup [expr {$lookup_x + 3.0}] $lookup_y 0.0 1.0
-}
-if {$bank_need > 12.0} {
-  foreach net [list $west $east] x [list $west_x $east_x] {
-    insert_chain $net [expr {max(1, int($bank_need / 25.0))}] $pad_master clock_pad_[$net getName] $x [expr {$hm_y + 1.0}] 1.0 0.0
+foreach {net x y pins} [list $lookup $::trunk_x $lookup_y {u_lookup} $west $west_x $hm_y {u_bank0 u_bank1} \
+  $east $east_x $hm_y {u_bank2 u_bank3}] {
+  set branch_need [tcl::mathfunc::min {*}[lmap pin $pins {dict get $need $pin}]]
+  if {$branch_need > 12.0} {
+    insert_chain $net [expr {max(1, int($branch_need / 25.0))}] $pad_master clock_pad_[$net getName] $x [expr {$y + 1.0}] 1.0 0.0
   }
 }
 

@@ -237,7 +237,7 @@ put_pin launch_ready east [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 # AHB-Lite ports spread under channel X, where the register block sits
 set ahb_ports [lsort -dictionary [dict get $groups ahb]]
 set x_low [expr {$lookup_x + $lookup_width + 0.5}]
-set x_high [expr {$west_bank_x - 0.5}]
+set x_high [expr {$west_bank_x - 1.5}]
 set pitch [expr {($x_high - $x_low) / [llength $ahb_ports]}]
 set index 0
 foreach name $ahb_ports {
@@ -245,8 +245,10 @@ foreach name $ahb_ports {
   incr index
 }
 
-# Core clock under channel V, midway between the bank columns
-put_pin core_clk south [expr {$west_bank_x + $bank_width + $vertical_channel / 2}]
+# Core clock at the east side of channel X, whose trunk runs up X to the
+# partitions' clock pins along Hm. The lookup's tree is the slowest, and its
+# clock pin sits where X meets Hm.
+put_pin core_clk south [expr {$west_bank_x - 0.8}]
 
 # Resets, the fabric clock and the test controls beside the register block
 set along [expr {$west_bank_x + 1.0}]
