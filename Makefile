@@ -13,6 +13,7 @@ include flow/partitions.mk
 include flow/top.mk
 include flow/scan.mk
 include flow/area.mk
+include flow/hierarchy.mk
 
 # Run the testbench and the source checks of every level
 bench:

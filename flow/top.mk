@@ -80,7 +80,7 @@ TOP_ABSTRACT_STAGE ?= 6_final
 TOP_ABSTRACT_SCRIPT = $(TOP_ROOT)/scripts/abstract.tcl
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(filter-out %_250407.lib.gz,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))) \
   $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib
 top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/base/$(TOP_ABSTRACT_STAGE)
 
