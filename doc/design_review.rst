@@ -275,6 +275,6 @@ not had a review of its own yet.
        and each bank's ``bank_in_*`` ports sit at the west end of its north edge, which faces
        Hm, so that the lane buses, the scheduler and the feeds of banks 0 and 1 meet at the
        corner where X meets Hm, and the feeds of banks 2 and 3 run along Hm.
-     - Top global route estimate on placed partitions (run *Top level, first route*): 8,165
+     - Top global route estimate on placed partitions (run *Top level, global route with moved ports*): 8,165
        gcell overflows, 36 of them in X, the rest at the corner of X and Hm and in LAUNCH
      - open

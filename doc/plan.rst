@@ -874,8 +874,34 @@ The SRAM clock pins are taken off the tree builder's macro tree and hung on the 
 because the macros need about 50 ps of hold at every corner. Clocked 60 ps early, they meet it
 without delay buffers at every input. The skew limit of 100 ps includes this offset.
 ``fabric_clk`` drives the AHB slave and the fabric half of the bridge in the south channel, on its
-own tree, which is held to the same window. Clock routing uses M4 and above, and the clock gates
-(``rsd_clock_gate``) are part of each partition's tree.
+own tree, held to the same insertion and skew limits. Clock routing uses M4 and above.
+
+How the trees are built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances every clock gate's input with the ungated registers and leaves out the
+branch below each gate, so the flow finishes each tree with its own steps (hooks
+``flow/common/cts_*.tcl`` and ``flow/exuma_rsd/cts_*.tcl``):
+
+1. Before the builder, every clock gate becomes ``ICGx4`` of the same flavour, and the SRAMs'
+   clock pins (at the top, the partitions' clock pins) are taken off the clock net.
+2. After the builder, its delay buffers on the register tree are taken out, and the registers
+   are grouped by the clock gate they are behind. Each gate's input, and the ungated registers'
+   branch, is delayed by ``BUFx12`` buffers until every group's mean meets the latest group's.
+3. Each SRAM gets a ``BUFx12`` of its own beside its clock pin, fed from the ungated tree net
+   whose arrival comes nearest to 60 ps before the registers' mean.
+4. At the top, the trunk to the partitions is a branch of its own at the ``core_clk`` pin (at
+   the foot of channel X, below the lookup's clock pin), buffered about every 45 um up X and
+   along Hm in two lines (banks 0 and 1, banks 2 and 3). Each line is padded so that its partition's registers, whose
+   own latency the partition's views report, land where the top's registers are.
+5. The constraints are read again on the built tree, so that the port budgets count from the
+   registers' mean arrival, and setup and hold are repaired.
+
+The lookup's slot registers (146 behind each slot's gate, spread over the lane's band) set its
+tree at about 440 ps, and the top's launch FIFO, 2,300 registers along channel LAUNCH at the far
+side of the die, sets the top's at about 700 ps. The plan's 300 ps for a partition tree and 600 ps
+for the block are not met. The figures of each run are in
+``runs/``.
 
 Power
 -----
@@ -926,7 +952,8 @@ Chains        Registers
 ============  ============================
 
 In the RTL every partition's ``scan_out`` is tied low, and the flow stitches the chains after
-placement. The top passes each partition's ``scan_in`` and ``scan_out`` straight through. No chain
+global placement, by location, with the flops behind each clock gate kept together, so that
+neighbours in a chain share a branch of the clock tree. The top passes each partition's ``scan_in`` and ``scan_out`` straight through. No chain
 mixes clock domains or ends on a synchronizer's first stage, and the flow balances chain lengths
 within a level. ``test_mode`` bypasses the reset synchronizers.
 

@@ -64,8 +64,17 @@ for {set round 0} {$round < 6 && $top_mean < $::target - 10.0} {incr round} {
   puts [format "cts_post: %d more pad buffers, top registers at %.1f ps" $count $top_mean]
 }
 
+# Where the top's registers are later than the target, the partitions aim at
+# them, so that the block's skew stays small
+if {$top_mean > $::target} {
+  set ::target $top_mean
+  puts [format "cts_post: the top's registers are at %.1f ps, and the partitions aim at them" $top_mean]
+}
+
 # Trunk to the partitions: up channel X from the pin to Hm, where the lookup's
-# clock pin is, then east along Hm to banks 0 and 1 and on to banks 2 and 3
+# clock pin is, then along Hm in two lines, to banks 0 and 1 and to banks 2
+# and 3, with a repeater about every 45 um, so that each line can be padded
+# alone
 proc pin_location {inst_name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm core_clk]
   lassign [$iterm getAvgXY] found x y
@@ -77,7 +86,7 @@ proc pin_location {inst_name} {
 lassign [pin_location u_bank0] west_x hm_y
 lassign [pin_location u_bank2] east_x
 lassign [pin_location u_lookup] lookup_x lookup_y
-set ::trunk_x [expr {$port_x - 3.0}]
+set trunk_x [expr {$port_x - 3.0}]
 
 proc add_driver {name master input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -92,18 +101,32 @@ proc add_net {name} {
   return $net
 }
 
-set trunk [insert_chain $port_net 1 $drive_master clock_trunk $::trunk_x [expr {$port_y + 2.0}]]
+# Run a buffered line from a net to (x, y) along one axis, and return the
+# net of its last buffer
+proc add_line {net name from_x from_y to_x to_y} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / 45.0)))}]
+  set step_x [expr {($to_x - $from_x) / $count}]
+  set step_y [expr {($to_y - $from_y) / $count}]
+  set line [add_net ${name}_net]
+  add_driver ${name}_driver BUFx12_ASAP7_75t_L $net $line [expr {$from_x + $step_x}] [expr {$from_y + $step_y}]
+  if {$count > 1} {
+    set line [insert_chain $line [expr {$count - 1}] BUFx12_ASAP7_75t_L $name \
+      [expr {$from_x + 2 * $step_x}] [expr {$from_y + 2 * $step_y}] $step_x $step_y]
+  }
+  return $line
+}
+
+# The trunk is a branch of its own at the pin, beside the top's tree
+set trunk [add_net clock_trunk_root]
+add_driver clock_trunk_root_driver $drive_master $port_net $trunk $trunk_x [expr {$port_y + 2.0}]
 set trunk_pad $trunk
-set rise [expr {$lookup_y - $port_y}]
-set trunk [insert_chain $trunk 3 $drive_master clock_trunk_x $::trunk_x [expr {$port_y + $rise / 4}] 0.0 [expr {$rise / 4}]]
-set lookup [add_net clock_trunk_lookup]
-set west [add_net clock_trunk_west]
-set middle [add_net clock_trunk_middle]
-set east [add_net clock_trunk_east]
-add_driver clock_trunk_lookup_driver $drive_master $trunk $lookup $::trunk_x [expr {$lookup_y + 1.0}]
-add_driver clock_trunk_west_driver $drive_master $trunk $west $west_x $hm_y
-add_driver clock_trunk_middle_driver $drive_master $trunk $middle [expr {$west_x + 40.0}] $hm_y
-add_driver clock_trunk_east_driver $drive_master $middle $east $east_x $hm_y
+set trunk [add_line $trunk clock_trunk_x $trunk_x $port_y $trunk_x $hm_y]
+set lookup [add_net clock_trunk_lookup_net]
+add_driver clock_trunk_lookup_driver BUFx12_ASAP7_75t_L $trunk $lookup [expr {$lookup_x + 4.0}] $lookup_y
+set west [add_line $trunk clock_trunk_west $trunk_x $hm_y $west_x $hm_y]
+set east [add_line $trunk clock_trunk_east $trunk_x [expr {$hm_y + 4.0}] $east_x [expr {$hm_y + 4.0}]]
+
 foreach {inst net} [list u_bank0 $west u_bank1 $west u_bank2 $east u_bank3 $east u_lookup $lookup] {
   [[$block findInst $inst] findITerm core_clk] connect $net
 }
@@ -124,11 +147,11 @@ estimate_parasitics -placement
 set need [partition_need]
 set common [tcl::mathfunc::min {*}[dict values $need]]
 if {$common > 12.0} {
-  insert_chain $trunk_pad [expr {max(1, int($common / 25.0))}] $pad_master clock_pad_trunk [expr {$::trunk_x - 1.0}] [expr {$port_y + 2.0}] 0.0 1.0
+  insert_chain $trunk_pad [expr {max(1, int($common / 25.0))}] $pad_master clock_pad_trunk [expr {$trunk_x - 1.0}] [expr {$port_y + 3.0}] 0.0 1.0
   estimate_parasitics -placement
   set need [partition_need]
 }
-foreach {net x y pins} [list $lookup $::trunk_x $lookup_y {u_lookup} $west $west_x $hm_y {u_bank0 u_bank1} \
+foreach {net x y pins} [list $lookup [expr {$lookup_x + 4.0}] $lookup_y {u_lookup} $west $west_x $hm_y {u_bank0 u_bank1} \
   $east $east_x $hm_y {u_bank2 u_bank3}] {
   set branch_need [tcl::mathfunc::min {*}[lmap pin $pins {dict get $need $pin}]]
   if {$branch_need > 12.0} {
@@ -151,7 +174,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold on the built tree. Nearly every scan input needs a hold
 # buffer, which is more than the default limit of a fifth of the cells.
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -max_buffer_percent 80
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

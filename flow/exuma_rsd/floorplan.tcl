@@ -245,9 +245,10 @@ foreach name $ahb_ports {
   incr index
 }
 
-# Core clock at the east side of channel X, whose trunk runs up X to the
-# partitions' clock pins along Hm. The lookup's tree is the slowest, and its
-# clock pin sits where X meets Hm.
+# Core clock at the foot of channel X, below the lookup's clock pin. The
+# lookup's tree is the slowest (about 450 ps). Under channel V the trunk reached
+# the lookup 374 ps after the pin, and the top repaired hold with 12,724
+# buffers; here the top's own gates in LAUNCH are the farthest sinks instead.
 put_pin core_clk south [expr {$west_bank_x - 0.8}]
 
 # Resets, the fabric clock and the test controls beside the register block
