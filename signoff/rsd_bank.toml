@@ -62,3 +62,9 @@ reason = "scan flops replace the plain flops after floorplan, and the chains are
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# Test ports that the bank does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every register of the bank has a synchronous reset, so the bank has no reset bypass for test_mode to select; the port keeps the test interface of both partitions the same"

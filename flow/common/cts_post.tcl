@@ -123,6 +123,13 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 
+# Tie the supplies of the buffers added here, with the grid's rules, which the
+# database does not keep. global_connect passes over dont_touch cells, so this
+# comes first.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 # Keep repair off the SRAMs' clock buffers
 foreach entry $::sram_clock_pins {
   [$block findInst [lindex $entry 0]_clock_buffer] setDoNotTouch 1

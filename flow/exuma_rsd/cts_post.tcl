@@ -165,6 +165,12 @@ estimate_parasitics -placement
 partition_need
 puts [format "cts_post: top registers at %.1f ps" [mean_arrival $top_sinks]]
 
+# Tie the supplies of the buffers added here, with the grid's rules, which the
+# database does not keep
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(EXUMA_ROOT)/flow/constraints/exuma_rsd_flow.sdc
