@@ -14,5 +14,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25
 
+# Global route: clock nets on the layers that the tree was estimated on
+export PRE_GLOBAL_ROUTE_TCL = $(STAGES_DIR)/grt_pre.tcl
+
 # Final stage: the SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fakeram.*
