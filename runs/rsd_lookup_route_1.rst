@@ -37,11 +37,22 @@ whose resistance is about twice that of M5, on which the tree was built, balance
 Leaf nets that carry a long wire to a balancing chain slowed most, so the gated branches fell
 apart by up to 375 ps.
 
-Fix
----
+Fixes
+-----
 
-``flow/common/grt_pre.tcl``, the global route's PRE hook at every level, keeps clock nets on M5
-up to the level's top routing layer (``set_routing_layers -clock M5-M6`` at the partitions), so
-that the routed tree matches the estimate that built it. The route stage of both partitions
-and every stage of the top from floorplan on count the hook in their hashes. Results after the
-fix: runs/rsd_lookup_route_2.rst.
+Two changes, both tried on this run's clock-tree database:
+
+- ``flow/common/grt_pre.tcl``, the global route's PRE hook at every level, keeps clock nets on
+  M4 and above (``set_routing_layers -clock M4-M6`` at the partitions). M4 and M5 have about the
+  resistance the tree was estimated with. A first version kept them on M5 and M6 alone: with
+  it the lookup's global route stopped with ``[ERROR GRT-0116] Global routing finished with
+  congestion``, 430 gcells over (M5 182, M6 184), since every leaf net then needs those layers
+  down to its flops.
+- ``insert_before`` in ``flow/common/clock_procs.tcl`` spreads each balancing chain evenly from
+  the driver of the gate's net to the gate, rather than stacking it beside the gate, so that no
+  chain leaves a 120 um wire on one net. ``clkbuf_leaf_10_core_clk`` had driven balancing
+  chains at (58, 251), (63, 117), (58, 78) and (56, 81) um from (60, 132) um.
+
+With the first change alone the route stage ran again and its hold repair still began at
+-243.8 ps, on ``g_lane[3].u_lane.u_slots.lane_entry[9]``, which led to the second. Both
+partitions then ran again from the clock tree; results in runs/rsd_lookup_route_2.rst.

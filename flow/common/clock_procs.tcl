@@ -158,12 +158,23 @@ proc branch_has_gate {iterm} {
   return 0
 }
 
-# Put count buffers between a net and one of its loads, beside the load
+# Put count buffers between a net and one of its loads, spread evenly on the
+# way from the net's driver to the load. Placed beside the load, a chain left
+# the whole wire from a leaf buffer to a far clock gate on one net: 120 um
+# that read 78 ps at the tree and 204 ps with 400 ps of slew at global route
+# (runs/rsd_lookup_route_1.rst).
 proc insert_before {iterm count master prefix} {
   set block [ord::get_db_block]
   set lib_master [[ord::get_db] findMaster $master]
   set previous [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
+  set from_x $x
+  set from_y $y
+  foreach driver [$previous getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [[$driver getInst] getLocation] from_x from_y
+    }
+  }
   for {set k 0} {$k < $count} {incr k} {
     set index 0
     while {[$block findInst ${prefix}_$index] ne "NULL"} {
@@ -174,7 +185,8 @@ proc insert_before {iterm count master prefix} {
     $output setSigType CLOCK
     [$inst findITerm A] connect $previous
     [$inst findITerm Y] connect $output
-    $inst setLocation [expr {$x - [ord::microns_to_dbu [expr {1.0 + $k}]]}] $y
+    set fraction [expr {($k + 1.0) / ($count + 1.0)}]
+    $inst setLocation [expr {int($from_x + $fraction * ($x - $from_x))}] [expr {int($from_y + $fraction * ($y - $from_y))}]
     $inst setPlacementStatus PLACED
     set previous $output
   }
@@ -281,4 +293,37 @@ proc remove_delay_buffers {} {
     }
   }
   puts "clock: $count delay buffers of the builder taken out"
+}
+
+# Take out clock buffers whose output drives nothing, until none is left, and
+# return how many went
+proc remove_dead_clock_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr count
+        set found 1
+      }
+    }
+  }
+  return $count
 }

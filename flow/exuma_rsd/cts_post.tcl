@@ -36,6 +36,30 @@ foreach name {rsd_lookup rsd_bank} {
 # Take out the builder's delay buffers and balance the clock gates' branches
 # of both clocks
 remove_delay_buffers
+
+# The launch FIFO's clock gates sit at the far end of channel LAUNCH, and the
+# builder's tree reached them at 502 ps, which with their own 185 ps branches
+# set the whole top 100 ps over the target (runs/exuma_rsd_cts_1.rst). They
+# come off the builder's tree here and hang on a trunk line of their own.
+set ::fifo_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_launch_fifo.* [$inst getName]]} {
+    lappend ::fifo_gates [$inst findITerm CLK]
+  }
+}
+if {![llength $::fifo_gates]} {
+  error "cts_post: no clock gate of the launch FIFO"
+}
+set fifo_sinks {}
+foreach iterm $::fifo_gates {
+  $iterm disconnect
+  lappend fifo_sinks {*}[clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+}
+puts "cts_post: [llength $::fifo_gates] launch FIFO clock gates taken off the builder's tree, [remove_dead_clock_buffers] buffers freed"
+lassign [[[lindex $::fifo_gates 0] getInst] getLocation] fifo_x fifo_y
+set fifo_x [ord::dbu_to_microns $fifo_x]
+set fifo_y [ord::dbu_to_microns $fifo_y]
+
 estimate_parasitics -placement
 balance_clock_gates $port_net
 balance_clock_gates [[$block findBTerm fabric_clk] getNet]
@@ -73,7 +97,7 @@ if {$top_mean > $::target} {
 
 # Trunk to the partitions: up channel X from the pin to Hm, where the lookup's
 # clock pin is, then along Hm in two lines, to banks 0 and 1 and to banks 2
-# and 3, with a repeater about every 45 um, so that each line can be padded
+# and 3, with a repeater about every 90 um, so that each line can be padded
 # alone
 proc pin_location {inst_name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm core_clk]
@@ -102,10 +126,12 @@ proc add_net {name} {
 }
 
 # Run a buffered line from a net to (x, y) along one axis, and return the
-# net of its last buffer
+# net of its last buffer. A BUFx12 stage on M5 is mostly the buffer's own
+# delay: at 45 um the lines took 0.8 ps/um (runs/exuma_rsd_cts_1.rst); at
+# 90 um the wire adds about 16 ps to a 27 ps stage.
 proc add_line {net name from_x from_y to_x to_y} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set count [expr {max(1, int(ceil($length / 45.0)))}]
+  set count [expr {max(1, int(ceil($length / 90.0)))}]
   set step_x [expr {($to_x - $from_x) / $count}]
   set step_y [expr {($to_y - $from_y) / $count}]
   set line [add_net ${name}_net]
@@ -126,6 +152,14 @@ set lookup [add_net clock_trunk_lookup_net]
 add_driver clock_trunk_lookup_driver BUFx12_ASAP7_75t_L $trunk $lookup [expr {$lookup_x + 4.0}] $lookup_y
 set west [add_line $trunk clock_trunk_west $trunk_x $hm_y $west_x $hm_y]
 set east [add_line $trunk clock_trunk_east $trunk_x [expr {$hm_y + 4.0}] $east_x [expr {$hm_y + 4.0}]]
+
+# The launch FIFO's line leaves the trunk at Hm, runs east above the east line
+# and down channel LAUNCH to the gates
+set fifo [add_line $trunk clock_trunk_fifo_h $trunk_x [expr {$hm_y + 8.0}] [expr {$fifo_x + 3.0}] [expr {$hm_y + 8.0}]]
+set fifo [add_line $fifo clock_trunk_fifo_v [expr {$fifo_x + 3.0}] [expr {$hm_y + 8.0}] [expr {$fifo_x + 3.0}] [expr {$fifo_y + 3.0}]]
+foreach iterm $::fifo_gates {
+  $iterm connect $fifo
+}
 
 foreach {inst net} [list u_bank0 $west u_bank1 $west u_bank2 $east u_bank3 $east u_lookup $lookup] {
   [[$block findInst $inst] findITerm core_clk] connect $net
@@ -159,11 +193,21 @@ foreach {net x y pins} [list $lookup [expr {$lookup_x + 4.0}] $lookup_y {u_looku
   }
 }
 
+# Pad the launch FIFO's line by its own need
+estimate_parasitics -placement
+set fifo_mean [mean_arrival $fifo_sinks]
+puts [format "cts_post: launch FIFO registers at %.1f ps, %.1f ps short" $fifo_mean [expr {$::target - $fifo_mean}]]
+if {$::target - $fifo_mean > 12.0} {
+  insert_chain $fifo [expr {max(1, int(($::target - $fifo_mean) / 25.0))}] $pad_master clock_pad_fifo \
+    [expr {$fifo_x + 5.0}] [expr {$fifo_y + 4.0}] 0.0 1.0
+}
+
 # Legalize the new buffers and report the arrivals
 detailed_placement
 estimate_parasitics -placement
 partition_need
-puts [format "cts_post: top registers at %.1f ps" [mean_arrival $top_sinks]]
+puts [format "cts_post: top registers at %.1f ps, launch FIFO registers at %.1f ps" [mean_arrival $top_sinks] \
+  [mean_arrival $fifo_sinks]]
 
 # Tie the supplies of the buffers added here, with the grid's rules, which the
 # database does not keep
