@@ -874,7 +874,8 @@ The SRAM clock pins are taken off the tree builder's macro tree and hung on the 
 because the macros need about 50 ps of hold at every corner. Clocked 60 ps early, they meet it
 without delay buffers at every input. The skew limit of 100 ps includes this offset.
 ``fabric_clk`` drives the AHB slave and the fabric half of the bridge in the south channel, on its
-own tree, held to the same insertion and skew limits. Clock routing uses M4 and above.
+own tree, held to the same insertion and skew limits. Clock routing uses M3 and above: M2 is the
+most resistive layer, and M5 alone cannot take every vertical clock segment of the lookup.
 
 How the trees are built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,20 +889,25 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
 2. After the builder, its delay buffers on the register tree are taken out, and the registers
    are grouped by the clock gate they are behind. Each gate's input, and the ungated registers'
    branch, is delayed by ``BUFx12`` buffers until every group's mean meets the latest group's.
+   Each chain is spread evenly along the wire from its net's driver to the gate, so that no
+   clock net keeps a long unbuffered wire.
 3. Each SRAM gets a ``BUFx12`` of its own beside its clock pin, fed from the ungated tree net
    whose arrival comes nearest to 60 ps before the registers' mean.
-4. At the top, the trunk to the partitions is a branch of its own at the ``core_clk`` pin (at
-   the foot of channel X, below the lookup's clock pin), buffered about every 45 um up X and
-   along Hm in two lines (banks 0 and 1, banks 2 and 3). Each line is padded so that its partition's registers, whose
-   own latency the partition's views report, land where the top's registers are.
+4. At the top, the launch FIFO's clock gates come off the builder's tree. The trunk to the
+   partitions is a branch of its own at the ``core_clk`` pin (at the foot of channel X, below
+   the lookup's clock pin), buffered about every 90 um up X and along Hm in three lines (banks
+   0 and 1; banks 2 and 3; the launch FIFO's gates, along Hm and down LAUNCH). Each line is
+   padded so that its registers, whose latency inside a partition the partition's views
+   report, land where the top's registers are.
 5. The constraints are read again on the built tree, so that the port budgets count from the
    registers' mean arrival, and setup and hold are repaired.
 
 The lookup's slot registers (146 behind each slot's gate, spread over the lane's band) set its
-tree at about 440 ps, and the top's launch FIFO, 2,300 registers along channel LAUNCH at the far
-side of the die, sets the top's at about 700 ps. The plan's 300 ps for a partition tree and 600 ps
-for the block are not met. The figures of each run are in
-``runs/``.
+tree at about 440 ps, against the planned 300 ps. On the builder's tree the top's launch FIFO,
+2,300 registers along channel LAUNCH at the far side of the die, set every top register at about
+680 ps; on its own trunk line the top's registers come near 590 ps. The lookup's registers and
+those of banks 2 and 3 still come later than the window, by about 60 and 100 ps. The figures of
+each run are in ``runs/``.
 
 Power
 -----

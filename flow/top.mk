@@ -2,7 +2,9 @@
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# The top runs on a fixed thread count, since results depend on it and the
+# stage hashes count it
+TOP_CORES := 8
 
 TOP_BUILD = $(TOP_ROOT)/build/exuma_rsd
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/exuma_rsd/base
@@ -16,7 +18,7 @@ TOP_RTL_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
   TOP_VIEWS=$(TOP_VIEWS) 'TOP_RTL_FILES=$(TOP_RTL_FILES)' 'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
 TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _typ.lib _fast.lib))
@@ -42,7 +44,7 @@ TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_F
 # result (1 stage, 2 result, 3 inputs, 4 flow targets)
 define top_stage
 	@mkdir -p $(dir $(2))
-	@hash=$$( { yosys -V; openroad -version; echo '$(4) $(TOP_DONT_USE)'; \
+	@hash=$$( { yosys -V; openroad -version; echo '$(4) $(TOP_DONT_USE) $(TOP_CORES)'; \
 	  cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(3)); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(2) ] && [ "$$(cat $(2).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "exuma_rsd $(1): inputs unchanged, result kept"; \
@@ -93,7 +95,7 @@ define top_abstract_corner
 	ABSTRACT_PROPAGATED=$(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),0,1) \
 	ABSTRACT_LEF=$(4) \
 	ABSTRACT_LIBS='$(strip $(call top_corner_libs,$(3)))' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_VIEWS)/$(1)/$(1)_$(2).log $(TOP_ABSTRACT_SCRIPT) \
+	openroad -exit -no_init -threads $(TOP_CORES) -log $(TOP_VIEWS)/$(1)/$(1)_$(2).log $(TOP_ABSTRACT_SCRIPT) \
 	  > /dev/null && grep '^abstract:' $(TOP_VIEWS)/$(1)/$(1)_$(2).log
 endef
 

@@ -57,4 +57,27 @@ The launch FIFO's clock gates come off the builder's tree after it has run, and 
 trunk line of their own, from the top of channel X along Hm to LAUNCH and down it, padded by
 its own need like the partitions' branches. Balancing then sees only the other groups. The
 balancing chains are spread along the wire from their driver to the gate (see
-runs/rsd_lookup_route_1.rst). Results: runs/exuma_rsd_route_1.rst.
+runs/rsd_lookup_route_1.rst).
+
+Trials after the fix
+--------------------
+
+The same placed top and views, ``do-cts`` again at 3 threads. Lateness is each group's mean
+less the top's registers' mean; the plan allows 100 ps of skew in all.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Trial                           Top regs    FIFO regs   Lookup      Banks 0, 1  Banks 2, 3
+==============================  ==========  ==========  ==========  ==========  ==========
+before (above)                  681.3 ps    in the top  -1 ps       +14 to +20  +100 ps
+FIFO line, repeaters at 45 um   592.0 ps    724.6 ps    +89 ps      +47 to +54  +189 ps
+FIFO line, repeaters at 90 um   592.0 ps    600.3 ps    +57 ps      -4 to +2    +103 to +105
+==============================  ==========  ==========  ==========  ==========  ==========
+
+At 45 um the lines took 0.8 ps/um, nearly all of it the repeaters' own delay, so the lines now
+have a repeater every 90 um. With them the tree's last repair reads setup -107.2 ps, on one
+endpoint only, ``u_launch_fifo.u_output_gate.u_icg/ENA`` from the input ``launch_ready``: the
+gate's clock comes 185 ps before its registers', and the enable loses that time. Hold reads
++19.9 ps after 5,550 hold buffers. The top's registers stay in the plan's window; the lookup's
+registers come 57 ps and banks 2 and 3 105 ps after them, since their views give 447.8 and
+354.2 ps inside and the east line runs 253 um along Hm. Results on the routed views:
+runs/exuma_rsd_route_1.rst.

@@ -86,10 +86,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export ADDITIONAL_GDS = $(foreach p,$(TOP_PARTITIONS),$(EXUMA_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routing: clock nets on M5 and above, as at the partitions. The crossbar's
-# junction of channels X and Hm overflows the global route
-# (runs/exuma_rsd_grt_1.rst), so the route goes on with the overflow, and
-# detailed routing is bounded to leave time for the rest of the run
+# Routing: clock nets off M2, as at the partitions. The crossbar's junction of
+# channels X and Hm overflows the global route (runs/exuma_rsd_grt_1.rst), so
+# the route goes on with the overflow. Global routing took over 30 minutes at
+# 30 rounds of congestion repair without clearing it, so it has 10, and
+# detailed routing is bounded at 10 rounds to leave time for the rest of the run.
 export PRE_GLOBAL_ROUTE_TCL = $(EXUMA_ROOT)/flow/common/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
