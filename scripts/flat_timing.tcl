@@ -22,58 +22,10 @@ if {$::env(FLAT_TIMING_STEP) eq "measure"} {
   file mkdir [file dirname $result_file]
   set result [dict create status error stage $stage parasitics $parasitics]
 
-  proc progress {text} {
-    puts "flat_timing: $::session: $text"
-    flush stdout
-  }
+  set tool flat_timing
+  set verb time
+  source [file join [file dirname [info script]] hierarchy_procs.tcl]
 
-  proc save {} {
-    set file [open $::result_file w]
-    puts $file $::result
-    close $file
-  }
-
-  proc stop {message} {
-    dict set ::result message $message
-    save
-    progress "could not time: $message"
-    exit 1
-  }
-
-  # Return what a command reports, and pass its errors on
-  proc capture {command} {
-    sta::redirect_string_begin
-    set code [catch {uplevel 1 $command} message]
-    set text [sta::redirect_string_end]
-    if {$code} {
-      error $message
-    }
-    return $text
-  }
-
-  proc netlist {level} {
-    set flow_netlist [results $level]/$::stage.v
-    set own_netlist $::env(HIERARCHY_VIEWS)/$level.v
-    foreach file [list $flow_netlist $own_netlist] {
-      if {[file exists $file]} {
-        return $file
-      }
-    }
-    stop "no netlist of $level: $flow_netlist is missing, and none was written from [results $level]/$::stage.odb"
-  }
-
-  proc spef {level} {
-    if {$::parasitics eq "extracted"} {
-      # ASAP7 has one set of extraction rules, so one SPEF serves every corner
-      set file [results $level]/${::stage}.spef
-    } else {
-      set file $::env(HIERARCHY_VIEWS)/$level.spef
-    }
-    if {![file exists $file]} {
-      stop "no $::parasitics parasitics of $level: $file is missing"
-    }
-    return $file
-  }
 
   # Count the port budgets from the neighbours' clocks in place of the block's own. The SDC counts
   # them from the mean arrival at the block's registers, which would hide a tree that lands away
