@@ -26,7 +26,7 @@ partition_floorplan_inputs = flow/common/scan_swap.tcl flow/common/parasitics.tc
   flow/common/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl
 partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tcl
 partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl
-partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl $(wildcard flow/$(1)/route.mk)
+partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl $(wildcard flow/$(1)/route.mk flow/$(1)/grt_pre.tcl)
 
 # Run ORFS targets $(5) for level $(1) unless the stage result $(2) has beside
 # it the hash of its inputs $(4) and of the previous stage $(3). Dates don't count.
