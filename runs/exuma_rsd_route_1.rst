@@ -26,8 +26,9 @@ clock pins at SS. From ``4_1_cts.log``::
     worst slack min 19.81
 
 The top's own registers meet the plan's window (579.7 ps; the launch FIFO, 601.7 ps, is 1.7 ps
-over its 600 ps). The lookup's registers land about 66 ps and banks 2 and 3 about 115 ps after
-the top's, so the skew across the block is about 120 ps against the plan's 100 ps. The one
+over its 600 ps). The lookup's registers land at about 641 ps (198.9 + 441.9) and those of banks 2
+and 3 at about 690 ps (338.1 + 351.3), 61 and 110 ps after the top's, so the groups' means alone
+spread by more than the plan's 100 ps of skew. The one
 setup miss, -106.7 ps, is the launch FIFO output gate's enable from ``launch_ready``
 (runs/exuma_rsd_cts_1.rst).
 
@@ -72,8 +73,9 @@ Diagnosis and next step
 
 The flow passes ``GLOBAL_ROUTE_ARGS`` (with ``-allow_congestion``) to its first global route
 call only; each incremental call after repair resets the setting, and the lookup's stage stopped
-there with ``GRT-0116`` (runs/rsd_lookup_route_2.rst). The top has the same overflow, so its
-own hook (``flow/exuma_rsd/grt_pre.tcl``) now lets every call of the stage go on. The crossbar
+there with ``GRT-0116``, and with ``EST-0005`` when every call was let go on
+(runs/rsd_lookup_route_2.rst). The top's stage, with far more overflow, would stop the same way,
+so the top cannot pass its global route stage in the stock flow until its overflow is gone. The crossbar
 corner needs a floorplan or partition change (the 4x4 multiplexer moved into the lookup, as
 the run record of the global route proposes) before the top can route clean; the ``fill_data``
 feed needs its ports moved to the lookup's fill pins. Neither is made in this run.

@@ -42,12 +42,12 @@ Fixes
 
 Two changes, both tried on this run's clock-tree database:
 
-- ``flow/common/grt_pre.tcl``, the global route's PRE hook at every level, keeps clock nets on
-  M4 and above (``set_routing_layers -clock M4-M6`` at the partitions). M4 and M5 have about the
-  resistance the tree was estimated with. A first version kept them on M5 and M6 alone: with
-  it the lookup's global route stopped with ``[ERROR GRT-0116] Global routing finished with
-  congestion``, 430 gcells over (M5 182, M6 184), since every leaf net then needs those layers
-  down to its flops.
+- ``flow/common/grt_pre.tcl``, the global route's PRE hook at every level, keeps clock nets off
+  M2, the most resistive layer (``set_routing_layers -clock M3-M6`` at the partitions). A first
+  version kept them on M5 and M6 alone: the lookup's global route stopped with ``[ERROR
+  GRT-0116] Global routing finished with congestion``, 430 gcells over (M5 182, M6 184), since
+  every leaf net then needs those layers down to its flops. On M4 to M6 it stopped the same
+  way with 357 gcells over, 347 of them on M5, the only vertical layer left to the clocks.
 - ``insert_before`` in ``flow/common/clock_procs.tcl`` spreads each balancing chain evenly from
   the driver of the gate's net to the gate, rather than stacking it beside the gate, so that no
   chain leaves a 120 um wire on one net. ``clkbuf_leaf_10_core_clk`` had driven balancing

@@ -91,6 +91,6 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # the route goes on with the overflow. Global routing took over 30 minutes at
 # 30 rounds of congestion repair without clearing it, so it has 10, and
 # detailed routing is bounded at 10 rounds to leave time for the rest of the run.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EXUMA_ROOT)/flow/common/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10

@@ -10,20 +10,22 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![Top level after placement](runs/exuma_rsd_place.png)
+![The bank after routing](runs/rsd_bank_route.png)
 
-The design is **not signed off**. Every level is synthesized and placed at the real clock. No
-level has a clock tree, routing, GDS or a whole sign-off run yet.
+The design is **not signed off**. The bank is routed to GDS and has had one whole sign-off run
+(runs/signoff_1.rst); the lookup and the top have clock trees and global routes, but no routed
+database, GDS or whole sign-off run yet. The RTL is frozen at commit `091dcc6`: from there on an
+RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from commit `f3240c1` and the runs named in the last column. Figures from placement
-rest on estimated wires, ideal clocks and the SRAMs' typical-only timing view, so they are
+Figures come from commit `FIGURE_COMMIT` and the runs named in the last column. Figures before
+routing rest on estimated wires, and the SRAMs have a typical-only timing view, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | worst slack after placement: lookup +3.5 ps, bank -0.25 ps, top +129.8 ps | runs/rsd_lookup_place_1.rst, runs/rsd_bank_place_1.rst, runs/exuma_rsd_place_1.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank BANK_SLACK; lookup after global route -38.6 ps setup and -66.1 ps hold (2,847 endpoints); top after its clock tree -106.7 ps, one endpoint | runs/signoff_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -33,35 +35,44 @@ estimates.
 | Top channels | at most 12 um | X 11.95, V 11.90, LAUNCH 11.93, south 11.90, Hm 11.83 um | runs/exuma_rsd_place_1.rst |
 | Die | 1.25:1 | 430.110 x 343.980 um (1.2504:1) | runs/exuma_rsd_place_1.rst |
 | SLVT share | at most 28% of cells | lookup 4.2%, bank 14.4%, top 10.4% after placement | placement records |
-| Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage` |
+| Partition clock tree | about 300 ps | lookup 432.1 ps, bank 361.9 ps (registers' mean, SS, at the tree) | runs/rsd_lookup_route_2.rst, runs/rsd_bank_route_1.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 579.7 ps, launch FIFO 601.7 ps; lookup registers about 641 ps and those of banks 2 and 3 about 690 ps (registers' means, at the top's tree, on the partitions' clock-tree views) | runs/exuma_rsd_route_1.rst |
+| Skew across the block | at most 100 ps | about 110 ps between the groups' means alone (same run); not yet measured flat | runs/exuma_rsd_route_1.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0 before repair; top 12,855 gcells (X 54, V 0, Hm 1,895, LAUNCH 603, corner of X and Hm 5,714) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: BANK_CHECKS; lookup and top: not run, no routed database | runs/signoff_1.rst |
+| Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
-| Routing congestion | no overflow | the top's global route estimate overflows in channel X | runs/exuma_rsd_place_1.rst |
-| Insertion delay 600 ps, skew 100 ps, hold, IR drop 3%, DRC, LVS | see doc/plan.rst | not run: no clock tree or routing yet | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst and doc/interface.rst), the review table
-(doc/design_review.rst), the reference model, the RTL of every level at full size, the
-testbench with its twelve runs (all passing, with coverage and mutants passing at every level),
-the constraints of both modes at every level, and the flow of every level through detailed
-placement on a designed floorplan. The RTL is not frozen yet.
+(doc/design_review.rst), the reference model, the RTL of every level at full size (frozen), the
+testbench with its twelve runs (all passing, with coverage and mutants passing at every level,
+in CI), the constraints of both modes at every level, scan insertion and stitching by location
+at every level, the clock tree steps of every level, and the bank's routing and GDS. The
+project's own checks (scan shift, SLVT share and channels, four-state reset, clock tree and
+flat timing across the hierarchy) are written and were each shown failing once on a bad input;
+they run on the final databases of every level, so only the bank's parts have run so far.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- The top's global route overflows in channel X, where the lookup's lane buses and the banks'
-  feeds meet. The lookup's crossbar ports and the banks' input ports must move towards
-  mid-height before the top's clock tree and routing.
+- The lookup's routing: its lanes' gated clock branches drift about 100 ps apart on the
+  router's layers, and hold repair leaves -66 ps over 2,847 endpoints at global route
+  (runs/rsd_lookup_route_2.rst). Its detailed route, GDS and whole sign-off run are not done.
+- The top's routing: the corner of channels X and Hm carries the whole crossbar and the
+  ``fill_data`` feed crosses the lookup's south end, 12,855 gcells over in all. Moving the 4x4
+  multiplexer into the lookup, which needs a review, is the change proposed. The top's clock
+  tree leaves the lookup's registers and those of banks 2 and 3 about 61 and 110 ps after its own.
+- The bank's misses in its whole sign-off run, one row each in signoff/pending.
+- Partition trees of 432 and 362 ps against the plan's 300 ps; the launch FIFO output gate's
+  enable from ``launch_ready`` misses setup by 107 ps at the top's tree.
 - Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins,
   the smallest allowed, so the planned sizes are corrected in the design plan. The locked
   limits plan 44,000, 40,000 and 22,000 cells for the three levels, and every level stays within
   them.
-- The bank misses setup by 0.25 ps after placement, on the launch chain's feed-through.
 - At 24 bins and an eight-wave launch queue a bank cannot run out of chunks with nothing to
   launch, so the eviction for a bank that is not ready (second review, case 3) is kept for the
   ECO revision but no test reaches it, and one bank mutant in the free-chunk count survives.
-- Scan shift simulation, clock trees, routing, GDS, partition views from routed databases, flat
-  timing, the four-state simulation of the final netlist (it passes on the RTL), IR drop and the
-  whole sign-off runs (the first full pass).
 - The two ECOs.
 
 ## Using the repository
@@ -72,14 +83,22 @@ Verilator 5 and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: sources, bench, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
+| `make ci` | the landing checks, also run by `.ci/run`: sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make model` | the reference model on the sustained workload |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
-| `make place-rsd_bank`, `make place-rsd_lookup` | a partition through detailed placement |
-| `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF and Liberty views |
-| `make place-exuma_rsd` | the top through detailed placement on the partitions' views |
+| `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
+| `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
+| `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the partitions' views, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
+| `make scan-shift-<level>` | shift through every scan chain of a level's final netlist |
+| `make area-<level>` | the SLVT share, and at the top the channel widths and utilization |
+| `make clock-tree`, `make flat-timing` | insertion delay, skew and clock slew, and setup and hold, flat across the hierarchy at every corner and mode |
+| `make four-state-netlist` | the four-state reset check on the final netlists |
+| `make handoff` | the hand-off views of every level under `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the checks above |
+
+Partitions run at 6 threads and the top at 8, fixed, since results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
@@ -94,7 +113,7 @@ folder of your own. Each stage is skipped when the content of its inputs is unch
 | model/ | the cycle-level reference model |
 | designs/ | the design description of each level for the sign-off command |
 | flow/ | flow settings, hooks and constraints by level and mode |
-| scripts/ | the floorplan check, partition views and the CI steps |
+| scripts/ | the floorplan check, partition views, the project's own checks and the CI steps |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | the design plan, the interface, the review table and integration notes |
 | runs/ | run records and the run table |
