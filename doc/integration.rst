@@ -16,8 +16,10 @@ Hand-off
 
 The block is handed over in two revisions, the frozen netlist and the ECO revision, which adds the
 two ECOs described in *Exuma-RSD design plan*, section ECOs. Each revision's views go to
-``build/handoff/frozen/`` and ``build/handoff/eco/``. No view has been written yet, because no
-level has been routed, and the build target that writes them is still to come.
+``build/handoff/frozen/`` and ``build/handoff/eco/``. ``make handoff`` writes the frozen
+revision's views, one folder a level under ``build/handoff/``, once every level is routed. Only
+the bank is routed so far, so no hand-off has been written; the ECO revision's target is still to
+come.
 
 ===================================  ===========================================================
 View                                 Files in each revision's folder

@@ -17,6 +17,14 @@ rsd_bank place 3, budgets   detailed place  -0.25     -0.25       not run    non
 rsd_lookup place 2          detailed place  +3.5      0.0         not run    none        n/a     10,842 (45.2%)   rsd_lookup_place_1.rst
 exuma_rsd place 1           detailed place  +120.3    0.0         -0.06      25,026      n/a     die 144,233      exuma_rsd_place_1.rst
 exuma_rsd place 2, 1.25:1   detailed place  +129.8    0.0         not run    not run     n/a     die 147,951      exuma_rsd_place_1.rst
+rsd_lookup route 1          global route    -128.3    -10,580.2   -216.5     0           n/a     not recorded     rsd_lookup_route_1.rst
+exuma_rsd clock tree trial  clock tree      -107.2    not read    +19.9      not run     n/a     not recorded     exuma_rsd_cts_1.rst
+rsd_lookup route 2          global route    -38.6     -1,414.0    -66.1      0, stopped  n/a     +3.6% at repair  rsd_lookup_route_2.rst
+rsd_bank route 1            GDS             -33.1     -827.0      +4.9       0           0       5,867 cells      rsd_bank_route_1.rst
+exuma_rsd route 1           global route    -106.7    not read    +19.8      12,855      n/a     not recorded     exuma_rsd_route_1.rst
+signoff 1, rsd_bank         sign-off        -23.8     n/a         +6.5       n/a         0       46.4% util.      signoff_1.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
-No run has reached the clock tree, routing or GDS, so no DRC count exists yet.
+From the clock tree on, slack is with propagated clocks; global-route figures are after the
+flow's repair at that stage. Only the bank has reached GDS and a whole sign-off run; its slack
+there is sign-off's own, at SS, and its hold at FF.

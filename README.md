@@ -10,7 +10,7 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The bank after routing](runs/rsd_bank_route.png)
+![The bank after routing: registers green, other cells and fill blue, SRAMs grey, pins red](runs/rsd_bank_route.png)
 
 The design is **not signed off**. The bank is routed to GDS and has had one whole sign-off run
 (runs/signoff_1.rst); the lookup and the top have clock trees and global routes, but no routed
@@ -19,13 +19,13 @@ RTL change needs a reason from a report, a review or a failing test, recorded in
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` and the runs named in the last column. Figures before
+Figures come from runs of the flow at commit `92b3b15`, named in the last column. Figures before
 routing rest on estimated wires, and the SRAMs have a typical-only timing view, so they are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank BANK_SLACK; lookup after global route -38.6 ps setup and -66.1 ps hold (2,847 endpoints); top after its clock tree -106.7 ps, one endpoint | runs/signoff_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank -23.8 ps setup at its outputs and -8.2 ps inside, hold +6.5 ps, in sign-off; lookup after global route -38.6 ps setup and -66.1 ps hold (2,847 endpoints); top after its clock tree -106.7 ps, one endpoint | runs/signoff_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -39,7 +39,7 @@ estimates.
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 579.7 ps, launch FIFO 601.7 ps; lookup registers about 641 ps and those of banks 2 and 3 about 690 ps (registers' means, at the top's tree, on the partitions' clock-tree views) | runs/exuma_rsd_route_1.rst |
 | Skew across the block | at most 100 ps | about 110 ps between the groups' means alone (same run); not yet measured flat | runs/exuma_rsd_route_1.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0 before repair; top 12,855 gcells (X 54, V 0, Hm 1,895, LAUNCH 603, corner of X and Hm 5,714) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: BANK_CHECKS; lookup and top: not run, no routed database | runs/signoff_1.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup and top: not run, no routed database | runs/signoff_1.rst |
 | Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
 
@@ -63,7 +63,8 @@ Open, each listed in signoff/pending where the sign-off command judges it:
   ``fill_data`` feed crosses the lookup's south end, 12,855 gcells over in all. Moving the 4x4
   multiplexer into the lookup, which needs a review, is the change proposed. The top's clock
   tree leaves the lookup's registers and those of banks 2 and 3 about 61 and 110 ps after its own.
-- The bank's misses in its whole sign-off run, one row each in signoff/pending.
+- The bank's two slack misses in its whole sign-off run (-23.8 ps on 37 outputs, -8.2 ps on 12
+  internal endpoints), each a row in signoff/pending, to be mended by an ECO on the routed database.
 - Partition trees of 432 and 362 ps against the plan's 300 ps; the launch FIFO output gate's
   enable from ``launch_ready`` misses setup by 107 ps at the top's tree.
 - Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins,
