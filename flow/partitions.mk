@@ -7,6 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PARTITION_CORES := 6
 
 include flow/rsd_bank/sources.mk flow/rsd_lookup/sources.mk flow/common/stages.mk
+# A partition's own settings of later stages, if it has any
+include $(wildcard $(addprefix flow/,$(addsuffix /stages.mk,$(PARTITIONS))))
+include $(wildcard $(addprefix flow/,$(addsuffix /route.mk,$(PARTITIONS))))
 
 # Keep DFFHQx4 out, since it has no scan twin. This goes on the command line
 # because the platform overwrites the variable.
@@ -14,7 +17,8 @@ PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 partition_results = build/$(1)/results/asap7/$(1)/base
 partition_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(PARTITION_CORES) DONT_USE_CELLS="$(PARTITION_DONT_USE)" $(2)
+  WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(PARTITION_CORES) DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
+  $($(1)_stage_vars) $(2)
 
 # Stage inputs
 partition_synth_inputs = $(call $(1)_sources,.) flow/$(1)/sources.mk flow/$(1)/config.mk \
@@ -22,8 +26,10 @@ partition_synth_inputs = $(call $(1)_sources,.) flow/$(1)/sources.mk flow/$(1)/c
 partition_floorplan_inputs = flow/common/scan_swap.tcl flow/common/parasitics.tcl flow/common/pdn.tcl \
   flow/common/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl
 partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tcl
-partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl
-partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl
+partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl \
+  $(wildcard flow/$(1)/stages.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl)
+partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl \
+  $(wildcard flow/$(1)/stages.mk flow/$(1)/route.mk flow/$(1)/grt_pre.tcl)
 
 # Run ORFS targets $(5) for level $(1) unless the stage result $(2) has beside
 # it the hash of its inputs $(4) and of the previous stage $(3). Dates don't count.

@@ -1,0 +1,75 @@
+rsd_lookup route 3: clock nets split, tree estimated on the router's layers
+==========================================================================
+
+``make final-rsd_lookup`` on 6 threads, from the placed database of runs/rsd_lookup_place_1.rst.
+The clock tree and route settings of this run are the lookup's own (``flow/rsd_lookup/``), given
+to the flow on make's command line, so that the bank's stage hashes stay as they were.
+
+Cause
+-----
+
+The tree of runs/rsd_lookup_route_2.rst was routed globally in a scratch session and read at SS.
+The gated groups' mean arrivals spread from 421 to 461 ps on the tree's placement estimate and
+from 427 to 570 ps on the global routes. The worst hold path at global route, -180.2 ps, lay
+inside the ungated registers' own tree, not between groups::
+
+    clkbuf_1_1_0_core_clk_regs/Y   3 loads  41.9 fF               362.1
+    clkbuf_2_3__f_core_clk_regs/A  slew 265.1 ps  wire 88.1 ps     450.3
+    clkbuf_2_3__f_core_clk_regs/Y  12 loads  61.9 fF              525.3
+    clkbuf_leaf_15_core_clk_regs/A slew 400.6 ps  wire 133.0 ps    658.3
+
+The builder stops its H-tree once a branch has 15 sinks or fewer, so with clusters of 16 it
+ended after one or two levels, and each branch net drove 12 to 14 leaf buffers over a box of
+about 66 x 78 um. The router put those nets on M3 and M4 (guides of 132 um on M3, 89 um on M4
+and 41 um on M5 for ``clknet_2_3__leaf_core_clk_regs``), where they read several times the
+tree's estimate on M5. Smaller clusters (8) gave the H-tree a second level but left the same
+branch nets (a scratch run of the builder: 48 clock nets over 60 um of half-perimeter, the
+longest 145 um). ``-sink_clustering_levels 2`` changed nothing, and
+``-distance_between_buffers 30`` shortened the trunk but not the branch nets.
+
+A balancing round on the globally routed tree, tried in the global route stage's hook on
+scratch copies, did not converge: every round moved the latest group later (from 594 to 721 ps
+in three rounds), and the worst hold miss, inside the ungated tree, did not move.
+
+Fix
+---
+
+- The clock wires are estimated on M3 and M4 (``set_wire_rc -clock -layers {M3 M4}``) in the
+  tree's hooks, and the lookup repairs once more on that estimate after the common hook.
+- Leaf clusters of at most 8 registers.
+- Before balancing, every clock net whose loads span more than 40 um is split in two across the
+  longer side of its box, with a buffer at the centre of each half, until no net spans more:
+  425 buffers.
+- The global route leaves 85% of each layer's tracks to routing (adjustment 0.15, the platform
+  gives 0.25). With the split nets, the first global route kept 122 gcells over at 0.25, along
+  the crossbar pins at mid-height (``lane_entry``, ``slot_bank``, ``u_table_b3.read_data``),
+  and went round its 30 rounds of congestion repair three times without clearing them.
+
+Figures
+-------
+
+From ``4_1_cts.log`` and ``5_1_grt.log``; slack at SS, hold at the flow's two corners:
+
+=========================================  ================  ================
+Figure                                     route 2           this run
+=========================================  ================  ================
+registers' mean clock arrival (estimate)   432.1 ps          581.5 ps
+hold buffers at the tree                   4,522             1,246
+slack after the tree, setup / hold         -0.38 / +4.43     +0.02 / +8.19
+first global route overflow                0                 0 (adjustment 0.15)
+setup endpoints at global route            not read          498, -175.3 ps
+hold endpoints at global route             2,847             1,280, -120.4 ps
+after repair, setup (repair's own figure)  -38.6 ps          -8.7 ps
+after repair, hold                         -66.1 ps          -32.8 ps
+incremental route after repair             GRT-0116          0 overflow
+global route report, setup / TNS           not reached       -102.7 / -5,456.5 ps
+=========================================  ================  ================
+
+The tree is deeper: the registers' mean arrival of 581.5 ps is nearly twice the plan's
+partition tree of about 300 ps, so the top cannot deliver the lookup's registers in the
+plan's 500 to 600 ps window. This is left open.
+
+The global route stage's report reads -102.7 ps after the incremental route, against the
+-8.7 ps that repair ended on. The worst path runs from the ``grant_slot[6]`` port through
+``place5928`` (BUFx24, 30 loads), whose input wire read 90.4 ps and 272.8 ps of slew, to a lane
+output register.
