@@ -59,6 +59,7 @@ export LAYER_PARASITICS_FILE = $(EXUMA_ROOT)/flow/common/parasitics.tcl
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(EXUMA_ROOT)/flow/common/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -90,7 +91,10 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # channels X and Hm overflows the global route (runs/exuma_rsd_grt_1.rst), so
 # the route goes on with the overflow. Global routing took over 30 minutes at
 # 30 rounds of congestion repair without clearing it, so it has 10, and
-# detailed routing is bounded at 10 rounds to leave time for the rest of the run.
-export PRE_GLOBAL_ROUTE_TCL = $(EXUMA_ROOT)/flow/common/grt_pre.tcl
+# detailed routing is bounded at 6 rounds to leave time for the rest of the run.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 6
+# Repair after global routing needs incremental routes, which stop on the
+# overflow, so the top is repaired only at the clock tree and by ECO
+export SKIP_INCREMENTAL_REPAIR = 1

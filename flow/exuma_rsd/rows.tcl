@@ -1,5 +1,34 @@
 # Rows in the channels only, with taps
 
+# Cut the rows under the lookup, where only the unbuffered fill feed runs.
+# Open rows there took the register block's counters, whose wires crossed the
+# feed (2,004 gcells over, runs/exuma_rsd_route_2.rst).
+set block [ord::get_db_block]
+set lookup_box [[$block findInst u_lookup] getBBox]
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [$lookup_box yMin] || [$box xMax] <= [$lookup_box xMin] || [$box xMin] >= [$lookup_box xMax]} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set left_sites [expr {([$lookup_box xMin] - $halo - $origin_x) / $pitch}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $pitch
+  }
+  set right_x [expr {$origin_x + (([$lookup_box xMax] + $halo - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+  set right_sites [expr {($end - $right_x) / $pitch}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $pitch
+  }
+}
+
 # Cut the rows under the partitions, keeping a halo for their pins, drop slivers too narrow
 # for a tap and a cell, and insert endcaps and taps at most 25 um apart
 tapcell -distance 25 \

@@ -1,0 +1,73 @@
+Top level, second routing run
+=============================
+
+``make route-exuma_rsd`` on 8 threads, from synthesis, with development views: the bank's from
+its routed database (``make abstract-rsd_bank``) and the lookup's from its clock-tree database of
+runs/rsd_lookup_route_3.rst, written one corner a session by ``scripts/abstract.tcl``.
+
+Changes from runs/exuma_rsd_route_1.rst
+---------------------------------------
+
+Fill feed. The fill port's 258 nets were buffered in the four rows under the lookup, and their
+wires turned aside there (3,321 gcells over at the lookup's south end). They are now left
+unbuffered (``set_dont_touch`` on their nets before global placement), since each port sits
+2.3 um under its lookup pin and the lookup registers it. On a first try with the rows kept, the
+placer filled those rows with the register block's counters, whose wires crossed the feed (2,004
+gcells over at the fifth round of congestion repair). The rows under the lookup are now cut in
+the floorplan, which leaves the feed alone there.
+
+Crossbar region, tried and taken out. A region of channel X beside the lookup's lane pins (y 112
+to 217 um, 3 um clear of the banks) held the crossbar's 828 cells, since the placer had put
+about 400 of them into Hm. With them packed into X, the fifth round of congestion repair read
+44,847 gcells over, 14,225 of them at the corner of X and Hm, mostly ``lane_entry`` and the
+multiplexers' outputs. The first global route call had not ended after 27 minutes and was
+stopped. The region is not kept.
+
+Repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its incremental
+routes stop on the overflow that the top keeps.
+
+Why channel X cannot carry the crossbar
+---------------------------------------
+
+The crossbar's multiplexer for a bank takes bit i of all four lanes. The lookup's lane pins
+span about 100 um of its east edge (lanes 0 and 1 below its shared pins, lanes 2 and 3 above),
+so each of the 128 entry bits and 16 program bits needs vertical wiring along that span, and
+the multiplexers' outputs run on to the banks' west pins and along Hm. Only channel X's own 12
+um carry that vertical wiring: M7 over the lookup and the banks is free, but a wire reaches it
+only from a gcell that also has capacity on a lower layer, and over a partition the top has
+none below M7. This leaves X's M3, M5 and M7 tracks for several hundred vertical wires at
+mid-height, against the demand of the lane buses and the outputs together.
+
+Global route
+------------
+
+With the feed unbuffered and the rows under the lookup cut, the first global route call (10
+rounds, overflow allowed) ended with 11,855 gcells over, against 12,855 in
+runs/exuma_rsd_route_1.rst::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              600718        117387           19.54%             5 /  1 / 6650
+    M3              759794        160181           21.08%             1 /  9 / 1891
+    M4              587164        113624           19.35%             5 /  1 / 2273
+    M5              558251         78927           14.14%             1 /  5 / 530
+    M6              369168         42779           11.59%             3 /  0 / 446
+    M7              353395         20743            5.87%             0 /  2 / 66
+
+=======================  ============  ============
+Region                   route 1       this run
+=======================  ============  ============
+X                        54            52
+V                        0             0
+Hm west                  1,867         2,056
+Hm east                  28            27
+LAUNCH                   603           545
+over the banks           6,979         9,175
+lookup's south end       3,321         0
+corner of X and Hm       5,714         6,179
+all                      12,852        11,855
+=======================  ============  ============
+
+The stage then stopped in its one incremental call, the one around power recovery, with
+``[ERROR GRT-0116] Global routing finished with congestion``: the flow gives
+``-allow_congestion`` to its first call only. The top's own global route hook now adds it to
+every call of the stage.
