@@ -14,6 +14,7 @@ include flow/top.mk
 include flow/scan.mk
 include flow/area.mk
 include flow/hierarchy.mk
+include flow/closure.mk
 
 # Run the testbench and the source checks of every level
 bench:

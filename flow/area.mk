@@ -2,7 +2,8 @@
 
 AREA_LEVELS := rsd_bank rsd_lookup exuma_rsd
 AREA_STAGE ?= 6_final
-area_results = build/$(1)/results/asap7/$(1)/base
+# The bank's final layout is that of its timing closure ECO
+area_results = build/$(1)/results/asap7/$(1)/$(if $(filter rsd_bank,$(1)),closure,base)
 
 .PHONY: $(addprefix area-,$(AREA_LEVELS)) four-state-netlist
 

@@ -85,7 +85,9 @@ TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(filter-out %_250407.lib.gz,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))) \
   $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib
-top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/base/$(TOP_ABSTRACT_STAGE)
+# The bank's final layout is that of its timing closure ECO
+top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(if $(and $(filter rsd_bank,$(1)), \
+  $(filter 6_final,$(TOP_ABSTRACT_STAGE))),closure,base)/$(TOP_ABSTRACT_STAGE)
 
 # Write one corner of a partition's views (1 partition, 2 corner name, 3 Liberty corner, 4 write LEF)
 define top_abstract_corner
@@ -101,7 +103,7 @@ endef
 
 .PHONY: abstract-rsd_bank abstract-rsd_lookup
 TOP_ABSTRACT_AFTER = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,final)
-abstract-rsd_bank: $(TOP_ABSTRACT_AFTER)-rsd_bank
+abstract-rsd_bank: $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place-rsd_bank,closure-rsd_bank)
 abstract-rsd_lookup: $(TOP_ABSTRACT_AFTER)-rsd_lookup
 abstract-rsd_bank abstract-rsd_lookup: abstract-%:
 	@mkdir -p $(TOP_VIEWS)/$*

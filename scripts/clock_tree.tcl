@@ -9,8 +9,10 @@ set modes {func shift}
 set corners {SS TT FF}
 set clocks {core_clk fabric_clk}
 
+# The bank's final layout is that of its timing closure ECO
 proc results {level} {
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/base"
+  set variant [expr {$level eq "rsd_bank" ? "closure" : "base"}]
+  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$variant"
 }
 
 proc format_ps {value} {

@@ -8,8 +8,10 @@ set modes {func shift}
 set checks {{SS setup} {SS hold} {FF hold}}
 set neighbour_latency 600
 
+# The bank's final layout is that of its timing closure ECO
 proc results {level} {
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/base"
+  set variant [expr {$level eq "rsd_bank" ? "closure" : "base"}]
+  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$variant"
 }
 
 # Time the block at one corner and mode

@@ -32,8 +32,13 @@ mkdir -p "$work/models" "$work/netlists"
 start=$(date +%s)
 echo "scan_shift: $level, work folder $work"
 
+# The bank's final layout is that of its timing closure ECO
 results() {
-  echo "$build/$1/results/asap7/$1/base"
+  if [ "$1" = rsd_bank ]; then
+    echo "$build/$1/results/asap7/$1/closure"
+  else
+    echo "$build/$1/results/asap7/$1/base"
+  fi
 }
 
 # Find a level's netlist, or write it from its database, and leave its path in $netlist

@@ -1,0 +1,62 @@
+# Timing closure on the routed partitions
+
+# The closure runs on a fixed thread count beside the other flows, since
+# detailed routing depends on it and the hashes count it
+CLOSURE_CORES := 4
+
+closure_results = build/$(1)/results/asap7/$(1)/closure
+# Sign-off's parasitics of the base layout, from scripts/signoff.sh
+closure_spef = build/signoff/$(1)_base/parasitics/$(2).spef
+closure_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=closure NUM_CORES=$(CLOSURE_CORES) \
+  DONT_USE_CELLS="$(PARTITION_DONT_USE)" $($(1)_stage_vars) $(2)
+
+# Stage inputs
+closure_route_inputs = flow/closure.mk flow/common/closure.tcl flow/common/stages.mk flow/common/grt_pre.tcl \
+  flow/common/parasitics.tcl flow/constraints/$(1)_func.sdc $(call partition_results,$(1))/6_final.hash \
+  $(call closure_spef,$(1),SS) $(call closure_spef,$(1),FF)
+closure_final_inputs = flow/closure.mk $(call closure_results,$(1))/5_route.hash
+
+# The ECO round, on the base database and the sign-off parasitics of the slow
+# and fast corners
+closure_route = \
+  CLOSURE_ODB=$(CURDIR)/$(call partition_results,$(1))/6_final.odb \
+  CLOSURE_SDC=$(CURDIR)/flow/constraints/$(1)_func.sdc \
+  CLOSURE_SLOW_SPEF=$(CURDIR)/$(call closure_spef,$(1),SS) \
+  CLOSURE_FAST_SPEF=$(CURDIR)/$(call closure_spef,$(1),FF) \
+  $(call closure_orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/common/closure.tcl RUN_LOG_NAME_STEM=5_closure run)
+
+# Run $(4) for level $(1) unless the closure result $(2) has beside it the hash
+# of its inputs $(3). Dates don't count.
+closure_stage = \
+  result=$(call closure_results,$(1))/$(2); \
+  hash=$$( { openroad -version; echo "$(PARTITION_DONT_USE) $(CLOSURE_CORES)"; cat $(3); } | sha256sum | cut -c1-64 ); \
+  if [ -f $$result.odb ] && [ "$$hash" = "$$(cat $$result.hash 2>/dev/null)" ]; then \
+    echo "$(1): closure $(2) is up to date"; \
+  else \
+    echo "$(1): closure $(2) starts"; \
+    rm -f $$result.hash $$result.odb; \
+    $(4) || exit 1; \
+    [ -f $$result.odb ] || { echo "$(1): closure wrote no $$result.odb" >&2; exit 1; }; \
+    echo $$hash > $$result.hash; \
+  fi
+
+# Stop unless the base database and the sign-off parasitics are there
+closure_require = \
+  base=$(call partition_results,$(1))/6_final; \
+  for file in $$base.odb $$base.hash; do \
+    [ -f $$file ] || { echo "closure-$(1): $$file is missing; run make final-$(1) first" >&2; exit 1; }; \
+  done; \
+  for file in $(call closure_spef,$(1),SS) $(call closure_spef,$(1),FF); do \
+    [ -f $$file ] || { echo "closure-$(1): the sign-off parasitics $$file are missing; run" \
+      "signoff run --only parasitics on the base database first, as scripts/signoff.sh does" >&2; exit 1; }; \
+  done
+
+PARTITION_CLOSURE := $(addprefix closure-,$(PARTITIONS))
+.PHONY: $(PARTITION_CLOSURE)
+
+# Repair, route, then the flow's final report, parasitics, netlist and GDS
+$(PARTITION_CLOSURE): closure-%:
+	@$(call closure_require,$*)
+	@$(call closure_stage,$*,5_route,$(call closure_route_inputs,$*),$(call closure_route,$*))
+	@$(call closure_stage,$*,6_final,$(call closure_final_inputs,$*),$(call closure_orfs,$*,do-finish) && $(call closure_orfs,$*,do-gds))
