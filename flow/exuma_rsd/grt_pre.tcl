@@ -2,14 +2,17 @@
 
 source $::env(EXUMA_ROOT)/flow/common/grt_pre.tcl
 
-# Let every global route call of the stage end with the overflow that the
-# crossbar corner keeps, so that the top reaches detailed routing. The flow
-# gives -allow_congestion to its first call only, and its later incremental
-# call stopped with GRT-0116 (runs/exuma_rsd_route_2.rst).
+# Skip the stage's incremental global routes, so that the top reaches detailed
+# routing with the overflow that the crossbar corner keeps. With repair skipped
+# and no power recovery, nothing changes after the first call. An incremental
+# call stopped with GRT-0116 on the overflow, and with congestion allowed it
+# left no routes, so that the parasitics estimate stopped with EST-0005
+# (runs/exuma_rsd_route_2.rst).
 rename global_route global_route_flow
 proc global_route {args} {
-  if {"-allow_congestion" ni $args} {
-    lappend args -allow_congestion
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    puts "grt_pre: global_route $args skipped"
+    return
   }
   global_route_flow {*}$args
 }
