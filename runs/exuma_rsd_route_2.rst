@@ -69,5 +69,15 @@ all                      12,852        11,855
 
 The stage then stopped in its one incremental call, the one around power recovery, with
 ``[ERROR GRT-0116] Global routing finished with congestion``: the flow gives
-``-allow_congestion`` to its first call only. The top's own global route hook now adds it to
-every call of the stage.
+``-allow_congestion`` to its first call only. Two more attempts ran the stage again from
+synthesis:
+
+- with ``-allow_congestion`` added to every call by the top's global route hook, the incremental
+  call went on with congestion and left no routes, and the estimate after it stopped with
+  ``[ERROR EST-0005] Run global_route before estimating parasitics for global routing``;
+- with the incremental calls skipped (nothing changes between them once repair is skipped and
+  power is not recovered), the estimate after the first call passed, but antenna repair, which
+  found no violation (``ANT-0002 Found 0 net violations``, and the kit has no antenna rules),
+  dropped the routes and the next estimate stopped with the same ``EST-0005``.
+
+Antenna repair is now skipped at the top as well.

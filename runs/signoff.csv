@@ -9,8 +9,8 @@ rsd_bank,excepted_endpoints,0
 rsd_bank,exceptions,4
 rsd_bank,hold_slack_ns,0.006466
 rsd_bank,period_ns,1.176
-rsd_bank,power_mw,45.7245
-rsd_bank,setup_slack_ns,-0.023823
+rsd_bank,power_mw,45.7321
+rsd_bank,setup_slack_ns,0.01098
 rsd_bank,synth_cells,32341
 rsd_bank,timed_endpoints,34284
 rsd_bank,wire_length_um,441323

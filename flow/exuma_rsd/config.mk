@@ -98,3 +98,6 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # Repair after global routing needs incremental routes, which stop on the
 # overflow, so the top is repaired only at the clock tree and by ECO
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and antenna repair dropped the global routes of
+# the congested top, so that the estimate after it stopped with EST-0005
+export SKIP_ANTENNA_REPAIR = 1
