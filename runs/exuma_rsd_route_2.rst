@@ -26,6 +26,24 @@ stopped. The region is not kept.
 Repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), because its incremental
 routes stop on the overflow that the top keeps.
 
+Clock tree
+----------
+
+The lookup's views give its registers 585.3 ps after its clock pin at SS (the tree of
+runs/rsd_lookup_route_3.rst). From ``4_1_cts.log``::
+
+    cts_post: u_lookup clock pin at 198.5 ps, -208.8 ps short
+    cts_post: u_bank0 clock pin at 280.7 ps, -29.5 ps short
+    cts_post: u_bank2 clock pin at 335.2 ps, -84.0 ps short
+    cts_post: top registers at 573.5 ps, launch FIFO registers at 602.0 ps
+    [INFO RSZ-0032] Inserted 9171 hold buffers.
+    worst slack max -118.22
+    worst slack min -106.97
+
+The lookup's registers land about 210 ps after the top's, so hold repair at the tree ran out at
+-107.0 ps with 9,171 buffers. Its tree has to come back to the plan's 300 ps before the top can
+be balanced.
+
 Why channel X cannot carry the crossbar
 ---------------------------------------
 

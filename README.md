@@ -12,20 +12,22 @@ four times, and a top level.
 
 ![The bank after routing: registers green, other cells and fill blue, SRAMs grey, pins red](runs/rsd_bank_route.png)
 
-The design is **not signed off**. The bank is routed to GDS and has had one whole sign-off run
-(runs/signoff_1.rst); the lookup and the top have clock trees and global routes, but no routed
-database, GDS or whole sign-off run yet. The RTL is frozen at commit `091dcc6`: from there on an
-RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The design is **not signed off**. The bank passes its whole sign-off run on the layout of its
+timing closure ECO (runs/signoff_2.rst). The lookup is routed (runs/rsd_lookup_route_3.rst) but
+has had no whole sign-off run yet, and the top does not pass its global route: the crossbar in
+channel X keeps 11,855 gcells over (runs/exuma_rsd_route_2.rst). The RTL is frozen at commit
+`091dcc6`: from there on an RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from runs of the flow at commit `92b3b15`, named in the last column. Figures before
-routing rest on estimated wires, and the SRAMs have a typical-only timing view, so they are
-estimates.
+Figures come from the runs named in the last column, each of which gives its commit. Figures
+before routing rest on estimated wires, and the SRAMs have a typical-only timing view, so they
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank -23.8 ps setup at its outputs and -8.2 ps inside, hold +6.5 ps, in sign-off; lookup after global route -38.6 ps setup and -66.1 ps hold (2,847 endpoints); top after its clock tree -106.7 ps, one endpoint | runs/signoff_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; lookup after global route -102.7 ps setup and -32.8 ps hold; top after its clock tree -118.2 ps setup and -107.0 ps hold | runs/signoff_2.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -34,12 +36,12 @@ estimates.
 | Partition utilization at floorplan | 45% | lookup 45.2%, bank 43.9% | placement records |
 | Top channels | at most 12 um | X 11.95, V 11.90, LAUNCH 11.93, south 11.90, Hm 11.83 um | runs/exuma_rsd_place_1.rst |
 | Die | 1.25:1 | 430.110 x 343.980 um (1.2504:1) | runs/exuma_rsd_place_1.rst |
-| SLVT share | at most 28% of cells | lookup 4.2%, bank 14.4%, top 10.4% after placement | placement records |
-| Partition clock tree | about 300 ps | lookup 432.1 ps, bank 361.9 ps (registers' mean, SS, at the tree) | runs/rsd_lookup_route_2.rst, runs/rsd_bank_route_1.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 579.7 ps, launch FIFO 601.7 ps; lookup registers about 641 ps and those of banks 2 and 3 about 690 ps (registers' means, at the top's tree, on the partitions' clock-tree views) | runs/exuma_rsd_route_1.rst |
-| Skew across the block | at most 100 ps | about 110 ps between the groups' means alone (same run); not yet measured flat | runs/exuma_rsd_route_1.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0 before repair; top 12,855 gcells (X 54, V 0, Hm 1,895, LAUNCH 603, corner of X and Hm 5,714) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_2.rst, runs/exuma_rsd_route_1.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup and top: not run, no routed database | runs/signoff_1.rst |
+| SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; lookup 4.2% and top 10.4% after placement | runs/rsd_bank_closure_1.rst, placement records |
+| Partition clock tree | about 300 ps | lookup 581.5 ps, bank 361.9 ps (registers' mean, SS, at the tree); bank 336.5 ps in sign-off | runs/rsd_lookup_route_3.rst, runs/rsd_bank_route_1.rst, runs/signoff_2.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 573.5 ps, launch FIFO 602.0 ps; the lookup's clock pin at 198.5 ps, so its registers about 784 ps (registers' means, at the top's tree, on the lookup's clock-tree views) | runs/exuma_rsd_route_2.rst |
+| Skew across the block | at most 100 ps | about 210 ps between the lookup's and the top's registers' means alone (same run); not yet measured flat | runs/exuma_rsd_route_2.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0 after repair (adjustment 0.15); top 11,855 gcells (X 52, V 0, Hm 2,083, LAUNCH 545, corner of X and Hm 6,179, lookup's south end 0) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup and top: no whole sign-off run | runs/signoff_2.rst |
 | Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
 
@@ -49,24 +51,29 @@ Closed: the specification (doc/plan.rst and doc/interface.rst), the review table
 (doc/design_review.rst), the reference model, the RTL of every level at full size (frozen), the
 testbench with its twelve runs (all passing, with coverage and mutants passing at every level,
 in CI), the constraints of both modes at every level, scan insertion and stitching by location
-at every level, the clock tree steps of every level, and the bank's routing and GDS. The
-project's own checks (scan shift, SLVT share and channels, four-state reset, clock tree and
-flat timing across the hierarchy) are written and were each shown failing once on a bad input;
-they run on the final databases of every level, so only the bank's parts have run so far.
+at every level, the clock tree steps of every level, and the bank: routed to GDS, mended by a
+scripted timing ECO on its routed database (`make closure-rsd_bank`) and passing its whole
+sign-off run. The project's own checks (scan shift, SLVT share and channels, four-state reset,
+clock tree and flat timing across the hierarchy) are written and were each shown failing once
+on a bad input. They run on the final databases of every level, so only the bank's parts have
+run so far.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- The lookup's routing: its lanes' gated clock branches drift about 100 ps apart on the
-  router's layers, and hold repair leaves -66 ps over 2,847 endpoints at global route
-  (runs/rsd_lookup_route_2.rst). Its detailed route, GDS and whole sign-off run are not done.
-- The top's routing: the corner of channels X and Hm carries the whole crossbar and the
-  ``fill_data`` feed crosses the lookup's south end, 12,855 gcells over in all. Moving the 4x4
-  multiplexer into the lookup, which needs a review, is the change proposed. The top's clock
-  tree leaves the lookup's registers and those of banks 2 and 3 about 61 and 110 ps after its own.
-- The bank's two slack misses in its whole sign-off run (-23.8 ps on 37 outputs, -8.2 ps on 12
-  internal endpoints), each a row in signoff/pending, to be mended by an ECO on the routed database.
-- Partition trees of 432 and 362 ps against the plan's 300 ps; the launch FIFO output gate's
-  enable from ``launch_ready`` misses setup by 107 ps at the top's tree.
+- The lookup's whole sign-off run. Its global route now ends with no overflow after repair, with
+  setup at -102.7 ps and hold at -32.8 ps there (runs/rsd_lookup_route_3.rst); its detailed
+  route was still running at the end of this round.
+- The lookup's clock tree is 581.5 ps deep, about twice the plan's 300 ps, after its long clock
+  nets were split to hold the tree together on the router's layers. The top cannot then bring
+  the lookup's registers into the 500 to 600 ps window.
+- The top's routing: channel X cannot carry the 4x4 crossbar, since the lane pins span about
+  100 um of the lookup's edge and only X's own 12 um carry the vertical wiring. The top keeps
+  11,855 gcells over and goes on to detailed routing with them (runs/exuma_rsd_route_2.rst).
+  Moving the multiplexer into the lookup, or interleaving the lanes' pins bit by bit, needs an
+  architecture change and its review.
+- The top merges the bank's GDS from before its closure ECO, and its partition views come from
+  the development folder of that run. The closure changed 139 cells' threshold voltage only.
+- The launch FIFO output gate's enable from ``launch_ready`` misses setup at the top's tree.
 - Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins,
   the smallest allowed, so the planned sizes are corrected in the design plan. The locked
   limits plan 44,000, 40,000 and 22,000 cells for the three levels, and every level stays within
@@ -89,6 +96,7 @@ Verilator 5 and Python 3.
 | `make model` | the reference model on the sustained workload |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
+| `make closure-rsd_bank` | the timing closure ECO on the routed bank, from sign-off's parasitics of its base layout, to GDS |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
 | `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the partitions' views, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
