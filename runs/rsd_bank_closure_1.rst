@@ -129,9 +129,12 @@ Not run or open
 
 - The four-state simulation and flat timing across the hierarchy were not run on the closure
   netlist, since the lookup and the top have no final netlist yet.
-- The two slack rows of rsd_bank in signoff/pending still stand, and the bank's own
-  configuration still names the base database, so a run of signoff/rsd_bank.toml is unchanged
-  until the closure variant becomes the bank's database.
+- The closure variant has since become the bank's database in signoff/rsd_bank.toml, the two
+  slack rows left signoff/pending, and the bank's own whole run passes (runs/signoff_2.rst). The
+  sign-off parasitics of the base layout that this stage reads now sit in
+  ``build/signoff/rsd_bank_base``, written by ``signoff run --only parasitics`` in
+  scripts/signoff.sh; in this round they were copied there from the base run of
+  runs/signoff_1.rst, so the stage's hash will ask for it to run once more.
 - Antennas are not judged by sign-off on this kit. The stage's own ``check_antennas`` found 0 net
   and 0 pin violations, on wires that are those of the base.
 - The 139 SLVT cells raise leakage. Sign-off's power at TT rose from 45.72 to 45.73 mW; leakage
