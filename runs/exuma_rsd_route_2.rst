@@ -98,4 +98,21 @@ synthesis:
   found no violation (``ANT-0002 Found 0 net violations``, and the kit has no antenna rules),
   dropped the routes and the next estimate stopped with the same ``EST-0005``.
 
-Antenna repair is now skipped at the top as well.
+Antenna repair is now skipped at the top as well. With that, the global route stage ended
+(10 min 7 s for the first call, the same 11,856 gcells over) and detailed routing started.
+
+Detailed route
+--------------
+
+The first pass of the detailed router took 18 min 10 s on 8 threads and left 63,361
+violations, most of them shorts and end-of-line keep-outs on every layer from M2 to M7::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1538      0   1842      0   1257      0   1852      0
+    Short                0   2749    199   3450    100   3875    496   3305    529   4945   1098   1916
+    eolKeepOut           0   4587      0   1340      0   3889      0   4445      0   6859      0   2907
+
+The run was stopped during the second pass, at 47,724 violations, to give the cores to the
+lookup's detailed route: with six passes of this size left, it could not end within the round,
+and a routed database with this many violations would not pass sign-off's DRC. The top has no
+routed database, GDS or whole sign-off run.
