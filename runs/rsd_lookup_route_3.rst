@@ -1,5 +1,5 @@
 rsd_lookup route 3: clock nets split, tree estimated on the router's layers
-==========================================================================
+===========================================================================
 
 ``make final-rsd_lookup`` on 6 threads, from the placed database of runs/rsd_lookup_place_1.rst.
 The clock tree and route settings of this run are the lookup's own (``flow/rsd_lookup/``), given
@@ -73,3 +73,20 @@ The global route stage's report reads -102.7 ps after the incremental route, aga
 -8.7 ps that repair ended on. The worst path runs from the ``grant_slot[6]`` port through
 ``place5928`` (BUFx24, 30 loads), whose input wire read 90.4 ps and 272.8 ps of slew, to a lane
 output register.
+
+Detailed route
+--------------
+
+Detailed routing started from this global route on 6 threads. Its first pass took 20 min 34 s
+and left 17,669 violations. Later passes brought them to 2,907, 2,090, 311, 113, 80, 32, 21, 11
+and 7, and from the fifteenth pass on six M4 metal spacing violations stayed::
+
+    Viol/Layer          M4
+    Metal Spacing        6
+
+The router's stubborn-tile passes took 7 to 15 minutes each without clearing them. At the
+fifty-third pass, 2 h 50 min in, the round ended with the router still running, so the lookup
+has no routed database, GDS or whole sign-off run yet. Where the six violations lie was not read,
+since the router writes its report only at the end. The next run should bound the passes
+(``DETAILED_ROUTE_END_ITERATION``) so that the stage ends, and mend what is left by an ECO on the
+routed database.

@@ -1,5 +1,5 @@
 Whole sign-off run 2: rsd_bank after its timing closure ECO
-==========================================================
+===========================================================
 
 ``signoff run signoff/rsd_bank.toml --out build/signoff/rsd_bank_final --record -j 4``, with
 signoff/rsd_bank.toml naming the closure layout of runs/rsd_bank_closure_1.rst (commit

@@ -13,9 +13,11 @@ four times, and a top level.
 ![The bank after routing: registers green, other cells and fill blue, SRAMs grey, pins red](runs/rsd_bank_route.png)
 
 The design is **not signed off**. The bank passes its whole sign-off run on the layout of its
-timing closure ECO (runs/signoff_2.rst). The lookup is routed (runs/rsd_lookup_route_3.rst) but
-has had no whole sign-off run yet, and the top does not pass its global route: the crossbar in
-channel X keeps 11,855 gcells over (runs/exuma_rsd_route_2.rst). The RTL is frozen at commit
+timing closure ECO (runs/signoff_2.rst). The lookup passes its global route and nearly ends its
+detailed route (six violations left, runs/rsd_lookup_route_3.rst), but has no routed database or
+whole sign-off run yet. The top reaches detailed routing with the 11,855 gcells over that the
+crossbar in channel X keeps, and its first pass left 63,361 violations
+(runs/exuma_rsd_route_2.rst). The RTL is frozen at commit
 `091dcc6`: from there on an RTL change needs a reason from a report, a review or a failing test,
 recorded in `runs/`.
 
@@ -60,9 +62,10 @@ run so far.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- The lookup's whole sign-off run. Its global route now ends with no overflow after repair, with
-  setup at -102.7 ps and hold at -32.8 ps there (runs/rsd_lookup_route_3.rst); its detailed
-  route was still running at the end of this round.
+- The lookup's routing and whole sign-off run. Its global route now ends with no overflow after
+  repair, with setup at -102.7 ps and hold at -32.8 ps there, and its detailed route came down
+  to six M4 spacing violations, which it had not cleared after 53 passes when this round ended
+  (runs/rsd_lookup_route_3.rst).
 - The lookup's clock tree is 581.5 ps deep, about twice the plan's 300 ps, after its long clock
   nets were split to hold the tree together on the router's layers. The top cannot then bring
   the lookup's registers into the 500 to 600 ps window.
