@@ -84,9 +84,24 @@ and 7, and from the fifteenth pass on six M4 metal spacing violations stayed::
     Viol/Layer          M4
     Metal Spacing        6
 
-The router's stubborn-tile passes took 7 to 15 minutes each without clearing them. At the
-fifty-third pass, 2 h 50 min in, the round ended with the router still running, so the lookup
-has no routed database, GDS or whole sign-off run yet. Where the six violations lie was not read,
-since the router writes its report only at the end. The next run should bound the passes
-(``DETAILED_ROUTE_END_ITERATION``) so that the stage ends, and mend what is left by an ECO on the
-routed database.
+The router's stubborn-tile passes took 7 to 15 minutes each without clearing them, and the
+route ended at its 64th pass after 3 h 24 min 52 s. The router's report places each of the six
+at an SRAM stacked over another: the ``read_data[0]`` pin of one macro on M4 lies within spacing
+of the macro below it::
+
+    violation type: Metal Spacing
+        srcs: inst:u_table_b2.u_macro net:u_table_b3.read_data\[0\]
+        bbox = (54.4960, 208.3200) - (54.5200, 208.3680) on Layer M4
+
+The same pair stands for a0/a1, a1/a2, a2/a3, b0/b1 and b1/b2, so the columns of four macros
+need a gap between macros in the floorplan. This is left for the next floorplan change.
+
+Final stage
+-----------
+
+The flow's final stage wrote ``6_final.odb``, ``.gds``, ``.spef`` and ``.v``. Its report reads
+setup -148.8 ps and TNS -9,763.9 ps at SS on the extracted parasitics (``6_finish.rpt``); it
+leaves hold out. ``make area-rsd_lookup`` passes on the final database (SLVT 2,114 of 44,453
+cells, 4.8%; utilization 51.1% against the planned start of 45%), and so does
+``make scan-shift-rsd_lookup`` on its final netlist (4 chains of 2,176, 2,176, 2,176 and 2,175
+flops, shifted in 45 s).

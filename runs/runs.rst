@@ -23,7 +23,7 @@ rsd_lookup route 2          global route    -38.6     -1,414.0    -66.1      0, 
 rsd_bank route 1            GDS             -33.1     -827.0      +4.9       0           0       5,867 cells      rsd_bank_route_1.rst
 exuma_rsd route 1           global route    -106.7    not read    +19.8      12,855      n/a     not recorded     exuma_rsd_route_1.rst
 signoff 1, rsd_bank         sign-off        -23.8     n/a         +6.5       n/a         0       46.4% util.      signoff_1.rst
-rsd_lookup route 3          detailed route  -102.7    -5,456.5    -32.8      0           6 (M4)  +1.1% at repair  rsd_lookup_route_3.rst
+rsd_lookup route 3          GDS             -148.8    -9,763.9    -32.8      0           6 (M4)  51.1% util.      rsd_lookup_route_3.rst
 exuma_rsd route 2           global route    -118.2    not read    -107.0     11,855      n/a     not recorded     exuma_rsd_route_2.rst
 rsd_bank closure 1          GDS             +10.2     0.0         +6.5       n/a         0       139 Vt swaps     rsd_bank_closure_1.rst
 signoff 2, rsd_bank         sign-off        +11.0     n/a         +6.5       n/a         0       46.4% util.      signoff_2.rst
