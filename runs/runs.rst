@@ -27,6 +27,7 @@ rsd_lookup route 3          GDS             -148.8    -9,763.9    -32.8      0  
 exuma_rsd route 2           global route    -118.2    not read    -107.0     11,855      n/a     not recorded     exuma_rsd_route_2.rst
 rsd_bank closure 1          GDS             +10.2     0.0         +6.5       n/a         0       139 Vt swaps     rsd_bank_closure_1.rst
 signoff 2, rsd_bank         sign-off        +11.0     n/a         +6.5       n/a         0       46.4% util.      signoff_2.rst
+signoff 3, rsd_lookup       sign-off        -119.7    n/a         -30.8      n/a         0       51.1% util.      signoff_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -13,8 +13,9 @@ four times, and a top level.
 ![The bank after routing: registers green, other cells and fill blue, SRAMs grey, pins red](runs/rsd_bank_route.png)
 
 The design is **not signed off**. The bank passes its whole sign-off run on the layout of its
-timing closure ECO (runs/signoff_2.rst). The lookup is routed to GDS with six spacing violations
-between stacked SRAMs and setup at -148.8 ps (runs/rsd_lookup_route_3.rst). The top reaches detailed routing with the 11,855 gcells over that the
+timing closure ECO (runs/signoff_2.rst). The lookup is routed to GDS, and its whole sign-off run
+fails on slack (setup -119.7 ps, hold -30.8 ps), clocks, slew, six spacing violations between
+stacked SRAMs and one unread input (runs/rsd_lookup_route_3.rst, runs/signoff_3.rst). The top reaches detailed routing with the 11,855 gcells over that the
 crossbar in channel X keeps, and its first pass left 63,361 violations
 (runs/exuma_rsd_route_2.rst). The RTL is frozen at commit
 `091dcc6`: from there on an RTL change needs a reason from a report, a review or a failing test,
@@ -28,7 +29,7 @@ are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; lookup -148.8 ps setup at its final report (-32.8 ps hold at global route); top after its clock tree -118.2 ps setup and -107.0 ps hold | runs/signoff_2.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; lookup -119.7 ps setup and -30.8 ps hold in sign-off; top after its clock tree -118.2 ps setup and -107.0 ps hold | runs/signoff_2.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -42,7 +43,7 @@ are estimates.
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 573.5 ps, launch FIFO 602.0 ps; the lookup's clock pin at 198.5 ps, so its registers about 784 ps (registers' means, at the top's tree, on the lookup's clock-tree views) | runs/exuma_rsd_route_2.rst |
 | Skew across the block | at most 100 ps | about 210 ps between the lookup's and the top's registers' means alone (same run); not yet measured flat | runs/exuma_rsd_route_2.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0 after repair (adjustment 0.15); top 11,855 gcells (X 52, V 0, Hm 2,083, LAUNCH 545, corner of X and Hm 6,179, lookup's south end 0) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup and top: no whole sign-off run | runs/signoff_2.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0, LVS and IR drop 0.50% pass, hold -30.8 ps at FF; top: no whole sign-off run | runs/signoff_2.rst, runs/signoff_3.rst |
 | Lookup routing | no DRC violation | 6 M4 spacing violations, one at each pair of stacked SRAMs | runs/rsd_lookup_route_3.rst |
 | Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
@@ -62,8 +63,9 @@ run so far.
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- The lookup's timing and layout. It is routed to GDS, but its final report reads setup
-  -148.8 ps at SS, and six M4 spacing violations stay where each SRAM's ``read_data[0]`` pin
+- The lookup's timing and layout. It is routed to GDS, but its whole sign-off run reads setup
+  -119.7 ps and hold -30.8 ps, with port skew and clock slew over their limits (runs/signoff_3.rst),
+  and six M4 spacing violations stay where each SRAM's ``read_data[0]`` pin
   meets the macro stacked below it, so the columns of macros need a gap
   (runs/rsd_lookup_route_3.rst).
 - The lookup's clock tree is 581.5 ps deep, about twice the plan's 300 ps, after its long clock
