@@ -16,7 +16,7 @@ Check               Lookup
 slack               setup func SS -119.7 ps (104 of 18,068 endpoints, ``grant_slot[6]`` to
                     ``g_lane[2].u_lane.u_slots.lane_entry[65]``); output setup func SS -17.8 ps
                     (3 of 698); hold FF -30.8 ps (121 endpoints), TT -6.3 ps (6 endpoints)
-clocks              latency 556.1 ps at SS, skew 263.5 ps; port skew 188.2 ps at SS against 58.8 ps (83 of 3,069 port registers);
+clocks              latency 554.4 ps at SS, skew 262.7 ps; port skew 188.2 ps at SS against 58.8 ps (83 of 3,069 port registers);
                     clock slew 266.9 ps at TT against 60 ps (154 of 8,703 pins)
 electrical          slew over 320 ps on 62 pins at SS, worst ``place4900/A`` 589 ps
 routing             6 M4 metal spacing violations, each at an SRAM's ``read_data[0]`` pin
@@ -26,7 +26,7 @@ structure           ``test_mode`` is read by no register, and the lookup's confi
 ==================  ==========================================================================
 
 Passed on the design: DRC (the deck's own run, 0 violations), LVS (metal traced to pins, as
-for the bank), IR drop (0.50%), power (47.7 mW at TT on the workload), equivalence, gate-level simulation, crossings, grid, macros, placement,
+for the bank), IR drop (0.98%), power (71.1 mW at TT on the workload), equivalence, gate-level simulation, crossings, grid, macros, placement,
 parasitics and corners. The figures went to runs/signoff.csv by ``--record``.
 
 The slack and clock misses come from the lookup's deep tree (581.5 ps, runs/rsd_lookup_route_3.rst)

@@ -43,7 +43,7 @@ are estimates.
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 573.5 ps, launch FIFO 602.0 ps; the lookup's clock pin at 198.5 ps, so its registers about 784 ps (registers' means, at the top's tree, on the lookup's clock-tree views) | runs/exuma_rsd_route_2.rst |
 | Skew across the block | at most 100 ps | about 210 ps between the lookup's and the top's registers' means alone (same run); not yet measured flat | runs/exuma_rsd_route_2.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0 after repair (adjustment 0.15); top 11,855 gcells (X 52, V 0, Hm 2,083, LAUNCH 545, corner of X and Hm 6,179, lookup's south end 0) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0, LVS and IR drop 0.50% pass, hold -30.8 ps at FF; top: no whole sign-off run | runs/signoff_2.rst, runs/signoff_3.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0, LVS and IR drop 0.98% pass, hold -30.8 ps at FF; top: no whole sign-off run | runs/signoff_2.rst, runs/signoff_3.rst |
 | Lookup routing | no DRC violation | 6 M4 spacing violations, one at each pair of stacked SRAMs | runs/rsd_lookup_route_3.rst |
 | Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
