@@ -1,7 +1,7 @@
 Top level, second routing run
 =============================
 
-``make route-exuma_rsd`` on 8 threads, from synthesis, with development views: the bank's from
+``make route-exuma_rsd`` on 8 threads, from synthesis, last with the flow of commit ``c3e0e9d``, with development views: the bank's from
 its routed database (``make abstract-rsd_bank``) and the lookup's from its clock-tree database of
 runs/rsd_lookup_route_3.rst, written one corner a session by ``scripts/abstract.tcl``.
 

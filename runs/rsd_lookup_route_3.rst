@@ -1,7 +1,7 @@
 rsd_lookup route 3: clock nets split, tree estimated on the router's layers
 ===========================================================================
 
-``make final-rsd_lookup`` on 6 threads, from the placed database of runs/rsd_lookup_place_1.rst.
+``make final-rsd_lookup`` on 6 threads, with the flow of commit ``05beed0``, from the placed database of runs/rsd_lookup_place_1.rst.
 The clock tree and route settings of this run are the lookup's own (``flow/rsd_lookup/``), given
 to the flow on make's command line, so that the bank's stage hashes stay as they were.
 
