@@ -59,8 +59,8 @@ so they are estimates, and the clock tree and hold repair will add to them.
 
 ``rsd_lookup`` and ``rsd_bank`` are hardened once each, and the bank's layout is placed four times.
 The lookup holds the crossbar's entry storage as lane buffers (32 slots of 146 data bits with their
-read multiplexers). The top keeps the scheduler, the 4x4 multiplexer, the four-beat launch FIFO and
-the register block.
+read multiplexers) and the crossbar's 4x4 multiplexer with its output registers. The top keeps the
+scheduler, the four-beat launch FIFO and the register block.
 
 ``BINS``, the number of bins in a bank, may lie between 24 and 48, and it is 24, the lowest value
 allowed. At that value the bank synthesizes to 32,345 cells, 7,677 of them flops, with a launch
@@ -297,10 +297,17 @@ the age order of a lane's slots from the cycle in which each ``slot_valid`` bit 
 a cycle. ``grant_valid`` and ``grant_slot`` are registered, and a granted slot stays masked until
 ``slot_valid`` shows it empty.
 
-The lookup loads the granted entry into its output register and returns the slot's reservation at
-the grant edge. The top passes ``lane_program`` and ``lane_entry`` through a registered 4x4
-multiplexer, selected by the grant delayed to match, onto ``bank_in_*`` of each bank. The crossbar
-holds no entries, so a blocked bank never stops a lane that has entries for other banks.
+The lookup loads the granted entry, with the bank held in its slot, into the lane's output register
+and returns the slot's reservation at the grant edge. In the next cycle a registered 4x4 multiplexer
+in the lookup, selected by those banks, puts each lane's entry on ``bank_valid``, ``bank_program``
+and ``bank_entry`` of its bank, and the top wires these straight to ``bank_in_*`` of each bank. The
+crossbar holds no entries, so a blocked bank never stops a lane that has entries for other banks.
+
+The multiplexer sits in the lookup because channel X cannot carry it. Its inputs are the four lane
+buses and its outputs the four bank feeds, about 1,160 wires that must all change height within
+the 12 um of X, and the first routes of the top kept thousands of gcells over there (runs *Top
+level, second routing run*). Inside the lookup the same wiring spreads over its 73 um width, and
+each bank feed leaves the lookup at the height where the top takes it on.
 
 Bank input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +526,7 @@ Cycle  Stage                                                  Level
 6      lane buffer write                                      lookup
 7      crossbar grant register                                top
 8      lookup output register                                 lookup
-9      crossbar output register                               top
+9      crossbar output register                               lookup
 10     bank input register                                    bank
 11     bin stage, straight from the input register            bank
 =====  =====================================================  ============
@@ -607,8 +614,10 @@ Edge        Ports
 ==========  ======================================================================================
 west        hit ports, spread over the edge in lane bands
 south       fill port
-east        ``slot_*``, ``grant_*``, ``lane_*``, ``cfg_table_base``, ``evt_*``, ``core_rst``, scan,
-            all within about 100 um of mid-height, where channel X meets Hm
+east        ``bank_*`` of banks 0 and 1 on either side of channel Hm's centre line (175.5 um
+            above the edge's foot), with ``core_clk`` and ``slot_*`` and ``grant_*`` beside
+            them; ``bank_*`` of banks 2 and 3, then ``cfg_table_base``, ``evt_*``,
+            ``core_rst`` and scan at the south end
 ==========  ======================================================================================
 
 Sort bank partition (``rsd_bank``), edges as placed in R0:
@@ -675,7 +684,7 @@ Partitions, func mode, derived from the top:
      - 740 ps
      - the top's 640 ps plus 100 ps
    * - ``rsd_lookup``
-     - ``slot_*``, ``grant_*``, ``lane_*``, ``cfg_*``, ``evt_*``
+     - ``slot_*``, ``grant_*``, ``bank_*``, ``cfg_*``, ``evt_*``
      - 764 ps
      - 65% of the cycle outside, register to register through the 12 um channel X
    * - ``rsd_bank``
@@ -752,7 +761,7 @@ its long buses run north and south in the channels and its east-west hops stay s
      - the top's hit port buffers, west of the lookup
    * - X, channel
      - 11.952 wide
-     - scheduler, 4x4 multiplexer and output registers at mid-height
+     - crossbar scheduler at mid-height
    * - south channel
      - 11.904 high
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
@@ -763,10 +772,12 @@ its long buses run north and south in the channels and its east-west hops stay s
        MY), logic towards Hm
    * - Hm, channels
      - 11.832 high
-     - feeds of banks 2 and 3, chain from bank 3 to bank 2, wave request and take wires
+     - feeds of banks 0 and 1 at its west end, chain from bank 3 to bank 2, wave request and
+       take wires
    * - V, channel
      - 11.904 wide
-     - chain from banks 0 and 1, configuration, event and reset wires of banks 2 and 3
+     - feeds of banks 2 and 3 from the south channel, chain from banks 0 and 1, configuration,
+       event and reset wires of banks 2 and 3
    * - LAUNCH, channel
      - 11.934 wide
      - launch arbiter, and the launch FIFO beside bank 2
@@ -785,17 +796,17 @@ sit right beside its own, and the fill port enters it straight from the south ed
 four macros stand on the outer edge with their pins towards a west, a middle and an east band of
 equal width.
 
-Each wide bus crosses a channel as a short hop between facing edges: the lanes into X, the feeds of
-banks 2 and 3 along Hm (about 300 signals), the chain across V and across Hm, and bank 2's east edge
-into the launch FIFO. The wave request and take wires of banks 0 and 1 run through V, then along Hm
+Each wide bus crosses a channel as a short hop between facing edges, or runs along one channel: the
+feeds of banks 0 and 1 across X into the west end of Hm, the feeds of banks 2 and 3 (about 290
+signals) along the south channel and up V, the chain across V and across Hm, and bank 2's east edge
+into the launch FIFO. The banks take their feeds at the west end of their Hm-facing edge, so the
+feeds of all four banks would otherwise meet in the 12 um mouth of Hm, about 580 wires against
+about 700 horizontal signal tracks. The wave request and take wires of banks 0 and 1 run through V, then along Hm
 and the south channel to LAUNCH. Pins of each partition face the neighbour that they talk to.
 
-The global route estimate of the placed top overflows in X (4,782 gcell overflows there, and
-18,900 over the partitions, 6,947 of them over bank 0), with V, Hm, LAUNCH and the south channel
-nearly clear (run *Top level, first placement*). The lookup drives its lanes from bands along its
-whole east edge, while the banks take their feeds near one end, so every bank's multiplexer
-gathers lanes from the whole height of X. This is open: the lookup's crossbar ports and the banks'
-input ports must move towards mid-height before the top's clock tree and routing.
+With the multiplexer in channel X, the top's global routes kept 11,855 gcells over, 6,179 of them
+at the corner of X and Hm (run *Top level, second routing run*). That led to the move of the
+multiplexer into the lookup and of the feeds of banks 2 and 3 to the south channel.
 
 Partition sizes
 ~~~~~~~~~~~~~~~

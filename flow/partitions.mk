@@ -25,7 +25,7 @@ partition_synth_inputs = $(call $(1)_sources,.) flow/$(1)/sources.mk flow/$(1)/c
   flow/common/settings.mk flow/constraints/$(1)_flow.sdc
 partition_floorplan_inputs = flow/common/scan_swap.tcl flow/common/parasitics.tcl flow/common/pdn.tcl \
   flow/common/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl
-partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tcl
+partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tcl $(wildcard flow/$(1)/stages.mk)
 partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl \
   $(wildcard flow/$(1)/stages.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl)
 partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl \

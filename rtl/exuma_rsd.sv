@@ -40,16 +40,13 @@ module exuma_rsd (
   logic        fabric_sync_rst_n;
   logic [2:0]  fabric_reset_stage;
 
-  // Lookup to crossbar
+  // Lookup to crossbar scheduler
   logic [31:0]  slot_valid;
   logic [63:0]  slot_bank;
   logic [3:0]   grant_valid;
   logic [11:0]  grant_slot;
-  logic [3:0]   lane_valid;
-  logic [63:0]  lane_program;
-  logic [511:0] lane_entry;
 
-  // Crossbar to banks
+  // Lookup to banks
   logic [3:0]   bank_in_valid;
   logic [63:0]  bank_in_program;
   logic [511:0] bank_in_entry;
@@ -151,9 +148,9 @@ module exuma_rsd (
     .slot_bank      (slot_bank),
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
-    .lane_valid     (lane_valid),
-    .lane_program   (lane_program),
-    .lane_entry     (lane_entry),
+    .bank_valid     (bank_in_valid),
+    .bank_program   (bank_in_program),
+    .bank_entry     (bank_in_entry),
     .cfg_table_base (cfg_table_base),
     .evt_hit        (evt_hit),
     .evt_range      (evt_range),
@@ -165,21 +162,14 @@ module exuma_rsd (
     .scan_out       (scan_out[3:0])
   );
 
-  // Crossbar
+  // Crossbar scheduler
   rsd_xbar u_xbar (
     .core_clk        (core_clk),
     .rst             (rst),
-    .scan_en         (scan_en),
     .slot_valid      (slot_valid),
     .slot_bank       (slot_bank),
     .grant_valid     (grant_valid),
     .grant_slot      (grant_slot),
-    .lane_valid      (lane_valid),
-    .lane_program    (lane_program),
-    .lane_entry      (lane_entry),
-    .bank_in_valid   (bank_in_valid),
-    .bank_in_program (bank_in_program),
-    .bank_in_entry   (bank_in_entry),
     .bank_in_credit  (bank_in_credit),
     .bank_in_ready   (bank_in_ready)
   );

@@ -14,9 +14,9 @@ module rsd_lookup (
   output logic [63:0]   slot_bank,
   input  logic [3:0]    grant_valid,
   input  logic [11:0]   grant_slot,
-  output logic [3:0]    lane_valid,
-  output logic [63:0]   lane_program,
-  output logic [511:0]  lane_entry,
+  output logic [3:0]    bank_valid,
+  output logic [63:0]   bank_program,
+  output logic [511:0]  bank_entry,
   input  logic [31:0]   cfg_table_base,
   output logic [3:0]    evt_hit,
   output logic [3:0]    evt_range,
@@ -46,6 +46,11 @@ module rsd_lookup (
   logic [7:0]       table_enable;
   logic [7:0][7:0]  table_address;
   logic [7:0][63:0] table_data;
+
+  logic [3:0]       lane_valid;
+  logic [7:0]       lane_bank;
+  logic [63:0]      lane_program;
+  logic [511:0]     lane_entry;
 
   // Register the reset and the table base
   always_ff @(posedge core_clk) begin
@@ -102,12 +107,27 @@ module rsd_lookup (
       .grant_valid   (grant_valid[lane]),
       .grant_slot    (grant_slot[3*lane+:3]),
       .lane_valid    (lane_valid[lane]),
+      .lane_bank     (lane_bank[2*lane+:2]),
       .lane_program  (lane_program[16*lane+:16]),
       .lane_entry    (lane_entry[128*lane+:128]),
       .evt_hit       (evt_hit[lane]),
       .evt_range     (evt_range[lane])
     );
   end
+
+  // Lane outputs to the banks
+  rsd_lookup_steer u_steer (
+    .clk          (core_clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .lane_valid   (lane_valid),
+    .lane_bank    (lane_bank),
+    .lane_program (lane_program),
+    .lane_entry   (lane_entry),
+    .bank_valid   (bank_valid),
+    .bank_program (bank_program),
+    .bank_entry   (bank_entry)
+  );
 
   // Table group arbitration
   rsd_lookup_arbiter u_arbiter (

@@ -21,6 +21,7 @@ module rsd_lookup_lane (
   input  logic             grant_valid,
   input  logic [2:0]       grant_slot,
   output logic             lane_valid,
+  output logic [1:0]       lane_bank,
   output logic [15:0]      lane_program,
   output logic [127:0]     lane_entry,
   output logic             evt_hit,
@@ -280,6 +281,7 @@ module rsd_lookup_lane (
     .grant_valid   (grant_valid),
     .grant_slot    (grant_slot),
     .lane_valid    (lane_valid),
+    .lane_bank     (lane_bank),
     .lane_program  (lane_program),
     .lane_entry    (lane_entry)
   );

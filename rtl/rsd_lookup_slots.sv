@@ -13,6 +13,7 @@ module rsd_lookup_slots (
   input  logic          grant_valid,
   input  logic [2:0]    grant_slot,
   output logic          lane_valid,
+  output logic [1:0]    lane_bank,
   output logic [15:0]   lane_program,
   output logic [127:0]  lane_entry
 );
@@ -20,6 +21,7 @@ module rsd_lookup_slots (
   logic [7:0]        free_slot;
   logic [7:0]        slot_write;
   logic [7:0]        slot_grant;
+  logic [7:0][1:0]   slot_bank_array;
   logic [7:0][15:0]  slot_program;
   logic [7:0][127:0] slot_entry;
   logic              output_clk;
@@ -64,6 +66,7 @@ module rsd_lookup_slots (
     end
 
     assign slot_bank[2*slot+:2] = bank;
+    assign slot_bank_array[slot] = bank;
     assign slot_program[slot] = program_index;
     assign slot_entry[slot] = entry;
   end
@@ -88,6 +91,7 @@ module rsd_lookup_slots (
   );
 
   always_ff @(posedge output_clk) begin
+    lane_bank <= slot_bank_array[grant_slot];
     lane_program <= slot_program[grant_slot];
     lane_entry <= slot_entry[grant_slot];
   end

@@ -1,19 +1,12 @@
-// Crossbar scheduler and bank multiplexer
+// Crossbar scheduler
 
 module rsd_xbar (
   input  logic          core_clk,
   input  logic          rst,
-  input  logic          scan_en,
   input  logic [31:0]   slot_valid,
   input  logic [63:0]   slot_bank,
   output logic [3:0]    grant_valid,
   output logic [11:0]   grant_slot,
-  input  logic [3:0]    lane_valid,
-  input  logic [63:0]   lane_program,
-  input  logic [511:0]  lane_entry,
-  output logic [3:0]    bank_in_valid,
-  output logic [63:0]   bank_in_program,
-  output logic [511:0]  bank_in_entry,
   input  logic [3:0]    bank_in_credit,
   input  logic [3:0]    bank_in_ready
 );
@@ -31,8 +24,6 @@ module rsd_xbar (
   logic [3:0]  lane_accept [4];
   logic [2:0]  chosen_slot [4];
   logic [3:0]  bank_taken;
-  logic [1:0]  grant_bank [4];
-  logic [1:0]  route_bank [4];
 
   // Match lanes to banks one diagonal at a time. The cells of a diagonal never share a lane or a
   // bank, so each diagonal grants all its free requests at once.
@@ -54,11 +45,6 @@ module rsd_xbar (
         end
       end
     end
-  endfunction
-
-  function automatic logic [1:0] encode(input logic [3:0] one_hot);
-    encode[0] = one_hot[1] | one_hot[3];
-    encode[1] = one_hot[2] | one_hot[3];
   endfunction
 
   // Track each lane's slots
@@ -142,58 +128,16 @@ module rsd_xbar (
     end
   end
 
-  // Register the grants and keep each grant's bank until its entry returns
+  // Register the grants
   always_ff @(posedge core_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (rst) begin
         grant_valid[l] <= 1'b0;
         grant_slot[3*l +: 3] <= '0;
-        grant_bank[l] <= '0;
-        route_bank[l] <= '0;
       end else begin
         grant_valid[l] <= |lane_accept[l];
         grant_slot[3*l +: 3] <= chosen_slot[l];
-        grant_bank[l] <= encode(lane_accept[l]);
-        route_bank[l] <= grant_bank[l];
       end
-    end
-  end
-
-  // Steer each lane's output entry to its bank
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [3:0]   pick;
-    logic [15:0]  program_next;
-    logic [127:0] entry_next;
-    logic         gated_clk;
-
-    always_comb begin
-      program_next = '0;
-      entry_next = '0;
-      for (int l = 0; l < 4; l++) begin
-        pick[l] = lane_valid[l] & (route_bank[l] == b);
-        program_next = program_next | ({16{pick[l]}} & lane_program[16*l +: 16]);
-        entry_next = entry_next | ({128{pick[l]}} & lane_entry[128*l +: 128]);
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        bank_in_valid[b] <= 1'b0;
-      end else begin
-        bank_in_valid[b] <= |pick;
-      end
-    end
-
-    rsd_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (|pick),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      bank_in_program[16*b +: 16] <= program_next;
-      bank_in_entry[128*b +: 128] <= entry_next;
     end
   end
 

@@ -46,7 +46,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["slot_*", "lane_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
+name = ["slot_*", "bank_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.764]
@@ -77,3 +77,8 @@ reason = "scan flops replace the plain flops after floorplan, and the chains are
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every register of the lookup has a synchronous reset, so the lookup has no reset bypass for test_mode to select; the port keeps the test interface of both partitions the same"

@@ -42,11 +42,17 @@ set_output_delay {*}$outside -min 0 [get_ports fill_ready]
 # scheduler's register beside the lookup's ports at mid-height, so it takes 600 ps
 # outside and leaves the rest for the wire to the lanes' bands and the slot select.
 set lane_inputs [get_ports {grant_valid[*] grant_slot[*]}]
-set lane_outputs [get_ports {slot_valid[*] slot_bank[*] lane_valid[*] lane_program[*] lane_entry[*]}]
+set lane_outputs [get_ports {slot_valid[*] slot_bank[*]}]
 set_input_delay {*}$outside -max 600 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 764 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
+
+# Bank feeds, registered beside their pins. The top's wire to banks 2 and 3 runs
+# along the south channel and V, so it takes most of the cycle.
+set bank_outputs [get_ports {bank_valid[*] bank_program[*] bank_entry[*]}]
+set_output_delay {*}$outside -max 764 $bank_outputs
+set_output_delay {*}$outside -min 0 $bank_outputs
 
 # Configuration and events
 set_input_delay {*}$outside -max 764 [get_ports {cfg_table_base[*]}]

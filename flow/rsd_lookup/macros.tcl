@@ -32,13 +32,17 @@ set side_band [expr {($core_right - $core_left - 2 * $macro_width - 4 * $halo) /
 set west_x [expr {round(($core_left + $side_band + $halo) / $site) * $site}]
 set east_x [expr {round(($west_x + $macro_width + 2 * $halo) / $site) * $site}]
 
-# Stack each column at mid-height, group 0 at the bottom, pins on M4 tracks
-set column_bottom [expr {($core_bottom + $core_top - 4 * $macro_height) / 2}]
+# Stack each column at mid-height, group 0 at the bottom, pins on M4 tracks.
+# Abutted, each macro's lowest pin (read_data[0]) broke M4 spacing against the
+# obstruction of the macro below, so the macros stand ten tracks apart.
+set gap [expr {10 * $track}]
+set pitch [expr {$macro_height + $gap}]
+set column_bottom [expr {($core_bottom + $core_top - 4 * $macro_height - 3 * $gap) / 2}]
 set column_bottom [expr {round($column_bottom / $track) * $track}]
 
 foreach name $macros index {0 1 2 3 4 5 6 7} {
   set group [expr {$index % 4}]
-  set y [expr {$column_bottom + $group * $macro_height}]
+  set y [expr {$column_bottom + $group * $pitch}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation R0
   } else {

@@ -15,30 +15,53 @@ for {set lane 0} {$lane < 4} {incr lane} {
   spread west $hit [expr {$bottom + 1.5}] [expr {$bottom + $band - 1.5}]
 }
 
-# Crossbar ports of every lane at mid-height on the east edge, every other
-# track, where channel X meets Hm and the scheduler sits. Spread along the
-# whole edge, the lane buses overflowed channel X at the top.
-proc crossbar_ports {lane} {
-  concat [bits slot_valid [expr {8 * $lane}] [expr {8 * $lane + 7}]] \
-    [bits slot_bank [expr {16 * $lane}] [expr {16 * $lane + 15}]] \
-    [bits grant_valid $lane $lane] [bits grant_slot [expr {3 * $lane}] [expr {3 * $lane + 2}]] \
-    [bits lane_valid $lane $lane] [bits lane_program [expr {16 * $lane}] [expr {16 * $lane + 15}]] \
-    [bits lane_entry [expr {128 * $lane}] [expr {128 * $lane + 127}]] \
-    [bits evt_hit $lane $lane] [bits evt_range $lane $lane] [bits evt_conflict $lane $lane]
+# Feed of one bank, entry bits first, one port a group
+proc bank_feed {bank} {
+  lmap port [concat [bits bank_entry [expr {128 * $bank}] [expr {128 * $bank + 127}]] \
+    [bits bank_program [expr {16 * $bank}] [expr {16 * $bank + 15}]] [bits bank_valid $bank $bank]] {list $port}
 }
-set lower [lmap port [concat [crossbar_ports 0] [crossbar_ports 1]] {list $port}]
-set upper [lmap port [concat [crossbar_ports 2] [crossbar_ports 3]] {list $port}]
-set lower_span [expr {2 * 0.048 * [llength $lower] * 1.15}]
 
-# Reset, configuration and test between lanes 1 and 2
-set shared [matching core_clk core_rst cfg_* evt_fill scan_* test_mode]
-set shared_bottom [expr {$height / 2 - 6.5}]
-set lower_end [place_groups east $lower [expr {$shared_bottom - 1.0 - $lower_span}] 2]
-if {$lower_end > $shared_bottom} {
-  error "pins: lanes 0 and 1 reach [format %.2f $lower_end] um, over the shared ports"
+# Slot and grant ports of a lane, to the crossbar scheduler in channel X
+proc scheduler_ports {lane} {
+  lmap port [concat [bits slot_valid [expr {8 * $lane}] [expr {8 * $lane + 7}]] \
+    [bits slot_bank [expr {16 * $lane}] [expr {16 * $lane + 15}]] \
+    [bits grant_valid $lane $lane] [bits grant_slot [expr {3 * $lane}] [expr {3 * $lane + 2}]]] {list $port}
 }
-set shared_top [spread east $shared $shared_bottom [expr {$height / 2 + 6.5}]]
-place_groups east $upper [expr {$shared_top + 1.0}] 2
+
+# Feeds of banks 2 and 3 at the south end of the east edge, every other track.
+# The top runs them along the south channel and up channel V, so that only
+# the feeds of banks 0 and 1 enter channel Hm from channel X.
+set feed_top [place_groups east [concat [bank_feed 2] [bank_feed 3]] 1.5 2]
+
+# Reset, configuration, events and test above them, towards the register block
+set shared [matching core_rst cfg_* evt_* scan_* test_mode]
+set shared_top [spread east $shared [expr {$feed_top + 1.0}] [expr {$feed_top + 13.0}]]
+
+# Feeds of banks 0 and 1 on either side of channel Hm's centre line, which lies
+# 175.5 um above this edge's foot in the top's floorplan (Hm spans 169.6 to
+# 181.4 um), so that each crosses channel X into Hm with a jog of a few um
+set hm_centre 175.5
+set feed_span [expr {2 * 0.048 * 145 * 1.15}]
+set bank0_end [place_groups east [bank_feed 0] [expr {$hm_centre - 0.5 - $feed_span}] 2]
+if {$bank0_end > $hm_centre} {
+  error "pins: the feed of bank 0 reaches [format %.2f $bank0_end] um, over Hm's centre"
+}
+set bank1_end [place_groups east [bank_feed 1] [expr {$hm_centre + 0.5}] 2]
+
+# Clock and the scheduler ports of lanes 0 and 1 below, of lanes 2 and 3 above
+set clock_y [expr {$hm_centre - 1.5 - $feed_span}]
+place_groups east [list [ports core_clk]] $clock_y 1
+set lower [concat [scheduler_ports 0] [scheduler_ports 1]]
+set lower_span [expr {2 * 0.048 * [llength $lower] * 1.15}]
+set lower_start [expr {$clock_y - 1.0 - $lower_span}]
+set lower_end [place_groups east $lower $lower_start 2]
+if {$lower_end > $clock_y} {
+  error "pins: lanes 0 and 1 reach [format %.2f $lower_end] um, over the clock pin"
+}
+place_groups east [concat [scheduler_ports 2] [scheduler_ports 3]] [expr {$bank1_end + 1.0}] 2
+if {$shared_top > $lower_start} {
+  error "pins: the shared ports reach [format %.2f $shared_top] um"
+}
 
 # Fill port on the south edge
 set fill [matching fill_*]
