@@ -63,10 +63,11 @@ Checks
 Check                                                 Before                  After
 ====================================================  ======================  ======================
 Bench on the lookup's RTL (``lock,design,bench``)     15 items pass           15 items pass
-Bench on the top's RTL (``lock,design,bench``)        16 items pass           16 items pass
+Bench on the top's RTL (``lock,design,bench``)        passed, count not kept  16 items pass
 Sustained workload                                    3.309 rays a cycle      3.309 rays a cycle
 ====================================================  ======================  ======================
 
-The workload figure is the same to the last digit, since the change moves registers between
+The figures before are those of runs/signoff_3.rst and of the clean-clone CI run on ``c3e0e9d``,
+whose item count was not kept. The workload figure is the same to the last digit, since the change moves registers between
 levels but keeps every cycle. Coverage and mutants of the lookup and the top, and the routes that
 judge the change, are in their own records.
