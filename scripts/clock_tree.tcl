@@ -9,16 +9,13 @@ set modes {func shift}
 set corners {SS TT FF}
 set clocks {core_clk fabric_clk}
 
-# The bank's final layout is that of its timing closure ECO
-proc results {level} {
-  set variant [expr {$level eq "rsd_bank" ? "closure" : "base"}]
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$variant"
-}
+# Load the shared procedures
+set tool clock_tree
+source [file join [file dirname [info script]] hierarchy_procs.tcl]
 
 proc format_ps {value} {
   return [format %.1f $value]
 }
-
 
 # Measure one level at one corner and mode
 if {$::env(CLOCK_TREE_STEP) eq "measure"} {
@@ -30,11 +27,7 @@ if {$::env(CLOCK_TREE_STEP) eq "measure"} {
   set report_file $out/sessions/$level/${mode}_$corner.rpt
   file mkdir [file dirname $result_file]
   set result [dict create status error stage $stage parasitics $parasitics]
-
-  set tool clock_tree
   set verb measure
-  source [file join [file dirname [info script]] hierarchy_procs.tcl]
-
 
   # Give each sink the mean of its early and late arrival, so that the derates cancel. ASAP7's
   # DFFL and DLL cells act on the falling edge.
@@ -60,81 +53,16 @@ if {$::env(CLOCK_TREE_STEP) eq "measure"} {
   }
 
   if {[catch {
-    # Read the corner's libraries and the netlists
-    progress "reading [llength $::env(LIBS)] libraries and the netlists"
-    foreach lib $::env(LIBS) {
-      read_liberty $lib
-    }
-    set members [expr {$level eq "exuma_rsd" ? [concat $partitions exuma_rsd] : [list $level]}]
-    foreach member $members {
-      read_verilog [netlist $member]
-    }
-    set link_report [capture { set linked [link_design -no_black_boxes $level] }]
-    puts -nonewline $link_report
-    if {!$linked} {
-      stop "the netlists do not link: [lindex [split [string trim $link_report] "\n"] 0]"
-    }
-
-    # Read each level's parasitics, a partition's once for each of its instances
-    read_spef [spef $level]
-    if {$level eq "exuma_rsd"} {
-      set instances 0
-      foreach partition $partitions {
-        foreach instance [get_cells -quiet -filter "ref_name == $partition" *] {
-          read_spef -path [get_full_name $instance] [spef $partition]
-          incr instances
-        }
-      }
-      if {$instances != 5} {
-        stop "the top holds $instances partition instances, not five"
-      }
-    }
-
-    # Count the nets that drive a load but have no parasitics
-    set annotation [capture { report_parasitic_annotation -report_unannotated }]
-    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-      stop "the parasitics annotation report could not be read"
-    }
-    set unannotated {}
-    set loadless 0
-    foreach line [split $annotation "\n"] {
-      if {![regexp {^\s+(\S+)\s*$} $line -> driver_name]} {
-        continue
-      }
-      set driver [get_pins -quiet $driver_name]
-      if {$driver eq ""} {
-        set driver [get_ports -quiet $driver_name]
-      }
-      if {$driver ne "" && [llength [get_fanout -from $driver -flat -pin_levels 1]] == 1} {
-        incr loadless
-      } else {
-        lappend unannotated $driver_name
-      }
-    }
-    dict set result unannotated [llength $unannotated]
-    dict set result unannotated_names [lrange $unannotated 0 19]
-    progress "parasitics $parasitics, [llength $unannotated] loaded nets without them\
-      ($loadless drivers with no load left out)"
+    # Read the design and its parasitics
+    read_design $level
+    read_parasitics $level
 
     # Read the mode's constraints and propagate the clocks
     read_sdc flow/constraints/${level}_$mode.sdc
     set_propagated_clock [all_clocks]
 
-    # Free scan_en where it holds a clock gate's test enable at 1. OpenSTA passes no rising edge
-    # through such a gate, so the scan flops take the shift value on their own SE pins instead.
-    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
-      -filter "lib_pin_name == SE"]
-    set held [lmap pin $gate_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
-    if {[llength $held]} {
-      unset_case_analysis [get_ports scan_en]
-      set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-      foreach pin $gate_enables {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-          stop "[get_full_name $pin] is still held at 1 with scan_en free"
-        }
-      }
-      progress "scan_en freed at [llength $held] clock gates, held at 1 on the scan flops"
-    }
+    # Free scan_en at the clock gates
+    free_scan_enable
 
     # Find the registers on the interfaces' paths
     set interface [get_ports -quiet {hit_* fill_* launch_* ahb_*}]
@@ -259,13 +187,7 @@ if {$::env(CLOCK_TREE_STEP) eq "measure"} {
 }
 
 # Gather the sessions into the report
-file mkdir $out
-set report [open $out/clock_tree.rpt w]
-proc say {{text ""}} {
-  puts $text
-  puts $::report $text
-}
-set misses {}
+open_report
 
 # Take a limit from the environment, which may tighten the target but never relax it
 proc limit {name target side} {
@@ -305,15 +227,8 @@ foreach level $levels {
   foreach mode $modes {
     foreach corner $corners {
       set file $out/sessions/$level/${mode}_$corner.result
-      if {![file exists $file]} {
-        lappend misses "$level $mode $corner: no result, see [file rootname $file].log"
-        continue
-      }
-      set channel [open $file]
-      set session [read $channel]
-      close $channel
-      if {[dict get $session status] ne "ok"} {
-        lappend misses "$level $mode $corner: [dict get $session message]"
+      set session [read_session $file "$level $mode $corner"]
+      if {$session eq ""} {
         continue
       }
       if {![file exists [file rootname $file].rpt]} {
@@ -422,15 +337,4 @@ foreach mode $modes {
   }
 }
 
-say
-foreach text $misses {
-  say "miss: $text"
-}
-if {[llength $misses]} {
-  say "clock_tree: FAIL, [llength $misses] misses, report in $out/clock_tree.rpt"
-  close $report
-  exit 1
-}
-say "clock_tree: PASS, report in $out/clock_tree.rpt"
-close $report
-exit 0
+finish

@@ -8,11 +8,9 @@ set modes {func shift}
 set checks {{SS setup} {SS hold} {FF hold}}
 set neighbour_latency 600
 
-# The bank's final layout is that of its timing closure ECO
-proc results {level} {
-  set variant [expr {$level eq "rsd_bank" ? "closure" : "base"}]
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$variant"
-}
+# Load the shared procedures
+set tool flat_timing
+source [file join [file dirname [info script]] hierarchy_procs.tcl]
 
 # Time the block at one corner and mode
 if {$::env(FLAT_TIMING_STEP) eq "measure"} {
@@ -23,11 +21,7 @@ if {$::env(FLAT_TIMING_STEP) eq "measure"} {
   set report_file $out/sessions/${mode}_$corner.rpt
   file mkdir [file dirname $result_file]
   set result [dict create status error stage $stage parasitics $parasitics]
-
-  set tool flat_timing
   set verb time
-  source [file join [file dirname [info script]] hierarchy_procs.tcl]
-
 
   # Count the port budgets from the neighbours' clocks in place of the block's own. The SDC counts
   # them from the mean arrival at the block's registers, which would hide a tree that lands away
@@ -82,58 +76,9 @@ if {$::env(FLAT_TIMING_STEP) eq "measure"} {
   }
 
   if {[catch {
-    # Read the corner's libraries and the netlists
-    progress "reading [llength $::env(LIBS)] libraries and the netlists"
-    foreach lib $::env(LIBS) {
-      read_liberty $lib
-    }
-    foreach level [concat $partitions exuma_rsd] {
-      read_verilog [netlist $level]
-    }
-    set link_report [capture { set linked [link_design -no_black_boxes exuma_rsd] }]
-    puts -nonewline $link_report
-    if {!$linked} {
-      stop "the netlists do not link: [lindex [split [string trim $link_report] "\n"] 0]"
-    }
-
-    # Read each level's parasitics, a partition's once for each of its instances
-    read_spef [spef exuma_rsd]
-    set instances 0
-    foreach partition $partitions {
-      foreach instance [get_cells -quiet -filter "ref_name == $partition" *] {
-        read_spef -path [get_full_name $instance] [spef $partition]
-        incr instances
-      }
-    }
-    if {$instances != 5} {
-      stop "the top holds $instances partition instances, not five"
-    }
-
-    # Count the nets that drive a load but have no parasitics
-    set annotation [capture { report_parasitic_annotation -report_unannotated }]
-    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-      stop "the parasitics annotation report could not be read"
-    }
-    set unannotated {}
-    set loadless 0
-    foreach line [split $annotation "\n"] {
-      if {![regexp {^\s+(\S+)\s*$} $line -> driver_name]} {
-        continue
-      }
-      set driver [get_pins -quiet $driver_name]
-      if {$driver eq ""} {
-        set driver [get_ports -quiet $driver_name]
-      }
-      if {$driver ne "" && [llength [get_fanout -from $driver -flat -pin_levels 1]] == 1} {
-        incr loadless
-      } else {
-        lappend unannotated $driver_name
-      }
-    }
-    dict set result unannotated [llength $unannotated]
-    dict set result unannotated_names [lrange $unannotated 0 19]
-    progress "parasitics $parasitics, [llength $unannotated] loaded nets without them\
-      ($loadless drivers with no load left out)"
+    # Read the design and its parasitics
+    read_design exuma_rsd
+    read_parasitics exuma_rsd
 
     # Read the top's constraints with the neighbours' clocks, and propagate the block's own. The
     # built tree makes the SDC measure the mean arrival, so that its budgets carry a reference pin.
@@ -175,22 +120,9 @@ if {$::env(FLAT_TIMING_STEP) eq "measure"} {
     progress [format "constraints of %s, %d port delays on the neighbours' clocks, core at %.1f ps, fabric at %.1f ps" \
       $mode $moved_delays $core_neighbours $fabric_neighbours]
 
-    # Free scan_en where it holds a clock gate's test enable at 1. OpenSTA passes no rising edge
-    # through such a gate, so the scan flops take the shift value on their own SE pins instead,
-    # and nothing is timed from scan_en, which stays constant in the mode.
-    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
-      -filter "lib_pin_name == SE"]
-    set held [lmap pin $gate_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
-    if {[llength $held]} {
-      unset_case_analysis [get_ports scan_en]
-      set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+    # Free scan_en at the clock gates. Nothing is timed from scan_en, which stays constant in the mode.
+    if {[free_scan_enable]} {
       set_false_path -from [get_ports scan_en]
-      foreach pin $gate_enables {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-          stop "[get_full_name $pin] is still held at 1 with scan_en free"
-        }
-      }
-      progress "scan_en freed at [llength $held] clock gates, held at 1 on the scan flops"
     }
 
     # Time the checks of this corner
@@ -238,13 +170,7 @@ if {$::env(FLAT_TIMING_STEP) eq "measure"} {
 }
 
 # Gather the sessions into the report
-file mkdir $out
-set report [open $out/flat_timing.rpt w]
-proc say {{text ""}} {
-  puts $text
-  puts $::report $text
-}
-set misses {}
+open_report
 
 # Take the slack limit from the environment, which may raise it but never lower it below zero
 set slack_min 0
@@ -262,15 +188,8 @@ foreach mode $modes {
   foreach corner [lsort -unique [lmap pair $checks { lindex $pair 0 }]] {
     set file $out/sessions/${mode}_$corner.result
     set paths $out/sessions/${mode}_$corner.rpt
-    if {![file exists $file]} {
-      lappend misses "$mode $corner: no result, see [file rootname $file].log"
-      continue
-    }
-    set channel [open $file]
-    set session [read $channel]
-    close $channel
-    if {[dict get $session status] ne "ok"} {
-      lappend misses "$mode $corner: [dict get $session message]"
+    set session [read_session $file "$mode $corner"]
+    if {$session eq ""} {
       continue
     }
     set complete 0
@@ -319,15 +238,4 @@ foreach mode $modes {
 say "Slack and TNS are in ps, and the limit is a slack of $slack_min ps. Endpoints counts those with\
   negative slack. The ten worst paths of each group are in $out/sessions/MODE_CORNER.rpt."
 
-say
-foreach text $misses {
-  say "miss: $text"
-}
-if {[llength $misses]} {
-  say "flat_timing: FAIL, [llength $misses] misses, report in $out/flat_timing.rpt"
-  close $report
-  exit 1
-}
-say "flat_timing: PASS, report in $out/flat_timing.rpt"
-close $report
-exit 0
+finish
