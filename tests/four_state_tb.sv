@@ -11,68 +11,44 @@ module four_state_tb;
   localparam int RESET_PS        = 33000;
   localparam int SETTLE_CYCLES   = 100;
 
+  // Clocks and resets
   logic         core_clk = 1'b0;
   logic         fabric_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         fabric_rst_n = 1'b0;
-  logic [3:0]   hit_valid = '0;
-  logic [639:0] hit_data = '0;
+
+  // Outputs
   logic [3:0]   hit_ready;
   logic         launch_valid;
   logic [63:0]  launch_header;
   logic [511:0] launch_data;
-  logic         launch_ready = 1'b1;
-  logic         fill_valid = 1'b0;
-  logic [7:0]   fill_addr = '0;
-  logic [255:0] fill_data = '0;
   logic         fill_ready;
-  logic         ahb_hsel = 1'b0;
-  logic [11:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = 2'b00;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize = 3'b010;
-  logic [31:0]  ahb_hwdata = '0;
-  logic         ahb_hready = 1'b1;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
   logic [23:0]  scan_out;
 
   int unknown_count = 0;
 
+  // Hold the inputs idle, with launch_ready and ahb_hready high
   exuma_rsd u_dut (
-    .core_clk      (core_clk),
-    .fabric_clk    (fabric_clk),
-    .core_rst_n    (core_rst_n),
-    .fabric_rst_n  (fabric_rst_n),
-    .hit_valid     (hit_valid),
-    .hit_data      (hit_data),
-    .hit_ready     (hit_ready),
-    .launch_valid  (launch_valid),
-    .launch_header (launch_header),
-    .launch_data   (launch_data),
-    .launch_ready  (launch_ready),
-    .fill_valid    (fill_valid),
-    .fill_addr     (fill_addr),
-    .fill_data     (fill_data),
-    .fill_ready    (fill_ready),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .hit_valid    ('0),
+    .hit_data     ('0),
+    .launch_ready (1'b1),
+    .fill_valid   (1'b0),
+    .fill_addr    ('0),
+    .fill_data    ('0),
+    .ahb_hsel     (1'b0),
+    .ahb_haddr    ('0),
+    .ahb_htrans   (2'b00),
+    .ahb_hwrite   (1'b0),
+    .ahb_hsize    (3'b010),
+    .ahb_hwdata   ('0),
+    .ahb_hready   (1'b1),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      ('0),
+    .*
   );
 
   // Clocks
