@@ -278,3 +278,55 @@ not had a review of its own yet.
      - Top global route estimate on placed partitions (run *Top level, global route with moved ports*): 8,165
        gcell overflows, 36 of them in X, the rest at the corner of X and Hm and in LAUNCH
      - open
+
+Crossbar multiplexer in the lookup
+----------------------------------
+
+The top's routes kept 6,179 gcells over at the corner of X and Hm, where the 4x4 multiplexer met
+the lane buses and the feeds (run *Top level, second routing run*). The multiplexer and its output
+registers moved into the lookup, whose feed ports now face the banks' inputs (run *RTL change 1*).
+This change had a review of its own, from the requirements and the changed plan alone. It found
+no fault in the cycles, the credits, ``bank_in_ready``, reset or scan, and the three below, all
+accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-21
+     - minor
+     - The feeds of banks 2 and 3 kept the crossings' 764 ps outside budget, although their top
+       wire is now about 360 um (south channel, V, into Hm), 305 to 405 ps when buffered at SS.
+       With both partitions using their full share, the top keeps 387 ps, and the slack under
+       the budgets is -33 to -123 ps once the clock window of DR-11 is met.
+     - The lookup's feeds are ports of their own a bank (``bank0_*`` to ``bank3_*``). Those of
+       banks 2 and 3 take 950 ps outside, so their registers stand beside the pins and the top
+       keeps about 800 ps for the wire.
+     - Lookup sign-off slack on ``bank2_*`` and ``bank3_*``, and flat timing across the
+       hierarchy
+     - open
+   * - DR-22
+     - minor
+     - The lookup's size was set before the move. The 580 feed registers, their multiplexer and
+       the repeaters to the south end add about 500 um2, so the lookup starts at about 47%
+       rather than 45%, and the plan's tables still counted the multiplexer at the top.
+     - The lookup keeps its die, since 47% lies within the floorplan check's 45 +- 5%, and the
+       top's channels stay as they are. The plan's tables are corrected from the next placement.
+     - Floorplan check of the lookup (``make check-rsd_lookup``)
+     - open
+   * - DR-23
+     - minor
+     - The plan's text still put part of the crossbar in Hm, left the 290 feed wires and their
+       repeaters out of the south channel, and named no channel for ``bank_in_credit`` and
+       ``bank_in_ready`` of banks 2 and 3. Through V, the south channel and X (about 525 um)
+       those wires would not fit the scheduler's cycle, and through Hm (about 185 um) they do.
+     - The plan's floorplan text and tables are corrected, and name Hm for the ready and credit
+       wires of banks 2 and 3.
+     - Top global route and flat timing
+     - open

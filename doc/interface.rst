@@ -250,9 +250,9 @@ slot_valid              out  32      lane buffer slot holds an entry, bit ``8*la
 slot_bank               out  64      bank of each slot's entry, bits ``2*(8*lane+slot)+1:2*(8*lane+slot)``
 grant_valid             in   4       the top grants one slot of the lane
 grant_slot              in   12      granted slot, bits ``3*lane+2:3*lane``
-bank_valid              out  4       the bank's feed register holds an entry
-bank_program            out  64      program of the bank's entry, 16 bits a bank
-bank_entry              out  512     ray entry for the bank, 128 bits a bank
+bankN_valid             out  1       the feed register of bank N (0 to 3) holds an entry
+bankN_program           out  16      program of bank N's entry
+bankN_entry             out  128     ray entry for bank N
 cfg_table_base          in   32      TABLE_BASE
 evt_hit                 out  4       a hit was accepted on the lane
 evt_range               out  4       a lane's index was out of range
@@ -268,7 +268,7 @@ is the slot's own valid register. When ``grant_valid[lane]`` is high in a cycle,
 granted slot into its output register at the end of that cycle and clears the slot, so
 ``slot_valid`` shows the slot empty in the next cycle. At the end of that next cycle the entry is
 loaded into the feed register of the bank that ``slot_bank`` gave for the slot, and
-``bank_valid[bank]`` with the entry on ``bank_program`` and ``bank_entry`` appear one cycle later,
+``bankN_valid`` with the entry on ``bankN_program`` and ``bankN_entry`` appear one cycle later,
 two cycles after the grant. The top grants at most one slot to each bank a cycle, so two lanes
 never meet in one feed register. The top never grants an empty slot, and never grants a slot again
 before it has seen it empty. A cleared slot can be refilled in the cycle after it is cleared. Event outputs are

@@ -299,8 +299,9 @@ a cycle. ``grant_valid`` and ``grant_slot`` are registered, and a granted slot s
 
 The lookup loads the granted entry, with the bank held in its slot, into the lane's output register
 and returns the slot's reservation at the grant edge. In the next cycle a registered 4x4 multiplexer
-in the lookup, selected by those banks, puts each lane's entry on ``bank_valid``, ``bank_program``
-and ``bank_entry`` of its bank, and the top wires these straight to ``bank_in_*`` of each bank. The
+in the lookup, selected by those banks, puts each lane's entry on the feed ports of its bank
+(``bank0_valid``, ``bank0_program`` and ``bank0_entry`` for bank 0, and so on), and the top wires
+these straight to ``bank_in_*`` of each bank. The
 crossbar holds no entries, so a blocked bank never stops a lane that has entries for other banks.
 
 The multiplexer sits in the lookup because channel X cannot carry it. Its inputs are the four lane
@@ -614,9 +615,9 @@ Edge        Ports
 ==========  ======================================================================================
 west        hit ports, spread over the edge in lane bands
 south       fill port
-east        ``bank_*`` of banks 0 and 1 on either side of channel Hm's centre line (175.5 um
+east        ``bank0_*`` and ``bank1_*`` on either side of channel Hm's centre line (175.5 um
             above the edge's foot), with ``core_clk`` and ``slot_*`` and ``grant_*`` beside
-            them; ``bank_*`` of banks 2 and 3, then ``cfg_table_base``, ``evt_*``,
+            them; ``bank2_*`` and ``bank3_*``, then ``cfg_table_base``, ``evt_*``,
             ``core_rst`` and scan at the south end
 ==========  ======================================================================================
 
@@ -684,9 +685,14 @@ Partitions, func mode, derived from the top:
      - 740 ps
      - the top's 640 ps plus 100 ps
    * - ``rsd_lookup``
-     - ``slot_*``, ``grant_*``, ``bank_*``, ``cfg_*``, ``evt_*``
+     - ``slot_*``, ``grant_*``, ``bank0_*``, ``bank1_*``, ``cfg_*``, ``evt_*``
      - 764 ps
      - 65% of the cycle outside, register to register through the 12 um channel X
+   * - ``rsd_lookup``
+     - ``bank2_*``, ``bank3_*``
+     - 950 ps
+     - about 360 um of top wire along the south channel and up V, so the feed registers stand
+       beside the pins
    * - ``rsd_bank``
      - ``bank_in_*``, ``wave_*``, ``take``, ``cfg_*``, ``evt_*``, ``bank_id``
      - 764 ps
@@ -765,15 +771,15 @@ its long buses run north and south in the channels and its east-west hops stay s
    * - south channel
      - 11.904 high
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
-       bank 0
+       bank 0, and the feeds of banks 2 and 3 with their repeaters
    * - ``u_bank0`` (R0), ``u_bank1`` (MX), ``u_bank2`` (R0), ``u_bank3`` (MX)
      - 158.544 x 159.84
      - macros on the outer edge (south in R0, north in MX) in two back-to-back pairs (R0 and
        MY), logic towards Hm
    * - Hm, channels
      - 11.832 high
-     - feeds of banks 0 and 1 at its west end, chain from bank 3 to bank 2, wave request and
-       take wires
+     - feeds of banks 0 and 1 at its west end, ``bank_in_ready`` and ``bank_in_credit`` of
+       banks 2 and 3 to the scheduler, chain from bank 3 to bank 2, wave request and take wires
    * - V, channel
      - 11.904 wide
      - feeds of banks 2 and 3 from the south channel, chain from banks 0 and 1, configuration,
@@ -796,7 +802,7 @@ sit right beside its own, and the fill port enters it straight from the south ed
 four macros stand on the outer edge with their pins towards a west, a middle and an east band of
 equal width.
 
-Each wide bus crosses a channel as a short hop between facing edges, or runs along one channel: the
+Each wide bus crosses a channel as a short hop between facing edges, or runs along channels: the
 feeds of banks 0 and 1 across X into the west end of Hm, the feeds of banks 2 and 3 (about 290
 signals) along the south channel and up V, the chain across V and across Hm, and bank 2's east edge
 into the launch FIFO. The banks take their feeds at the west end of their Hm-facing edge, so the
@@ -846,8 +852,10 @@ V               3,161 um2    118 um2         3.7%
 south channel   3,811 um2    417 um2         11.0%
 ==============  ===========  ==============  ===========
 
-The crossbar sits in X with a part in the west end of Hm, and the launch FIFO in LAUNCH beside
-bank 2 with its north end along the east end of Hm.
+At that placement the crossbar sat in X with a part in the west end of Hm. Since the multiplexer
+moved into the lookup, X holds the scheduler alone, and the figures for X and Hm west above count
+the multiplexer's cells, about 410 um2 of them. The launch FIFO sits in LAUNCH beside bank 2 with
+its north end along the east end of Hm.
 
 Clock plan
 ----------

@@ -38,7 +38,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
   $(TOP_PARTITION_VIEWS) $(foreach p,rsd_lookup rsd_bank,$(TOP_VIEWS)/$(p)/$(p)_slow_clock.txt)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS) \
-  $(foreach p,rsd_lookup rsd_bank,$(TOP_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
+  $(TOP_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds \
+  $(TOP_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
 
 # Run a stage when the content of its inputs, or the tools, differ from the hash kept beside its
 # result (1 stage, 2 result, 3 inputs, 4 flow targets)
@@ -74,7 +75,7 @@ route-exuma_rsd: cts-exuma_rsd
 	$(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),do-route)
 
 # Final report, parasitics, netlist and GDS with the partitions' layouts
-final-exuma_rsd: route-exuma_rsd final-rsd_lookup final-rsd_bank
+final-exuma_rsd: route-exuma_rsd final-rsd_lookup closure-rsd_bank
 	$(call top_stage,final,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # Partition views (LEF, and Liberty at the slow, typical and fast corners), from the routed

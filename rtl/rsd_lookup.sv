@@ -14,9 +14,18 @@ module rsd_lookup (
   output logic [63:0]   slot_bank,
   input  logic [3:0]    grant_valid,
   input  logic [11:0]   grant_slot,
-  output logic [3:0]    bank_valid,
-  output logic [63:0]   bank_program,
-  output logic [511:0]  bank_entry,
+  output logic          bank0_valid,
+  output logic [15:0]   bank0_program,
+  output logic [127:0]  bank0_entry,
+  output logic          bank1_valid,
+  output logic [15:0]   bank1_program,
+  output logic [127:0]  bank1_entry,
+  output logic          bank2_valid,
+  output logic [15:0]   bank2_program,
+  output logic [127:0]  bank2_entry,
+  output logic          bank3_valid,
+  output logic [15:0]   bank3_program,
+  output logic [127:0]  bank3_entry,
   input  logic [31:0]   cfg_table_base,
   output logic [3:0]    evt_hit,
   output logic [3:0]    evt_range,
@@ -51,6 +60,9 @@ module rsd_lookup (
   logic [7:0]       lane_bank;
   logic [63:0]      lane_program;
   logic [511:0]     lane_entry;
+  logic [3:0]       bank_valid;
+  logic [63:0]      bank_program;
+  logic [511:0]     bank_entry;
 
   // Register the reset and the table base
   always_ff @(posedge core_clk) begin
@@ -128,6 +140,20 @@ module rsd_lookup (
     .bank_program (bank_program),
     .bank_entry   (bank_entry)
   );
+
+  // Feeds, one port group a bank, since banks 2 and 3 have the longer wire at the top
+  assign bank0_valid = bank_valid[0];
+  assign bank0_program = bank_program[15:0];
+  assign bank0_entry = bank_entry[127:0];
+  assign bank1_valid = bank_valid[1];
+  assign bank1_program = bank_program[31:16];
+  assign bank1_entry = bank_entry[255:128];
+  assign bank2_valid = bank_valid[2];
+  assign bank2_program = bank_program[47:32];
+  assign bank2_entry = bank_entry[383:256];
+  assign bank3_valid = bank_valid[3];
+  assign bank3_program = bank_program[63:48];
+  assign bank3_entry = bank_entry[511:384];
 
   // Table group arbitration
   rsd_lookup_arbiter u_arbiter (

@@ -41,7 +41,9 @@ Change
 - The lane's output register also loads the bank held in the granted slot (``lane_bank``).
 - A new unit, ``rsd_lookup_steer``, holds the 4x4 multiplexer and the feed registers, with one
   clock gate per bank, exactly as the top had them. The lookup's ports ``lane_valid``,
-  ``lane_program`` and ``lane_entry`` become ``bank_valid``, ``bank_program`` and ``bank_entry``.
+  ``lane_program`` and ``lane_entry`` give way to a group of feed ports for each bank
+  (``bank0_valid``, ``bank0_program``, ``bank0_entry`` to ``bank3_*``), so that the feeds of
+  banks 2 and 3 can take their own budget (review DR-21).
 - ``rsd_xbar`` keeps the scheduler only. It no longer delays the grant's bank, because the lookup
   takes the bank from the slot.
 - The top wires the lookup's feeds straight to the banks' ``bank_in_*``.

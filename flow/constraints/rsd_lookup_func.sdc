@@ -52,11 +52,16 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 764 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
-# Bank feeds, registered beside their pins. The top's wire to banks 2 and 3 runs
-# along the south channel and V, so it takes most of the cycle.
-set bank_outputs [get_ports {bank_valid[*] bank_program[*] bank_entry[*]}]
-set_output_delay {*}$outside -max 764 $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+# Feeds of banks 0 and 1, across channel X into Hm
+set near_feeds [get_ports {bank0_* bank1_*}]
+set_output_delay {*}$outside -max 764 $near_feeds
+set_output_delay {*}$outside -min 0 $near_feeds
+
+# Feeds of banks 2 and 3 run about 360 um along the south channel and up V at
+# the top, so their registers must stand beside the pins
+set far_feeds [get_ports {bank2_* bank3_*}]
+set_output_delay {*}$outside -max 950 $far_feeds
+set_output_delay {*}$outside -min 0 $far_feeds
 
 # Configuration and events
 set_input_delay {*}$outside -max 764 [get_ports {cfg_table_base[*]}]

@@ -83,18 +83,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25
 
-# Final stage: the partitions' layouts go into the GDS, and the SRAMs have none
-export ADDITIONAL_GDS = $(foreach p,$(TOP_PARTITIONS),$(EXUMA_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
+# Final stage: the partitions' layouts go into the GDS, the bank's from its timing
+# closure, and the SRAMs have none
+export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds \
+  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routing: clock nets off M2, as at the partitions. The crossbar's junction of
-# channels X and Hm overflows the global route (runs/exuma_rsd_grt_1.rst), so
-# the route goes on with the overflow. Global routing took over 30 minutes at
-# 30 rounds of congestion repair without clearing it, so it has 10, and
-# detailed routing is bounded at 6 rounds to leave time for the rest of the run.
+# Routing: clock nets off M2, as at the partitions. Nets between channels that a
+# partition separates need the maze router's full rounds to find their detour
+# through Hm or the south channel: at 10 rounds 9 such nets stayed straight over
+# the banks, 2,409 gcells over (runs/exuma_rsd_route_3.rst). The route goes on with
+# any overflow left, and detailed routing is bounded at 20 rounds.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 6
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
 # Repair after global routing needs incremental routes, which stop on the
 # overflow, so the top is repaired only at the clock tree and by ECO
 export SKIP_INCREMENTAL_REPAIR = 1

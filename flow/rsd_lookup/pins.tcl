@@ -17,8 +17,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Feed of one bank, entry bits first, one port a group
 proc bank_feed {bank} {
-  lmap port [concat [bits bank_entry [expr {128 * $bank}] [expr {128 * $bank + 127}]] \
-    [bits bank_program [expr {16 * $bank}] [expr {16 * $bank + 15}]] [bits bank_valid $bank $bank]] {list $port}
+  lmap port [concat [bits bank${bank}_entry 0 127] [bits bank${bank}_program 0 15] \
+    [ports bank${bank}_valid]] {list $port}
 }
 
 # Slot and grant ports of a lane, to the crossbar scheduler in channel X
