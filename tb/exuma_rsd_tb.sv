@@ -6,8 +6,10 @@ module exuma_rsd_tb;
 
   // Bench limits
   localparam int  RESET_CLOSE_CYCLES     = 8;
+  // The port handshake registers fall at E2 after core_rst_n falls, so E3 is the first edge that sees them low
+  localparam int  RESET_PORTS_LOW_EDGE   = 3;
   localparam int  RESET_OPEN_CYCLES      = 16;
-  localparam int  RESET_READY_EDGE       = 8;
+  localparam int  RESET_READY_EDGE       = 6;
   localparam int  AHB_REFUSED_EDGES      = 3;
   localparam int  AHB_PERFORMED_EDGE     = 7;
   localparam int  COUNTER_LAG            = 16;
@@ -1506,6 +1508,20 @@ module exuma_rsd_tb;
       reg_read(REG_STATUS, status);
       reg_read(REG_CNT_RANGE, status);
 
+      // Keep the low parts of every operand small, so that only geom_index[31:10] puts the sum out of range
+      note("geometry indices of 1024 and more whose low parts sum below 1024");
+      for (int i = 0; i < 48; i++) begin
+        logic [31:0] geometry;
+        geometry = (32'(random_range(1, 32'h3F_FFFF)) << 10) | 32'(random_below(4));
+        hit_queue[i % 4].push_back(hit_record(next_ray_id(), random32(), 24'(random32()), geometry, 24'(random_below(100)),
+                                              8'(random_range(1, 255)), 8'(random_below(100))));
+      end
+      stop_hits(4000);
+      wait_core(COUNTER_LAG + 8);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_CNT_RANGE, status);
+      reg_write(REG_STATUS, 32'h0000_0001);
+
       note("index sums of 1024 and more, and product overflow");
       for (int i = 0; i < 200; i++) begin
         logic [31:0] geometry;
@@ -1897,8 +1913,42 @@ module exuma_rsd_tb;
       queue_group_hits('{2, 3}, 32);
       expect_conflicts(32'd1, "ports 2 and 3 again");
 
+      // The two losers of a cycle lead in the next, so the two winners lose there, whatever the pointers
+      // held. Every cycle in which all four lanes request counts two conflicts: 2 * (2 * 24 - 1).
+      note("all four ports on table group 0 for 24 hits each");
+      reg_write(REG_CNT_CONFLICTS, 32'd0);
+      queue_group_hits('{0, 1, 2, 3}, 24);
+      expect_conflicts(32'd94, "four ports streaming");
+
       drain();
       reg_write(REG_AGE_LIMIT, 32'h0000_0400);
+    endtask
+
+    // Programs that set every bit of the program index, 16 for each bank
+    static task test_programs();
+      logic [15:0] programs[64];
+      logic [63:0] records[TABLE_RECORDS];
+      bit          used[int];
+      programs[0] = 16'hFFFF;
+      programs[1] = 16'hFFFE;
+      used[int'(16'hFFFF)] = 1'b1;
+      used[int'(16'hFFFE)] = 1'b1;
+      for (int k = 2; k < 64; k++) begin
+        do begin
+          programs[k] = program_of_bank(2'(k % 4), random_below(16384) | (1 << ((k / 4) % 14)));
+        end while (used.exists(int'(programs[k])));
+        used[int'(programs[k])] = 1'b1;
+      end
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        records[i] = {48'({random32(), random32()}), programs[(5 * i) % 64]};
+      end
+      note("filling the shader table with 64 programs spread over all 16 bits");
+      load_table(records);
+      set_sources(HITS_UNIFORM, 100);
+      ready_pattern = READY_HIGH;
+      wait_core(1200);
+      drain();
+      check_counters();
     endtask
 
     // Check the waves launched since a point in the log
@@ -2531,7 +2581,7 @@ module exuma_rsd_tb;
     end else begin
       core_open_edges++;
     end
-    closed = in_reset && core_reset_edges > RESET_CLOSE_CYCLES;
+    closed = in_reset && core_reset_edges >= RESET_PORTS_LOW_EDGE;
 
     // Hit ports
     for (int p = 0; p < 4; p++) begin
@@ -2579,6 +2629,12 @@ module exuma_rsd_tb;
         if (!hit_ready_seen[p]) begin
           bench_steps::fail($sformatf("hit_ready[%0d] not yet high %0d cycles after core_rst_n rose", p, RESET_OPEN_CYCLES));
         end
+      end
+    end
+    if (core_judged && !in_reset && core_open_edges < RESET_READY_EDGE) begin
+      if (fill_ready || hit_ready != 4'h0) begin
+        bench_steps::fail($sformatf("at E%0d after core_rst_n rose fill_ready is %0b and hit_ready %04b, expected low through E%0d",
+                                    core_open_edges, fill_ready, hit_ready, RESET_READY_EDGE - 1));
       end
     end
     if (core_judged && !in_reset && core_open_edges == RESET_READY_EDGE) begin
@@ -2820,6 +2876,7 @@ module exuma_rsd_tb;
       "fill_during": begin
         watchdog_ns = 30000.0;
         bench_steps::test_fill_during();
+        bench_steps::test_programs();
       end
       "launch_stall": begin
         watchdog_ns = 30000.0;
