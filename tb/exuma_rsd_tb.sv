@@ -1872,11 +1872,11 @@ module exuma_rsd_tb;
       end
     endtask
 
-    // Queue hits of table group 0 on the listed ports, all offered in the same cycles
-    static function void queue_group_hits(input int ports[$], input int count);
+    // Queue hits of one table group on the listed ports, all offered in the same cycles
+    static function void queue_group_hits(input int ports[$], input int count, input int group = 0);
       for (int n = 0; n < count; n++) begin
         foreach (ports[k]) begin
-          hit_queue[ports[k]].push_back(hit_for_index(4 * random_below(TABLE_RECORDS / 4)));
+          hit_queue[ports[k]].push_back(hit_for_index(4 * random_below(TABLE_RECORDS / 4) + group));
         end
       end
     endfunction
@@ -1914,11 +1914,26 @@ module exuma_rsd_tb;
       expect_conflicts(32'd1, "ports 2 and 3 again");
 
       // The two losers of a cycle lead in the next, so the two winners lose there, whatever the pointers
-      // held. Every cycle in which all four lanes request counts two conflicts: 2 * (2 * 24 - 1).
-      note("all four ports on table group 0 for 24 hits each");
-      reg_write(REG_CNT_CONFLICTS, 32'd0);
-      queue_group_hits('{0, 1, 2, 3}, 24);
-      expect_conflicts(32'd94, "four ports streaming");
+      // held. Every cycle in which all four lanes request counts two conflicts: 2 * (2 * 24 - 1). The
+      // three-port collisions before each stream leave the group's priority at lane 3 without lane 0 as a
+      // second winner, so that the stream's first cycles have to move the priority past lane 0.
+      for (int group = 0; group < 4; group++) begin
+        int expected;
+        note($sformatf("three-port collisions, then all four ports for 24 hits each, on table group %0d", group));
+        reg_write(REG_CNT_CONFLICTS, 32'd0);
+        expected = 0;
+        if (group == 0) begin
+          queue_group_hits('{1, 2, 3}, 1, group);
+          expected++;
+          expect_conflicts(32'(expected), "group 0, ports 1, 2 and 3");
+        end
+        queue_group_hits('{0, 2, 3}, 1, group);
+        expected++;
+        expect_conflicts(32'(expected), $sformatf("group %0d, ports 0, 2 and 3", group));
+        queue_group_hits('{0, 1, 2, 3}, 24, group);
+        expected += 94;
+        expect_conflicts(32'(expected), $sformatf("group %0d, four ports streaming", group));
+      end
 
       drain();
       reg_write(REG_AGE_LIMIT, 32'h0000_0400);
