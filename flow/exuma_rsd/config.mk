@@ -89,14 +89,15 @@ export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/
   $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routing: clock nets off M2, as at the partitions. Nets between channels that a
-# partition separates need the maze router's full rounds to find their detour
-# through Hm or the south channel: at 10 rounds 9 such nets stayed straight over
-# the banks, 2,409 gcells over (runs/exuma_rsd_route_3.rst). The route goes on with
-# any overflow left, and detailed routing is bounded at 20 rounds.
+# Routing: clock nets off M2, as at the partitions. With the multiplexer in the
+# lookup the overflow left channel X, but the global route does not converge
+# over the banks beside X and LAUNCH (4,978 gcells over at round 15, 13,173 at
+# round 25, runs/exuma_rsd_route_3.rst), so it stops at 15 rounds and goes on
+# with the overflow. Detailed routing is bounded at 3 rounds, which gives a
+# routed database to judge, not a clean one.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 3
 # Repair after global routing needs incremental routes, which stop on the
 # overflow, so the top is repaired only at the clock tree and by ECO
 export SKIP_INCREMENTAL_REPAIR = 1

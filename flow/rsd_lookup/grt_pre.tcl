@@ -2,8 +2,8 @@
 
 source $::env(COMMON_DIR)/grt_pre.tcl
 
-# Leave 85% of each layer's tracks to the global route, not the platform's 75%.
-# With the split clock nets the first global route kept 122 gcells over at 75%,
-# along the crossbar pins at mid-height, and did not clear them in 30 rounds
-# (runs/rsd_lookup_route_3.rst).
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.15
+# Leave 90% of each layer's tracks to the global route, not the platform's 75%.
+# At 85% the first global route kept 80 to 160 gcells over in the east band
+# beside the table's copy B, where the bank multiplexer meets the table's read
+# data, and did not clear them in four rounds of 30 (runs/rsd_lookup_route_4.rst).
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.10
