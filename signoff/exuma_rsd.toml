@@ -34,7 +34,7 @@ lib = { slow = "build/abstract/rsd_lookup/rsd_lookup_slow.lib", typical = "build
 [[macro]]
 name = "rsd_bank"
 lef = "build/abstract/rsd_bank/rsd_bank.lef"
-gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
+gds = "build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds"
 lib = { slow = "build/abstract/rsd_bank/rsd_bank_slow.lib", typical = "build/abstract/rsd_bank/rsd_bank_typ.lib", fast = "build/abstract/rsd_bank/rsd_bank_fast.lib" }
 
 [[inserted]]
