@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _typ.lib _fast.lib))
 TOP_CTS_FILES = $(TOP_ROOT)/flow/exuma_rsd/cts_pre.tcl $(TOP_ROOT)/flow/exuma_rsd/cts_post.tcl \
-  $(TOP_ROOT)/flow/common/clock_procs.tcl
+  $(TOP_ROOT)/flow/exuma_rsd/clock_procs.tcl $(TOP_ROOT)/flow/common/clock_procs.tcl
 TOP_FLOW_FILES = $(TOP_CONFIG) $(filter-out $(TOP_CTS_FILES),$(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.tcl)) \
   $(wildcard $(TOP_ROOT)/flow/exuma_rsd/*.awk) $(TOP_ROOT)/flow/common/parasitics.tcl $(TOP_ROOT)/flow/common/repair_place.tcl \
   $(TOP_ROOT)/flow/common/grt_pre.tcl

@@ -78,10 +78,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The builder takes the clock gates for macros and clustered them over 665 um,
 # so that the first tree gave 612 ps before any padding. Each gate now gets a
-# branch of its own within 50 um, and leaf clusters stay within 25 um.
+# branch of its own within 50 um. Leaf clusters of up to 30 sinks within 50 um
+# suit the launch FIFO's 576 registers a gate along a 12 um channel: its
+# registers spread over 37 ps instead of 58, with 85 fewer buffers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
   -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 25
+  -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
 # Final stage: the partitions' layouts go into the GDS, the bank's from its timing
 # closure, and the SRAMs have none

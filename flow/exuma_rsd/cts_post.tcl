@@ -1,6 +1,7 @@
 # Top clock tree, after the builder
 
 source $::env(EXUMA_ROOT)/flow/common/clock_procs.tcl
+source $::env(EXUMA_ROOT)/flow/exuma_rsd/clock_procs.tcl
 set block [ord::get_db_block]
 set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -9,10 +10,10 @@ set port_y [ord::dbu_to_microns [$port_box yMax]]
 
 # Every core_clk register and macro is clocked 500 to 600 ps after the pin at
 # SS, and the port registers 560 to 600 ps, so the top's registers and the
-# partitions' mean aim at 575 ps, which leaves room for routing.
-set ::target 575.0
+# partitions' mean aim at 570 ps. This leaves room for routing, and for the
+# 5 to 7 ps that legalizing the new buffers added to the top's registers.
+set ::target 570.0
 set pad_master BUFx4_ASAP7_75t_L
-set drive_master BUFx12_ASAP7_75t_L
 
 # Read each partition's own latency from its views
 set ::partition_latency {}
@@ -61,6 +62,7 @@ set fifo_x [ord::dbu_to_microns $fifo_x]
 set fifo_y [ord::dbu_to_microns $fifo_y]
 
 estimate_parasitics -placement
+balance_leaves $port_net BUFx12_ASAP7_75t_L
 balance_clock_gates $port_net
 balance_clock_gates [[$block findBTerm fabric_clk] getNet]
 
@@ -126,18 +128,18 @@ proc add_net {name} {
 }
 
 # Run a buffered line from a net to (x, y) along one axis, and return the
-# net of its last buffer. A BUFx12 stage on M5 is mostly the buffer's own
-# delay: at 45 um the lines took 0.8 ps/um (runs/exuma_rsd_cts_1.rst); at
-# 90 um the wire adds about 16 ps to a 27 ps stage.
+# net of its last buffer. Its repeaters are SLVT, because a stage is mostly
+# the buffer's own delay: a BUFx12 LVT stage of 85 um took 53 ps at SS, 40 of
+# them in the cell, and a BUFx16f SLVT stage 40, 26 of them in the cell.
 proc add_line {net name from_x from_y to_x to_y} {
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set count [expr {max(1, int(ceil($length / 90.0)))}]
   set step_x [expr {($to_x - $from_x) / $count}]
   set step_y [expr {($to_y - $from_y) / $count}]
   set line [add_net ${name}_net]
-  add_driver ${name}_driver BUFx12_ASAP7_75t_L $net $line [expr {$from_x + $step_x}] [expr {$from_y + $step_y}]
+  add_driver ${name}_driver BUFx16f_ASAP7_75t_SL $net $line [expr {$from_x + $step_x}] [expr {$from_y + $step_y}]
   if {$count > 1} {
-    set line [insert_chain $line [expr {$count - 1}] BUFx12_ASAP7_75t_L $name \
+    set line [insert_chain $line [expr {$count - 1}] BUFx16f_ASAP7_75t_SL $name \
       [expr {$from_x + 2 * $step_x}] [expr {$from_y + 2 * $step_y}] $step_x $step_y]
   }
   return $line
@@ -145,11 +147,11 @@ proc add_line {net name from_x from_y to_x to_y} {
 
 # The trunk is a branch of its own at the pin, beside the top's tree
 set trunk [add_net clock_trunk_root]
-add_driver clock_trunk_root_driver $drive_master $port_net $trunk $trunk_x [expr {$port_y + 2.0}]
+add_driver clock_trunk_root_driver BUFx16f_ASAP7_75t_SL $port_net $trunk $trunk_x [expr {$port_y + 2.0}]
 set trunk_pad $trunk
 set trunk [add_line $trunk clock_trunk_x $trunk_x $port_y $trunk_x $hm_y]
 set lookup [add_net clock_trunk_lookup_net]
-add_driver clock_trunk_lookup_driver BUFx12_ASAP7_75t_L $trunk $lookup [expr {$lookup_x + 4.0}] $lookup_y
+add_driver clock_trunk_lookup_driver BUFx16f_ASAP7_75t_SL $trunk $lookup [expr {$lookup_x + 4.0}] $lookup_y
 set west [add_line $trunk clock_trunk_west $trunk_x $hm_y $west_x $hm_y]
 set east [add_line $trunk clock_trunk_east $trunk_x [expr {$hm_y + 4.0}] $east_x [expr {$hm_y + 4.0}]]
 
@@ -185,21 +187,39 @@ if {$common > 12.0} {
   estimate_parasitics -placement
   set need [partition_need]
 }
-foreach {net x y pins} [list $lookup [expr {$lookup_x + 4.0}] $lookup_y {u_lookup} $west $west_x $hm_y {u_bank0 u_bank1} \
-  $east $east_x $hm_y {u_bank2 u_bank3}] {
-  set branch_need [tcl::mathfunc::min {*}[lmap pin $pins {dict get $need $pin}]]
-  if {$branch_need > 12.0} {
-    insert_chain $net [expr {max(1, int($branch_need / 25.0))}] $pad_master clock_pad_[$net getName] $x [expr {$y + 1.0}] 1.0 0.0
+
+# Pad each branch ahead of its first buffer, so that the line's own buffers
+# still drive the partitions' clock pins (14 fF each). A BUFx4 pad on the pins
+# took 67 ps at 100 ps of slew.
+for {set round 0} {$round < 4} {incr round} {
+  set padded 0
+  foreach {driver pins} {clock_trunk_lookup_driver {u_lookup} clock_trunk_west_driver {u_bank0 u_bank1}
+    clock_trunk_east_driver {u_bank2 u_bank3}} {
+    set count [expr {int([tcl::mathfunc::min {*}[lmap pin $pins {dict get $need $pin}]] / 30.0)}]
+    if {$count > 0} {
+      insert_before [[$block findInst $driver] findITerm A] $count $pad_master clock_pad_$driver
+      incr padded $count
+    }
   }
+  if {!$padded} {
+    break
+  }
+  estimate_parasitics -placement
+  set need [partition_need]
 }
 
-# Pad the launch FIFO's line by its own need
+# Balance the launch FIFO's branches, then pad its line by its own need
 estimate_parasitics -placement
+foreach iterm $::fifo_gates {
+  balance_leaves [[[$iterm getInst] findITerm GCLK] getNet] BUFx12_ASAP7_75t_L
+}
 set fifo_mean [mean_arrival $fifo_sinks]
-puts [format "cts_post: launch FIFO registers at %.1f ps, %.1f ps short" $fifo_mean [expr {$::target - $fifo_mean}]]
-if {$::target - $fifo_mean > 12.0} {
-  insert_chain $fifo [expr {max(1, int(($::target - $fifo_mean) / 25.0))}] $pad_master clock_pad_fifo \
-    [expr {$fifo_x + 5.0}] [expr {$fifo_y + 4.0}] 0.0 1.0
+for {set round 0} {$round < 4 && $::target - $fifo_mean > 30.0} {incr round} {
+  insert_before [[$block findInst clock_trunk_fifo_h_driver] findITerm A] [expr {int(($::target - $fifo_mean) / 30.0)}] \
+    $pad_master clock_pad_fifo
+  estimate_parasitics -placement
+  set fifo_mean [mean_arrival $fifo_sinks]
+  puts [format "cts_post: launch FIFO registers at %.1f ps, %.1f ps short" $fifo_mean [expr {$::target - $fifo_mean}]]
 }
 
 # Legalize the new buffers and report the arrivals
