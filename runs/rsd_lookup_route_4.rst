@@ -84,3 +84,27 @@ Iteration  Overflow      Where
 The box is the east band beside the table's copy B, whose read data meet the lane records and
 now the bank multiplexer there. The stage was stopped, and the global route gets 90% of each
 layer's tracks (``flow/rsd_lookup/grt_pre.tcl``).
+
+Global route at 90%
+-------------------
+
+With 90% of each layer, the first call ended with no overflow after 20 iterations (2 gcells
+over at iteration 20, 300 s). Repair then found the tree's hold far worse on the global routes
+than on the tree's estimate::
+
+    [INFO RSZ-0046] Found 2340 endpoints with hold violations.
+       Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+          520 |       0 |     665 |            0 |    +1.2% | -149.465 | -34785.055 | g_lane[2].u_lane.u_slots.lane_entry[4]$_DFF_P_/D
+         2680 |       0 |      43 |            0 |    +3.8% | -110.465 | -8597.815 | g_lane[2].u_lane.u_slots.lane_entry[56]$_DFF_P_/D
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The worst hold paths end on the lane output registers, whose data come from the slot
+registers behind other clock gates. The lane output registers now drive both the feeds of
+banks 0 and 1 at mid-height and those of banks 2 and 3 at the south end, so they spread along
+the lane's band, and their gate's branch grows with them. The stage took 41 min 32 s and
+stopped.
+
+The route stage now skips repair after global routing (``SKIP_INCREMENTAL_REPAIR``, in
+``flow/rsd_lookup/route.mk``), as the top's does, so that the lookup reaches a routed database
+with its hold misses, to be mended by an ECO on that database.
