@@ -88,7 +88,7 @@ layer's tracks (``flow/rsd_lookup/grt_pre.tcl``).
 Global route at 90%
 -------------------
 
-With 90% of each layer, the first call ended with no overflow after 20 iterations (2 gcells
+With 90% of each layer, the first call ended with no overflow in its 22nd iteration (2 gcells
 over at iteration 20, 300 s). Repair then found the tree's hold far worse on the global routes
 than on the tree's estimate::
 
