@@ -229,6 +229,16 @@ partition_need
 puts [format "cts_post: top registers at %.1f ps, launch FIFO registers at %.1f ps" [mean_arrival $top_sinks] \
   [mean_arrival $fifo_sinks]]
 
+# Route the clock nets without the builder's non-default rule. On the top's
+# congested channels the global router took the rule off one net a round,
+# each round another 15 iterations, and had done so for seven nets after 30
+# minutes (runs/exuma_rsd_route_4.rst).
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Tie the supplies of the buffers added here, with the grid's rules, which the
 # database does not keep
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
