@@ -57,3 +57,41 @@ channels, took the builder's non-default rule off one clock net and ran the 15 r
 net after net (``GRT-0273 Disabled NDR (to reduce congestion)``, the launch FIFO's gate nets
 first). After about 30 minutes it had done so for seven nets and was stopped. The tree's hook
 now takes the rule off every clock net of the top before the route.
+
+Global route without the rule
+-----------------------------
+
+With the rule off, the global route ended its 15 rounds in 5 min 19 s, without a loop. From
+``5_1_grt.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              604457         96399           15.95%             4 /  1 / 2570
+    M3              759794        146169           19.24%             1 /  7 / 1944
+    M4              587164        135192           23.02%             6 /  1 / 2213
+    M5              558251        105279           18.86%             0 /  8 / 798
+    M6              369168         55154           14.94%             4 /  0 / 484
+    M7              353395         23199            6.56%             0 /  4 / 232
+    Total          3232229        561392           17.37%            15 / 21 / 8241
+
+By the boxes of runs/exuma_rsd_route_3.rst, the report's entries sum to 3,541 over the banks,
+2,581 at the corner of X and Hm, 961 in LAUNCH, 81 in Hm, 25 in the south channel and 4 in X.
+Against the second run's 11,855 the overflow is 30% lower, and X itself is clear.
+
+Detailed route
+--------------
+
+The detailed router ran its four passes (rounds 0 to 3) in 43 min 52 s on 8 threads, at 9.4 GB.
+The violations fell from 41,588 after the first pass to 18,171, 10,126 and 7,026, against
+63,361 after the second run's first pass. Those left, from ``5_2_route.log``::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    101      0    101      0     68      0    226      0
+    EOL                  0     95      0     90      0     75      0     22      0     17      0      0
+    Metal Spacing        5     73      0    120      0     73      0     50      0     33      0     38
+    Recheck              0      6      0      6      0      2      0      0      0      0      0      0
+    Short                0    452     25    251      7    602     80    281     60   1268     17    104
+    eolKeepOut           0    387      0    306      0    825      0    727      0    382      0     51
+
+This is the top's first routed database, ``5_route.odb``, taken as it is with these violations,
+since the stage is bounded at four passes. The picture shows it (runs/exuma_rsd_route.png:
+partitions grey, the top's registers green, its other cells and fill blue, pins red).
