@@ -49,6 +49,8 @@ means land at about 578 ps (lookup) and 575 to 580 ps (banks). Their own spreads
 by the trunk: the lookup's registers lie 339 to 492 ps after its pin, so from ``core_clk`` they
 spread from about 491 to 644 ps, past the plan's window at both ends.
 
+The placed top has 16,281 cells besides its 10,410 taps, against 19,709 with the multiplexer.
+
 Global route and the non-default rule
 -------------------------------------
 

@@ -58,6 +58,9 @@ From ``4_1_cts.log``::
     worst slack max 2.62
     worst slack min 9.87
 
+The placed lookup has 35,221 cells besides its 4,324 taps and 8 macros (31,956 in route 3), and
+the placed top 16,281 besides its taps (19,709 before the move).
+
 In the flow the registers' mean is 428.2 ps, not the study's 361 ps, since the common balancing
 lifts every gated group to the latest (403.8 ps before balancing). The tree took 5,375 hold
 buffers against route 3's 1,246.
@@ -108,3 +111,30 @@ stopped.
 The route stage now skips repair after global routing (``SKIP_INCREMENTAL_REPAIR``, in
 ``flow/rsd_lookup/route.mk``), as the top's does, so that the lookup reaches a routed database
 with its hold misses, to be mended by an ECO on that database.
+
+Detailed route and final report
+-------------------------------
+
+With repair skipped, the global route ended with no overflow (270 s) and its report read setup
+-238.6 ps at SS, on ``grant_slot[4]`` into a lane output register through an unrepaired net of
+90 loads (451 ps of slew). The detailed router ran eight passes in 1 h 16 min on 8 threads, at
+18.3 GB: 24,834, 5,591, 4,172, 403, 30, 3, 3 and 0 violations. No SRAM pin spacing violation came
+back. The stage then wrote ``6_final.odb``, ``.gds``, ``.spef`` and ``.v``.
+
+The flow's final report (``6_finish.rpt``), with its one SPEF:
+
+=================================  ======================================================
+Figure                             Value
+=================================  ======================================================
+setup, worst                       -313.1 ps, ``grant_slot[4]`` to ``lane_bank[1]`` of lane 1
+setup, register to register        -71.9 ps, ``record_macro[1]`` to ``entry_bank[1]``
+setup, total                       -38,955.8 ps
+hold, worst                        -181.0 ps, ``entry_program[13]`` to a slot's
+                                   ``program_index[13]``
+design area                        12,394 um2, 52% of the core
+router violations                  0
+=================================  ======================================================
+
+The lookup has its routed database and GDS with the changed RTL, but its timing was never
+repaired after the tree: the flow's repair at global routing is skipped, and the misses wait
+for an ECO on this database.
