@@ -41,6 +41,12 @@ results() {
   fi
 }
 
+# The chains are stitched at placement, and the closure ECO adds and moves no cell, so every
+# level's chain list stays beside its base results
+chain_list() {
+  echo "$build/$1/results/asap7/$1/base/scan_chains.txt"
+}
+
 # Find a level's netlist, or write it from its database, and leave its path in $netlist
 find_netlist() {
   local name=$1
@@ -121,7 +127,7 @@ table=$work/chains.txt
 : > "$table"
 if [ "$level" = exuma_rsd ]; then
   for part in rsd_lookup rsd_bank; do
-    list=$(results $part)/scan_chains.txt
+    list=$(chain_list $part)
     [ -f "$list" ] || fail "chain list $list not found"
     read_chain_list "$list" 0 > "$work/$part.chains" || { cat "$work/$part.chains"; fail "chain list $list not read"; }
     echo "scan_shift: $part chains from $list"
@@ -157,7 +163,7 @@ if [ "$level" = exuma_rsd ]; then
     fail "neither $list nor $log exists"
   fi
 else
-  list=$(results "$level")/scan_chains.txt
+  list=$(chain_list "$level")
   [ -f "$list" ] || fail "chain list $list not found"
   read_chain_list "$list" 0 > "$work/$level.chains" || { cat "$work/$level.chains"; fail "chain list $list not read"; }
   awk -v level="$level" '{print $1, $2, $3, level "/" $1}' "$work/$level.chains" >> "$table"
