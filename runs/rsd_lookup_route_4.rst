@@ -2,7 +2,8 @@ rsd_lookup route 4: bank multiplexer inside, tree of SLVT cells
 ===============================================================
 
 ``make final-rsd_lookup`` on 8 threads, from synthesis, with the RTL of runs/rtl_change_1.rst
-(the crossbar's multiplexer and feed registers in the lookup) and the flow of commit ``69819fc``.
+(the crossbar's multiplexer and feed registers in the lookup), through several attempts up to
+the flow of commit ``60fdc4c``, each given below.
 
 Changes from runs/rsd_lookup_route_3.rst
 ----------------------------------------

@@ -17,15 +17,15 @@ rsd_bank,wire_length_um,441323
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
-rsd_lookup,cell_area_um2,6521.47
+rsd_lookup,cell_area_um2,6650.29
 rsd_lookup,core_area_um2,23991.7
 rsd_lookup,die_area_um2,24429.1
 rsd_lookup,excepted_endpoints,0
 rsd_lookup,exceptions,4
-rsd_lookup,hold_slack_ns,-0.030764
+rsd_lookup,hold_slack_ns,-0.182864
 rsd_lookup,period_ns,1.176
-rsd_lookup,power_mw,71.0786
-rsd_lookup,setup_slack_ns,-0.119739
-rsd_lookup,synth_cells,30574
-rsd_lookup,timed_endpoints,37532
-rsd_lookup,wire_length_um,368205
+rsd_lookup,power_mw,73.8086
+rsd_lookup,setup_slack_ns,-0.3248
+rsd_lookup,synth_cells,33452
+rsd_lookup,timed_endpoints,39892
+rsd_lookup,wire_length_um,460910
