@@ -10,82 +10,77 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The bank after routing: registers green, other cells and fill blue, SRAMs grey, pins red](runs/rsd_bank_route.png)
+![The top level after routing: the partitions grey, the top's registers green, its other cells and fill blue, pins red](runs/exuma_rsd_route.png)
 
 The design is **not signed off**. The bank passes its whole sign-off run on the layout of its
-timing closure ECO (runs/signoff_2.rst). The lookup is routed to GDS, and its whole sign-off run
-fails on slack (setup -119.7 ps, hold -30.8 ps), clocks, slew, six spacing violations between
-stacked SRAMs and one unread input (runs/rsd_lookup_route_3.rst, runs/signoff_3.rst). The top reaches detailed routing with the 11,855 gcells over that the
-crossbar in channel X keeps, and its first pass left 63,361 violations
-(runs/exuma_rsd_route_2.rst). The RTL is frozen at commit
-`091dcc6`: from there on an RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`.
+timing closure ECO, repeated with the strengthened testbench (runs/signoff_4.rst). The crossbar's
+4x4 multiplexer moved from channel X into the lookup after the RTL freeze, for a reason from the
+top's congestion report (runs/rtl_change_1.rst), and the change had its own review (DR-21 to
+DR-23 in doc/design_review.rst). The top has its first routed database, with 7,026 router
+violations after four bounded passes on a global route 8,241 gcells over
+(runs/exuma_rsd_route_4.rst). LOOKUP_STATUS The RTL is frozen at commit `091dcc6`: from there on
+an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+Figures in this file come from the runs named beside them, at the commits those records give.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each of which gives its commit. Figures
-before routing rest on estimated wires, and the SRAMs have a typical-only timing view, so they
-are estimates.
+Figures before routing rest on estimated wires, and the SRAMs have a typical-only timing view,
+so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; lookup -119.7 ps setup and -30.8 ps hold in sign-off; top after its clock tree -118.2 ps setup and -107.0 ps hold | runs/signoff_2.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; LOOKUP_SLACK; top after its clock tree -140.2 ps setup and -55.8 ps hold on the lookup's clock-tree views | runs/signoff_4.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
-| Placed cells | about 113,000 | about 185,000 (lookup 31,956, bank 33,444 four times, top 19,709, without taps) at 24 bins, the smallest allowed | the three placement records |
+| Placed cells | about 113,000 | about 185,000 (lookup 35,221, bank 33,444 four times, top 16,281, without taps) at 24 bins, the smallest allowed | runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst, runs/rsd_bank_place_1.rst |
 | SRAMs | 24 | 24 (8 x 256x64, 16 x 256x128) | placement records |
-| Partition utilization at floorplan | 45% | lookup 45.2%, bank 43.9% | placement records |
+| Partition utilization at floorplan | 45% | lookup 47.1%, bank 43.9% | runs/rsd_lookup_route_4.rst, placement records |
 | Top channels | at most 12 um | X 11.95, V 11.90, LAUNCH 11.93, south 11.90, Hm 11.83 um | runs/exuma_rsd_place_1.rst |
 | Die | 1.25:1 | 430.110 x 343.980 um (1.2504:1) | runs/exuma_rsd_place_1.rst |
-| SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; lookup 4.2% and top 10.4% after placement | runs/rsd_bank_closure_1.rst, placement records |
-| Partition clock tree | about 300 ps | lookup 581.5 ps, bank 361.9 ps (registers' mean, SS, at the tree); bank 336.5 ps in sign-off | runs/rsd_lookup_route_3.rst, runs/rsd_bank_route_1.rst, runs/signoff_2.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top registers 573.5 ps, launch FIFO 602.0 ps; the lookup's clock pin at 198.5 ps, so its registers about 784 ps (registers' means, at the top's tree, on the lookup's clock-tree views) | runs/exuma_rsd_route_2.rst |
-| Skew across the block | at most 100 ps | about 210 ps between the lookup's and the top's registers' means alone (same run); not yet measured flat | runs/exuma_rsd_route_2.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0 after repair (adjustment 0.15); top 11,855 gcells (X 52, V 0, Hm 2,083, LAUNCH 545, corner of X and Hm 6,179, lookup's south end 0) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_3.rst, runs/exuma_rsd_route_2.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0, LVS and IR drop 0.98% pass, hold -30.8 ps at FF; top: no whole sign-off run | runs/signoff_2.rst, runs/signoff_3.rst |
-| Lookup routing | no DRC violation | 6 M4 spacing violations, one at each pair of stacked SRAMs | runs/rsd_lookup_route_3.rst |
-| Line and branch coverage | 90% each | passed at every level | `signoff run --only coverage`, in CI |
+| SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; LOOKUP_SLVT; top 10.4% after placement | runs/rsd_bank_closure_1.rst, runs/rsd_lookup_route_4.rst, placement records |
+| Partition clock tree | about 300 ps | lookup 428.2 ps, bank 361.9 ps (registers' mean, SS, at the tree); bank 336.5 ps in sign-off | runs/rsd_lookup_route_4.rst, runs/rsd_bank_route_1.rst, runs/signoff_2.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | at the top's tree on the partitions' views: top registers 567.2 ps, launch FIFO 578.8 ps, lookup's registers about 578 ps and banks' about 575 to 580 ps (means); the lookup's registers alone spread from about 491 to 644 ps | runs/exuma_rsd_route_4.rst |
+| Skew across the block | at most 100 ps | not yet measured flat; the lookup's own spread of 153 ps at SS on its views already exceeds it | runs/exuma_rsd_route_4.rst |
+| Routing congestion | no global-route overflow | bank 0; lookup 0 at 90% of the tracks; top 8,241 (3,541 over the banks, 2,581 at the corner of X and Hm, 961 in LAUNCH) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; LOOKUP_DRC; top: 7,026 router violations, no whole sign-off run | runs/signoff_4.rst, runs/exuma_rsd_route_4.rst |
+| Line and branch coverage | 90% each | top 99.3% and 98.7%, lookup and bank passed | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst and doc/interface.rst), the review table
-(doc/design_review.rst), the reference model, the RTL of every level at full size (frozen), the
-testbench with its twelve runs (all passing, with coverage and mutants passing at every level,
-in CI), the constraints of both modes at every level, scan insertion and stitching by location
-at every level, the clock tree steps of every level, and the bank: routed to GDS, mended by a
-scripted timing ECO on its routed database (`make closure-rsd_bank`) and passing its whole
-sign-off run. The project's own checks (scan shift, SLVT share and channels, four-state reset,
-clock tree and flat timing across the hierarchy) are written and were each shown failing once
-on a bad input. They run on the final databases of every level, so only the bank's parts have
-run so far.
+(doc/design_review.rst), the reference model, the RTL of every level at full size (frozen, with
+one recorded change), the testbench with its twelve runs (all passing, with coverage and mutants
+passing at every level, in CI), the constraints of both modes at every level, scan insertion and
+stitching by location at every level, the clock tree steps of every level, and the bank: routed
+to GDS, mended by a scripted timing ECO on its routed database (`make closure-rsd_bank`) and
+passing its whole sign-off run. The project's own checks (scan shift, SLVT share and channels,
+four-state reset, clock tree and flat timing across the hierarchy) are written and were each
+shown failing once on a bad input. OWN_CHECKS
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-- The lookup's timing and layout. It is routed to GDS, but its whole sign-off run reads setup
-  -119.7 ps and hold -30.8 ps, with port skew and clock slew over their limits (runs/signoff_3.rst),
-  and six M4 spacing violations stay where each SRAM's ``read_data[0]`` pin
-  meets the macro stacked below it, so the columns of macros need a gap
-  (runs/rsd_lookup_route_3.rst).
-- The lookup's clock tree is 581.5 ps deep, about twice the plan's 300 ps, after its long clock
-  nets were split to hold the tree together on the router's layers. The top cannot then bring
-  the lookup's registers into the 500 to 600 ps window.
-- The top's routing: channel X cannot carry the 4x4 crossbar, since the lane pins span about
-  100 um of the lookup's edge and only X's own 12 um carry the vertical wiring. The top keeps
-  11,855 gcells over and goes on to detailed routing with them (runs/exuma_rsd_route_2.rst).
-  Moving the multiplexer into the lookup, or interleaving the lanes' pins bit by bit, needs an
-  architecture change and its review.
-- The top merges the bank's GDS from before its closure ECO, and its partition views come from
-  the development folder of that run. The closure changed 139 cells' threshold voltage only.
-- The launch FIFO output gate's enable from ``launch_ready`` misses setup at the top's tree.
-- Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins,
-  the smallest allowed, so the planned sizes are corrected in the design plan. The locked
-  limits plan 44,000, 40,000 and 22,000 cells for the three levels, and every level stays within
-  them.
+LOOKUP_OPEN
+- The top's routing. With the multiplexer in the lookup, channel X is clear, but the global route
+  keeps 8,241 gcells over, beside the corner of X and Hm and beside LAUNCH, and the four bounded
+  detailed passes leave 7,026 violations (runs/exuma_rsd_route_4.rst). The feeds of banks 2 and 3
+  still get repair buffers in X and Hm, and the launch FIFO's 2,304 registers do not fit the rows
+  of LAUNCH beside bank 2's chain pins (runs/exuma_rsd_route_3.rst).
+- The top's timing: -140.2 ps setup and -55.8 ps hold after its tree, on the lookup's clock-tree
+  views; repair after global routing is skipped at the top.
+- The block's clock window and skew: the top's trunk now delivers every partition pin in time,
+  but the lookup's registers spread over 153 ps after its pin.
+- Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins, the
+  smallest allowed, so the planned sizes are corrected in the design plan. The locked limits plan
+  44,000, 40,000 and 22,000 cells for the three levels, and every level stays within them.
 - At 24 bins and an eight-wave launch queue a bank cannot run out of chunks with nothing to
   launch, so the eviction for a bank that is not ready (second review, case 3) is kept for the
-  ECO revision but no test reaches it, and one bank mutant in the free-chunk count survives.
+  ECO revision but no test reaches it, and mutants in the bank's free-chunk count, its reader's
+  grant and finish, and one crossbar match bit survive the top's draw. The lookup's arbiter
+  pointer update in cycles without a loser survives its draw, since the specification does not
+  say what the pointer does then.
 - The two ECOs.
 
 ## Using the repository
@@ -112,7 +107,8 @@ Verilator 5 and Python 3.
 | `make handoff` | the hand-off views of every level under `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the checks above |
 
-Partitions run at 6 threads and the top at 8, fixed, since results depend on the thread count.
+The bank runs at 6 threads, the lookup and the top at 8 and the closure ECO at 4, fixed, since
+results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
