@@ -32,8 +32,8 @@ drc, lvs         passed; ASAP7 has no LVS deck, so metal and vias were traced to
 equiv, gatesim   passed, the testbench on the final netlist in 24 items
 power            passed: 73.8 mW at TT on the workload (71.1 mW in runs/signoff_3.rst)
 ===============  =====================================================================================
-  
-  The slack, clock and slew misses follow from the skipped repair after global routing: the
+
+The slack, clock and slew misses follow from the skipped repair after global routing: the
 unrepaired high-fanout nets (``grant_slot`` fans out to every slot of its lane) and the
 lookup's gated groups, whose arrivals on the routed tree spread further than on the tree's
 estimate. The routed views of ``make abstract-rsd_lookup`` give the registers 449.0 ps after
