@@ -28,10 +28,16 @@ exuma_rsd route 2           global route    -118.2    not read    -107.0     11,
 rsd_bank closure 1          GDS             +10.2     0.0         +6.5       n/a         0       139 Vt swaps     rsd_bank_closure_1.rst
 signoff 2, rsd_bank         sign-off        +11.0     n/a         +6.5       n/a         0       46.4% util.      signoff_2.rst
 signoff 3, rsd_lookup       sign-off        -119.7    n/a         -30.8      n/a         0       51.1% util.      signoff_3.rst
+rsd_lookup route 4          GDS             -313.1    -38,955.8   -181.0     0           0       52% util.        rsd_lookup_route_4.rst
+exuma_rsd route 3           global route    -150.7    not read    -62.2      14,794      n/a     not recorded     exuma_rsd_route_3.rst
+exuma_rsd route 4           GDS             -216.1    -525.3      -126.7     8,241       7,026   16,281 cells     exuma_rsd_route_4.rst
+signoff 4, rsd_bank         sign-off        +11.0     n/a         +6.5       n/a         0       46.4% util.      signoff_4.rst
+signoff 5, rsd_lookup       sign-off        -324.8    n/a         -182.9     n/a         0       51.7% util.      signoff_5.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
-flow's repair at that stage, except at the top, whose stage skips repair (its figures are those
-after the clock tree). Only the bank has reached GDS and a whole sign-off run; its slack there is
-sign-off's own, at SS, and its hold at FF. The closure run's slack is that of its own session on
-sign-off's parasitics.
+flow's repair at that stage, except at the top and in the lookup's fourth run, whose stages skip
+repair (the top's global-route figures are those after the clock tree). For runs that reached GDS, slack and hold are those of the flow's final
+report, DRC is the detailed router's count of violations left, and the top's figures rest on the
+lookup's clock-tree views. Sign-off rows give sign-off's own slack, at SS, and hold, at FF. The
+closure run's slack is that of its own session on sign-off's parasitics.
