@@ -64,9 +64,9 @@ Diagnosis
 ---------
 
 - The feeds of banks 0 and 1 reach their pins at the west end of the banks' Hm-facing edges.
-  The repair buffers that the top puts on the 360 um feeds of banks 2 and 3 land in the channels
-  nearest their straight line, some of them in X and Hm, so part of those feeds still enters Hm
-  from X, and the mouth carries more than the 290 wires of banks 0 and 1.
+  Nothing keeps the 360 um feeds of banks 2 and 3, or the repair buffers that the top puts on
+  them, to the south channel and V, so the global router is free to take part of them through X
+  into Hm. Where those buffers stand was not read.
 - The launch FIFO needs more rows than LAUNCH has beside bank 2's chain outputs, so its
   registers spread into Hm, and the chain's wires then cut across bank 2.
 - A partition's area has capacity only on M7, which is vertical. A net whose straight line

@@ -12,14 +12,19 @@ four times, and a top level.
 
 ![The top level after routing: the partitions grey, the top's registers green, its other cells and fill blue, pins red](runs/exuma_rsd_route.png)
 
-The design is **not signed off**. The bank passes its whole sign-off run on the layout of its
-timing closure ECO, repeated with the strengthened testbench (runs/signoff_4.rst). The crossbar's
-4x4 multiplexer moved from channel X into the lookup after the RTL freeze, for a reason from the
-top's congestion report (runs/rtl_change_1.rst), and the change had its own review (DR-21 to
-DR-23 in doc/design_review.rst). The top has its first routed database, with 7,026 router
-violations after four bounded passes on a global route 8,241 gcells over
-(runs/exuma_rsd_route_4.rst). LOOKUP_STATUS The RTL is frozen at commit `091dcc6`: from there on
-an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The design is **not signed off**. The bank passes its whole sign-off run on the layout of its timing
+closure ECO, repeated with the strengthened testbench (runs/signoff_4.rst). The crossbar's 4x4
+multiplexer moved from channel X into the lookup after the RTL freeze, for a reason from the top's
+congestion report (runs/rtl_change_1.rst), and the change had its own review (DR-21 to DR-23 in
+doc/design_review.rst). The top has its first routed database, with 7,026 router violations after
+four bounded passes on a global route 8,241 gcells over (runs/exuma_rsd_route_4.rst). The lookup is
+routed to GDS with the changed RTL and no router violation, and its whole sign-off run passes DRC,
+LVS, equivalence and the gate-level simulation but fails on unrepaired slack, clocks, slew and IR
+drop (runs/rsd_lookup_route_4.rst, runs/signoff_5.rst). The top's first whole sign-off run fails on
+the misses of that unfinished route (slack, DRC, LVS shorts, routing, IR drop), on its clocks and
+slew, on one unread AHB input and on the scan crossings (runs/signoff_6.rst). The RTL is frozen at
+commit `091dcc6`: from there on an RTL change needs a reason from a report, a review or a failing
+test, recorded in `runs/`.
 
 Figures in this file come from the runs named beside them, at the commits those records give.
 
@@ -30,7 +35,7 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps, in sign-off; LOOKUP_SLACK; top after its clock tree -140.2 ps setup and -55.8 ps hold on the lookup's clock-tree views | runs/signoff_4.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps | bank +11.0 ps setup, +11.1 ps at its outputs, hold +6.5 ps; lookup -324.8 ps setup and -182.9 ps hold, with no repair after global routing; top -226.2 ps setup and -133.2 ps hold; flat across the hierarchy -304.2 ps setup and -182.9 ps hold; all in sign-off or on the final parasitics | runs/signoff_4.rst, runs/signoff_5.rst, runs/signoff_6.rst, runs/own_checks_1.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -39,12 +44,12 @@ so they are estimates.
 | Partition utilization at floorplan | 45% | lookup 47.1%, bank 43.9% | runs/rsd_lookup_route_4.rst, placement records |
 | Top channels | at most 12 um | X 11.95, V 11.90, LAUNCH 11.93, south 11.90, Hm 11.83 um | runs/exuma_rsd_place_1.rst |
 | Die | 1.25:1 | 430.110 x 343.980 um (1.2504:1) | runs/exuma_rsd_place_1.rst |
-| SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; LOOKUP_SLVT; top 10.4% after placement | runs/rsd_bank_closure_1.rst, runs/rsd_lookup_route_4.rst, placement records |
-| Partition clock tree | about 300 ps | lookup 428.2 ps, bank 361.9 ps (registers' mean, SS, at the tree); bank 336.5 ps in sign-off | runs/rsd_lookup_route_4.rst, runs/rsd_bank_route_1.rst, runs/signoff_2.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | at the top's tree on the partitions' views: top registers 567.2 ps, launch FIFO 578.8 ps, lookup's registers about 578 ps and banks' about 575 to 580 ps (means); the lookup's registers alone spread from about 491 to 644 ps | runs/exuma_rsd_route_4.rst |
-| Skew across the block | at most 100 ps | not yet measured flat; the lookup's own spread of 153 ps at SS on its views already exceeds it | runs/exuma_rsd_route_4.rst |
+| SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; lookup 9.0% on its final database; top 10.4% after placement | runs/rsd_bank_closure_1.rst, runs/rsd_lookup_route_4.rst, placement records |
+| Partition clock tree | about 300 ps | lookup 428.2 ps at its tree and 457.8 ps routed, bank 336.5 ps routed (registers' mean, SS, from the partition's pin) | runs/rsd_lookup_route_4.rst, runs/own_checks_1.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | 482.1 to 821.0 ps at SS, flat on the final netlists; port registers 528.2 to 704.4 ps; registers' means: banks 566 to 581 ps, lookup 588 ps | runs/own_checks_1.rst |
+| Skew across the block | at most 100 ps | 338.9 ps at SS, 304.9 ps at TT, 287.5 ps at FF, set by the lookup's own routed tree (338.8 ps) | runs/own_checks_1.rst |
 | Routing congestion | no global-route overflow | bank 0; lookup 0 at 90% of the tracks; top 8,241 (3,541 over the banks, 2,581 at the corner of X and Hm, 961 in LAUNCH) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
-| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; LOOKUP_DRC; top: 7,026 router violations, no whole sign-off run | runs/signoff_4.rst, runs/exuma_rsd_route_4.rst |
+| DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0 and LVS pass, IR drop 2.76% over its 2.0% share, hold -182.9 ps at FF; top: 14 DRC rules broken in the sampled windows, 45 LVS shorts, IR drop 2.16% over its 1.0% share, hold -133.2 ps at FF | runs/signoff_4.rst, runs/signoff_5.rst, runs/signoff_6.rst |
 | Line and branch coverage | 90% each | top 99.3% and 98.7%, lookup and bank passed | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 90%, bank and lookup passed | `signoff run --only mutants` |
 
@@ -58,20 +63,35 @@ stitching by location at every level, the clock tree steps of every level, and t
 to GDS, mended by a scripted timing ECO on its routed database (`make closure-rsd_bank`) and
 passing its whole sign-off run. The project's own checks (scan shift, SLVT share and channels,
 four-state reset, clock tree and flat timing across the hierarchy) are written and were each
-shown failing once on a bad input. OWN_CHECKS
+shown failing once on a bad input. They ran on every level's final netlist for the first time
+(runs/own_checks_1.rst): the scan shift, the SLVT share, the channel widths and the four-state
+reset pass, and the block's clock tree and flat timing fail. Every level has a routed database, a
+GDS and a whole sign-off run in both modes at SS, TT and FF, with each miss in signoff/pending
+(runs/signoff_4.rst, runs/signoff_5.rst, runs/signoff_6.rst).
 
 Open, each listed in signoff/pending where the sign-off command judges it:
 
-LOOKUP_OPEN
+- The lookup's timing. Its routed database had no repair after the clock tree: setup -324.8 ps,
+  hold -182.9 ps, 565 pins over the slew limit, port skew 192.3 ps and clock slew 282.1 ps, and
+  IR drop 2.76% against its 2.0% share (runs/signoff_5.rst). Its routed tree spreads over 338.8
+  ps (runs/own_checks_1.rst). Repair at global routing stopped the route (GRT-0116), so the misses
+  need an ECO on the routed database, after the tree's gated groups are balanced on the routed
+  clock.
 - The top's routing. With the multiplexer in the lookup, channel X is clear, but the global route
   keeps 8,241 gcells over, beside the corner of X and Hm and beside LAUNCH, and the four bounded
-  detailed passes leave 7,026 violations (runs/exuma_rsd_route_4.rst). The feeds of banks 2 and 3
-  still get repair buffers in X and Hm, and the launch FIFO's 2,304 registers do not fit the rows
-  of LAUNCH beside bank 2's chain pins (runs/exuma_rsd_route_3.rst).
-- The top's timing: -140.2 ps setup and -55.8 ps hold after its tree, on the lookup's clock-tree
-  views; repair after global routing is skipped at the top.
-- The block's clock window and skew: the top's trunk now delivers every partition pin in time,
-  but the lookup's registers spread over 153 ps after its pin.
+  detailed passes leave 7,026 violations (runs/exuma_rsd_route_4.rst). Nothing keeps the feeds of
+  banks 2 and 3 and their repair buffers to the south channel and V, and the launch FIFO's 2,304
+  registers do not fit the rows of LAUNCH beside bank 2's chain pins (runs/exuma_rsd_route_3.rst).
+- The top's sign-off: its first whole run fails on setup (-226.2 ps, ``launch_ready`` into the
+  launch FIFO's output gate), hold (-133.2 ps), slew, port skew, 14 DRC rules and 45 LVS shorts
+  from the unfinished route, IR drop (2.16% against its 1.0% share), the unread ``ahb_htrans[0]``
+  and 20 scan crossings without an entry (runs/signoff_6.rst). It was built on the lookup's
+  clock-tree views and repairs nothing after global routing. Flat timing across the hierarchy
+  reads -304.2 ps setup (the register block to bank 3's configuration) and -182.9 ps hold
+  (runs/own_checks_1.rst).
+- The block's clock window and skew: the top's trunk delivers every partition's registers near
+  580 ps on average, but the lookup's routed tree spreads its registers from 482 to 821 ps
+  (runs/own_checks_1.rst).
 - Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins, the
   smallest allowed, so the planned sizes are corrected in the design plan. The locked limits plan
   44,000, 40,000 and 22,000 cells for the three levels, and every level stays within them.
