@@ -34,15 +34,15 @@ Levels
      - ``exuma_rsd``
      - 1
      - 11,000
-     - 14,662
-     - 19,709
+     - 12,058
+     - 16,281
      - none of its own
    * - lookup partition
      - ``rsd_lookup``
      - ``u_lookup``
      - 22,000
-     - 30,574
-     - 31,956
+     - 33,460
+     - 35,221
      - 8 x ``fakeram_256x64``
    * - sort bank partition
      - ``rsd_bank``
@@ -52,9 +52,10 @@ Levels
      - 33,347
      - 4 x ``fakeram_256x128`` each
 
-Cell counts leave out macros, taps and end caps. The synthesized and placed figures come from the
-first placement of each level (runs *Lookup partition, first placement*, *Sort bank partition,
-first placement* and *Top level, first placement*). They rest on estimated wires and ideal clocks,
+Cell counts leave out macros, taps and end caps. The bank's synthesized and placed figures come
+from its first placement (run *Sort bank partition, first placement*), and those of the lookup and
+the top from their placements with the crossbar's multiplexer in the lookup (runs *rsd_lookup
+route 4* and *Top level, fourth routing run*). They rest on estimated wires and ideal clocks,
 so they are estimates, and the clock tree and hold repair will add to them.
 
 ``rsd_lookup`` and ``rsd_bank`` are hardened once each, and the bank's layout is placed four times.
@@ -65,22 +66,22 @@ scheduler, the four-beat launch FIFO and the register block.
 ``BINS``, the number of bins in a bank, may lie between 24 and 48, and it is 24, the lowest value
 allowed. At that value the bank synthesizes to 32,345 cells, 7,677 of them flops, with a launch
 queue of eight waves. At 32 bins with a launch queue of ``BINS`` waves it came to about 39,000
-cells. The block places at about 185,000 cells (31,956 + 4 x 33,347 + 19,709), against the
+cells. The block places at about 185,000 cells (35,221 + 4 x 33,347 + 16,281), against the
 requirement's estimate of about 113,000. One bin costs about 250 cells, so no value of ``BINS`` in
 range comes near 113,000, and the planned sizes are corrected instead:
 
 ==========  ================  ====================  =========================
 Level       Requirement       Planned, as built     Sign-off limit
 ==========  ================  ====================  =========================
-top         11,000            about 20,000          22,000
-lookup      22,000            about 32,000          44,000
+top         11,000            about 16,500          22,000
+lookup      22,000            about 35,500          44,000
 bank        20,000 (x 4)      about 33,500 (x 4)    40,000
 block       113,000           about 185,000
 ==========  ================  ====================  =========================
 
-The excess has two causes. The units are register-heavy (8,703 flops in the lookup, most of them in
+The excess has two causes. The units are register-heavy (9,291 flops in the lookup, most of them in
 the lane buffer slots, 7,677 in a bank, in its output and input buffers, write queues, bin records
-and launch queue, and 3,713 in the top, most of them in the launch FIFO). The ASAP7 cells are
+and launch queue, and 3,117 in the top, most of them in the launch FIFO). The ASAP7 cells are
 small, so the wide multiplexers and selects around those registers map to many cells. The top's
 placed count also holds 2,899 tie cells for the chain inputs that no bank drives.
 Nothing was padded or cut to reach a count. The sign-off limits give planned sizes of 44,000 for
