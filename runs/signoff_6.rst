@@ -51,3 +51,17 @@ cycle. The cause was not examined.
 
 Figures written to runs/signoff.csv by ``--record``: setup -0.22615 ns, hold -0.13323 ns, power
 191.9 mW, 12,053 synthesized cells, 17,116 timed endpoints, 321,160 um of wire.
+
+After the run
+-------------
+
+Two misses were mended in the top's configuration and checked alone, each with a run of its own
+(``--only structure`` and ``--only crossings``, no sign-off), and their pending rows removed:
+
+- ``[[allow]]`` for the unread ``ahb_htrans[0]``, with the reason above (``rsd_ahb.sv`` takes an
+  address phase from ``hsel``, ``hready`` and ``htrans[1]``): structure passes, 7 of 7 items.
+- A ``[[crossing]]`` of scheme ``other`` for ``scan_in`` into the partitions' scan inputs in
+  func mode, where ``scan_en`` is held at 0 and no chain takes its scan input: crossings passes,
+  with the tool's note that an entry of this scheme is listed with a reason and not verified.
+
+The whole run was not repeated with them.

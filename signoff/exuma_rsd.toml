@@ -57,6 +57,13 @@ modes = ["shift"]
 reason = "test_mode takes the reset pins around the synchronizers, and the tester holds them inactive while it shifts"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_lookup.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func mode, so a chain's first flop never takes its scan input; the chains are timed on core_clk in the shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request_toggle*", "u_fabric_reset_pipe.stage[0]*"]
 to = ["u_regs.u_request_sync.first_stage*", "u_regs.u_fabric_reset_sync.first_stage*"]
@@ -77,3 +84,8 @@ reason = "held from the request toggle until the acknowledge returns, used only 
 scheme = "qualified"
 from = ["u_regs.read_data*"]
 reason = "held until the next request, taken into ahb_hrdata through u_ahb.u_read_gate, enabled from u_ahb.u_acknowledge_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer alike, so an address phase is taken from htrans[1] alone"

@@ -84,8 +84,9 @@ Open, each listed in signoff/pending where the sign-off command judges it:
   registers do not fit the rows of LAUNCH beside bank 2's chain pins (runs/exuma_rsd_route_3.rst).
 - The top's sign-off: its first whole run fails on setup (-226.2 ps, ``launch_ready`` into the
   launch FIFO's output gate), hold (-133.2 ps), slew, port skew, 14 DRC rules and 45 LVS shorts
-  from the unfinished route, IR drop (2.16% against its 1.0% share), the unread ``ahb_htrans[0]``
-  and 20 scan crossings without an entry (runs/signoff_6.rst). It was built on the lookup's
+  from the unfinished route and IR drop (2.16% against its 1.0% share) (runs/signoff_6.rst). The
+  unread ``ahb_htrans[0]`` is now allowed and the scan inputs' crossing listed, each checked in a
+  run of its own, not in a whole run. It was built on the lookup's
   clock-tree views and repairs nothing after global routing. Flat timing across the hierarchy
   reads -304.2 ps setup (the register block to bank 3's configuration) and -182.9 ps hold
   (runs/own_checks_1.rst).
