@@ -11,9 +11,10 @@ more cases, which are in the second table.
 The last column says whether the test or run that covers a finding has passed. Testbench runs are
 named by their plusargs, and every one of them passes at this revision. The model run is
 ``model/rsd_model.py`` on the sustained workload (run *Reference model throughput*). Placement
-figures come from the first placement of each level and are estimates. Clock trees, routing, GDS,
-the sign-off runs, the scan shift simulation, flat timing and IR drop have not been run yet, so the
-findings that need them are still open.
+figures come from the first placement of each level and are estimates. Every level has since
+been routed to GDS and had a whole sign-off run, and the scan shift simulation, flat timing and the
+clock tree check have run on the final netlists (runs *Whole sign-off run 4* to *6* and *Own checks
+1*). A finding whose run still fails stays open.
 
 First review
 ------------
