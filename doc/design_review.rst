@@ -49,7 +49,7 @@ First review
      - Top placement with partition abstracts (X at 25.3% utilization), top global route
        estimate (4,782 overflows in X, 18,900 pushed over the partitions), the floorplan check
        script
-     - open: X overflows
+     - open: X clear (4 gcells over), 8,241 over beside it (run *Top level, fourth routing run*)
    * - DR-3
      - serious
      - Merging the banks at the east edge put two 577-bit buses on each of banks 2 and 3, that is
@@ -58,7 +58,7 @@ First review
        Only bank 2's east edge feeds the launch FIFO.
      - Top global route estimate with bank abstracts (559 overflows in LAUNCH, 36 in Hm, none in
        V, but X overflows), flat timing of the chain at SS (not run)
-     - open: X overflows
+     - open: LAUNCH 961 gcells over (same run)
    * - DR-4
      - serious
      - A two-beat output buffer with writes always winning the macro. A bank written every cycle
@@ -139,7 +139,7 @@ First review
        with a padded trunk.
      - Flat timing with the neighbours as a clock at 600 ps latency (setup at SS, hold at FF),
        the clock latency script of each level, sign-off of each level
-     - not yet run, needs the clock trees
+     - open: flat timing -304.2 ps setup and -182.9 ps hold, clock tree 482 to 821 ps at SS (run *Own checks 1*)
    * - DR-12
      - major
      - ``BINS`` chosen on synthesized cells. About five hold buffers per SRAM input (2,760 a
@@ -159,13 +159,13 @@ First review
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off SDCs set
        them.
      - Sign-off of each level (shift-mode hold at the fast corner), the scan shift simulation
-     - not yet run, needs the clock trees and sign-off
+     - open: shift-mode hold fails in the lookup (-182.9 ps) and the top (-133.2 ps) at FF; the scan shift passes at every level
    * - DR-14
      - minor
      - The top's grid had straps only on M7 to M9, so its own cells in the channels had no rails.
      - Channel rows get M1 and M2 rails and M5 and M6 straps, tied to the M7 straps.
      - Sign-off of the top (grid and IR drop)
-     - not yet run, needs sign-off
+     - open: grid passes, IR drop 2.16% against the top's 1.0% (run *Whole sign-off run 6*)
 
 Found without a fault: the die and partition areas at 45%, the pin counts on every edge, the Hm
 feed of banks 2 and 3 (about 300 signals), the port budgets against register placement, SRAM path
@@ -320,7 +320,7 @@ accepted.
      - The lookup keeps its die, since 47% lies within the floorplan check's 45 +- 5%, and the
        top's channels stay as they are. The plan's tables are corrected from the next placement.
      - Floorplan check of the lookup (``make check-rsd_lookup``)
-     - open
+     - passed: 47.1% at floorplan; the plan's sizes restated
    * - DR-23
      - minor
      - The plan's text still put part of the crossbar in Hm, left the 290 feed wires and their
