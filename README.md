@@ -102,6 +102,8 @@ Open, each listed in signoff/pending where the sign-off command judges it:
   grant and finish, and one crossbar match bit survive the top's draw. The lookup's arbiter
   pointer update in cycles without a loser survives its draw, since the specification does not
   say what the pointer does then.
+- `make signoff` has not yet been run end to end from a clean checkout; the runs above were made
+  stage by stage, and the top's on the lookup's clock-tree views.
 - The two ECOs.
 
 ## Using the repository
