@@ -81,3 +81,15 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_launch_rays_per_cycle"
 min = 3.0
+
+# Outline at RTL freeze: partitions at 45% utilization at floorplan, channels at most 12 um,
+# 1.25:1. The lookup at 45% is 76.79 x 332.64 um, so the die is 433.73 x 346.95 um.
+[[goal]]
+figure = "die_area_um2"
+max = 150500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.245
+max = 1.255
