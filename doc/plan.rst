@@ -1031,3 +1031,20 @@ partition. The floorplan, the pins, the macros and the power grid stay frozen. N
 existing clock tree leaves and existing scan chains of their level. The ECO revision is proved
 equivalent to the patched RTL and signed off again at every level, with a sign-off configuration of
 its own that keeps the same limits and lists what is frozen.
+
+ECO revision
+------------
+
+The ECO revision holds both ECOs. Its sources are the committed tree of the repository, unpacked
+into ``build/eco/tree``, with four patches from ``eco/`` applied from the root of that copy by
+``patch -p1``, in this order:
+
+#. ``eco1_bank_bin_loop.patch``, the bank's RTL for ECO 1
+#. ``eco1_bank_bin_loop_tb.patch``, the testbench for ECO 1
+#. ``eco2_partial_counter.patch``, the top's RTL for ECO 2
+#. ``eco2_partial_counter_tb.patch``, the testbench for ECO 2
+
+Each patch expects the ones before it, and a patch that does not apply stops the build. Paths in
+the copy are those of the repository, so the ECO revision's sign-off configurations and flow run
+from the copy's root. *ECO revision sources*, beside the patches, gives the commands. The reference
+model follows the ECO revision with ``--revision eco``, in the repository itself.
