@@ -64,18 +64,19 @@ module exuma_rsd (
   logic         launched_last;
   logic [1:0]   launched_reason;
 
-  // Launch chain, bank 0 to bank 2, bank 1 to bank 3, bank 3 to bank 2 across Hm
+  // Launch chain, bank 0 to bank 2 and bank 1 to bank 3 across V
   logic         chain_0_valid;
   logic [63:0]  chain_0_header;
   logic [511:0] chain_0_data;
   logic         chain_1_valid;
   logic [63:0]  chain_1_header;
   logic [511:0] chain_1_data;
-  logic         chain_3_valid;
-  logic [63:0]  chain_3_header;
-  logic [511:0] chain_3_data;
   logic [63:0]  chain_2_header;
   logic [511:0] chain_2_data;
+  logic [63:0]  chain_3_header;
+  logic [511:0] chain_3_data;
+  logic [63:0]  fifo_in_header;
+  logic [511:0] fifo_in_data;
 
   // Register bridge
   logic         request_toggle;
@@ -196,15 +197,9 @@ module exuma_rsd (
     .chain_w_valid      (1'b0),
     .chain_w_header     (64'd0),
     .chain_w_data       (512'd0),
-    .chain_n_valid      (1'b0),
-    .chain_n_header     (64'd0),
-    .chain_n_data       (512'd0),
     .chain_out_valid    (chain_0_valid),
     .chain_out_header   (chain_0_header),
     .chain_out_data     (chain_0_data),
-    .chain_out_n_valid  (),
-    .chain_out_n_header (),
-    .chain_out_n_data   (),
     .wave_request       (wave_request[0]),
     .wave_ready_count   (wave_ready_count[3:0]),
     .take               (take[0]),
@@ -230,15 +225,9 @@ module exuma_rsd (
     .chain_w_valid      (1'b0),
     .chain_w_header     (64'd0),
     .chain_w_data       (512'd0),
-    .chain_n_valid      (1'b0),
-    .chain_n_header     (64'd0),
-    .chain_n_data       (512'd0),
     .chain_out_valid    (chain_1_valid),
     .chain_out_header   (chain_1_header),
     .chain_out_data     (chain_1_data),
-    .chain_out_n_valid  (),
-    .chain_out_n_header (),
-    .chain_out_n_data   (),
     .wave_request       (wave_request[1]),
     .wave_ready_count   (wave_ready_count[7:4]),
     .take               (take[1]),
@@ -264,15 +253,9 @@ module exuma_rsd (
     .chain_w_valid      (chain_0_valid),
     .chain_w_header     (chain_0_header),
     .chain_w_data       (chain_0_data),
-    .chain_n_valid      (chain_3_valid),
-    .chain_n_header     (chain_3_header),
-    .chain_n_data       (chain_3_data),
     .chain_out_valid    (),
     .chain_out_header   (chain_2_header),
     .chain_out_data     (chain_2_data),
-    .chain_out_n_valid  (),
-    .chain_out_n_header (),
-    .chain_out_n_data   (),
     .wave_request       (wave_request[2]),
     .wave_ready_count   (wave_ready_count[11:8]),
     .take               (take[2]),
@@ -298,15 +281,9 @@ module exuma_rsd (
     .chain_w_valid      (chain_1_valid),
     .chain_w_header     (chain_1_header),
     .chain_w_data       (chain_1_data),
-    .chain_n_valid      (1'b0),
-    .chain_n_header     (64'd0),
-    .chain_n_data       (512'd0),
     .chain_out_valid    (),
-    .chain_out_header   (),
-    .chain_out_data     (),
-    .chain_out_n_valid  (chain_3_valid),
-    .chain_out_n_header (chain_3_header),
-    .chain_out_n_data   (chain_3_data),
+    .chain_out_header   (chain_3_header),
+    .chain_out_data     (chain_3_data),
     .wave_request       (wave_request[3]),
     .wave_ready_count   (wave_ready_count[15:12]),
     .take               (take[3]),
@@ -320,8 +297,12 @@ module exuma_rsd (
     .scan_out           (scan_out[19:16])
   );
 
-  // Launch arbiter and FIFO. The FIFO writes on its own registered take, so bank 2's chain valid is
-  // not read.
+  // Merge the two chain ends beside the FIFO. The FIFO writes on its own registered take, so the
+  // chain valids of banks 2 and 3 are not read.
+  assign fifo_in_header = chain_2_header | chain_3_header;
+  assign fifo_in_data = chain_2_data | chain_3_data;
+
+  // Launch arbiter and FIFO
   rsd_launch_arbiter u_launch_arbiter (
     .core_clk         (core_clk),
     .rst              (rst),
@@ -338,8 +319,8 @@ module exuma_rsd (
     .rst             (rst),
     .scan_en         (scan_en),
     .beat_arriving   (beat_arriving),
-    .chain_header    (chain_2_header),
-    .chain_data      (chain_2_data),
+    .chain_header    (fifo_in_header),
+    .chain_data      (fifo_in_data),
     .launch_ready    (launch_ready),
     .launch_valid    (launch_valid),
     .launch_header   (launch_header),

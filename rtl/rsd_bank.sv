@@ -19,15 +19,9 @@ module rsd_bank #(
   input  logic         chain_w_valid,
   input  logic [63:0]  chain_w_header,
   input  logic [511:0] chain_w_data,
-  input  logic         chain_n_valid,
-  input  logic [63:0]  chain_n_header,
-  input  logic [511:0] chain_n_data,
   output logic         chain_out_valid,
   output logic [63:0]  chain_out_header,
   output logic [511:0] chain_out_data,
-  output logic         chain_out_n_valid,
-  output logic [63:0]  chain_out_n_header,
-  output logic [511:0] chain_out_n_data,
   output logic         wave_request,
   output logic [3:0]   wave_ready_count,
   input  logic         take,
@@ -294,15 +288,9 @@ module rsd_bank #(
     .chain_w_valid         (chain_w_valid),
     .chain_w_header        (chain_w_header),
     .chain_w_data          (chain_w_data),
-    .chain_n_valid         (chain_n_valid),
-    .chain_n_header        (chain_n_header),
-    .chain_n_data          (chain_n_data),
     .chain_out_valid       (chain_out_valid),
     .chain_out_header      (chain_out_header),
-    .chain_out_data        (chain_out_data),
-    .chain_out_n_valid     (chain_out_n_valid),
-    .chain_out_n_header    (chain_out_n_header),
-    .chain_out_n_data      (chain_out_n_data)
+    .chain_out_data        (chain_out_data)
   );
 
   // Chains are stitched by the flow

@@ -24,15 +24,9 @@ module rsd_bank_outbuf #(
   input  logic                       chain_w_valid,
   input  logic [63:0]                chain_w_header,
   input  logic [511:0]               chain_w_data,
-  input  logic                       chain_n_valid,
-  input  logic [63:0]                chain_n_header,
-  input  logic [511:0]               chain_n_data,
   output logic                       chain_out_valid,
   output logic [63:0]                chain_out_header,
-  output logic [511:0]               chain_out_data,
-  output logic                       chain_out_n_valid,
-  output logic [63:0]                chain_out_n_header,
-  output logic [511:0]               chain_out_n_data
+  output logic [511:0]               chain_out_data
 );
 
   logic [127:0]                 slot_data [OUT_BEATS][4];
@@ -180,12 +174,9 @@ module rsd_bank_outbuf #(
     assign own_data[128*macro +: 128] = merged;
   end
 
-  // Merge with the chain inputs
-  assign chain_out_valid = head_leave | chain_w_valid | chain_n_valid;
-  assign chain_out_header = own_header | chain_w_header | chain_n_header;
-  assign chain_out_data = own_data | chain_w_data | chain_n_data;
-  assign chain_out_n_valid = chain_out_valid;
-  assign chain_out_n_header = chain_out_header;
-  assign chain_out_n_data = chain_out_data;
+  // Merge with the chain input
+  assign chain_out_valid = head_leave | chain_w_valid;
+  assign chain_out_header = own_header | chain_w_header;
+  assign chain_out_data = own_data | chain_w_data;
 
 endmodule
