@@ -761,14 +761,55 @@ class Bank:
         return len(self.free) + held + queued
 
 
-# Launch arbiter and launch FIFO (top)
+# Launch FIFO (top): two beat registers behind a registered select, and a store behind them
+
+class LaunchFifo:
+    def __init__(self, places):
+        self.registers = [None, None]
+        self.select = 0
+        self.store = collections.deque()
+        self.store_places = places - 2
+
+    def held(self):
+        return sum(beat is not None for beat in self.registers) + len(self.store)
+
+    def step(self, chain, launch_ready):
+        registers = self.registers
+        store = self.store
+        select = self.select
+
+        # The port shows the selected register, and a transfer turns it to the other one
+        popped = registers[select] if launch_ready else None
+
+        # Choose the load from the state at the start of the cycle: the selected register when
+        # both are empty, else the empty one. A beat passes the store only while it is empty.
+        target = None
+        if (store or chain is not None) and None in registers:
+            target = select if registers[select] is None else 1 - select
+        beat = None
+        if target is not None:
+            beat = store.popleft() if store else chain
+        if chain is not None and beat is not chain:
+            store.append(chain)
+            assert len(store) <= self.store_places, "launch FIFO store overflow"
+        if popped is not None:
+            registers[select] = None
+            self.select = 1 - select
+        if target is not None:
+            registers[target] = beat
+        assert registers[self.select] is not None or registers[1 - self.select] is None, \
+            "launch port shows an empty register while the other holds a beat"
+        return popped
+
+
+# Launch arbiter (top)
 
 class Launch:
     def __init__(self, params, counters):
         self.params = params
         self.counters = counters
         self.measure = False
-        self.fifo = collections.deque()
+        self.fifo = LaunchFifo(params.fifo_beats)
         self.take = None
         self.take_delayed = None
         self.current = None
@@ -779,13 +820,7 @@ class Launch:
         self.pointer = 0
 
     def step(self, cycle, chain, wave_request, ready_count, launch_ready):
-        fifo = self.fifo
-        occupancy = len(fifo)
-
-        # Launch port: the FIFO head follows valid/ready in the same cycle
-        popped = None
-        if occupancy and launch_ready:
-            popped = fifo.popleft()
+        occupancy = self.fifo.held()
 
         # Grant whole waves, one beat a cycle, with room for every beat in flight
         in_flight = (self.take is not None) + (self.take_delayed is not None)
@@ -809,11 +844,10 @@ class Launch:
         elif self.remaining and self.measure:
             self.counters.add("launch_room_wait")
 
-        # Write the chain beat into the FIFO
+        # Launch port and FIFO, with the chain beat of the take two cycles back
         assert (chain is None) == (self.take_delayed is None)
-        if chain is not None:
-            fifo.append(chain)
-            assert len(fifo) <= self.params.fifo_beats, "launch FIFO overflow"
+        popped = self.fifo.step(chain, launch_ready)
+        assert self.fifo.held() <= self.params.fifo_beats, "launch FIFO overflow"
         self.take_delayed = self.take
         self.take = take
         self.request_seen = list(wave_request)
@@ -822,6 +856,13 @@ class Launch:
 
 
 # Whole block
+
+# Merge two chain buses, None standing for a bus of zeros. Bank 0 feeds bank 2 and bank 1 feeds
+# bank 3, and the top ORs the outputs of banks 2 and 3, so at most one bank may drive.
+def chain_merge(first, second):
+    assert first is None or second is None, "two banks drive the launch chain in one cycle"
+    return second if first is None else first
+
 
 class Block:
     def __init__(self, params, stimulus):
@@ -869,12 +910,8 @@ class Block:
         offers = stimulus.offers(cycle)
         fill = stimulus.fill(cycle)
         accepted = lookup.step(cycle, offers, grant_slot, fill)
-        chain = None
-        for bank in banks:
-            driven = bank.step(cycle, xout[bank.ident], take == bank.ident)
-            if driven is not None:
-                assert chain is None
-                chain = driven
+        driven = [bank.step(cycle, xout[bank.ident], take == bank.ident) for bank in banks]
+        chain = chain_merge(chain_merge(driven[0], driven[2]), chain_merge(driven[1], driven[3]))
         launch_ready = stimulus.launch_ready(cycle)
         popped = launch.step(cycle, chain, wave_request, ready_count, launch_ready)
 
