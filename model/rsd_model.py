@@ -92,6 +92,7 @@ class Params:
         self.age_enable = 1
         self.age_limit = 1024
         self.watermark = 8
+        self.revision = "frozen"
         for name, value in values.items():
             setattr(self, name, value)
 
@@ -671,6 +672,10 @@ class Bank:
                         oldest = next(iter(self.bins.values()))
                         self.launch(oldest, REASON_MISS, cycle)
                         launched = True
+
+                        # The ECO revision allocates the evicted bin in the next cycle
+                        if params.revision == "eco":
+                            stall = "bank_miss_wait"
                 if stall is None:
                     if not free:
                         stall = "bank_chunk_wait"
@@ -736,7 +741,7 @@ class Bank:
         # Registered outputs
         self.take_q = take
         self.credit = popped
-        self.ready = level > 1
+        self.ready = level > (2 if params.revision == "eco" else 1)
         self.wave_request = request and not first_take
         self.ready_count = request_count
         if measure:
@@ -1038,6 +1043,7 @@ def report(block, cycles, warmup):
     figure("bank_stall_chunk", "%.4f" % (counters["bank_chunk_wait"] / bank_cycles))
     figure("bank_stall_queue", "%.4f" % (counters["bank_queue_wait"] / bank_cycles))
     figure("bank_not_ready", "%.4f" % (counters["bank_not_ready"] / bank_cycles))
+    figure("bank_miss_wait", "%.4f" % (counters["bank_miss_wait"] / bank_cycles))
     figure("bank_write_delayed", "%.4f" % (counters["bank_write_delayed"] / bank_cycles))
     figure("launch_room_wait", "%.4f" % (counters["launch_room_wait"] / window))
     figure("idle_cycles_inside_waves", block.idle_in_wave)
@@ -1082,6 +1088,8 @@ def main():
     parser.add_argument("--arbiter-register", action="store_const", const=True, default=None)
     parser.add_argument("--matching", choices=("wavefront", "greedy", "offer", "maximum"), default=None)
     parser.add_argument("--ready-percent", type=int, default=70)
+    parser.add_argument("--revision", choices=("frozen", "eco"), default=None,
+                        help="eco: bank_in_ready low at two free chunks, a missed bin allocated a cycle after its eviction")
     parser.add_argument("--dump", default=None, help="write every launched beat to this file")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
@@ -1089,14 +1097,15 @@ def main():
     params = Params()
     for name in ("out_beats", "lane_slots", "credits", "fifo_beats", "write_depth", "write_room",
                  "read_lead", "launch_queue", "slot_release", "slot_view", "arbiter_register",
-                 "matching"):
+                 "matching", "revision"):
         value = getattr(args, name)
         if value is not None:
             setattr(params, name, value)
     stimulus = workloads.PATTERNS[args.workload](args.seed, params, args.ready_percent)
     warmup = args.warmup if args.warmup is not None else min(4000, args.cycles // 4)
 
-    print("workload %s, %d cycles, warm-up %d, seed %d" % (args.workload, args.cycles, warmup, args.seed))
+    print("workload %s, %d cycles, warm-up %d, seed %d, %s revision" % (args.workload, args.cycles, warmup, args.seed,
+                                                                     params.revision))
     print("lane slots %d, credits %d, output beats %d, launch FIFO %d, bins %d" % (
         params.lane_slots, params.credits, params.out_beats, params.fifo_beats, params.bins))
     print("write queue %d a macro (%s room), read lead %d beats, launch queue %d waves" % (
