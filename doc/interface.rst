@@ -356,3 +356,30 @@ several banks request a launch                 the arbiter grants one whole wave
 AHB access during a core reset                 ERROR, no effect
 write and event on one counter in one cycle    the write wins
 ============================================  ========================================================
+
+ECO revision
+------------
+
+The ECO revision carries two changes after the netlist freeze. Everything above holds for it
+except what this section gives.
+
+Sort bank partition
+~~~~~~~~~~~~~~~~~~~
+
+``bank_in_ready`` is low when two free chunks or fewer are left, and the top then sends the bank
+nothing. It falls at the first edge after the cycle in which an entry takes the chunk that leaves
+two, and it rises at the first edge after the cycle in which a returned chunk makes three. The two
+chunks kept back serve the entries that the top granted before it saw the fall.
+
+An entry that misses when no bin is free stays in the bin stage for one cycle more. In the cycle in
+which it reaches the bin stage, a bin launches: the one that launches in that cycle anyway, or else
+the oldest bin, evicted with reason 3. The entry allocates that bin in the next cycle, so its
+``bank_in_credit`` comes one cycle later than in the frozen revision, and its bin's age counts from
+the cycle of the allocation.
+
+============================================  ========================================================
+Case                                          Outcome in the ECO revision
+============================================  ========================================================
+a launch and an allocation on one bin         the launched bin is allocated in the next cycle, never
+                                              in the cycle of its launch
+============================================  ========================================================

@@ -1048,3 +1048,67 @@ Each patch expects the ones before it, and a patch that does not apply stops the
 the copy are those of the repository, so the ECO revision's sign-off configurations and flow run
 from the copy's root. *ECO revision sources*, beside the patches, gives the commands. The reference
 model follows the ECO revision with ``--revision eco``, in the repository itself.
+
+ECO 1, bin loop
+~~~~~~~~~~~~~~~
+
+ECO 1 changes ``rsd_bank`` and so all four bank placements. It awaits the approval of the
+wave-launcher team, and the ECO revision carries it until that is given.
+
+``bank_in_ready`` is low when two free chunks or fewer are left, the staged chunk included, and the
+top then grants the bank nothing. It stays a register. It falls at the edge that ends the cycle in
+which the bin stage takes the chunk that leaves two, and it rises at the edge that ends the cycle in
+which a returned chunk makes three. The two chunks kept back serve the entries that the top granted
+before it saw the fall.
+
+A miss allocates a free bin only. When no bin is free, the bin stage launches, in the cycle of the
+miss, the bin that launches in that cycle anyway (full, aged or evicted for chunks), or else the
+oldest bin with reason 3, as in the frozen revision. It keeps the entry, and the entry allocates the
+launched bin in the next cycle, when that bin is free. The allocation thus no longer depends on the
+launch decision of its own cycle, which takes that path out of the one-cycle bin loop. A hit, and a
+miss that finds a free bin, are handled as before.
+
+The changes are seen at the bank's boundary in these cycles, with the miss at the bin stage in
+cycle ``n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event
+     - Frozen revision
+     - ECO revision
+   * - ``bank_in_ready`` falls, at the edge after the take that leaves
+     - one free chunk
+     - two free chunks
+   * - ``bank_in_ready`` rises, at the edge after the return that makes
+     - two free chunks
+     - three free chunks
+   * - miss with no free bin: the launch that frees a bin
+     - cycle ``n``
+     - cycle ``n``
+   * - the entry allocates that bin and leaves the bin stage
+     - cycle ``n``
+     - cycle ``n + 1``
+   * - ``bank_in_credit`` for the entry
+     - cycle ``n + 1``
+     - cycle ``n + 2``
+   * - the new bin's age counts from
+     - cycle ``n``
+     - cycle ``n + 1``
+
+The entries behind such a miss wait one cycle more, and the wave that the new bin later launches
+carries an age one lower than the frozen revision gives for the same arrivals.
+
+The eviction on ``bank_in_ready`` low (second review, case 3) keeps its rule at the new threshold:
+the fullest bin is evicted when ``bank_in_ready`` is low and no launched wave is staged, queued or
+being read. At 24 bins the bins hold at most 96 chunks, so two free chunks or fewer need at least 30
+chunks held by launched waves, and the rule cannot fire in either revision. The bank then waits
+for those waves to be read and takes entries again as their chunks return. The rule stays for
+larger values of ``BINS``.
+
+ECO 1 adds no flop. The reference model gives 3.379 launched rays a cycle on the sustained workload
+in both revisions, because the workload sends eight programs to each bank and never runs a bank
+short of chunks (``python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
+--revision eco``). On ``bin_miss``, with 33 programs in one bank, the ECO revision gives 0.940
+rays a cycle against 0.973.
