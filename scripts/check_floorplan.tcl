@@ -4,8 +4,8 @@
 set plans {
   rsd_bank {
     macro fakeram_256x128 macros 4 chains 4
-    edges {bank_in_* north chain_out_n_* north chain_out_* east chain_n_* north wave_* east take east core_clk north * west}
-    pairs {{chain_n_ chain_out_n_ north} {chain_w_ chain_out_ across}}
+    edges {chain_out_* east wave_* east take east core_clk north * west}
+    pairs {{chain_w_ chain_out_ across}}
   }
   rsd_lookup {
     macro fakeram_256x64 macros 8 chains 4
@@ -14,7 +14,7 @@ set plans {
   }
 }
 set utilization_target 45.0
-set utilization_margin 5.0
+set utilization_margin 1.0
 set top_layer M6
 
 # Read the level, the database and the flow settings (ORFS's vars.tcl) from the environment

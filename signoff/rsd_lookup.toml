@@ -46,14 +46,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["bank2_*", "bank3_*"]
-modes = ["func"]
-output_ns = [0.0, 0.950]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["slot_*", "bank0_*", "bank1_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
+name = ["slot_*", "bank0_*", "bank1_*", "bank2_*", "bank3_*", "cfg_*", "evt_*", "core_rst", "scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.764]
 output_ns = [0.0, 0.764]

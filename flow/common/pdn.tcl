@@ -17,8 +17,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cross each macro's M4 supply pins with M5 straps of its own, tied to the M6 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.08 1.08 1.08 1.08}
+# Cross each macro's M4 supply pins with M5 straps of its own, tied to the M6 straps.
+# The macro grid's halo is half the rows' halo: with the two equal, the core's M5
+# straps stopped short of the first rail outside the halo, whose cells then drew
+# their current along the rail from beyond the macro column, 19.3 mV at a clock
+# buffer under the lookup's macros (runs/signoff_5.rst).
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

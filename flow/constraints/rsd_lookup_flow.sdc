@@ -48,16 +48,11 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 764 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
-# Feeds of banks 0 and 1, across channel X into Hm
-set near_feeds [get_ports {bank0_* bank1_*}]
-set_output_delay {*}$outside -max 764 $near_feeds
-set_output_delay {*}$outside -min 0 $near_feeds
-
-# Feeds of banks 2 and 3 run about 360 um along the south channel and up V at
-# the top, so their registers must stand beside the pins
-set far_feeds [get_ports {bank2_* bank3_*}]
-set_output_delay {*}$outside -max 950 $far_feeds
-set_output_delay {*}$outside -min 0 $far_feeds
+# Feeds of the banks, across channel X: those of banks 0 and 1 into their banks,
+# those of banks 2 and 3 along Hm to channel V, about 170 um at the top
+set feeds [get_ports {bank0_* bank1_* bank2_* bank3_*}]
+set_output_delay {*}$outside -max 764 $feeds
+set_output_delay {*}$outside -min 0 $feeds
 
 # Configuration and events
 set_input_delay {*}$outside -max 764 [get_ports {cfg_table_base[*]}]

@@ -16,16 +16,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
-# Synthesis gives 4,562 um2 of cells (32,345 cells, 7,677 flops) and the four
-# macros 5,618 um2. At floorplan the scan swap (0.073 um2 a flop), taps and tie
-# cells bring the total to 10,960 um2, so 45% needs 24,360 um2 of core. The
-# height sets the top die: two banks, Hm, the south channel and the margin give
-# 2 x 159.84 + 24.3 = 343.98 um, and the lookup, two banks, three channels and
-# the hit strip give 430.11 um of width, 1.25:1. Both sides are whole multiples
-# of the rows (2.16 um) and of the sites and M4/M5 tracks (0.432 um): die
-# 158.544 x 159.84 um, core 157.464 x 158.76 um = 24,999 um2, 43.8%.
-export DIE_AREA = 0 0 158.544 159.84
-export CORE_AREA = 0.54 0.54 158.004 159.3
+# At floorplan the cells, taps and macros take 10,960 um2 (43.9% of the
+# 157.464 x 158.76 um core of runs/rsd_bank_place_1.rst), so 45% needs
+# 24,360 um2 of core. Both sides are whole multiples of the rows (2.16 um) and
+# of the sites and M4/M5 tracks (0.432 um), and the width keeps the macro bands
+# as they are: die 158.544 x 155.52 um, core 157.464 x 154.44 um = 24,319 um2,
+# 45.1%.
+export DIE_AREA = 0 0 158.544 155.52
+export CORE_AREA = 0.54 0.54 158.004 154.98
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 

@@ -16,14 +16,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# Synthesis gives 4,350 um2 of cells (30,582 cells, 8,703 flops) and the eight
-# macros 5,618 um2. At floorplan the scan swap (0.073 um2 a flop), taps and tie
-# cells bring the total to 10,842 um2, so 45% needs 24,090 um2 of core. The
-# height is the die's less 2 um for the margins, the width follows, both whole
-# multiples of 2.16 and 0.432 um: die 73.44 x 332.64 um, core 72.36 x 331.56 um
-# = 23,992 um2, 45.2%.
-export DIE_AREA = 0 0 73.44 332.64
-export CORE_AREA = 0.54 0.54 72.9 332.1
+# At floorplan the cells, taps and macros of the lookup with the bank
+# multiplexer take 11,300 um2 (47.1% of the 72.36 x 331.56 um core of
+# runs/rsd_lookup_route_4.rst), so 45% needs 25,110 um2 of core. The height
+# stays the die's, and the width follows in whole sites: die 76.788 x
+# 332.64 um, core 75.708 x 331.56 um = 25,102 um2, 45.0%.
+export DIE_AREA = 0 0 76.788 332.64
+export CORE_AREA = 0.54 0.54 76.248 332.1
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 

@@ -28,28 +28,29 @@ proc scheduler_ports {lane} {
     [bits grant_valid $lane $lane] [bits grant_slot [expr {3 * $lane}] [expr {3 * $lane + 2}]]] {list $port}
 }
 
-# Feeds of banks 2 and 3 at the south end of the east edge, every other track.
-# The top runs them along the south channel and up channel V, so that only
-# the feeds of banks 0 and 1 enter channel Hm from channel X.
-set feed_top [place_groups east [concat [bank_feed 2] [bank_feed 3]] 1.5 2]
-
-# Reset, configuration, events and test above them, towards the register block
+# Reset, configuration, events and test at the south end of the east edge,
+# towards the register block in the south channel
 set shared [matching core_rst cfg_* evt_* scan_* test_mode]
-set shared_top [spread east $shared [expr {$feed_top + 1.0}] [expr {$feed_top + 13.0}]]
+set shared_top [spread east $shared 1.5 13.5]
 
-# Feeds of banks 0 and 1 on either side of channel Hm's centre line, which lies
-# 175.5 um above this edge's foot in the top's floorplan (Hm spans 169.6 to
-# 181.4 um), so that each crosses channel X into Hm with a jog of a few um
-set hm_centre 175.5
-set feed_span [expr {2 * 0.048 * 145 * 1.15}]
-set bank0_end [place_groups east [bank_feed 0] [expr {$hm_centre - 0.5 - $feed_span}] 2]
-if {$bank0_end > $hm_centre} {
-  error "pins: the feed of bank 0 reaches [format %.2f $bank0_end] um, over Hm's centre"
-}
-set bank1_end [place_groups east [bank_feed 1] [expr {$hm_centre + 0.5}] 2]
+# Channel Hm's centre line in this edge's coordinates. In the top's floorplan
+# the lookup's foot lies 2.70 um above the die's (margin, fill rows and row
+# halo), and Hm lies over the south channel (11.88 um) and bank 0 (155.52 um):
+# 11.88 + 155.52 + 11.88 / 2 - 2.70 = 170.64 um.
+set hm_centre 170.64
+set feed_span [expr {2 * 0.048 * 145}]
+
+# Feeds of banks 2 and 3 straight at Hm's height, every other track, so that
+# they run along Hm to channel V. Bank 0's feed lies right below them and bank
+# 1's right above, each facing its bank's input port across channel X.
+set middle_bottom [expr {$hm_centre - $feed_span}]
+set middle_top [place_groups east [concat [bank_feed 2] [bank_feed 3]] $middle_bottom 2]
+set bank0_bottom [expr {$middle_bottom - 0.5 - $feed_span}]
+place_groups east [bank_feed 0] $bank0_bottom 2
+set bank1_top [place_groups east [bank_feed 1] [expr {$middle_top + 0.5}] 2]
 
 # Clock and the scheduler ports of lanes 0 and 1 below, of lanes 2 and 3 above
-set clock_y [expr {$hm_centre - 1.5 - $feed_span}]
+set clock_y [expr {$bank0_bottom - 1.0}]
 place_groups east [list [ports core_clk]] $clock_y 1
 set lower [concat [scheduler_ports 0] [scheduler_ports 1]]
 set lower_span [expr {2 * 0.048 * [llength $lower] * 1.15}]
@@ -58,7 +59,7 @@ set lower_end [place_groups east $lower $lower_start 2]
 if {$lower_end > $clock_y} {
   error "pins: lanes 0 and 1 reach [format %.2f $lower_end] um, over the clock pin"
 }
-place_groups east [concat [scheduler_ports 2] [scheduler_ports 3]] [expr {$bank1_end + 1.0}] 2
+place_groups east [concat [scheduler_ports 2] [scheduler_ports 3]] [expr {$bank1_top + 1.0}] 2
 if {$shared_top > $lower_start} {
   error "pins: the shared ports reach [format %.2f $shared_top] um"
 }
