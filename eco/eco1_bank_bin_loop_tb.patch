@@ -1,0 +1,431 @@
+ECO 1, bin loop: testbench
+
+Adds the bank tests of ECO 1 to the bins run: bank_in_ready at its new threshold, the delayed
+allocation after a launch and after a miss eviction, and a bank not ready for lack of chunks.
+Second patch of the series, applied after eco1_bank_bin_loop.patch.
+
+--- a/tb/exuma_rsd_tb.sv
++++ b/tb/exuma_rsd_tb.sv
+@@ -34,6 +34,7 @@
+   localparam int READY_BURSTS = 2;
+   localparam int READY_TOGGLE = 3;
+   localparam int READY_LOW    = 4;
++  localparam int READY_BUDGET = 5;
+ 
+   // AHB outcomes
+   localparam int AHB_OKAY    = 0;
+@@ -170,6 +171,7 @@
+   int           wave_next_beat;
+   longint       wave_first_cycle;
+   longint       wave_earliest_accept;
++  longint       wave_latest_accept;
+   bit           wave_ready_dropped;
+   longint       ready_low_cycle = -1000;
+   longint       wave_last_order[4];
+@@ -185,6 +187,9 @@
+     logic [15:0] program_index;
+     int          rays;
+     logic [1:0]  reason;
++    int          age;
++    longint      first_accept;
++    longint      last_accept;
+   } wave_record_t;
+ 
+   wave_record_t wave_log[$];
+@@ -227,6 +232,7 @@
+   int           ready_pattern = READY_HIGH;
+   int           ready_percent = 50;
+   int           ready_low_left = 0;
++  int           ready_budget = 0;
+ 
+   // AHB-Lite transfers
+   typedef struct {
+@@ -628,6 +634,9 @@
+       if (ray.accept_cycle < wave_earliest_accept) begin
+         wave_earliest_accept = ray.accept_cycle;
+       end
++      if (ray.accept_cycle > wave_latest_accept) begin
++        wave_latest_accept = ray.accept_cycle;
++      end
+     endfunction
+ 
+     static function void open_wave(input logic [63:0] header);
+@@ -643,6 +652,7 @@
+       wave_next_beat = 0;
+       wave_first_cycle = core_cycle;
+       wave_earliest_accept = core_cycle;
++      wave_latest_accept = -1;
+ 
+       // A drop of launch_ready while the wave's first beats waited in the FIFO also allows a gap
+       wave_ready_dropped = core_cycle - ready_low_cycle <= READY_MEMORY;
+@@ -693,7 +703,8 @@
+         count_event(CNT_WAVES, 1);
+         count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
+       end
+-      wave_log.push_back('{wave_bank, wave_program, wave_ray_count, wave_reason});
++      wave_log.push_back('{wave_bank, wave_program, wave_ray_count, wave_reason, wave_age, wave_earliest_accept,
++                           wave_latest_accept});
+       last_wave_age = wave_age;
+       last_wave_reason = wave_reason;
+       stat_waves++;
+@@ -2124,6 +2135,331 @@
+       check_counters();
+     endtask
+ 
++    // A hit on one of the records of a program
++    static function logic [159:0] program_hit(input int program_index);
++      return hit_for_index(program_records[program_index][random_below(program_records[program_index].size())]);
++    endfunction
++
++    // Offer hits on one port one at a time, each a gap after the last was taken, until the port holds
++    // one back. The rest are then queued behind it, and the hits that the port took are returned.
++    static task trickle_hits(input int port, input logic [159:0] hits[$], input int gap, output int taken);
++      longint taken_before;
++      int     waited;
++      taken_before = hit_order[port];
++      for (int i = 0; i < hits.size(); i++) begin
++        hit_queue[port].push_back(hits[i]);
++        waited = 0;
++        while ((hit_queue[port].size() > 0 || hit_valid[port]) && waited < 4 * gap) begin
++          @(posedge core_clk);
++          waited++;
++        end
++        if (waited >= 4 * gap) begin
++          for (int k = i + 1; k < hits.size(); k++) begin
++            hit_queue[port].push_back(hits[k]);
++          end
++          break;
++        end
++        wait_core(gap);
++      end
++      wait_core(8 * gap);
++      taken = int'(hit_order[port] - taken_before);
++    endtask
++
++    // Offer hits on one port, each a gap after the last was taken, so that none waits for another
++    static task spaced_hits(input int port, input logic [159:0] hits[$], input int gap);
++      for (int i = 0; i < hits.size(); i++) begin
++        hit_queue[port].push_back(hits[i]);
++        while (hit_queue[port].size() > 0 || hit_valid[port]) begin
++          @(posedge core_clk);
++        end
++        wait_core(gap - 1);
++      end
++    endtask
++
++    static function void queue_hits(input int port, input int program_index, input int count, inout logic [159:0] hits[$]);
++      for (int n = 0; n < count; n++) begin
++        hits.push_back(program_hit(program_index));
++      end
++    endfunction
++
++    // The last wave of a program in the log since a point, -1 if none
++    static function int find_wave(input int since, input int program_index);
++      int found;
++      found = -1;
++      for (int i = since; i < wave_log.size(); i++) begin
++        if (int'(wave_log[i].program_index) == program_index) begin
++          found = i;
++        end
++      end
++      return found;
++    endfunction
++
++    // Age of a wave less the cycles between the acceptance of its first and last ray
++    static function int age_offset(input int since, input int program_index, input int rays, input logic [1:0] reason,
++                                   input string step);
++      int w;
++      w = find_wave(since, program_index);
++      if (w < 0) begin
++        fail($sformatf("%s: program %04h launched no wave", step, program_index));
++        return 0;
++      end
++      if (wave_log[w].rays != rays || wave_log[w].reason != reason) begin
++        fail($sformatf("%s: program %04h launched %0d rays with reason %0d, expected %0d with reason %0d", step,
++                       program_index, wave_log[w].rays, wave_log[w].reason, rays, reason));
++      end
++      return wave_log[w].age - int'(wave_log[w].last_accept - wave_log[w].first_accept);
++    endfunction
++
++    static function void expect_no_reason(input int since, input logic [1:0] reason, input string step);
++      for (int i = since; i < wave_log.size(); i++) begin
++        if (wave_log[i].reason == reason) begin
++          fail($sformatf("%s: bank %0d launched program %04h (%0d rays) with reason %0d", step, wave_log[i].bank,
++                         wave_log[i].program_index, wave_log[i].rays, reason));
++        end
++      end
++    endfunction
++
++    // Bring one bank to a known number of free chunks with launch_ready low, then offer one
++    // chunk-starting entry at a time. Bins of 24 rays hold three chunks each. With launch_ready
++    // low the first full wave is read out whole, four beats into the launch FIFO and four into the
++    // output buffer, and every later wave keeps its four chunks until beats leave the port. Each
++    // beat that leaves lets the bank read one more row, and two rows return a chunk.
++    static task test_ready_threshold();
++      int           bank;
++      int           port;
++      int           spread;
++      int           since;
++      int           calibration;
++      int           lane_hits;
++      int           taken;
++      int           full_waves;
++      longint       taken_before;
++      logic [159:0] hits[$];
++      bank = 1;
++      port = 2;
++      load_table_banks(40, 900);
++      reg_write(REG_CTRL, 32'd0);
++      reg_write(REG_WATERMARK, 32'd0);
++      set_sources(HITS_QUEUED, 100);
++      ready_budget = 0;
++      ready_pattern = READY_BUDGET;
++      hit_stall_limit = 20000;
++      since = wave_log.size();
++
++      note("ten full waves of bank 1 wait with launch_ready low: one is read out, one is in the reader, eight are queued");
++      spread = 0;
++      for (int n = 0; n < 10; n++) begin
++        queue_program_hits(bank_program(bank, 900 + n), 32, spread);
++      end
++      stop_hits(8000);
++      wait_core(200);
++
++      // With its launch queue full the bin stage waits, so the bank holds the eight entries of its
++      // credits and the lane holds the rest of what the port takes
++      note("the full launch queue stops the bin stage: port 2 takes the bank's eight credits and what its lane holds");
++      hits.delete();
++      queue_hits(port, bank_program(bank, 910), 24, hits);
++      taken_before = hit_order[port];
++      foreach (hits[i]) begin
++        hit_queue[port].push_back(hits[i]);
++      end
++      wait_core(400);
++      calibration = int'(hit_order[port] - taken_before);
++      lane_hits = calibration - 8;
++      note($sformatf("port 2 took %0d hits, so a lane holds %0d hits for a bank that takes none", calibration, lane_hits));
++      if (hit_queue[port].size() == 0) begin
++        fail("a bank with eight waves queued took every hit offered");
++      end
++
++      note("eight beats leave the port: the second wave is read and returns its chunks, and bin 910 takes its 24 rays");
++      ready_budget = 8;
++      stop_hits(4000);
++      wait_core(200);
++      if (ready_budget != 0) begin
++        fail($sformatf("launch port held %0d of eight beats back", ready_budget));
++      end
++
++      note("23 more bins of 24 rays: 24 bins hold 72 chunks, eight waves hold 32, and 24 chunks are free");
++      for (int n = 911; n < 934; n++) begin
++        queue_program_hits(bank_program(bank, n), 24, spread);
++      end
++      stop_hits(8000);
++      wait_core(200);
++
++      note("one chunk-starting ray at a time on port 2: the bank must take 22 and stop with two chunks free");
++      hits.delete();
++      for (int n = 910; n < 934; n++) begin
++        queue_hits(port, bank_program(bank, n), 1, hits);
++      end
++      for (int n = 910; n < 926; n++) begin
++        queue_hits(port, bank_program(bank, n), 1, hits);
++      end
++      trickle_hits(port, hits, 24, taken);
++      note($sformatf("port 2 took %0d hits, so the bank took %0d", taken, taken - lane_hits));
++      if (taken - lane_hits != 22) begin
++        fail($sformatf("bank took %0d chunk-starting entries from 24 free chunks, expected 22 (bank_in_ready low at two)",
++                       taken - lane_hits));
++      end
++
++      note("one beat leaves: one row of the next wave is read, two chunks stay free and nothing moves");
++      taken_before = hit_order[port];
++      ready_budget = 1;
++      wait_core(150);
++      if (hit_order[port] != taken_before) begin
++        fail($sformatf("port 2 took %0d hits while the bank had two free chunks", hit_order[port] - taken_before));
++      end
++      note("a second beat returns a chunk: with three free the bank takes entries again");
++      ready_budget = 1;
++      wait_core(150);
++      if (hit_order[port] == taken_before) begin
++        fail("port 2 took no hit after the bank had three free chunks");
++      end
++
++      // While launched waves wait to be read, bank_in_ready low alone must evict nothing
++      note("launch_ready high: the waiting waves leave and the bank takes the rest");
++      ready_pattern = READY_HIGH;
++      stop_hits(8000);
++      drain();
++      expect_no_reason(since, REASON_EVICT, "bank_in_ready low with waves waiting and WATERMARK 0");
++      full_waves = 0;
++      for (int i = since; i < wave_log.size(); i++) begin
++        if (wave_log[i].reason == REASON_FULL) begin
++          full_waves++;
++        end
++      end
++      if (full_waves != 10) begin
++        fail($sformatf("%0d full waves in the threshold step, expected 10", full_waves));
++      end
++      reg_write(REG_WATERMARK, 32'd8);
++      hit_stall_limit = 3000;
++    endtask
++
++    // A miss that finds no free bin takes the launched bin one cycle later, so the age of its own
++    // wave counts one cycle less than that of a bin allocated from a free bin
++    static task test_bin_reuse();
++      int           bank;
++      int           port;
++      int           other;
++      int           since;
++      int           reference;
++      int           offset;
++      int           first;
++      int           victim;
++      logic [159:0] hits[$];
++      logic [159:0] single[$];
++      bank = 2;
++      port = 1;
++      other = 3;
++      reg_write(REG_CTRL, 32'd0);
++      reg_write(REG_WATERMARK, 32'd0);
++      set_sources(HITS_QUEUED, 100);
++      ready_pattern = READY_HIGH;
++      since = wave_log.size();
++
++      note("a bin allocated from a free bin: 32 rays, one every four cycles");
++      hits.delete();
++      queue_hits(port, bank_program(bank, 900), 32, hits);
++      spaced_hits(port, hits, 4);
++      wait_core(200);
++      reference = age_offset(since, int'(bank_program(bank, 900)), 32, REASON_FULL, "reference bin");
++      note($sformatf("reference: age less the span of acceptance is %0d", reference));
++
++      note("23 bins of one ray and one of 31 fill the bank's 24 bins");
++      hits.delete();
++      for (int n = 901; n < 924; n++) begin
++        queue_hits(port, bank_program(bank, n), 1, hits);
++      end
++      queue_hits(port, bank_program(bank, 924), 31, hits);
++      spaced_hits(port, hits, 4);
++      wait_core(100);
++
++      note("the 32nd ray of the full bin and a new program in the next cycle: the bin launches as the new program misses");
++      since = wave_log.size();
++      single.delete();
++      queue_hits(port, bank_program(bank, 924), 1, single);
++      queue_hits(other, bank_program(bank, 925), 1, single);
++      @(posedge core_clk);
++      #0.1;
++      first = int'(hit_order[other]);
++      hit_queue[port].push_back(single[0]);
++      @(posedge core_clk);
++      #0.1;
++      hit_queue[other].push_back(single[1]);
++      wait_core(4);
++      hits.delete();
++      queue_hits(other, bank_program(bank, 925), 31, hits);
++      spaced_hits(other, hits, 4);
++      wait_core(200);
++      void'(age_offset(since, int'(bank_program(bank, 924)), 32, REASON_FULL, "full bin"));
++      offset = age_offset(since, int'(bank_program(bank, 925)), 32, REASON_FULL, "new program");
++      if (find_wave(since, int'(bank_program(bank, 925))) >= 0) begin
++        int w;
++        w = find_wave(since, int'(bank_program(bank, 925)));
++        if (wave_log[w].first_accept != wave_log[find_wave(since, int'(bank_program(bank, 924)))].last_accept + 1) begin
++          fail("bench: the new program's first ray was not taken in the cycle after the full bin's last ray");
++        end
++      end
++      note($sformatf("new program after a launch: age less the span is %0d, expected %0d", offset, reference - 1));
++      if (offset != reference - 1) begin
++        fail($sformatf("a miss meeting a launch: the new bin's age counts %0d cycles more than a free bin's, expected -1",
++                       offset - reference));
++      end
++      expect_no_reason(since, REASON_MISS, "a miss meeting a launch");
++
++      note("one ray of a new program fills the freed bin, then a miss with no free bin evicts the oldest");
++      hits.delete();
++      queue_hits(port, bank_program(bank, 926), 1, hits);
++      spaced_hits(port, hits, 4);
++      wait_core(100);
++      since = wave_log.size();
++      hits.delete();
++      queue_hits(port, bank_program(bank, 927), 32, hits);
++      spaced_hits(port, hits, 4);
++      wait_core(200);
++      victim = find_wave(since, int'(bank_program(bank, 901)));
++      if (victim < 0 || wave_log[victim].reason != REASON_MISS || wave_log[victim].rays != 1) begin
++        fail("a miss with no free bin did not evict the oldest bin with reason 3");
++      end
++      offset = age_offset(since, int'(bank_program(bank, 927)), 32, REASON_FULL, "miss eviction");
++      note($sformatf("new program after an eviction: age less the span is %0d, expected %0d", offset, reference - 1));
++      if (offset != reference - 1) begin
++        fail($sformatf("a miss evicting the oldest bin: the new bin's age counts %0d cycles more than a free bin's, expected -1",
++                       offset - reference));
++      end
++      drain();
++
++      // Each miss finds the bin of the one before it just allocated, which the oldest search may
++      // still name, so it must wait for the search rather than evict that bin
++      note("24 bins of one ray, then eight new programs back to back: each miss evicts the oldest bin in turn");
++      reg_write(REG_CTRL, 32'd0);
++      hits.delete();
++      for (int n = 900; n < 924; n++) begin
++        queue_hits(port, bank_program(bank, n), 1, hits);
++      end
++      spaced_hits(port, hits, 4);
++      wait_core(100);
++      since = wave_log.size();
++      for (int n = 924; n < 932; n++) begin
++        hit_queue[port].push_back(program_hit(int'(bank_program(bank, n))));
++      end
++      stop_hits(1000);
++      wait_core(200);
++      if (wave_log.size() - since != 8) begin
++        fail($sformatf("eight misses with every bin taken launched %0d waves, expected 8", wave_log.size() - since));
++      end
++      for (int i = since; i < wave_log.size() && i < since + 8; i++) begin
++        int oldest;
++        oldest = int'(bank_program(bank, 900 + i - since));
++        if (int'(wave_log[i].program_index) != oldest || wave_log[i].reason != REASON_MISS || wave_log[i].rays != 1) begin
++          fail($sformatf("miss %0d of a burst evicted program %04h (%0d rays, reason %0d), expected the oldest bin, program %04h",
++                         i - since, wave_log[i].program_index, wave_log[i].rays, wave_log[i].reason, oldest));
++        end
++      end
++      drain();
++      reg_write(REG_WATERMARK, 32'd8);
++      check_counters();
++    endtask
++
+     // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
+     static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
+       step_off_edges();
+@@ -2579,6 +2915,9 @@
+       READY_TOGGLE: begin
+         launch_ready = ~launch_ready;
+       end
++      READY_BUDGET: begin
++        launch_ready = ready_budget > 0;
++      end
+       default: begin
+         launch_ready = 1'b0;
+       end
+@@ -2687,6 +3026,9 @@
+         if (!in_reset || !closed) begin
+           bench_steps::take_beat(launch_header, launch_data);
+         end
++        if (ready_budget > 0) begin
++          ready_budget--;
++        end
+       end
+       launch_was_stalled = launch_valid && !launch_ready;
+       stalled_header = launch_header;
+@@ -2917,6 +3259,8 @@
+         watchdog_ns = 80000.0;
+         bench_steps::test_bins();
+         bench_steps::test_chunks();
++        bench_steps::test_ready_threshold();
++        bench_steps::test_bin_reuse();
+       end
+       "resets": begin
+         watchdog_ns = 40000.0;
