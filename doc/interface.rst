@@ -383,3 +383,28 @@ Case                                          Outcome in the ECO revision
 a launch and an allocation on one bin         the launched bin is allocated in the next cycle, never
                                               in the cycle of its launch
 ============================================  ========================================================
+
+Registers
+~~~~~~~~~
+
+The ECO revision adds one register. Offset 0x04C, unmapped in the frozen revision, is mapped.
+
+=======  ===============  ====  ==========  =================================================
+Offset   Name             Type  Reset       Description
+=======  ===============  ====  ==========  =================================================
+0x04C    CNT_PARTIAL      RO    0x00000000  bits 7:0, partial waves launched, stopping at 255
+=======  ===============  ====  ==========  =================================================
+
+A partial wave has a ``ray_count`` below 32. It is counted when its last beat is taken at the launch
+port, and the count is one higher from the first rising edge of ``core_clk`` after the edge that
+takes that beat, as for ``CNT_WAVES``. At 255 the count stays until the next core reset. Unlike the
+other counters, CNT_PARTIAL is eight bits wide, and bits 31:8 read as zero.
+
+CNT_PARTIAL is a core-domain register, so ``core_rst_n`` clears it and ``fabric_rst_n`` alone leaves
+it as it is. The access rules of the other registers apply. An access in the first ``fabric_clk``
+cycle after a core reset ends with ERROR, as any access does up to E3 after ``core_rst_n`` rises,
+and the first read answered OKAY after the reset returns 0 unless a partial wave has been counted
+since. A read in the first ``fabric_clk``
+cycle after a fabric reset alone is performed and returns the count kept through that reset. A
+write to 0x04C is a legal access: it is answered OKAY and leaves the count as it is, also when a
+partial wave is counted in the same cycle.

@@ -1112,3 +1112,23 @@ in both revisions, because the workload sends eight programs to each bank and ne
 short of chunks (``python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
 --revision eco``). On ``bin_miss``, with 33 programs in one bank, the ECO revision gives 0.940
 rays a cycle against 0.973.
+
+ECO 2, partial-wave counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds register ``CNT_PARTIAL`` (0x04C, read only) to the register block at the top. The
+driver team wants it in the next stepping. The launch FIFO registers one more bit beside its
+counter outputs (``launched``, ``launched_last``): whether the beat taken at the port belongs to a
+partial wave. ``ray_count`` runs from 1 to 32, so the bit is its bit 5 inverted
+(``launch_header[21]``). The register block adds one to an 8-bit count for each last beat with the
+bit set, unless the count is 255, and the AHB slave's address decode maps word 19. What is seen at
+the registers is given in *Exuma-RSD interface*, section ECO revision.
+
+The count takes the same path and cycles as ``CNT_WAVES``: the beat is taken at edge ``e``, the
+FIFO's registered outputs show it in the next cycle, and the count is one higher from edge
+``e + 1``. The core reset clears it through the register block's local reset, and it has no write
+port.
+
+ECO 2 adds nine flops: the partial bit in the launch FIFO and the eight count bits. All nine are
+clocked by ``core_clk`` itself, the count bits with a load enable like the configuration registers
+beside them, so each can join an existing clock leaf and no clock gate is added.
