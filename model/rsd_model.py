@@ -886,6 +886,7 @@ class Block:
         self.port_order = {}
         self.stream = None
         self.idle_in_wave = 0
+        self.partial_waves = 0
         self.errors = []
         self.latencies = collections.Counter()
         self.dump = None
@@ -957,6 +958,8 @@ class Block:
             self.errors.append("cycle %d: beat of wave %s breaks wave %s" % (cycle, key, self.stream[0]))
         beats = (fields["ray_count"] + 3) // 4
         self.stream = None if fields["beat"] == beats - 1 else (key, fields["beat"])
+        if fields["beat"] == beats - 1 and fields["ray_count"] < WAVE_RAYS:
+            self.partial_waves += 1
         expect_mask = 0xF if fields["beat"] < beats - 1 else (1 << (fields["ray_count"] - 4 * (beats - 1))) - 1
         if mask != expect_mask:
             self.errors.append("cycle %d: entry mask %x, expected %x" % (cycle, mask, expect_mask))
@@ -1063,6 +1066,11 @@ def report(block, cycles, warmup):
     figure("rays_left_after_drain", len(block.expected))
     figure("model_seconds", "%.1f" % block.elapsed)
     figure("check_errors", len(block.errors))
+
+    # CNT_PARTIAL of the ECO revision, counted from the start of the run
+    if block.params.revision == "eco":
+        figure("partial_waves", block.partial_waves)
+        figure("cnt_partial", min(block.partial_waves, 255))
     return lines
 
 
@@ -1089,7 +1097,7 @@ def main():
     parser.add_argument("--matching", choices=("wavefront", "greedy", "offer", "maximum"), default=None)
     parser.add_argument("--ready-percent", type=int, default=70)
     parser.add_argument("--revision", choices=("frozen", "eco"), default=None,
-                        help="eco: bank_in_ready low at two free chunks, a missed bin allocated a cycle after its eviction")
+                        help="eco: bank_in_ready low at two free chunks, a missed bin allocated a cycle after its eviction, CNT_PARTIAL")
     parser.add_argument("--dump", default=None, help="write every launched beat to this file")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
