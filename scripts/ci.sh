@@ -12,7 +12,7 @@ status=0
 start() {
   local name=$1
   shift
-  echo "ci: start $name"
+  echo "ci: start $name at $(date +%T)"
   ( "$@" > build/ci/$name.log 2>&1; echo $? > build/ci/$name.rc ) &
 }
 
@@ -21,16 +21,14 @@ finish() {
   local name=$1
   local rc
   rc=$(cat build/ci/$name.rc 2>/dev/null || echo 1)
-  echo "ci: $name exit $rc"
+  echo "ci: $name exit $rc at $(date +%T)"
   tail -n 25 build/ci/$name.log | sed "s/^/  $name | /"
   [ "$rc" = 0 ] || status=1
 }
 
-# Run the testbench, its coverage and mutants, and the source checks of every level
+# Run the testbench, its coverage and mutants, and the source checks of one level
 bench() {
-  for level in rsd_bank rsd_lookup exuma_rsd; do
-    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/$level.ci || return 1
-  done
+  signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$1.ci
 }
 
 # Place the bank and the lookup, then synthesize the top on their views
@@ -46,10 +44,15 @@ rm -f build/ci/*.rc
 scripts/four_state.sh > build/ci/four_state.log 2>&1; echo $? > build/ci/four_state.rc
 finish four_state
 
-start bench bench
+# The three levels' benches run side by side with the flow, four threads each
+for level in rsd_bank rsd_lookup exuma_rsd; do
+  start bench_$level bench $level
+done
 start flow flow
 wait
-finish bench
+for level in rsd_bank rsd_lookup exuma_rsd; do
+  finish bench_$level
+done
 finish flow
 
 # Judge each level's constraints before routing

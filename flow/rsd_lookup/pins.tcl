@@ -38,16 +38,18 @@ set shared_top [spread east $shared 1.5 13.5]
 # halo), and Hm lies over the south channel (11.88 um) and bank 0 (155.52 um):
 # 11.88 + 155.52 + 11.88 / 2 - 2.70 = 170.64 um.
 set hm_centre 170.64
-set feed_span [expr {2 * 0.048 * 145}]
+set feed_span [expr {3 * 0.048 * 145}]
 
-# Feeds of banks 2 and 3 straight at Hm's height, every other track, so that
-# they run along Hm to channel V. Bank 0's feed lies right below them and bank
-# 1's right above, each facing its bank's input port across channel X.
+# Feeds of banks 2 and 3 straight at Hm's height, so that they run along Hm to
+# channel V. Bank 0's feed lies right below them and bank 1's right above, each
+# facing its bank's input port across channel X. Every third track: at every
+# other one the bank multiplexer behind the four feeds overflowed the vertical
+# tracks beside the pins at global route (runs/rsd_lookup_route_5.rst).
 set middle_bottom [expr {$hm_centre - $feed_span}]
-set middle_top [place_groups east [concat [bank_feed 2] [bank_feed 3]] $middle_bottom 2]
+set middle_top [place_groups east [concat [bank_feed 2] [bank_feed 3]] $middle_bottom 3]
 set bank0_bottom [expr {$middle_bottom - 0.5 - $feed_span}]
-place_groups east [bank_feed 0] $bank0_bottom 2
-set bank1_top [place_groups east [bank_feed 1] [expr {$middle_top + 0.5}] 2]
+place_groups east [bank_feed 0] $bank0_bottom 3
+set bank1_top [place_groups east [bank_feed 1] [expr {$middle_top + 0.5}] 3]
 
 # Clock and the scheduler ports of lanes 0 and 1 below, of lanes 2 and 3 above
 set clock_y [expr {$bank0_bottom - 1.0}]
