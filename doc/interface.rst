@@ -141,11 +141,25 @@ accepted at that port, unless a wave boundary separates them.
 Launch port
 ~~~~~~~~~~~
 
-The block raises ``launch_valid`` with a beat from a four-beat launch FIFO. The beats of one wave
-leave contiguously and in beat order: no beat of another wave comes between beat 0 and the last
-beat of a wave. ``launch_valid`` never falls while a wave is incomplete unless ``launch_ready`` has
-been low, and then only for the cycles in which the FIFO is empty. ``launch_ready`` may be held low
-for any number of cycles without loss.
+The block raises ``launch_valid`` with a beat from a four-beat launch FIFO. ``launch_valid``,
+``launch_header`` and ``launch_data`` come from one of the FIFO's two beat registers through a 2:1
+select whose select input is a register, so they change only just after a rising edge of
+``core_clk``. The port always shows the oldest beat that the FIFO holds. ``launch_ready`` is read in
+the same cycle and reaches only registers.
+
+Cycle by cycle:
+
+- A beat that reaches an empty FIFO at an edge is on the port from that edge.
+- A beat on the port stays there, with ``launch_valid`` high and its header and data unchanged,
+  until an edge at which ``launch_ready`` is high.
+- At the edge that takes a beat, the FIFO's next beat, if it holds one or one arrives at that edge,
+  is on the port from that edge. With ``launch_ready`` held high the port therefore carries a beat
+  in every cycle in which the FIFO is not empty.
+
+The beats of one wave leave contiguously and in beat order: no beat of another wave comes between
+beat 0 and the last beat of a wave. ``launch_valid`` never falls while a wave is incomplete unless
+``launch_ready`` has been low, and then only for the cycles in which the FIFO is empty.
+``launch_ready`` may be held low for any number of cycles without loss.
 
 Fill port
 ~~~~~~~~~
@@ -226,8 +240,8 @@ Partition boundaries
 --------------------
 
 Every boundary signal is driven by a register and captured by a register, except the launch chain,
-which is timed from the granted bank's output register through at most two banks to the top's
-launch FIFO within one cycle.
+which is timed from the granted bank's output register through at most two banks and the top's OR
+of the chain ends of banks 2 and 3 to the top's launch FIFO within one cycle.
 
 ``core_rst`` into a partition is the reset pipeline stage before the last. Each partition registers
 it once more for its own logic, so all levels leave reset in the same cycle, and uses the
@@ -288,18 +302,12 @@ bank_in_program            in   16     its program
 bank_in_entry              in   128    the ray entry
 bank_in_credit             out  1      one input buffer place has been freed
 bank_in_ready              out  1      the bank can take entries that start a chunk
-chain_w_valid              in   1      launch chain input from the west neighbour
+chain_w_valid              in   1      launch chain input from the west bank, low at banks 0 and 1
 chain_w_header             in   64
 chain_w_data               in   512
-chain_n_valid              in   1      launch chain input across Hm
-chain_n_header             in   64
-chain_n_data               in   512
 chain_out_valid            out  1      launch chain output, east edge
 chain_out_header           out  64
 chain_out_data             out  512
-chain_out_n_valid          out  1      copy of the chain output on the Hm edge
-chain_out_n_header         out  64
-chain_out_n_data           out  512
 wave_request               out  1      the head wave is ready to stream
 wave_ready_count           out  4      beats of the head wave, 1 to 8
 take                       in   1      the arbiter takes one beat of the head wave
@@ -319,8 +327,9 @@ top then sends the bank nothing. An entry that needs a new chunk when none is fr
 input buffer.
 
 Launch chain. When ``take`` is high in a cycle, the bank registers it, and in the next cycle drives
-its head beat on ``chain_out_*`` and ``chain_out_n_*``. In every other cycle it drives its own part as
-zero. Both chain outputs are the OR of the bank's own part with ``chain_w_*`` and ``chain_n_*``.
+its head beat on ``chain_out_*``. In every other cycle it drives its own part as zero. The chain
+output is the OR of the bank's own part with ``chain_w_*``. Bank 0 feeds bank 2 and bank 1 feeds
+bank 3, and the top ORs the chain outputs of banks 2 and 3 into the launch FIFO.
 
 Wave request. ``wave_request`` is high when the bank's head wave can be streamed at one beat a
 cycle from the first ``take``. ``wave_ready_count`` gives the head wave's beats while
@@ -353,6 +362,8 @@ bank read and write on one macro               a read for the head beat of the o
                                                passes a queued write to the same macro and row
 several banks request a launch                 the arbiter grants one whole wave at a time, banks in
                                                round-robin order
+beats of banks 2 and 3 at the top's chain OR   never in one cycle: ``take`` is high for at most one
+                                               bank a cycle, and every other bank drives zeros
 AHB access during a core reset                 ERROR, no effect
 write and event on one counter in one cycle    the write wins
 ============================================  ========================================================

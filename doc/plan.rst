@@ -83,7 +83,9 @@ The excess has two causes. The units are register-heavy (9,291 flops in the look
 the lane buffer slots, 7,677 in a bank, in its output and input buffers, write queues, bin records
 and launch queue, and 3,117 in the top, most of them in the launch FIFO). The ASAP7 cells are
 small, so the wide multiplexers and selects around those registers map to many cells. The top's
-placed count also holds 2,899 tie cells for the chain inputs that no bank drives.
+placed count also holds 2,899 tie cells for the chain inputs that no bank drove at that placement.
+Since every bank has a single chain input (run *RTL change 2*), only the west chain inputs of banks
+0 and 1 (577 bits each) are tied.
 Nothing was padded or cut to reach a count. The sign-off limits give planned sizes of 44,000 for
 the lookup, 40,000 for a bank and 22,000 for the top, twice the requirement's estimates, and every
 level stays within them.
@@ -436,38 +438,87 @@ has no room, so the cycles of one wave are consecutive only while ``launch_ready
 Switching between banks costs no idle cycle.
 
 ``take`` leaves the arbiter from a register and is registered again inside the bank. In the cycle
-after ``take`` was high at its pin, the bank drives its head beat on ``chain_out_*`` and
-``chain_out_n_*``, and it drives its own part as zero in every other cycle. Each chain output is the
-OR of the bank's own part with ``chain_w_*`` and ``chain_n_*``. The beat of a ``take`` in cycle
-``n`` reaches the FIFO at the end of cycle ``n + 1``.
+after ``take`` was high at its pin, the bank drives its head beat on ``chain_out_*``, and it drives
+its own part as zero in every other cycle. The chain output is the OR of the bank's own part with
+its one chain input, ``chain_w_*``. The chain runs in two branches across V, and the top ORs their
+ends beside the launch FIFO, one OR2 a bit. The beat of a ``take`` in cycle ``n`` reaches the FIFO
+at the end of cycle ``n + 1``.
 
-====  ======================  ======================  ============================  ======================
-Bank  ``chain_w_*`` from      ``chain_n_*`` from      ``chain_out_*`` to            ``chain_out_n_*`` to
-====  ======================  ======================  ============================  ======================
-0     tied low                tied low                bank 2, across V              not connected
-1     tied low                tied low                bank 3, across V              not connected
-2     bank 0                  bank 3                  launch FIFO, across LAUNCH    not connected
-3     bank 1                  tied low                not connected                 bank 2, across Hm
-====  ======================  ======================  ============================  ======================
+====  ======================  ============================================
+Bank  ``chain_w_*`` from      ``chain_out_*`` to
+====  ======================  ============================================
+0     tied low                bank 2, across V
+1     tied low                bank 3, across V
+2     bank 0                  the top's OR into the launch FIFO, in LAUNCH
+3     bank 1                  the top's OR into the launch FIFO, in LAUNCH
+====  ======================  ============================================
 
-The longest chain path starts at bank 1's output register and runs through banks 3 and 2, with
-three channel crossings, to the launch FIFO within one cycle.
+The ``chain_out_valid`` outputs of banks 2 and 3 are not read, because the FIFO writes on
+``beat_arriving``, the arbiter's own copy of ``take`` one cycle later. The longest chain path starts at the output
+register of bank 0 or bank 1 and runs through one more bank and the top's OR, with two channel
+crossings (V and LAUNCH), to the launch FIFO within one cycle. Only one bank drives the chain in any
+cycle, because ``take`` is high for at most one bank a cycle.
 
-The arbiter raises ``take`` for cycle ``n`` only if the FIFO's occupancy in cycle ``n - 1``, plus
-the takes of cycles ``n - 1`` and ``n - 2``, plus one, is at most four. The arbiter does not read
-``launch_ready``, which would add the port's 590 ps outside share to the ``take`` path. With
-``launch_ready`` high, each beat stays in the FIFO for one cycle, so the sum is exactly four in
-steady state and the port carries a beat every cycle. A FIFO of three beats would pass only three
-beats in four cycles.
+The arbiter raises ``take`` for cycle ``n`` only if the FIFO's occupancy (``fifo_held``) in cycle
+``n - 1``, plus the takes of cycles ``n - 1`` and ``n - 2``, plus one, is at most four. The arbiter
+does not read ``launch_ready``, which would add the port's 590 ps outside share to the ``take``
+path. With ``launch_ready`` high, each beat stays in the FIFO for one cycle, so the sum is exactly
+four in steady state and the port carries a beat every cycle. A FIFO of three beats would pass only
+three beats in four cycles.
 
 Launch FIFO
 ~~~~~~~~~~~
 
-The launch FIFO holds four beats of 577 bits beside bank 2's east edge. Its head place is the port
-register that drives ``launch_valid``, ``launch_header`` and ``launch_data``. A beat leaves when
-``launch_valid`` and ``launch_ready`` are both high, and ``launch_ready`` drives only the head's load
-enable and the FIFO's read side. A beat from the chain enters the head place when it is free or
-leaving, and the next free place behind it otherwise.
+The launch FIFO holds four beats of 576 bits (header and data) in LAUNCH, where the chain ends of
+banks 2 and 3 meet. Two beat registers, A and B, drive the port through a 2:1 select whose select
+input is a register, and a store of two places holds the beats behind them.
+
+======================================  ======  ========================  ======================================
+Register                                Bits    Reset                     Holds
+======================================  ======  ========================  ======================================
+``beat_a``, ``beat_b``                  576     none                      a beat, each register loaded through
+                                        each                              its own clock gate
+``valid_a``, ``valid_b``                1 each  0, by ``core_rst`` or     the beat register holds a beat
+                                                the local reset
+``sel``                                 1       0 (A), as the valid       the beat register that the port shows
+                                                flags
+store places 0 and 1                    576     none                      beats behind A and B in arrival order,
+                                        each                              each written through its own clock gate
+``store_count``                         2       0, by the local reset     beats in the store, 0 to 2
+``read_pointer``, ``write_pointer``     1 each  0, by the local reset     the oldest stored beat, the next free
+                                                                          place
+``launched``                            1       0, by the local reset     a beat was taken in the previous cycle
+======================================  ======  ========================  ======================================
+
+The port shows the selected register: ``launch_valid`` is ``sel ? valid_b : valid_a``, and
+``launch_header`` and ``launch_data`` are ``sel ? beat_b : beat_a``. This select is the only logic
+between those registers and the pins. A transfer is a cycle in which ``launch_valid`` and
+``launch_ready`` are both high. At each rising edge, from the state at the start of the cycle:
+
+#. A transfer clears the selected register's valid flag and inverts ``sel``. ``launch_ready``
+   reaches only ``valid_a``, ``valid_b``, ``sel`` and ``launched``, and no clock gate.
+#. A beat is ready to load when the store holds one (the oldest), or when a beat arrives
+   (``beat_arriving``) while the store is empty, which bypasses the store.
+#. That beat loads into the selected register when both registers are empty, into the empty one
+   when one is empty, and nowhere when both hold beats.
+#. An arriving beat is written into the store when the store already holds a beat or when both
+   registers hold beats.
+
+The loads read only the valid flags, ``sel``, ``store_count`` and ``beat_arriving``, all registers,
+so the clock gates' enables come from registers. A register emptied by a transfer at one edge is
+loaded at the next edge at the earliest, while the port already shows the other register. Because a
+beat for an empty pair goes into the selected register, the selected register is empty only while
+both are, so ``sel`` never has to turn without a transfer. With ``launch_ready`` high and a beat
+arriving every cycle, A and B take turns: each cycle the port's beat is taken, the other register
+loads the arriving beat, and the store stays empty.
+
+``fifo_held``, the FIFO's occupancy for the arbiter's room rule, is ``valid_a + valid_b +
+store_count``, 0 to 4. Under that rule the beats held and those on their way never add up to more
+than four, so the store never needs a third place. Simulation checks in the RTL fail if the store
+overflows, if ``fifo_held`` changes by anything but the arriving beats less the transfers, or if the
+port shows an empty register while the other holds a beat. The valid flags and ``sel`` clear at the edge after
+``core_rst`` rises, one cycle ahead of the local reset, so ``launch_valid`` stays low until the
+local reset has fallen.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -628,9 +679,8 @@ Sort bank partition (``rsd_bank``), edges as placed in R0:
 Edge        Ports
 ==========  ======================================================================================
 west        ``chain_w_*``, ``cfg_*``, ``evt_*``, ``bank_id``, ``core_rst``, scan
-north       ``bank_in_*``, ``bank_in_credit`` and ``bank_in_ready`` at the west end, then
-            ``chain_n_*`` and ``chain_out_n_*``, interleaved one track apart so that the pins of
-            a mirrored copy meet them across Hm, with ``core_clk`` between their two halves
+north       ``bank_in_*``, ``bank_in_credit`` and ``bank_in_ready`` at the west end, and
+            ``core_clk``
 east        ``chain_out_*``, ``wave_request``, ``wave_ready_count``, ``take``
 ==========  ======================================================================================
 
@@ -656,8 +706,10 @@ Interface     Clock       Outside       Inside
 ============  ==========  ============  ===============
 
 In shift mode every port has 30% of the 10 ns cycle outside. Every top port is captured or driven by
-a register, with nothing between pin and register but a load enable, the launch FIFO's read enable
-from ``launch_ready``, and the AHB address-phase decode. ``ahb_hreadyout`` and ``ahb_hresp`` are
+a register, with nothing between pin and register but a load enable, the launch FIFO's 2:1 select
+between its two beat registers (whose select input is the register ``sel``), the few gates from
+``launch_ready`` to the FIFO's valid flags, ``sel`` and ``launched``, and the AHB address-phase
+decode. ``ahb_hreadyout`` and ``ahb_hresp`` are
 the exception, with one gate after their registers. The gate holds them at ready and OKAY while
 ``fabric_rst_n`` is low, because the bus must see the slave ready from the fall of the pin, before
 any ``fabric_clk`` edge.
@@ -699,11 +751,11 @@ Partitions, func mode, derived from the top:
      - 764 ps
      - as for the lookup's crossings
    * - ``rsd_bank``
-     - ``chain_w_*``, ``chain_n_*`` in
+     - ``chain_w_*`` in
      - 150 ps
      - see below
    * - ``rsd_bank``
-     - ``chain_out_*``, ``chain_out_n_*`` out
+     - ``chain_out_*`` out
      - 726 ps
      - see below
    * - both
@@ -721,10 +773,11 @@ registers within its 412 ps, and the scheduler's match and the grant register's 
 
 The chain budgets give a bank's own beat 450 ps from its output register to a chain output
 (1,176 less 726 ps) and each feed-through 300 ps from a chain input to a chain output (1,176 less
-150 and 726 ps). The worst chain runs from bank 1's output register through banks 3 and 2 to the
-launch FIFO, 450 + 300 + 300 = 1,050 ps. That leaves 91 ps of the 1,141 ps (the period less the
-setup uncertainty) for the three channel crossings and the FIFO's setup. The budgets bound each
-bank alone, so only the flat timing of the top shows the whole path.
+150 and 726 ps). The worst chain runs from the output register of bank 0 or bank 1 through bank 2
+or bank 3 to the launch FIFO, 450 + 300 = 750 ps. That leaves 391 ps of the 1,141 ps (the period
+less the setup uncertainty) for the two channel crossings, the top's OR, the FIFO's load select and
+its setup. The budgets bound each bank alone, so only the flat timing of the top shows the whole
+path.
 
 Floorplan
 ---------
@@ -780,14 +833,14 @@ its long buses run north and south in the channels and its east-west hops stay s
    * - Hm, channels
      - 11.832 high
      - feeds of banks 0 and 1 at its west end, ``bank_in_ready`` and ``bank_in_credit`` of
-       banks 2 and 3 to the scheduler, chain from bank 3 to bank 2, wave request and take wires
+       banks 2 and 3 to the scheduler, wave request and take wires
    * - V, channel
      - 11.904 wide
      - feeds of banks 2 and 3 from the south channel, chain from banks 0 and 1, configuration,
        event and reset wires of banks 2 and 3
    * - LAUNCH, channel
      - 11.934 wide
-     - launch arbiter, and the launch FIFO beside bank 2
+     - launch arbiter, the OR of the chain ends of banks 2 and 3, and the launch FIFO
 
 The sizes are those of the first placements (runs *Lookup partition, first placement*, *Sort bank
 partition, first placement* and *Top level, first placement*), and the channel widths are those
@@ -805,9 +858,9 @@ equal width.
 
 Each wide bus crosses a channel as a short hop between facing edges, or runs along channels: the
 feeds of banks 0 and 1 across X into the west end of Hm, the feeds of banks 2 and 3 (about 290
-signals) along the south channel and up V, the chain across V and across Hm, and bank 2's east edge
-into the launch FIFO. The banks take their feeds at the west end of their Hm-facing edge, so the
-feeds of all four banks would otherwise meet in the 12 um mouth of Hm, about 580 wires against
+signals) along the south channel and up V, the chain's two branches across V, and the east edges of
+banks 2 and 3 into the launch FIFO. The banks take their feeds at the west end of their Hm-facing
+edge, so the feeds of all four banks would otherwise meet in the 12 um mouth of Hm, about 580 wires against
 about 700 horizontal signal tracks. The wave request and take wires of banks 0 and 1 run through V, then along Hm
 and the south channel to LAUNCH. Pins of each partition face the neighbour that they talk to.
 
@@ -876,8 +929,8 @@ tree lands its registers in the window below, and balances its own registers to 
      - at most 600 ps
    * - every register and macro clock pin
      - 500 to 600 ps
-   * - port registers (hit and fill inputs, ``hit_ready``, ``fill_ready``, launch FIFO head,
-       AHB registers)
+   * - port registers (hit and fill inputs, ``hit_ready``, ``fill_ready``, the launch FIFO's
+       beat registers, valid flags and ``sel``, AHB registers)
      - 560 to 600 ps
    * - skew across the block
      - at most 100 ps
