@@ -126,8 +126,8 @@ Not run
 The change has no layout yet: no synthesis in the flow, placement, route or sign-off timing of any
 level, and no flat timing of the new chain. The gate-level simulation, equivalence and the
 four-state check on netlists were not run. The four-state check on the RTL
-(``scripts/four_state.sh``) passes, with ``launch_valid`` low after reset. The bank's pin script,
-its flow and sign-off constraints and the floorplan check still name ``chain_n_*`` and
-``chain_out_n_*``, and the top's pin script still lines the launch pins up with bank 2's chain
-outputs alone, so each must follow before the next layout run. The change has not had a design
-review.
+(``scripts/four_state.sh``) passes, with ``launch_valid`` low after reset. The bank's pin script
+and floorplan check already place and check one chain input. Its flow and sign-off constraints
+still take ``chain_n_*`` into the chain inputs' group, which now matches no port, and the top's
+floorplan still lines the launch pins up with bank 2's chain outputs alone, so both must follow
+before the next layout run. The change has not had a design review.
