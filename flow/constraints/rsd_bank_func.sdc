@@ -36,10 +36,11 @@ set_input_delay {*}$outside -min 0 $buffer_inputs
 set_output_delay {*}$outside -max 764 $buffer_outputs
 set_output_delay {*}$outside -min 0 $buffer_outputs
 
-# Launch chain, a feed-through from the neighbours' outputs within one cycle. The worst chain
-# runs from bank 1's own beat through banks 3 and 2, so the budgets give 450 ps to the own beat
-# and 300 ps to each feed-through, and leave 90 ps for the channel wires and the FIFO's setup.
-set chain_inputs [get_ports {chain_w_* chain_n_*}]
+# Launch chain, a feed-through from the west neighbour's output within one cycle. The worst
+# chain runs from bank 1's own beat through bank 3 and the top's OR into the launch FIFO, so the
+# budgets give 450 ps to the own beat and 300 ps to the feed-through, and leave the rest for the
+# channel wires, the OR and the FIFO's setup.
+set chain_inputs [get_ports {chain_w_*}]
 set chain_outputs [get_ports {chain_out_*}]
 set_input_delay {*}$outside -max 150 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
