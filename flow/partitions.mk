@@ -29,7 +29,7 @@ partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tc
 partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl \
   $(wildcard flow/$(1)/stages.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl)
 partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl \
-  $(wildcard flow/$(1)/stages.mk flow/$(1)/route.mk flow/$(1)/grt_pre.tcl)
+  $(wildcard flow/$(1)/stages.mk flow/$(1)/route.mk flow/$(1)/grt_pre.tcl flow/$(1)/grt_post.tcl)
 
 # Run ORFS targets $(5) for level $(1) unless the stage result $(2) has beside
 # it the hash of its inputs $(4) and of the previous stage $(3). Dates don't count.
