@@ -68,7 +68,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        last_wave_age = wave_age;
        last_wave_reason = wave_reason;
        stat_waves++;
-@@ -2124,6 +2135,331 @@
+@@ -2124,6 +2135,379 @@
        check_counters();
      endtask
  
@@ -156,34 +156,25 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +      end
 +    endfunction
 +
-+    // Bring one bank to a known number of free chunks with launch_ready low, then offer one
-+    // chunk-starting entry at a time. Bins of 24 rays hold three chunks each. With launch_ready
-+    // low the first full wave is read out whole, four beats into the launch FIFO and four into the
-+    // output buffer, and every later wave keeps its four chunks until beats leave the port. Each
-+    // beat that leaves lets the bank read one more row, and two rows return a chunk.
-+    static task test_ready_threshold();
-+      int           bank;
-+      int           port;
++    // Bring one bank to 24 free chunks with launch_ready low. Ten full waves are launched: the
++    // first is read out whole, four beats into the launch FIFO and four into the output buffer,
++    // the next is in the reader and eight are queued, which stops the bin stage. Eight beats then
++    // leave the port, each letting the bank read one more row, so the second wave returns its
++    // chunks and eight waves of four chunks stay. Bins of 24 rays then hold three chunks each.
++    // Returns the hits that a lane holds for a bank that takes none.
++    static task fill_to_24_free(input int bank, input int port, output int lane_hits);
 +      int           spread;
-+      int           since;
 +      int           calibration;
-+      int           lane_hits;
-+      int           taken;
-+      int           full_waves;
 +      longint       taken_before;
 +      logic [159:0] hits[$];
-+      bank = 1;
-+      port = 2;
-+      load_table_banks(40, 900);
 +      reg_write(REG_CTRL, 32'd0);
 +      reg_write(REG_WATERMARK, 32'd0);
 +      set_sources(HITS_QUEUED, 100);
 +      ready_budget = 0;
 +      ready_pattern = READY_BUDGET;
 +      hit_stall_limit = 20000;
-+      since = wave_log.size();
 +
-+      note("ten full waves of bank 1 wait with launch_ready low: one is read out, one is in the reader, eight are queued");
++      note($sformatf("ten full waves of bank %0d wait with launch_ready low: one is read out, one is in the reader, eight are queued", bank));
 +      spread = 0;
 +      for (int n = 0; n < 10; n++) begin
 +        queue_program_hits(bank_program(bank, 900 + n), 32, spread);
@@ -193,7 +184,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +
 +      // With its launch queue full the bin stage waits, so the bank holds the eight entries of its
 +      // credits and the lane holds the rest of what the port takes
-+      note("the full launch queue stops the bin stage: port 2 takes the bank's eight credits and what its lane holds");
++      note($sformatf("the full launch queue stops the bin stage: port %0d takes the bank's eight credits and what its lane holds", port));
 +      hits.delete();
 +      queue_hits(port, bank_program(bank, 910), 24, hits);
 +      taken_before = hit_order[port];
@@ -203,7 +194,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +      wait_core(400);
 +      calibration = int'(hit_order[port] - taken_before);
 +      lane_hits = calibration - 8;
-+      note($sformatf("port 2 took %0d hits, so a lane holds %0d hits for a bank that takes none", calibration, lane_hits));
++      note($sformatf("port %0d took %0d hits, so a lane holds %0d hits for a bank that takes none", port, calibration, lane_hits));
 +      if (hit_queue[port].size() == 0) begin
 +        fail("a bank with eight waves queued took every hit offered");
 +      end
@@ -222,14 +213,51 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +      end
 +      stop_hits(8000);
 +      wait_core(200);
++    endtask
++
++    // Let the waves go and check what the bank launched: ten full waves and no eviction, since
++    // bank_in_ready low alone must evict nothing while launched waves wait to be read
++    static task release_filled_bank(input int since, input string step);
++      int full_waves;
++      note("launch_ready high: the waiting waves leave and the bank takes the rest");
++      ready_pattern = READY_HIGH;
++      stop_hits(8000);
++      drain();
++      expect_no_reason(since, REASON_EVICT, $sformatf("%s, bank_in_ready low with waves waiting and WATERMARK 0", step));
++      full_waves = 0;
++      for (int i = since; i < wave_log.size(); i++) begin
++        if (wave_log[i].reason == REASON_FULL) begin
++          full_waves++;
++        end
++      end
++      if (full_waves != 10) begin
++        fail($sformatf("%s: %0d full waves, expected 10", step, full_waves));
++      end
++      reg_write(REG_WATERMARK, 32'd8);
++      hit_stall_limit = 3000;
++    endtask
++
++    // Offer chunk-starting entries one at a time into 24 free chunks, so that bank_in_ready has
++    // settled before each one is granted, then return one chunk
++    static task test_ready_threshold();
++      int           port;
++      int           since;
++      int           lane_hits;
++      int           taken;
++      longint       taken_before;
++      logic [159:0] hits[$];
++      port = 2;
++      load_table_banks(40, 900);
++      since = wave_log.size();
++      fill_to_24_free(1, port, lane_hits);
 +
 +      note("one chunk-starting ray at a time on port 2: the bank must take 22 and stop with two chunks free");
 +      hits.delete();
 +      for (int n = 910; n < 934; n++) begin
-+        queue_hits(port, bank_program(bank, n), 1, hits);
++        queue_hits(port, bank_program(1, n), 1, hits);
 +      end
 +      for (int n = 910; n < 926; n++) begin
-+        queue_hits(port, bank_program(bank, n), 1, hits);
++        queue_hits(port, bank_program(1, n), 1, hits);
 +      end
 +      trickle_hits(port, hits, 24, taken);
 +      note($sformatf("port 2 took %0d hits, so the bank took %0d", taken, taken - lane_hits));
@@ -251,24 +279,44 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +      if (hit_order[port] == taken_before) begin
 +        fail("port 2 took no hit after the bank had three free chunks");
 +      end
++      release_filled_bank(since, "threshold step");
 +
-+      // While launched waves wait to be read, bank_in_ready low alone must evict nothing
-+      note("launch_ready high: the waiting waves leave and the bank takes the rest");
-+      ready_pattern = READY_HIGH;
-+      stop_hits(8000);
-+      drain();
-+      expect_no_reason(since, REASON_EVICT, "bank_in_ready low with waves waiting and WATERMARK 0");
-+      full_waves = 0;
-+      for (int i = since; i < wave_log.size(); i++) begin
-+        if (wave_log[i].reason == REASON_FULL) begin
-+          full_waves++;
-+        end
++      // The top sees bank_in_ready fall a few cycles late, and the two chunks kept back serve the
++      // entries that it granted in those cycles
++      note("bank 3 at 24 free chunks: 19 chunk-starting rays one at a time, then five back to back");
++      since = wave_log.size();
++      port = 1;
++      fill_to_24_free(3, port, lane_hits);
++      hits.delete();
++      for (int n = 910; n < 929; n++) begin
++        queue_hits(port, bank_program(3, n), 1, hits);
 +      end
-+      if (full_waves != 10) begin
-+        fail($sformatf("%0d full waves in the threshold step, expected 10", full_waves));
++      trickle_hits(port, hits, 24, taken);
++      if (taken != 19) begin
++        fail($sformatf("port 1 held back a chunk-starting hit with %0d free chunks", 24 - taken));
 +      end
-+      reg_write(REG_WATERMARK, 32'd8);
-+      hit_stall_limit = 3000;
++      burst_into_last_chunks(port);
++      release_filled_bank(since, "burst step");
++    endtask
++
++    static task burst_into_last_chunks(input int port);
++      logic [31:0] waits_before;
++      logic [31:0] waits_after;
++      reg_read(REG_CNT_CHUNK_WAIT, waits_before);
++      for (int n = 929; n < 934; n++) begin
++        hit_queue[port].push_back(program_hit(int'(bank_program(3, n))));
++      end
++      for (int n = 910; n < 926; n++) begin
++        hit_queue[port].push_back(program_hit(int'(bank_program(3, n))));
++      end
++      wait_core(300);
++      reg_read(REG_CNT_CHUNK_WAIT, waits_after);
++      note($sformatf("five chunk-starting rays back to back into five free chunks: CNT_CHUNK_WAIT %0d before, %0d after",
++                     waits_before, waits_after));
++      if (waits_after != waits_before) begin
++        fail($sformatf("%0d bank cycles waited for a chunk although the burst had a free chunk for every entry",
++                       waits_after - waits_before));
++      end
 +    endtask
 +
 +    // A miss that finds no free bin takes the launched bin one cycle later, so the age of its own
@@ -400,7 +448,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
      // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
      static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
        step_off_edges();
-@@ -2579,6 +2915,9 @@
+@@ -2579,6 +2963,9 @@
        READY_TOGGLE: begin
          launch_ready = ~launch_ready;
        end
@@ -410,7 +458,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        default: begin
          launch_ready = 1'b0;
        end
-@@ -2687,6 +3026,9 @@
+@@ -2687,6 +3074,9 @@
          if (!in_reset || !closed) begin
            bench_steps::take_beat(launch_header, launch_data);
          end
@@ -420,7 +468,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        end
        launch_was_stalled = launch_valid && !launch_ready;
        stalled_header = launch_header;
-@@ -2917,6 +3259,8 @@
+@@ -2917,6 +3307,8 @@
          watchdog_ns = 80000.0;
          bench_steps::test_bins();
          bench_steps::test_chunks();
