@@ -1185,3 +1185,23 @@ port.
 ECO 2 adds nine flops: the partial bit in the launch FIFO and the eight count bits. All nine are
 clocked by ``core_clk`` itself, the count bits with a load enable like the configuration registers
 beside them, so each can join an existing clock leaf and no clock gate is added.
+
+Testing the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision's testbench adds its tests to three of the twelve runs. ``+test=bins`` brings a
+bank to 24 free chunks with ``launch_ready`` held low and offers chunk-starting entries one at a
+time: the bank must take 22, stop with two free chunks, and take entries again when a chunk
+returns. It then offers five back to back into the last five chunks, and none may wait. The same
+run times the allocation after a launch and after a miss eviction by the age of the new bin's wave,
+against a bin allocated from a free bin, and sends a burst of misses into 24 taken bins, which must
+evict the oldest bins in their order. ``+test=waves`` counts mixed full and partial waves and takes
+CNT_PARTIAL to 254, to 255 and past it. ``+test=resets`` reads CNT_PARTIAL in the first
+``fabric_clk`` cycle after each reset and after a core reset in mid-count. The sustained workload
+gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run *ECO RTL 1: both
+functional ECOs on a patched copy*).
+
+The burst of misses fails on the frozen revision. There a miss can evict a bin that an earlier
+miss of the burst allocated four cycles before, because the pipelined oldest search still rests on
+the ages from before that allocation. The ECO revision leaves the evicted bin invalid for the
+cycle before its allocation, which keeps it out of the search, so it evicts in age order.
