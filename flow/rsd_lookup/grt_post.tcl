@@ -106,13 +106,32 @@ foreach inst [$block getInsts] {
 puts [format "grt_post: %d registers, mean clock arrival %.1f ps" $count [expr {$total / $count}]]
 
 # Repair slew and capacitance, then setup and hold, on the global route's
-# parasitics, routing the changed nets after each
-repair_design_helper
+# parasitics, routing the changed nets after each. After the balancing rounds,
+# repair_design stopped with EST-0104 (inconsistent parasitics state), which a
+# new estimate cleared (runs/rsd_lookup_route_5.rst). Should that not do, an
+# empty incremental route is tried before the step gives up.
+proc repair_step {command} {
+  if {![catch {uplevel 1 $command} message]} {
+    return
+  }
+  puts "grt_post: $command stopped ($message), estimating the parasitics again"
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {![catch {uplevel 1 $command} message]} {
+    return
+  }
+  puts "grt_post: $command stopped again ($message), after an empty incremental route"
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  uplevel 1 $command
+}
+repair_step repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_step repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
