@@ -23,12 +23,14 @@ step() {
 
 # Build every level to GDS, the partitions side by side
 step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
-# Mend the bank's slack by its timing closure ECO, on sign-off's parasitics of
-# the base layout
-sed 's|/closure/|/base/|' signoff/rsd_bank.toml > build/signoff_logs/rsd_bank_base.toml
-step parasitics_rsd_bank signoff run build/signoff_logs/rsd_bank_base.toml --only parasitics \
-  --out build/signoff/rsd_bank_base
-step closure_rsd_bank make closure-rsd_bank
+# Mend each partition's slack by its timing closure ECO, on sign-off's
+# parasitics of the base layout
+for level in rsd_bank rsd_lookup; do
+  sed 's|/closure/|/base/|' signoff/$level.toml > build/signoff_logs/${level}_base.toml
+  step parasitics_$level signoff run build/signoff_logs/${level}_base.toml --only parasitics \
+    --out build/signoff/${level}_base
+  step closure_$level make closure-$level
+done
 step build_top make final-exuma_rsd
 step handoff make handoff
 

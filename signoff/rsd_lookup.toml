@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/rsd_lookup/results/asap7/rsd_lookup/base/1_2_yosys.v"
-odb = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.odb"
-gds = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds"
+odb = "build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.odb"
+gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds"
 
 [[mode]]
 name = "func"
