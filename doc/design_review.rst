@@ -331,3 +331,184 @@ accepted.
        wires of banks 2 and 3.
      - Top global route and flat timing
      - open
+
+Single chain input and the 45% floorplan
+----------------------------------------
+
+RTL change 2 gives every bank one chain input, ORs the chain ends of banks 2 and 3 at the top, and
+splits the launch FIFO's output register into two beat registers behind a registered select. In
+the same period the partitions were sized at 45% (lookup 76.788 x 332.64 um, bank 158.544 x 155.52
+um), the lookup's feeds of all four banks moved to its east edge around Hm's centre, with banks 2
+and 3 fed along Hm at 764 ps, and the bank's ``bank_in_*`` pins moved to the north end of its west
+edge, with the chain pins at equal heights over the rest of the west and east edges and the clock
+pin on the north edge. These changes were reviewed from the requirements, *Exuma-RSD design plan*
+and *Exuma-RSD interface* at commit ``0e449b2``, runs *RTL change 1* and *RTL change 2*, and the RTL
+of ``rsd_launch_fifo``, ``rsd_launch_arbiter``, ``rsd_bank_outbuf``, ``rsd_bank`` and
+``exuma_rsd``. The top's floorplan script was not read. No layout, route or flat timing of the
+change exists yet, so every wire and gate delay below is an estimate, from the buffered wire rate
+of DR-21 (360 um in 305 to 405 ps at SS) and the kit's SS liberty for RVT cells. The launch FIFO
+and the arbiter were also run in a harness made for this review and not kept in the repository: a
+SymbiYosys proof (abc pdr) with the arbiter's requests free, once with no reset after the first and
+once with core resets of any length in any cycle, and eight Verilator runs of 400,000 cycles with
+random ``launch_ready`` patterns, random requests and 1,576 core resets in all. The proof failed on
+a copy of the FIFO that loads A first, and the simulation on that copy and on a room rule of five
+beats. The checks in the first table found no fault. The six findings in the second table are
+open.
+
+=============================================  ================================================
+Checked without a fault                        Result
+=============================================  ================================================
+launch FIFO cycle by cycle, with ready         No beat is lost, repeated or reordered. The port
+toggling, long stalls, ready low in the        shows the oldest held beat whenever one is held
+cycle a beat arrives and core resets in        and keeps it while ready is low, and
+mid-wave                                       ``fifo_held`` equals the beats held (both proofs
+                                               pass, no simulation error).
+the arbiter's room rule against the new        At most four beats are held or on their way, and
+``fifo_held``                                  the store never needs a third place (proof, with
+                                               the RTL's own store checks).
+two banks on the chain in one cycle            ``take`` is one-hot from one arbiter register, and
+                                               a bank drives its beat only in the cycle after
+                                               its own ``take`` (proof).
+port rule with the new select                  The plan's rule holds. ``launch_ready`` reaches
+                                               only ``valid_a``, ``valid_b``, ``sel`` and
+                                               ``launched`` (RTL).
+launch outputs with the fan-out of ``sel``,    Three buffer levels to its 577 select inputs take
+FIFO beside bank 2                             about 200 ps at SS, so ``sel`` to a pin beside it
+                                               takes about 450 of the 551 ps inside.
+feeds of banks 2 and 3 at 764 ps               About 230 um of top wire (X, Hm's 158.544 um, V
+                                               and the jogs to the pins) takes 196 to 260 ps of
+                                               the 387 ps that the top keeps, so at least 27 ps
+                                               remain after the 100 ps clock window of DR-11.
+pin counts                                     The bank's west edge takes about 760 pins on
+                                               3,240 M4 tracks. The lookup's 580 feed pins, one
+                                               every third track, take 83.5 um around Hm's
+                                               centre. Hm's west mouth carries about 294
+                                               signals on about 700 horizontal tracks.
+bank size and die area                         The bank's 10,960 um2 at floorplan over its new
+                                               core of 157.464 x 154.44 um is 45.1%. The die at
+                                               1.25:1 is about 433.45 x 346.77 um, 150,300 um2,
+                                               within 150,500 um2 (see DR-26).
+reset and scan                                 The valid flags and ``sel`` clear at the edge
+                                               after ``core_rst`` rises and stay clear until the
+                                               local reset falls, the store clears with the
+                                               local reset before the FIFO takes beats again,
+                                               the four clock gates open on ``scan_en``, and
+                                               every gate enable comes from registers (RTL,
+                                               proof with resets).
+=============================================  ================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix proposed
+     - Covered by
+     - Status
+   * - DR-24
+     - serious
+     - The launch pins lie beside bank 2, so for each of the 576 header and data bits either bank
+       3's chain end or, for a FIFO place beside bank 3, bank 2's chain end and the launch output
+       cross the line of bank 3's south edge inside LAUNCH. Bank 3's chain pins face LAUNCH alone,
+       and the top routes over a bank only on vertical M7. LAUNCH is 11.934 um wide, which holds
+       331 M3, 248 M5 and 186 M7 tracks (pitches of 36, 48 and 64 nm), 765 in all before the M5
+       and M7 straps and the pin access of the FIFO's own cells, and DR-3 counted 578 usable.
+       Before the change bank 3's beat crossed Hm as short hops between the banks' Hm-facing
+       edges, spread over 158.5 um, and this line carried only bank 3's wave and take wires. The
+       change brings back the failing case of DR-3 there, where the fourth top route already had
+       961 gcells over in LAUNCH.
+     - Cross Hm between the banks again for bank 3's branch, through an output copy of
+       ``chain_out_*`` on the bank's Hm-facing edge (an output needs no tie cell) and a chain
+       input there that only bank 2 uses. Tie the unused input groups of banks 0, 1 and 3 through
+       a few shared tie cells rather than one a pin, which meets the change's tie-cell reason
+       without moving the crossing. The path from bank 1 then passes banks 3 and 2, as before
+       the change. If the OR stays at the top, the plan must give this line's tracks.
+     - Top global route on the changed pins with the FIFO placed, overflow in LAUNCH at bank 3's
+       south edge (not run)
+     - open
+   * - DR-25
+     - major
+     - The chain budget leaves the top 391 ps for two channel crossings, the OR, the FIFO's load
+       select and setup, and has no run along LAUNCH. At the outer ends of banks 2 and 3 the two
+       OR inputs of one bit are about 2 x 155.52 + 11.83 = 323 um apart. With the launch pins
+       lined up with bank 2's chain outputs, as the top's floorplan has them (run *RTL change
+       2*), that bit's FIFO place is beside bank 2's pin, and bank 1's beat takes its own 450 ps,
+       bank 3's 300 ps and about 320 um down LAUNCH, 271 to 360 ps. The OR2, the load select and
+       the beat register's setup add about 45, 45 and 35 ps, so the top needs 396 to 485 ps, 5
+       to 94 ps over its share. With the uncertainty counted once, as flat timing counts it
+       (415 and 265 ps in the banks, 461 ps at the top), the slow end still misses by 24 ps
+       before OCV and the clock window of DR-11. A FIFO place beside bank 3 moves the run into
+       bank 2's branch.
+     - The Hm crossing of DR-24 removes the run. If the OR stays at the top, assign the launch
+       pins beside bank 2 in the reverse order of the chain pins, so that a bit whose chain pins
+       lie far from Hm is launched near Hm. Its longest branch is then about 170 um (144 to 191
+       ps), which leaves about 75 ps of the 391 ps. The plan should give the run in the chain
+       budget and count the uncertainty once.
+     - Flat timing of the chain at SS, from the output registers of banks 0 and 1 through banks
+       2 and 3 to the FIFO (not run)
+     - open
+   * - DR-26
+     - minor
+     - With 45% banks the plan's derivation of the die no longer closes. The bank column is 11.88
+       + 2 x 155.52 + 11.88 + 0.54 = 335.34 um high, and the width, with the lookup at 76.788 um
+       and the plan's channels, hit strip and banks, is about 433.45 um, which is 1.293:1. At
+       1.25:1 the die is about 346.77 um high, and 11.4 um of its height has no region in the
+       plan. Added to the south channel or Hm it makes a channel of 23.3 um against the 12 um
+       limit, and the top's port table has nothing on the north edge.
+     - Give the 11.4 um a region of its own in the plan (a north channel within 12 um, with its
+       rows, rails and straps, or a placement blockage), and derive the die from it. The width
+       then leaves about 0.3 um before 150,500 um2, so no channel can grow.
+     - The top's channel and utilization check (``make area-exuma_rsd``) and the die in the
+       top's next placement record
+     - open
+   * - DR-27
+     - minor
+     - At commit ``0e449b2`` the design plan still gives the floorplan before these changes. Its
+       tables give the lookup as 73.44 x 332.64 um with 10,842 um2 at 45.2% (43.2% of the new
+       core), the banks as 158.544 x 159.84 um and the die as 430.110 x 343.980 um. Its port
+       tables put the bank's ``bank_in_*`` on the north edge and the lookup's ``bank2_*`` and
+       ``bank3_*`` at the south end of its east edge, and give those feeds 950 ps. Its floorplan
+       text runs them along the south channel and up V, and puts the FIFO beside bank 2 alone,
+       where run *RTL change 2* expects it beside both banks. A check or constraint written from
+       the plan follows the old floorplan.
+     - Restate the plan's tables and floorplan text from the floorplan run of the changed pins,
+       with that run's figures.
+     - Floorplan checks of both partitions (``make check-rsd_bank``, ``make check-rsd_lookup``)
+       and the top's next placement record
+     - open
+   * - DR-28
+     - minor
+     - The port's contents while ``launch_valid`` is low changed. A transfer that empties the
+       FIFO turns ``sel`` to the other register, which holds an older beat or, after reset,
+       nothing. A four-state simulation of ``rsd_launch_fifo`` (Icarus) that takes one beat
+       after reset shows ``launch_header`` and ``launch_data`` unknown from that edge, with
+       ``launch_valid`` low. Before the change the output register kept the beat just taken.
+       With a beat every second cycle and ``launch_ready`` high, the 576 outputs now alternate
+       between each new beat and a stale one, which can double their toggles. The interface says
+       nothing about header and data while ``launch_valid`` is low.
+     - Turn ``sel`` on a transfer only when the other register holds a beat or loads one at that
+       edge. The port then keeps the taken beat as before, and ``launch_ready`` still reaches the
+       same four flops. Otherwise the interface must say that header and data are undefined, and
+       can be unknown, while ``launch_valid`` is low.
+     - The four-state check with a beat taken after reset, and the sustained workload's activity
+       at the launch pins for power
+     - open
+   * - DR-29
+     - minor
+     - A core reset in mid-wave. ``core_rst`` rises at E1 and clears the FIFO's valid flags at
+       E2, so ``launch_valid`` is still high in the cycle before E2, and with ``launch_ready``
+       high the beats on the port at E1 and at E2 are both taken. A simulation of
+       ``rsd_launch_fifo`` with ``core_rst`` raised at E1 shows the transfer at E2. The rest of
+       the wave is dropped, so the receiver gets a wave without its last beat. The interface says
+       that a transfer at E1 may be taken, and that ``launch_valid`` never falls while a wave is
+       incomplete unless ``launch_ready`` has been low, with no exception for a reset.
+       ``hit_ready`` and ``fill_ready`` clear from ``core_rst`` in the same way, so a hit or a
+       fill at E2 is also taken and then dropped.
+     - State in the interface's Reset section that transfers at E1 and E2 complete on every core
+       port, and that a core reset can end a wave at the launch port before its last beat, with
+       no later beat of that wave.
+     - ``+test=resets`` with the core reset in mid-wave and ``launch_ready`` high, checking the
+       beats at E1 and E2 and none after
+     - open
