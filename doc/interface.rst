@@ -159,7 +159,9 @@ Cycle by cycle:
 The beats of one wave leave contiguously and in beat order: no beat of another wave comes between
 beat 0 and the last beat of a wave. ``launch_valid`` never falls while a wave is incomplete unless
 ``launch_ready`` has been low, and then only for the cycles in which the FIFO is empty.
-``launch_ready`` may be held low for any number of cycles without loss.
+``launch_ready`` may be held low for any number of cycles without loss. While ``launch_valid`` is
+low, ``launch_header`` and ``launch_data`` are undefined (after a reset they can be unknown), so you
+must not read them then.
 
 Fill port
 ~~~~~~~~~
@@ -181,8 +183,9 @@ changes, E2 the second, and so on. A reset of either domain alone:
 
 - ``core_rst_n``: every core-domain register and counter returns to its reset value, all hits,
   entries and waves in the block are dropped, and the table contents are kept. ``hit_ready``,
-  ``fill_ready`` and ``launch_valid`` are low from E2 of ``core_clk`` after the fall, so a transfer
-  at E1 may be taken and then dropped. ``hit_ready`` and ``fill_ready`` are low through E5 and
+  ``fill_ready`` and ``launch_valid`` are low from E2 of ``core_clk`` after the fall, so transfers
+  at E1 and E2 may be taken, and those into the block are dropped. A wave that is leaving the launch
+  port is cut short, so the receiver can see a wave without its last beat. ``hit_ready`` and ``fill_ready`` are low through E5 and
   high from E6 of ``core_clk`` after the rise. An AHB access whose address phase is at E1 of
   ``fabric_clk`` after the fall or later, up to E3 after the rise, ends with an ERROR response and
   has no effect. One at E4 to E6 after the rise gets either answer, depending on the phase of the
