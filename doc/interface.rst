@@ -371,6 +371,14 @@ AHB access during a core reset                 ERROR, no effect
 write and event on one counter in one cycle    the write wins
 ============================================  ========================================================
 
+Each table group keeps a priority lane, lane 0 after a core reset. When more than two lanes read
+the group in one cycle, the first two of them in lane order from the priority lane (lane 3 is
+followed by lane 0) are served, and the priority moves to the lane after the second of them, so
+the lanes that lost lead in the next cycle. In a cycle in which two lanes or fewer read the group,
+its priority stays where it is. You can verify this with ``CNT_CONFLICTS`` from a reset: lanes 1
+and 2 on one group in one cycle, then lanes 0, 2 and 3 on it in one cycle with a second hit on
+lanes 0 and 3, count exactly one conflict.
+
 ECO revision
 ------------
 
