@@ -1,19 +1,20 @@
 ECO 1, bin loop: testbench
 
-Adds the bank tests of ECO 1 to the bins run: bank_in_ready at its new threshold, the delayed
-allocation after a launch and after a miss eviction, and a bank not ready for lack of chunks.
+Adds the bank tests of ECO 1 to the bins run: bank_in_ready at its new threshold, a burst into the
+last free chunks, the delayed allocation after a launch and after a miss eviction, a burst of
+misses that must evict in age order, and a bank not ready for lack of chunks that must not evict.
 Second patch of the series, applied after eco1_bank_bin_loop.patch.
 
 --- a/tb/exuma_rsd_tb.sv
 +++ b/tb/exuma_rsd_tb.sv
-@@ -34,6 +34,7 @@
+@@ -31,6 +31,7 @@
+   // launch_ready patterns
+   localparam int READY_HIGH   = 0;
+   localparam int READY_RANDOM = 1;
++  localparam int READY_BUDGET = 6;
    localparam int READY_BURSTS = 2;
    localparam int READY_TOGGLE = 3;
    localparam int READY_LOW    = 4;
-+  localparam int READY_BUDGET = 5;
- 
-   // AHB outcomes
-   localparam int AHB_OKAY    = 0;
 @@ -170,6 +171,7 @@
    int           wave_next_beat;
    longint       wave_first_cycle;
@@ -32,14 +33,14 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
    } wave_record_t;
  
    wave_record_t wave_log[$];
-@@ -227,6 +232,7 @@
+@@ -224,6 +229,7 @@
+   fill_beat_t   fill_queue[$];
+   int           fill_rate = 100;
+   bit           fill_taken = 1'b0;
++  int           ready_budget = 0;
    int           ready_pattern = READY_HIGH;
    int           ready_percent = 50;
    int           ready_low_left = 0;
-+  int           ready_budget = 0;
- 
-   // AHB-Lite transfers
-   typedef struct {
 @@ -628,6 +634,9 @@
        if (ray.accept_cycle < wave_earliest_accept) begin
          wave_earliest_accept = ray.accept_cycle;
@@ -68,10 +69,16 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        last_wave_age = wave_age;
        last_wave_reason = wave_reason;
        stat_waves++;
-@@ -2124,6 +2135,379 @@
+@@ -1858,6 +1869,383 @@
+       hit_stall_limit = 3000;
+       drain();
        check_counters();
-     endtask
- 
++
++      // Bank readiness and bin reuse
++      test_ready_threshold();
++      test_bin_reuse();
++    endtask
++
 +    // A hit on one of the records of a program
 +    static function logic [159:0] program_hit(input int program_index);
 +      return hit_for_index(program_records[program_index][random_below(program_records[program_index].size())]);
@@ -443,22 +450,20 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
 +      drain();
 +      reg_write(REG_WATERMARK, 32'd8);
 +      check_counters();
-+    endtask
-+
-     // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
-     static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
-       step_off_edges();
-@@ -2579,6 +2963,9 @@
-       READY_TOGGLE: begin
-         launch_ready = ~launch_ready;
-       end
+     endtask
+ 
+     // Read CNT_CONFLICTS once the ports are quiet
+@@ -2559,6 +2947,9 @@
+     end
+ 
+     case (ready_pattern)
 +      READY_BUDGET: begin
 +        launch_ready = ready_budget > 0;
 +      end
-       default: begin
-         launch_ready = 1'b0;
+       READY_HIGH: begin
+         launch_ready = 1'b1;
        end
-@@ -2687,6 +3074,9 @@
+@@ -2687,6 +3078,9 @@
          if (!in_reset || !closed) begin
            bench_steps::take_beat(launch_header, launch_data);
          end
@@ -468,12 +473,3 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        end
        launch_was_stalled = launch_valid && !launch_ready;
        stalled_header = launch_header;
-@@ -2917,6 +3307,8 @@
-         watchdog_ns = 80000.0;
-         bench_steps::test_bins();
-         bench_steps::test_chunks();
-+        bench_steps::test_ready_threshold();
-+        bench_steps::test_bin_reuse();
-       end
-       "resets": begin
-         watchdog_ns = 40000.0;

@@ -107,7 +107,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
            if (chance(15)) begin
              op.size = 3'(random32());
            end
-@@ -2508,6 +2523,204 @@
+@@ -2248,6 +2263,204 @@
        check_counters();
      endtask
  
@@ -309,10 +309,10 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
 +      expect_partial(32'd0, "after both resets");
 +    endtask
 +
-     // Hold one or both resets low, the later one starting skew_ns after the other, with an access at the end of a fabric reset
-     static task pulse_resets(input bit core, input bit fabric, input real core_ns, input real fabric_ns, input real skew_ns);
-       step_off_edges();
-@@ -2537,12 +2750,13 @@
+     // Read CNT_CONFLICTS once the ports are quiet
+     static task expect_conflicts(input logic [31:0] expected, input string step);
+       logic [31:0] conflicts;
+@@ -2541,12 +2754,13 @@
        join
      endtask
  
@@ -331,7 +331,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
      endfunction
  
      // Release the fabric reset and start an access in the first full cycle after it, as a master leaving reset would
-@@ -3301,6 +3515,7 @@
+@@ -3305,6 +3519,7 @@
        end
        "waves": begin
          watchdog_ns = 40000.0;
@@ -339,7 +339,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          bench_steps::test_waves();
        end
        "bins": begin
-@@ -3313,6 +3528,7 @@
+@@ -3315,6 +3530,7 @@
        "resets": begin
          watchdog_ns = 40000.0;
          bench_steps::test_resets();
