@@ -68,3 +68,10 @@ model = ["sim/fakeram_256x64.sv"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "every register of the bank has a synchronous reset, so the bank has no reset bypass for test_mode to select; the port keeps the test interface of both partitions the same"
+
+# The bank's own bench, driven through the bank's ports
+[[extra_bench]]
+top = "rsd_bank_tb"
+files = ["tb/rsd_tb_pkg.sv", "tb/rsd_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=bins", "+test=age"]
