@@ -10,6 +10,7 @@ module exuma_rsd_tb;
   localparam int  RESET_PORTS_LOW_EDGE   = 3;
   localparam int  RESET_OPEN_CYCLES      = 16;
   localparam int  RESET_READY_EDGE       = 6;
+  localparam int  BIN_STAGE_CYCLE        = 11;
   localparam int  AHB_REFUSED_EDGES      = 3;
   localparam int  AHB_PERFORMED_EDGE     = 7;
   localparam int  COUNTER_LAG            = 16;
@@ -34,6 +35,7 @@ module exuma_rsd_tb;
   localparam int READY_BURSTS = 2;
   localparam int READY_TOGGLE = 3;
   localparam int READY_LOW    = 4;
+  localparam int READY_BEAT   = 7;
 
   // AHB outcomes
   localparam int AHB_OKAY    = 0;
@@ -89,12 +91,12 @@ module exuma_rsd_tb;
   longint      core_cycle = 0;
   int          core_reset_edges = 0;
   int          core_open_edges = 0;
+  longint      first_open_hit_cycle = -1;
   real         core_fall_times[$];
   real         core_rise_times[$];
   real         core_pin_fall_ns = 0.0;
   real         fabric_pin_fall_ns = 0.0;
   real         fabric_rise_time = 0.0;
-  bit          hit_ready_seen[4];
 
   // Shader table as written through the fill port
   typedef struct {
@@ -192,6 +194,7 @@ module exuma_rsd_tb;
   // Statistics
   longint       stat_hits = 0;
   longint       stat_rays = 0;
+  longint       stat_beats_taken = 0;
   longint       stat_waves = 0;
   longint       stat_reason[4];
   longint       stat_bank_waves[4];
@@ -227,6 +230,10 @@ module exuma_rsd_tb;
   int           ready_pattern = READY_HIGH;
   int           ready_percent = 50;
   int           ready_low_left = 0;
+  int           drop_beat = 0;
+  int           drop_length = 1;
+  logic [63:0]  drop_wave = '1;
+  int           drop_count = 0;
 
   // AHB-Lite transfers
   typedef struct {
@@ -745,6 +752,7 @@ module exuma_rsd_tb;
         count_event(CNT_RAYS, rays);
       end
       stat_rays += rays;
+      stat_beats_taken++;
       if (window_open) begin
         window_rays += rays;
       end
@@ -1443,6 +1451,7 @@ module exuma_rsd_tb;
 
     // Random launch_ready in several patterns
     static task test_launch_stall();
+      longint beats_before;
       load_table_file();
       set_sources(HITS_UNIFORM, 100);
       note("launch_ready random, 50%");
@@ -1465,6 +1474,30 @@ module exuma_rsd_tb;
       note("launch_ready random, 10%");
       ready_percent = 10;
       wait_core(600);
+
+      // A full FIFO empties at one beat a cycle once launch_ready rises
+      note("launch_ready low for 200 cycles, then four beats in the first four cycles");
+      ready_pattern = READY_LOW;
+      wait_core(200);
+      @(negedge core_clk);
+      ready_pattern = READY_HIGH;
+      launch_ready = 1'b1;
+      beats_before = stat_beats_taken;
+      wait_core(4);
+      #0.1;
+      if (stat_beats_taken - beats_before != 4) begin
+        fail($sformatf("%0d beats in the first four cycles after a long stall, expected the FIFO's four", stat_beats_taken - beats_before));
+      end
+      wait_core(200);
+
+      note("launch_ready dropped once in every wave, at each beat in turn, for 1 to 6 cycles");
+      drop_count = 0;
+      ready_pattern = READY_BEAT;
+      wait_core(2500);
+      note($sformatf("%0d waves had launch_ready dropped", drop_count));
+      if (drop_count < 48) begin
+        fail($sformatf("launch_ready was dropped in only %0d waves", drop_count));
+      end
       drain();
       check_counters();
     endtask
@@ -1487,6 +1520,7 @@ module exuma_rsd_tb;
                        real'(window_hits) / real'(window_cycles), real'(window_rays) / real'(window_cycles)));
         stop_hits(4000);
       end
+
       drain();
       check_counters();
     endtask
@@ -2281,6 +2315,36 @@ module exuma_rsd_tb;
       start_traffic();
       wait_core(400);
 
+      // The valid flags clear at E2, so the beats on the port at E1 and E2 are taken and no later
+      // beat of the wave follows
+      note("core reset in the second beat of a full wave, launch_ready high: two beats taken, none after");
+      ready_pattern = READY_HIGH;
+      wait_core(100);
+      begin
+        longint beats_before;
+        int     waited;
+        waited = 0;
+        @(negedge core_clk);
+        while (!(launch_valid && wave_open && !wave_ready_dropped && header_beat(launch_header) == 1
+                 && header_ray_count(launch_header) == 32) && waited < 4000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (waited >= 4000) begin
+          fail("no full wave streamed with launch_ready high for the reset in mid-wave");
+        end
+        beats_before = stat_beats_taken;
+        pulse_resets(1'b1, 1'b0, min_reset_ns, 0.0, 0.0);
+        note($sformatf("%0d beats taken during the reset", stat_beats_taken - beats_before));
+        if (stat_beats_taken - beats_before != 2) begin
+          fail($sformatf("%0d beats taken between the core reset's fall and rise, expected those at E1 and E2",
+                         stat_beats_taken - beats_before));
+        end
+      end
+      access_until_okay(40);
+      ready_pattern = READY_RANDOM;
+      wait_core(300);
+
       note("core reset alone, 150 ns, in mid-traffic");
       pulse_resets(1'b1, 1'b0, 150.0, 0.0, 0.0);
       access_until_okay(40);
@@ -2516,7 +2580,6 @@ module exuma_rsd_tb;
       stat_reason[p] = 0;
       stat_bank_waves[p] = 0;
       stat_short_waves[p] = 0;
-      hit_ready_seen[p] = 1'b0;
     end
     for (int k = 0; k < COUNTERS; k++) begin
       event_total[k] = 0;
@@ -2576,6 +2639,25 @@ module exuma_rsd_tb;
           launch_ready = 1'b1;
         end
       end
+      READY_BEAT: begin
+        // Drop launch_ready once in each wave, at the beat that is due, for a length that grows
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          launch_ready = 1'b0;
+        end else if (launch_valid && header_wave_fields(launch_header) != drop_wave
+                     && header_beat(launch_header) == drop_beat % ((header_ray_count(launch_header) + 3) / 4)) begin
+          drop_wave = header_wave_fields(launch_header);
+          ready_low_left = drop_length - 1;
+          launch_ready = 1'b0;
+          drop_count++;
+          drop_beat = (drop_beat + 1) % 8;
+          if (drop_beat == 0) begin
+            drop_length = drop_length % 6 + 1;
+          end
+        end else begin
+          launch_ready = 1'b1;
+        end
+      end
       READY_TOGGLE: begin
         launch_ready = ~launch_ready;
       end
@@ -2608,6 +2690,9 @@ module exuma_rsd_tb;
             bench_steps::fail($sformatf("hit port %0d took a hit %0d cycles into a core reset", p, core_reset_edges));
           end
           bench_steps::accept_hit(p, hit_data[160 * p +: 160], in_reset);
+          if (!in_reset && first_open_hit_cycle < 0) begin
+            first_open_hit_cycle = core_cycle;
+          end
         end
       end else if (hit_valid[p] && core_judged && !in_reset && core_open_edges > RESET_OPEN_CYCLES) begin
         hit_stall[p]++;
@@ -2617,9 +2702,6 @@ module exuma_rsd_tb;
       end
       if (core_armed && closed && hit_ready[p]) begin
         bench_steps::fail($sformatf("hit_ready[%0d] high %0d cycles into a core reset", p, core_reset_edges));
-      end
-      if (hit_ready[p] && !in_reset) begin
-        hit_ready_seen[p] = 1'b1;
       end
     end
 
@@ -2636,16 +2718,6 @@ module exuma_rsd_tb;
     if (core_armed && closed && fill_ready) begin
       bench_steps::fail($sformatf("fill_ready high %0d cycles into a core reset", core_reset_edges));
     end
-    if (core_judged && !in_reset && core_open_edges == RESET_OPEN_CYCLES) begin
-      if (!fill_ready) begin
-        bench_steps::fail($sformatf("fill_ready still low %0d cycles after core_rst_n rose", RESET_OPEN_CYCLES));
-      end
-      for (int p = 0; p < 4; p++) begin
-        if (!hit_ready_seen[p]) begin
-          bench_steps::fail($sformatf("hit_ready[%0d] not yet high %0d cycles after core_rst_n rose", p, RESET_OPEN_CYCLES));
-        end
-      end
-    end
     if (core_judged && !in_reset && core_open_edges < RESET_READY_EDGE) begin
       if (fill_ready || hit_ready != 4'h0) begin
         bench_steps::fail($sformatf("at E%0d after core_rst_n rose fill_ready is %0b and hit_ready %04b, expected low through E%0d",
@@ -2658,13 +2730,17 @@ module exuma_rsd_tb;
                                     RESET_READY_EDGE, fill_ready, hit_ready));
       end
     end
-    if (core_judged && !in_reset && core_open_edges > RESET_OPEN_CYCLES && !fill_ready) begin
-      bench_steps::fail("fill_ready low while the core domain is out of reset");
+    if (core_judged && !in_reset && core_open_edges > RESET_READY_EDGE && !fill_ready) begin
+      bench_steps::fail($sformatf("fill_ready low at E%0d after core_rst_n rose", core_open_edges));
     end
 
-    // Launch port
+    // Launch port. After a core reset nothing is launched before a hit taken since could reach its bin.
     if (core_armed && closed && launch_valid) begin
       bench_steps::fail($sformatf("launch_valid high %0d cycles into a core reset", core_reset_edges));
+    end
+    if (core_judged && !in_reset && launch_valid && (first_open_hit_cycle < 0 || core_cycle - first_open_hit_cycle < BIN_STAGE_CYCLE)) begin
+      bench_steps::fail($sformatf("launch_valid high at E%0d after core_rst_n rose, before any hit taken since could reach its bin",
+                                  core_open_edges));
     end
     if (core_judged) begin
       if (launch_was_stalled && !in_reset && !previous_edge_in_reset) begin
@@ -2736,13 +2812,13 @@ module exuma_rsd_tb;
     end
     core_judged = core_armed;
     core_open_edges = 0;
+    first_open_hit_cycle = -1;
     dropped_rays.delete();
     wave_open = 1'b0;
     launch_was_stalled = 1'b0;
     for (int b = 0; b < 4; b++) begin
       expected_wave_number[b] = 0;
       programs_seen[b].delete();
-      hit_ready_seen[b] = 1'b0;
     end
     bench_steps::restart_counters();
   end
