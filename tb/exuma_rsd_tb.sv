@@ -11,6 +11,8 @@ module exuma_rsd_tb;
   localparam int  RESET_OPEN_CYCLES      = 16;
   localparam int  RESET_READY_EDGE       = 6;
   localparam int  BIN_STAGE_CYCLE        = 11;
+  // Bank stalls (chunk waits and reads that win a macro) from the plan's throughput budget
+  localparam real BANK_STALL_SHARE       = 0.03;
   localparam int  AHB_REFUSED_EDGES      = 3;
   localparam int  AHB_PERFORMED_EDGE     = 7;
   localparam int  COUNTER_LAG            = 16;
@@ -1381,6 +1383,33 @@ module exuma_rsd_tb;
       drain();
       check_counters();
 
+      // Any one-to-one choice of banks takes four hits a cycle, whatever order the scheduler tries.
+      // Each port keeps to one program, so that waves are full and the launch port keeps up.
+      for (int shift = 1; shift < 4; shift++) begin
+        note($sformatf("port p to one program of table group p and bank p + %0d", shift));
+        for (int p = 0; p < 4; p++) begin
+          logic [15:0] chosen;
+          list_records(p, p, (p + shift) % 4);
+          chosen = table_now[lane_records[p][0]][15:0];
+          for (int i = lane_records[p].size() - 1; i >= 0; i--) begin
+            if (table_now[lane_records[p][i]][15:0] != chosen) begin
+              lane_records[p].delete(i);
+            end
+          end
+        end
+        set_sources(HITS_LISTED, 100);
+        wait_core(300);
+        open_window();
+        wait_core(1000);
+        close_window();
+        rate = real'(window_hits) / real'(window_cycles);
+        if (rate < 3.95) begin
+          fail($sformatf("four ports to four banks, shifted by %0d, take %0.3f hits per cycle, expected 4", shift, rate));
+        end
+        stop_hits(2000);
+      end
+      drain();
+
       for (int bank = 0; bank < 4; bank += 3) begin
         logic [31:0] conflicts;
         note($sformatf("every port to bank %0d, all in table group 2", bank));
@@ -1518,9 +1547,29 @@ module exuma_rsd_tb;
         close_window();
         note($sformatf("bank %0d takes %0.3f entries per cycle and launches %0.3f rays per cycle", bank,
                        real'(window_hits) / real'(window_cycles), real'(window_rays) / real'(window_cycles)));
+        if (real'(window_hits) / real'(window_cycles) < 1.0 - BANK_STALL_SHARE) begin
+          fail($sformatf("bank %0d written in every cycle takes %0.3f entries per cycle, below %0.2f", bank,
+                         real'(window_hits) / real'(window_cycles), 1.0 - BANK_STALL_SHARE));
+        end
         stop_hits(4000);
       end
 
+      // A lane then never holds an entry for the bank of its own number
+      note("each port to the three banks other than its own number");
+      for (int p = 0; p < 4; p++) begin
+        lane_records[p].delete();
+        for (int i = 0; i < TABLE_RECORDS; i++) begin
+          if (int'(program_bank(table_now[i][15:0])) != p) begin
+            lane_records[p].push_back(i);
+          end
+        end
+      end
+      set_sources(HITS_LISTED, 100);
+      wait_core(200);
+      open_window();
+      wait_core(1000);
+      close_window();
+      stop_hits(4000);
       drain();
       check_counters();
     endtask
@@ -1857,6 +1906,83 @@ module exuma_rsd_tb;
       check_counters();
     endtask
 
+    // Run every bank down to its last free chunk with the launch port held, so that bank_in_ready
+    // must fall. Four one-beat waves fill the launch FIFO and four more each bank's output buffer,
+    // so the next wave of a bank stays unread with all its chunks: eight full waves then hold 32
+    // chunks and 24 bins of 24 rays 72 more, which leaves 24 free.
+    static task test_chunks_exhaust();
+      int          port;
+      logic [31:0] chunk_waits_before;
+      logic [31:0] chunk_waits_after;
+      load_table_banks(40, 800);
+      reg_write(REG_WATERMARK, 32'd0);
+      reg_write(REG_AGE_LIMIT, 32'd48);
+      reg_write(REG_CTRL, 32'd1);
+      set_sources(HITS_QUEUED, 100);
+      ready_pattern = READY_LOW;
+      hit_stall_limit = 8000;
+
+      note("four one-ray waves of bank 0 fill the launch FIFO, then four in each bank's output buffer");
+      port = 0;
+      for (int n = 0; n < 4; n++) begin
+        queue_program_hits(bank_program(0, 800 + n), 1, port);
+      end
+      stop_hits(2000);
+      wait_core(150);
+      for (int n = 0; n < 4; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 804 + n), 1, port);
+        end
+      end
+      stop_hits(2000);
+      wait_core(150);
+      reg_write(REG_CTRL, 32'd0);
+
+      note("eight full waves and 24 bins of 24 rays in each bank");
+      for (int n = 0; n < 8; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 808 + n), 32, port);
+        end
+      end
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          queue_program_hits(bank_program(b, 816 + n), 24, port);
+        end
+      end
+      stop_hits(20000);
+      wait_core(200);
+
+      // A bank's 25th ray of a bin takes a chunk. After 23 of them one chunk is left and
+      // bank_in_ready is low, so the last bin's 25th ray and a miss must wait in the lookup and
+      // no entry may wait for a chunk in the bank.
+      note("a 25th ray for one bin of each bank every 12 cycles, then a miss: none may wait for a chunk");
+      reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_before);
+      for (int n = 0; n <= 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          int bank_port;
+          bank_port = b;
+          queue_program_hits(bank_program(b, n < 24 ? 816 + n : 807), 1, bank_port);
+        end
+        wait_core(12);
+      end
+      wait_core(COUNTER_LAG + 40);
+      reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_after);
+      note($sformatf("CNT_CHUNK_WAIT %0d before the trickle and %0d after it", chunk_waits_before, chunk_waits_after));
+      if (chunk_waits_after != chunk_waits_before) begin
+        fail($sformatf("%0d bank cycles waited for a chunk with one chunk left and bank_in_ready due low",
+                       chunk_waits_after - chunk_waits_before));
+      end
+
+      note("launch_ready random lets the held waves go");
+      ready_pattern = READY_RANDOM;
+      ready_percent = 50;
+      stop_hits(20000);
+      hit_stall_limit = 3000;
+      drain();
+      reg_write(REG_WATERMARK, 32'd8);
+      check_counters();
+    endtask
+
     // One program more than a bank has bins, with aging off
     static task test_bins();
       int port;
@@ -1920,6 +2046,27 @@ module exuma_rsd_tb;
       load_table_file();
       set_sources(HITS_QUEUED, 100);
       ready_pattern = READY_HIGH;
+      reg_write(REG_CNT_CONFLICTS, 32'd0);
+
+      // Two lanes on a group leave its priority at lane 0. Then lanes 0, 2 and 3 collide, and lane 3
+      // loses and retries beside lane 0's second hit only, so one conflict is counted. Had the two
+      // lanes moved the priority to lane 3, lane 2 would lose and collide again with both. Two more
+      // collisions bring the priority of groups 1 to 3 back to lane 0 for the cases below.
+      for (int group = 0; group < 4; group++) begin
+        note($sformatf("ports 1 and 2 on table group %0d, then ports 0, 2 and 3, with a second hit on ports 0 and 3", group));
+        reg_write(REG_CNT_CONFLICTS, 32'd0);
+        queue_group_hits('{1, 2}, 1, group);
+        expect_conflicts(32'd0, $sformatf("ports 1 and 2 on group %0d", group));
+        queue_group_hits('{0, 2, 3}, 1, group);
+        queue_group_hits('{0, 3}, 1, group);
+        expect_conflicts(32'd1, $sformatf("ports 0, 2 and 3 on group %0d after ports 1 and 2", group));
+        if (group > 0) begin
+          queue_group_hits('{1, 2, 3}, 1, group);
+          expect_conflicts(32'd2, $sformatf("ports 1, 2 and 3 on group %0d", group));
+          queue_group_hits('{0, 2, 3}, 1, group);
+          expect_conflicts(32'd3, $sformatf("ports 0, 2 and 3 on group %0d", group));
+        end
+      end
       reg_write(REG_CNT_CONFLICTS, 32'd0);
 
       note("each port alone on table group 0");
@@ -2018,6 +2165,7 @@ module exuma_rsd_tb;
       int evicted[4];
       logic [31:0] chunk_waits_before;
       logic [31:0] chunk_waits_after;
+      test_chunks_exhaust();
       load_table_banks(32, 700);
       reg_write(REG_CTRL, 32'd0);
       reg_write(REG_WATERMARK, 32'd8);
