@@ -1,10 +1,11 @@
 ECO RTL 1: both functional ECOs on a patched copy
 =================================================
 
-The two ECOs were written as the patch series in ``eco/`` (commits ``ee4ca9a`` and ``1e9ddef``)
-and checked on a copy of the repository at ``3fc068e``, unpacked with ``git archive`` into
-``build/eco_rtl_check/tree``. Each patch was first applied with ``patch -p1 --dry-run`` and then
-for real, in the order of *ECO revision sources*:
+The two ECOs were written as the patch series in ``eco/``, last regenerated against the head of
+main in ``a088e95``. A copy of the repository at ``a088e95`` was unpacked with ``git archive`` into
+``build/eco_rtl_check/tree``, and each patch of the copy's own ``eco/`` was first applied with
+``patch -p1 --dry-run`` and then for real, in the order of *ECO revision sources*. No hunk needed
+an offset or fuzz:
 
 ::
 
@@ -20,8 +21,9 @@ for real, in the order of *ECO revision sources*:
 
 Every level was then run from the copy's root with
 ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants -j 3 --out
-build/signoff/<level>.eco``. For the figures before, a second copy of ``3fc068e`` without the
-patches ran ``--only design,bench,coverage,mutants`` at the bank and the top.
+build/signoff/<level>.eco``. For the figures before, a copy of ``3fc068e``, whose RTL, testbench
+and design files are those of ``a088e95``, ran ``--only design,bench,coverage,mutants`` at the bank
+and the top without the patches.
 
 Changes
 -------
@@ -82,11 +84,11 @@ Figure                                   Frozen                  ECO revision
 ``rsd_lookup`` lines, branches           not run                 100%, 100%
 ``rsd_lookup`` mutants, all and control  not run                 100%, 95%
 sustained workload, testbench            3.309 rays a cycle      3.309 rays a cycle
-RTL simulation, all runs, bank level     4.7 s                   5.5 s
 =======================================  ======================  ==================
 
 The workload figure is the same to the last digit. It sends eight programs to each bank, which
-never misses a bin, and no bank comes near two free chunks.
+never misses a bin, and no bank comes near two free chunks. The twelve runs took 7.2 to 8.4 s of
+RTL simulation at each level, on a shared machine.
 
 The frozen bank's draw kept ``miss_evicts`` stuck at 0 in ``miss_waits`` as a survivor. The ECO
 bench kills it with a burst of eight misses into 24 taken bins, which must evict the oldest bins in
@@ -94,6 +96,9 @@ their order. The bank's other survivors (``u_first.prefix``, ``u_launch_queue.wa
 ``u_reader.chunk_written``, ``u_reader.hazard`` and two in ``bin_age``) and the top's two
 (``u_xbar.match[95]`` and ``u_bank3.u_reader.grant``) are in the frozen draw as well, in logic that
 the ECOs do not touch, and still survive.
+
+The four-state reset check (``scripts/four_state.sh``) also passes on the patched copy, with no
+unknown control output after reset.
 
 The ECO tests print these lines in the top level's run (``build/signoff/exuma_rsd.eco/bench``):
 
@@ -126,12 +131,11 @@ The ECO 1 testbench on the frozen bank RTL fails ten checks:
 
 ::
 
-   BENCH FAIL 17784.060 ns: bank took 23 chunk-starting entries from 24 free chunks, expected 22 (bank_in_ready low at two)
-   BENCH FAIL 23911.020 ns: a miss meeting a launch: the new bin's age counts 0 cycles more than a free bin's, expected -1
-   BENCH FAIL 24457.860 ns: a miss evicting the oldest bin: the new bin's age counts 0 cycles more than a free bin's, expected -1
-   BENCH FAIL 25170.516 ns: miss 1 of a burst evicted program 0e71 (1 rays, reason 3), expected the oldest bin, program 0e17
+   BENCH FAIL 7394.100 ns: bank took 23 chunk-starting entries from 24 free chunks, expected 22 (bank_in_ready low at two)
+   BENCH FAIL 13517.532 ns: a miss meeting a launch: the new bin's age counts 0 cycles more than a free bin's, expected -1
+   BENCH FAIL 14064.372 ns: a miss evicting the oldest bin: the new bin's age counts 0 cycles more than a free bin's, expected -1
+   BENCH FAIL 14779.380 ns: miss 1 of a burst evicted program 0e71 (1 rays, reason 3), expected the oldest bin, program 0e17
    ...
-   BENCH FAIL 25170.516 ns: miss 7 of a burst evicted program 0e8b (1 rays, reason 3), expected the oldest bin, program 0e2e
 
 The last seven are a fault of the frozen revision that no frozen test sees. With every bin taken,
 a burst of misses evicts bins that earlier misses of the burst allocated four cycles before. The
@@ -141,7 +145,8 @@ the evicted bin is invalid for the cycle before its allocation, which keeps it o
 so the burst evicts in age order. The margin is that one cycle. The frozen RTL stays as it is.
 
 The ECO 2 testbench on the frozen top RTL fails in ``waves``, ``resets`` and ``ahb``, with every
-access to 0x04C answered ERROR. Two faults planted by hand in the ECO 2 RTL were caught by the
+access to 0x04C answered ERROR (``read of CNT_PARTIAL (size 2) with the core domain out of reset
+answered ERROR``). Two faults planted by hand in the ECO 2 RTL were caught by the
 ``waves`` run: a count that wraps instead of stopping (``264 partial waves: CNT_PARTIAL reads 8,
 expected 255``) and a partial bit stuck at 1 (``8 full and 24 partial waves: CNT_PARTIAL reads 32,
 expected 24``). The ECO RTL with ``miss_waits`` stuck at 0 was caught by the burst of misses (``miss 1 of a burst
