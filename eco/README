@@ -12,7 +12,8 @@ Patch, in the order applied         Changes
                                     bin freed by a launch is allocated one cycle later
                                     (``rtl/rsd_bank_*.sv``)
 ``eco1_bank_bin_loop_tb.patch``     ECO 1, testbench: the threshold, the delayed allocation and
-                                    the bank that is not ready (``tb/``)
+                                    the bank that is not ready, in the top-level bench and the
+                                    bank's own (``tb/``)
 ``eco2_partial_counter.patch``      ECO 2, RTL: register ``CNT_PARTIAL`` at 0x04C (top level
                                     only)
 ``eco2_partial_counter_tb.patch``   ECO 2, testbench: the partial-wave count (``tb/``)

@@ -1,13 +1,15 @@
 ECO 1, bin loop: testbench
 
-Adds the bank tests of ECO 1 to the bins run: bank_in_ready at its new threshold, a burst into the
-last free chunks, the delayed allocation after a launch and after a miss eviction, a burst of
-misses that must evict in age order, and a bank not ready for lack of chunks that must not evict.
-Second patch of the series, applied after eco1_bank_bin_loop.patch.
+Adds the bank tests of ECO 1 to the bins run of the top-level bench: bank_in_ready at its new
+threshold, a burst into the last free chunks, the delayed allocation after a launch and after a
+miss eviction, a burst of misses that must evict in age order, and a bank not ready for lack of
+chunks that must not evict. Moves the bank's own bench to the new threshold (three late entries
+where two were) and to misses that evict in age order. Second patch of the series, applied after
+eco1_bank_bin_loop.patch.
 
 --- a/tb/exuma_rsd_tb.sv
 +++ b/tb/exuma_rsd_tb.sv
-@@ -31,6 +31,7 @@
+@@ -34,6 +34,7 @@
    // launch_ready patterns
    localparam int READY_HIGH   = 0;
    localparam int READY_RANDOM = 1;
@@ -15,7 +17,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
    localparam int READY_BURSTS = 2;
    localparam int READY_TOGGLE = 3;
    localparam int READY_LOW    = 4;
-@@ -170,6 +171,7 @@
+@@ -174,6 +175,7 @@
    int           wave_next_beat;
    longint       wave_first_cycle;
    longint       wave_earliest_accept;
@@ -23,7 +25,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
    bit           wave_ready_dropped;
    longint       ready_low_cycle = -1000;
    longint       wave_last_order[4];
-@@ -185,6 +187,9 @@
+@@ -189,6 +191,9 @@
      logic [15:0] program_index;
      int          rays;
      logic [1:0]  reason;
@@ -33,7 +35,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
    } wave_record_t;
  
    wave_record_t wave_log[$];
-@@ -224,6 +229,7 @@
+@@ -229,6 +234,7 @@
    fill_beat_t   fill_queue[$];
    int           fill_rate = 100;
    bit           fill_taken = 1'b0;
@@ -41,7 +43,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
    int           ready_pattern = READY_HIGH;
    int           ready_percent = 50;
    int           ready_low_left = 0;
-@@ -628,6 +634,9 @@
+@@ -637,6 +643,9 @@
        if (ray.accept_cycle < wave_earliest_accept) begin
          wave_earliest_accept = ray.accept_cycle;
        end
@@ -51,7 +53,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
      endfunction
  
      static function void open_wave(input logic [63:0] header);
-@@ -643,6 +652,7 @@
+@@ -652,6 +661,7 @@
        wave_next_beat = 0;
        wave_first_cycle = core_cycle;
        wave_earliest_accept = core_cycle;
@@ -59,7 +61,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
  
        // A drop of launch_ready while the wave's first beats waited in the FIFO also allows a gap
        wave_ready_dropped = core_cycle - ready_low_cycle <= READY_MEMORY;
-@@ -693,7 +703,8 @@
+@@ -702,7 +712,8 @@
          count_event(CNT_WAVES, 1);
          count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
        end
@@ -69,7 +71,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        last_wave_age = wave_age;
        last_wave_reason = wave_reason;
        stat_waves++;
-@@ -1858,6 +1869,383 @@
+@@ -2018,6 +2029,383 @@
        hit_stall_limit = 3000;
        drain();
        check_counters();
@@ -453,7 +455,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
      endtask
  
      // Read CNT_CONFLICTS once the ports are quiet
-@@ -2559,6 +2947,9 @@
+@@ -2770,6 +3158,9 @@
      end
  
      case (ready_pattern)
@@ -463,7 +465,7 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        READY_HIGH: begin
          launch_ready = 1'b1;
        end
-@@ -2687,6 +3078,9 @@
+@@ -2911,6 +3302,9 @@
          if (!in_reset || !closed) begin
            bench_steps::take_beat(launch_header, launch_data);
          end
@@ -473,3 +475,93 @@ Second patch of the series, applied after eco1_bank_bin_loop.patch.
        end
        launch_was_stalled = launch_valid && !launch_ready;
        stalled_header = launch_header;
+--- a/tb/rsd_bank_tb.sv
++++ b/tb/rsd_bank_tb.sv
+@@ -524,7 +524,7 @@
+     endfunction
+ 
+     static task expect_ready(input int free, input string step);
+-      if (bank_in_ready != (free > 1)) begin
++      if (bank_in_ready != (free > 2)) begin
+         fail($sformatf("%s: bank_in_ready %0b with %0d free chunks", step, bank_in_ready, free));
+       end
+     endtask
+@@ -567,22 +567,23 @@
+       free = free_chunks(32, counts);
+       note($sformatf("%0d chunks free", free));
+       expect_ready(free, "24 bins of 24 rays");
+-      for (int bin = 0; bin < BINS - 1; bin++) begin
++      for (int bin = 0; bin < BINS - 2; bin++) begin
+         send_rays(program_number(6, bin), 1);
+         counts[bin]++;
+         settle();
+         free = free_chunks(32, counts);
+         expect_ready(free, $sformatf("bin %0d given its fourth chunk", bin));
+       end
+-      if (free != 1) begin
+-        fail($sformatf("bench: %0d chunks free where one is planned", free));
++      if (free != 2) begin
++        fail($sformatf("bench: %0d chunks free where two are planned", free));
+       end
+ 
+-      // Two entries that the top granted before it saw bank_in_ready fall: the first takes the last
+-      // chunk, the second is a miss that needs one and waits
+-      note("two late entries: one takes the last chunk, a miss waits for one");
++      // Three entries that the top granted before it saw bank_in_ready fall: two take the last two
++      // chunks, the third is a miss that needs one and waits
++      note("three late entries: two take the last chunks, a miss waits for one");
+       waits_before = chunk_wait_cycles;
+       miss_program = program_number(7, 0);
++      send_rays(program_number(6, BINS - 2), 1, 1'b1);
+       send_rays(program_number(6, BINS - 1), 1, 1'b1);
+       send_rays(miss_program, 1, 1'b1);
+       wait_cycles(60);
+@@ -683,13 +684,11 @@
+       drain();
+     endtask
+ 
+-    // Misses in consecutive cycles. Each evicts the oldest bin, or in this revision a bin that an
+-    // earlier miss of the burst allocated four cycles before (its wave then has age 4), because the
+-    // pipelined oldest search still holds the ages from before that allocation.
++    // Misses in consecutive cycles. Each evicts the oldest bin, since the bin that a miss evicts is
++    // invalid for a cycle before the miss allocates it, which keeps it out of the oldest search.
+     static task test_misses();
+       int live[$];
+       int counts[int];
+-      bit from_miss[int];
+       int misses[$];
+       int since;
+       int next;
+@@ -730,7 +729,7 @@
+           fail($sformatf("miss %0d: wave of program %04h, reason %0d, is no eviction of a live bin", next,
+                          wave.program_index, wave.reason));
+         end else begin
+-          if (index != 0 && !(from_miss.exists(live[index]) && wave.age == 4)) begin
++          if (index != 0) begin
+             fail($sformatf("miss %0d evicted program %04h at age %0d, the oldest bin is program %04h", next,
+                            wave.program_index, wave.age, live[0]));
+           end
+@@ -742,13 +741,12 @@
+         end
+         live.push_back(misses[next]);
+         counts[misses[next]] = 1;
+-        from_miss[misses[next]] = 1'b1;
+         next++;
+       end
+       if (next != misses.size()) begin
+         fail($sformatf("%0d misses sent, %0d evictions launched", misses.size(), next));
+       end
+-      note($sformatf("%0d misses, each evicting the oldest bin or a bin of the burst at age 4", misses.size()));
++      note($sformatf("%0d misses, each evicting the oldest bin", misses.size()));
+       bins_done();
+     endtask
+ 
+@@ -907,7 +905,7 @@
+           credits = CREDITS;
+         end
+       end
+-      // bank_in_ready high means two free chunks or more, so no entry waits for one
++      // bank_in_ready high means three free chunks or more, so no entry waits for one
+       if (evt_chunk_wait) begin
+         chunk_wait_cycles++;
+         if (ready_history == 3'b111) begin
