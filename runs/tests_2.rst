@@ -144,10 +144,10 @@ Survivors after the round:
 What failed or was not run
 --------------------------
 
-- The bank's bench runs on the frozen revision only. It expects ``bank_in_ready`` low at one free
-  chunk and allows the younger eviction of a burst, which the ECO revision changes, and the ECO
-  revision's configuration does not run it. The top-level bench with this round's tests was run
-  by hand on a copy patched with the four ECO patches (they apply without fuzz): all twelve runs
+- The bank's bench as committed holds the frozen revision's rules: ``bank_in_ready`` low at one
+  free chunk, and the younger eviction in a burst of misses. The ECO series patches it for ECO 1,
+  and this round did not run that version. The top-level bench with this round's tests was run by
+  hand on a copy patched with the four ECO patches, which apply without fuzz: all twelve runs
   passed.
 - Gate-level simulation of the new tests was not run.
 - No lookup-level bench was written. The lookup's survivor was answered at the top.
