@@ -71,6 +71,28 @@ eco1_bank_bin_loop.patch.
        last_wave_age = wave_age;
        last_wave_reason = wave_reason;
        stat_waves++;
+@@ -1952,9 +1963,9 @@
+       stop_hits(20000);
+       wait_core(200);
+ 
+-      // A bank's 25th ray of a bin takes a chunk. After 23 of them one chunk is left and
+-      // bank_in_ready is low, so the last bin's 25th ray and a miss must wait in the lookup and
+-      // no entry may wait for a chunk in the bank.
++      // A bank's 25th ray of a bin takes a chunk. After 22 of them two chunks are left and
++      // bank_in_ready is low, so the last two bins' 25th rays and a miss must wait in the lookup
++      // and no entry may wait for a chunk in the bank.
+       note("a 25th ray for one bin of each bank every 12 cycles, then a miss: none may wait for a chunk");
+       reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_before);
+       for (int n = 0; n <= 24; n++) begin
+@@ -1969,7 +1980,7 @@
+       reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_after);
+       note($sformatf("CNT_CHUNK_WAIT %0d before the trickle and %0d after it", chunk_waits_before, chunk_waits_after));
+       if (chunk_waits_after != chunk_waits_before) begin
+-        fail($sformatf("%0d bank cycles waited for a chunk with one chunk left and bank_in_ready due low",
++        fail($sformatf("%0d bank cycles waited for a chunk with two chunks left and bank_in_ready due low",
+                        chunk_waits_after - chunk_waits_before));
+       end
+ 
 @@ -2018,6 +2029,383 @@
        hit_stall_limit = 3000;
        drain();
