@@ -208,8 +208,9 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
        read of its only beat wins the macro before the write, so the wave carries stale data.
      - Accepted. A read never passes a queued write to the same macro and row, which goes
        first.
-     - The reader's queued-write hazard check, and ``+test=stream`` and ``+test=waves``, which
-       check every ray's data. No top-level run forces the exact sequence of two conflicts.
+     - The bank's own bench, ``+test=hazard`` (592 cases of the two-conflict sequence, every
+       ray's data checked), which fails on the unfixed rule (``[[fault]]`` in the bank's sign-off
+       configuration, runs *Tests 2*), and ``+test=stream`` and ``+test=waves``
      - passed
    * - DR-16
      - serious
@@ -492,8 +493,9 @@ reset and scan                                 The valid flags and ``sel`` clear
        edge. The port then keeps the taken beat as before, and ``launch_ready`` still reaches the
        same four flops. Otherwise the interface must say that header and data are undefined, and
        can be unknown, while ``launch_valid`` is low.
-     - The four-state check with a beat taken after reset, and the sustained workload's activity
-       at the launch pins for power
+     - Taken in its second form: the interface's launch port section now says that header and
+       data are undefined, and can be unknown, while ``launch_valid`` is low. The sustained
+       workload's activity at the launch pins for power is not yet measured.
      - open
    * - DR-29
      - minor
@@ -510,5 +512,6 @@ reset and scan                                 The valid flags and ``sel`` clear
        port, and that a core reset can end a wave at the launch port before its last beat, with
        no later beat of that wave.
      - ``+test=resets`` with the core reset in mid-wave and ``launch_ready`` high, checking the
-       beats at E1 and E2 and none after
-     - open
+       beats at E1 and E2 and none after (runs *Tests 2*); the interface's Reset section now
+       says so
+     - passed
