@@ -515,3 +515,123 @@ reset and scan                                 The valid flags and ``sel`` clear
        beats at E1 and E2 and none after (runs *Tests 2*); the interface's Reset section now
        says so
      - passed
+
+Findings on the first full pass
+-------------------------------
+
+The first pass through every level (runs *Sign-off 4* to *Sign-off 6* and *Own checks 1*) was read
+against the requirements, the design plan and the scripts at commit ``dc8117b``. Each finding below
+is either fixed at its cause, with the run that shows it, or shown wrong by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-30
+     - serious
+     - The top's global route was 2,581 gcells over at the corner of X and Hm. About 1,150 tied
+       ``chain_w_*`` pins of banks 0 and 1 stood on their west edges beside the corner, about
+       1,150 tied ``chain_n_*`` pins lined the west half of Hm, and 2,899 tie cells, the feeds of
+       banks 0 and 1 and those of banks 2 and 3 met there.
+     - One chain input a bank (run *RTL change 2*): only the west chain inputs of banks 0 and 1
+       are tied, spread along the whole west edge, and no chain pin faces Hm. The bank's input
+       port moved to the north end of its west edge, and the lookup's four feeds face their
+       banks around Hm's centre, those of banks 2 and 3 running along Hm.
+     - The top's global route on the new partitions' placements
+     - open
+   * - DR-31
+     - serious
+     - LAUNCH was 961 gcells over: the launch FIFO's 2,304 registers sat in 55 um beside bank 2's
+       chain pins. ``launch_ready`` reached the FIFO's output clock gate at -226.2 ps through a
+       fan-out that grows with the port's width.
+     - The FIFO's output stage is two beat registers behind a registered select, so
+       ``launch_ready`` reaches four flops (run *RTL change 2*, review DR-24 to DR-29). The chain
+       pins of banks 2 and 3 are spread over their east edges, so the FIFO can lie along LAUNCH.
+     - Top global route and sign-off slack on ``launch_ready``
+     - open
+   * - DR-32
+     - major
+     - 3,541 gcells over the banks in the top's global route, with no stated cause.
+     - See the top's placement and global route records.
+     - Top global route's congestion by layer
+     - open
+   * - DR-33
+     - major
+     - The top was routed in detail with 8,241 gcells over after global routing.
+     - The top is not routed in detail again until its global route has no overflow and its
+       timing after global routing is within about 5% of the period.
+     - The top's next route record
+     - open
+   * - DR-34
+     - minor
+     - The lookup started at 47.1% at floorplan, since the floorplan check accepted 45 +- 5%.
+     - The lookup is 76.788 x 332.64 um (45.0%), the bank 158.544 x 155.52 um (44.7%), and the
+       check holds every partition to 45 +- 1%. The locked limits' outline goals are copied in.
+     - ``make check-rsd_lookup``, ``make check-rsd_bank`` (run *Lookup route 5*)
+     - passed
+   * - DR-35
+     - serious
+     - The lookup's routed tree spread 338.8 ps against 79 ps on its estimate.
+     - The branch nets of the tree and the balance chains read up to 190 ps slower on the global
+       route than on the estimate, and the global route gave the routed arrivals within 20 ps.
+       The gated groups are balanced again on the global route's parasitics.
+     - Run *Lookup route 5*: groups from 400.3 to 427.0 ps at global route
+     - open
+   * - DR-36
+     - serious
+     - The lookup's timing was not repaired after its tree: setup -324.8 ps, hold -182.9 ps, 565
+       slew violations.
+     - Slew, setup and hold are repaired after the balancing at global route, and the routed
+       database is mended by a closure ECO, as for the bank.
+     - Run *Lookup route 5*: -63.0 ps setup and -18.3 ps hold at global route, no overflow
+     - open
+   * - DR-37
+     - major
+     - IR drop of 2.764% in the lookup (share 2.0%) and 2.162% at the top (share 1.0%).
+     - In the lookup, the first rail below the macro columns had no strap via, since the macro
+       grid's halo equalled the rows'; the macro grid's halo is now half of it. The top's grid is
+       derived again from its power density.
+     - The next whole runs of the lookup and the top
+     - open
+   * - DR-38
+     - major
+     - Flat timing read -304.2 ps from ``u_regs.cfg_watermark`` to bank 3, over an unbuffered
+       400 um top net.
+     - The top's flow buffers and repairs its long nets after placement and after global route.
+     - ``make flat-timing`` on the next top
+     - open
+   * - DR-39
+     - major
+     - The top was built and signed off on the lookup's clock-tree views.
+     - Every top run that counts uses the partitions' final views of the same commit, which
+       ``make signoff`` builds in order.
+     - ``make signoff`` from a clean checkout
+     - open
+   * - DR-40
+     - minor
+     - The ``record`` check was said to fail on every whole run without ``--record``, since
+       ``runs/signoff.csv`` was not committed.
+     - Shown wrong: the file has been committed since ``ecd4ff2``, and each whole run that moved
+       the figures was made with ``--record`` and its file committed.
+     - ``git log -- runs/signoff.csv``
+     - passed
+   * - DR-41
+     - major
+     - The second review's case 1 had no committed test, four mutants survived, and the check of
+       the port readies after a core reset was loose.
+     - The bank's own bench forces the case and fails on the unfixed rule; the survivors have
+       tests; the readies are checked at the exact edges.
+     - Run *Tests 2*: mutants 30 and 19 (top), 30 and 20 (lookup), 28 and 20 (bank)
+     - passed
+   * - DR-42
+     - minor
+     - CI took 27 to 30 minutes against the aim of 20.
+     - The three levels' benches, coverage and mutants run side by side with the flow.
+     - The clean-clone CI run of the landing
+     - open
