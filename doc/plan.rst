@@ -1197,9 +1197,11 @@ run times the allocation after a launch and after a miss eviction by the age of 
 against a bin allocated from a free bin, and sends a burst of misses into 24 taken bins, which must
 evict the oldest bins in their order. ``+test=waves`` counts mixed full and partial waves and takes
 CNT_PARTIAL to 254, to 255 and past it. ``+test=resets`` reads CNT_PARTIAL in the first
-``fabric_clk`` cycle after each reset and after a core reset in mid-count. The sustained workload
-gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run *ECO RTL 1: both
-functional ECOs on a patched copy*).
+``fabric_clk`` cycle after each reset and after a core reset in mid-count. The bank's own bench
+checks that ``bank_in_ready`` is high exactly while three chunks or more are free, sends three late
+entries where it sends two for the frozen revision, and holds bursts of misses to age order. The
+sustained workload gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run
+*ECO RTL 1: both functional ECOs on a patched copy*).
 
 The burst of misses fails on the frozen revision. There a miss can evict a bin that an earlier
 miss of the burst allocated four cycles before, because the pipelined oldest search still rests on

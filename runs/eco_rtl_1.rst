@@ -2,7 +2,7 @@ ECO RTL 1: both functional ECOs on a patched copy
 =================================================
 
 The two ECOs were written as the patch series in ``eco/``, last regenerated against the head of
-main in ``a088e95``. A copy of the repository at ``a088e95`` was unpacked with ``git archive`` into
+main in ``80f3dc8``. A copy of the repository at ``80f3dc8`` was unpacked with ``git archive`` into
 ``build/eco_rtl_check/tree``, and each patch of the copy's own ``eco/`` was first applied with
 ``patch -p1 --dry-run`` and then for real, in the order of *ECO revision sources*. No hunk needed
 an offset or fuzz:
@@ -12,6 +12,7 @@ an offset or fuzz:
    checking file rtl/rsd_bank_bins.sv
    checking file rtl/rsd_bank_chunks.sv
    checking file tb/exuma_rsd_tb.sv
+   checking file tb/rsd_bank_tb.sv
    checking file rtl/exuma_rsd.sv
    checking file rtl/rsd_ahb.sv
    checking file rtl/rsd_launch_fifo.sv
@@ -21,9 +22,9 @@ an offset or fuzz:
 
 Every level was then run from the copy's root with
 ``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants -j 3 --out
-build/signoff/<level>.eco``. For the figures before, a copy of ``3fc068e``, whose RTL, testbench
-and design files are those of ``a088e95``, ran ``--only design,bench,coverage,mutants`` at the bank
-and the top without the patches.
+build/signoff/<level>.eco``. For the figures before, a second copy of ``80f3dc8`` ran ``--only
+design,bench,coverage,mutants`` at the bank and the top without the patches. The bank's runs take
+its own bench (``tb/rsd_bank_tb.sv``) into coverage and mutants beside the top-level bench.
 
 Changes
 -------
@@ -41,7 +42,8 @@ registered with the others), an 8-bit count in ``rsd_regs`` that stops at 255 an
 Gates and flops
 ---------------
 
-Yosys ``synth`` (generic cells, one thread) of the frozen copy and of the patched copy. The bank is
+Yosys ``synth`` (generic cells, one thread) of the frozen copy and of the patched copy, whose RTL
+is the same at ``3fc068e`` and ``80f3dc8``. The bank is
 ``rsd_bank`` with its macros and clock gate cells as black boxes. The top is ``exuma_rsd`` with
 ``rsd_bank`` and ``rsd_lookup`` as black boxes, so only its own logic counts. ``-noabc`` keeps the
 RTL's structure and so shows the change itself.
@@ -61,8 +63,8 @@ clock gates                 70 bank, 19 top  70 bank, 19 top  0
 ECO 1 adds no flop and removes a 24-bit multiplexer. ECO 2 adds nine flops and about 35 gates.
 Mapped to the ASAP7 RVT cells with ABC, ``rsd_bank_bins`` alone goes from 12,364 to 12,940 cells
 and ``rsd_bank_chunks`` from 1,167 to 1,190, because ABC restructures the whole module. A
-resynthesized bank would therefore change many more cells than the ECO needs, and the physical ECO has to make the
-change on the routed netlist as a local edit.
+resynthesized bank would therefore change many more cells than the ECO needs, and the physical ECO
+has to make the change on the routed netlist as a local edit.
 
 Bench, coverage and mutants
 ---------------------------
@@ -71,36 +73,39 @@ The ECO tests sit in existing runs (``+test=bins``, ``+test=waves``, ``+test=res
 level keeps its twelve runs. Every check below passed, with the verdict ``SIGNOFF PARTIAL``
 because of ``--only``:
 
-=======================================  ======================  ==================
+=======================================  ======================  ======================
 Figure                                   Frozen                  ECO revision
-=======================================  ======================  ==================
+=======================================  ======================  ======================
 ``rsd_bank`` bench items                 15 of 15                15 of 15
-``rsd_bank`` lines, branches             99.46%, 99.38%          100%, 100%
-``rsd_bank`` mutants, all and control    90%, 80%                90%, 85%
+``rsd_bank`` lines, branches             100%, 100%              100%, 100%
+``rsd_bank`` mutants, all and control    93.3%, 100%             93.3%, 100%
 ``exuma_rsd`` bench items                16 of 16                16 of 16
-``exuma_rsd`` lines, branches            99.28%, 98.73%          99.29%, 98.74%
-``exuma_rsd`` mutants, all and control   93.3%, 95%              96.7%, 95%
+``exuma_rsd`` lines, branches            99.52%, 99.05%          99.29%, 98.74%
+``exuma_rsd`` mutants, all and control   100%, 95%               100%, 95%
 ``rsd_lookup`` bench items               not run                 15 of 15
 ``rsd_lookup`` lines, branches           not run                 100%, 100%
-``rsd_lookup`` mutants, all and control  not run                 100%, 95%
+``rsd_lookup`` mutants, all and control  not run                 100%, 100%
 sustained workload, testbench            3.309 rays a cycle      3.309 rays a cycle
-=======================================  ======================  ==================
+=======================================  ======================  ======================
 
 The workload figure is the same to the last digit. It sends eight programs to each bank, which
-never misses a bin, and no bank comes near two free chunks. The twelve runs took 7.2 to 8.4 s of
-RTL simulation at each level, on a shared machine.
+never misses a bin, and no bank comes near two free chunks. The twelve runs took 6.5 to 8.6 s of
+RTL simulation at each level, on a shared machine. The top's coverage lost one line and one branch
+that the frozen runs reached by their random draw: ``rsd_ahb.sv:118``, an access in its wait state
+when the core reset becomes visible. The ECO tests change the draw of the runs they sit in.
 
-The frozen bank's draw kept ``miss_evicts`` stuck at 0 in ``miss_waits`` as a survivor. The ECO
-bench kills it with a burst of eight misses into 24 taken bins, which must evict the oldest bins in
-their order. The bank's other survivors (``u_first.prefix``, ``u_launch_queue.waiting``,
-``u_reader.chunk_written``, ``u_reader.hazard`` and two in ``bin_age``) and the top's two
-(``u_xbar.match[95]`` and ``u_bank3.u_reader.grant``) are in the frozen draw as well, in logic that
-the ECOs do not touch, and still survive.
+The ECO bench kills the same mutants as the frozen one. Its burst of eight misses into 24 taken
+bins, which must evict the oldest bins in their order, also kills ``miss_evicts`` stuck at 0 in
+``miss_waits``, which the top-level bench alone let survive. The survivors left are those of the
+frozen draw, in logic that the ECOs do not touch: ``u_launch_queue.waiting`` and
+``u_reader.chunk_written`` in the bank, and ``u_bank3.u_reader.grant`` at the top.
 
 The four-state reset check (``scripts/four_state.sh``) also passes on the patched copy, with no
 unknown control output after reset.
 
-The ECO tests print these lines in the top level's run (``build/signoff/exuma_rsd.eco/bench``):
+The ECO tests print these lines in the top level's run (``build/signoff/exuma_rsd.eco/bench``),
+and the bank's own bench prints ``three late entries: two take the last chunks, a miss waits for
+one`` and ``43 misses, each evicting the oldest bin``:
 
 ::
 
@@ -116,6 +121,7 @@ The ECO tests print these lines in the top level's run (``build/signoff/exuma_rs
    264 partial waves: CNT_PARTIAL 255, expected 255
    after a write of 18: CNT_PARTIAL 255, expected 255
    after a core reset: CNT_PARTIAL 0, expected 0
+   five partial waves: CNT_PARTIAL 5, expected 5
    first read after the fabric reset: status 0, CNT_PARTIAL 5
    CNT_PARTIAL 111 before the reset
    waves since the mid-count reset: CNT_PARTIAL 32, expected 32
@@ -127,7 +133,7 @@ ERROR as the interface requires.
 The tests fail where they should
 --------------------------------
 
-The ECO 1 testbench on the frozen bank RTL fails ten checks:
+The ECO 1 top-level bench on the frozen bank RTL fails ten checks:
 
 ::
 
@@ -137,19 +143,24 @@ The ECO 1 testbench on the frozen bank RTL fails ten checks:
    BENCH FAIL 14779.380 ns: miss 1 of a burst evicted program 0e71 (1 rays, reason 3), expected the oldest bin, program 0e17
    ...
 
-The last seven are a fault of the frozen revision that no frozen test sees. With every bin taken,
-a burst of misses evicts bins that earlier misses of the burst allocated four cycles before. The
-oldest search is pipelined, and its result at the fourth cycle still rests on the ages from before
-the allocation, while the reallocated bin already counts as settled at age 4. In the ECO revision
-the evicted bin is invalid for the cycle before its allocation, which keeps it out of that result,
-so the burst evicts in age order. The margin is that one cycle. The frozen RTL stays as it is.
+The bank's own bench of the ECO revision fails there as well, in ``chunks`` (``bin 21 given its
+fourth chunk: bank_in_ready 1 with 2 free chunks``) and in ``misses`` (``miss 1 evicted program
+0a18 at age 4, the oldest bin is program 0a01``).
+
+The last seven failures of the top-level bench are a fault of the frozen revision, which the frozen
+bank bench accepts as such. With every bin taken, a burst of misses evicts bins that earlier misses
+of the burst allocated four cycles before. The oldest search is pipelined, and its result at the
+fourth cycle still rests on the ages from before the allocation, while the reallocated bin already
+counts as settled at age 4. In the ECO revision the evicted bin is invalid for the cycle before its
+allocation, which keeps it out of that result, so the burst evicts in age order. The margin is that
+one cycle. The frozen RTL stays as it is.
 
 The ECO 2 testbench on the frozen top RTL fails in ``waves``, ``resets`` and ``ahb``, with every
 access to 0x04C answered ERROR (``read of CNT_PARTIAL (size 2) with the core domain out of reset
-answered ERROR``). Two faults planted by hand in the ECO 2 RTL were caught by the
-``waves`` run: a count that wraps instead of stopping (``264 partial waves: CNT_PARTIAL reads 8,
-expected 255``) and a partial bit stuck at 1 (``8 full and 24 partial waves: CNT_PARTIAL reads 32,
-expected 24``). The ECO RTL with ``miss_waits`` stuck at 0 was caught by the burst of misses (``miss 1 of a burst
+answered ERROR``). Two faults planted by hand in the ECO 2 RTL were caught by the ``waves`` run:
+a count that wraps instead of stopping (``264 partial waves: CNT_PARTIAL reads 8, expected 255``)
+and a partial bit stuck at 1 (``8 full and 24 partial waves: CNT_PARTIAL reads 32, expected 24``).
+The ECO RTL with ``miss_waits`` stuck at 0 was caught by the burst of misses (``miss 1 of a burst
 evicted program 0e71 (1 rays, reason 3), expected the oldest bin, program 0e17``).
 
 Reference model
