@@ -108,8 +108,10 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 est::set_parasitics_src global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -verbose
+# Buffer removal is left out: on the bank of RTL change 2 its slack estimate
+# crashed the tool (segmentation fault in UnbufferMove).
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 }
 progress "setup repair done"
 
