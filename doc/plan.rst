@@ -381,7 +381,8 @@ The eviction on ``bank_in_ready`` low closes a hang that the watermark alone lea
 ``WATERMARK`` at 1 and 32 bins, 31 bins of 25 to 31 rays and one of 20 hold 127 chunks, so the one
 free chunk holds ``bank_in_ready`` low. No bin is full and the watermark is not reached, so without
 this rule nothing launches and no entry arrives. At 24 bins the bins hold at most 96 of the 128
-chunks, so the rule can fire only while launched waves wait in the launch queue. It stays for the
+chunks, so while ``bank_in_ready`` is low at least 31 chunks belong to launched waves that wait to
+be read, and the rule cannot fire. It stays for the
 ECO revision, where ``bank_in_ready`` falls at two free chunks, and for larger values of ``BINS``.
 
 Launch queue
@@ -738,14 +739,15 @@ Partitions, func mode, derived from the top:
      - 740 ps
      - the top's 640 ps plus 100 ps
    * - ``rsd_lookup``
-     - ``slot_*``, ``grant_*``, ``bank0_*``, ``bank1_*``, ``cfg_*``, ``evt_*``
+     - ``slot_*``, ``bank0_*`` to ``bank3_*``, ``cfg_*``, ``evt_*``
      - 764 ps
-     - 65% of the cycle outside, register to register through the 12 um channel X
+     - 65% of the cycle outside, register to register through the 12 um channel X, and for
+       banks 2 and 3 about 170 um along Hm to V
    * - ``rsd_lookup``
-     - ``bank2_*``, ``bank3_*``
-     - 950 ps
-     - about 360 um of top wire along the south channel and up V, so the feed registers stand
-       beside the pins
+     - ``grant_*``
+     - 600 ps
+     - the scheduler's register stands beside the lookup's ports at mid-height, and the rest of
+       the cycle goes to the wire to the lanes' bands and the slot select
    * - ``rsd_bank``
      - ``bank_in_*``, ``wave_*``, ``take``, ``cfg_*``, ``evt_*``, ``bank_id``
      - 764 ps
@@ -1070,8 +1072,8 @@ Two functional changes follow the netlist freeze, and together they make the ECO
      - wanted by the driver team for the next stepping
 
 In the ECO revision a miss that evicts the oldest bin allocates it one cycle later. The eviction on
-``bank_in_ready`` low holds there at the new threshold. At 24 bins it can fire only while launched
-waves wait in the launch queue, as described under Launch conditions.
+``bank_in_ready`` low holds there at the new threshold. At 24 bins it cannot fire, as described
+under Launch conditions.
 
 The partial-wave count is register ``CNT_PARTIAL`` at offset 0x04C, read only, bits 7:0, reset 0.
 A partial wave has fewer than 32 rays. The count rises when such a wave's last beat is taken at the
