@@ -210,7 +210,7 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
        first.
      - The bank's own bench, ``+test=hazard`` (592 cases of the two-conflict sequence, every
        ray's data checked), which fails on the unfixed rule (``[[fault]]`` in the bank's sign-off
-       configuration, runs *Tests 2*), and ``+test=stream`` and ``+test=waves``
+       configuration, run *Testbench, second round*), and ``+test=stream`` and ``+test=waves``
      - passed
    * - DR-16
      - serious
@@ -228,9 +228,9 @@ All five cases were accepted, and the design follows the fixes. Each fix holds i
      - Accepted. The fullest bin is evicted whenever ``bank_in_ready`` is low for lack of chunks
        and no launched wave is waiting to be read, in both revisions at their thresholds.
      - ``+test=waves``, whose full-bank phase passes with no hang. At 24 bins the bins cannot
-       hold 127 chunks, and the case resolves by miss evictions. The same run on the ECO
-       revision is not yet run.
-     - passed, ECO revision open
+       hold 127 chunks, and the case resolves by miss evictions. The same run passes on the ECO
+       revision's patched RTL (run *ECO RTL 1*), where the rule still cannot fire at 24 bins.
+     - passed
    * - DR-18
      - serious
      - A three-beat launch FIFO with a registered ``take`` carried at most three beats in four
@@ -512,7 +512,7 @@ reset and scan                                 The valid flags and ``sel`` clear
        port, and that a core reset can end a wave at the launch port before its last beat, with
        no later beat of that wave.
      - ``+test=resets`` with the core reset in mid-wave and ``launch_ready`` high, checking the
-       beats at E1 and E2 and none after (runs *Tests 2*); the interface's Reset section now
+       beats at E1 and E2 and none after (run *Testbench, second round*); the interface's Reset section now
        says so
      - passed
 
@@ -627,7 +627,7 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        the port readies after a core reset was loose.
      - The bank's own bench forces the case and fails on the unfixed rule; the survivors have
        tests; the readies are checked at the exact edges.
-     - Run *Tests 2*: mutants 30 and 19 (top), 30 and 20 (lookup), 28 and 20 (bank)
+     - Run *Testbench, second round*: mutants 30 and 19 (top), 30 and 20 (lookup), 28 and 20 (bank)
      - passed
    * - DR-42
      - minor
