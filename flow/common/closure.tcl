@@ -108,10 +108,11 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 est::set_parasitics_src global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -verbose
-# Buffer removal is left out: on the bank of RTL change 2 its slack estimate
-# crashed the tool (segmentation fault in UnbufferMove).
+# The second pass only resizes. On the bank of RTL change 2, buffer removal
+# crashed the tool (segmentation fault in UnbufferMove), and rebuffering stopped
+# with RSZ-0074, since the global routes of nets with detached wires are partial.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap,sizeup -verbose
 }
 progress "setup repair done"
 
