@@ -41,7 +41,7 @@ longer than at the old pins beside Hm.
 
 The detailed route ended with no violation after eight passes (18,048, 3,120, 2,345, 63, 10, 3, 3,
 0), in 1 h 49 min at six threads with other runs on the machine, 19.1 GB at its peak. The flow's
-final report read -42.54 ps setup.
+final report read -42.54 ps setup (TNS -4,019.4 ps) and five hold violations, the worst -0.81 ps.
 
 Closure ECO
 -----------
@@ -61,3 +61,33 @@ since the ECO detaches the wires of unchanged nets and their global routes are p
 setup pass now only swaps threshold voltages and sizes up (``flow/common/closure.tcl``). With it
 the repair reached -2.59 ps on 2 endpoints and +3.07 ps hold, with 9 cells added, 587 swapped in
 place, 72 resized and 85 moved, and 548 nets to route again.
+
+Its detailed route of the changed nets started from 2,416 violations in the first pass, at 18.5
+GB beside the lookup's detailed route, and was stopped after 30 minutes to leave the machine's
+memory to the lookup, which the kernel had already ended twice. The closure ECO of this layout,
+its whole sign-off run and the top on its views are not done in this revision.
+
+.. list-table:: Bank, SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Route 1 and its closure
+     - Route 2
+   * - utilization at floorplan
+     - 43.9%
+     - 44.7%
+   * - registers' mean clock arrival at the tree
+     - 361.9
+     - 422.8
+   * - setup after repair at global route
+     - -1.29
+     - -18.99
+   * - router violations
+     - 0
+     - 0
+   * - setup, flow's final report
+     - -33.13
+     - -42.54
+   * - setup after the closure ECO's repair
+     - +10.2
+     - -2.59 (not routed)
