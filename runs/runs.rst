@@ -35,7 +35,7 @@ signoff 4, rsd_bank         sign-off        +11.0     n/a         +6.5       n/a
 signoff 5, rsd_lookup       sign-off        -324.8    n/a         -182.9     n/a         0       51.7% util.      signoff_5.rst
 signoff 6, exuma_rsd        sign-off        -226.2    n/a         -133.2     n/a         open    88% util.        signoff_6.rst
 rsd_lookup route 5          global route    -63.0     not read    -18.3      0           n/a     45.0% (start)    rsd_lookup_route_5.rst
-rsd_bank route 2           GDS             -42.5     -4,019.4    -0.8       0           0       44.7% (start)    rsd_bank_route_2.rst
+rsd_bank route 2            GDS             -42.5     -4,019.4    -0.8       0           0       44.7% (start)    rsd_bank_route_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
