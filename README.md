@@ -44,7 +44,7 @@ so they are estimates.
 | Top channels | at most 12 um | X 11.95, V 11.90, LAUNCH 11.93, south 11.90, Hm 11.83 um | runs/exuma_rsd_place_1.rst |
 | Die | 1.25:1, at most 150,500 um2 | 430.110 x 343.980 um (1.2504:1) on the outlines before this revision; the new die is not yet placed | runs/exuma_rsd_place_1.rst |
 | SLVT share | at most 28% of cells | bank 13.9% after its closure ECO; lookup 9.0% on its final database; top 10.4% after placement | runs/rsd_bank_closure_1.rst, runs/rsd_lookup_route_4.rst, placement records |
-| Partition clock tree | about 300 ps | lookup 428.2 ps at its tree and 457.8 ps routed, bank 336.5 ps routed (registers' mean, SS, from the partition's pin) | runs/rsd_lookup_route_4.rst, runs/own_checks_1.rst |
+| Partition clock tree | about 300 ps | this revision: lookup 415.0 ps at global route with its groups from 400.3 to 427.0 ps, bank 422.8 ps at its tree; before it: lookup 457.8 ps routed, bank 336.5 ps routed (registers' mean, SS, from the partition's pin) | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst, runs/own_checks_1.rst |
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | 482.1 to 821.0 ps at SS, flat on the final netlists; port registers 528.2 to 704.4 ps; registers' means: banks 566 to 581 ps, lookup 588 ps | runs/own_checks_1.rst |
 | Skew across the block | at most 100 ps | 338.9 ps at SS, 304.9 ps at TT, 287.5 ps at FF, set by the lookup's own routed tree (338.8 ps) | runs/own_checks_1.rst |
 | Routing congestion | no global-route overflow | bank 0; lookup 0 at 90% of the tracks; top 8,241 (3,541 over the banks, 2,581 at the corner of X and Hm, 961 in LAUNCH) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
