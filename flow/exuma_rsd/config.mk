@@ -58,9 +58,14 @@ export LAYER_PARASITICS_FILE = $(EXUMA_ROOT)/flow/common/parasitics.tcl
 # Placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The launch FIFO's cells stay fixed through global placement (launch_place.tcl).
+# With the routability mode the placer inflated the cells around them without
+# end: the overflow stayed near 0.77 after 2,260 iterations. Without it the
+# placement ends at 0.10 in 377 (runs/exuma_rsd_place_2.rst).
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(EXUMA_ROOT)/flow/common/repair_place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
@@ -91,18 +96,11 @@ export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/
   $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routing: clock nets off M2, as at the partitions. With the multiplexer in the
-# lookup the overflow left channel X, but the global route does not converge
-# over the banks beside X and LAUNCH (4,978 gcells over at round 15, 13,173 at
-# round 25, runs/exuma_rsd_route_3.rst), so it stops at 15 rounds and goes on
-# with the overflow. Detailed routing is bounded at 3 rounds, which gives a
-# routed database to judge, not a clean one.
+# Routing: clock nets off M2, as at the partitions. The global route must end
+# without overflow, so that the repair after it can route its changes
+# incrementally. On overflow the stage stops before detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
-# Repair after global routing needs incremental routes, which stop on the
-# overflow, so the top is repaired only at the clock tree and by ECO
-export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The kit has no antenna rules, and antenna repair dropped the global routes of
 # the congested top, so that the estimate after it stopped with EST-0005
 export SKIP_ANTENNA_REPAIR = 1

@@ -2,17 +2,14 @@
 
 source $::env(EXUMA_ROOT)/flow/common/grt_pre.tcl
 
-# Skip the stage's incremental global routes, so that the top reaches detailed
-# routing with the overflow that the crossbar corner keeps. With repair skipped
-# and no power recovery, nothing changes after the first call. An incremental
-# call stopped with GRT-0116 on the overflow, and with congestion allowed it
-# left no routes, so that the parasitics estimate stopped with EST-0005
-# (runs/exuma_rsd_route_2.rst).
-rename global_route global_route_flow
-proc global_route {args} {
-  if {"-start_incremental" in $args || "-end_incremental" in $args} {
-    puts "grt_pre: global_route $args skipped"
-    return
-  }
-  global_route_flow {*}$args
-}
+# Leave 90% of the vertical layers' tracks to the global route. Every bit of the
+# launch chain crosses Hm in channel LAUNCH, since banks 2 and 3 both end on
+# their east edges: 576 wires and the FIFO's control in 11.922 um, against 765
+# tracks on M3, M5 and M7, about 730 past the supply straps. The platform's 25%
+# leaves 548 (runs/exuma_rsd_grt_2.rst).
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M7 0.10
