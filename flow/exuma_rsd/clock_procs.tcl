@@ -56,9 +56,10 @@ proc insert_before {iterm count master prefix} {
 
 # Balance the leaves of a clock net's buffer tree: delay each leaf, or each
 # register on a net that also drives buffers, until every leaf's mean meets
-# the latest one. The builder hung some top registers on its long repair
-# wires and others two levels further down.
-proc balance_leaves {net master} {
+# the latest one, or the ceiling (ps) where a few leaves lie past it. The
+# builder hung some top registers on its long repair wires and others two
+# levels further down.
+proc balance_leaves {net master {ceiling 1e9}} {
   for {set round 0} {$round < 2} {incr round} {
     set leaves [dict create]
     set nets [list $net]
@@ -81,7 +82,7 @@ proc balance_leaves {net master} {
     dict for {leaf iterms} $leaves {
       dict set means $leaf [mean_arrival [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [expr {min([tcl::mathfunc::max {*}[dict values $means]], $ceiling)}]
     puts [format "clock: round %d, %d leaves of %s from %.1f to %.1f ps" $round [dict size $leaves] [$net getName] \
       [tcl::mathfunc::min {*}[dict values $means]] $latest]
 

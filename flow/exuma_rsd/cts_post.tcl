@@ -208,10 +208,14 @@ for {set round 0} {$round < 4} {incr round} {
   set need [partition_need]
 }
 
-# Balance the launch FIFO's branches, then pad its line by its own need
+# Balance the launch FIFO's branches no later than the target, then pad its
+# line by its own need. The FIFO runs the whole height of LAUNCH, and balanced
+# to its latest leaf the beat registers came at 657 ps, about 50 ps after the
+# registers of banks 2 and 3. Their chain inputs then took two hold buffers a
+# bit, 4,871 cells that crowded LAUNCH (runs/exuma_rsd_place_2.rst).
 estimate_parasitics -placement
 foreach iterm $::fifo_gates {
-  balance_leaves [[[$iterm getInst] findITerm GCLK] getNet] BUFx12_ASAP7_75t_L
+  balance_leaves [[[$iterm getInst] findITerm GCLK] getNet] BUFx12_ASAP7_75t_L $::target
 }
 set fifo_mean [mean_arrival $fifo_sinks]
 for {set round 0} {$round < 4 && $::target - $fifo_mean > 30.0} {incr round} {
