@@ -652,14 +652,15 @@ Top (``exuma_rsd``):
 Edge        Ports
 ==========  ======================================================================================
 west        ``hit_valid``, ``hit_data``, ``hit_ready``
-east        ``launch_valid``, ``launch_header``, ``launch_data``, ``launch_ready``, beside bank 2
+east        ``launch_header`` and ``launch_data`` along the whole edge, each bit at its FIFO place in
+            LAUNCH, ``launch_valid`` and ``launch_ready`` at Hm
 south       ``fill_*`` under the lookup, ``ahb_*`` under X and bank 0, ``core_clk``,
             ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``,
             ``scan_in``, ``scan_out``
-north       none
+north       ``scan_in`` and ``scan_out`` of banks 1 and 3, above their scan pins
 ==========  ======================================================================================
 
-Signal pins are on M4 on the west and east edges and on M5 on the south edge.
+Signal pins are on M4 on the west and east edges and on M5 on the south and north edges.
 
 Lookup partition (``rsd_lookup``):
 
@@ -784,22 +785,24 @@ path.
 Floorplan
 ---------
 
-Data flows west to east. The top may route over the partitions only on M7, which is vertical, so
-its long buses run north and south in the channels and its east-west hops stay short.
+Data flows west to east. The top routes in its channels. With M7 as the top's highest routing
+layer, the global router gives the top no track over a partition on any layer, M7 included (run
+*Top level, second placement*), so every top net has a path along the channels, and each wide bus
+crosses a channel as a short hop between facing edges.
 
 ::
 
-      north
+      north strip: configuration, reset, events and scan of banks 1 and 3
       +--------+---+--------------+---+--------------+---+
-      |        |   |    bank 1    |   |    bank 3    |   |
-      |        |   |     (MX)   ------->   (MX)      |   |
-      |        | X +--------------+ V +-------|------+ L |
-      |   LK   |   |      Hm      |   |      Hm      | A |
-      |        |   +--------------+   +-------v------+ U |
-      |        |   |    bank 0    |   |    bank 2    | N |  east edge:
-      |        |   |     (R0)   ------->   (R0)    -----> launch port
-      |        |   +--------------+   +--------------+ C |
-      |        |   south channel                     | H |
+      |        |   |    bank 1    |   |    bank 3  ------>  FIFO, north half
+      |        |   |     (MX)   ------->   (MX)      | L |
+      |        | X +--------------+ V +--------------+ A |
+      |   LK   |  ---- feeds of banks 2 and 3 along Hm | U |  east edge:
+      |        |   +--------------+   +--------------+ N |  launch port
+      |        |   |    bank 0    |   |    bank 2    | C |  along LAUNCH
+      |        |   |     (R0)   ------->   (R0)    ------>  FIFO, south half
+      |        |   +--------------+   +--------------+ H |
+      |        |   south channel                     |   |
       +--------+---+--------------+---+--------------+---+
       south edge: fill under LK, AHB and test under X and bank 0
       arrows: launch chain
@@ -812,63 +815,107 @@ its long buses run north and south in the channels and its east-west hops stay s
      - Size (um)
      - Contents
    * - die
-     - 430.110 x 343.980
-     - 1.25:1, see below
+     - 433.458 x 346.680
+     - 1.2503:1, 150,271 um2, see below
    * - LK, ``u_lookup``
-     - 73.44 x 332.64
+     - 76.788 x 332.64
      - macros in two columns of four at mid-height (copy A in R0, copy B in MY), lanes in bands
-       from the west edge, fill logic at the south
+       from the west edge, fill logic at the south; its foot lies 2.784 um above the die's, so
+       that its feeds of banks 2 and 3 centre on Hm
    * - hit strip
      - 3.78 wide
      - the top's hit port buffers, west of the lookup
    * - X, channel
-     - 11.952 wide
-     - crossbar scheduler at mid-height
+     - 11.916 wide
+     - crossbar scheduler at mid-height, the feeds of banks 0 and 1 across it, and the tie
+       cells of the chain inputs of banks 0 and 1
    * - south channel
      - 11.904 high
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
-       bank 0, and the feeds of banks 2 and 3 with their repeaters
+       bank 0
    * - ``u_bank0`` (R0), ``u_bank1`` (MX), ``u_bank2`` (R0), ``u_bank3`` (MX)
-     - 158.544 x 159.84
+     - 158.544 x 155.52
      - macros on the outer edge (south in R0, north in MX) in two back-to-back pairs (R0 and
        MY), logic towards Hm
-   * - Hm, channels
-     - 11.832 high
-     - feeds of banks 0 and 1 at its west end, ``bank_in_ready`` and ``bank_in_credit`` of
-       banks 2 and 3 to the scheduler, wave request and take wires
+   * - Hm, channel
+     - 11.880 high
+     - feeds of banks 2 and 3 from the lookup to V, the clock trunk to the partitions,
+       ``bank_in_ready`` and ``bank_in_credit``, wave request and take wires
    * - V, channel
-     - 11.904 wide
-     - feeds of banks 2 and 3 from the south channel, chain from banks 0 and 1, configuration,
-       event and reset wires of banks 2 and 3
+     - 11.952 wide
+     - the chain's hops from bank 0 to bank 2 and from bank 1 to bank 3, configuration, event
+       and reset wires of bank 2 at the south end and of bank 3 at the north end
    * - LAUNCH, channel
-     - 11.934 wide
-     - launch arbiter, the OR of the chain ends of banks 2 and 3, and the launch FIFO
+     - 11.922 wide
+     - the launch FIFO and its OR gates in a south and a north half, the wires of the chain
+       between them, and the launch arbiter and the FIFO's control at Hm
+   * - north strip
+     - 11.856 high
+     - configuration, reset, event and scan wires of banks 1 and 3, which MX turns to the
+       north end of their west edges
 
-The sizes are those of the first placements (runs *Lookup partition, first placement*, *Sort bank
-partition, first placement* and *Top level, first placement*), and the channel widths are those
-left after the partitions' pins were put on the tracks. ``flow/exuma_rsd/floorplan.tcl`` derives
-the die from the partitions' views. The bank column (south channel, two banks, Hm and the core
-margin) is 11.88 + 2 x 159.84 + 11.88 + 0.54 = 343.980 um high, and the lookup column, with four
-rows under it for the fill port's buffers, fits inside it. The lookup, three channels, two banks
-and the hit strip need 430.110 um of width, so the die is 1.2504:1. The bank is taller than its
-45% shape so that the die meets the 1.25:1 aspect, which lowers its utilization to 43.9%.
+The sizes are those of the placed partitions at 45% utilization, and the channel widths are
+those left after each partition was moved by up to half a track to put its pins on the tracks
+(run *Top level, second placement*). ``flow/exuma_rsd/floorplan.tcl`` derives the die from the
+partitions' views, and ``flow/exuma_rsd/die.awk`` computes it for the flow in the same way:
+
+=================  ====================================================  ===========
+Figure             Derivation                                            Value (um)
+=================  ====================================================  ===========
+die width          3.78 + 76.788 + 2 x 158.544 + 3 x 11.934 (hit strip,  433.458
+                   lookup, two banks, three vertical channels of 221
+                   sites)
+die height         433.458 / 1.25 = 346.766, in whole rows (1,284)       346.680
+north strip        346.68 - (11.88 + 2 x 155.52 + 11.88)                 11.880
+aspect, area       433.458 / 346.68, 433.458 x 346.68                    1.2503,
+                                                                         150,271 um2
+=================  ====================================================  ===========
+
+The bank column alone (south channel, two banks and Hm) is 11.88 um short of a 1.25:1 die. That
+height becomes the north strip, within the 12 um of a channel, because the pins that a bank keeps
+at the south end of its west edge (reset, configuration, events, scan) lie at the north end in
+MX. Without the strip the wires to bank 3 ran straight over bank 1 (run *Top level, second
+placement*). The die area stays under the 150,500 um2 of the specification's outline, 229 um2 or
+0.66 um of width short of it.
 
 The lookup takes the whole height of the die beside the banks, so the hit and fill pins of the top
-sit right beside its own, and the fill port enters it straight from the south edge. In a bank the
-four macros stand on the outer edge with their pins towards a west, a middle and an east band of
-equal width.
-
-Each wide bus crosses a channel as a short hop between facing edges, or runs along channels: the
-feeds of banks 0 and 1 across X into the west end of Hm, the feeds of banks 2 and 3 (about 290
-signals) along the south channel and up V, the chain's two branches across V, and the east edges of
-banks 2 and 3 into the launch FIFO. The banks take their feeds at the west end of their Hm-facing
-edge, so the feeds of all four banks would otherwise meet in the 12 um mouth of Hm, about 580 wires against
-about 700 horizontal signal tracks. The wave request and take wires of banks 0 and 1 run through V, then along Hm
-and the south channel to LAUNCH. Pins of each partition face the neighbour that they talk to.
+sit right beside its own, and the fill port enters it straight from the south edge. It is placed so
+that the middle of its feed pins for banks 2 and 3 lies on Hm's centre line. Those feeds (about 290
+signals) run along Hm to V, where banks 2 and 3 take them at the north end of their west edges.
+Bank 0's feed leaves the lookup just below Hm and bank 1's just above, each facing its bank's input
+port across X. The chain runs from bank 0 to bank 2 and from bank 1 to bank 3 as straight hops
+across V, since each bank has its chain outputs on the east edge at the heights of its chain inputs
+on the west edge. The wave request and take wires of banks 0 and 1 cross V near Hm and run along Hm
+to LAUNCH. In a bank the four macros stand on the outer edge with their pins towards a west, a
+middle and an east band of equal width.
 
 With the multiplexer in channel X, the top's global routes kept 11,855 gcells over, 6,179 of them
 at the corner of X and Hm (run *Top level, second routing run*). That led to the move of the
-multiplexer into the lookup and of the feeds of banks 2 and 3 to the south channel.
+multiplexer into the lookup. The fourth routing run still kept 8,241 gcells over, 3,541 of them
+over the banks, where the global router has no track for the top.
+
+Launch FIFO in LAUNCH
+~~~~~~~~~~~~~~~~~~~~~
+
+Banks 2 and 3 both end the chain on their east edges, and the top ORs bit ``i`` of the two ends
+into the launch FIFO. Bank 2's chain outputs lie 28 to 111 um up the die and bank 3's mirror them
+about Hm, 235 to 318 um up, so one wire of each of the 576 header and data bits crosses the 124 um
+between them in LAUNCH, whichever half holds the bit. LAUNCH holds 765 vertical tracks (331 on
+M3, 248 on M5 and 186 on M7), about 730 past the supply straps. The platform's global route keeps
+75% of them, 548, so the top's global route keeps 90% on its vertical layers, 657.
+
+The bits are dealt to the two halves in turn, in order of their distance from Hm, so that each half
+holds every other bit at the height of that bit's own pin. Each half's places are then stretched
+from the span of its pins out to the far end of the channel, including the rows of the south
+channel and the north strip that run on under LAUNCH's ends. That keeps LAUNCH at 41% of its rows
+with the port buffers and taps, and its middle free for the wires that cross it.
+``flow/exuma_rsd/launch_place.tcl`` finds each bit's cells by walking forward from the two chain
+pins through one register (the OR gate, the load select, the two store places, the beat registers
+A and B and the port select) and lays them out in the rows nearest the bit's place, from the bank
+pins on the west to the port on the east. They stay fixed through global placement and are freed
+for the resizer and the legalizer. Each bit's ``launch_header`` or ``launch_data`` pin lies at the
+same height on the east edge, so the launch port spreads along the whole east edge, with
+``launch_valid`` and ``launch_ready`` at Hm beside the FIFO's control registers.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -894,24 +941,26 @@ from its area. The bank's height sets the block's die at 1.25:1.
 Channels
 ~~~~~~~~
 
-The top's own cells sit in the channels. Channels are at most 12 um wide. The figures come from the
-first placement of the top (estimates).
+The top's own cells sit in the channels and the north strip, all at most 12 um wide. The figures
+come from the top's second placement, on views of the placed partitions (estimates).
 
-==============  ===========  ==============  ===========
-Channel         Rows         Cells, taps     Utilization
-==============  ===========  ==============  ===========
-X               3,150 um2    796 um2         25.3%
-LAUNCH          3,341 um2    910 um2         27.2%
-Hm west         1,627 um2    238 um2         14.6%
-Hm east         1,627 um2    411 um2         25.3%
-V               3,161 um2    118 um2         3.7%
-south channel   3,811 um2    417 um2         11.0%
-==============  ===========  ==============  ===========
+==================  ===========  ==============  ===========
+Region              Rows         Cells, taps     Utilization
+==================  ===========  ==============  ===========
+LAUNCH              3,580 um2    1,467 um2       41.0%
+X                   3,150 um2    448 um2         14.2%
+south channel       3,679 um2    458 um2         12.4%
+hit strip           757 um2      121 um2         16.0%
+Hm, west of V       1,672 um2    151 um2         9.0%
+Hm, east of V       1,666 um2    28 um2          1.7%
+V                   3,162 um2    73 um2          2.3%
+north strip         3,609 um2    16 um2          0.5%
+==================  ===========  ==============  ===========
 
-At that placement the crossbar sat in X with a part in the west end of Hm. Since the multiplexer
-moved into the lookup, X holds the scheduler alone, and the figures for X and Hm west above count
-the multiplexer's cells, about 410 um2 of them. The launch FIFO sits in LAUNCH beside bank 2 with
-its north end along the east end of Hm.
+LAUNCH holds the launch FIFO (6,347 cells placed by bit), the port buffers and the buffers of the
+chain's wires across Hm. The clock tree's hold repair adds about 4,500 buffers, most of them on
+the FIFO's scan inputs, so LAUNCH is the one crowded region. X holds the scheduler and the tie
+cells of the chain inputs of banks 0 and 1, and the south channel the register block.
 
 Clock plan
 ----------
@@ -973,7 +1022,10 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
    the lookup's clock pin), buffered about every 90 um up X and along Hm in three lines (banks
    0 and 1; banks 2 and 3; the launch FIFO's gates, along Hm and down LAUNCH). Each line is
    padded so that its registers, whose latency inside a partition the partition's views
-   report, land where the top's registers are.
+   report, land where the top's registers are. The FIFO's four gates each reach registers over
+   the whole height of LAUNCH, so their leaves are balanced only up to the top's target. Balanced
+   to their latest leaf, the beat registers came about 50 ps after the registers of banks 2
+   and 3, and the chain's hold repair put two buffers on nearly every bit.
 5. The constraints are read again on the built tree, so that the port budgets count from the
    registers' mean arrival, and setup and hold are repaired.
 
@@ -992,9 +1044,11 @@ Level                Rails                   Straps                  Supply pins
 ===================  ======================  ======================  ==============
 partitions           M1, M2                  M5, M6                  M6
 top                  M1, M2 in channel rows  M5, M6 in the           M9
-                                             channels, tied to M7,
-                                             and M7, M8, M9 over
-                                             the whole die
+                                             channels, and M7, M8,
+                                             M9 over the whole die
+                                             with a spine over the
+                                             middle of each
+                                             partition
 ===================  ======================  ======================  ==============
 
 The drops of the levels add along the path from the top's M9 pins to a cell, so the 3% limit of
@@ -1011,6 +1065,77 @@ top                      1.0%, from its M9 pins to the partition pins and its
 The analysis takes 4 mW for each ``fakeram_256x64`` and 7 mW for each ``fakeram_256x128``, which
 is 32 mW for the lookup, 28 mW for a bank and 144 mW of macro power for the block (estimates).
 Cell power comes from the activity of the sustained workload.
+
+Top grid
+~~~~~~~~
+
+The top's grid is sized from the power that each level draws on the sustained workload at the
+typical corner (0.70 V), as the sign-off runs measured it. These are estimates, since the SRAMs
+have a typical view only.
+
+=====================  =============  ==============  ==================================
+Level                  Power          Current         Density
+=====================  =============  ==============  ==================================
+each bank              45.7 mW        65.3 mA         1.85 W/mm2 over 158.544 x 155.52 um
+lookup                 73.8 mW        105.4 mA        2.89 W/mm2 over 76.788 x 332.64 um
+top's own cells        9.0 mW         12.8 mA         0.34 W/mm2 over the channels
+block                  265.7 mW       379.6 mA        1.77 W/mm2 over 150,271 um2
+=====================  =============  ==============  ==================================
+
+The bank's figure is from run *Whole sign-off run 4*, the lookup's from run *Whole sign-off run
+5*, and the top's own from run *Whole sign-off run 6*, whose 191.9 mW held the four banks and
+none of the lookup's power.
+
+Spread evenly, that current needs little of a mesh. Over the lookup, the densest level, a 1.6 um
+M8 strap (0.25 ohm/um at sign-off's 0.401 ohm a square) that collects a 5.4 um band and runs at
+most 10.8 um to an M9 strap drops 0.33 mV, and a 0.544 um M7 strap (0.74 ohm/um) that collects
+10.8 um and runs at most 2.7 um to M8 drops 0.12 mV, together 0.06% of the supply.
+
+Sign-off does not spread it. With no ``[power] sources`` in the top's configuration the analysis
+feeds the grid over every M9 supply pin, and it draws a partition's power at the middle of each of
+the partition's M6 supply pins. A bank has 29 pins of each net, 2.25 mA each, and the lookup 62,
+1.70 mA each. The lateral run along such a pin (0.288 um wide, 1.32 ohm/um) to the nearest M7 strap
+then decides the drop. In run *Whole sign-off run 6* the nearest VSS strap stood 4.9 um from the
+middle of ``u_bank1``, and that length of pin alone took about 7 mV of the 15.1 mV (2.16%)
+there. The rest was the M7 run to M8 straps 21.6 um apart.
+
+The top's grid therefore puts a spine over the middle of every partition, one shared by the two
+banks of a column, and a regular mesh everywhere:
+
+=====================  ==========  ===================  ========================================
+Straps                 Width (um)  Pitch a net (um)     Place
+=====================  ==========  ===================  ========================================
+M7, spine              0.544       two a net            0.372 and 1.116 um either side of the
+                                                        partition's middle, VDD west and VSS
+                                                        east nearest the middle
+M7, mesh               0.544       10.8                 VSS 5.4 um after VDD, none within
+                                                        1.5 um of a spine strap
+M8                     1.6         5.4                  VDD and VSS alternating every 2.7 um
+M9, spine              1.6         one a net            2.0 um either side of the middle
+M9, mesh               1.6         21.6                 VSS 10.8 um after VDD, none within
+                                                        3.6 um of a spine strap
+=====================  ==========  ===================  ========================================
+
+With M8 every 2.7 um no pin lies more than 1.9 um of M7 from an M8 strap of its own net. For a
+bank pin at the worst place:
+
+=================================================================  ===========  =========
+Path from the pin's middle                                         Resistance   Drop
+=================================================================  ===========  =========
+M6 to the spine's two straps (0.372 and 1.116 um) and their V6     0.54 ohm     1.2 mV
+(28 cuts each, 8.2 ohm a cut), in parallel
+M7 to the M8 straps on either side (1.9 and 3.5 um), for the       0.91 ohm     1.4 mV
+nearer strap's 69% of the current
+V7 (147 cuts), M8 to the spine's M9 strap (about 1 um) and V8      0.3 ohm      0.6 mV
+(196 cuts)
+total                                                                           3.2 mV
+=================================================================  ===========  =========
+
+That is 0.46% of 0.70 V, against the top's 1.0%. The lookup's pins carry 1.70 mA, for about
+2.4 mV (0.34%). The M9 straps are the block's supply pins: 43 in all (23 VDD and 20 VSS) on the
+433.458 um die, each a full-height strap that the chip's grid must feed along its length. The
+channel cells reach M8 through their M5 and M6 straps and the M7 mesh, with the same M8 and M9
+above them. These are derivations. The sign-off run on the routed database measures the drop.
 
 Scan and test
 -------------

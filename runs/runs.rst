@@ -36,6 +36,11 @@ signoff 5, rsd_lookup       sign-off        -324.8    n/a         -182.9     n/a
 signoff 6, exuma_rsd        sign-off        -226.2    n/a         -133.2     n/a         open    88% util.        signoff_6.rst
 rsd_lookup route 5          global route    -63.0     not read    -18.3      0           n/a     45.0% (start)    rsd_lookup_route_5.rst
 rsd_bank route 2            GDS             -42.5     -4,019.4    -0.8       0           0       44.7% (start)    rsd_bank_route_2.rst
+exuma_rsd place 3, dev      detailed place  +0.04     0.0         not run    not run     n/a     die 150,271      exuma_rsd_place_2.rst
+exuma_rsd clock tree, dev   clock tree      -0.01     not read    -62.0      not run     n/a     4,460 hold buf.  exuma_rsd_place_2.rst
+exuma_rsd grt 5, dev        global route    not read  not read    not read   5,220       n/a     not recorded     exuma_rsd_grt_2.rst
+exuma_rsd grt 6, dev        global route    not read  not read    not read   81          n/a     not recorded     exuma_rsd_grt_2.rst
+exuma_rsd grt 7, dev        global route    not read  not read    not read   33 (52)     n/a     not recorded     exuma_rsd_grt_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
@@ -44,3 +49,7 @@ repair (the top's global-route figures are those after the clock tree). For runs
 report, DRC is the detailed router's count of violations left, and the top's figures rest on the
 lookup's clock-tree views. Sign-off rows give sign-off's own slack, at SS, and hold, at FF. The
 closure run's slack is that of its own session on sign-off's parasitics.
+
+Rows marked dev ran on views of the placed partitions, only to judge the top's floorplan. Their
+global routes ran in sessions of their own without repair. The figure in brackets is that of the
+flow's own stage, whose repair stopped on the overflow.

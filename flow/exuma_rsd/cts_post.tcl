@@ -210,7 +210,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Balance the launch FIFO's branches no later than the target, then pad its
 # line by its own need. The FIFO runs the whole height of LAUNCH, and balanced
-# to its latest leaf the beat registers came at 657 ps, about 50 ps after the
+# to its latest leaf beat register A came at up to 658 ps, about 50 ps after the
 # registers of banks 2 and 3. Their chain inputs then took two hold buffers a
 # bit, 4,871 cells that crowded LAUNCH (runs/exuma_rsd_place_2.rst).
 estimate_parasitics -placement
