@@ -140,5 +140,39 @@ routes after each repair ended with no overflow, so the detailed route started.
 
 The detailed route was stopped twice by the kernel's out-of-memory killer at about 18 GB (signal 9),
 while the bank's detailed route and other runs shared the machine's 47 GB, and was started again
-each time once 21 GB were free. Its result and the lookup's closure ECO and whole sign-off run
-are recorded in the lookup's next route record.
+each time once 21 GB were free. The third start ended with no violation after ten passes (20,969,
+4,720, 4,032, 528, 104, 33, 12, 8, 8, 0) in 1 h 24 min at eight threads, 19.2 GB at its peak.
+
+The flow's final report on the routed database, with the flow's own extraction:
+
+::
+
+   worst slack max -45.10
+   tns max -553.90
+   setup violation count 43
+   hold violation count 6
+   max slew violation count 62
+
+The worst hold path (-21.86 ps) ends at lane 1's output register ``lane_program[15]``, whose clock
+leaf arrives at 319 ps. The worst slews (up to 462.7 ps against 320 ps) lie on nets of lane 2's
+entry data. The closure ECO and the whole sign-off run of this layout were not run in this
+revision.
+
+.. list-table:: Lookup routed, flow's final report, SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Route 4
+     - Route 5
+   * - setup
+     - -313.1
+     - -45.1
+   * - TNS
+     - -38,955.8
+     - -553.9
+   * - hold
+     - -181.0
+     - -21.9
+   * - router violations
+     - 0
+     - 0

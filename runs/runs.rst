@@ -41,6 +41,7 @@ exuma_rsd clock tree, dev   clock tree      -0.01     not read    -62.0      not
 exuma_rsd grt 5, dev        global route    not read  not read    not read   5,220       n/a     not recorded     exuma_rsd_grt_2.rst
 exuma_rsd grt 6, dev        global route    not read  not read    not read   81          n/a     not recorded     exuma_rsd_grt_2.rst
 exuma_rsd grt 7, dev        global route    not read  not read    not read   33 (52)     n/a     not recorded     exuma_rsd_grt_2.rst
+rsd_lookup route 5          GDS             -45.1     -553.9      -21.9      0           0       45.0% (start)    rsd_lookup_route_5.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
