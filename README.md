@@ -19,7 +19,12 @@ DR-24 to DR-29 in doc/design_review.rst). The partitions start at 45% (the looku
 um, the bank 158.544 x 155.52 um), the lookup feeds all four banks around Hm's centre, and the die
 is held to 1.25:1 within 150,500 um2 by the locked limits. The lookup's clock tree is balanced
 again on the global route's parasitics, where its groups lie within 26.7 ps, and repaired there to
--63.0 ps setup and -18.3 ps hold with no overflow (runs/rsd_lookup_route_5.rst). The first pass's
+-63.0 ps setup and -18.3 ps hold with no overflow; routed with no router violation, its final report
+reads -45.1 ps setup and -21.9 ps hold, against -313.1 and -181.0 ps before
+(runs/rsd_lookup_route_5.rst). The bank is routed again with no router violation
+(runs/rsd_bank_route_2.rst). On views of the placed partitions the top's new floorplan ends its
+global route 33 gcells over, against 8,241, and is not yet routed in detail
+(runs/exuma_rsd_grt_2.rst). The first pass's
 findings and their state are in doc/design_review.rst (DR-30 to DR-42). The RTL is frozen at
 commit `091dcc6`, with two recorded changes since (runs/rtl_change_1.rst, runs/rtl_change_2.rst).
 The two ECOs are specified, patched and tested at RTL level (runs/eco_rtl_1.rst) and are not yet
@@ -47,7 +52,7 @@ so they are estimates.
 | Partition clock tree | about 300 ps | this revision: lookup 415.0 ps at global route with its groups from 400.3 to 427.0 ps, bank 422.8 ps at its tree; before it: lookup 457.8 ps routed, bank 336.5 ps routed (registers' mean, SS, from the partition's pin) | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst, runs/own_checks_1.rst |
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | 482.1 to 821.0 ps at SS, flat on the final netlists; port registers 528.2 to 704.4 ps; registers' means: banks 566 to 581 ps, lookup 588 ps | runs/own_checks_1.rst |
 | Skew across the block | at most 100 ps | 338.9 ps at SS, 304.9 ps at TT, 287.5 ps at FF, set by the lookup's own routed tree (338.8 ps) | runs/own_checks_1.rst |
-| Routing congestion | no global-route overflow | bank 0; lookup 0 at 90% of the tracks; top 8,241 (3,541 over the banks, 2,581 at the corner of X and Hm, 961 in LAUNCH) | runs/rsd_bank_route_1.rst, runs/rsd_lookup_route_4.rst, runs/exuma_rsd_route_4.rst |
+| Routing congestion | no global-route overflow | this revision: bank 0, lookup 0, top 33 on views of the placed partitions (nearly all in X and the mouth of Hm); before it: top 8,241 | runs/rsd_bank_route_2.rst, runs/rsd_lookup_route_5.rst, runs/exuma_rsd_grt_2.rst, runs/exuma_rsd_route_4.rst |
 | DRC, LVS, IR drop 3%, hold | see doc/plan.rst | bank: DRC 0, LVS (metal traced to pins; ASAP7 has no deck) and IR drop 0.69% pass, hold met; lookup: DRC 0 and LVS pass, IR drop 2.76% over its 2.0% share, hold -182.9 ps at FF; top: 14 DRC rules broken in the sampled windows, 45 LVS shorts, IR drop 2.16% over its 1.0% share, hold -133.2 ps at FF | runs/signoff_4.rst, runs/signoff_5.rst, runs/signoff_6.rst |
 | Line and branch coverage | 90% each | top 99.3% and 98.7%, lookup and bank passed | `signoff run --only coverage`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 and 19, lookup 30 and 20, bank 28 and 20 caught | runs/tests_2.rst |
