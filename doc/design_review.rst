@@ -543,7 +543,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        are tied, spread along the whole west edge, and no chain pin faces Hm. The bank's input
        port moved to the north end of its west edge, and the lookup's four feeds face their
        banks around Hm's centre, those of banks 2 and 3 running along Hm.
-     - The top's global route on the new partitions' placements
+     - The top's global route on views of the placed partitions ends 33 gcells over, nearly all
+       in X and the mouth of Hm beside the lookup's four feeds (run *Top level, second global route*); the
+       feeds span 84 um of the lookup's edge against 42 um of bank inputs and Hm
      - open
    * - DR-31
      - serious
@@ -558,9 +560,12 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
    * - DR-32
      - major
      - 3,541 gcells over the banks in the top's global route, with no stated cause.
-     - See the top's placement and global route records.
-     - Top global route's congestion by layer
-     - open
+     - With M7 as the top's highest layer the global router gives the top no capacity over a
+       partition, M7 included, so every net over a bank counted as overflow: 2,153 gcells of
+       launch chain and FIFO wires over bank 2, 972 of four configuration and reset nets over bank
+       1, 31 of pin access. Every net now has a channel path (a north strip, the FIFO in LAUNCH).
+     - Run *Top level, second global route*
+     - passed
    * - DR-33
      - major
      - The top was routed in detail with 8,241 gcells over after global routing.
@@ -581,7 +586,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - The branch nets of the tree and the balance chains read up to 190 ps slower on the global
        route than on the estimate, and the global route gave the routed arrivals within 20 ps.
        The gated groups are balanced again on the global route's parasitics.
-     - Run *Lookup route 5*: groups from 400.3 to 427.0 ps at global route
+     - Run *Lookup route 5*: groups from 400.3 to 427.0 ps at global route, routed with no
+       router violation; the routed tree's measurement across the hierarchy is not yet run
      - open
    * - DR-36
      - serious
@@ -589,7 +595,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        slew violations.
      - Slew, setup and hold are repaired after the balancing at global route, and the routed
        database is mended by a closure ECO, as for the bank.
-     - Run *Lookup route 5*: -63.0 ps setup and -18.3 ps hold at global route, no overflow
+     - Run *Lookup route 5*: -63.0 ps setup and -18.3 ps hold at global route, -45.1 and -21.9
+       ps in the routed final report; the closure ECO and whole run are not yet run
      - open
    * - DR-37
      - major
