@@ -15,6 +15,7 @@ include flow/scan.mk
 include flow/area.mk
 include flow/hierarchy.mk
 include flow/closure.mk
+include flow/eco.mk
 
 # Run the testbench and the source checks of every level
 bench:
@@ -28,20 +29,18 @@ model:
 four-state:
 	scripts/four_state.sh
 
-# Hand-off views of every level: GDS, netlist, parasitics, constraints, and the partitions'
-# abstracts and timing views
+# Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
+# level, and the partitions' LEF and Liberty at SS, TT and FF. The lookup has no ECO, so its
+# views are the same in both.
 HANDOFF = build/handoff
-handoff: final-exuma_rsd abstract-rsd_lookup abstract-rsd_bank
-	for level in $(LEVELS); do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
-	  cp flow/constraints/$${level}_func.sdc flow/constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	for level in rsd_lookup rsd_bank; do \
-	  cp build/abstract/$$level/$$level.lef build/abstract/$$level/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -l $(HANDOFF)/*
+handoff: final-exuma_rsd abstract-rsd_lookup abstract-rsd_bank eco-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup
+	@$(call handoff_level,frozen,rsd_bank,$(call closure_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,rsd_lookup,$(call partition_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,exuma_rsd,$(TOP_RESULTS),flow/constraints,)
+	@$(call handoff_level,eco,rsd_bank,$(call eco_results,rsd_bank),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
+	@$(call handoff_level,eco,rsd_lookup,$(patsubst %/,%,$(dir $(ECO_LOOKUP))),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
+	@$(call handoff_level,eco,exuma_rsd,$(call eco_results,exuma_rsd),$(ECO_TREE)/flow/constraints,)
+	ls -l $(HANDOFF)/*/*
 
 # Build every level to GDS and run the signoff command and the project's own checks
 signoff:

@@ -1,0 +1,186 @@
+# Functional ECO revision
+
+# The ECO runs on a fixed thread count beside the other flows, since detailed
+# routing depends on it and the hashes count it
+ECO_CORES := 4
+
+# The ECO revision is the committed tree of ECO_REVISION, unpacked under
+# ECO_HOME, with the patch series of the specification applied in its order.
+# ECO_HOME also holds the revision's builds.
+ECO_REVISION ?= HEAD
+ECO_HOME ?= build
+ECO_SERIES := eco1_bank_bin_loop eco1_bank_bin_loop_tb eco2_partial_counter eco2_partial_counter_tb
+ECO_PATCHES ?= $(foreach name,$(ECO_SERIES),eco/$(name).patch)
+ECO_TREE = $(ECO_HOME)/eco/tree
+ECO_VIEWS = $(ECO_HOME)/eco/abstract
+ECO_LEVELS := rsd_bank exuma_rsd
+
+# Results of the revision, and what each level's ECO starts from: the bank's
+# closure layout and the top's final one
+eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/eco
+ECO_FROZEN_BANK ?= $(call closure_results,rsd_bank)/6_final
+ECO_FROZEN_TOP ?= $(TOP_RESULTS)/6_final
+# The lookup has no ECO, so both revisions take its final layout
+ECO_LOOKUP ?= $(call partition_results,rsd_lookup)/6_final
+eco_frozen_rsd_bank = $(ECO_FROZEN_BANK)
+eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
+
+# ORFS on the revision: $(1) level, $(2) its config, $(3) targets
+eco_orfs_rsd_bank = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
+  WORK_HOME=$(abspath $(ECO_HOME))/rsd_bank FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+  DONT_USE_CELLS="$(PARTITION_DONT_USE)" $(rsd_bank_stage_vars) $(3)
+eco_orfs_exuma_rsd = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
+  WORK_HOME=$(abspath $(ECO_HOME))/exuma_rsd FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+  TOP_VIEWS=$(abspath $(ECO_VIEWS)) 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
+  ADDITIONAL_GDS="$(abspath $(ECO_LOOKUP)).gds $(abspath $(call eco_results,rsd_bank))/6_final.gds" \
+  TOP_RTL_FILES="$$(echo $(abspath $(ECO_TREE))/rtl/*.sv)" $(3)
+eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3))
+
+# Run $(4) for level $(1) unless the result $(2) has beside it the hash of the
+# files $(3). Dates don't count.
+eco_stage = \
+  result=$(call eco_results,$(1))/$(2); \
+  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES)"; cat $(3); } | sha256sum | cut -c1-64 ); \
+  if [ -f $$result.odb ] && [ "$$hash" = "$$(cat $$result.hash 2>/dev/null)" ]; then \
+    echo "$(1): eco $(2) is up to date"; \
+  else \
+    echo "$(1): eco $(2) starts"; \
+    rm -f $$result.hash $$result.odb; \
+    $(4) || exit 1; \
+    [ -f $$result.odb ] || { echo "$(1): eco wrote no $$result.odb" >&2; exit 1; }; \
+    echo $$hash > $$result.hash; \
+  fi
+
+.PHONY: eco eco-tree $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-synth-,$(ECO_LEVELS)) \
+  $(addprefix eco-moved-,$(ECO_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LEVELS)) eco-abstract-rsd_bank \
+  eco-abstract-rsd_lookup
+
+eco: eco-exuma_rsd eco-scan-shift-rsd_bank eco-scan-shift-exuma_rsd
+
+# Unpack the committed tree and apply the patch series to the copy
+eco-tree:
+	@for patch in $(ECO_PATCHES); do \
+	  [ -f $$patch ] || { echo "eco: the patch $$patch is missing" >&2; exit 1; }; \
+	done
+	@tree=$$(git rev-parse $(ECO_REVISION)^{tree}) || exit 1; \
+	hash=$$( { echo $$tree; cat $(ECO_PATCHES); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(ECO_TREE)/.hash ] && [ "$$hash" = "$$(cat $(ECO_TREE)/.hash)" ]; then \
+	  echo "eco: the patched tree is up to date"; \
+	else \
+	  rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE) && \
+	  git archive $(ECO_REVISION) | tar -x -C $(ECO_TREE) || exit 1; \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 --batch --forward -d $(ECO_TREE) < $$patch || exit 1; \
+	  done; \
+	  echo $$hash > $(ECO_TREE)/.hash; \
+	fi
+
+# Synthesise the patched RTL with the frozen revision's settings, from the copy
+eco-synth-rsd_bank: eco-tree
+	@$(call eco_stage,rsd_bank,1_synth,$(ECO_TREE)/.hash,$(call eco_orfs,rsd_bank,$(abspath $(ECO_TREE))/flow/rsd_bank/config.mk,clean_synth synth))
+
+eco-synth-exuma_rsd: eco-tree eco-abstract-rsd_bank eco-abstract-rsd_lookup
+	@$(call eco_stage,exuma_rsd,1_synth,$(ECO_TREE)/.hash $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 \
+	  $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256,$(call eco_orfs,exuma_rsd,$(abspath $(ECO_TREE))/flow/exuma_rsd/config.mk,clean_synth synth))
+
+# Stage inputs
+eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/stages.mk flow/common/grt_pre.tcl
+eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
+eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
+  $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
+eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
+  $(if $(filter exuma_rsd,$(1)),$(call eco_results,rsd_bank)/6_final.gds $(ECO_LOOKUP).gds \
+  $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)
+
+# The cone copy, placement and routing on the frozen database, with the flow's own settings
+eco_route = \
+  ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
+  ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run)
+
+# Stop unless the frozen database is there
+eco_require = \
+  for file in $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc; do \
+    [ -f $$file ] || { echo "eco-$(1): $$file of the frozen revision is missing" >&2; exit 1; }; \
+  done
+
+# Count the cells that the ECO moved and added against the frozen database.
+# The specification allows 300 moved cells in each partition.
+ECO_MOVE_LIMIT := 300
+eco_moved = \
+  ECO_LEVEL=$(1) ECO_FROZEN_ODB=$(eco_frozen_$(1)).odb ECO_ODB=$(2) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) \
+  openroad -exit -no_init -threads $(ECO_CORES) -log $(call eco_results,$(1))/eco_moved_cells.log \
+    scripts/eco_moved_cells.tcl > /dev/null; \
+  status=$$?; grep '^eco_moved_cells:' $(call eco_results,$(1))/eco_moved_cells.log; exit $$status
+
+# Patch, synthesise, route, then the flow's final report, parasitics, netlist
+# and GDS, and the moved-cell count
+eco-rsd_bank: eco-synth-rsd_bank closure-rsd_bank
+eco-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd eco-rsd_bank
+eco-rsd_bank eco-exuma_rsd: eco-%:
+	@$(call eco_require,$*)
+	@$(call eco_stage,$*,5_route,$(call eco_route_inputs,$*),$(call eco_route,$*))
+	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
+	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
+	@$(call eco_moved,$*,$(call eco_results,$*)/6_final.odb)
+
+# The moved-cell count alone, on the revision's database or on ECO_ODB
+$(addprefix eco-moved-,$(ECO_LEVELS)): eco-moved-%:
+	@$(call eco_moved,$*,$(or $(ECO_ODB),$(call eco_results,$*)/6_final.odb))
+
+# Views of the ECO bank, one corner an OpenROAD session as for the frozen
+# revision, and the unchanged lookup's own
+eco_abstract_corner = \
+  ABSTRACT_DESIGN=rsd_bank ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(ECO_VIEWS)/rsd_bank \
+  ABSTRACT_ODB=$(call eco_results,rsd_bank)/6_final.odb ABSTRACT_SDC=$(call eco_results,rsd_bank)/6_final.sdc \
+  ABSTRACT_SPEF=$(call eco_results,rsd_bank)/6_final.spef ABSTRACT_PROPAGATED=1 ABSTRACT_LEF=$(3) \
+  ABSTRACT_LIBS='$(strip $(call top_corner_libs,$(2)))' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -exit -no_init -threads $(ECO_CORES) -log $(ECO_VIEWS)/rsd_bank/rsd_bank_$(1).log $(TOP_ABSTRACT_SCRIPT) \
+    > /dev/null && grep '^abstract:' $(ECO_VIEWS)/rsd_bank/rsd_bank_$(1).log
+
+eco-abstract-rsd_bank: eco-rsd_bank
+	@mkdir -p $(ECO_VIEWS)/rsd_bank
+	@result=$(ECO_VIEWS)/rsd_bank/rsd_bank.lef; \
+	hash=$$( { openroad -version; echo 'slow typ fast'; cat $(call eco_results,rsd_bank)/6_final.hash \
+	  $(TOP_ABSTRACT_SCRIPT); } | sha256sum | cut -c1-64 ); \
+	if [ -f $$result ] && [ "$$(cat $$result.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "rsd_bank eco views: inputs unchanged, kept"; \
+	else \
+	  rm -f $$result.sha256; \
+	  $(call eco_abstract_corner,slow,SS,1) && \
+	  $(call eco_abstract_corner,typ,TT,0) && \
+	  $(call eco_abstract_corner,fast,FF,0) && \
+	  echo $$hash > $$result.sha256; \
+	fi; \
+	test -f $$result.sha256
+
+eco-abstract-rsd_lookup: abstract-rsd_lookup
+	@mkdir -p $(ECO_VIEWS)/rsd_lookup
+	@cmp -s $(TOP_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256 || \
+	  cp $(TOP_VIEWS)/rsd_lookup/rsd_lookup* $(ECO_VIEWS)/rsd_lookup/
+
+# Shift through every chain of the revision's netlists. The scan check reads a
+# build tree, so one is linked from the ECO results and the unchanged lookup.
+ECO_SCAN_BUILD = $(ECO_HOME)/eco/scan_build
+eco_scan_link = mkdir -p $(dir $(ECO_SCAN_BUILD)/$(2)) && ln -sfn $(abspath $(1)) $(ECO_SCAN_BUILD)/$(2)
+eco-scan-shift-rsd_bank: eco-rsd_bank
+eco-scan-shift-exuma_rsd: eco-exuma_rsd
+$(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
+	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/closure/6_final.v)
+	@$(call eco_scan_link,$(call eco_results,rsd_bank)/scan_chains.txt,rsd_bank/results/asap7/rsd_bank/base/scan_chains.txt)
+	@if [ $* = exuma_rsd ]; then \
+	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/base/6_final.v) && \
+	  $(call eco_scan_link,$(dir $(ECO_LOOKUP))scan_chains.txt,rsd_lookup/results/asap7/rsd_lookup/base/scan_chains.txt) && \
+	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/6_final.v,exuma_rsd/results/asap7/exuma_rsd/base/6_final.v) && \
+	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/scan_chains.txt,exuma_rsd/results/asap7/exuma_rsd/base/scan_chains.txt); \
+	fi
+	SCAN_BUILD=$(ECO_SCAN_BUILD) SCAN_WORK=$(ECO_HOME)/eco/scan_shift/$* scripts/scan_shift.sh $*
+
+# Copy one level's hand-off views: $(1) revision, $(2) level, $(3) results,
+# $(4) constraints folder, $(5) partition views folder or nothing
+handoff_level = \
+  mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/ && \
+  cp $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/ \
+  $(if $(5),&& cp $(5)/$(2)/$(2).lef $(5)/$(2)/$(2)_slow.lib $(5)/$(2)/$(2)_typ.lib $(5)/$(2)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)/)
