@@ -1,0 +1,80 @@
+# Sort bank partition, ECO revision
+
+include = "signoff/rsd_bank.limits.toml"
+design = "designs/rsd_bank_eco.json"
+patience = 4
+
+[vars]
+eco = "build/rsd_bank/results/asap7/rsd_bank/eco"
+frozen = "build/rsd_bank/results/asap7/rsd_bank/closure"
+
+# The netlist of the patched RTL, and the layout that make eco-rsd_bank writes
+[files]
+synth = "$eco/1_2_yosys.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+[frozen]
+start = "$frozen/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the ECO is a script on the routed bank of the frozen revision, which keeps the ports, the pin shapes and order, and the outline. scripts/eco_moved_cells.tcl holds the moved cells to the specification's 300 and the macros and the power grid to their frozen shapes."
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rsd_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rsd_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Partition port budgets, derived from the top's in the design plan
+[[timing.port]]
+name = ["bank_in_*", "wave_*", "take", "cfg_*", "evt_*", "bank_id", "core_rst", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["chain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.726]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the ECO is a script on the routed bank of the frozen revision, which keeps the ports, the pin shapes and order, and the outline. scripts/eco_moved_cells.tcl holds the moved cells to the specification's 300 and the macros and the power grid to their frozen shapes."
+
+# The lookup's memories, simulated where the bank is tested in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Test ports that the bank does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the ECO is a script on the routed bank of the frozen revision, which keeps the ports, the pin shapes and order, and the outline. scripts/eco_moved_cells.tcl holds the moved cells to the specification's 300 and the macros and the power grid to their frozen shapes."
