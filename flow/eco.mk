@@ -40,7 +40,8 @@ eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3))
 # files $(3). Dates don't count.
 eco_stage = \
   result=$(call eco_results,$(1))/$(2); \
-  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES)"; cat $(3); } | sha256sum | cut -c1-64 ); \
+  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES) $(ECO_ROUTE_ITERATIONS)"; cat $(3); } | \
+    sha256sum | cut -c1-64 ); \
   if [ -f $$result.odb ] && [ "$$hash" = "$$(cat $$result.hash 2>/dev/null)" ]; then \
     echo "$(1): eco $(2) is up to date"; \
   else \
@@ -93,10 +94,14 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
   $(if $(filter exuma_rsd,$(1)),$(call eco_results,rsd_bank)/6_final.gds $(ECO_LOOKUP).gds \
   $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)
 
-# The cone copy, placement and routing on the frozen database, with the flow's own settings
+# The cone copy, placement and routing on the frozen database, with the flow's
+# own settings. The detailed route stops after ECO_ROUTE_ITERATIONS rounds: on
+# the bank the new nets settled within ten, and a violation left against held
+# wires did not move after that.
+ECO_ROUTE_ITERATIONS ?= 10
 eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
-  ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb \
+  ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run)
 
 # Stop unless the frozen database is there

@@ -904,10 +904,7 @@ foreach net [$block getNets] {
 }
 progress "held [dict size $held] routed nets as fixed shapes"
 
-# Route the changed nets globally, with the flow's layers, then in detail.
-# The detailed route stops at 20 rounds unless the flow sets fewer, since the
-# violations that a trial left against held wires did not move after the first
-# ten.
+# Route the changed nets globally, with the flow's layers, then in detail
 source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -939,8 +936,7 @@ foreach library [$database getLibs] {
 
 # Route in detail
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter \
-  [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ? min(20, $::env(DETAILED_ROUTE_END_ITERATION)) : 20}]]
+set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 file delete $drc_report
