@@ -871,8 +871,41 @@ progress "destroyed the wires of $destroyed_wires nets, [dict size $rewired_nets
 # so that the routers see it as a blockage and route only the changed nets. A
 # detailed route over the whole routed block took half an hour a pass and
 # reworked nets that the ECO did not touch. Each held wire is kept and goes
-# back in place after the route.
+# back in place after the route. A wire on M1 or M2 over a new cell would
+# short the cell's own metal, which the router does not see under a held
+# wire, so such a net is routed again instead.
+set new_boxes [dict create]
+set bin [ord::microns_to_dbu 2.0]
+set clearance [ord::microns_to_dbu 0.05]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set cell_box [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  for {set column [expr {[lindex $cell_box 0] / $bin}]} {$column <= [lindex $cell_box 2] / $bin} {incr column} {
+    for {set row [expr {[lindex $cell_box 1] / $bin}]} {$row <= [lindex $cell_box 3] / $bin} {incr row} {
+      dict lappend new_boxes [list $column $row] $cell_box
+    }
+  }
+}
+proc over_new_cell {x1 y1 x2 y2} {
+  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
+    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
+      if {![dict exists $::new_boxes [list $column $row]]} {
+        continue
+      }
+      foreach box [dict get $::new_boxes [list $column $row]] {
+        lassign $box left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set low_layers {M1 M2}
 set held [dict create]
+set crossing {}
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -882,8 +915,9 @@ foreach net [$block getNets] {
     continue
   }
   set special_wire [odb::dbSWire_create $net ROUTED]
+  set over 0
   $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
+  while {[$path_iterator getNextPath $path] && !$over} {
     while {[$path_iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
@@ -891,18 +925,31 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         odb::dbSBox_create $special_wire $via {*}[$shape getViaXY] NONE
       } else {
+        set layers [list [[$shape getTechLayer] getName]]
         odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+      if {[llength [lmap layer $layers {expr {$layer in $low_layers ? $layer : [continue]}}]] &&
+          [over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set over 1
+        break
+      }
     }
+  }
+  if {$over} {
+    odb::dbSWire_destroy $special_wire
+    odb::dbWire_destroy $wire
+    lappend crossing [$net getName]
+    continue
   }
   $wire detach
   $net clearGuides
   $net setSpecial
   dict set held $net $wire
 }
-progress "held [dict size $held] routed nets as fixed shapes"
+progress "held [dict size $held] routed nets as fixed shapes, routing [llength $crossing] again that cross new cells"
 
 # Route the changed nets globally, with the flow's layers, then in detail
 source $::env(FASTROUTE_TCL)
