@@ -66,7 +66,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the ECO is a script on the routed bank of the frozen revision, which keeps the ports, the pin shapes and order, and the outline. scripts/eco_moved_cells.tcl holds the moved cells to the specification's 300 and the macros and the power grid to their frozen shapes."
+reason = "scan flops replace the plain flops after floorplan, the chains are stitched by location after global placement, and the ECO joins its new flops to those chains"
 
 # The lookup's memories, simulated where the bank is tested in the top's bench
 [[macro]]
@@ -77,4 +77,12 @@ model = ["sim/fakeram_256x64.sv"]
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the ECO is a script on the routed bank of the frozen revision, which keeps the ports, the pin shapes and order, and the outline. scripts/eco_moved_cells.tcl holds the moved cells to the specification's 300 and the macros and the power grid to their frozen shapes."
+reason = "every register of the bank has a synchronous reset, so the bank has no reset bypass for test_mode to select; the port keeps the test interface of both partitions the same"
+
+# The bank's own bench of the ECO revision, driven through the bank's ports. The read hazard
+# fault of the frozen configuration is not repeated, since ECO 1 leaves the reader as it is.
+[[extra_bench]]
+top = "rsd_bank_tb"
+files = ["build/eco/tree/tb/rsd_tb_pkg.sv", "build/eco/tree/tb/rsd_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=bins", "+test=age"]
