@@ -6,8 +6,10 @@ patience = 4
 
 [files]
 synth = "build/rsd_bank/results/asap7/rsd_bank/base/1_2_yosys.v"
-odb = "build/rsd_bank/results/asap7/rsd_bank/closure/6_final.odb"
-gds = "build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds"
+# The routed base layout: its closure ECO stops in the detailed route
+# (runs/rsd_bank_closure_2.rst)
+odb = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.odb"
+gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,8 +6,10 @@ patience = 4
 
 [files]
 synth = "build/rsd_lookup/results/asap7/rsd_lookup/base/1_2_yosys.v"
-odb = "build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.odb"
-gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds"
+# The routed base layout: its closure ECO stops in the detailed route
+# (runs/rsd_lookup_closure_1.rst)
+odb = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.odb"
+gds = "build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds"
 
 [[mode]]
 name = "func"
