@@ -38,8 +38,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
   $(TOP_PARTITION_VIEWS) $(foreach p,rsd_lookup rsd_bank,$(TOP_VIEWS)/$(p)/$(p)_slow_clock.txt)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) $(TOP_PARTITION_VIEWS) \
-  $(TOP_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds \
-  $(TOP_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
+  $(TOP_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds \
+  $(TOP_ROOT)/build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds
 
 # Run a stage when the content of its inputs, or the tools, differ from the hash kept beside its
 # result (1 stage, 2 result, 3 inputs, 4 flow targets)
@@ -75,7 +75,7 @@ route-exuma_rsd: cts-exuma_rsd
 	$(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),do-route)
 
 # Final report, parasitics, netlist and GDS with the partitions' layouts
-final-exuma_rsd: route-exuma_rsd closure-rsd_lookup closure-rsd_bank
+final-exuma_rsd: route-exuma_rsd final-rsd_lookup final-rsd_bank
 	$(call top_stage,final,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # Partition views (LEF, and Liberty at the slow, typical and fast corners), from the routed
@@ -86,8 +86,9 @@ TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(filter-out %_250407.lib.gz,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))) \
   $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib
-# A partition's final layout is that of its timing closure ECO
-top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(if $(filter 6_final,$(TOP_ABSTRACT_STAGE)),closure,base)/$(TOP_ABSTRACT_STAGE)
+# A partition's final layout is its routed base layout, since neither closure
+# ECO gets through the detailed router (runs/rsd_bank_closure_2.rst)
+top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/base/$(TOP_ABSTRACT_STAGE)
 
 # Write one corner of a partition's views (1 partition, 2 corner name, 3 Liberty corner, 4 write LEF)
 define top_abstract_corner
@@ -102,7 +103,7 @@ define top_abstract_corner
 endef
 
 .PHONY: abstract-rsd_bank abstract-rsd_lookup
-TOP_ABSTRACT_AFTER = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,closure)
+TOP_ABSTRACT_AFTER = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,final)
 abstract-rsd_bank: $(TOP_ABSTRACT_AFTER)-rsd_bank
 abstract-rsd_lookup: $(TOP_ABSTRACT_AFTER)-rsd_lookup
 abstract-rsd_bank abstract-rsd_lookup: abstract-%:
