@@ -30,17 +30,34 @@ four-state:
 	scripts/four_state.sh
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
-# level, and the partitions' LEF and Liberty at SS, TT and FF. The lookup has no ECO, so its
-# views are the same in both.
+# level, and the partitions' LEF and Liberty at SS, TT and FF. The partitions' final layouts are
+# their routed base layouts. The lookup has no functional ECO, so both revisions take its views.
+# Each level also has a target of its own (handoff-frozen-rsd_bank, handoff-eco-exuma_rsd and so
+# on).
 HANDOFF = build/handoff
-handoff: final-exuma_rsd abstract-rsd_lookup abstract-rsd_bank eco-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup
-	@$(call handoff_level,frozen,rsd_bank,$(call closure_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
-	@$(call handoff_level,frozen,rsd_lookup,$(call partition_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
-	@$(call handoff_level,frozen,exuma_rsd,$(TOP_RESULTS),flow/constraints,)
-	@$(call handoff_level,eco,rsd_bank,$(call eco_results,rsd_bank),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
-	@$(call handoff_level,eco,rsd_lookup,$(patsubst %/,%,$(dir $(ECO_LOOKUP))),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
-	@$(call handoff_level,eco,exuma_rsd,$(call eco_results,exuma_rsd),$(ECO_TREE)/flow/constraints,)
+HANDOFF_LEVELS := $(foreach revision,frozen eco,$(addprefix handoff-$(revision)-,$(LEVELS)))
+.PHONY: $(HANDOFF_LEVELS)
+
+handoff: $(HANDOFF_LEVELS)
 	ls -l $(HANDOFF)/*/*
+
+handoff-frozen-rsd_bank: abstract-rsd_bank
+	@$(call handoff_level,frozen,rsd_bank,$(call partition_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
+
+handoff-frozen-rsd_lookup: abstract-rsd_lookup
+	@$(call handoff_level,frozen,rsd_lookup,$(call partition_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
+
+handoff-frozen-exuma_rsd: final-exuma_rsd
+	@$(call handoff_level,frozen,exuma_rsd,$(TOP_RESULTS),flow/constraints,)
+
+handoff-eco-rsd_bank: eco-abstract-rsd_bank
+	@$(call handoff_level,eco,rsd_bank,$(call eco_results,rsd_bank),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
+
+handoff-eco-rsd_lookup: eco-abstract-rsd_lookup eco-tree
+	@$(call handoff_level,eco,rsd_lookup,$(patsubst %/,%,$(dir $(ECO_LOOKUP))),$(ECO_TREE)/flow/constraints,$(ECO_VIEWS))
+
+handoff-eco-exuma_rsd: eco-exuma_rsd
+	@$(call handoff_level,eco,exuma_rsd,$(call eco_results,exuma_rsd),$(ECO_TREE)/flow/constraints,)
 
 # Build every level to GDS and run the signoff command and the project's own checks
 signoff:

@@ -21,21 +21,19 @@ step() {
   fi
 }
 
-# Build every level to GDS, the partitions side by side
+# Build every level to GDS, the partitions side by side. Their final layouts
+# are the routed base layouts, since neither timing closure ECO gets through
+# the detailed router (runs/rsd_bank_closure_2.rst).
 step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
-# Mend each partition's slack by its timing closure ECO, on sign-off's
-# parasitics of the base layout
-for level in rsd_bank rsd_lookup; do
-  sed 's|/closure/|/base/|' signoff/$level.toml > build/signoff_logs/${level}_base.toml
-  step parasitics_$level signoff run build/signoff_logs/${level}_base.toml --only parasitics \
-    --out build/signoff/${level}_base
-  step closure_$level make closure-$level
-done
 step build_top make final-exuma_rsd
+
+# Apply both functional ECOs to the frozen layouts, as make eco does, with
+# the ECO revision's scan checks further down
+step eco_build make eco-exuma_rsd eco-abstract-rsd_bank
 step handoff make handoff
 
-# Run the command on every level
-for level in rsd_bank rsd_lookup exuma_rsd; do
+# Run the command on every level of both revisions
+for level in rsd_bank rsd_lookup exuma_rsd rsd_bank_eco exuma_rsd_eco; do
   step signoff_$level signoff run signoff/$level.toml --out build/signoff/$level
   grep -E '^SIGNOFF ' build/signoff_logs/signoff_$level.log | tail -n 1
 done
@@ -49,6 +47,12 @@ step clock_tree make clock-tree
 step flat_timing make flat-timing
 step four_state make four-state
 step four_state_netlist make four-state-netlist
+
+# Run the ECO revision's own checks
+for level in rsd_bank exuma_rsd; do
+  step eco_scan_shift_$level make eco-scan-shift-$level
+  step eco_moved_$level make eco-moved-$level
+done
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff: ${#failed[@]} steps failed: ${failed[*]}"
