@@ -18,30 +18,30 @@ exuma_rsd,wire_length_um,321162
 rsd_bank,bench_launch_rays_per_cycle,3.309
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3
-rsd_bank,cell_area_um2,5867.37
-rsd_bank,core_area_um2,24999
-rsd_bank,die_area_um2,25341.7
+rsd_bank,cell_area_um2,5960.92
+rsd_bank,core_area_um2,24318.7
+rsd_bank,die_area_um2,24656.8
 rsd_bank,excepted_endpoints,0
 rsd_bank,exceptions,4
-rsd_bank,hold_slack_ns,0.006466
+rsd_bank,hold_slack_ns,0.002074
 rsd_bank,period_ns,1.176
-rsd_bank,power_mw,45.7321
-rsd_bank,setup_slack_ns,0.01098
-rsd_bank,synth_cells,32341
-rsd_bank,timed_endpoints,34284
-rsd_bank,wire_length_um,441323
+rsd_bank,power_mw,46.6806
+rsd_bank,setup_slack_ns,-0.035433
+rsd_bank,synth_cells,31568
+rsd_bank,timed_endpoints,33130
+rsd_bank,wire_length_um,390641
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
-rsd_lookup,cell_area_um2,6650.29
-rsd_lookup,core_area_um2,23991.7
-rsd_lookup,die_area_um2,24429.1
+rsd_lookup,cell_area_um2,6551.46
+rsd_lookup,core_area_um2,25101.7
+rsd_lookup,die_area_um2,25542.8
 rsd_lookup,excepted_endpoints,0
 rsd_lookup,exceptions,4
-rsd_lookup,hold_slack_ns,-0.182864
+rsd_lookup,hold_slack_ns,-0.023286
 rsd_lookup,period_ns,1.176
-rsd_lookup,power_mw,73.8086
-rsd_lookup,setup_slack_ns,-0.3248
+rsd_lookup,power_mw,71.9884
+rsd_lookup,setup_slack_ns,-0.038365
 rsd_lookup,synth_cells,33452
 rsd_lookup,timed_endpoints,39892
-rsd_lookup,wire_length_um,460910
+rsd_lookup,wire_length_um,392451
