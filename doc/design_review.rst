@@ -587,7 +587,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        route than on the estimate, and the global route gave the routed arrivals within 20 ps.
        The gated groups are balanced again on the global route's parasitics.
      - Run *Lookup route 5*: groups from 400.3 to 427.0 ps at global route, routed with no
-       router violation; the routed tree's measurement across the hierarchy is not yet run
+       router violation. Whole sign-off run 7 reads the routed tree's skew as 140.3 ps and its
+       port skew as 62.0 ps against 58.8; the measurement across the hierarchy is not yet run
      - open
    * - DR-36
      - serious
@@ -596,7 +597,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - Slew, setup and hold are repaired after the balancing at global route, and the routed
        database is mended by a closure ECO, as for the bank.
      - Run *Lookup route 5*: -63.0 ps setup and -18.3 ps hold at global route, -45.1 and -21.9
-       ps in the routed final report; the closure ECO and whole run are not yet run
+       ps in the routed final report. Whole sign-off run 7: -38.4 ps setup, -23.3 ps hold, 62
+       slew violations. The closure ECO repaired to 4 setup endpoints but its detailed route stops
+       with the router's DRT-1231 (run *Lookup closure 1*)
      - open
    * - DR-37
      - major
@@ -604,7 +607,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - In the lookup, the first rail below the macro columns had no strap via, since the macro
        grid's halo equalled the rows'; the macro grid's halo is now half of it. The top's grid is
        derived again from its power density.
-     - The next whole runs of the lookup and the top
+     - Whole sign-off run 7: the lookup at 0.709% and the bank at 0.479%; the top's next whole
+       run
      - open
    * - DR-38
      - major
