@@ -2,8 +2,8 @@
 
 AREA_LEVELS := rsd_bank rsd_lookup exuma_rsd
 AREA_STAGE ?= 6_final
-# The bank's final layout is that of its timing closure ECO
-area_results = build/$(1)/results/asap7/$(1)/$(if $(filter rsd_bank,$(1)),closure,base)
+# Every level's final layout is its routed base layout
+area_results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: $(addprefix area-,$(AREA_LEVELS)) four-state-netlist
 

@@ -36,7 +36,7 @@ hierarchy-views:
 	@mkdir -p $(HIERARCHY_VIEWS)
 	@views=$(HIERARCHY_VIEWS); \
 	for level in rsd_lookup rsd_bank exuma_rsd; do \
-	  results=$(HIERARCHY_BUILD)/$$level/results/asap7/$$level/$$( [ $$level = rsd_bank ] && echo closure || echo base ); \
+	  results=$(HIERARCHY_BUILD)/$$level/results/asap7/$$level/base; \
 	  database=$$results/$(HIERARCHY_STAGE).odb; \
 	  [ -f $$database ] || { echo "hierarchy: $$level has no $$database"; continue; }; \
 	  netlist=0; estimate=0; \

@@ -3,10 +3,9 @@
 # These read the calling script's globals: tool, out and partitions, with verb, session, result,
 # result_file, stage and parasitics while measuring, and report and misses while summing up.
 
-# The bank's final layout is that of its timing closure ECO
+# Every level's final layout is its routed base layout
 proc results {level} {
-  set variant [expr {$level eq "rsd_bank" ? "closure" : "base"}]
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$variant"
+  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/base"
 }
 
 # Measuring step

@@ -32,17 +32,12 @@ mkdir -p "$work/models" "$work/netlists"
 start=$(date +%s)
 echo "scan_shift: $level, work folder $work"
 
-# The bank's final layout is that of its timing closure ECO
+# Every level's final layout is its routed base layout
 results() {
-  if [ "$1" = rsd_bank ]; then
-    echo "$build/$1/results/asap7/$1/closure"
-  else
-    echo "$build/$1/results/asap7/$1/base"
-  fi
+  echo "$build/$1/results/asap7/$1/base"
 }
 
-# The chains are stitched at placement, and the closure ECO adds and moves no cell, so every
-# level's chain list stays beside its base results
+# The chains are stitched at placement, so every level's chain list stays beside its base results
 chain_list() {
   echo "$build/$1/results/asap7/$1/base/scan_chains.txt"
 }
