@@ -654,7 +654,7 @@ Edge        Ports
 west        ``hit_valid``, ``hit_data``, ``hit_ready``
 east        ``launch_header`` and ``launch_data`` along the whole edge, each bit at its FIFO place in
             LAUNCH, ``launch_valid`` and ``launch_ready`` at Hm
-south       ``fill_*`` under the lookup, ``ahb_*`` under X and bank 0, ``core_clk``,
+south       ``fill_*`` under the lookup, ``ahb_*`` under X and bank 0, ``core_clk`` under V,
             ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``,
             ``scan_in``, ``scan_out``
 north       ``scan_in`` and ``scan_out`` of banks 1 and 3, above their scan pins
@@ -832,7 +832,7 @@ crosses a channel as a short hop between facing edges.
    * - south channel
      - 11.904 high
      - register block, AHB slave and bridge, reset synchronizers and pipeline, under X and
-       bank 0
+       bank 0, and the lookup's clock line from the ``core_clk`` pin under V
    * - ``u_bank0`` (R0), ``u_bank1`` (MX), ``u_bank2`` (R0), ``u_bank3`` (MX)
      - 158.544 x 155.52
      - macros on the outer edge (south in R0, north in MX) in two back-to-back pairs (R0 and
@@ -844,7 +844,8 @@ crosses a channel as a short hop between facing edges.
    * - V, channel
      - 11.952 wide
      - the chain's hops from bank 0 to bank 2 and from bank 1 to bank 3, configuration, event
-       and reset wires of bank 2 at the south end and of bank 3 at the north end
+       and reset wires of bank 2 at the south end and of bank 3 at the north end, and the clock
+       trunk from the ``core_clk`` pin at its foot up to Hm
    * - LAUNCH, channel
      - 11.922 wide
      - the launch FIFO and its OR gates in a south and a north half, the wires of the chain
@@ -988,7 +989,7 @@ tree lands its registers in the window below, and balances its own registers to 
    * - partition tree, from its clock pin
      - about 300 ps
    * - top trunk, to each partition clock pin
-     - about 250 ps, padded
+     - about 210 ps before padding, each line padded for its partitions' own trees
    * - SRAM clock pins
      - about 60 ps before the registers that drive them, inside the window
    * - clock pin slew at the typical corner
@@ -1017,12 +1018,17 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
    clock net keeps a long unbuffered wire.
 3. Each SRAM gets a ``BUFx12`` of its own beside its clock pin, fed from the ungated tree net
    whose arrival comes nearest to 60 ps before the registers' mean.
-4. At the top, the launch FIFO's clock gates come off the builder's tree. The trunk to the
-   partitions is a branch of its own at the ``core_clk`` pin (at the foot of channel X, below
-   the lookup's clock pin), buffered about every 90 um up X and along Hm in three lines (banks
-   0 and 1; banks 2 and 3; the launch FIFO's gates, along Hm and down LAUNCH). Each line is
-   padded so that its registers, whose latency inside a partition the partition's views
-   report, land where the top's registers are. The FIFO's four gates each reach registers over
+4. At the top, the launch FIFO's clock gates come off the builder's tree. The ``core_clk`` pin
+   sits at the foot of channel V, the same distance from the clock pins of all four banks,
+   which lie at the middle of their Hm-facing edges. The trunk to the partitions is a branch of
+   its own at that pin: a root buffer and a repeater halfway drive the way up V, and a repeater
+   at Hm drives three lines along it (to the pins of banks 0 and 1, to those of banks 2 and 3,
+   and through a driver of its own along Hm and down LAUNCH to the launch FIFO's gates). The
+   lookup's line starts with its own driver beside the pin and runs along the south channel
+   and up X. Repeaters stand about every 90 um, 100 um on the lookup's longer way, and each
+   line's last repeater sits at its partitions' pins, so that no long wire ends on their
+   14 fF. Each line is padded so that its registers, whose latency inside a partition the
+   partition's views report, land where the top's registers are. The FIFO's four gates each reach registers over
    the whole height of LAUNCH, so their leaves are balanced only up to the top's target. Balanced
    to their latest leaf, the beat registers came about 50 ps after the registers of banks 2
    and 3, and the chain's hold repair put two buffers on nearly every bit.

@@ -97,10 +97,10 @@ if {$top_mean > $::target} {
   puts [format "cts_post: the top's registers are at %.1f ps, and the partitions aim at them" $top_mean]
 }
 
-# Trunk to the partitions: up channel X from the pin to Hm, where the lookup's
-# clock pin is, then along Hm in two lines, to banks 0 and 1 and to banks 2
-# and 3, with a repeater about every 90 um, so that each line can be padded
-# alone
+# Trunk to the partitions: from the pin up channel V to Hm, then along Hm in
+# three lines, to banks 0 and 1, to banks 2 and 3 and to the launch FIFO, and
+# from the pin along the south channel and up X to the lookup, with a
+# repeater about every 90 um, so that each line can be padded alone
 proc pin_location {inst_name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm core_clk]
   lassign [$iterm getAvgXY] found x y
@@ -145,30 +145,72 @@ proc add_line {net name from_x from_y to_x to_y} {
   return $line
 }
 
-# The trunk is a branch of its own at the pin, beside the top's tree
+# Run a buffered line from a net through a list of corners (x y ...), with
+# its repeaters spread evenly along it, no stage longer than the given length,
+# and the last one at the end, and return the net of its last repeater
+proc add_path {net name points stage} {
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil($length / $stage)))}]
+  set line $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set left [expr {$length * $k / $count}]
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+      set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $piece + 1e-6} {
+        set fraction [expr {$piece > 0 ? $left / $piece : 0.0}]
+        set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+        set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+        break
+      }
+      set left [expr {$left - $piece}]
+    }
+    set output [add_net ${name}_net_$k]
+    add_driver ${name}_$k BUFx16f_ASAP7_75t_SL $line $output $x $y
+    set line $output
+  }
+  return $line
+}
+
+# Run the way to the banks from a root buffer at the pin up V to Hm, and
+# along Hm to the pins of banks 0 and 1 and of banks 2 and 3, each line's
+# last repeater at its partitions' pins. With the root also driving the
+# lookup's line, and the repeater at Hm also driving the launch FIFO's line,
+# the banks' pins came at 206 to 218 ps. With each line's driver at the start
+# of its wire, so that the wires ended on the 14 fF pins, they came at 236 to
+# 248 ps.
 set trunk [add_net clock_trunk_root]
 add_driver clock_trunk_root_driver BUFx16f_ASAP7_75t_SL $port_net $trunk $trunk_x [expr {$port_y + 2.0}]
-set trunk_pad $trunk
-set trunk [add_line $trunk clock_trunk_x $trunk_x $port_y $trunk_x $hm_y]
-set lookup [add_net clock_trunk_lookup_net]
-add_driver clock_trunk_lookup_driver BUFx16f_ASAP7_75t_SL $trunk $lookup [expr {$lookup_x + 4.0}] $lookup_y
-set west [add_line $trunk clock_trunk_west $trunk_x $hm_y $west_x $hm_y]
-set east [add_line $trunk clock_trunk_east $trunk_x [expr {$hm_y + 4.0}] $east_x [expr {$hm_y + 4.0}]]
+set junction [add_line $trunk clock_trunk_v $trunk_x $port_y $trunk_x $hm_y]
+set west [add_line $junction clock_trunk_west $trunk_x $hm_y $west_x $hm_y]
+set east [add_line $junction clock_trunk_east $trunk_x [expr {$hm_y + 4.0}] $east_x [expr {$hm_y + 4.0}]]
 
-# The launch FIFO's line leaves the trunk at Hm, runs east above the east line
-# and down channel LAUNCH to the gates
-set fifo [add_line $trunk clock_trunk_fifo_h $trunk_x [expr {$hm_y + 8.0}] [expr {$fifo_x + 3.0}] [expr {$hm_y + 8.0}]]
+# The launch FIFO's line starts with a driver of its own at Hm, runs east
+# above the east line and down channel LAUNCH to the gates
+set fifo [add_net clock_trunk_fifo_net]
+add_driver clock_trunk_fifo_h_driver BUFx16f_ASAP7_75t_SL $junction $fifo [expr {$trunk_x + 2.0}] [expr {$hm_y + 8.0}]
+set fifo [add_line $fifo clock_trunk_fifo_e [expr {$trunk_x + 2.0}] [expr {$hm_y + 8.0}] [expr {$fifo_x + 3.0}] [expr {$hm_y + 8.0}]]
 set fifo [add_line $fifo clock_trunk_fifo_v [expr {$fifo_x + 3.0}] [expr {$hm_y + 8.0}] [expr {$fifo_x + 3.0}] [expr {$fifo_y + 3.0}]]
 foreach iterm $::fifo_gates {
   $iterm connect $fifo
 }
 
+# The lookup's line starts with a driver of its own beside the pin, and runs
+# west along the south channel under bank 0 and up X in stages of up to
+# 100 um, so that its longer way takes as many repeaters as the banks' lines
+set south_y [expr {$port_y + 6.0}]
+set lookup [add_net clock_trunk_lookup_net]
+add_driver clock_trunk_lookup_driver BUFx16f_ASAP7_75t_SL $port_net $lookup [expr {$trunk_x - 1.0}] [expr {$port_y + 2.0}]
+set lookup [add_path $lookup clock_trunk_lookup_line \
+  [list $trunk_x $south_y [expr {$lookup_x + 4.0}] $south_y [expr {$lookup_x + 4.0}] $lookup_y] 100.0]
+
 foreach {inst net} [list u_bank0 $west u_bank1 $west u_bank2 $east u_bank3 $east u_lookup $lookup] {
   [[$block findInst $inst] findITerm core_clk] connect $net
 }
 
-# Pad the trunk until each partition's registers reach the target: the common
-# part by the least need, then each branch by the rest of its own
+# Pad each line until its partitions' registers reach the target
 proc partition_need {} {
   set need {}
   foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
@@ -181,12 +223,6 @@ proc partition_need {} {
 }
 estimate_parasitics -placement
 set need [partition_need]
-set common [tcl::mathfunc::min {*}[dict values $need]]
-if {$common > 12.0} {
-  insert_chain $trunk_pad [expr {max(1, int($common / 25.0))}] $pad_master clock_pad_trunk [expr {$trunk_x - 1.0}] [expr {$port_y + 3.0}] 0.0 1.0
-  estimate_parasitics -placement
-  set need [partition_need]
-}
 
 # Pad each branch ahead of its first buffer, so that the line's own buffers
 # still drive the partitions' clock pins (14 fF each). A BUFx4 pad on the pins
@@ -209,7 +245,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Balance the launch FIFO's branches no later than the target, then pad its
-# line by its own need. The FIFO runs the whole height of LAUNCH, and balanced
+# line by its own need, to the nearest pad. Left 25 ps short, its registers
+# came at 547 ps, under the port registers' 560 ps. The FIFO runs the whole
+# height of LAUNCH, and balanced
 # to its latest leaf beat register A came at up to 658 ps, about 50 ps after the
 # registers of banks 2 and 3. Their chain inputs then took two hold buffers a
 # bit, 4,871 cells that crowded LAUNCH (runs/exuma_rsd_place_2.rst).
@@ -218,8 +256,8 @@ foreach iterm $::fifo_gates {
   balance_leaves [[[$iterm getInst] findITerm GCLK] getNet] BUFx12_ASAP7_75t_L $::target
 }
 set fifo_mean [mean_arrival $fifo_sinks]
-for {set round 0} {$round < 4 && $::target - $fifo_mean > 30.0} {incr round} {
-  insert_before [[$block findInst clock_trunk_fifo_h_driver] findITerm A] [expr {int(($::target - $fifo_mean) / 30.0)}] \
+for {set round 0} {$round < 4 && $::target - $fifo_mean > 15.0} {incr round} {
+  insert_before [[$block findInst clock_trunk_fifo_h_driver] findITerm A] [expr {max(1, int(($::target - $fifo_mean) / 30.0 + 0.5))}] \
     $pad_master clock_pad_fifo
   estimate_parasitics -placement
   set fifo_mean [mean_arrival $fifo_sinks]

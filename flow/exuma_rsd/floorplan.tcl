@@ -317,11 +317,11 @@ foreach name $ahb_ports {
   incr index
 }
 
-# Core clock at the foot of channel X, below the lookup's clock pin. The
-# lookup's tree is the slowest (about 450 ps). Under channel V the trunk reached
-# the lookup 374 ps after the pin, and the top repaired hold with 12,724
-# buffers; here the top's own gates in LAUNCH are the farthest sinks instead.
-put_pin core_clk south [expr {$west_bank_x - 0.8}]
+# Core clock at the foot of channel V, the same distance from the clock pins of
+# all four banks. From the foot of X the trunk reached banks 2 and 3 about 280
+# ps after the pin, and with their own trees of about 400 ps their registers
+# came 70 ps after the window.
+put_pin core_clk south [expr {$east_bank_x - $vertical_channel / 2.0}]
 
 # Resets, the fabric clock and the test controls beside the register block
 set along [expr {$west_bank_x + 1.0}]
