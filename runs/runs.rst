@@ -42,6 +42,11 @@ exuma_rsd grt 5, dev        global route    not read  not read    not read   5,2
 exuma_rsd grt 6, dev        global route    not read  not read    not read   81          n/a     not recorded     exuma_rsd_grt_2.rst
 exuma_rsd grt 7, dev        global route    not read  not read    not read   33 (52)     n/a     not recorded     exuma_rsd_grt_2.rst
 rsd_lookup route 5          GDS             -45.1     -553.9      -21.9      0           0       45.0% (start)    rsd_lookup_route_5.rst
+exuma_rsd grt 8, dev        global route    not read  not read    not read   6,088       n/a     795,311 um wire  exuma_rsd_grt_3.rst
+exuma_rsd grt 9, dev        global route    -3,696.7  -1,691,659  -589.3     0           n/a     630,327 um wire  exuma_rsd_grt_3.rst
+exuma_rsd grt 10, dev       global route    -3,620.2  -1,888,313  -3,602.2   44          n/a     660,628 um wire  exuma_rsd_grt_3.rst
+exuma_rsd clock tree, dev   clock tree      +2.14     not read    -18.87     not run     n/a     4,204 hold buf.  exuma_rsd_grt_3.rst
+exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0           n/a     403,270 um wire  exuma_rsd_grt_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
@@ -53,4 +58,6 @@ closure run's slack is that of its own session on sign-off's parasitics.
 
 Rows marked dev ran on views of the placed partitions, only to judge the top's floorplan. Their
 global routes ran in sessions of their own without repair. The figure in brackets is that of the
-flow's own stage, whose repair stopped on the overflow.
+flow's own stage, whose repair stopped on the overflow. From grt 8 on, the dev rows ran on views of the
+partitions' routed base layouts. Grt 9 and 10 are sessions without repair that read timing on
+the global route's parasitics, and grt 11 is the flow's own stage with its repair.

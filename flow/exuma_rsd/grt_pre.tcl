@@ -2,14 +2,13 @@
 
 source $::env(EXUMA_ROOT)/flow/common/grt_pre.tcl
 
-# Leave 90% of the vertical layers' tracks to the global route. Every bit of the
-# launch chain crosses Hm in channel LAUNCH, since banks 2 and 3 both end on
-# their east edges: 576 wires and the FIFO's control in 11.922 um, against 765
-# tracks on M3, M5 and M7, about 730 past the supply straps. The platform's 25%
-# leaves 548 (runs/exuma_rsd_grt_2.rst).
+# Give the global route every track of the vertical layers. All 576 bits of
+# the launch chain cross Hm in LAUNCH, 11.922 um wide. With 10% held back, the
+# route sent 381 nets round bank 2 or 3 through V, up to 1,150 um long
+# (runs/exuma_rsd_grt_3.rst).
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M7 0.0
