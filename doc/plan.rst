@@ -903,7 +903,9 @@ into the launch FIFO. Bank 2's chain outputs lie 28 to 111 um up the die and ban
 about Hm, 235 to 318 um up, so one wire of each of the 576 header and data bits crosses the 124 um
 between them in LAUNCH, whichever half holds the bit. LAUNCH holds 765 vertical tracks (331 on
 M3, 248 on M5 and 186 on M7), about 730 past the supply straps. The platform's global route keeps
-75% of them, 548, so the top's global route keeps 90% on its vertical layers, 657.
+75% of them, 548, and the top's global route keeps all of them. With 90% the router found room
+for only about 380 of the crossings and sent the rest round bank 2 or 3 through V, up to
+1,150 um long (run *Top level, third global route*).
 
 The bits are dealt to the two halves in turn, in order of their distance from Hm, so that each half
 holds every other bit at the height of that bit's own pin. Each half's places are then stretched
