@@ -90,10 +90,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
-# Final stage: the partitions' layouts from their timing closure go into the
-# GDS, and the SRAMs have none
-export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds \
-  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
+# Final stage: the partitions' routed base layouts go into the GDS, and the
+# SRAMs have none
+export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds \
+  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routing: clock nets off M2, as at the partitions. The global route must end
