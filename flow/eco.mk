@@ -16,11 +16,13 @@ ECO_VIEWS = $(ECO_HOME)/eco/abstract
 ECO_LEVELS := rsd_bank exuma_rsd
 
 # Results of the revision, and what each level's ECO starts from: the bank's
-# closure layout and the top's final one
+# routed base layout, since its closure ECO does not get through the detailed
+# router (runs/rsd_bank_closure_2.rst), and the top's final one
 eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/eco
-ECO_FROZEN_BANK ?= $(call closure_results,rsd_bank)/6_final
+ECO_FROZEN_BANK ?= $(call partition_results,rsd_bank)/6_final
 ECO_FROZEN_TOP ?= $(TOP_RESULTS)/6_final
-# The lookup has no ECO, so both revisions take its final layout
+# The lookup has no functional ECO, so both revisions take its final layout,
+# its routed base layout as for the bank
 ECO_LOOKUP ?= $(call partition_results,rsd_lookup)/6_final
 eco_frozen_rsd_bank = $(ECO_FROZEN_BANK)
 eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
@@ -37,17 +39,18 @@ eco_orfs_exuma_rsd = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=
 eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3))
 
 # Run $(4) for level $(1) unless the result $(2) has beside it the hash of the
-# files $(3). Dates don't count.
+# files $(3) and the settings $(5). Dates don't count.
 eco_stage = \
   result=$(call eco_results,$(1))/$(2); \
-  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES) $(ECO_ROUTE_ITERATIONS)"; cat $(3); } | \
+  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES) $(ECO_ROUTE_ITERATIONS) $(5)"; \
+    cat $(3); } | \
     sha256sum | cut -c1-64 ); \
   if [ -f $$result.odb ] && [ "$$hash" = "$$(cat $$result.hash 2>/dev/null)" ]; then \
     echo "$(1): eco $(2) is up to date"; \
   else \
     echo "$(1): eco $(2) starts"; \
     rm -f $$result.hash $$result.odb; \
-    $(4) || exit 1; \
+    ( $(4) ) || exit 1; \
     [ -f $$result.odb ] || { echo "$(1): eco wrote no $$result.odb" >&2; exit 1; }; \
     echo $$hash > $$result.hash; \
   fi
@@ -88,8 +91,9 @@ eco-synth-exuma_rsd: eco-tree eco-abstract-rsd_bank eco-abstract-rsd_lookup
 # Stage inputs
 eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/stages.mk flow/common/grt_pre.tcl
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
-eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
+eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
+eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
   $(if $(filter exuma_rsd,$(1)),$(call eco_results,rsd_bank)/6_final.gds $(ECO_LOOKUP).gds \
   $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)
@@ -103,6 +107,33 @@ eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
   ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run)
+
+# Repair rounds on the routed ECO: check the tiles that the routed nets reach,
+# in the frozen layout too, and route both nets of each violation that the
+# frozen layout lacks again, up to ECO_REPAIR_ROUNDS times. They are off by
+# default: on the scratch bank ECO each round removed every such violation and
+# made as many new ones (runs/eco_flow_1.rst). $(1) level, $(2) step,
+# $(3) database, $(4) report, $(5) log name.
+ECO_REPAIR_ROUNDS ?= 0
+eco_reports = $(ECO_HOME)/$(1)/reports/asap7/$(1)/eco
+eco_repair = \
+  ECO_REPAIR_STEP=$(2) ECO_REPAIR_ODB=$(3) ECO_REPAIR_REPORT=$(4) \
+  ECO_REPAIR_TILES=$(abspath $(call eco_results,$(1)))/eco_tiles.txt \
+  ECO_REPAIR_FROZEN=$(abspath $(call eco_reports,$(1)))/eco_drc_frozen.rpt \
+  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=$(5) run)
+eco_repair_rounds = \
+  results=$(abspath $(call eco_results,$(1))); reports=$(abspath $(call eco_reports,$(1))); \
+  logs=$(abspath $(ECO_HOME))/$(1)/logs/asap7/$(1)/eco; \
+  rm -f $$reports/eco_drc_*; \
+  cp $$results/5_eco.odb $$results/5_repair.odb || exit 1; \
+  for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+    ECO_REPAIR_APPEND=1 $(call eco_repair,$(1),check,$(abspath $(eco_frozen_$(1))).odb,$$reports/eco_drc_frozen.rpt,5_eco_frozen_$$round) && \
+    $(call eco_repair,$(1),check,$$results/5_repair.odb,$$reports/eco_drc_$$round.rpt,5_eco_check_$$round) && \
+    $(call eco_repair,$(1),route,$$results/5_repair.odb,$$reports/eco_drc_$$round.rpt,5_eco_route_$$round) || exit 1; \
+    grep -q '^eco repair: 0 violations that the frozen layout lacks' $$logs/5_eco_route_$$round.log && break; \
+  done; \
+  mv $$results/5_repair.odb $$results/5_route.odb
 
 # Stop unless the frozen database is there
 eco_require = \
@@ -121,11 +152,12 @@ eco_moved = \
 
 # Patch, synthesise, route, then the flow's final report, parasitics, netlist
 # and GDS, and the moved-cell count
-eco-rsd_bank: eco-synth-rsd_bank closure-rsd_bank
+eco-rsd_bank: eco-synth-rsd_bank final-rsd_bank
 eco-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd eco-rsd_bank
 eco-rsd_bank eco-exuma_rsd: eco-%:
 	@$(call eco_require,$*)
-	@$(call eco_stage,$*,5_route,$(call eco_route_inputs,$*),$(call eco_route,$*))
+	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*))
+	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_repair_rounds,$*),$(ECO_REPAIR_ROUNDS))
 	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
 	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
 	@$(call eco_moved,$*,$(call eco_results,$*)/6_final.odb)
@@ -173,10 +205,11 @@ eco-scan-shift-rsd_bank: eco-rsd_bank
 eco-scan-shift-exuma_rsd: eco-exuma_rsd
 $(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/closure/6_final.v)
+	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/base/6_final.v)
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/scan_chains.txt,rsd_bank/results/asap7/rsd_bank/base/scan_chains.txt)
 	@if [ $* = exuma_rsd ]; then \
 	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/base/6_final.v) && \
-	  $(call eco_scan_link,$(dir $(ECO_LOOKUP))scan_chains.txt,rsd_lookup/results/asap7/rsd_lookup/base/scan_chains.txt) && \
+	  $(call eco_scan_link,$(call partition_results,rsd_lookup)/scan_chains.txt,rsd_lookup/results/asap7/rsd_lookup/base/scan_chains.txt) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/6_final.v,exuma_rsd/results/asap7/exuma_rsd/base/6_final.v) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/scan_chains.txt,exuma_rsd/results/asap7/exuma_rsd/base/scan_chains.txt); \
 	fi

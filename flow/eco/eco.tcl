@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] cones.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set start [clock seconds]
 
 # Print progress with the elapsed time
@@ -906,103 +907,42 @@ proc over_new_cell {x1 y1 x2 y2} {
 set low_layers {M1 M2}
 set held [dict create]
 set crossing {}
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  set special_wire [odb::dbSWire_create $net ROUTED]
   set over 0
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path] && !$over} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        odb::dbSBox_create $special_wire $via {*}[$shape getViaXY] NONE
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      if {[llength [lmap layer $layers {expr {$layer in $low_layers ? $layer : [continue]}}]] &&
-          [over_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set over 1
-        break
-      }
+  foreach shape [eco::wire_shapes $wire] {
+    lassign $shape layer via
+    set layers [expr {$via ne "" ? [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] : [list [$layer getName]]}]
+    if {[llength [lmap name $layers {expr {$name in $low_layers ? $name : [continue]}}]] &&
+        [over_new_cell {*}[lrange $shape end-3 end]]} {
+      set over 1
+      break
     }
   }
   if {$over} {
-    odb::dbSWire_destroy $special_wire
     odb::dbWire_destroy $wire
     lappend crossing [$net getName]
     continue
   }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  dict set held $net $wire
+  dict set held $net [eco::hold $net]
 }
 progress "held [dict size $held] routed nets as fixed shapes, routing [llength $crossing] again that cross new cells"
 
-# Route the changed nets globally, with the flow's layers, then in detail
-source $::env(FASTROUTE_TCL)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-set_thread_count $::env(NUM_CORES)
-set global_arguments [list -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt]
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-  lappend global_arguments {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-global_route {*}$global_arguments
-progress "global route done"
-
-# Clear the pin access that the frozen route stored. With it in place, the
-# detailed router crashed while it wrote the access of the held nets' pins.
-set access_indices [dict create]
-foreach inst [$block getInsts] {
-  dict set access_indices [$inst getPinAccessIdx] 1
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach library [$database getLibs] {
-  foreach master [$library getMasters] {
-    foreach index [dict keys $access_indices] {
-      $master clearPinAccess $index
-    }
-  }
-}
-
-# Route in detail
+# Route the changed nets
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-file delete $drc_report
-detailed_route {*}$route_arguments
+eco::route_free_nets $block $drc_report $::env(ECO_ROUTE_ITERATIONS)
 progress "detailed route done"
 
 # Count the violations left, apart from those among held wires alone, which
 # are the frozen route's own
-set text ""
-if {[file exists $drc_report]} {
-  set report_file [open $drc_report]
-  set text [read $report_file]
-  close $report_file
-}
 set violations 0
 set own 0
-foreach violation [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+foreach violation [eco::read_violations $drc_report] {
   incr violations
-  foreach {all name} [regexp -all -inline {net:(\S+)} $violation] {
+  foreach name [lindex $violation 1] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![dict exists $held $net]} {
       incr own
@@ -1012,15 +952,19 @@ foreach violation [lrange [split [string map [list "violation type:" \x01] $text
 }
 progress "$violations routing violations left, $own of them on routed nets, see $drc_report"
 
-# Put the held nets back as they were
-dict for {net wire} $held {
-  foreach special_wire [$net getSWires] {
-    odb::dbSWire_destroy $special_wire
+# Put the held nets back as they were, and keep the tiles that the routed
+# nets reach for the repair rounds
+set tiles [dict create]
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    eco::add_tiles tiles [$net getWire]
+    incr rerouted
   }
-  $net clearSpecial
-  $wire attach $net
 }
-progress "put back the wires of [dict size $held] held nets"
+eco::release $held
+eco::write_tiles $::env(RESULTS_DIR)/eco_tiles.txt $tiles
+progress "put back the wires of [dict size $held] held nets; $rerouted nets routed, over [dict size $tiles] tiles of 20 um"
 
 # Check antennas and the route. The kit has no antenna rules, so a violation
 # here means a rule that the flow does not know.
@@ -1072,6 +1016,6 @@ dict for {chain flops} $chains {
   }
 }
 close $chain_list
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-progress "wrote $::env(RESULTS_DIR)/5_route.odb"
+progress "wrote $::env(RESULTS_DIR)/5_eco.odb"
