@@ -70,3 +70,44 @@ mutants          passed: 28 of 30, all 20 in control logic
 
 The clock and slew checks failed because their pending rows had been removed with the layout
 before RTL change 2; rows with these figures were added after the run.
+
+rsd_bank_eco
+------------
+
+``signoff run signoff/rsd_bank_eco.toml -j 4 --out build/signoff/rsd_bank_eco``, 21 minutes, on
+the bank of ECO 1 (runs/eco_1.rst), without ``--record``.
+
+``SIGNOFF FAIL rsd_bank_eco (not signed off): 19 passed; failed: gatesim, equiv, rtl, routing, drc,
+lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, goals, faults``
+
+===============  =====================================================================================
+Check            Result
+===============  =====================================================================================
+equiv            failed: 1,110 of 7,677 registers' next states differ from the patched RTL's
+                 synthesised netlist, 1,008 of them the input buffer's place registers behind clock
+                 gates whose enables the ECO stage left on their frozen nets
+rtl, gatesim     failed: 1,246 of 7,759 registers differ from the RTL; ``+test=waves`` and
+                 ``+test=bins`` fail on the final netlist
+routing          failed: 24,143 violations, among them 6,697 shorts on M2 to M6, 10,268 end-of-line
+                 keep-outs and 817 corner spacings, from a detailed route stopped after two rounds
+drc              failed: 13 rules in the 52 windows drawn, 2,487 markers (M4.S.2 814, M5.S.2 333,
+                 V4.S.1-2-3 293, M4.AUX.3 278, M3.S.6 270 and more)
+lvs              failed: 523 shorts, VDD to VSS among them
+slack            failed: setup func SS -846.5 ps from the reset register, 982 of 15,976 endpoints;
+                 output setup -35.5 ps (``chain_w_data[414]`` to ``chain_out_data[414]``); setup
+                 func TT -110.3 ps; hold met (+2.2 ps at FF)
+clocks           failed: port skew 81.2 ps at SS against 58.8 ps (32 of 2,530 port registers), clock
+                 slew 81.8 ps at TT against 60 ps (38 of 7,677 pins)
+electrical       failed: slew over 320 ps on 1,377 pins at SS (worst 2.776 ns at a copied gate's
+                 input), capacitance over on 8 pins (``rst`` 207.2 fF against 46.08 fF)
+record           error: ``runs/signoff.csv`` has no row for ``rsd_bank_eco``
+bench, coverage  passed: 15 items, 100% of lines and branches, mutants 93.3% and 100% in control
+mutants          logic
+frozen           passed: ports, pins, pin order and outline; 4,116 cells added, 3,469 removed,
+                 0 moved, 13,822 nets rerouted
+ir, power        passed: 0.468% (3.27 mV), 46.8 mW at TT on the workload
+===============  =====================================================================================
+
+Against the frozen bank's run above, hold stays met and IR drop and power barely move, while the
+ECO's copied cones, which get no repair, take setup at SS from -10.7 to -846.5 ps. The output
+setup miss is the frozen layout's (-35.4 ps there).
