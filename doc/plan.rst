@@ -1037,12 +1037,16 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
 5. The constraints are read again on the built tree, so that the port budgets count from the
    registers' mean arrival, and setup and hold are repaired.
 
-The lookup's slot registers (146 behind each slot's gate, spread over the lane's band) set its
-tree at about 440 ps, against the planned 300 ps. On the builder's tree the top's launch FIFO,
-2,300 registers along channel LAUNCH at the far side of the die, set every top register at about
-680 ps; on its own trunk line the top's registers come near 590 ps. The lookup's registers and
-those of banks 2 and 3 still come later than the window, by about 60 and 100 ps. The figures of
-each run are in ``runs/``.
+The partitions' own trees are longer than the planned 300 ps. On their routed layouts the
+lookup's registers come 360.5 ps after its clock pin on average and the bank's 391.5 ps, so the
+lookup's pin must be clocked at 209.5 ps and the banks' at 178.5 ps to land them at 570 ps. The
+trunk from the foot of V reaches the lookup at 211.6 ps and the banks at 204 to 210 ps before
+any pad, so the banks' registers come 26 to 33 ps after the top's target, at 596 to 602 ps on
+average. On the builder's tree the top's launch FIFO, 2,300 registers along channel LAUNCH at
+the far side of the die, set every top register at about 680 ps; on its own trunk line the
+top's registers come near 590 ps. The window of 500 to 600 ps for every register is missed
+inside the partitions, whose registers spread over 184 ps (lookup) and 226 ps (bank) from their
+own clock pins. The figures of each run are in ``runs/``.
 
 Power
 -----
