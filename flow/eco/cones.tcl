@@ -467,9 +467,30 @@ proc eco::cone_module {side outputs prefix {inverted_labels {}}} {
 
 # Prove pairs of a frozen net, or its inverse, and a patched net equal, with
 # the same values at the leaves, and return the labels of the pairs proved.
-# The proof runs in Yosys on the libraries' functions, in as many parts at
-# once as there are threads.
+# Yosys proves each pair of a part on the assumption that the part's other
+# pairs hold, so a pair whose cone runs through an unproved one can pass
+# wrongly: on the bank's ECO 1 an input of a clock gate's enable did, and the
+# gate kept its frozen enable. The unproved pairs are therefore taken out and
+# the rest proved again, until every pair left is proved.
 proc eco::prove {pairs libraries folder threads} {
+  while {[llength $pairs]} {
+    set proved [dict create]
+    foreach label [prove_once $pairs $libraries $folder $threads] {
+      dict set proved $label 1
+    }
+    if {[dict size $proved] * 3 == [llength $pairs]} {
+      break
+    }
+    set pairs [concat {*}[lmap {label twin net} $pairs {
+      expr {[dict exists $proved $label] ? [list $label $twin $net] : [continue]}
+    }]]
+  }
+  return [lmap {label twin net} $pairs {set label}]
+}
+
+# Run one proof of all pairs, in as many parts at once as there are threads,
+# in Yosys on the libraries' functions
+proc eco::prove_once {pairs libraries folder threads} {
   if {![llength $pairs]} {
     return {}
   }
