@@ -60,7 +60,9 @@ What the stage does
    net also gets the values of a 1,024-pattern random simulation from the same leaf values on
    both sides. An endpoint that simulates differently has changed. One that simulates alike, and
    a frozen net that a patched net may reuse (by value, or its inverse), is only a candidate until
-   Yosys proves it (``equiv_simple`` on the cell functions, four parts at once).
+   Yosys proves it (``equiv_simple`` on the cell functions, four parts at once). Yosys proves each
+   pair of a part on the assumption that the others hold, so unproved pairs are taken out and the
+   rest proved again until all that are left are proved (runs/eco_1.rst).
 3. The cones of the changed endpoints are copied from the patched netlist, down to frozen nets of
    the same number or of a proved value. New registers become their scan twins under their own
    names. Gates that drive nothing any more are swept, and so are registers that the patched

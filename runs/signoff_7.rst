@@ -110,4 +110,6 @@ ir, power        passed: 0.468% (3.27 mV), 46.8 mW at TT on the workload
 
 Against the frozen bank's run above, hold stays met and IR drop and power barely move, while the
 ECO's copied cones, which get no repair, take setup at SS from -10.7 to -846.5 ps. The output
-setup miss is the frozen layout's (-35.4 ps there).
+setup miss is the frozen layout's (-35.4 ps there). The equivalence failure came from a proof of
+the ECO stage that rested on unproved pairs; the fixed stage's netlist passes equiv, but it was not
+routed again (runs/eco_1.rst).
