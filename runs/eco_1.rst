@@ -134,16 +134,36 @@ The ECO netlist is not the patched RTL::
 places, 144 behind each place's clock gate, and the stage listed each of those gates' enables as
 changed but left it as it was: ``u_input.g_place[0].u_place.u_gate.u_icg/ENA`` is an endpoint of
 the change list, and in the ECO netlist the gate's enable is still the frozen ``AND4x1``
-``_53289_`` on its frozen inputs. The stage therefore took the frozen net as the realisation of a
-net that its own proof had found changed. Where it did so is not yet found. The scratch patch of
-*ECO flow 1* passed equiv, with two changed endpoints and four proof rounds, against 1,453 and
-eight here.
+``_53289_`` on its frozen inputs.
+
+A session of the stage that printed how it realised that enable showed the cause. The patched
+enable is an ``AND4x1`` of three nets with frozen numbers and a fourth net, ``_19597_``, which a
+later proof round had accepted as equal to the frozen ``_19544_``. With all four inputs on frozen
+nets, the stage found the frozen ``AND4x1`` of the same function and kept it. Proved alone, neither
+``_19597_`` against ``_19544_`` nor the patched enable against the frozen one holds. Yosys proves
+each ``$equiv`` cell of a part on the assumption that the part's other cells hold, so a pair whose
+cone runs through an unproved one can pass. ``eco::prove`` now takes the unproved pairs out and
+proves the rest again, until every pair left is proved. With that change the same stage proved 735
+endpoints instead of 738 in its first round and 13 shared nets instead of 23 in its second, found
+1,456 changed endpoints and copied 4,365 cells, and its unrouted netlist passes equivalence
+(``signoff run --only equiv`` on a scratch copy of ``signoff/rsd_bank_eco.toml`` whose ``odb`` is
+that netlist)::
+
+    eco: 1456 endpoints with changed logic (291 s)
+    eco: copied 4365 cells, 0 of them registers or clock gates (292 s)
+    PASS  equiv        6 of 6 items passed, 23 s
+
+``signoff run --only rtl`` on the same copy passes as well (``PASS  rtl  6 of 6 items passed,
+142 s``), so the fixed stage's netlist matches the patched RTL with ``scan_en`` held at 0.
+
+The routed layout above was made before the change and was not made again.
 
 Not run or open
 ---------------
 
-- The ECO stage's fault above: the bank of the ECO revision is not equivalent to its RTL. Its
-  hand-off views were written and carry the fault.
+- The routed ECO bank predates the fix of the proof: it is not equivalent to its RTL, and its
+  hand-off views, which were written, carry the fault. The stage must run again (``make
+  eco-rsd_bank``), and the route of its 4,365 new cells is the next problem.
 - The route: 24,143 violations in sign-off's routing check, 523 shorts in LVS, and 13 DRC rules
   broken in the 52 windows drawn. A cone copy of this size needs a route of the whole bank, which
   took 1 h 49 min on six threads for the frozen layout, or an ECO that rewires each bin's record
