@@ -56,10 +56,12 @@ The detailed router runs up to 64 rounds. Its violations after each round, from
 =====  ==========  =====  ==========  =====  ==========  =====  ==========
 Round  Violations  Round  Violations  Round  Violations  Round  Violations
 =====  ==========  =====  ==========  =====  ==========  =====  ==========
-0      13,277      4      904         8      493         12     257
-1      4,733       5      758         9      470         13     186
-2      4,726       6      565         10     388         14     174
-3      1,545       7      537         11     314         15     129
+0      13,277      6      565         12     257         18     107
+1      4,733       7      537         13     186         19     107
+2      4,726       8      493         14     174         20     101
+3      1,545       9      470         15     129         21     101
+4      904         10     388         16     115         22     101
+5      758         11     314         17     161         23     99
 =====  ==========  =====  ==========  =====  ==========  =====  ==========
 
 The fourth run had 41,588 after its first round. By the router's report after round 5, the
@@ -67,14 +69,18 @@ violations stand in LAUNCH where the chain's wires turn from the bank pins into 
 Hm: 289 at 100 to 150 um up the die, round bank 2's highest chain output (111.3 um), 334 at
 200 to 300 um, round bank 3's lowest (235.4 um), and 94 on the east edges of banks 2 and 3, 75
 of them shorts with the banks' own shapes. Of the 758, 17 lie elsewhere in LAUNCH and 24 in LK
-and X. The picture (runs/exuma_rsd_route_5.png:
+and X. After round 20, 95 of the 101 left were in LAUNCH, 47 of them at 100 to 150 um, mostly shorts
+and spacing on M3 to M6, and 6 in LK and X. From round 18 on, each round of about 2.5 minutes
+removed a few at most. The picture (runs/exuma_rsd_route_5.png:
 partitions grey, the top's registers green, its other cells blue, pins red) shows the placement
 after the global route's repair.
 
 Not finished
 ------------
 
-The detailed route was still running at round 16 when this record was written, so the final
-stage, the GDS and the whole sign-off run of the top (``signoff run signoff/exuma_rsd.toml``) have
-not been run on this revision, and signoff/pending keeps the top's rows of run *Whole sign-off
-run 6*. The partitions' own runs are in run *Whole sign-off run 7*.
+The detailed route was still running at round 24 when this record was written, and at that pace
+its 64 rounds end about 100 minutes later. So the final stage, the GDS and the whole sign-off run
+of the top (``signoff run signoff/exuma_rsd.toml``) have not been run on this revision, and
+signoff/pending keeps the top's rows of run *Whole sign-off run 6*. The partitions' own runs are
+in run *Whole sign-off run 7*. Whether the last hundred violations in LAUNCH clear, or need fewer
+wires across Hm there (review finding DR-24), is not yet known.

@@ -47,7 +47,7 @@ exuma_rsd grt 9, dev        global route    -3,696.7  -1,691,659  -589.3     0  
 exuma_rsd grt 10, dev       global route    -3,620.2  -1,888,313  -3,602.2   44          n/a     660,628 um wire  exuma_rsd_grt_3.rst
 exuma_rsd clock tree, dev   clock tree      +2.14     not read    -18.87     not run     n/a     4,204 hold buf.  exuma_rsd_grt_3.rst
 exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0           n/a     403,270 um wire  exuma_rsd_grt_3.rst
-exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           129     403,270 um wire  exuma_rsd_route_5.rst
+exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           99      403,270 um wire  exuma_rsd_route_5.rst
 eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a         0       36 cells added   eco_flow_1.rst
 eco 1, rsd_bank             GDS             -846.48   -342,247.3  not read   n/a         23,214  11,742 (48%)     eco_1.rst
 signoff 7, rsd_bank_eco     sign-off        -846.5    n/a         +2.2       n/a         2,487   48.3% util.      signoff_7.rst
@@ -65,5 +65,5 @@ global routes ran in sessions of their own without repair. The figure in bracket
 flow's own stage, whose repair stopped on the overflow. From grt 8 on, the dev rows ran on views of the
 partitions' routed base layouts. Grt 9 and 10 are sessions without repair that read timing on
 the global route's parasitics, and grt 11 is the flow's own stage with its repair. Route 5 gives
-the global route's figures after its repair and the detailed router's violations after its 15th
+the global route's figures after its repair and the detailed router's violations after its 23rd
 round, since the route had not ended when it was recorded.

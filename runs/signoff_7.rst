@@ -113,3 +113,12 @@ ECO's copied cones, which get no repair, take setup at SS from -10.7 to -846.5 p
 setup miss is the frozen layout's (-35.4 ps there). The equivalence failure came from a proof of
 the ECO stage that rested on unproved pairs; the fixed stage's netlist passes equiv, but it was not
 routed again (runs/eco_1.rst).
+
+exuma_rsd
+---------
+
+Not run. The top's layout of RTL change 2 had not come through its detailed route when this
+record was written (runs/exuma_rsd_route_5.rst: no global-route overflow, 101 router
+violations after round 20, all but six in LAUNCH, and 99 after round 23), so it has no final
+stage, GDS or whole run of the sign-off command. Its rows in signoff/pending are those of run *Whole sign-off run 6*, on the
+layout before RTL change 2.
