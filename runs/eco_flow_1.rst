@@ -187,6 +187,17 @@ to M6) so that they keep clear of
 held line ends and corners
 ======================================  ===========================================================
 
+Sign-off's own routing check (``signoff run --only routing`` on scratch copies of the configuration
+pointing at each database) confirms that the repair round does not help:
+
+===========================================  =======  ===========  =====  ============
+Scratch bank ECO                             Corner   End-of-line  Total  Nets routed
+                                             spacing  rules               again
+===========================================  =======  ===========  =====  ============
+first pass, held wires (``5_eco.odb``)       54       8            62     160
+after one repair round (``5_repair.odb``)    61       7            68     90 more
+===========================================  =======  ===========  =====  ============
+
 With the spacing rule the 160 nets of the scratch ECO no longer fit the tracks between the held
 wires: the first three detailed rounds left 5,029, 2,661 and 2,497 violations (8 to 10 min a
 round), against 685, 69 and 27 without it, and the trial was stopped there.
