@@ -426,8 +426,9 @@ reset and scan                                 The valid flags and ``sel`` clear
        a few shared tie cells rather than one a pin, which meets the change's tie-cell reason
        without moving the crossing. The path from bank 1 then passes banks 3 and 2, as before
        the change. If the OR stays at the top, the plan must give this line's tracks.
-     - Top global route on the changed pins with the FIFO placed, overflow in LAUNCH at bank 3's
-       south edge (not run)
+     - Run *Top level, fifth routing run*: the global route holds the crossing with no overflow
+       once every vertical track is given to it, but the detailed router keeps about 100
+       violations, nearly all where the chain's wires turn into the crossing; route unfinished
      - open
    * - DR-25
      - major
@@ -543,10 +544,11 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        are tied, spread along the whole west edge, and no chain pin faces Hm. The bank's input
        port moved to the north end of its west edge, and the lookup's four feeds face their
        banks around Hm's centre, those of banks 2 and 3 running along Hm.
-     - The top's global route on views of the placed partitions ends 33 gcells over, nearly all
-       in X and the mouth of Hm beside the lookup's four feeds (run *Top level, second global route*); the
-       feeds span 84 um of the lookup's edge against 42 um of bank inputs and Hm
-     - open
+     - The top's global route on views of the routed partitions ends with no overflow (run *Top
+       level, fifth routing run*). The 33 gcells over of run *Top level, second global route* came
+       from the 10% of vertical tracks held back, which sent 381 nets round the banks (run *Top
+       level, third global route*)
+     - passed
    * - DR-31
      - serious
      - LAUNCH was 961 gcells over: the launch FIFO's 2,304 registers sat in 55 um beside bank 2's
@@ -571,8 +573,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - The top was routed in detail with 8,241 gcells over after global routing.
      - The top is not routed in detail again until its global route has no overflow and its
        timing after global routing is within about 5% of the period.
-     - The top's next route record
-     - open
+     - Run *Top level, fifth routing run*: the detailed route started after a global route with
+       no overflow and -42.5 ps setup on one endpoint, within 5% of the period
+     - passed
    * - DR-34
      - minor
      - The lookup started at 47.1% at floorplan, since the floorplan check accepted 45 +- 5%.

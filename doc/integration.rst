@@ -1,103 +1,164 @@
 Exuma-RSD integration notes
 ===========================
 
-Exuma-RSD is a hard block of 430.110 x 343.980 um in ASAP7 (from its second placement, an
-estimate), designed for 850 MHz at the SS corner. It takes
-ray hits from four traversal units on its west edge, sorts them by shader program and launches
-waves to the wave launcher on its east edge. The die carries sixteen instances, one per shader
-engine, all copies of the same layout. Each instance has its own pins, and nothing is shared
-between instances except what you connect at the chip level.
+Exuma-RSD is a hard block of 433.458 x 346.680 um (1.2503:1) in ASAP7, designed for 850 MHz at the
+SS corner (0.63 V, 100 C). It takes ray hits from four traversal units on its west edge, sorts them
+by shader program and launches waves to the wave launcher on its east edge. The die carries sixteen
+instances, one per shader engine, all copies of the same layout. Each instance has its own pins,
+and nothing is shared between instances except what you connect at the chip level.
 
 The behaviour at the ports and registers is specified in *Exuma-RSD interface*. The floorplan,
 clocking and budgets are derived in *Exuma-RSD design plan*.
 
-Hand-off
---------
+The block is **not signed off**. The views described here are those of the best routed layouts
+of each level. The section Open items lists what they still miss.
 
-The block is handed over in two revisions, the frozen netlist and the ECO revision, which adds the
-two ECOs described in *Exuma-RSD design plan*, section ECOs. Each revision's views go to
-``build/handoff/frozen/`` and ``build/handoff/eco/``. ``make handoff`` writes the frozen
-revision's views, one folder a level under ``build/handoff/``, once every level is routed. Only
-the bank is routed so far, so no hand-off has been written; the ECO revision's target is still to
-come.
+Revisions
+---------
 
-===================================  ===========================================================
-View                                 Files in each revision's folder
-===================================  ===========================================================
-layout                               ``exuma_rsd.gds``, with both partitions merged in
-netlists, after routing              ``exuma_rsd.v``, ``rsd_lookup.v``, ``rsd_bank.v``
-constraints, one file a mode         ``exuma_rsd.func.sdc``, ``exuma_rsd.shift.sdc``, and the
-                                     same for ``rsd_lookup`` and ``rsd_bank``
-block abstract                       ``exuma_rsd.lef``, ``exuma_rsd.slow.lib``,
-                                     ``exuma_rsd.fast.lib``
-partition abstracts                  ``rsd_lookup.lef``, ``rsd_lookup.slow.lib``,
-                                     ``rsd_lookup.fast.lib``, and the same for ``rsd_bank``
-parasitics                           ``exuma_rsd.slow.spef``, ``exuma_rsd.fast.spef``, and the
-                                     same for ``rsd_lookup`` and ``rsd_bank``
-===================================  ===========================================================
+The block is handed over in two revisions.
 
-The slow corner is SS at 0.63 V and 100 C, where setup and hold are checked, and the fast corner is
-FF, where hold is checked. Each Liberty view is written for one corner in a session of its own,
-from an SDC without a driving cell on the clock, so its arcs start at the block's clock pin and your
-clock driver adds its own delay. The SPEF of the top names the partitions by instance, so you
-read each partition's SPEF under ``u_lookup`` or ``u_bank0`` to ``u_bank3`` for flat timing.
+===========  ============================================================================
+Revision     Contents
+===========  ============================================================================
+frozen       the netlist frozen for the first tape-out, with RTL changes 1 and 2
+eco          the frozen revision with both functional ECOs, each made by a script on the
+             frozen revision's routed databases (*Exuma-RSD design plan*, section ECO revision)
+===========  ============================================================================
+
+The ECO revision changes only what the ECOs name:
+
+- ECO 1 lowers each bank's ``bank_in_ready`` threshold to two free chunks and keeps a bin freed by
+  a launch from being allocated again in the same cycle. It changes the bank's layout, so all four
+  placements. ECO 1 awaits the approval of the wave-launcher team, and the ECO revision must not
+  be taped out before that approval is given.
+- ECO 2 adds ``CNT_PARTIAL`` at AHB offset 0x04C, an 8-bit saturating count of partial-wave
+  launches, read only, cleared by the core reset. It was asked for by the driver team for the next
+  stepping, and it changes only the top's own logic.
+
+Ports, pins, outline, macros and the power grid are the same in both revisions, so the two are
+interchangeable at the chip level.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views under ``build/handoff/frozen/`` and
+``build/handoff/eco/``, one folder a level. ``make handoff-REVISION-LEVEL`` writes one of them, for
+example ``make handoff-eco-rsd_bank``.
+
+=================================  ==========================================================
+View                               Files in each level's folder
+=================================  ==========================================================
+layout                             ``LEVEL.gds``; the top's has both partitions merged in
+netlist, after routing             ``LEVEL.v``
+parasitics                         ``LEVEL.spef``
+constraints, one file a mode       ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+partition abstracts                ``LEVEL.lef`` and Liberty at SS, TT and FF
+                                   (``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``)
+=================================  ==========================================================
+
+Each Liberty view is written for one corner in an OpenROAD session of its own, from the partition's
+routed database with propagated clocks, so its arcs start at the partition's clock pin.
+
+The views come from these runs:
+
+===========  ==================================  ==================================================
+Level        Frozen revision                     ECO revision
+===========  ==================================  ==================================================
+rsd_lookup   run *Lookup route 5*                the same layout, since the lookup has no ECO
+rsd_bank     run *Bank route 2*                  ECO 1 on that layout, run *ECO 1*
+exuma_rsd    not written, run *Top level, fifth  not written, since ECO 2 needs the top's final
+             routing run* unfinished             layout
+===========  ==================================  ==================================================
+
+The partitions' own timing closure ECOs were run on these layouts and stopped in the detailed
+router (runs *Lookup closure 1* and *Bank closure 2*), so the routed base layouts are the
+final ones.
 
 Pins
 ----
 
-================  =====================================================================  =======
-Edge              Ports                                                                  Layer
-================  =====================================================================  =======
-west              ``hit_valid``, ``hit_data``, ``hit_ready``, spread over the edge       M4
-east              ``launch_valid``, ``launch_header``, ``launch_data``,                  M4
-                  ``launch_ready``, in the south half of the edge
-south             ``fill_*``, ``ahb_*``, ``core_clk``, ``fabric_clk``, ``core_rst_n``,   M5
-                  ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-                  ``scan_out``
-north             none
-whole area        ``VDD``, ``VSS``                                                       M9
-================  =====================================================================  =======
+================  ======================================================================  =======
+Edge              Ports                                                                   Layer
+================  ======================================================================  =======
+west              ``hit_valid``, ``hit_data``, ``hit_ready``, spread over the edge        M4
+east              ``launch_header`` and ``launch_data`` along the whole edge, each bit    M4
+                  beside its place in the launch FIFO, ``launch_valid`` and
+                  ``launch_ready`` at the middle
+south             ``fill_*`` under the lookup, ``ahb_*`` further east, ``core_clk``       M5
+                  near the middle, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``,
+                  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+north             ``scan_in`` and ``scan_out`` of the chains of banks 1 and 3             M5
+whole area        ``VDD``, ``VSS``                                                        M9
+================  ======================================================================  =======
 
-The fill port sits under the lookup partition at the west end of the south edge, and the AHB and
-test pins sit further east. Widths and directions are in *Exuma-RSD interface*, section Top-level
-ports.
+Widths and directions are in *Exuma-RSD interface*, section Top-level ports. You may place an
+instance unrotated (R0, MX, MY or R180). A rotation by 90 degrees would turn the routing layers
+across their preferred directions. The block routes its signals on M1 to M7 and carries its power
+straps on M7, M8 and M9, so chip-level signals over the block must use the free tracks of M8 and
+M9.
 
-You may place an instance unrotated (R0, MX, MY or R180). A rotation by 90 degrees would turn the
-routing layers across their preferred directions. The block routes its signals on M1 to M7 and
-carries its power straps on M7, M8 and M9, so chip-level signals over the block must use the free
-tracks of M8 and M9.
-
-Clocks
-------
+Clocks and port budgets
+-----------------------
 
 ``core_clk`` (850 MHz) clocks everything except the AHB front end, and ``fabric_clk`` (500 MHz) is
-asynchronous to it. The block's port registers are clocked 560 to 600 ps after its clock pin at SS,
-and every other register and macro 500 to 600 ps after it, with at most 100 ps of skew. The
-traversal units and the wave launcher balance their trees to 600 ps, so the hit and launch ports
-run flop to flop. You must deliver ``core_clk`` to the block's pin at the same arrival as the roots
-of those neighbours' trees. The fill port assumes a neighbour balanced the same way, and so does
-the AHB port on ``fabric_clk``, which you deliver in the same manner.
+asynchronous to it. The block is built so that its port registers are clocked 560 to 600 ps after
+its ``core_clk`` pin at SS, and every other register and macro 500 to 600 ps after it, with at most
+100 ps of skew. The traversal units and the wave launcher balance their trees to 600 ps, so the hit
+and launch ports run flop to flop. You must deliver ``core_clk`` to the block's pin at the same
+arrival as the roots of those neighbours' trees. The fill port assumes a neighbour balanced the
+same way, and so does the AHB port on ``fabric_clk``, which you deliver in the same manner.
 
-The port budgets (the outside share of each cycle) are given in *Exuma-RSD design plan*, section
-Port budgets. They count from the mean clock arrival at the block's registers, and the neighbour's
-output and input must fit in them, wiring included.
+On the top's clock tree of its fifth route (run *Top level, fifth routing run*), an estimate before its
+detailed route, the registers' mean arrivals from the ``core_clk`` pin at SS are 572 ps in the
+lookup, 596 to 602 ps in the banks, 591 ps in the top's own logic and 583 ps at the launch FIFO.
+The partitions' own trees spread 140.3 ps (lookup) and 195.8 ps (bank) from their pins, so single
+registers fall outside the 500 to 600 ps window and the 100 ps skew is not met.
+
+The port budgets are the outside share of each cycle, counted from the mean clock arrival at the
+block's registers. Your neighbour's output or input must fit in them, wiring included.
+
+==========  =========  =========  ===============
+Interface   Clock      Budget     Edge
+==========  =========  =========  ===============
+hit         core       530 ps     west
+launch      core       590 ps     east
+fill        core       640 ps     south
+AHB-Lite    fabric     800 ps     south
+scan        shift      3 ns       south, north
+==========  =========  =========  ===============
+
+Inside the block each partition port has a budget of its own, derived in *Exuma-RSD design plan*,
+section Port budgets.
 
 Power
 -----
 
 The supply pins are ``VDD`` and ``VSS`` on M9 over the whole block. Static IR drop inside the block
-is at most 3% of the supply on each rail, counted from those pins, with 2.0% inside a partition and
-1.0% in the top. The drop of your grid down to the block's M9 pins comes on top of that, because
-the block is analysed with its M9 pins as ideal sources. The macros are taken at 144 mW a block
-(estimate), and the cell power comes from the sustained workload's activity.
+must stay within 3% of the supply on each rail, counted from those pins, and is shared out as 2.0%
+inside each partition and 1.0% in the top. The drop of your grid down to the block's M9 pins comes
+on top of that, because the block is analysed with its M9 pins as ideal sources. The macros are
+taken at 4 mW per ``fakeram_256x64`` and 7 mW per ``fakeram_256x128``, 144 mW a block in all
+(estimates), and the cell power comes from the sustained workload's activity.
+
+The figures of the partitions come from run *Whole sign-off run 7*.
+
+==========  ==========  ===================================  ==================================
+Level       Share       Static IR drop, worse rail           Power at TT on the workload
+==========  ==========  ===================================  ==================================
+rsd_lookup  2.0%        0.709%                               72.0 mW
+rsd_bank    2.0%        0.479%                               46.7 mW each
+exuma_rsd   1.0%        not measured on this revision        not measured on this revision
+==========  ==========  ===================================  ==================================
 
 Reset
 -----
 
 Each instance synchronizes ``core_rst_n`` and ``fabric_rst_n`` itself, so you may assert and release
-them asynchronously. Hold each one low for at least the length given in *Exuma-RSD interface*,
-section Reset. The two resets are independent, and either may come alone. In test mode
+them asynchronously. Hold each one low for at least 33 ns (*Exuma-RSD design plan*, section
+Minimum reset length). The two resets are independent, and either may come alone. In test mode
 (``test_mode`` high) the synchronizers are bypassed, and the tester drives the resets directly.
+In the ECO revision ``CNT_PARTIAL`` is cleared by the core reset and kept by a fabric reset alone.
 
 AHB-Lite
 --------
@@ -106,37 +167,39 @@ Each instance is a 32-bit AHB-Lite slave on ``fabric_clk`` with a 4 KB window (`
 bits). Only 32-bit, word-aligned accesses are legal, and the others get the two-cycle ERROR. An
 access while the core domain is in reset also gets ERROR and has no effect. A legal access waits
 five to seven ``fabric_clk`` cycles while it crosses to the core domain and back. The registers are
-listed in *Exuma-RSD interface*, section AHB-Lite registers, and the ECO revision adds
-``CNT_PARTIAL`` at offset 0x04C. ``ahb_hreadyout`` and ``ahb_hresp`` pass one gate after their
-registers, which holds them at ready and OKAY from the fall of ``fabric_rst_n``, so their
-clock-to-output includes that gate.
+listed in *Exuma-RSD interface*, section AHB-Lite registers. A write to ``CNT_PARTIAL`` gets OKAY
+and changes nothing.
 
 Scan
 ----
 
-Each instance has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Chains 0 to 22 are on
-``core_clk`` and chain 23 on ``fabric_clk``. Shift runs at 100 MHz with ``test_mode`` and
-``scan_en`` high, and every port then has 30% of the 10 ns cycle outside the block.
+Each instance has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``: four in the lookup,
+four in each bank, and the top's own. Chains 0 to 22 are on ``core_clk`` and chain 23 on
+``fabric_clk``. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and every port then
+has 30% of the 10 ns cycle outside the block. In the ECO revision the new flops of each level sit
+in existing chains of that level, so chain lengths grow by the flops that the ECO adds.
 
-Status
-------
+Open items
+----------
 
-The design is not signed off. Every level has been synthesized and placed at the real clock, and
-every testbench run passes on the RTL. These have not been run at any level yet: clock trees,
-routing, GDS, the sign-off runs, the scan shift simulation, flat timing, IR drop and the two ECOs.
-Until every level of both revisions passes sign-off, each open item stands in ``signoff/pending``
-with its figure. These are open:
+Each open item stands in ``signoff/pending`` with its figure.
 
+- Timing of the partitions on their final layouts (run *Whole sign-off run 7*): the lookup misses setup by
+  38.4 ps and hold by 23.3 ps, the bank misses setup on its chain outputs by 35.4 ps; both miss
+  the port skew and clock slew limits and have slew violations.
+- The block's clock window and skew across the hierarchy have not been measured on this revision.
+- The top's detailed route had not ended (about 100 violations where the launch chain's wires
+  cross Hm in LAUNCH), so the top has no final layout, GDS, netlist or sign-off run on this
+  revision, and neither revision's top views can be handed off yet.
+- ECO 1's layout fails equivalence to the patched RTL and keeps 23,214 router violations
+  (run *ECO 1*). The stage's fault is mended but the layout was not rebuilt, so the ECO revision's
+  bank views that ``make handoff-eco-rsd_bank`` writes must not be used. ECO 2 has not been
+  applied.
 - The block places at about 185,000 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
-  Levels, and every level stays within its sign-off limit.
-- The top's global route estimate overflows in channel X. The lookup's crossbar ports and the
-  banks' input ports must move towards mid-height.
-- The sort bank misses setup by 0.25 ps after placement on the launch chain feed-through, under
-  chain budgets of 150 ps in and 726 ps out. The whole chain is judged only by flat timing of
-  the top.
-- The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate.
-- The IR drop rests on assumed macro powers of 4 and 7 mW.
+  Partition sizes.
+- The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate,
+  and the IR drop rests on the assumed macro powers above.
 - ECO 1 awaits the approval of the wave-launcher team.
 
 The sustained workload gives 3.309 launched rays a cycle in the testbench (``+test=workload``)

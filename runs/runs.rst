@@ -48,6 +48,10 @@ exuma_rsd grt 10, dev       global route    -3,620.2  -1,888,313  -3,602.2   44 
 exuma_rsd clock tree, dev   clock tree      +2.14     not read    -18.87     not run     n/a     4,204 hold buf.  exuma_rsd_grt_3.rst
 exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0           n/a     403,270 um wire  exuma_rsd_grt_3.rst
 exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           99      403,270 um wire  exuma_rsd_route_5.rst
+rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a         n/a     router stopped   rsd_lookup_closure_1.rst
+rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
+signoff 7, rsd_lookup       sign-off        -38.4     n/a         -23.3      n/a         0       49.0% util.      signoff_7.rst
+signoff 7, rsd_bank         sign-off        -35.4     n/a         +2.1       n/a         0       48.1% util.      signoff_7.rst
 eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a         0       36 cells added   eco_flow_1.rst
 eco 1, rsd_bank             GDS             -846.48   -342,247.3  not read   n/a         23,214  11,742 (48%)     eco_1.rst
 signoff 7, rsd_bank_eco     sign-off        -846.5    n/a         +2.2       n/a         2,487   48.3% util.      signoff_7.rst

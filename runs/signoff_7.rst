@@ -122,3 +122,17 @@ record was written (runs/exuma_rsd_route_5.rst: no global-route overflow, 101 ro
 violations after round 20, all but six in LAUNCH, and 99 after round 23), so it has no final
 stage, GDS or whole run of the sign-off command. Its rows in signoff/pending are those of run *Whole sign-off run 6*, on the
 layout before RTL change 2.
+
+Own checks on the partitions
+----------------------------
+
+On the same layouts, ``make scan-shift-rsd_bank scan-shift-rsd_lookup area-rsd_bank
+area-rsd_lookup``::
+
+   scan_shift: rsd_bank PASS, 4 chains of 1920 1920 1920 1917 flops, compiled in 2 s, shifted in 12 s, 15 s in all
+   scan_shift: rsd_lookup PASS, 4 chains of 2323 2323 2323 2322 flops, compiled in 3 s, shifted in 20 s, 23 s in all
+   PASS slvt_share         6603 of 38204 cells (17.3%), 698 of 5961 um2 (11.7%), limit 28.0% of cells
+   PASS slvt_share         3942 of 42736 cells (9.2%), 641 of 6551 um2 (9.8%), limit 28.0% of cells
+
+The first SLVT line is the bank's and the second the lookup's. The clock tree and flat timing
+checks need the top's final layout and were not run on this revision.
