@@ -2,7 +2,8 @@ Whole sign-off run 7: every level of RTL change 2
 =================================================
 
 Whole runs of the sign-off command on the layouts of RTL change 2, both modes, SS, TT and FF,
-each with ``--record -j 4``. The partitions ran on their routed base layouts
+on 4 cores. The partitions' runs were made with ``--record``, with the configurations of commit
+``1c8ccae``, on their routed base layouts
 (runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst), since neither closure ECO got through the
 detailed router (runs/rsd_lookup_closure_1.rst, runs/rsd_bank_closure_2.rst). Each section names
 its verdict line as the command printed it.

@@ -16,21 +16,23 @@ The design is **not signed off**, and release 1.0 is not declared. This revision
 of RTL change 2 (one chain input a bank, and a launch FIFO whose output stage `launch_ready`
 reaches through four flops, runs/rtl_change_2.rst) through routing on the outlines of 45%
 partitions and a 433.458 x 346.680 um die (1.2503:1, 150,271 um2). Both partitions are routed with
-no router violation and signed off in whole runs that leave only small misses (runs/signoff_7.rst):
+no router violation, and their whole sign-off runs fail only on small misses (runs/signoff_7.rst):
 the lookup -38.4 ps setup and -23.3 ps hold, the bank -35.4 ps on its chain outputs with hold met,
 both with IR drop under 0.71% and port skew, clock slew and a few slew violations over their
 limits. Their timing closure ECOs repair most of that, but the detailed router stops on both with
 DRT-1231 (runs/rsd_lookup_closure_1.rst, runs/rsd_bank_closure_2.rst), so their routed base layouts
 are the final ones. The top is built on the partitions' views of those layouts: its global route
-has no overflow and is within 42.5 ps of setup, and its detailed route came down from 13,277 violations after the first round to 99 after
-round 23, nearly all where the chain's wires cross Hm in LAUNCH, and had not ended when this
+has no overflow and is within 42.5 ps of setup, and its detailed route came down from 13,277
+violations after the first round to 99 after round 23, nearly all where the chain's wires cross Hm in LAUNCH, and had not ended when this
 revision landed, so the top has no final layout and no sign-off run on it
 (runs/exuma_rsd_route_5.rst). ECO 1 was applied to the bank's routed layout by the scripted ECO
 stage, which moved no cell but copied 4,116 cells, left 23,214 router violations and gave a netlist
 that fails equivalence (runs/eco_1.rst); ECO 2 waits for the top's final layout. The first pass's
 findings and their state are in doc/design_review.rst (DR-30 to DR-42).
 
-Figures in this file come from the runs named beside them, at the commits those records give.
+Figures in this file come from the runs named beside them: the partitions' sign-off figures from
+whole runs with the configurations of commit `1c8ccae`, the top's from its fifth routing run at
+commit `684ea67`, and the ECO's from the record of ECO 1.
 
 ## Targets and results
 
