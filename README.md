@@ -75,7 +75,8 @@ steps of every level, the top's global route without overflow, the project's own
 shift, SLVT share and channels, four-state reset, clock tree and flat timing, each shown failing
 once on a bad input; the scan shift and SLVT share pass on both partitions' final layouts), both
 ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen failing
-once, runs/eco_flow_1.rst), and the hand-off targets of both revisions.
+once, runs/eco_flow_1.rst), and the hand-off targets of both revisions (run only for the partitions, since no top has a final
+layout).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
