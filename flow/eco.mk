@@ -2,11 +2,13 @@
 
 # The ECO runs on a fixed thread count beside the other flows, since detailed
 # routing depends on it and the hashes count it
-ECO_CORES := 4
+ECO_CORES := 6
 
 # The ECO revision is the committed tree of ECO_REVISION, unpacked under
 # ECO_HOME, with the patch series of the specification applied in its order.
-# ECO_HOME also holds the revision's builds.
+# ECO_HOME also holds the revision's builds. The copy is made again only when
+# a folder that builds or checks the design changes, not for documents and
+# run records.
 ECO_REVISION ?= HEAD
 ECO_HOME ?= build
 ECO_SERIES := eco1_bank_bin_loop eco1_bank_bin_loop_tb eco2_partial_counter eco2_partial_counter_tb
@@ -66,8 +68,8 @@ eco-tree:
 	@for patch in $(ECO_PATCHES); do \
 	  [ -f $$patch ] || { echo "eco: the patch $$patch is missing" >&2; exit 1; }; \
 	done
-	@tree=$$(git rev-parse $(ECO_REVISION)^{tree}) || exit 1; \
-	hash=$$( { echo $$tree; cat $(ECO_PATCHES); } | sha256sum | cut -c1-64 ); \
+	@tree=$$(git ls-tree $(ECO_REVISION) | grep -v -E '\s(doc|runs|README\.md|\.ci)$$') || exit 1; \
+	hash=$$( { echo "$$tree"; cat $(ECO_PATCHES); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_TREE)/.hash ] && [ "$$hash" = "$$(cat $(ECO_TREE)/.hash)" ]; then \
 	  echo "eco: the patched tree is up to date"; \
 	else \
@@ -80,12 +82,14 @@ eco-tree:
 	  echo $$hash > $(ECO_TREE)/.hash; \
 	fi
 
-# Synthesise the patched RTL with the frozen revision's settings, from the copy
+# Synthesise the patched RTL with the frozen revision's settings, from the
+# copy. The shell expands the copy's file patterns when the stage runs.
+eco_synth_inputs = $(ECO_TREE)/rtl/*.sv $(ECO_TREE)/flow/$(1)/* $(ECO_TREE)/flow/common/* $(ECO_TREE)/flow/constraints/*
 eco-synth-rsd_bank: eco-tree
-	@$(call eco_stage,rsd_bank,1_synth,$(ECO_TREE)/.hash,$(call eco_orfs,rsd_bank,$(abspath $(ECO_TREE))/flow/rsd_bank/config.mk,clean_synth synth))
+	@$(call eco_stage,rsd_bank,1_synth,$(call eco_synth_inputs,rsd_bank),$(call eco_orfs,rsd_bank,$(abspath $(ECO_TREE))/flow/rsd_bank/config.mk,clean_synth synth))
 
 eco-synth-exuma_rsd: eco-tree eco-abstract-rsd_bank eco-abstract-rsd_lookup
-	@$(call eco_stage,exuma_rsd,1_synth,$(ECO_TREE)/.hash $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 \
+	@$(call eco_stage,exuma_rsd,1_synth,$(call eco_synth_inputs,exuma_rsd) $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 \
 	  $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256,$(call eco_orfs,exuma_rsd,$(abspath $(ECO_TREE))/flow/exuma_rsd/config.mk,clean_synth synth))
 
 # Stage inputs
@@ -103,9 +107,15 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
 # the bank the new nets settled within ten, and a violation left against held
 # wires did not move after that.
 ECO_ROUTE_ITERATIONS ?= 10
+# The bank is routed again whole in the flow's route stage, since held wires
+# left thousands of violations around its new cells (runs/eco_1.rst). The
+# top's change is small and routes around held wires.
+ECO_ROUTE_MODE_rsd_bank := full
+ECO_ROUTE_MODE_exuma_rsd := held
 eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
   ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+  ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(1)) \
   $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run)
 
 # Repair rounds on the routed ECO: check the tiles that the routed nets reach,
@@ -135,6 +145,14 @@ eco_repair_rounds = \
   done; \
   mv $$results/5_repair.odb $$results/5_route.odb
 
+# The flow's route stage on the placed ECO, without the repair after global
+# route, which would move frozen cells
+eco_full_route = \
+  results=$(abspath $(call eco_results,$(1))); \
+  cp $$results/5_eco.odb $$results/4_cts.odb && cp $$results/5_route.sdc $$results/4_cts.sdc && \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,SKIP_INCREMENTAL_REPAIR=1 do-route)
+eco_route_stage = $(if $(filter full,$(ECO_ROUTE_MODE_$(1))),$(call eco_full_route,$(1)),$(call eco_repair_rounds,$(1)))
+
 # Stop unless the frozen database is there
 eco_require = \
   for file in $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc; do \
@@ -156,8 +174,8 @@ eco-rsd_bank: eco-synth-rsd_bank final-rsd_bank
 eco-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd eco-rsd_bank
 eco-rsd_bank eco-exuma_rsd: eco-%:
 	@$(call eco_require,$*)
-	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*))
-	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_repair_rounds,$*),$(ECO_REPAIR_ROUNDS))
+	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*),$(ECO_ROUTE_MODE_$*))
+	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS) $(ECO_ROUTE_MODE_$*))
 	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
 	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
 	@$(call eco_moved,$*,$(call eco_results,$*)/6_final.odb)

@@ -698,6 +698,34 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Repair the slew, capacitance and timing of the changed logic on placement
+# parasitics. Every frozen cell is left as it is, so only new cells are sized
+# and the buffers join them. The copied gates come at the smallest size and
+# one frozen net (the bank's reset) fed them with 207 fF against 46 fF.
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_touch [lmap inst [$block getInsts] {expr {[dict exists $is_new $inst] ? [continue] : [sta::find_instance [$inst getName]]}}]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair $inst 1
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -skip_gate_cloning -skip_pin_swap
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair $inst]} {
+    lappend new_cells $inst
+    dict set is_new $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set rewired_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+unset_dont_touch [lmap inst [$block getInsts] {expr {[dict exists $is_new $inst] ? [continue] : [sta::find_instance [$inst getName]]}}]
+progress "repaired the changed logic, [llength $new_cells] new cells with the buffers"
+
 # Legalize the new cells with every frozen cell locked. A site of padding on
 # each side leaves the router room to reach their pins under the held wires.
 set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
@@ -850,135 +878,157 @@ progress [format "cells added %d, removed %d (%d registers and %d swept gates), 
   [llength $new_cells] [expr {[llength $removed_names] + [llength $swept]}] [llength $removed_names] [llength $swept] \
   [llength $leaves_used] [llength $changed]]
 
-# Take the wires of the rewired nets and of the new cells' nets out of the
-# layout
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set rewired_nets [[$iterm getNet] getName] 1
+# Route the whole block again where ECO_ROUTE_MODE is full, in the flow's
+# own route stage: take every signal wire out and write the placed database.
+# Held wires left thousands of violations around the bank's 4,116 new cells
+# (runs/eco_1.rst).
+if {$::env(ECO_ROUTE_MODE) eq "full"} {
+  set destroyed_wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed_wires
     }
+    $net clearGuides
   }
+  progress "took out the wires of $destroyed_wires nets for the flow's route stage"
 }
-set destroyed_wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [dict exists $rewired_nets [$net getName]] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed_wires
-  }
-}
-progress "destroyed the wires of $destroyed_wires nets, [dict size $rewired_nets] nets touched"
 
-# Hold every other routed net as a special net with its wire as fixed shapes,
-# so that the routers see it as a blockage and route only the changed nets. A
-# detailed route over the whole routed block took half an hour a pass and
-# reworked nets that the ECO did not touch. Each held wire is kept and goes
-# back in place after the route. A wire on M1 or M2 over a new cell would
-# short the cell's own metal, which the router does not see under a held
-# wire, so such a net is routed again instead.
-set new_boxes [dict create]
-set bin [ord::microns_to_dbu 2.0]
-set clearance [ord::microns_to_dbu 0.05]
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set cell_box [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
-  for {set column [expr {[lindex $cell_box 0] / $bin}]} {$column <= [lindex $cell_box 2] / $bin} {incr column} {
-    for {set row [expr {[lindex $cell_box 1] / $bin}]} {$row <= [lindex $cell_box 3] / $bin} {incr row} {
-      dict lappend new_boxes [list $column $row] $cell_box
+# Route only the changed nets around the held wires of the others
+if {$::env(ECO_ROUTE_MODE) ne "full"} {
+  # Take the wires of the rewired nets and of the new cells' nets out of the
+  # layout
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set rewired_nets [[$iterm getNet] getName] 1
+      }
     }
   }
-}
-proc over_new_cell {x1 y1 x2 y2} {
-  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
-    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
-      if {![dict exists $::new_boxes [list $column $row]]} {
-        continue
+  set destroyed_wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [dict exists $rewired_nets [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed_wires
+    }
+  }
+  progress "destroyed the wires of $destroyed_wires nets, [dict size $rewired_nets] nets touched"
+
+  # Hold every other routed net as a special net with its wire as fixed shapes,
+  # so that the routers see it as a blockage and route only the changed nets. A
+  # detailed route over the whole routed block took half an hour a pass and
+  # reworked nets that the ECO did not touch. Each held wire is kept and goes
+  # back in place after the route. A wire on M1 or M2 over a new cell would
+  # short the cell's own metal, which the router does not see under a held
+  # wire, so such a net is routed again instead.
+  set new_boxes [dict create]
+  set bin [ord::microns_to_dbu 2.0]
+  set clearance [ord::microns_to_dbu 0.05]
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    set cell_box [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    for {set column [expr {[lindex $cell_box 0] / $bin}]} {$column <= [lindex $cell_box 2] / $bin} {incr column} {
+      for {set row [expr {[lindex $cell_box 1] / $bin}]} {$row <= [lindex $cell_box 3] / $bin} {incr row} {
+        dict lappend new_boxes [list $column $row] $cell_box
       }
-      foreach box [dict get $::new_boxes [list $column $row]] {
-        lassign $box left bottom right top
-        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
-          return 1
+    }
+  }
+  proc over_new_cell {x1 y1 x2 y2} {
+    for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
+      for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
+        if {![dict exists $::new_boxes [list $column $row]]} {
+          continue
+        }
+        foreach box [dict get $::new_boxes [list $column $row]] {
+          lassign $box left bottom right top
+          if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            return 1
+          }
         }
       }
     }
+    return 0
   }
-  return 0
-}
-set low_layers {M1 M2}
-set held [dict create]
-set crossing {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
+  set low_layers {M1 M2}
+  set held [dict create]
+  set crossing {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set over 0
+    foreach shape [eco::wire_shapes $wire] {
+      lassign $shape layer via
+      set layers [expr {$via ne "" ? [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] : [list [$layer getName]]}]
+      if {[llength [lmap name $layers {expr {$name in $low_layers ? $name : [continue]}}]] &&
+          [over_new_cell {*}[lrange $shape end-3 end]]} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      odb::dbWire_destroy $wire
+      lappend crossing [$net getName]
+      continue
+    }
+    dict set held $net [eco::hold $net]
   }
-  set over 0
-  foreach shape [eco::wire_shapes $wire] {
-    lassign $shape layer via
-    set layers [expr {$via ne "" ? [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] : [list [$layer getName]]}]
-    if {[llength [lmap name $layers {expr {$name in $low_layers ? $name : [continue]}}]] &&
-        [over_new_cell {*}[lrange $shape end-3 end]]} {
-      set over 1
-      break
+  progress "held [dict size $held] routed nets as fixed shapes, routing [llength $crossing] again that cross new cells"
+
+  # Route the changed nets
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  eco::route_free_nets $block $drc_report $::env(ECO_ROUTE_ITERATIONS)
+  progress "detailed route done"
+
+  # Count the violations left, apart from those among held wires alone, which
+  # are the frozen route's own
+  set violations 0
+  set own 0
+  foreach violation [eco::read_violations $drc_report] {
+    incr violations
+    foreach name [lindex $violation 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $held $net]} {
+        incr own
+        break
+      }
     }
   }
-  if {$over} {
-    odb::dbWire_destroy $wire
-    lappend crossing [$net getName]
-    continue
-  }
-  dict set held $net [eco::hold $net]
-}
-progress "held [dict size $held] routed nets as fixed shapes, routing [llength $crossing] again that cross new cells"
+  progress "$violations routing violations left, $own of them on routed nets, see $drc_report"
 
-# Route the changed nets
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-eco::route_free_nets $block $drc_report $::env(ECO_ROUTE_ITERATIONS)
-progress "detailed route done"
-
-# Count the violations left, apart from those among held wires alone, which
-# are the frozen route's own
-set violations 0
-set own 0
-foreach violation [eco::read_violations $drc_report] {
-  incr violations
-  foreach name [lindex $violation 1] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $held $net]} {
-      incr own
-      break
+  # Put the held nets back as they were, and keep the tiles that the routed
+  # nets reach for the repair rounds
+  set tiles [dict create]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      eco::add_tiles tiles [$net getWire]
+      incr rerouted
     }
   }
-}
-progress "$violations routing violations left, $own of them on routed nets, see $drc_report"
+  eco::release $held
+  eco::write_tiles $::env(RESULTS_DIR)/eco_tiles.txt $tiles
+  progress "put back the wires of [dict size $held] held nets; $rerouted nets routed, over [dict size $tiles] tiles of 20 um"
 
-# Put the held nets back as they were, and keep the tiles that the routed
-# nets reach for the repair rounds
-set tiles [dict create]
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    eco::add_tiles tiles [$net getWire]
-    incr rerouted
+  # Check antennas and the route. The kit has no antenna rules, so a violation
+  # here means a rule that the flow does not know.
+  set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  if {$antenna_violations} {
+    error "eco: $antenna_violations antenna violations, see $::env(REPORTS_DIR)/eco_antennas.log"
+  }
+  if {![design_is_routed -verbose]} {
+    error "eco: the design has unrouted nets"
   }
 }
-eco::release $held
-eco::write_tiles $::env(RESULTS_DIR)/eco_tiles.txt $tiles
-progress "put back the wires of [dict size $held] held nets; $rerouted nets routed, over [dict size $tiles] tiles of 20 um"
 
-# Check antennas and the route. The kit has no antenna rules, so a violation
-# here means a rule that the flow does not know.
-set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-if {$antenna_violations} {
-  error "eco: $antenna_violations antenna violations, see $::env(REPORTS_DIR)/eco_antennas.log"
+# Fill the rows again, unless the route stage does, and tie the supplies
+# with the grid's rules
+if {$::env(ECO_ROUTE_MODE) ne "full"} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
 }
-if {![design_is_routed -verbose]} {
-  error "eco: the design has unrouted nets"
-}
-
-# Fill the rows again and tie the supplies with the grid's rules
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -319,8 +319,8 @@ foreach name $ahb_ports {
 
 # Core clock at the foot of channel V, the same distance from the clock pins of
 # all four banks. From the foot of X the trunk reached banks 2 and 3 about 280
-# ps after the pin, which with their own trees of 391.5 ps puts their registers
-# 70 ps after the window (runs/exuma_rsd_grt_3.rst).
+# ps after the pin, and with their own trees of about 400 ps their registers
+# came 70 ps after the window.
 put_pin core_clk south [expr {$east_bank_x - $vertical_channel / 2.0}]
 
 # Resets, the fabric clock and the test controls beside the register block
