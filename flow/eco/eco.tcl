@@ -699,21 +699,36 @@ foreach inst $new_cells {
 }
 
 # Repair the slew, capacitance and timing of the changed logic on placement
-# parasitics. Every frozen cell is left as it is, so only new cells are sized
-# and the buffers join them. The copied gates come at the smallest size and
-# one frozen net (the bank's reset) fed them with 207 fF against 46 fF.
+# parasitics. The copied gates come at the smallest size, and one frozen net
+# (the bank's reset) fed them with 207 fF against 46 fF. The resizer cannot
+# buffer a net with a load that is marked untouchable, so every cell is open
+# to it, and a frozen cell that it gives another width gets its own master
+# back afterwards, since a wider cell would overlap its locked neighbours.
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_touch [lmap inst [$block getInsts] {expr {[dict exists $is_new $inst] ? [continue] : [sta::find_instance [$inst getName]]}}]
-set before_repair [dict create]
+set frozen_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before_repair $inst 1
+  if {![dict exists $is_new $inst]} {
+    dict set frozen_masters $inst [$inst getMaster]
+  }
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set swapped 0
+set restored 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before_repair $inst]} {
+  if {[dict exists $frozen_masters $inst]} {
+    set master [dict get $frozen_masters $inst]
+    if {[$inst getMaster] ne $master} {
+      if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+      } else {
+        incr swapped
+      }
+    }
+  } elseif {![dict exists $is_new $inst]} {
     lappend new_cells $inst
     dict set is_new $inst 1
     foreach iterm [$inst getITerms] {
@@ -723,8 +738,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-unset_dont_touch [lmap inst [$block getInsts] {expr {[dict exists $is_new $inst] ? [continue] : [sta::find_instance [$inst getName]]}}]
-progress "repaired the changed logic, [llength $new_cells] new cells with the buffers"
+progress "repaired the changed logic: [llength $new_cells] new cells with the buffers, $swapped frozen cells swapped at the same width, $restored given their own size back"
 
 # Legalize the new cells with every frozen cell locked. A site of padding on
 # each side leaves the router room to reach their pins under the held wires.
