@@ -146,11 +146,15 @@ eco_repair_rounds = \
   mv $$results/5_repair.odb $$results/5_route.odb
 
 # The flow's route stage on the placed ECO, without the repair after global
-# route, which would move frozen cells
+# route, which would move frozen cells. The global route may end with
+# overflow: on the bank's ECO about 300 gcells stayed one track over, and the
+# router then took the clock nets' rule off one net per 30 rounds.
+ECO_GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 eco_full_route = \
   results=$(abspath $(call eco_results,$(1))); \
   cp $$results/5_eco.odb $$results/4_cts.odb && cp $$results/5_route.sdc $$results/4_cts.sdc && \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,SKIP_INCREMENTAL_REPAIR=1 do-route)
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,SKIP_INCREMENTAL_REPAIR=1 \
+    GLOBAL_ROUTE_ARGS="$(ECO_GLOBAL_ROUTE_ARGS)" do-route)
 eco_route_stage = $(if $(filter full,$(ECO_ROUTE_MODE_$(1))),$(call eco_full_route,$(1)),$(call eco_repair_rounds,$(1)))
 
 # Stop unless the frozen database is there
@@ -175,7 +179,7 @@ eco-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd eco-rsd_bank
 eco-rsd_bank eco-exuma_rsd: eco-%:
 	@$(call eco_require,$*)
 	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*),$(ECO_ROUTE_MODE_$*))
-	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS) $(ECO_ROUTE_MODE_$*))
+	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS) $(ECO_ROUTE_MODE_$*) $(ECO_GLOBAL_ROUTE_ARGS))
 	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
 	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
 	@$(call eco_moved,$*,$(call eco_results,$*)/6_final.odb)
