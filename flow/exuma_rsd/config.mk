@@ -104,3 +104,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The kit has no antenna rules, and antenna repair dropped the global routes of
 # the congested top, so that the estimate after it stopped with EST-0005
 export SKIP_ANTENNA_REPAIR = 1
+# The detailed route ends after 24 rounds. Two runs reached 99 violations at
+# the 24th, where the launch chain turns into LAUNCH across Hm, and later
+# rounds took 10 to 15 minutes each for a few violations less (68 at the 29th).
+export DETAILED_ROUTE_END_ITERATION = 24
