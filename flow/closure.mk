@@ -9,7 +9,7 @@ closure_results = build/$(1)/results/asap7/$(1)/closure
 closure_spef = build/signoff/$(1)_base/parasitics/$(2).spef
 closure_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=closure NUM_CORES=$(CLOSURE_CORES) \
-  DONT_USE_CELLS="$(PARTITION_DONT_USE)" $($(1)_stage_vars) $(2)
+  DONT_USE_CELLS="$(PARTITION_DONT_USE)" $($(1)_stage_vars) NUM_CORES=$(CLOSURE_CORES) $(2)
 
 # Stage inputs
 closure_route_inputs = flow/closure.mk flow/common/closure.tcl flow/common/stages.mk flow/common/grt_pre.tcl \
