@@ -906,6 +906,18 @@ if {$::env(ECO_ROUTE_MODE) eq "full"} {
     $net clearGuides
   }
   progress "took out the wires of $destroyed_wires nets for the flow's route stage"
+
+  # Take the clock nets' spacing rule off. Around the bank's new cells about
+  # 300 gcells stayed one track over, and the global router then took the rule
+  # off one clock net per 30 rounds, three minutes each.
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  progress "took the non-default rule off $ruled clock nets"
 }
 
 # Route only the changed nets around the held wires of the others
