@@ -50,6 +50,7 @@ exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0  
 exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           99      403,270 um wire  exuma_rsd_route_5.rst
 rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a         n/a     router stopped   rsd_lookup_closure_1.rst
 rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
+closure router 1, trials    router rounds   n/a       n/a         n/a        n/a         889     router passes    closure_router_1.rst
 signoff 7, rsd_lookup       sign-off        -38.4     n/a         -23.3      n/a         0       49.0% util.      signoff_7.rst
 signoff 7, rsd_bank         sign-off        -35.4     n/a         +2.1       n/a         0       48.1% util.      signoff_7.rst
 eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a         0       36 cells added   eco_flow_1.rst
