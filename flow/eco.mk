@@ -97,7 +97,7 @@ eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
 eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
-eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl $(call eco_results,$(1))/5_eco.hash
+eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
   $(if $(filter exuma_rsd,$(1)),$(call eco_results,rsd_bank)/6_final.gds $(ECO_LOOKUP).gds \
   $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)
@@ -145,16 +145,15 @@ eco_repair_rounds = \
   done; \
   mv $$results/5_repair.odb $$results/5_route.odb
 
-# The flow's route stage on the placed ECO, without the repair after global
-# route, which would move frozen cells. The global route may end with
-# overflow: on the bank's ECO about 300 gcells stayed one track over, and the
-# router then took the clock nets' rule off one net per 30 rounds.
-ECO_GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The flow's route on the placed ECO: the project's global route, which may
+# end with overflow, then the flow's own detailed route and fill
+ECO_GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 eco_full_route = \
   results=$(abspath $(call eco_results,$(1))); \
   cp $$results/5_eco.odb $$results/4_cts.odb && cp $$results/5_route.sdc $$results/4_cts.sdc && \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,SKIP_INCREMENTAL_REPAIR=1 \
-    GLOBAL_ROUTE_ARGS="$(ECO_GLOBAL_ROUTE_ARGS)" do-route)
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,GLOBAL_ROUTE_ARGS="$(ECO_GLOBAL_ROUTE_ARGS)" \
+    RUN_SCRIPT=$(CURDIR)/flow/eco/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run) && \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 eco_route_stage = $(if $(filter full,$(ECO_ROUTE_MODE_$(1))),$(call eco_full_route,$(1)),$(call eco_repair_rounds,$(1)))
 
 # Stop unless the frozen database is there
