@@ -95,7 +95,7 @@ eco-synth-exuma_rsd: eco-tree eco-abstract-rsd_bank eco-abstract-rsd_lookup
 # Stage inputs
 eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/stages.mk flow/common/grt_pre.tcl
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
-eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
+eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl flow/eco/rectify.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
 eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \

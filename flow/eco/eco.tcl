@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] cones.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] rectify.tcl]
 set start [clock seconds]
 
 # Print progress with the elapsed time
@@ -507,6 +508,113 @@ proc reconnect {pin net} {
     move_pin $root $net
   }
 }
+
+# Rewire the changed endpoints at the pins where their cones first differ.
+# Pairs that simulate alike on the way down are proved between rounds, and
+# those proved count as equal in the next round's walk. Only a gate that
+# reaches changed endpoints alone is rewired in place.
+set eco::changed_set [dict create]
+foreach end $changed {dict set eco::changed_set $end 1}
+for {set round 1} {$round <= 6} {incr round} {
+  set eco::walked [dict create]
+  set eco::rectify_pins [dict create]
+  set eco::candidates [dict create]
+  foreach end $changed {
+    set frozen_net [end_net $frozen_cells $block $end]
+    set patched_net [end_net $patched_cells $netlist $end]
+    if {$frozen_net ne "NULL" && $patched_net ne "NULL"} {
+      eco::walk $frozen_net $patched_net
+    }
+  }
+  set pairs {}
+  set labels [dict create]
+  foreach pair [dict keys $eco::candidates] {
+    dict set eco::tried_pairs $pair 1
+    set label "pair_[dict size $labels]"
+    lassign $pair frozen_net patched_net
+    lappend pairs $label [list $frozen_net 0] $patched_net
+    dict set labels $label $pair
+  }
+  progress "walk round $round: [dict size $eco::rectify_pins] pins to rewire, [dict size $labels] pairs to prove"
+  if {![llength $pairs]} {
+    break
+  }
+  set proved [eco::prove $pairs $libraries $::env(OBJECTS_DIR) $::env(NUM_CORES)]
+  foreach label $proved {
+    dict set eco::equal_pairs [dict get $labels $label] 1
+  }
+  if {![llength $proved]} {
+    break
+  }
+}
+# Take the frozen nets that the rewired pins reach out of reuse, since their
+# function changes, then make each patched signal once and rewire
+set rectify_pins $eco::rectify_pins
+lassign [eco::fanout [dict keys $rectify_pins]] reached reached_nets
+foreach net $reached_nets {
+  set number [eco::net_number frozen $net]
+  if {[dict exists $reusable $number] && [dict get $reusable $number] eq $net} {
+    dict unset reusable $number
+  }
+  set value [eco::net_value frozen $net]
+  if {[dict exists $by_value $value] && [dict get $by_value $value] eq $net} {
+    dict unset by_value $value
+  }
+}
+set rectify_nets [dict create]
+dict for {pin patched_net} $rectify_pins {
+  dict set rectify_nets $pin [realize $patched_net]
+}
+set rewired_pins {}
+dict for {pin net} $rectify_nets {
+  lappend rewired_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$net getName]]
+  move_pin $pin $net
+}
+progress "rewired [dict size $rectify_pins] pins inside the cones with [llength $new_cells] new cells, reaching [llength $reached] endpoints"
+
+# Check the reached endpoints again, and keep for cone copies those that
+# still differ. A proved pair on a reached net no longer holds.
+foreach net $reached_nets {
+  foreach pair [dict keys $eco::equal_pairs [list $net *]] {
+    dict unset eco::equal_pairs $pair
+  }
+}
+eco::forget_frozen
+set eco::walked [dict create]
+set changed_ends [dict create {*}[concat {*}[lmap end $changed {list $end 1}]]]
+set left {}
+foreach end [lsort -unique [concat $changed $reached]] {
+  if {![dict exists $patched_ends $end] || ([lindex $end 0] eq "port" && [string match scan_out* [lindex $end 1]])} {
+    continue
+  }
+  set frozen_net [end_net $frozen_cells $block $end]
+  set patched_net [end_net $patched_cells $netlist $end]
+  if {$frozen_net eq "NULL" || $patched_net eq "NULL" || ![eco::walk $frozen_net $patched_net 1]} {
+    lappend left $end
+  }
+}
+
+# Prove the endpoints that the walk cannot match gate for gate, since a pair
+# proved before the rewiring may sit on a net that the rewiring reaches
+set pairs {}
+set labels [dict create]
+foreach end $left {
+  set frozen_net [end_net $frozen_cells $block $end]
+  set patched_net [end_net $patched_cells $netlist $end]
+  if {$frozen_net ne "NULL" && $patched_net ne "NULL"} {
+    set label "pair_[dict size $labels]"
+    lappend pairs $label [list $frozen_net 0] $patched_net
+    dict set labels $label $end
+  }
+}
+set proved [dict create]
+foreach label [eco::prove $pairs $libraries $::env(OBJECTS_DIR) $::env(NUM_CORES)] {
+  dict set proved [dict get $labels $label] 1
+}
+progress "[dict size $proved] of [llength $left] endpoints that the walk leaves proved after the rewiring"
+set left [lmap end $left {expr {[dict exists $proved $end] ? [continue] : $end}}]
+progress "[llength $left] endpoints left for cone copies, [llength [lmap end $left {expr {[dict exists $changed_ends $end] ? [continue] : $end}}]] of them reached from the rewired pins"
+set changed $left
 
 # Copy the cones of the changed endpoints
 foreach end $changed {
@@ -1062,6 +1170,9 @@ report_design_area
 
 # Write the list of changes
 set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
+foreach pin $rewired_pins {
+  puts $report "rewired [join $pin { to }]"
+}
 foreach end $changed {
   puts $report "endpoint [join $end /]"
 }
