@@ -57,6 +57,7 @@ eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a
 eco 1, rsd_bank             GDS             -846.48   -342,247.3  not read   n/a         23,214  11,742 (48%)     eco_1.rst
 signoff 7, rsd_bank_eco     sign-off        -846.5    n/a         +2.2       n/a         2,487   48.3% util.      signoff_7.rst
 eco 2, rsd_bank             global route    -572.1    -384,841.6  -237.9     343         n/a     4,874 cells new  eco_2.rst
+eco 2, rewired, scratch     global route    -405.7    -26,080.3   -209.9     76          n/a     2,786 cells new  eco_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
