@@ -52,6 +52,8 @@ exuma_rsd route 6           GDS             -172.4    -19,494.9   -7.9       0  
 rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a         n/a     router stopped   rsd_lookup_closure_1.rst
 rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
 closure router 1, trials    router rounds   n/a       n/a         n/a        n/a         889     router passes    closure_router_1.rst
+rsd_bank closure 3          GDS             -38.48    -2,388.1    n/a        n/a         0       9 cells added    rsd_bank_closure_3.rst
+signoff, rsd_bank closure   sign-off        -38.9     n/a         +0.1       n/a         0       trial config     rsd_bank_closure_3.rst
 signoff 7, rsd_lookup       sign-off        -38.4     n/a         -23.3      n/a         0       49.0% util.      signoff_7.rst
 signoff 7, rsd_bank         sign-off        -35.4     n/a         +2.1       n/a         0       48.1% util.      signoff_7.rst
 eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a         0       36 cells added   eco_flow_1.rst
