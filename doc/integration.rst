@@ -66,14 +66,17 @@ The views come from these runs:
 Level        Frozen revision                     ECO revision
 ===========  ==================================  ==================================================
 rsd_lookup   run *Lookup route 5*                the same layout, since the lookup has no ECO
-rsd_bank     run *Bank route 2*                  ECO 1 on that layout, run *ECO 1*
-exuma_rsd    not written, run *Top level, fifth  not written, since ECO 2 needs the top's final
-             routing run* unfinished             layout
+rsd_bank     run *Bank route 2*                  not written: ECO 1 has no routed layout (runs
+                                                 *ECO 1* and *ECO 2*)
+exuma_rsd    run *Top route 6*, with 90 router   not written, since ECO 2 was not applied
+             violations left in LAUNCH
 ===========  ==================================  ==================================================
 
-The partitions' own timing closure ECOs were run on these layouts and stopped in the detailed
-router (runs *Lookup closure 1* and *Bank closure 2*), so the routed base layouts are the
-final ones.
+The top of the frozen revision is built on the partitions' views of their routed base layouts,
+so those stay the partitions' final layouts in this revision. The partitions' timing closure
+ECOs, which stopped in the detailed router before, now route to the end (run *Closure router 1*).
+The bank's closure layout meets its internal setup and hold but not its chain outputs (run *Bank
+closure 3*), and it will replace the base layout only together with a top built on its views.
 
 Pins
 ----

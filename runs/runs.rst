@@ -49,6 +49,7 @@ exuma_rsd clock tree, dev   clock tree      +2.14     not read    -18.87     not
 exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0           n/a     403,270 um wire  exuma_rsd_grt_3.rst
 exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           99      403,270 um wire  exuma_rsd_route_5.rst
 exuma_rsd route 6           GDS             -172.4    -19,494.9   -7.9       0           90      127,505 (85%)    exuma_rsd_route_6.rst
+signoff 8, exuma_rsd        sign-off        -172.4    n/a         +2.3       n/a         80      85.3% util.      signoff_8.rst
 rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a         n/a     router stopped   rsd_lookup_closure_1.rst
 rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
 closure router 1, trials    router rounds   n/a       n/a         n/a        n/a         889     router passes    closure_router_1.rst

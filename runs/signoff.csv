@@ -2,19 +2,20 @@ name,figure,value
 exuma_rsd,bench_launch_rays_per_cycle,3.309
 exuma_rsd,bench_steady_end_ns,6938.3
 exuma_rsd,bench_steady_start_ns,2170.3
-exuma_rsd,cell_area_um2,2668.84
-exuma_rsd,core_area_um2,147114
-exuma_rsd,die_area_um2,147949
+exuma_rsd,cell_area_um2,3024.84
+exuma_rsd,core_area_um2,149430
+exuma_rsd,die_area_um2,150271
+exuma_rsd,die_aspect,1.25031
 exuma_rsd,excepted_endpoints,2090
 exuma_rsd,exceptions,20
-exuma_rsd,hold_slack_ns,-0.133226
+exuma_rsd,hold_slack_ns,0.002326
 exuma_rsd,max_delays_ns,11.176
 exuma_rsd,period_ns,1.176
-exuma_rsd,power_mw,191.887
-exuma_rsd,setup_slack_ns,-0.226152
-exuma_rsd,synth_cells,12053
+exuma_rsd,power_mw,267.826
+exuma_rsd,setup_slack_ns,-0.172386
+exuma_rsd,synth_cells,12588
 exuma_rsd,timed_endpoints,17116
-exuma_rsd,wire_length_um,321162
+exuma_rsd,wire_length_um,366243
 rsd_bank,bench_launch_rays_per_cycle,3.309
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3
