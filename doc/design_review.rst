@@ -427,8 +427,9 @@ reset and scan                                 The valid flags and ``sel`` clear
        without moving the crossing. The path from bank 1 then passes banks 3 and 2, as before
        the change. If the OR stays at the top, the plan must give this line's tracks.
      - Run *Top level, fifth routing run*: the global route holds the crossing with no overflow
-       once every vertical track is given to it, but the detailed router keeps about 100
-       violations, nearly all where the chain's wires turn into the crossing; route unfinished
+       once every vertical track is given to it. Run *Top route 6*: the detailed route ends after
+       24 rounds with 90 violations, every one in LAUNCH where the chain's wires turn into the
+       launch FIFO; *Whole sign-off run 8* reads 80 router violations and 13 shorts there
      - open
    * - DR-25
      - major
@@ -601,8 +602,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        database is mended by a closure ECO, as for the bank.
      - Run *Lookup route 5*: -63.0 ps setup and -18.3 ps hold at global route, -45.1 and -21.9
        ps in the routed final report. Whole sign-off run 7: -38.4 ps setup, -23.3 ps hold, 62
-       slew violations. The closure ECO repaired to 4 setup endpoints but its detailed route stops
-       with the router's DRT-1231 (run *Lookup closure 1*)
+       slew violations. The closure ECO repaired to 4 setup endpoints but its detailed route stopped
+       with the router's DRT-1231 (run *Lookup closure 1*), whose cause is found and mended (run
+       *Closure router 1*); the lookup's closure route was under way when this revision landed
      - open
    * - DR-37
      - major
@@ -610,9 +612,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - In the lookup, the first rail below the macro columns had no strap via, since the macro
        grid's halo equalled the rows'; the macro grid's halo is now half of it. The top's grid is
        derived again from its power density.
-     - Whole sign-off run 7: the lookup at 0.709% and the bank at 0.479%; the top's next whole
-       run
-     - open
+     - Whole sign-off run 7: the lookup at 0.709% and the bank at 0.479%. Whole sign-off run 8:
+       the top at 0.650% against its 1.0%
+     - passed
    * - DR-38
      - major
      - Flat timing read -304.2 ps from ``u_regs.cfg_watermark`` to bank 3, over an unbuffered

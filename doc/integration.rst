@@ -67,7 +67,7 @@ Level        Frozen revision                     ECO revision
 ===========  ==================================  ==================================================
 rsd_lookup   run *Lookup route 5*                the same layout, since the lookup has no ECO
 rsd_bank     run *Bank route 2*                  not written: ECO 1 has no routed layout (runs
-                                                 *ECO 1* and *ECO 2*)
+                                                 *ECO 1* and *ECO run 2*)
 exuma_rsd    run *Top route 6*, with 90 router   not written, since ECO 2 was not applied
              violations left in LAUNCH
 ===========  ==================================  ==================================================
@@ -144,14 +144,15 @@ on top of that, because the block is analysed with its M9 pins as ideal sources.
 taken at 4 mW per ``fakeram_256x64`` and 7 mW per ``fakeram_256x128``, 144 mW a block in all
 (estimates), and the cell power comes from the sustained workload's activity.
 
-The figures of the partitions come from run *Whole sign-off run 7*.
+The figures of the partitions come from run *Whole sign-off run 7*, and those of the top from
+run *Whole sign-off run 8*.
 
 ==========  ==========  ===================================  ==================================
 Level       Share       Static IR drop, worse rail           Power at TT on the workload
 ==========  ==========  ===================================  ==================================
 rsd_lookup  2.0%        0.709%                               72.0 mW
 rsd_bank    2.0%        0.479%                               46.7 mW each
-exuma_rsd   1.0%        not measured on this revision        not measured on this revision
+exuma_rsd   1.0%        0.650%                               267.8 mW with the partitions
 ==========  ==========  ===================================  ==================================
 
 Reset
@@ -187,18 +188,17 @@ Open items
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-- Timing of the partitions on their final layouts (run *Whole sign-off run 7*): the lookup misses setup by
-  38.4 ps and hold by 23.3 ps, the bank misses setup on its chain outputs by 35.4 ps; both miss
-  the port skew and clock slew limits and have slew violations.
-- The block's clock window and skew across the hierarchy have not been measured on this revision.
-- The top's detailed route had not ended (about 100 violations where the launch chain's wires
-  cross Hm in LAUNCH), so the top has no final layout, GDS, netlist or sign-off run on this
-  revision, and neither revision's top views can be handed off yet.
-- ECO 1's layout fails equivalence to the patched RTL and keeps 23,214 router violations
-  (run *ECO 1*). The stage's fault is mended but the layout was not rebuilt, so the ECO revision's
-  bank views that ``make handoff-eco-rsd_bank`` writes must not be used. ECO 2 has not been
-  applied.
-- The block places at about 185,000 cells against the requirement's 113,000, with ``BINS`` at 24,
+- Timing of the partitions on their final layouts (run *Whole sign-off run 7*): the lookup misses
+  setup by 38.4 ps and hold by 23.3 ps, the bank misses setup on its chain outputs by 35.4 ps;
+  both miss the port skew and clock slew limits and have slew violations.
+- Timing and routing of the top (run *Whole sign-off run 8*): -172.4 ps setup and -104.1 ps at
+  the launch outputs from the launch FIFO's select, a clock slew of 251 ps at the FIFO's
+  registers, 539 slew violations, and 80 router violations with 13 shorts in LAUNCH, so the top's
+  GDS is not clean.
+- The block's clock window and skew across the hierarchy miss their limits (``make clock-tree``).
+- ECO 1 has no routed layout, so the ECO revision's bank views must not be used, and ECO 2 has not
+  been applied (runs *ECO 1* and *ECO run 2*).
+- The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.
 - The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate,

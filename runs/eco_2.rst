@@ -1,5 +1,5 @@
-ECO 2: ECO 1 on the bank with repair and a full route
-=====================================================
+ECO run 2: ECO 1 on the bank with repair and a full route
+=========================================================
 
 ECO 1 was applied again to the bank's routed base layout of route 2, with the equivalence fault of
 *ECO 1: the functional ECOs on the routed databases* mended, a repair of the changed logic, the

@@ -6,7 +6,7 @@ and FF, on 8 cores, with ``--record``. The top merges the partitions' routed bas
 own whole runs are in *Whole sign-off run 7*.
 
 ``signoff run signoff/exuma_rsd.toml --out build/signoff/exuma_rsd --record -j 8``, 49 minutes,
-36 of them in DRC.
+most of them in DRC.
 
 ``SIGNOFF FAIL exuma_rsd (not signed off): 21 passed; failed: ir, drc; open: routing, lvs,
 slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record``

@@ -10,29 +10,36 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The top level of this revision after its global route and repair, on the partitions' routed views (run exuma_rsd route 5): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_5.png)
+![The top level's final layout of this revision before fill (run exuma_rsd route 6): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_6.png)
 
 The design is **not signed off**, and release 1.0 is not declared. This revision takes every level
 of RTL change 2 (one chain input a bank, and a launch FIFO whose output stage `launch_ready`
-reaches through four flops, runs/rtl_change_2.rst) through routing on the outlines of 45%
-partitions and a 433.458 x 346.680 um die (1.2503:1, 150,271 um2). Both partitions are routed with
-no router violation, and their whole sign-off runs fail only on small misses (runs/signoff_7.rst):
-the lookup -38.4 ps setup and -23.3 ps hold, the bank -35.4 ps on its chain outputs with hold met,
+reaches through four flops, runs/rtl_change_2.rst) to GDS on the outlines of 45% partitions and a
+433.458 x 346.680 um die (1.2503:1, 150,271 um2). The partitions are routed with no router
+violation, and their whole sign-off runs fail only on small misses (runs/signoff_7.rst): the
+lookup -38.4 ps setup and -23.3 ps hold, the bank -35.4 ps on its chain outputs with hold met,
 both with IR drop under 0.71% and port skew, clock slew and a few slew violations over their
-limits. Their timing closure ECOs repair most of that, but the detailed router stops on both with
-DRT-1231 (runs/rsd_lookup_closure_1.rst, runs/rsd_bank_closure_2.rst), so their routed base layouts
-are the final ones. The top is built on the partitions' views of those layouts: its global route
-has no overflow and is within 42.5 ps of setup, and its detailed route came down from 13,277
-violations after the first round to 99 after round 23, nearly all where the chain's wires cross Hm in LAUNCH, and had not ended when this
-revision landed, so the top has no final layout and no sign-off run on it
-(runs/exuma_rsd_route_5.rst). ECO 1 was applied to the bank's routed layout by the scripted ECO
-stage, which moved no cell but copied 4,116 cells, left 23,214 router violations and gave a netlist
-that fails equivalence (runs/eco_1.rst); ECO 2 waits for the top's final layout. The first pass's
+limits. The top, built on the partitions' views of those layouts, is routed to GDS with 80 router
+violations left, all where the launch chain's wires turn into LAUNCH beside banks 2 and 3
+(runs/exuma_rsd_route_6.rst). Its whole run (runs/signoff_8.rst) passes IR drop (0.650% of its
+1.0% share), DRC, hold and port skew, and misses setup by 172.4 ps on the launch FIFO's select,
+whose fan-out also sets a clock slew of 251 ps and most of 539 slew violations.
+
+The partitions' timing closure ECOs stopped in the detailed router on both partitions until this
+revision found the cause: kept wires that end on a gcell line across one of their own pins
+(runs/closure_router_1.rst). With that fixed, the bank's closure ECO routes to zero violations and
+meets internal setup and hold at sign-off, but its chain outputs stay at -38.9 ps
+(runs/rsd_bank_closure_3.rst). Since the top was built on the base layouts, those stay the final
+layouts of this revision. ECO 1 on the bank has no routed layout: its netlist change now rewires
+the cones where they first differ (2,786 new cells against 4,874), but routing the whole bank again
+lost the frozen design's timing (-405.7 ps at global route), and the earlier route around held
+wires left 23,214 violations (runs/eco_1.rst, runs/eco_2.rst). ECO 2 was not applied. The review's
 findings and their state are in doc/design_review.rst (DR-30 to DR-42).
 
 Figures in this file come from the runs named beside them: the partitions' sign-off figures from
-whole runs with the configurations of commit `1c8ccae`, the top's from its fifth routing run at
-commit `684ea67`, and the ECO's from the record of ECO 1.
+whole runs with the configurations of commit `1c8ccae`, the top's from its final layout built at
+commit `4be0a1f` and whole run 8 with the configuration of commit `dcc2a83`, and the ECO's from
+its records.
 
 ## Targets and results
 
@@ -41,26 +48,26 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | lookup -38.4 ps setup (25 endpoints), -5.6 ps at an output, -23.3 ps hold at FF (7 endpoints); bank -35.4 ps at its chain outputs (220), -10.7 ps inside (1), hold +2.1 ps; top -42.5 ps setup (1 endpoint) and -1.7 ps hold after its global route, not signed off on this revision | runs/signoff_7.rst, runs/exuma_rsd_route_5.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | lookup -38.4 ps setup (25 endpoints), -5.6 ps at an output, -23.3 ps hold at FF (7 endpoints); bank -35.4 ps at its chain outputs (220), -10.7 ps inside (1), hold +2.1 ps; top -172.4 ps setup (64 endpoints, the launch FIFO's select), -104.1 ps at its outputs (346), hold +2.3 ps at FF | runs/signoff_7.rst, runs/signoff_8.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
-| Placed cells | about 113,000 | lookup 42,736 and bank 38,204 four times on their routed layouts, as sign-off counts them; top not counted on this revision (16,281 on the last) | runs/signoff_7.rst, runs/exuma_rsd_route_4.rst |
+| Placed cells | about 113,000 | 217,529 as sign-off counts placed cells (lookup 42,736, bank 38,204 four times, top 21,977), 160,306 of them logic cells with buffers and ties aside | runs/signoff_7.rst, runs/signoff_8.rst |
 | SRAMs | 24 | 24 (8 x 256x64, 16 x 256x128) | placement records |
 | Partition utilization at floorplan | 45% | lookup 45.0%, bank 44.7% | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst |
 | Top channels | at most 12 um | X 11.916, V 11.952, LAUNCH 11.922, south 11.904, Hm 11.880, north strip 11.856 um | runs/exuma_rsd_place_2.rst |
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
 | SLVT share | at most 28% of cells | bank 17.3%, lookup 9.2% on their final layouts (`make area-*`) | this revision's own checks |
 | Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 369.1 ps (skew 140.3 ps), bank 394.9 ps (skew 195.8 ps) | runs/signoff_7.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | registers' means on the top's tree: lookup 572 ps, banks 596 to 602 ps, top 591 ps, launch FIFO 583 ps (estimate after the top's tree); flat measurement not run on this revision | runs/exuma_rsd_grt_3.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top's port registers' mean 535.6 ps at SS on the final layout; flat measurement: see `make clock-tree` below | runs/signoff_8.rst |
 | Skew across the block | at most 100 ps | not met: the partitions' own trees spread 140.3 and 195.8 ps; flat measurement not run on this revision | runs/signoff_7.rst |
-| Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 62.0 ps and 71.7 ps; bank 86.8 ps and 101.9 ps | runs/signoff_7.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 (against 8,241 before) | runs/rsd_bank_route_2.rst, runs/rsd_lookup_route_5.rst, runs/exuma_rsd_route_5.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top not routed to the end on this revision (99 router violations after round 23) | runs/signoff_7.rst |
-| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.709%, bank 0.479%; top not run on this revision (2.162% on the layout before RTL change 2) | runs/signoff_7.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.3% and 98.7% | runs/signoff_7.rst, CI |
+| Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 62.0 ps and 71.7 ps; bank 86.8 ps and 101.9 ps; top 30.6 ps and 251.2 ps (the launch FIFO's registers) | runs/signoff_7.rst, runs/signoff_8.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 (against 8,241 before) | runs/rsd_bank_route_2.rst, runs/rsd_lookup_route_5.rst, runs/exuma_rsd_route_6.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top passes DRC in the windows drawn, with 80 router violations and 13 shorts left in LAUNCH | runs/signoff_7.rst, runs/signoff_8.rst |
+| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.709%, bank 0.479%, top 0.650%: 1.36% at most in all | runs/signoff_7.rst, runs/signoff_8.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/signoff_7.rst, runs/signoff_8.rst |
 | Mutants | 85% of 30, 70% of 20 in control | lookup 30 of 30, bank 28 of 30 (20 of 20 in control); top 30 and 19 | runs/signoff_7.rst, runs/tests_2.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | ECO 1: 0 cells moved, 4,116 copied, equivalence fails, 23,214 router violations; ECO 2 not applied | runs/eco_1.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | ECO 1: no routed layout; 0 frozen cells moved, 2,786 new cells with the rewiring, -405.7 ps at global route when the whole bank is routed again; ECO 2 not applied | runs/eco_1.rst, runs/eco_2.rst |
 
 ## What is closed and what is open
 
@@ -71,33 +78,35 @@ level, and a bank-level bench that forces the second review's case 1 and is seen
 unfixed rule by the sign-off command's faults check), the constraints of both modes at every
 level, scan insertion and stitching by location at every level, the partitions' outlines at 45%
 with the floorplan check held to 45 +- 1%, the top's die within the outline goals, the clock tree
-steps of every level, the top's global route without overflow, the project's own checks (scan
-shift, SLVT share and channels, four-state reset, clock tree and flat timing, each shown failing
-once on a bad input; the scan shift and SLVT share pass on both partitions' final layouts), both
-ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen failing
-once, runs/eco_flow_1.rst), and the hand-off targets of both revisions (run only for the partitions, since no top has a final
-layout).
+steps of every level, every level routed to GDS with no global-route overflow, IR drop within its
+share at every level, the project's own checks (scan shift, SLVT share and channels, four-state
+reset, clock tree and flat timing, each shown failing once on a bad input), both ECOs at RTL level
+(runs/eco_rtl_1.rst), and the ECO stage with its moved-cell check (seen failing once,
+runs/eco_flow_1.rst).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
-- Timing closure of the partitions. The closure ECO repairs the bank to -2.6 ps and the lookup to
-  four setup endpoints on sign-off's parasitics, but the detailed router stops with DRT-1231 on a
-  pin of a flop that the ECO did not touch, whenever it reworks untouched nets (runs/rsd_lookup_closure_1.rst,
-  runs/rsd_bank_closure_2.rst). A route of the touched nets alone, with the others held, is not
-  yet tried on the closure.
-- The top's detailed route, final stage, GDS and whole sign-off run. Its global route has no
-  overflow, but the router keeps about 100 violations where the 576 chain wires turn into
-  LAUNCH's crossing of Hm (review finding DR-24). Its rows in signoff/pending are still those of
-  the layout before RTL change 2, and its IR drop and grid, long nets and clock window are judged
-  only when it has a final layout.
+- Timing of the partitions. The closure ECO now routes (runs/closure_router_1.rst); on the bank
+  it meets internal setup and hold but leaves the chain outputs at -38.9 ps
+  (runs/rsd_bank_closure_3.rst), a path across the bank that the output budget leaves little room
+  for. The lookup's closure route was under way when this revision landed. The closure layouts
+  replace the base layouts only together with a top built on their views.
+- The top's LAUNCH channel: 80 router violations and 13 shorts where the chain's 576 wires turn
+  into the launch FIFO (review finding DR-24), and the launch FIFO's select, which fans out to
+  every bit's output stage and sets -172.4 ps setup, -104.1 ps at the outputs, a clock slew of
+  251 ps and most of the 539 slew violations (runs/signoff_8.rst).
 - The block's clock window and skew: the partitions' own trees spread 140.3 and 195.8 ps, over the
-  block's 100 ps on their own, and the flat clock and timing checks were not run on this revision.
-- The ECO revision: ECO 1's netlist fails equivalence and its route left 23,214 violations
-  (runs/eco_1.rst); ECO 2, the ECO revision's top, its sign-off and its hand-off views need the
-  top's final layout. Release 1.0 is not declared.
-- `make signoff` has not been run end to end from a clean checkout.
-- Placed size: the block is about 1.6 times the requirement's 113,000 cells even at 24 bins, the
-  smallest allowed, so the planned sizes are corrected in the design plan. The locked limits plan
+  block's 100 ps on their own (results of `make clock-tree` and `make flat-timing` are in
+  signoff/pending).
+- The ECO revision: ECO 1 has no routed layout. Routing the whole bank again loses the frozen
+  timing, and routing around held wires left thousands of violations; the next attempt keeps the
+  frozen wires and lets the router rework them, as the closure ECO does (runs/eco_2.rst). ECO 2,
+  the ECO revision's sign-off and hand-off views and release 1.0 wait for it.
+- `make signoff` has not been run end to end from a clean checkout, and no hand-off of the tops was
+  made.
+- Placed size: the block is about 1.9 times the requirement's 113,000 placed cells (1.4 times in
+  logic cells) even at 24 bins, the smallest allowed, so the planned sizes are corrected in the
+  design plan. The locked limits plan
   44,000, 40,000 and 22,000 cells for the three levels, and every level stays within them.
 - The eviction for a bank that is not ready for lack of chunks (second review, case 3) cannot fire
   at 24 bins in either revision, so no test reaches it. Three mutants survive draws made for the
@@ -120,7 +129,7 @@ Verilator 5 and Python 3.
 | `make model` | the reference model on the sustained workload |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
-| `make closure-rsd_bank` | the timing closure ECO on the routed bank (its route stops with DRT-1231 on this revision), from sign-off's parasitics of its base layout, to GDS |
+| `make closure-rsd_bank` | the timing closure ECO on the routed bank, from sign-off's parasitics of its base layout, to GDS (the same for `rsd_lookup`) |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
 | `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the partitions' views, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
@@ -132,8 +141,8 @@ Verilator 5 and Python 3.
 | `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the checks above |
 
-The bank runs at 6 threads, the lookup and the top at 8 and the closure ECO at 4, fixed, since
-results depend on the thread count.
+The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4 and the functional
+ECO at 6, fixed, since results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
