@@ -143,14 +143,18 @@ proc eco::is_physical {inst} {
   return 1
 }
 
-# Tell a buffer, whose output is its input
-proc eco::is_buffer {inst} {
+# Tell a gate of one input and one output with the given table: 2 for a
+# buffer, whose output is its input, and 1 for an inverter
+proc eco::is_single {inst wanted} {
   set function [master_function [[$inst getMaster] getName]]
   if {[dict size $function] != 1} {
     return 0
   }
   lassign [lindex [dict values $function] 0] inputs table
-  return [expr {[llength $inputs] == 1 && $table == 2}]
+  return [expr {[llength $inputs] == 1 && $table == $wanted}]
+}
+proc eco::is_buffer {inst} {
+  return [is_single $inst 2]
 }
 
 # Return the output pin that drives a net, or "" for a port or an undriven net

@@ -17,12 +17,7 @@ namespace eval eco {
 
 # Tell an inverter
 proc eco::is_inverter {inst} {
-  set function [master_function [[$inst getMaster] getName]]
-  if {[dict size $function] != 1} {
-    return 0
-  }
-  lassign [lindex [dict values $function] 0] inputs table
-  return [expr {[llength $inputs] == 1 && $table == 1}]
+  return [is_single $inst 1]
 }
 
 # Return the net after the buffers and pairs of inverters in front of it
