@@ -620,7 +620,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - Flat timing read -304.2 ps from ``u_regs.cfg_watermark`` to bank 3, over an unbuffered
        400 um top net.
      - The top's flow buffers and repairs its long nets after placement and after global route.
-     - ``make flat-timing`` on the next top
+     - Own checks 2: the flat run's worst setup is -172.4 ps, at the launch FIFO's select, so the
+       configuration path is within that; it is not yet met
      - open
    * - DR-39
      - major

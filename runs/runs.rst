@@ -50,6 +50,7 @@ exuma_rsd grt 11, dev       global route    -42.5     -42.5       -1.7       0  
 exuma_rsd route 5           detailed route  -42.5     -42.5       -1.7       0           99      403,270 um wire  exuma_rsd_route_5.rst
 exuma_rsd route 6           GDS             -172.4    -19,494.9   -7.9       0           90      127,505 (85%)    exuma_rsd_route_6.rst
 signoff 8, exuma_rsd        sign-off        -172.4    n/a         +2.3       n/a         80      85.3% util.      signoff_8.rst
+own checks 2, flat          flat timing     -172.4    -7,689.6    -33.6      n/a         n/a     skew 299.3 ps    own_checks_2.rst
 rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a         n/a     router stopped   rsd_lookup_closure_1.rst
 rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
 closure router 1, trials    router rounds   n/a       n/a         n/a        n/a         889     router passes    closure_router_1.rst
