@@ -112,11 +112,10 @@ and launch ports run flop to flop. You must deliver ``core_clk`` to the block's 
 arrival as the roots of those neighbours' trees. The fill port assumes a neighbour balanced the
 same way, and so does the AHB port on ``fabric_clk``, which you deliver in the same manner.
 
-On the top's clock tree of its fifth route (run *Top level, fifth routing run*), an estimate before its
-detailed route, the registers' mean arrivals from the ``core_clk`` pin at SS are 572 ps in the
-lookup, 596 to 602 ps in the banks, 591 ps in the top's own logic and 583 ps at the launch FIFO.
-The partitions' own trees spread 140.3 ps (lookup) and 195.8 ps (bank) from their pins, so single
-registers fall outside the 500 to 600 ps window and the 100 ps skew is not met.
+Measured flat on the final layouts (run *Own checks 2*), ``core_clk`` reaches the block's
+registers and macros from 392.1 to 691.4 ps after its pin at SS, and the port registers from
+450.8 ps. The partitions' own trees spread 171.8 ps (lookup) and 212.8 ps (bank), so single
+registers fall outside the 500 to 600 ps window and the 100 ps skew is not met (299.3 ps at SS).
 
 The port budgets are the outside share of each cycle, counted from the mean clock arrival at the
 block's registers. Your neighbour's output or input must fit in them, wiring included.
@@ -195,7 +194,8 @@ Each open item stands in ``signoff/pending`` with its figure.
   the launch outputs from the launch FIFO's select, a clock slew of 251 ps at the FIFO's
   registers, 539 slew violations, and 80 router violations with 13 shorts in LAUNCH, so the top's
   GDS is not clean.
-- The block's clock window and skew across the hierarchy miss their limits (``make clock-tree``).
+- The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
+  hold at the block's outputs by up to 34.6 ps against the neighbours' clocks (run *Own checks 2*).
 - ECO 1 has no routed layout, so the ECO revision's bank views must not be used, and ECO 2 has not
   been applied (runs *ECO 1* and *ECO run 2*).
 - The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,

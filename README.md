@@ -59,8 +59,8 @@ so they are estimates.
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
 | SLVT share | at most 28% of cells | bank 17.3%, lookup 9.2% on their final layouts (`make area-*`) | this revision's own checks |
 | Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 369.1 ps (skew 140.3 ps), bank 394.9 ps (skew 195.8 ps) | runs/signoff_7.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | top's port registers' mean 535.6 ps at SS on the final layout; flat measurement: see `make clock-tree` below | runs/signoff_8.rst |
-| Skew across the block | at most 100 ps | not met: the partitions' own trees spread 140.3 and 195.8 ps; flat measurement not run on this revision | runs/signoff_7.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 392.1 to 691.4 ps at SS, port registers from 450.8 ps (flat, on the final layouts) | runs/own_checks_2.rst |
+| Skew across the block | at most 100 ps | not met: 299.3 ps at SS, 238.6 at TT, 203.7 at FF; the partitions' own trees spread 171.8 and 212.8 ps | runs/own_checks_2.rst |
 | Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 62.0 ps and 71.7 ps; bank 86.8 ps and 101.9 ps; top 30.6 ps and 251.2 ps (the launch FIFO's registers) | runs/signoff_7.rst, runs/signoff_8.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 (against 8,241 before) | runs/rsd_bank_route_2.rst, runs/rsd_lookup_route_5.rst, runs/exuma_rsd_route_6.rst |
 | DRC, LVS | no violation beyond a stock block's | lookup and bank pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top passes DRC in the windows drawn, with 80 router violations and 13 shorts left in LAUNCH | runs/signoff_7.rst, runs/signoff_8.rst |
@@ -95,9 +95,10 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   into the launch FIFO (review finding DR-24), and the launch FIFO's select, which fans out to
   every bit's output stage and sets -172.4 ps setup, -104.1 ps at the outputs, a clock slew of
   251 ps and most of the 539 slew violations (runs/signoff_8.rst).
-- The block's clock window and skew: the partitions' own trees spread 140.3 and 195.8 ps, over the
-  block's 100 ps on their own (results of `make clock-tree` and `make flat-timing` are in
-  signoff/pending).
+- The block's clock window and skew: flat on the final layouts, `core_clk` reaches its sinks from
+  392.1 to 691.4 ps at SS (skew 299.3 ps), with the partitions' own trees spreading 171.8 and
+  212.8 ps; flat timing misses setup by 172.4 ps and hold at the outputs by up to 34.6 ps
+  (runs/own_checks_2.rst).
 - The ECO revision: ECO 1 has no routed layout. Routing the whole bank again loses the frozen
   timing, and routing around held wires left thousands of violations; the next attempt keeps the
   frozen wires and lets the router rework them, as the closure ECO does (runs/eco_2.rst). ECO 2,
