@@ -604,7 +604,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        ps in the routed final report. Whole sign-off run 7: -38.4 ps setup, -23.3 ps hold, 62
        slew violations. The closure ECO repaired to 4 setup endpoints but its detailed route stopped
        with the router's DRT-1231 (run *Lookup closure 1*), whose cause is found and mended (run
-       *Closure router 1*); the lookup's closure route was under way when this revision landed
+       *Closure router 1*). Run *Lookup closure 2*: routed with no violation, -38.3 ps setup on
+       3 endpoints and -7.7 ps hold on 2 at sign-off
      - open
    * - DR-37
      - major

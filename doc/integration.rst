@@ -76,7 +76,8 @@ The top of the frozen revision is built on the partitions' views of their routed
 so those stay the partitions' final layouts in this revision. The partitions' timing closure
 ECOs, which stopped in the detailed router before, now route to the end (run *Closure router 1*).
 The bank's closure layout meets its internal setup and hold but not its chain outputs (run *Bank
-closure 3*), and it will replace the base layout only together with a top built on its views.
+closure 3*), and the lookup's leaves 3 setup and 2 hold endpoints (run *Lookup closure 2*). They
+will replace the base layouts only together with a top built on their views.
 
 Pins
 ----

@@ -55,14 +55,16 @@ rsd_lookup closure 1        closure repair  n/a       not read    n/a        n/a
 rsd_bank closure 2          closure repair  -2.6      not read    n/a        n/a         n/a     router stopped   rsd_bank_closure_2.rst
 closure router 1, trials    router rounds   n/a       n/a         n/a        n/a         889     router passes    closure_router_1.rst
 rsd_bank closure 3          GDS             -38.48    -2,388.1    n/a        n/a         0       9 cells added    rsd_bank_closure_3.rst
-signoff, rsd_bank closure   sign-off        -38.9     n/a         +0.1       n/a         0       trial config     rsd_bank_closure_3.rst
+signoff, bank closure       sign-off        -38.9     n/a         +0.1       n/a         0       trial config     rsd_bank_closure_3.rst
+rsd_lookup closure 2        GDS             -38.67    -98.4       n/a        n/a         0       39 cells added   rsd_lookup_closure_2.rst
+signoff, lookup closure     sign-off        -38.3     n/a         -7.7       n/a         0       trial config     rsd_lookup_closure_2.rst
 signoff 7, rsd_lookup       sign-off        -38.4     n/a         -23.3      n/a         0       49.0% util.      signoff_7.rst
 signoff 7, rsd_bank         sign-off        -35.4     n/a         +2.1       n/a         0       48.1% util.      signoff_7.rst
 eco flow 1, rsd_bank        GDS             +10.23    not read    not read   n/a         0       36 cells added   eco_flow_1.rst
 eco 1, rsd_bank             GDS             -846.48   -342,247.3  not read   n/a         23,214  11,742 (48%)     eco_1.rst
 signoff 7, rsd_bank_eco     sign-off        -846.5    n/a         +2.2       n/a         2,487   48.3% util.      signoff_7.rst
-eco 2, rsd_bank             global route    -572.1    -384,841.6  -237.9     343         n/a     4,874 cells new  eco_2.rst
-eco 2, rewired, scratch     global route    -405.7    -26,080.3   -209.9     76          n/a     2,786 cells new  eco_2.rst
+eco run 2, rsd_bank         global route    -572.1    -384,841.6  -237.9     343         n/a     4,874 cells new  eco_2.rst
+eco run 2, rewired          global route    -405.7    -26,080.3   -209.9     76          n/a     2,786 cells new  eco_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -27,9 +27,10 @@ whose fan-out also sets a clock slew of 251 ps and most of 539 slew violations.
 
 The partitions' timing closure ECOs stopped in the detailed router on both partitions until this
 revision found the cause: kept wires that end on a gcell line across one of their own pins
-(runs/closure_router_1.rst). With that fixed, the bank's closure ECO routes to zero violations and
-meets internal setup and hold at sign-off, but its chain outputs stay at -38.9 ps
-(runs/rsd_bank_closure_3.rst). Since the top was built on the base layouts, those stay the final
+(runs/closure_router_1.rst). With that fixed, both closure ECOs route to zero violations. On the
+bank the closure meets internal setup and hold at sign-off, but its chain outputs stay at -38.9 ps
+(runs/rsd_bank_closure_3.rst); on the lookup it leaves 3 setup endpoints at -38.3 ps (the reset
+input to `fill_ready`) and 2 hold endpoints at -7.7 ps (runs/rsd_lookup_closure_2.rst). Since the top was built on the base layouts, those stay the final
 layouts of this revision. ECO 1 on the bank has no routed layout: its netlist change now rewires
 the cones where they first differ (2,786 new cells against 4,874), but routing the whole bank again
 lost the frozen design's timing (-405.7 ps at global route), and the earlier route around held
@@ -89,8 +90,9 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
 - Timing of the partitions. The closure ECO now routes (runs/closure_router_1.rst); on the bank
   it meets internal setup and hold but leaves the chain outputs at -38.9 ps
   (runs/rsd_bank_closure_3.rst), a path across the bank that the output budget leaves little room
-  for. The lookup's closure route was under way when this revision landed. The closure layouts
-  replace the base layouts only together with a top built on their views.
+  for. On the lookup it leaves 3 setup endpoints at -38.3 ps and 2 hold endpoints at -7.7 ps
+  (runs/rsd_lookup_closure_2.rst). The closure layouts replace the base layouts only together
+  with a top built on their views, and no closure repairs the partitions' clock trees.
 - The top's LAUNCH channel: 80 router violations and 13 shorts where the chain's 576 wires turn
   into the launch FIFO (review finding DR-24), and the launch FIFO's select, which fans out to
   every bit's output stage and sets -172.4 ps setup, -104.1 ps at the outputs, a clock slew of
