@@ -651,6 +651,7 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - minor
      - CI took 27 to 30 minutes against the aim of 20.
      - The three levels' benches, coverage and mutants run side by side with the flow.
-     - Clean-clone CI runs passed in 23.5 minutes on commit ``6cb2e8b`` and in 20.3 minutes on
-       commit ``bd108bc``, against 27 to 30 before; the aim of 20 is not yet met
+     - Clean-clone CI runs passed in 23.5 minutes on commit ``6cb2e8b``, in 20.3 minutes on
+       commit ``bd108bc`` and in 22.2 minutes on commit ``a7cdc99``, against 27 to 30 before; the
+       aim of 20 is not yet met
      - open
