@@ -12,7 +12,7 @@ closure_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.
   DONT_USE_CELLS="$(PARTITION_DONT_USE)" $($(1)_stage_vars) NUM_CORES=$(CLOSURE_CORES) $(2)
 
 # Stage inputs
-closure_route_inputs = flow/closure.mk flow/common/closure.tcl flow/common/stages.mk flow/common/grt_pre.tcl \
+closure_route_inputs = flow/closure.mk flow/common/closure.tcl flow/common/wires.tcl flow/common/stages.mk flow/common/grt_pre.tcl \
   flow/common/parasitics.tcl flow/constraints/$(1)_func.sdc $(call partition_results,$(1))/6_final.hash \
   $(call closure_spef,$(1),SS) $(call closure_spef,$(1),FF)
 closure_final_inputs = flow/closure.mk $(call closure_results,$(1))/5_route.hash

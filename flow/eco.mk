@@ -17,15 +17,13 @@ ECO_TREE = $(ECO_HOME)/eco/tree
 ECO_VIEWS = $(ECO_HOME)/eco/abstract
 ECO_LEVELS := rsd_bank exuma_rsd
 
-# Results of the revision, and what each level's ECO starts from: the bank's
-# routed base layout, since its closure ECO does not get through the detailed
-# router (runs/rsd_bank_closure_2.rst), and the top's final one
+# Results of the revision, and what each level's ECO starts from: the
+# partitions' closure layouts and the top's final one
 eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/eco
-ECO_FROZEN_BANK ?= $(call partition_results,rsd_bank)/6_final
+ECO_FROZEN_BANK ?= $(call closure_results,rsd_bank)/6_final
 ECO_FROZEN_TOP ?= $(TOP_RESULTS)/6_final
-# The lookup has no functional ECO, so both revisions take its final layout,
-# its routed base layout as for the bank
-ECO_LOOKUP ?= $(call partition_results,rsd_lookup)/6_final
+# The lookup has no functional ECO, so the revision takes its closure layout
+ECO_LOOKUP ?= $(call closure_results,rsd_lookup)/6_final
 eco_frozen_rsd_bank = $(ECO_FROZEN_BANK)
 eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
 
@@ -33,12 +31,14 @@ eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
 eco_orfs_rsd_bank = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
   WORK_HOME=$(abspath $(ECO_HOME))/rsd_bank FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
   DONT_USE_CELLS="$(PARTITION_DONT_USE)" $(rsd_bank_stage_vars) $(3)
+# The top's netlist change and route take the frozen partitions' views, since
+# the ECO moves no partition pin, and its final stage the revision's own
 eco_orfs_exuma_rsd = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
   WORK_HOME=$(abspath $(ECO_HOME))/exuma_rsd FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
-  TOP_VIEWS=$(abspath $(ECO_VIEWS)) 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
+  TOP_VIEWS=$(abspath $(or $(4),$(ECO_VIEWS))) 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
   ADDITIONAL_GDS="$(abspath $(ECO_LOOKUP)).gds $(abspath $(call eco_results,rsd_bank))/6_final.gds" \
   TOP_RTL_FILES="$$(echo $(abspath $(ECO_TREE))/rtl/*.sv)" $(3)
-eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3))
+eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3),$(4))
 
 # Run $(4) for level $(1) unless the result $(2) has beside it the hash of the
 # files $(3) and the settings $(5). Dates don't count.
@@ -57,7 +57,7 @@ eco_stage = \
     echo $$hash > $$result.hash; \
   fi
 
-.PHONY: eco eco-tree $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-synth-,$(ECO_LEVELS)) \
+.PHONY: eco eco-tree $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-route-,$(ECO_LEVELS)) $(addprefix eco-synth-,$(ECO_LEVELS)) \
   $(addprefix eco-moved-,$(ECO_LEVELS)) $(addprefix eco-scan-shift-,$(ECO_LEVELS)) eco-abstract-rsd_bank \
   eco-abstract-rsd_lookup
 
@@ -88,14 +88,14 @@ eco_synth_inputs = $(ECO_TREE)/rtl/*.sv $(ECO_TREE)/flow/$(1)/* $(ECO_TREE)/flow
 eco-synth-rsd_bank: eco-tree
 	@$(call eco_stage,rsd_bank,1_synth,$(call eco_synth_inputs,rsd_bank),$(call eco_orfs,rsd_bank,$(abspath $(ECO_TREE))/flow/rsd_bank/config.mk,clean_synth synth))
 
-eco-synth-exuma_rsd: eco-tree eco-abstract-rsd_bank eco-abstract-rsd_lookup
-	@$(call eco_stage,exuma_rsd,1_synth,$(call eco_synth_inputs,exuma_rsd) $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 \
-	  $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256,$(call eco_orfs,exuma_rsd,$(abspath $(ECO_TREE))/flow/exuma_rsd/config.mk,clean_synth synth))
+eco-synth-exuma_rsd: eco-tree abstract-rsd_bank abstract-rsd_lookup
+	@$(call eco_stage,exuma_rsd,1_synth,$(call eco_synth_inputs,exuma_rsd) $(TOP_VIEWS)/rsd_bank/rsd_bank.lef.sha256 \
+	  $(TOP_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256,$(call eco_orfs,exuma_rsd,$(abspath $(ECO_TREE))/flow/exuma_rsd/config.mk,clean_synth synth,$(TOP_VIEWS)))
 
 # Stage inputs
 eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/stages.mk flow/common/grt_pre.tcl
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
-eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl flow/eco/rectify.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
+eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl flow/eco/rectify.tcl flow/common/wires.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
 eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
@@ -107,16 +107,17 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
 # the bank the new nets settled within ten, and a violation left against held
 # wires did not move after that.
 ECO_ROUTE_ITERATIONS ?= 10
-# The bank is routed again whole in the flow's route stage, since held wires
-# left thousands of violations around its new cells (runs/eco_1.rst). The
-# top's change is small and routes around held wires.
-ECO_ROUTE_MODE_rsd_bank := full
+# The bank keeps the wires of unchanged nets and lets the detailed router
+# rework them, since held wires left thousands of violations around its new
+# cells (runs/eco_1.rst) and a full route lost its timing (runs/eco_2.rst).
+# The top's change is small and routes around held wires.
+ECO_ROUTE_MODE_rsd_bank := kept
 ECO_ROUTE_MODE_exuma_rsd := held
 eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
   ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
   ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(1)) \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run)
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run,$(TOP_VIEWS))
 
 # Repair rounds on the routed ECO: check the tiles that the routed nets reach,
 # in the frozen layout too, and route both nets of each violation that the
@@ -131,7 +132,7 @@ eco_repair = \
   ECO_REPAIR_TILES=$(abspath $(call eco_results,$(1)))/eco_tiles.txt \
   ECO_REPAIR_FROZEN=$(abspath $(call eco_reports,$(1)))/eco_drc_frozen.rpt \
   ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=$(5) run)
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=$(5) run,$(TOP_VIEWS))
 eco_repair_rounds = \
   results=$(abspath $(call eco_results,$(1))); reports=$(abspath $(call eco_reports,$(1))); \
   logs=$(abspath $(ECO_HOME))/$(1)/logs/asap7/$(1)/eco; \
@@ -152,8 +153,8 @@ eco_full_route = \
   results=$(abspath $(call eco_results,$(1))); \
   cp $$results/5_eco.odb $$results/4_cts.odb && cp $$results/5_route.sdc $$results/4_cts.sdc && \
   $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,GLOBAL_ROUTE_ARGS="$(ECO_GLOBAL_ROUTE_ARGS)" \
-    RUN_SCRIPT=$(CURDIR)/flow/eco/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run) && \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+    RUN_SCRIPT=$(CURDIR)/flow/eco/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run,$(TOP_VIEWS)) && \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_VIEWS))
 eco_route_stage = $(if $(filter full,$(ECO_ROUTE_MODE_$(1))),$(call eco_full_route,$(1)),$(call eco_repair_rounds,$(1)))
 
 # Stop unless the frozen database is there
@@ -171,14 +172,19 @@ eco_moved = \
     scripts/eco_moved_cells.tcl > /dev/null; \
   status=$$?; grep '^eco_moved_cells:' $(call eco_results,$(1))/eco_moved_cells.log; exit $$status
 
-# Patch, synthesise, route, then the flow's final report, parasitics, netlist
-# and GDS, and the moved-cell count
-eco-rsd_bank: eco-synth-rsd_bank final-rsd_bank
-eco-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd eco-rsd_bank
-eco-rsd_bank eco-exuma_rsd: eco-%:
+# Patch, synthesise and route, then the flow's final report, parasitics,
+# netlist and GDS, and the moved-cell count. The top's route needs only the
+# frozen partitions, and its final stage the ECO bank.
+eco-route-rsd_bank: eco-synth-rsd_bank closure-rsd_bank
+eco-route-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd
+eco-route-rsd_bank eco-route-exuma_rsd: eco-route-%:
 	@$(call eco_require,$*)
 	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*),$(ECO_ROUTE_MODE_$*))
 	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS) $(ECO_ROUTE_MODE_$*) $(ECO_GLOBAL_ROUTE_ARGS))
+
+eco-rsd_bank: eco-route-rsd_bank
+eco-exuma_rsd: eco-route-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup closure-rsd_lookup
+eco-rsd_bank eco-exuma_rsd: eco-%:
 	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
 	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
 	@$(call eco_moved,$*,$(call eco_results,$*)/6_final.odb)
@@ -187,36 +193,35 @@ eco-rsd_bank eco-exuma_rsd: eco-%:
 $(addprefix eco-moved-,$(ECO_LEVELS)): eco-moved-%:
 	@$(call eco_moved,$*,$(or $(ECO_ODB),$(call eco_results,$*)/6_final.odb))
 
-# Views of the ECO bank, one corner an OpenROAD session as for the frozen
-# revision, and the unchanged lookup's own
+# Views of the ECO bank and of the lookup's closure layout, one corner an
+# OpenROAD session as for the frozen revision
+eco_abstract_db_rsd_bank = $(call eco_results,rsd_bank)/6_final
+eco_abstract_db_rsd_lookup = $(ECO_LOOKUP)
 eco_abstract_corner = \
-  ABSTRACT_DESIGN=rsd_bank ABSTRACT_CORNER=$(1) ABSTRACT_OUT=$(ECO_VIEWS)/rsd_bank \
-  ABSTRACT_ODB=$(call eco_results,rsd_bank)/6_final.odb ABSTRACT_SDC=$(call eco_results,rsd_bank)/6_final.sdc \
-  ABSTRACT_SPEF=$(call eco_results,rsd_bank)/6_final.spef ABSTRACT_PROPAGATED=1 ABSTRACT_LEF=$(3) \
-  ABSTRACT_LIBS='$(strip $(call top_corner_libs,$(2)))' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  openroad -exit -no_init -threads $(ECO_CORES) -log $(ECO_VIEWS)/rsd_bank/rsd_bank_$(1).log $(TOP_ABSTRACT_SCRIPT) \
-    > /dev/null && grep '^abstract:' $(ECO_VIEWS)/rsd_bank/rsd_bank_$(1).log
+  ABSTRACT_DESIGN=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_OUT=$(ECO_VIEWS)/$(1) \
+  ABSTRACT_ODB=$(eco_abstract_db_$(1)).odb ABSTRACT_SDC=$(eco_abstract_db_$(1)).sdc \
+  ABSTRACT_SPEF=$(eco_abstract_db_$(1)).spef ABSTRACT_PROPAGATED=1 ABSTRACT_LEF=$(4) \
+  ABSTRACT_LIBS='$(strip $(call top_corner_libs,$(3)))' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -exit -no_init -threads $(ECO_CORES) -log $(ECO_VIEWS)/$(1)/$(1)_$(2).log $(TOP_ABSTRACT_SCRIPT) \
+    > /dev/null && grep '^abstract:' $(ECO_VIEWS)/$(1)/$(1)_$(2).log
 
 eco-abstract-rsd_bank: eco-rsd_bank
-	@mkdir -p $(ECO_VIEWS)/rsd_bank
-	@result=$(ECO_VIEWS)/rsd_bank/rsd_bank.lef; \
-	hash=$$( { openroad -version; echo 'slow typ fast'; cat $(call eco_results,rsd_bank)/6_final.hash \
+eco-abstract-rsd_lookup: closure-rsd_lookup
+eco-abstract-rsd_bank eco-abstract-rsd_lookup: eco-abstract-%:
+	@mkdir -p $(ECO_VIEWS)/$*
+	@result=$(ECO_VIEWS)/$*/$*.lef; \
+	hash=$$( { openroad -version; echo 'slow typ fast'; cat $(eco_abstract_db_$*).hash \
 	  $(TOP_ABSTRACT_SCRIPT); } | sha256sum | cut -c1-64 ); \
 	if [ -f $$result ] && [ "$$(cat $$result.sha256 2>/dev/null)" = "$$hash" ]; then \
-	  echo "rsd_bank eco views: inputs unchanged, kept"; \
+	  echo "$* eco views: inputs unchanged, kept"; \
 	else \
 	  rm -f $$result.sha256; \
-	  $(call eco_abstract_corner,slow,SS,1) && \
-	  $(call eco_abstract_corner,typ,TT,0) && \
-	  $(call eco_abstract_corner,fast,FF,0) && \
+	  $(call eco_abstract_corner,$*,slow,SS,1) && \
+	  $(call eco_abstract_corner,$*,typ,TT,0) && \
+	  $(call eco_abstract_corner,$*,fast,FF,0) && \
 	  echo $$hash > $$result.sha256; \
 	fi; \
 	test -f $$result.sha256
-
-eco-abstract-rsd_lookup: abstract-rsd_lookup
-	@mkdir -p $(ECO_VIEWS)/rsd_lookup
-	@cmp -s $(TOP_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256 || \
-	  cp $(TOP_VIEWS)/rsd_lookup/rsd_lookup* $(ECO_VIEWS)/rsd_lookup/
 
 # Shift through every chain of the revision's netlists. The scan check reads a
 # build tree, so one is linked from the ECO results and the unchanged lookup.

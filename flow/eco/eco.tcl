@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] cones.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] rectify.tcl]
+source [file join [file dirname [info script]] .. common wires.tcl]
 set start [clock seconds]
 
 # Print progress with the elapsed time
@@ -34,6 +35,55 @@ set frozen_count [llength [$block getInsts]]
 remove_fillers
 progress "read $frozen_count instances from $::env(ECO_FROZEN_ODB), [llength [$block getInsts]] without fill"
 progress "read [llength [$netlist getInsts]] instances from $::env(ECO_NETLIST_ODB)"
+
+# Record the pins of every routed net and the place and master of every cell,
+# to find the wires that the change reaches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc cell_footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} function
+  return [list [$inst getLocation] [$inst getOrient] $function]
+}
+set frozen_net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set frozen_net_pins [$net getName] [net_pins $net]
+  }
+}
+set frozen_footprints [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_footprints [$inst getName] [cell_footprint $inst]
+}
+progress "recorded the pins of [dict size $frozen_net_pins] routed nets"
+
+# Where ECO_ROUTE_MODE is kept, detach every signal wire and start an
+# incremental global route on the frozen layout, which the change then
+# updates. The global router would rip out the wire of each net that it
+# routes, and the kept wires go back in place after it.
+set detached_wires [dict create]
+if {$::env(ECO_ROUTE_MODE) eq "kept"} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      dict set detached_wires [$net getName] $wire
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -start_incremental -allow_congestion
+  progress "detached [dict size $detached_wires] wires, global route of the frozen layout done"
+}
 
 # Return the signal inputs of a gate, and the loads of a net
 proc input_pins {inst} {
@@ -1000,6 +1050,68 @@ progress [format "cells added %d, removed %d (%d registers and %d swept gates), 
   [llength $new_cells] [expr {[llength $removed_names] + [llength $swept]}] [llength $removed_names] [llength $swept] \
   [llength $leaves_used] [llength $changed]]
 
+# Route where ECO_ROUTE_MODE is kept: every wire whose net keeps its pins
+# stays, and the detailed router routes the changed nets and reworks kept
+# wires where they meet. Taking every wire out lost the frozen timing, and
+# holding the kept wires fixed left thousands of violations (runs/eco_2.rst,
+# runs/eco_1.rst).
+if {$::env(ECO_ROUTE_MODE) eq "kept"} {
+  # Route the changed nets globally
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  progress "incremental global route done"
+
+  # Attach the wires of nets that keep their pins, cells and footprints, and
+  # destroy the others
+  set destroyed_wires 0
+  set kept_wires 0
+  dict for {name wire} $detached_wires {
+    set net [$block findNet $name]
+    set changed [expr {$net eq "NULL" || [dict get $frozen_net_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $frozen_footprints $inst_name] ||
+            [dict get $frozen_footprints $inst_name] ne [cell_footprint [$iterm getInst]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy $wire
+      incr destroyed_wires
+    } else {
+      $wire attach $net
+      incr kept_wires
+    }
+  }
+  set cut_nets [destroy_wires_cut_at_pins $block]
+  progress "kept $kept_wires wires, destroyed $destroyed_wires of changed nets and [llength $cut_nets] cut on a gcell line at a pin"
+
+  # Route the nets without a wire, and let the router rework kept wires
+  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set_thread_count $::env(NUM_CORES)
+  detailed_route {*}$route_arguments
+  progress "detailed route done"
+
+  # Repair antennas that new wires break
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    destroy_wires_cut_at_pins $block
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+    progress "antenna round $antenna_rounds done"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed -verbose]} {
+    error "eco: the design has unrouted nets"
+  }
+}
+
 # Route the whole block again where ECO_ROUTE_MODE is full, in the flow's
 # own route stage: take every signal wire out and write the placed database.
 # Held wires left thousands of violations around the bank's 4,116 new cells
@@ -1029,7 +1141,7 @@ if {$::env(ECO_ROUTE_MODE) eq "full"} {
 }
 
 # Route only the changed nets around the held wires of the others
-if {$::env(ECO_ROUTE_MODE) ne "full"} {
+if {$::env(ECO_ROUTE_MODE) eq "held"} {
   # Take the wires of the rewired nets and of the new cells' nets out of the
   # layout
   foreach inst $new_cells {
