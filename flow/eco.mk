@@ -97,7 +97,7 @@ eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
 eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl flow/eco/rectify.tcl flow/common/wires.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
-eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
+eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/common/wires.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
   $(if $(filter exuma_rsd,$(1)),$(call eco_results,rsd_bank)/6_final.gds $(ECO_LOOKUP).gds \
   $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)

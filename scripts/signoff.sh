@@ -21,14 +21,20 @@ step() {
   fi
 }
 
-# Build every level to GDS, the partitions side by side. Their final layouts
-# are the routed base layouts, since neither timing closure ECO gets through
-# the detailed router (runs/rsd_bank_closure_2.rst).
+# Build every level to GDS, the partitions side by side. The top is built on
+# the partitions' routed base layouts.
 step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
 step build_top make final-exuma_rsd
 
-# Apply both functional ECOs to the frozen layouts, as make eco does, with
-# the ECO revision's scan checks further down
+# Close the partitions' timing on their routed layouts, from the sign-off
+# parasitics of the base layouts. The closure layouts are where the ECOs start.
+for level in rsd_bank rsd_lookup; do
+  step parasitics_$level signoff run signoff/$level.toml --only parasitics --out build/signoff/${level}_base
+done
+step closure make -j 2 closure-rsd_bank closure-rsd_lookup
+
+# Apply both functional ECOs, as make eco does, with the ECO revision's scan
+# checks further down
 step eco_build make eco-exuma_rsd eco-abstract-rsd_bank
 step handoff make handoff
 

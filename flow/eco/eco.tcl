@@ -4,7 +4,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] cones.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] rectify.tcl]
-source [file join [file dirname [info script]] .. common wires.tcl]
 set start [clock seconds]
 
 # Print progress with the elapsed time
@@ -1166,7 +1165,9 @@ if {$::env(ECO_ROUTE_MODE) eq "held"} {
   # reworked nets that the ECO did not touch. Each held wire is kept and goes
   # back in place after the route. A wire on M1 or M2 over a new cell would
   # short the cell's own metal, which the router does not see under a held
-  # wire, so such a net is routed again instead.
+  # wire, so such a net keeps its wire unheld and the router may rework it.
+  # Routed again from nothing, such nets left most of the 150 violations of
+  # the top's first ECO in LAUNCH.
   set new_boxes [dict create]
   set bin [ord::microns_to_dbu 2.0]
   set clearance [ord::microns_to_dbu 0.05]
@@ -1215,13 +1216,12 @@ if {$::env(ECO_ROUTE_MODE) eq "held"} {
       }
     }
     if {$over} {
-      odb::dbWire_destroy $wire
       lappend crossing [$net getName]
       continue
     }
     dict set held $net [eco::hold $net]
   }
-  progress "held [dict size $held] routed nets as fixed shapes, routing [llength $crossing] again that cross new cells"
+  progress "held [dict size $held] routed nets as fixed shapes, leaving [llength $crossing] that cross new cells to the router"
 
   # Route the changed nets
   set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt

@@ -1,5 +1,7 @@
 # Held routing for the functional ECO
 
+source [file join [file dirname [info script]] .. common wires.tcl]
+
 namespace eval eco {
   variable path_iterator [odb::new_dbWirePathItr]
   variable path [odb::new_dbWirePath]
@@ -115,7 +117,9 @@ proc eco::release {held} {
 }
 
 # Route the nets without a wire, globally with the flow's layers and then in
-# detail, around the held ones
+# detail, around the held ones. The ordinary nets that keep a wire are
+# detached during the global route, which would rip their wires out, and the
+# detailed router may rework them.
 proc eco::route_free_nets {block drc_report iterations} {
   source $::env(FASTROUTE_TCL)
   if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
@@ -126,7 +130,19 @@ proc eco::route_free_nets {block drc_report iterations} {
   if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
     lappend global_arguments {*}$::env(GLOBAL_ROUTE_ARGS)
   }
+  set detached [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      $wire detach
+      dict set detached $net $wire
+    }
+  }
   global_route {*}$global_arguments
+  dict for {net wire} $detached {
+    $wire attach $net
+  }
+  destroy_wires_cut_at_pins $block
 
   # Clear the pin access that the frozen route stored. With it in place, the
   # detailed router crashed while it wrote the access of the held nets' pins.
