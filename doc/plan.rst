@@ -1224,6 +1224,15 @@ existing clock tree leaves and existing scan chains of their level. The ECO revi
 equivalent to the patched RTL and signed off again at every level, with a sign-off configuration of
 its own that keeps the same limits and lists what is frozen.
 
+The bank's ECO starts from the bank's closure layout, and the top's from the top's final layout.
+The lookup has no ECO, so the ECO revision takes its closure layout as it is. In both ECOs the
+repair of the changed logic is kept off every net that the change does not touch. The two levels
+are routed in different ways. The bank's change reaches every bin's record, so its ECO keeps the
+wire of each net whose pins and cells are unchanged and lets the detailed router rework those wires
+where the new ones meet them. The top's change is small and sits beside LAUNCH, whose frozen
+wires carry router violations of their own, so its ECO holds every other wire fixed, apart from
+the frozen nets whose M1 or M2 wires cross a new cell, which the router may rework.
+
 ECO revision
 ------------
 

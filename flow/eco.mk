@@ -1,8 +1,11 @@
 # Functional ECO revision
 
 # The ECO runs on a fixed thread count beside the other flows, since detailed
-# routing depends on it and the hashes count it
+# routing depends on it and the hashes count it. The bank's route of the
+# whole block takes more.
 ECO_CORES := 6
+ECO_CORES_rsd_bank := 8
+ECO_CORES_exuma_rsd := $(ECO_CORES)
 
 # The ECO revision is the committed tree of ECO_REVISION, unpacked under
 # ECO_HOME, with the patch series of the specification applied in its order.
@@ -29,12 +32,12 @@ eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
 
 # ORFS on the revision: $(1) level, $(2) its config, $(3) targets
 eco_orfs_rsd_bank = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
-  WORK_HOME=$(abspath $(ECO_HOME))/rsd_bank FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+  WORK_HOME=$(abspath $(ECO_HOME))/rsd_bank FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES_rsd_bank) \
   DONT_USE_CELLS="$(PARTITION_DONT_USE)" $(rsd_bank_stage_vars) $(3)
 # The top's netlist change and route take the frozen partitions' views, since
 # the ECO moves no partition pin, and its final stage the revision's own
 eco_orfs_exuma_rsd = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(2) \
-  WORK_HOME=$(abspath $(ECO_HOME))/exuma_rsd FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+  WORK_HOME=$(abspath $(ECO_HOME))/exuma_rsd FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES_exuma_rsd) \
   TOP_VIEWS=$(abspath $(or $(4),$(ECO_VIEWS))) 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
   ADDITIONAL_GDS="$(abspath $(ECO_LOOKUP)).gds $(abspath $(call eco_results,rsd_bank))/6_final.gds" \
   TOP_RTL_FILES="$$(echo $(abspath $(ECO_TREE))/rtl/*.sv)" $(3)
@@ -44,7 +47,7 @@ eco_orfs = $(call eco_orfs_$(1),$(1),$(2),$(3),$(4))
 # files $(3) and the settings $(5). Dates don't count.
 eco_stage = \
   result=$(call eco_results,$(1))/$(2); \
-  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES) $(ECO_ROUTE_ITERATIONS) $(5)"; \
+  hash=$$( { yosys -V; openroad -version; echo "$(PARTITION_DONT_USE) $(ECO_CORES_$(1)) $(ECO_ROUTE_ITERATIONS) $(5)"; \
     cat $(3); } | \
     sha256sum | cut -c1-64 ); \
   if [ -f $$result.odb ] && [ "$$hash" = "$$(cat $$result.hash 2>/dev/null)" ]; then \
@@ -103,15 +106,16 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
   $(ECO_VIEWS)/rsd_bank/rsd_bank.lef.sha256 $(ECO_VIEWS)/rsd_lookup/rsd_lookup.lef.sha256)
 
 # The cone copy, placement and routing on the frozen database, with the flow's
-# own settings. The detailed route stops after ECO_ROUTE_ITERATIONS rounds: on
-# the bank the new nets settled within ten, and a violation left against held
-# wires did not move after that.
-ECO_ROUTE_ITERATIONS ?= 10
-# The bank keeps the wires of unchanged nets and lets the detailed router
-# rework them, since held wires left thousands of violations around its new
-# cells (runs/eco_1.rst) and a full route lost its timing (runs/eco_2.rst).
-# The top's change is small and routes around held wires.
-ECO_ROUTE_MODE_rsd_bank := kept
+# own settings. A route around held wires stops after ECO_ROUTE_ITERATIONS
+# rounds: the top's ECO still had 3 violations after ten, falling by one to
+# a dozen a round.
+ECO_ROUTE_ITERATIONS ?= 20
+# The bank is routed again in detail, its unchanged nets along the frozen
+# layout's guides: held wires left thousands of violations around its new
+# cells (runs/eco_1.rst), a new global route lost its timing (runs/eco_2.rst),
+# and kept wires did not converge (runs/eco_3.rst). The top's change is small
+# and routes around held wires.
+ECO_ROUTE_MODE_rsd_bank := guided
 ECO_ROUTE_MODE_exuma_rsd := held
 eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \

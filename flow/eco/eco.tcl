@@ -63,12 +63,12 @@ foreach inst [$block getInsts] {
 }
 progress "recorded the pins of [dict size $frozen_net_pins] routed nets"
 
-# Where ECO_ROUTE_MODE is kept, detach every signal wire and start an
-# incremental global route on the frozen layout, which the change then
+# Where ECO_ROUTE_MODE is kept or guided, detach every signal wire and start
+# an incremental global route on the frozen layout, which the change then
 # updates. The global router would rip out the wire of each net that it
-# routes, and the kept wires go back in place after it.
+# routes, and kept wires go back in place after it.
 set detached_wires [dict create]
-if {$::env(ECO_ROUTE_MODE) eq "kept"} {
+if {$::env(ECO_ROUTE_MODE) in {kept guided}} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
@@ -869,9 +869,33 @@ foreach inst [$block getInsts] {
     dict set frozen_masters $inst [$inst getMaster]
   }
 }
+
+# Keep repair to the nets that the change touched. On placement estimates it
+# also buffered long frozen nets that are routed and timed well, and at the
+# top the new pieces of two such nets found no clean route through LAUNCH.
+set touched_nets $rewired_nets
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set untouched_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend untouched_nets $net
+  }
+}
+progress "kept repair off [llength $untouched_nets] nets that the change did not touch"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -hold -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+foreach net $untouched_nets {
+  $net setDoNotTouch 0
+}
 set swapped 0
 set restored 0
 foreach inst [$block getInsts] {
@@ -1049,12 +1073,14 @@ progress [format "cells added %d, removed %d (%d registers and %d swept gates), 
   [llength $new_cells] [expr {[llength $removed_names] + [llength $swept]}] [llength $removed_names] [llength $swept] \
   [llength $leaves_used] [llength $changed]]
 
-# Route where ECO_ROUTE_MODE is kept: every wire whose net keeps its pins
-# stays, and the detailed router routes the changed nets and reworks kept
-# wires where they meet. Taking every wire out lost the frozen timing, and
-# holding the kept wires fixed left thousands of violations (runs/eco_2.rst,
-# runs/eco_1.rst).
-if {$::env(ECO_ROUTE_MODE) eq "kept"} {
+# Route where ECO_ROUTE_MODE is kept or guided. Kept: every wire whose net
+# keeps its pins stays, and the detailed router routes the changed nets and
+# reworks kept wires where they meet. Guided: every wire goes, and the
+# detailed router routes the whole block again, the unchanged nets along the
+# frozen layout's own guides. On the bank, kept wires left 6,661 violations
+# after six rounds, falling by a few hundred a round, and a new global route
+# of every net lost the frozen timing (runs/eco_3.rst, runs/eco_2.rst).
+if {$::env(ECO_ROUTE_MODE) in {kept guided}} {
   # Route the changed nets globally
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   progress "incremental global route done"
@@ -1076,7 +1102,7 @@ if {$::env(ECO_ROUTE_MODE) eq "kept"} {
         }
       }
     }
-    if {$changed} {
+    if {$changed || $::env(ECO_ROUTE_MODE) eq "guided"} {
       odb::dbWire_destroy $wire
       incr destroyed_wires
     } else {
@@ -1085,7 +1111,7 @@ if {$::env(ECO_ROUTE_MODE) eq "kept"} {
     }
   }
   set cut_nets [destroy_wires_cut_at_pins $block]
-  progress "kept $kept_wires wires, destroyed $destroyed_wires of changed nets and [llength $cut_nets] cut on a gcell line at a pin"
+  progress "kept $kept_wires wires, destroyed $destroyed_wires and [llength $cut_nets] cut on a gcell line at a pin"
 
   # Route the nets without a wire, and let the router rework kept wires
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
