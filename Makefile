@@ -30,8 +30,9 @@ four-state:
 	scripts/four_state.sh
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
-# level, and the partitions' LEF and Liberty at SS, TT and FF. The partitions' final layouts are
-# their routed base layouts. The lookup has no functional ECO, so both revisions take its views.
+# level, and the partitions' LEF and Liberty at SS, TT and FF. The frozen revision's partitions
+# are their routed base layouts, on whose views its top is built. The ECO revision starts from the
+# partitions' closure layouts, and takes the lookup's as it is.
 # Each level also has a target of its own (handoff-frozen-rsd_bank, handoff-eco-exuma_rsd and so
 # on).
 HANDOFF = build/handoff

@@ -52,7 +52,7 @@ View                               Files in each level's folder
 layout                             ``LEVEL.gds``; the top's has both partitions merged in
 netlist, after routing             ``LEVEL.v``
 parasitics                         ``LEVEL.spef``
-constraints, one file a mode       ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+constraints, one file a mode       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
 partition abstracts                ``LEVEL.lef`` and Liberty at SS, TT and FF
                                    (``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``)
 =================================  ==========================================================

@@ -248,7 +248,9 @@ $(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
 # Copy one level's hand-off views: $(1) revision, $(2) level, $(3) results,
 # $(4) constraints folder, $(5) partition views folder or nothing
 handoff_level = \
-  mkdir -p $(HANDOFF)/$(1)/$(2) && \
-  cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/ && \
+  rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && \
+  cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
+  cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef && \
   cp $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/ \
   $(if $(5),&& cp $(5)/$(2)/$(2).lef $(5)/$(2)/$(2)_slow.lib $(5)/$(2)/$(2)_typ.lib $(5)/$(2)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)/)
