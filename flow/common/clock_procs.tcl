@@ -109,8 +109,9 @@ proc strengthen_clock_gates {from to} {
   puts "clock: $count clock gates from $from to $to"
 }
 
-# Return the register clock pins below a net, grouped by the clock gate that
-# they are behind, with "" for the ungated ones
+# Return the register clock pins below a net, grouped by the clock gate, or
+# the branch of a split gate, that they are behind, with "" for the ungated
+# ones
 proc gate_groups {net} {
   set groups [dict create]
   set queue [list [list $net ""]]
@@ -126,7 +127,10 @@ proc gate_groups {net} {
       if {[string match SDF* $master] || [string match DFF* $master]} {
         dict lappend groups $gate [$inst getName]/CLK
       } elseif {[regexp {^(BUF|CLKBUF|INV|ICG)} $master]} {
-        set next_gate [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
+        set next_gate $gate
+        if {[string match ICG* $master] || [regexp {_branch_[0-9]+$} [$inst getName]]} {
+          set next_gate [$inst getName]
+        }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [list [$output getNet] $next_gate]
@@ -136,6 +140,12 @@ proc gate_groups {net} {
     }
   }
   return $groups
+}
+
+# Return the input pin of a group's clock gate or branch buffer
+proc group_pin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
 # Return whether a load's branch reaches a clock gate
@@ -255,7 +265,7 @@ proc balance_clock_gates {net} {
         }
         insert_before $ungated_load $count BUFx12_ASAP7_75t_L clock_balance
       } else {
-        insert_before [[[ord::get_db_block] findInst $gate] findITerm CLK] $count BUFx12_ASAP7_75t_L clock_balance
+        insert_before [group_pin $gate] $count BUFx12_ASAP7_75t_L clock_balance
       }
       incr inserted $count
     }
@@ -326,4 +336,259 @@ proc remove_dead_clock_buffers {} {
     }
   }
   return $count
+}
+
+# Collect the buffer outputs of the ungated tree below a net, with their
+# arrival and place. The SRAMs must stay off the clock gates' branches.
+proc ungated_drivers {net} {
+  set drivers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      lappend drivers [list $next [rise_arrival [$inst getName]/Y] $x $y]
+      lappend nets $next
+    }
+  }
+  return $drivers
+}
+
+# Return the ungated tree net whose arrival, with the wire to a pin at (x, y)
+# and a buffer beside the pin, comes nearest to a goal, and that prediction
+set ::wire_ps_per_um 0.3
+set ::buffer_ps 20.0
+proc best_source {drivers pin_x pin_y goal} {
+  set best ""
+  set best_cost 1e9
+  foreach driver $drivers {
+    lassign $driver net arrival x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set predicted [expr {$arrival + $::wire_ps_per_um * $distance + $::buffer_ps}]
+    set cost [expr {abs($predicted - $goal) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $predicted]
+    }
+  }
+  return $best
+}
+
+# Move every register that hangs on a branch net of the tree (a net that also
+# drives clock buffers) to the nearest leaf net below that branch, and return
+# how many moved. Taking out the builder's delay buffers leaves such registers
+# behind, up to 60 ps before the registers' mean.
+proc registers_to_leaves {net} {
+  set moved 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers $iterm
+      } elseif {[regexp {^(BUF|CLKBUF)} $master] && ![string match *_clock_buffer [[$iterm getInst] getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      }
+    }
+    foreach inst $buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+    if {![llength $buffers]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance 1e12
+      foreach inst $buffers {
+        set leaf [leaf_below [$inst findITerm Y] $x $y]
+        if {$leaf eq ""} {
+          continue
+        }
+        lassign $leaf leaf_net distance
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $leaf_net
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# Return the leaf net below a buffer output that comes nearest to (x, y),
+# with its distance in dbu to the nearest register on it, or "" where there
+# is none
+proc leaf_below {output x y} {
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set buffers {}
+  set best ""
+  set best_distance 1e12
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CLKBUF)} $master] && ![string match *_clock_buffer [$inst getName]]} {
+      lappend buffers $inst
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {![llength $buffers]} {
+    return $best
+  }
+  set best ""
+  set best_distance 1e12
+  foreach inst $buffers {
+    set leaf [leaf_below [$inst findITerm Y] $x $y]
+    if {$leaf ne "" && [lindex $leaf 1] < $best_distance} {
+      set best $leaf
+      set best_distance [lindex $leaf 1]
+    }
+  }
+  return $best
+}
+
+# Split points {item x y} where they leave a gap wider than gap (dbu) across x
+# or y, again and again, and return the groups
+proc split_by_gaps {points gap} {
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $points]
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+      set step [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+      if {$step > $gap} {
+        return [concat [split_by_gaps [lrange $sorted 0 [expr {$k - 1}]] $gap] \
+          [split_by_gaps [lrange $sorted $k end] $gap]]
+      }
+    }
+  }
+  return [list $points]
+}
+
+# Return the centre {x y} of points {item x y}
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Join the branches that cts_pre split by place back to their clock gate: the
+# builder's buffers between a gate and its branch buffers and the dummy loads
+# on their nets are taken out, and where the builder gave a branch a root
+# buffer of its own, that buffer replaces the branch buffer and takes its
+# name, so that the gate drives the root of each branch's tree. Returns how
+# many gates were joined.
+proc join_branches {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    if {[$block findInst [$gate getName]_branch_0] eq "NULL"} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set branches {}
+    set between {}
+    set nets [list $gated]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string first [$gate getName]_branch_ [$inst getName]] == 0} {
+          lappend branches $inst
+        } elseif {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+          lappend between $inst
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match clkload* [$inst getName]]} {
+          lappend between $inst
+        } else {
+          error "clock: [$inst getName] between [$gate getName] and its branch buffers"
+        }
+      }
+    }
+    foreach branch $branches {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect $gated
+      set output [[$branch findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set root [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|CLKBUF)} [[$root getMaster] getName]]} {
+        continue
+      }
+
+      # Let the root of the branch's tree take the branch buffer's place and name
+      set name [$branch getName]
+      [lindex $loads 0] disconnect
+      [lindex $loads 0] connect $gated
+      odb::dbInst_destroy $branch
+      odb::dbNet_destroy $output
+      $root rename $name
+    }
+    foreach inst $between {
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr joined
+  }
+  return $joined
 }

@@ -4,9 +4,13 @@ source $::env(REPO_ROOT)/flow/common/clock_procs.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Take out the builder's delay buffers, which held the ungated registers
-# 110 ps late, and balance the clock gates' branches
+# Drive the branches of a split gate from the gate itself, take out the
+# builder's delay buffers, which held the ungated registers 110 ps late, put
+# the registers that they drove on leaves, and balance the clock gates'
+# branches
+puts "cts_post: [join_branches] clock gates joined to their branches again"
 remove_delay_buffers
+puts "cts_post: [registers_to_leaves [[$block findBTerm core_clk] getNet]] registers moved from branch nets to leaves"
 estimate_parasitics -placement
 balance_clock_gates [[$block findBTerm core_clk] getNet]
 
@@ -25,62 +29,16 @@ if {!$count} {
 set register_mean [expr {$total / $count}]
 puts [format "cts_post: %d registers, mean clock arrival %.1f ps" $count $register_mean]
 
-# Collect the buffer outputs of the ungated tree below a net, with their
-# arrival and place. The SRAMs must stay off the clock gates' branches.
-proc ungated_drivers {net} {
-  set drivers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      set next [$output getNet]
-      if {$next eq "NULL"} {
-        continue
-      }
-      lassign [$output getAvgXY] found x y
-      lappend drivers [list $next [rise_arrival [$inst getName]/Y] $x $y]
-      lappend nets $next
-    }
-  }
-  return $drivers
-}
-
 # Give each SRAM's clock pin a buffer of its own beside the macro, fed from the
 # ungated tree net whose arrival, with the wire and the buffer, comes nearest
 # to 60 ps before the registers. The macros need 50 ps of hold on every input,
 # which the early clock gives without delay chains. A second round corrects
 # each estimate by the error that the first one showed.
 set target [expr {$register_mean - 60.0}]
-set ::wire_ps_per_um 0.3
-set ::buffer_ps 20.0
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set correction [dict create]
 foreach entry $::sram_clock_pins {
   dict set correction [lindex $entry 0] 0.0
-}
-
-proc best_source {drivers pin_x pin_y goal} {
-  set best ""
-  set best_cost 1e9
-  foreach driver $drivers {
-    lassign $driver net arrival x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set predicted [expr {$arrival + $::wire_ps_per_um * $distance + $::buffer_ps}]
-    set cost [expr {abs($predicted - $goal) + 0.05 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $predicted]
-    }
-  }
-  return $best
 }
 
 for {set round 0} {$round < 2} {incr round} {
@@ -139,7 +97,7 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(REPO_ROOT)/flow/constraints/$::env(DESIGN_NAME)_flow.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M3 M4}
 estimate_parasitics -placement
 report_clock_min_period
 
