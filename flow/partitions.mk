@@ -28,7 +28,7 @@ partition_floorplan_inputs = flow/common/scan_swap.tcl flow/common/parasitics.tc
 partition_place_inputs = flow/common/scan_stitch.tcl flow/common/repair_place.tcl $(wildcard flow/$(1)/stages.mk)
 partition_cts_inputs = flow/common/stages.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/clock_procs.tcl \
   $(wildcard flow/$(1)/stages.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl)
-partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl \
+partition_route_inputs = flow/common/stages.mk flow/common/grt_pre.tcl flow/common/grt_post.tcl flow/common/clock_procs.tcl \
   $(wildcard flow/$(1)/stages.mk flow/$(1)/route.mk flow/$(1)/grt_pre.tcl flow/$(1)/grt_post.tcl)
 
 # Run ORFS targets $(5) for level $(1) unless the stage result $(2) has beside

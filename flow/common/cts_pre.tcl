@@ -3,7 +3,7 @@
 # Estimate clock wires on M3 and M4, where the router puts most of them. On an
 # M5 estimate a lookup branch net read 65 ps at the tree and 222 ps at global
 # route (rsd_lookup route 3), and the bank's gated groups, balanced to within
-# 28 ps, spread over 130 ps routed (Partition clock trees 1).
+# 28 ps, spread over 130 ps routed (Partition clock trees 2).
 set_wire_rc -clock -layers {M3 M4}
 
 source $::env(REPO_ROOT)/flow/common/clock_procs.tcl

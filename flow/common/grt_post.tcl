@@ -109,7 +109,7 @@ puts [format "grt_post: %d registers, mean clock arrival %.1f ps" $count $regist
 # Hang each SRAM's clock buffer again, 60 ps before the registers' new mean.
 # The buffers were fed at the tree on estimated wires, and the balancing
 # above moves the registers, so the SRAMs of the routed lookup led by 65 to
-# 118 ps (Partition clock trees 1).
+# 118 ps (Partition clock trees 2).
 set srams {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
