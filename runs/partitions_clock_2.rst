@@ -1,4 +1,4 @@
-Partition clock trees 1
+Partition clock trees 2
 =======================
 
 The specification clocks every register and macro of the block 500 to 600 ps after the block's
@@ -346,5 +346,6 @@ Not run and not checked
   repeat these figures exactly.
 - The gates' tree and the register tree still have branch nets over large parts of the bank,
   which leave 45 buffer pins over the specification's 60 ps at TT, up to 116.5 ps.
-- ``flow/partitions.mk`` hashes the route stage's inputs from a list that does not name
-  ``flow/common/grt_post.tcl``, so a later change to that file alone does not rerun the stage.
+- The route stage's list of inputs in ``flow/partitions.mk`` did not name
+  ``flow/common/grt_post.tcl``, so a change to that file alone would not have rerun the stage.
+  It now names it and ``flow/common/clock_procs.tcl``.
