@@ -65,19 +65,20 @@ The views come from these runs:
 ===========  ==================================  ==================================================
 Level        Frozen revision                     ECO revision
 ===========  ==================================  ==================================================
-rsd_lookup   run *Lookup route 5*                the same layout, since the lookup has no ECO
+rsd_lookup   run *Lookup route 5*                its closure layout (run *Lookup closure 2*),
+                                                 since the lookup has no ECO
 rsd_bank     run *Bank route 2*                  not written: ECO 1 has no routed layout (runs
-                                                 *ECO 1* and *ECO run 2*)
-exuma_rsd    run *Top route 6*, with 90 router   not written, since ECO 2 was not applied
-             violations left in LAUNCH
+                                                 *ECO 1*, *ECO run 2* and *ECO run 3*)
+exuma_rsd    run *Top route 6*, with 90 router   not written: ECO 2 is routed (run *ECO run
+             violations left in LAUNCH           3*), but its final layout needs the ECO bank
 ===========  ==================================  ==================================================
 
 The top of the frozen revision is built on the partitions' views of their routed base layouts,
 so those stay the partitions' final layouts in this revision. The partitions' timing closure
-ECOs, which stopped in the detailed router before, now route to the end (run *Closure router 1*).
-The bank's closure layout meets its internal setup and hold but not its chain outputs (run *Bank
-closure 3*), and the lookup's leaves 3 setup and 2 hold endpoints (run *Lookup closure 2*). They
-will replace the base layouts only together with a top built on their views.
+ECOs route to the end (run *Closure router 1*). The bank's closure layout meets its internal setup
+and hold but not its chain outputs (run *Bank closure 3*), and the lookup's leaves 3 setup and 2
+hold endpoints (run *Lookup closure 2*). The ECO revision starts from the closure layouts, since
+the ECOs are made on the routed databases where timing is closest to closed.
 
 Pins
 ----
@@ -197,8 +198,11 @@ Each open item stands in ``signoff/pending`` with its figure.
   GDS is not clean.
 - The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
   hold at the block's outputs by up to 34.6 ps against the neighbours' clocks (run *Own checks 2*).
-- ECO 1 has no routed layout, so the ECO revision's bank views must not be used, and ECO 2 has not
-  been applied (runs *ECO 1* and *ECO run 2*).
+- ECO 1 has no routed layout: its netlist change puts 2,400 cells into the bank's bin stage, and
+  the detailed router did not converge on it. ECO 2 is routed on the top, with its netlist proved
+  equivalent to the patched RTL, but it has no final layout without the ECO bank. No view of the
+  ECO revision's bank or top exists, and none from an earlier ECO run may be used (runs *ECO 1*,
+  *ECO run 2* and *ECO run 3*).
 - The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.

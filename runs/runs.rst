@@ -65,6 +65,11 @@ eco 1, rsd_bank             GDS             -846.48   -342,247.3  not read   n/a
 signoff 7, rsd_bank_eco     sign-off        -846.5    n/a         +2.2       n/a         2,487   48.3% util.      signoff_7.rst
 eco run 2, rsd_bank         global route    -572.1    -384,841.6  -237.9     343         n/a     4,874 cells new  eco_2.rst
 eco run 2, rewired          global route    -405.7    -26,080.3   -209.9     76          n/a     2,786 cells new  eco_2.rst
+clock 2, rsd_bank trial     global route    -31.3     not read    not read   not read    n/a     391 hold buf.    partitions_clock_2.rst
+clock 2, rsd_lookup trial   global route    -72.06    not read    +6.01      not read    n/a     1,568 hold buf.  partitions_clock_2.rst
+eco run 3, top              detailed route  n/a       n/a         n/a        n/a         0       146 cells new    eco_3.rst
+eco run 3, bank kept        detailed route  n/a       n/a         n/a        n/a         6,661   2,790 cells new  eco_3.rst
+eco run 3, bank guided      detailed route  n/a       n/a         n/a        n/a         9,207   2,400 cells new  eco_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
@@ -80,4 +85,7 @@ flow's own stage, whose repair stopped on the overflow. From grt 8 on, the dev r
 partitions' routed base layouts. Grt 9 and 10 are sessions without repair that read timing on
 the global route's parasitics, and grt 11 is the flow's own stage with its repair. Route 5 gives
 the global route's figures after its repair and the detailed router's violations after its 23rd
-round, since the route had not ended when it was recorded.
+round, since the route had not ended when it was recorded. The clock 2 rows are trials of the
+partitions' new clock trees in build folders of their own, the bank's at 4 threads and the
+lookup's at 2. The ECO run 3 rows give the detailed router's violations on the changed nets: on
+the top, after its last round; on the bank, where each route was stopped.

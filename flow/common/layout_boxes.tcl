@@ -9,10 +9,27 @@ proc box_line {kind box} {
   return "$kind [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
 }
 
+# Read the cells to mark as new, one name a line, where HIGHLIGHT names a list
+set highlighted [dict create]
+if {[info exists ::env(HIGHLIGHT)]} {
+  set list [open $::env(HIGHLIGHT)]
+  foreach name [split [read $list] "\n"] {
+    if {$name ne ""} {
+      dict set highlighted $name 1
+    }
+  }
+  close $list
+}
+
 puts $out [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[dict exists $highlighted [$inst getName]]} {
+    set kind new
+  } elseif {[$master isBlock]} {
     set kind macro
   } elseif {[string match TAPCELL* [$master getName]]} {
     set kind tap

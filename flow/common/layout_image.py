@@ -9,6 +9,7 @@ kinds = {
     "cell": (0x9fc5e8, 0x6fa8dc),
     "register": (0x6aa84f, 0x38761d),
     "macro": (0xb7b7b7, 0x434343),
+    "new": (0xff9900, 0xb45f06),
     "pin": (0xcc0000, 0xcc0000),
 }
 

@@ -30,17 +30,30 @@ revision found the cause: kept wires that end on a gcell line across one of thei
 (runs/closure_router_1.rst). With that fixed, both closure ECOs route to zero violations. On the
 bank the closure meets internal setup and hold at sign-off, but its chain outputs stay at -38.9 ps
 (runs/rsd_bank_closure_3.rst); on the lookup it leaves 3 setup endpoints at -38.3 ps (the reset
-input to `fill_ready`) and 2 hold endpoints at -7.7 ps (runs/rsd_lookup_closure_2.rst). Since the top was built on the base layouts, those stay the final
-layouts of this revision. ECO 1 on the bank has no routed layout: its netlist change now rewires
-the cones where they first differ (2,786 new cells against 4,874), but routing the whole bank again
-lost the frozen design's timing (-405.7 ps at global route), and the earlier route around held
-wires left 23,214 violations (runs/eco_1.rst, runs/eco_2.rst). ECO 2 was not applied. The review's
-findings and their state are in doc/design_review.rst (DR-30 to DR-42).
+input to `fill_ready`) and 2 hold endpoints at -7.7 ps (runs/rsd_lookup_closure_2.rst). Since the
+top was built on the base layouts, those stay the final layouts of the frozen revision, and the
+closure layouts are where the ECO revision starts.
+
+ECO 2 is routed on the top's final layout with no router violation on its nets, moves no frozen
+cell (146 added, 77 swept), and its routed netlist passes the sign-off command's equivalence and
+frozen checks against the patched RTL (runs/eco_3.rst). ECO 1 has no routed layout: its netlist
+change puts 2,400 cells into the bank's bin stage, because synthesis merged the allocation into
+every bit of each bin's record, and the detailed router did not converge on it, neither around the
+kept frozen wires (6,661 violations after six rounds) nor along the frozen guides (9,207 after
+four). So the ECO revision has no final layout, sign-off run or hand-off views at any level, and
+its top waits for the bank.
+
+The partitions' clock trees were changed after this revision's layouts: clock wires estimated on
+the router's layers, every clock gate at the centre of its registers with a branch of its own for
+each place of them, and the gated groups balanced again on the global route. On a trial of the
+bank this narrowed its registers' spread at global route from 235.7 to 54.0 ps, and the lookup's
+from 158.3 to 129.3 ps (runs/partitions_clock_2.rst). Neither was routed in detail or signed off.
+The review's findings and their state are in doc/design_review.rst (DR-30 to DR-42).
 
 Figures in this file come from the runs named beside them: the partitions' sign-off figures from
 whole runs with the configurations of commit `1c8ccae`, the top's from its final layout built at
 commit `4be0a1f` and whole run 8 with the configuration of commit `dcc2a83`, and the ECO's from
-its records.
+ECO run 3 with the scripts of commit `ced958e`.
 
 ## Targets and results
 
@@ -68,7 +81,7 @@ so they are estimates.
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.709%, bank 0.479%, top 0.650%: 1.36% at most in all | runs/signoff_7.rst, runs/signoff_8.rst |
 | Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/signoff_7.rst, runs/signoff_8.rst |
 | Mutants | 85% of 30, 70% of 20 in control | lookup 30 of 30, bank 28 of 30 (20 of 20 in control); top 30 and 19 | runs/signoff_7.rst, runs/tests_2.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | ECO 1: no routed layout; 0 frozen cells moved, 2,786 new cells with the rewiring, -405.7 ps at global route when the whole bank is routed again; ECO 2 not applied | runs/eco_1.rst, runs/eco_2.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | ECO 1: no routed layout (2,400 new cells; 6,661 and 9,207 router violations when stopped); ECO 2: routed with 0 violations on its nets, 0 frozen cells moved, equivalence and frozen checks pass on the routed netlist; no final layout or sign-off run of the revision | runs/eco_2.rst, runs/eco_3.rst |
 
 ## What is closed and what is open
 
@@ -101,12 +114,15 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   392.1 to 691.4 ps at SS (skew 299.3 ps), with the partitions' own trees spreading 171.8 and
   212.8 ps; flat timing misses setup by 172.4 ps and hold at the outputs by up to 34.6 ps
   (runs/own_checks_2.rst).
-- The ECO revision: ECO 1 has no routed layout. Routing the whole bank again loses the frozen
-  timing, and routing around held wires left thousands of violations; the next attempt keeps the
-  frozen wires and lets the router rework them, as the closure ECO does (runs/eco_2.rst). ECO 2,
-  the ECO revision's sign-off and hand-off views and release 1.0 wait for it.
-- `make signoff` has not been run end to end from a clean checkout, and no hand-off of the tops was
-  made.
+- The ECO revision: ECO 1 has no routed layout. Its netlist change is far larger than its RTL
+  change, and none of the four routes tried converged (runs/eco_1.rst to runs/eco_3.rst). A change
+  of the RTL's size needs the frozen netlist's allocation signals, found by function or kept by
+  synthesis at a later freeze. ECO 2 is routed but has no final layout until the ECO bank exists;
+  the ECO revision's sign-off runs, hand-off views and release 1.0 wait for both.
+- The partitions' new clock trees are tried at global route only (runs/partitions_clock_2.rst);
+  the lookup's ungated register tree still spreads its registers over 129.3 ps.
+- `make signoff` has not been run end to end from a clean checkout. The frozen revision's hand-off
+  views of every level are written (`make handoff-frozen-<level>`).
 - Placed size: the block is about 1.9 times the requirement's 113,000 placed cells (1.4 times in
   logic cells) even at 24 bins, the smallest allowed, so the planned sizes are corrected in the
   design plan. The locked limits plan
@@ -144,8 +160,8 @@ Verilator 5 and Python 3.
 | `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the checks above |
 
-The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4 and the functional
-ECO at 6, fixed, since results depend on the thread count.
+The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4, and the functional
+ECO at 8 on the bank and 6 on the top, fixed, since results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
