@@ -4,7 +4,7 @@
 # routing depends on it and the hashes count it. The bank's route of the
 # whole block takes more.
 ECO_CORES := 6
-ECO_CORES_rsd_bank := 8
+ECO_CORES_rsd_bank := $(ECO_CORES)
 ECO_CORES_exuma_rsd := $(ECO_CORES)
 
 # The ECO revision is the committed tree of ECO_REVISION, unpacked under
@@ -98,7 +98,8 @@ eco-synth-exuma_rsd: eco-tree abstract-rsd_bank abstract-rsd_lookup
 # Stage inputs
 eco_flow_rsd_bank = flow/rsd_bank/config.mk flow/common/settings.mk flow/common/stages.mk flow/common/grt_pre.tcl
 eco_flow_exuma_rsd = flow/exuma_rsd/config.mk flow/exuma_rsd/grt_pre.tcl flow/exuma_rsd/layer_rc.tcl
-eco_route_inputs = flow/eco/eco.tcl flow/eco/cones.tcl flow/eco/routing.tcl flow/eco/rectify.tcl flow/common/wires.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
+eco_route_inputs = $(ECO_SCRIPT_$(1)) $(ECO_CHANGES_$(1)) flow/eco/setup.tcl flow/eco/place_route.tcl flow/eco/cones.tcl \
+  flow/eco/routing.tcl flow/eco/rectify.tcl flow/common/wires.tcl $(eco_flow_$(1)) $(call eco_results,$(1))/1_2_yosys.v \
   $(eco_frozen_$(1)).odb $(eco_frozen_$(1)).sdc
 eco_repair_inputs = flow/eco/repair.tcl flow/eco/routing.tcl flow/common/wires.tcl flow/eco/global_route.tcl $(call eco_results,$(1))/5_eco.hash
 eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
@@ -110,18 +111,24 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
 # rounds: the top's ECO still had 3 violations after ten, falling by one to
 # a dozen a round.
 ECO_ROUTE_ITERATIONS ?= 20
-# The bank is routed again in detail, its unchanged nets along the frozen
-# layout's guides: held wires left thousands of violations around its new
-# cells (runs/eco_1.rst), a new global route lost its timing (runs/eco_2.rst),
-# and kept wires did not converge (runs/eco_3.rst). The top's change is small
-# and routes around held wires.
-ECO_ROUTE_MODE_rsd_bank := guided
+# The netlist change: the top's comes from the comparison of the frozen
+# netlist with the patched one. The bank's is a list of changes at the pins
+# where its frozen netlist carries the changed signals (runs/eco_points_1.rst),
+# since the comparison put 2,400 cells into its bin stage, which no route
+# took (runs/eco_3.rst).
+ECO_SCRIPT_rsd_bank := flow/eco/points.tcl
+ECO_CHANGES_rsd_bank := flow/eco/eco1_bank.tcl
+ECO_SCRIPT_exuma_rsd := flow/eco/eco.tcl
+ECO_CHANGES_exuma_rsd :=
+
+# Both changes are small and are routed around the held wires of the rest
+ECO_ROUTE_MODE_rsd_bank := held
 ECO_ROUTE_MODE_exuma_rsd := held
 eco_route = \
   ECO_FROZEN_ODB=$(abspath $(eco_frozen_$(1))).odb ECO_FROZEN_SDC=$(abspath $(eco_frozen_$(1))).sdc \
   ECO_NETLIST_ODB=$(abspath $(call eco_results,$(1)))/1_synth.odb ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-  ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(1)) \
-  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run,$(TOP_VIEWS))
+  ECO_ROUTE_MODE=$(ECO_ROUTE_MODE_$(1)) ECO_CHANGE_SCRIPT=$(if $(ECO_CHANGES_$(1)),$(CURDIR)/$(ECO_CHANGES_$(1))) \
+  $(call eco_orfs,$(1),$(CURDIR)/flow/$(1)/config.mk,RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_eco run,$(TOP_VIEWS))
 
 # Repair rounds on the routed ECO: check the tiles that the routed nets reach,
 # in the frozen layout too, and route both nets of each violation that the
