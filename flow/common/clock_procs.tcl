@@ -592,3 +592,192 @@ proc join_branches {} {
   }
   return $joined
 }
+
+# Return the clock buffers below a net with their depth, through buffers and
+# clock gates, leaving out the SRAMs' own buffers
+proc tree_buffers {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|CLKBUF|ICG)} $master] || [string match *_clock_buffer [$inst getName]]} {
+        continue
+      }
+      if {![string match ICG* $master]} {
+        lappend found [list $inst $depth]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Move every clock buffer below a net to the centre of its loads, the deepest
+# first, where it sits more than limit um from it, and take the builder's dummy
+# loads off the nets of the buffers that moved. Returns how many moved. The
+# builder leaves a buffer at its H-tree point, which on the lookup lay up to
+# 100 um from its loads.
+proc centre_clock_buffers {net limit} {
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 1 [tree_buffers $net]] {
+    set inst [lindex $entry 0]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set points {}
+    set dummies {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    if {![llength $points]} {
+      continue
+    }
+    lassign [centre $points] x y
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) <= [ord::microns_to_dbu $limit]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Cut each group of points {item x y} that spans more than limit (dbu) across
+# x or y at the widest gap in the middle half of its longer side, again and
+# again, and return the groups
+proc bisect_places {places limit} {
+  set result {}
+  foreach place $places {
+    lappend result {*}[bisect_place $place $limit]
+  }
+  return $result
+}
+
+# Cut one group for bisect_places
+proc bisect_place {points limit} {
+  set count [llength $points]
+  set extents {}
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $points]
+    lappend extents [expr {[lindex $sorted end $axis] - [lindex $sorted 0 $axis]}]
+  }
+  set axis [expr {[lindex $extents 0] >= [lindex $extents 1] ? 1 : 2}]
+  if {[lindex $extents [expr {$axis - 1}]] <= $limit || $count < 8} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index $axis $points]
+  set cut [expr {$count / 2}]
+  set widest -1
+  for {set k [expr {$count / 4}]} {$k <= 3 * $count / 4} {incr k} {
+    set step [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+    if {$step > $widest} {
+      set widest $step
+      set cut $k
+    }
+  }
+  return [concat [bisect_place [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [bisect_place [lrange $sorted $cut end] $limit]]
+}
+
+# Return whether a clock buffer or gate feeds clock gates alone
+proc feeds_gates_only {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 1
+  }
+  if {![regexp {^(BUF|CLKBUF)} $master]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+# Give each place of the loads of the clock gates' tree a buffer of its own,
+# where a branch net's loads span more than limit um, and return how many
+# buffers went in. Every load of the net gains the same buffer, so the net's
+# loads stay level with each other.
+proc split_gate_tree {net limit master} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  set added 0
+  foreach entry [tree_buffers $net] {
+    set output [[[lindex $entry 0] findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set points {}
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {![feeds_gates_only [$iterm getInst]]} {
+        incr others
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    if {$others || [llength $points] < 2} {
+      continue
+    }
+    set places [bisect_places [split_by_gaps $points [ord::microns_to_dbu $limit]] [ord::microns_to_dbu $limit]]
+    if {[llength $places] < 2} {
+      continue
+    }
+    foreach place $places {
+      set name clock_split_$added
+      set buffer [odb::dbInst_create $block $lib_master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $branch
+      foreach point $place {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $branch
+      }
+      $buffer setLocation {*}[centre $place]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}

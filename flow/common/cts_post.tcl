@@ -11,6 +11,16 @@ estimate_parasitics -placement
 puts "cts_post: [join_branches] clock gates joined to their branches again"
 remove_delay_buffers
 puts "cts_post: [registers_to_leaves [[$block findBTerm core_clk] getNet]] registers moved from branch nets to leaves"
+
+# Where the level asks for it, give each place of the gates' tree a buffer of
+# its own and move the tree's buffers to the centre of their loads. The
+# builder leaves each buffer at its H-tree point, and on the lookup a branch
+# buffer of the register tree sat 50 to 100 um below its 19 leaf buffers, with
+# 386 ps of slew at global route (Partition clock trees 3).
+if {[info exists ::centre_clock_tree]} {
+  puts "cts_post: [split_gate_tree [[$block findBTerm core_clk] getNet] $::clock_place_limit $::clock_split_master] buffers for the places of the clock gates' tree"
+  puts "cts_post: [centre_clock_buffers [[$block findBTerm core_clk] getNet] 5.0] clock buffers moved to the centre of their loads"
+}
 estimate_parasitics -placement
 balance_clock_gates [[$block findBTerm core_clk] getNet]
 

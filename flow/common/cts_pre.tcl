@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set places [split_by_gaps $points [ord::microns_to_dbu 25.0]]
+  if {[info exists ::clock_place_limit]} {
+    set places [bisect_places $places [ord::microns_to_dbu $::clock_place_limit]]
+  }
   if {[llength $places] == 1} {
     $inst setLocation {*}[centre $points]
     continue
