@@ -132,11 +132,14 @@ eco_route = \
 
 # Repair rounds on the routed ECO: check the tiles that the routed nets reach,
 # in the frozen layout too, and route both nets of each violation that the
-# frozen layout lacks again, up to ECO_REPAIR_ROUNDS times. They are off by
-# default: on the scratch bank ECO each round removed every such violation and
-# made as many new ones (runs/eco_flow_1.rst). $(1) level, $(2) step,
-# $(3) database, $(4) report, $(5) log name.
-ECO_REPAIR_ROUNDS ?= 0
+# frozen layout lacks again, up to ECO_REPAIR_ROUNDS_<level> times. They are
+# off: on the scratch bank ECO each round removed every such violation and
+# made as many new ones (runs/eco_flow_1.rst). The bank's ECO 1 leaves 13
+# corner spacings against held wires, which the router does not check
+# (runs/eco_4.rst), and the rounds were not run on them.
+# $(1) level, $(2) step, $(3) database, $(4) report, $(5) log name.
+ECO_REPAIR_ROUNDS_rsd_bank ?= 0
+ECO_REPAIR_ROUNDS_exuma_rsd ?= 0
 eco_reports = $(ECO_HOME)/$(1)/reports/asap7/$(1)/eco
 eco_repair = \
   ECO_REPAIR_STEP=$(2) ECO_REPAIR_ODB=$(3) ECO_REPAIR_REPORT=$(4) \
@@ -149,7 +152,7 @@ eco_repair_rounds = \
   logs=$(abspath $(ECO_HOME))/$(1)/logs/asap7/$(1)/eco; \
   rm -f $$reports/eco_drc_*; \
   cp $$results/5_eco.odb $$results/5_repair.odb || exit 1; \
-  for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+  for round in $$(seq 1 $(ECO_REPAIR_ROUNDS_$(1))); do \
     ECO_REPAIR_APPEND=1 $(call eco_repair,$(1),check,$(abspath $(eco_frozen_$(1))).odb,$$reports/eco_drc_frozen.rpt,5_eco_frozen_$$round) && \
     $(call eco_repair,$(1),check,$$results/5_repair.odb,$$reports/eco_drc_$$round.rpt,5_eco_check_$$round) && \
     $(call eco_repair,$(1),route,$$results/5_repair.odb,$$reports/eco_drc_$$round.rpt,5_eco_route_$$round) || exit 1; \
@@ -191,7 +194,7 @@ eco-route-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd
 eco-route-rsd_bank eco-route-exuma_rsd: eco-route-%:
 	@$(call eco_require,$*)
 	@$(call eco_stage,$*,5_eco,$(call eco_route_inputs,$*),$(call eco_route,$*),$(ECO_ROUTE_MODE_$*))
-	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS) $(ECO_ROUTE_MODE_$*) $(ECO_GLOBAL_ROUTE_ARGS))
+	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS_$*) $(ECO_ROUTE_MODE_$*) $(ECO_GLOBAL_ROUTE_ARGS))
 
 eco-rsd_bank: eco-route-rsd_bank
 eco-exuma_rsd: eco-route-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup closure-rsd_lookup

@@ -174,19 +174,19 @@ Cause and what follows
 ----------------------
 
 ECO 1 is a small change in the RTL: a miss allocates only a free bin, and ``bank_in_ready``'s
-threshold moves by one chunk. In the frozen netlist, synthesis has merged the allocation into
-each bit of every bin's record, its age and the chunk map, and no net of the netlist carries the
-allocation or the miss's acceptance alone. The walk therefore rewires 874 pins and copies the
-cones of 413 endpoints, and the route must fit 2,400 cells and about 4,600 nets into the bank's
-densest logic. The route settings cannot remove that. A netlist change of the size of the RTL
-change needs the allocation signals of the frozen netlist, either found by function (for
-example each bin's allocation enable as the AND of signals that the frozen netlist carries) or
-kept by synthesis as nets of their own in a later netlist freeze.
+threshold moves by one chunk. The walk compares the frozen netlist with a new synthesis of the
+patched RTL gate by gate, and the two syntheses differ in structure throughout the bin stage, so
+it rewires 874 pins and copies the cones of 413 endpoints, and the route must fit 2,400 cells and
+about 4,600 nets into the bank's densest logic. The route settings cannot remove that. This record
+first concluded that no net of the frozen netlist carries the allocation or the miss's acceptance
+alone. That was wrong: matched by function, each bin's allocation and the miss's acceptance are
+nets of their own, and 8 rewired pins and 3 new cells make the frozen netlist equal to the patched
+RTL (*ECO 1 change points*). *ECO run 4* applies that change.
 
 Not run
 -------
 
-The bank's ECO layout, its final stage, views and whole sign-off run; the top's final stage, GDS
-and whole sign-off run on the ECO revision; the scan shift through the ECO revision's chains; the
-hand-off of the ECO bank and top. The top's equivalence above is on its routed netlist with the
+The bank's ECO layout from the comparison, its final stage, views and whole sign-off run (made
+in *ECO run 4* from the list of changes instead); the top's final stage, GDS and whole sign-off
+run on the ECO revision. The top's equivalence above is on its routed netlist with the
 frozen partitions' views, not a sign-off of the ECO revision.

@@ -5,12 +5,14 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]
 
-proc box_line {kind box} {
-  return "$kind [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+proc box_line {kind box {margin 0}} {
+  return "$kind [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]"
 }
 
-# Read the cells to mark as new, one name a line, where HIGHLIGHT names a list
+# Read the cells to mark as new, one name a line, where HIGHLIGHT names a list.
+# HIGHLIGHT_MARGIN widens their boxes, in um, so that single cells show.
 set highlighted [dict create]
+set margin [expr {[info exists ::env(HIGHLIGHT_MARGIN)] ? $::env(HIGHLIGHT_MARGIN) : 0}]
 if {[info exists ::env(HIGHLIGHT)]} {
   set list [open $::env(HIGHLIGHT)]
   foreach name [split [read $list] "\n"] {
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  puts $out [box_line $kind [$inst getBBox]]
+  puts $out [box_line $kind [$inst getBBox] [expr {$kind eq "new" ? $margin : 0}]]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
