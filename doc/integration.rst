@@ -67,10 +67,10 @@ Level        Frozen revision                     ECO revision
 ===========  ==================================  ==================================================
 rsd_lookup   run *Lookup route 5*                its closure layout (run *Lookup closure 2*),
                                                  since the lookup has no ECO
-rsd_bank     run *Bank route 2*                  not written: ECO 1 has no routed layout (runs
-                                                 *ECO 1*, *ECO run 2* and *ECO run 3*)
-exuma_rsd    run *Top route 6*, with 90 router   not written: ECO 2 is routed (run *ECO run
-             violations left in LAUNCH           3*), but its final layout needs the ECO bank
+rsd_bank     run *Bank route 2*                  run *ECO run 4*, ECO 1 on the bank's closure
+                                                 layout (run *Bank closure 3*)
+exuma_rsd    run *Top route 6*, with 90 router   runs *ECO run 3* and *ECO run 4*, ECO 2 on the
+             violations left in LAUNCH           frozen top with the ECO bank merged
 ===========  ==================================  ==================================================
 
 The top of the frozen revision is built on the partitions' views of their routed base layouts,
@@ -198,11 +198,11 @@ Each open item stands in ``signoff/pending`` with its figure.
   GDS is not clean.
 - The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
   hold at the block's outputs by up to 34.6 ps against the neighbours' clocks (run *Own checks 2*).
-- ECO 1 has no routed layout: its netlist change puts 2,400 cells into the bank's bin stage, and
-  the detailed router did not converge on it. ECO 2 is routed on the top, with its netlist proved
-  equivalent to the patched RTL, but it has no final layout without the ECO bank. No view of the
-  ECO revision's bank or top exists, and none from an earlier ECO run may be used (runs *ECO 1*,
-  *ECO run 2* and *ECO run 3*).
+- The ECO revision's bank (run *Whole sign-off run 9*) carries the closure layout's misses (chain
+  outputs -38.2 ps, port skew, clock slew, 26 slew pins), 13 corner spacings where ECO 1's new
+  wires meet frozen ones, and -0.2 ps at ``bank_in_ready`` through ECO 1's new compare. Its
+  equivalence to the patched RTL, gate-level simulation and LVS pass. Views of the ECO bank from
+  runs before *ECO run 4* must not be used.
 - The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.

@@ -64,3 +64,23 @@ The moved-cell count and the scan shift through the bank's four chains on the EC
 
 The views of the ECO bank, one corner a session, give its clock from 312.5 to 540.5 ps at SS
 (registers' mean 391.2 ps), as the closure layout's.
+
+The top of the ECO revision
+---------------------------
+
+With the ECO bank's views and GDS written, the top's final stage ran on the route of ECO 2 from
+*ECO run 3*, with ``-o eco-route-exuma_rsd``: that route's stored hash was made before the ECO
+stage's script was split into its shared files, and its held route does not depend on the split.
+The final stage took 3 minutes. Its moved-cell count and the scan shift through all 24 chains of
+the ECO revision's netlists, chain 20 with the nine new flops::
+
+    eco_moved_cells: exuma_rsd own logic: 32605 frozen cells, 0 moved, 77 removed, 146 added (limit 300 moved)
+    eco_moved_cells: exuma_rsd macros: 5 frozen, 0 changed
+    eco_moved_cells: PASS
+    scan_shift_tb: chain 20 (exuma_rsd/20) 1020 flops, not inverted, 1432 bits compared, pass
+    scan_shift: exuma_rsd PASS, 24 chains of ... 1020 1011 1010 85 flops, compiled in 16 s, shifted in 291 s, 307 s in all
+
+``make handoff-eco-rsd_bank handoff-eco-exuma_rsd`` then wrote the ECO revision's views, and with
+the lookup's closure views and the frozen revision's views written earlier in the session, every
+level of both revisions has its hand-off views under ``build/handoff/``. The whole sign-off runs
+are in *Whole sign-off run 9*.

@@ -70,6 +70,10 @@ clock 2, rsd_lookup trial   global route    -72.06    not read    +6.01      not
 eco run 3, top              detailed route  n/a       n/a         n/a        n/a         0       146 cells new    eco_3.rst
 eco run 3, bank kept        detailed route  n/a       n/a         n/a        n/a         6,661   2,790 cells new  eco_3.rst
 eco run 3, bank guided      detailed route  n/a       n/a         n/a        n/a         9,207   2,400 cells new  eco_3.rst
+clock 3, rsd_lookup trial   global route    +10.93    not read    +9.35      not read    n/a     530 hold buf.    partitions_clock_3.rst
+eco 1 change points         netlist only    n/a       n/a         n/a        n/a         n/a     3 cells new      eco_points_1.rst
+eco run 4, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_4.rst
+signoff 9, rsd_bank_eco     sign-off        -38.2     n/a         +1.3       n/a         13      48.1% util.      signoff_9.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

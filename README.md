@@ -34,26 +34,29 @@ input to `fill_ready`) and 2 hold endpoints at -7.7 ps (runs/rsd_lookup_closure_
 top was built on the base layouts, those stay the final layouts of the frozen revision, and the
 closure layouts are where the ECO revision starts.
 
-ECO 2 is routed on the top's final layout with no router violation on its nets, moves no frozen
-cell (146 added, 77 swept), and its routed netlist passes the sign-off command's equivalence and
-frozen checks against the patched RTL (runs/eco_3.rst). ECO 1 has no routed layout: its netlist
-change puts 2,400 cells into the bank's bin stage, because synthesis merged the allocation into
-every bit of each bin's record, and the detailed router did not converge on it, neither around the
-kept frozen wires (6,661 violations after six rounds) nor along the frozen guides (9,207 after
-four). So the ECO revision has no final layout, sign-off run or hand-off views at any level, and
-its top waits for the bank.
+Both ECOs are applied to routed layouts. ECO 1 is a list of changes at the pins where the frozen
+bank carries the changed signals, found by function: 8 pins rewired, 3 cells added and 1 removed,
+routed around held wires in 4 minutes (runs/eco_points_1.rst, runs/eco_4.rst). The comparison with
+a new synthesis of the patched RTL, tried first, put 2,400 cells into the bank's bin stage, which
+no route took (runs/eco_3.rst). ECO 2 adds 146 cells to the top's own logic (runs/eco_3.rst).
+Neither moves a frozen cell, and the scan shift passes through every chain of the ECO revision.
+The ECO bank's whole run (runs/signoff_9.rst) passes equivalence, rtl, gate-level simulation, LVS,
+IR drop and the frozen check; it leaves 13 corner spacings against held wires, -0.2 ps at
+`bank_in_ready` through the new compare, and the closure layout's own misses (chain outputs
+-38.2 ps, port skew, clock slew, 26 slew pins). ECO 1 awaits the wave-launcher team's approval.
 
 The partitions' clock trees were changed after this revision's layouts: clock wires estimated on
-the router's layers, every clock gate at the centre of its registers with a branch of its own for
-each place of them, and the gated groups balanced again on the global route. On a trial of the
-bank this narrowed its registers' spread at global route from 235.7 to 54.0 ps, and the lookup's
-from 158.3 to 129.3 ps (runs/partitions_clock_2.rst). Neither was routed in detail or signed off.
+the router's layers, every clock gate at the centre of its registers with each place of them on a
+branch of its own, clock buffers at the centre of their loads, and the gated groups balanced again
+on the global route. On trials, the registers' spread at global route fell from 235.7 to 54.0 ps
+in the bank and from 158.3 to 50.9 ps in the lookup (runs/partitions_clock_2.rst,
+runs/partitions_clock_3.rst). Neither was routed in detail or signed off.
 The review's findings and their state are in doc/design_review.rst (DR-30 to DR-42).
 
 Figures in this file come from the runs named beside them: the partitions' sign-off figures from
 whole runs with the configurations of commit `1c8ccae`, the top's from its final layout built at
-commit `4be0a1f` and whole run 8 with the configuration of commit `dcc2a83`, and the ECO's from
-ECO run 3 with the scripts of commit `ced958e`.
+commit `4be0a1f` and whole run 8 with the configuration of commit `dcc2a83`, and the ECO
+revision's from ECO runs 3 and 4 and whole run 9, at commit `2a28835`.
 
 ## Targets and results
 
