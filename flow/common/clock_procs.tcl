@@ -16,6 +16,22 @@ proc rise_arrival {pin_name} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+# Return the number of scan flops and their mean clock arrival in ps
+proc register_arrival {block} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set total [expr {$total + [rise_arrival [$inst getName]/CLK]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock_procs: no scan flop clock pins found"
+  }
+  return [list $count [expr {$total / $count}]]
+}
+
 # Return the register clock pins that a clock net reaches through buffers,
 # inverters and clock gates, as instance/pin names
 proc clock_sinks {net} {
@@ -730,6 +746,24 @@ proc feeds_gates_only {inst} {
   return [expr {$loads > 0}]
 }
 
+# Drive a place of clock pins from a new buffer on the net that fed them,
+# placed at their centre, and return the buffer
+proc place_buffer {master input place name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach point $place {
+    [lindex $point 0] disconnect
+    [lindex $point 0] connect $net
+  }
+  $buffer setLocation {*}[centre $place]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Give each place of the loads of the clock gates' tree a buffer of its own,
 # where a branch net's loads span more than limit um, and return how many
 # buffers went in. Every load of the net gains the same buffer, so the net's
@@ -764,18 +798,7 @@ proc split_gate_tree {net limit master} {
       continue
     }
     foreach place $places {
-      set name clock_split_$added
-      set buffer [odb::dbInst_create $block $lib_master $name]
-      set branch [odb::dbNet_create $block ${name}_net]
-      $branch setSigType CLOCK
-      [$buffer findITerm A] connect $output
-      [$buffer findITerm Y] connect $branch
-      foreach point $place {
-        [lindex $point 0] disconnect
-        [lindex $point 0] connect $branch
-      }
-      $buffer setLocation {*}[centre $place]
-      $buffer setPlacementStatus PLACED
+      place_buffer $lib_master $output $place clock_split_$added clock_split_${added}_net
       incr added
     }
   }

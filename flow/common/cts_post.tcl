@@ -25,18 +25,7 @@ estimate_parasitics -placement
 balance_clock_gates [[$block findBTerm core_clk] getNet]
 
 # Measure the registers' mean arrival
-set total 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set total [expr {$total + [rise_arrival [$inst getName]/CLK]}]
-    incr count
-  }
-}
-if {!$count} {
-  error "cts_post: no scan flop clock pins found"
-}
-set register_mean [expr {$total / $count}]
+lassign [register_arrival $block] count register_mean
 puts [format "cts_post: %d registers, mean clock arrival %.1f ps" $count $register_mean]
 
 # Give each SRAM's clock pin a buffer of its own beside the macro, fed from the

@@ -47,19 +47,8 @@ foreach inst [$block getInsts] {
   set buffers {}
   foreach place $places {
     set index [llength $buffers]
-    set buffer [odb::dbInst_create $block $branch_master [$inst getName]_branch_$index]
-    set net [odb::dbNet_create $block [$inst getName]_branch_${index}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $net
-    foreach point $place {
-      [lindex $point 0] disconnect
-      [lindex $point 0] connect $net
-    }
-    lassign [centre $place] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend buffers [list $buffer $x $y]
+    set buffer [place_buffer $branch_master $gated $place [$inst getName]_branch_$index [$inst getName]_branch_${index}_clk]
+    lappend buffers [list $buffer {*}[centre $place]]
   }
   $inst setLocation {*}[centre $buffers]
   incr split

@@ -95,15 +95,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Measure the registers' mean arrival after balancing
-set total 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set total [expr {$total + [rise_arrival [$inst getName]/CLK]}]
-    incr count
-  }
-}
-set register_mean [expr {$total / $count}]
+lassign [register_arrival $block] count register_mean
 puts [format "grt_post: %d registers, mean clock arrival %.1f ps" $count $register_mean]
 
 # Hang each SRAM's clock buffer again, 60 ps before the registers' new mean.
