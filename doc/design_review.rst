@@ -183,9 +183,9 @@ lookup conflict rate with in-order retries     model run: 0.139 rays a cycle
 IR drop with real bump sources                 chip integration, beyond the block's M9 pins
 SLVT share                                     first placements: lookup 4.2%, bank 14.8%,
                                                top 10.4%, estimates
-cells moved by each ECO                        run *ECO run 3*: ECO 2 moves none of the top's
-                                               (146 added, 77 swept); ECO 1 moved none in runs
-                                               *ECO 1* and *ECO run 2*, and has no routed layout
+cells moved by each ECO                        none: ECO 1 adds 3 cells to the bank and removes
+                                               1 (run *ECO run 4*), ECO 2 adds 146 to the top
+                                               and sweeps 77 (run *ECO run 3*)
 =============================================  ================================================
 
 Second review

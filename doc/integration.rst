@@ -198,11 +198,13 @@ Each open item stands in ``signoff/pending`` with its figure.
   GDS is not clean.
 - The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
   hold at the block's outputs by up to 34.6 ps against the neighbours' clocks (run *Own checks 2*).
-- The ECO revision's bank (run *Whole sign-off run 9*) carries the closure layout's misses (chain
-  outputs -38.2 ps, port skew, clock slew, 26 slew pins), 13 corner spacings where ECO 1's new
-  wires meet frozen ones, and -0.2 ps at ``bank_in_ready`` through ECO 1's new compare. Its
-  equivalence to the patched RTL, gate-level simulation and LVS pass. Views of the ECO bank from
-  runs before *ECO run 4* must not be used.
+- The ECO revision (run *Whole sign-off run 9*): both levels pass equivalence to the patched RTL
+  and gate-level simulation. The bank carries the closure layout's misses (chain outputs
+  -38.2 ps, port skew, clock slew, 26 slew pins), 13 corner spacings where ECO 1's new wires meet
+  frozen ones, and -0.2 ps at ``bank_in_ready`` through ECO 1's new compare. The top carries the
+  frozen top's misses and 121 corner spacings, with their DRC markers, where ECO 2's new wires meet
+  frozen ones in the south channel. Views of the ECO bank from runs before *ECO run 4* must not be
+  used.
 - The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.

@@ -80,6 +80,10 @@ the ECO revision's netlists, chain 20 with the nine new flops::
     scan_shift_tb: chain 20 (exuma_rsd/20) 1020 flops, not inverted, 1432 bits compared, pass
     scan_shift: exuma_rsd PASS, 24 chains of ... 1020 1011 1010 85 flops, compiled in 16 s, shifted in 291 s, 307 s in all
 
+After the sign-off runs, the top's route was run again with the committed scripts and came out
+byte-identical, and so did the final stage's netlist, DEF and database; the GDS differs from the
+one signed off only in the dates of its library and structure records (6 and 1,500 records).
+
 ``make handoff-eco-rsd_bank handoff-eco-exuma_rsd`` then wrote the ECO revision's views, and with
 the lookup's closure views and the frozen revision's views written earlier in the session, every
 level of both revisions has its hand-off views under ``build/handoff/``. The whole sign-off runs

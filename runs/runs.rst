@@ -74,6 +74,7 @@ clock 3, rsd_lookup trial   global route    +10.93    not read    +9.35      not
 eco 1 change points         netlist only    n/a       n/a         n/a        n/a         n/a     3 cells new      eco_points_1.rst
 eco run 4, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_4.rst
 signoff 9, rsd_bank_eco     sign-off        -38.2     n/a         +1.3       n/a         13      48.1% util.      signoff_9.rst
+signoff 9, exuma_rsd_eco    sign-off        -165.1    n/a         +2.3       n/a         237     die 150,271      signoff_9.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -84,7 +84,7 @@ so they are estimates.
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.709%, bank 0.479%, top 0.650%: 1.36% at most in all | runs/signoff_7.rst, runs/signoff_8.rst |
 | Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/signoff_7.rst, runs/signoff_8.rst |
 | Mutants | 85% of 30, 70% of 20 in control | lookup 30 of 30, bank 28 of 30 (20 of 20 in control); top 30 and 19 | runs/signoff_7.rst, runs/tests_2.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | ECO 1: no routed layout (2,400 new cells; 6,661 and 9,207 router violations when stopped); ECO 2: routed with 0 violations on its nets, 0 frozen cells moved, equivalence and frozen checks pass on the routed netlist; no final layout or sign-off run of the revision | runs/eco_2.rst, runs/eco_3.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank: 13 corner spacings, -0.2 ps setup, the closure layout's misses; top: the frozen top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/eco_4.rst, runs/signoff_9.rst |
 
 ## What is closed and what is open
 
@@ -98,8 +98,10 @@ with the floorplan check held to 45 +- 1%, the top's die within the outline goal
 steps of every level, every level routed to GDS with no global-route overflow, IR drop within its
 share at every level, the project's own checks (scan shift, SLVT share and channels, four-state
 reset, clock tree and flat timing, each shown failing once on a bad input), both ECOs at RTL level
-(runs/eco_rtl_1.rst), and the ECO stage with its moved-cell check (seen failing once,
-runs/eco_flow_1.rst).
+(runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen failing once,
+runs/eco_flow_1.rst), both ECOs on the routed layouts with their equivalence, rtl, gate-level
+simulation, moved-cell and scan shift checks passing (runs/eco_4.rst, runs/signoff_9.rst), and the
+hand-off views of both revisions.
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
@@ -117,15 +119,15 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   392.1 to 691.4 ps at SS (skew 299.3 ps), with the partitions' own trees spreading 171.8 and
   212.8 ps; flat timing misses setup by 172.4 ps and hold at the outputs by up to 34.6 ps
   (runs/own_checks_2.rst).
-- The ECO revision: ECO 1 has no routed layout. Its netlist change is far larger than its RTL
-  change, and none of the four routes tried converged (runs/eco_1.rst to runs/eco_3.rst). A change
-  of the RTL's size needs the frozen netlist's allocation signals, found by function or kept by
-  synthesis at a later freeze. ECO 2 is routed but has no final layout until the ECO bank exists;
-  the ECO revision's sign-off runs, hand-off views and release 1.0 wait for both.
+- The ECO revision (runs/signoff_9.rst): where the ECOs' new wires meet held frozen wires, the
+  router leaves corner spacings that it does not check against a held wire (13 in the bank, 121
+  in the top's south channel); the ECO stage's repair rounds, which check and route such places
+  again, were not run on them. ECO 1's new compare misses setup by 0.2 ps at `bank_in_ready`. The
+  rest are the frozen layouts' own misses. Release 1.0 waits for both revisions to pass.
 - The partitions' new clock trees are tried at global route only (runs/partitions_clock_2.rst);
   the lookup's ungated register tree still spreads its registers over 129.3 ps.
-- `make signoff` has not been run end to end from a clean checkout. The frozen revision's hand-off
-  views of every level are written (`make handoff-frozen-<level>`).
+- `make signoff` has not been run end to end from a clean checkout. `make handoff` has written the
+  views of every level of both revisions from the runs named above.
 - Placed size: the block is about 1.9 times the requirement's 113,000 placed cells (1.4 times in
   logic cells) even at 24 bins, the smallest allowed, so the planned sizes are corrected in the
   design plan. The locked limits plan
@@ -159,12 +161,12 @@ Verilator 5 and Python 3.
 | `make area-<level>` | the SLVT share, and at the top the channel widths and utilization |
 | `make clock-tree`, `make flat-timing` | insertion delay, skew and clock slew, and setup and hold, flat across the hierarchy at every corner and mode |
 | `make four-state-netlist` | the four-state reset check on the final netlists |
-| `make eco-rsd_bank`, `make eco-exuma_rsd`, `make eco` | the ECO revision: the patch series of eco/ on a copy of the tree, its synthesis, and the ECO stage on the frozen routed database with the moved-cell check |
+| `make eco-rsd_bank`, `make eco-exuma_rsd`, `make eco` | the ECO revision: the patch series of eco/ on a copy of the tree, its synthesis, and the ECO stage on the frozen routed database (the bank's from its list of changes, flow/eco/eco1_bank.tcl) with the moved-cell check |
 | `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the checks above |
+| `make signoff` | every level from a clean checkout to GDS, the partitions' closure, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
 
-The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4, and the functional
-ECO at 8 on the bank and 6 on the top, fixed, since results depend on the thread count.
+The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4 and the functional
+ECO at 6, fixed, since results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
