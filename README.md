@@ -43,8 +43,9 @@ Neither moves a frozen cell, and the scan shift passes through every chain of th
 The ECO bank's whole run (runs/signoff_9.rst) passes equivalence, rtl, gate-level simulation, LVS,
 IR drop and the frozen check; it leaves 13 corner spacings against held wires, -0.2 ps at
 `bank_in_ready` through the new compare, and the closure layout's own misses (chain outputs
--38.2 ps, port skew, clock slew, 26 slew pins). The ECO top's whole run passes the same checks
-and keeps the frozen top's misses, with 121 corner spacings and their DRC markers added where
+-38.2 ps, port skew, clock slew, 26 slew pins). The ECO top's whole run passes equivalence, rtl,
+gate-level simulation, IR drop and the frozen check, and keeps the frozen top's misses (LVS among
+them), with 121 corner spacings and their DRC markers added where
 ECO 2's new wires meet held ones in the south channel. ECO 1 awaits the wave-launcher team's
 approval.
 
