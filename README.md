@@ -127,7 +127,10 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   router leaves corner spacings that it does not check against a held wire (13 in the bank, 121
   in the top's south channel); the ECO stage's repair rounds, which check and route such places
   again, were not run on them. ECO 1's new compare misses setup by 0.2 ps at `bank_in_ready`. The
-  rest are the frozen layouts' own misses. Release 1.0 waits for both revisions to pass.
+  rest are the frozen layouts' own misses. Release 1.0 waits for both revisions to pass. ECO 1's
+  list names the closure netlist's pins, some of them made by its repair (``clone8201``,
+  ``net4391``), and stops with an error where a pin is not on the net that it expects, so a bank
+  rebuilt with the new clock trees needs the list found again for its netlist.
 - The partitions' new clock trees are tried at global route only (runs/partitions_clock_2.rst);
   the lookup's ungated register tree still spreads its registers over 129.3 ps.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` has written the
