@@ -1,18 +1,19 @@
 # ECO 1 on the bank's closure netlist
 
-# Find each signal by its function in the frozen netlist (runs/eco_points_1.rst).
-# The names are those of the closure layout and hold for it alone.
+# Each signal was found by its function in the frozen netlist
+# (runs/eco_points_1.rst). Nets and cells carry the names of the synthesized
+# netlist, and the buffers, clones and swapped pins that the repair made later
+# are found from them.
 
 # Take the launched bin out of a miss's acceptance and allocation: free_valid
 # replaces the launch candidate's term of miss_ready & ~hit
 change_pin _30661_ B1 _10456_ _09862_
-change_pin clone8201 B1 _10456_ _09862_
 change_pin _30650_ B2 _10456_ _09862_
 
 # Free the bin of every launch, the launch for a miss that found no free bin
 # included, so that the miss allocates it in the next cycle
 change_pin _43895_ A3 _21401_ _14710_
-change_pin _51486_ A1 net4391 _14710_
+change_pin _51486_ A1 _10651_ _14710_
 change_pin _51486_ A2 _21400_ _14710_
 change_pin _51487_ A _09881_ _10651_
 remove_cell _43894_
