@@ -558,7 +558,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        chain pins. ``launch_ready`` reached the FIFO's output clock gate at -226.2 ps through a
        fan-out that grows with the port's width.
      - The FIFO's output stage is two beat registers behind a registered select, so
-       ``launch_ready`` reaches four flops (run *RTL change 2*, review DR-24 to DR-29). The chain
+       ``launch_ready`` reaches four flops (run *RTL change 2*, review DR-24 to DR-29), and 22 with the
+       select's copies of run *RTL change 3* (DR-44). The chain
        pins of banks 2 and 3 are spread over their east edges, so the FIFO can lie along LAUNCH.
      - Top global route and sign-off slack on ``launch_ready``
      - open
@@ -657,3 +658,53 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        commit ``bd108bc`` and in 22.2 minutes on commit ``a7cdc99``, against 27 to 30 before; the
        aim of 20 is not yet met
      - open
+
+Copies of the launch FIFO's select
+----------------------------------
+
+RTL change 3 drives the launch port's multiplexers from 18 copies of the FIFO's select register
+(run *RTL change 3*). It was reviewed from the requirements, *Exuma-RSD design plan* and
+*Exuma-RSD interface*, the change itself, the routed top of run *Top level, sixth routing run* and
+the first trial's global route. The new FIFO was compared with the frozen one in a lockstep
+simulation (three seeds of 200,000 cycles, with 74 to 79 core resets in traffic and every output
+compared every cycle), in an unbounded SymbiYosys proof (abc pdr) of a miter of the two with the
+clock gates replaced by load enables, and in the top testbench with and without the ECO patches.
+The harnesses were made for the review and are not kept in the repository. No run found a
+difference at the port, and the proof failed on two planted faults, so it is not vacuous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-43
+     - major
+     - Copies for 32 consecutive bits. The top deals the launch bits to LAUNCH's two halves in
+       turn, so each group split 16 and 16 and its multiplexers spanned 135.8 to 344.5 um of the
+       channel, as long as the single select's wires. The first trial placed all 18 copies
+       beside Hm.
+     - Copy g drives the bits of one parity within 64, 64 (g / 2) + 2n + (g mod 2) for n = 0 to
+       31. On route 6's layout each such group lies within 12.2 um.
+     - The second trial at global route (run *RTL change 3*)
+     - open
+   * - DR-44
+     - minor
+     - ``launch_ready`` now reaches 22 flops (``valid_a``, ``valid_b``, ``sel``, ``launched`` and
+       the 18 copies), while DR-31 and the README said four.
+     - DR-31 and the README give the new count.
+     - This table and the README
+     - passed
+   * - DR-45
+     - minor
+     - A scan shift can leave a copy unequal to ``sel``. Without a reset after it, the port showed
+       a beat other than the oldest in 18,654 of 20,000 cycles of traffic in the review's
+       lockstep run; with a core reset after the shift the outputs agreed again.
+     - The interface (section *Reset*) and the integration notes (section *Scan*) require both
+       resets, at their minimum length, after shift and before traffic.
+     - The interface; no test in the repository runs traffic after a shift
+     - passed

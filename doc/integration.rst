@@ -181,7 +181,8 @@ Scan
 Each instance has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``: four in the lookup,
 four in each bank, and the top's own. Chains 0 to 22 are on ``core_clk`` and chain 23 on
 ``fabric_clk``. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and every port then
-has 30% of the 10 ns cycle outside the block. In the ECO revision the new flops of each level sit
+has 30% of the 10 ns cycle outside the block. After shift, apply both resets at their minimum
+length before any functional traffic (*Exuma-RSD interface*, section *Reset*). In the ECO revision the new flops of each level sit
 in existing chains of that level, so chain lengths grow by the flops that the ECO adds.
 
 Open items

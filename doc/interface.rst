@@ -201,6 +201,10 @@ changes, E2 the second, and so on. A reset of either domain alone:
 The first hit and fill may be offered while ``hit_ready`` is still low, and are taken at the first
 edge at which ready is high.
 
+After scan shift, both resets must be applied, at their minimum length or longer, before any
+traffic. A shift leaves every register at the value shifted in, and the block's state (the launch
+FIFO's copies of its port select among it) is consistent again only after a reset.
+
 AHB-Lite registers
 ------------------
 

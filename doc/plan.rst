@@ -483,6 +483,8 @@ Register                                Bits    Reset                     Holds
                                                 the local reset
 ``sel``                                 1       0 (A), as the valid       the beat register that the port shows
                                                 flags
+``sel_group``                           18      0, as ``sel``             copies of ``sel``, one for each group
+                                                                          of 32 port bits of one parity
 store places 0 and 1                    576     none                      beats behind A and B in arrival order,
                                         each                              each written through its own clock gate
 ``store_count``                         2       0, by the local reset     beats in the store, 0 to 2
@@ -493,11 +495,21 @@ store places 0 and 1                    576     none                      beats 
 
 The port shows the selected register: ``launch_valid`` is ``sel ? valid_b : valid_a``, and
 ``launch_header`` and ``launch_data`` are ``sel ? beat_b : beat_a``. This select is the only logic
-between those registers and the pins. A transfer is a cycle in which ``launch_valid`` and
+between those registers and the pins. Each group of 32 header and data bits takes its select from
+a copy of ``sel`` of its own in ``sel_group``, so that no select drives more than 32 multiplexers.
+Copy g serves bits 64 (g / 2) + 2n + (g mod 2) of ``{launch_header, launch_data}``, n = 0 to 31,
+the bits of one parity within 64, because the top lays the bits out in the two halves of LAUNCH in
+turn and those bits lie together.
+Each copy clears with ``sel`` and inverts from its own value on a transfer, which keeps it equal to
+``sel`` and keeps synthesis from merging the copies. From a single ``sel`` the port's 576
+multiplexers were a buffer tree of six levels, and the routed top missed its output budget by
+104.1 ps (run *RTL change 3*). The counters' decode (rays, last beat and reason of the beat taken)
+reads both beat registers' headers and selects last. A transfer is a cycle in which ``launch_valid`` and
 ``launch_ready`` are both high. At each rising edge, from the state at the start of the cycle:
 
-#. A transfer clears the selected register's valid flag and inverts ``sel``. ``launch_ready``
-   reaches only ``valid_a``, ``valid_b``, ``sel`` and ``launched``, and no clock gate.
+#. A transfer clears the selected register's valid flag and inverts ``sel`` and its copies.
+   ``launch_ready`` reaches only ``valid_a``, ``valid_b``, ``sel``, ``sel_group`` and
+   ``launched``, and no clock gate.
 #. A beat is ready to load when the store holds one (the oldest), or when a beat arrives
    (``beat_arriving``) while the store is empty, which bypasses the store.
 #. That beat loads into the selected register when both registers are empty, into the empty one
@@ -517,7 +529,8 @@ loads the arriving beat, and the store stays empty.
 store_count``, 0 to 4. Under that rule the beats held and those on their way never add up to more
 than four, so the store never needs a third place. Simulation checks in the RTL fail if the store
 overflows, if ``fifo_held`` changes by anything but the arriving beats less the transfers, or if the
-port shows an empty register while the other holds a beat. The valid flags and ``sel`` clear at the edge after
+port shows an empty register while the other holds a beat, or if a copy of ``sel`` differs from it. The valid
+flags, ``sel`` and its copies clear at the edge after
 ``core_rst`` rises, one cycle ahead of the local reset, so ``launch_valid`` stays low until the
 local reset has fallen.
 
@@ -709,8 +722,9 @@ Interface     Clock       Outside       Inside
 
 In shift mode every port has 30% of the 10 ns cycle outside. Every top port is captured or driven by
 a register, with nothing between pin and register but a load enable, the launch FIFO's 2:1 select
-between its two beat registers (whose select input is the register ``sel``), the few gates from
-``launch_ready`` to the FIFO's valid flags, ``sel`` and ``launched``, and the AHB address-phase
+between its two beat registers (whose select inputs are the registers ``sel_group``), the few gates
+from ``launch_ready`` to the FIFO's valid flags, ``sel``, ``sel_group`` and ``launched``, and the AHB
+address-phase
 decode. ``ahb_hreadyout`` and ``ahb_hresp`` are
 the exception, with one gate after their registers. The gate holds them at ready and OKAY while
 ``fabric_rst_n`` is low, because the bus must see the slave ready from the fall of the pin, before

@@ -85,14 +85,20 @@ the series, applied after the two patches of ECO 1.
  );
  
    // Two beat registers at the port and a store of two beats behind them
-@@ -148,6 +149,7 @@
-                    + {2'd0, launch_header[47]} + {2'd0, launch_header[48]};
-     launched_last <= launch_header[44:42] == rays_minus_one[4:2];
-     launched_reason <= launch_header[23:22];
-+    launched_partial <= ~launch_header[21];
+@@ -173,11 +174,13 @@
+                      + {2'd0, header_b[47]} + {2'd0, header_b[48]};
+       launched_last <= header_b[44:42] == rays_minus_one_b[4:2];
+       launched_reason <= header_b[23:22];
++      launched_partial <= ~header_b[21];
+     end else begin
+       launched_rays <= {2'd0, header_a[45]} + {2'd0, header_a[46]}
+                      + {2'd0, header_a[47]} + {2'd0, header_a[48]};
+       launched_last <= header_a[44:42] == rays_minus_one_a[4:2];
+       launched_reason <= header_a[23:22];
++      launched_partial <= ~header_a[21];
+     end
    end
  
-   // Checks for simulation. The flag starts clear so that nothing is checked before the first
 --- a/rtl/rsd_regs.sv
 +++ b/rtl/rsd_regs.sv
 @@ -22,6 +22,7 @@

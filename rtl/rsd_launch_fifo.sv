@@ -39,12 +39,30 @@ module rsd_launch_fifo (
   logic         beat_a_clk;
   logic         beat_b_clk;
   logic         transfer;
-  logic [4:0]   rays_minus_one;
+  logic [63:0]  header_a;
+  logic [63:0]  header_b;
+  logic [4:0]   rays_minus_one_a;
+  logic [4:0]   rays_minus_one_b;
+
+  // Copies of the select, one for each group of 32 port bits. Each copy toggles from its own
+  // value, so that synthesis cannot merge them, and stays equal to sel because all of them
+  // clear and toggle together.
+  localparam int GROUPS = 18;
+  logic [GROUPS-1:0] sel_group;
+  logic [575:0]      port_beat;
 
   // Show the selected register at the port
   assign launch_valid = sel ? valid_b : valid_a;
-  assign {launch_header, launch_data} = sel ? beat_b : beat_a;
   assign transfer = launch_valid & launch_ready;
+
+  // Group the port bits as LAUNCH holds them. The top deals the bits to the channel's two halves
+  // in turn along bank 2's chain pins, so the bits of one parity within 64 lie together, and
+  // each such group takes one copy.
+  for (genvar index = 0; index < 576; index++) begin : g_port
+    assign port_beat[index] = sel_group[2 * (index / 64) + index % 2] ? beat_b[index] : beat_a[index];
+  end
+
+  assign {launch_header, launch_data} = port_beat;
 
   // Count every held beat for the arbiter's room rule
   assign fifo_held = {2'd0, valid_a} + {2'd0, valid_b} + {1'b0, store_count};
@@ -128,15 +146,21 @@ module rsd_launch_fifo (
       valid_a <= 1'b0;
       valid_b <= 1'b0;
       sel <= 1'b0;
+      sel_group <= '0;
     end else begin
       valid_a <= load_a | (valid_a & ~(transfer & ~sel));
       valid_b <= load_b | (valid_b & ~(transfer & sel));
       sel <= sel ^ transfer;
+      sel_group <= sel_group ^ {GROUPS{transfer}};
     end
   end
 
-  // Record each beat taken at the port for the counters
-  assign rays_minus_one = launch_header[20:16] - 5'd1;
+  // Record each beat taken at the port for the counters. Both headers are decoded and the select
+  // comes last, so that it does not pass through the port's multiplexers first.
+  assign header_a = beat_a[575:512];
+  assign header_b = beat_b[575:512];
+  assign rays_minus_one_a = header_a[20:16] - 5'd1;
+  assign rays_minus_one_b = header_b[20:16] - 5'd1;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -144,10 +168,17 @@ module rsd_launch_fifo (
     end else begin
       launched <= transfer;
     end
-    launched_rays <= {2'd0, launch_header[45]} + {2'd0, launch_header[46]}
-                   + {2'd0, launch_header[47]} + {2'd0, launch_header[48]};
-    launched_last <= launch_header[44:42] == rays_minus_one[4:2];
-    launched_reason <= launch_header[23:22];
+    if (sel) begin
+      launched_rays <= {2'd0, header_b[45]} + {2'd0, header_b[46]}
+                     + {2'd0, header_b[47]} + {2'd0, header_b[48]};
+      launched_last <= header_b[44:42] == rays_minus_one_b[4:2];
+      launched_reason <= header_b[23:22];
+    end else begin
+      launched_rays <= {2'd0, header_a[45]} + {2'd0, header_a[46]}
+                     + {2'd0, header_a[47]} + {2'd0, header_a[48]};
+      launched_last <= header_a[44:42] == rays_minus_one_a[4:2];
+      launched_reason <= header_a[23:22];
+    end
   end
 
   // Checks for simulation. The flag starts clear so that nothing is checked before the first
@@ -172,6 +203,7 @@ module rsd_launch_fifo (
       store_write_room: assert (!store_write || store_read || store_count < 2'd2);
       held_within_places: assert (fifo_held <= 3'd4);
       selected_holds_oldest: assert (launch_valid || !(valid_a || valid_b));
+      select_copies_agree: assert (sel_group == {GROUPS{sel}});
       if (counted_before) begin
         no_beat_lost: assert (fifo_held == held_before);
       end
