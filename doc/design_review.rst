@@ -690,7 +690,9 @@ difference at the port, and the proof failed on two planted faults, so it is not
        beside Hm.
      - Copy g drives the bits of one parity within 64, 64 (g / 2) + 2n + (g mod 2) for n = 0 to
        31. On route 6's layout each such group lies within 12.2 um.
-     - The second trial at global route (run *RTL change 3*)
+     - The second trial at global route (run *RTL change 3*): copy 0's multiplexers within
+       11.9 um and the worst launch output +122.46 ps at SS, against +28.38 ps in the first
+       trial; not yet routed in detail
      - open
    * - DR-44
      - minor

@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Limits for the repair, below sign-off's 320 ps of slew. Buffered to 320 ps on placement
+# estimates, the launch FIFO's load selects drove about 100 loads a buffer and read 430 ps routed
+# in LAUNCH.
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -119,3 +119,161 @@ proc balance_leaves {net master {ceiling 1e9}} {
     estimate_parasitics -placement
   }
 }
+
+# Drive two halves of a row of clock nodes {pin x y} from a buffer each, down
+# to one node a buffer, and return the two halves' nodes
+proc join_halves {nodes master gated prefix} {
+  set half [expr {[llength $nodes] / 2}]
+  set result {}
+  foreach part [list [lrange $nodes 0 [expr {$half - 1}]] [lrange $nodes $half end]] {
+    if {[llength $part] == 1} {
+      lappend result [lindex $part 0]
+      continue
+    }
+    set pair [join_halves $part $master $gated $prefix]
+    set index 0
+    while {[[ord::get_db_block] findInst ${prefix}_join_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [place_buffer $master $gated $pair ${prefix}_join_$index ${prefix}_join_${index}_clk]
+    lappend result [list [$buffer findITerm A] {*}[centre $pair]]
+  }
+  return $result
+}
+
+# Rebuild the tree below a clock gate whose registers lie along a channel:
+# take out the builder's buffers, cut the registers into places of at most
+# limit um, drive each place from a buffer at its centre, and join the place
+# buffers by halves along the channel up to the gate, each joining buffer at
+# the centre of the two that it drives. The gate moves to the centre of the
+# two halves. Returns the number of places. The builder's clusters of the
+# launch FIFO held 30 registers each but spanned up to 256 um of LAUNCH, with
+# 251 ps of slew at TT on their clock pins.
+proc strip_tree {gate limit master} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  set gated [[$gate findITerm GCLK] getNet]
+
+  # Collect the registers and the builder's cells below the gate
+  set points {}
+  set builder {}
+  set nets [list $gated]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match SDF* $cell] || [string match DFF* $cell]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+      } elseif {[regexp {^(BUF|CLKBUF|INV|CKINV)} $cell]} {
+        lappend builder $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        error "clock: [$inst getName] ($cell) below [$gate getName]"
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "clock: no registers below [$gate getName]"
+  }
+
+  # Take out the builder's cells and hang the registers on the gate
+  foreach inst $builder {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach point $points {
+    [lindex $point 0] connect $gated
+  }
+
+  # Drive each place from a buffer of its own
+  set places [bisect_places [split_by_gaps $points [ord::microns_to_dbu $limit]] [ord::microns_to_dbu $limit]]
+  set prefix [string map {. _ [ _ ] _} [$gate getName]]
+  set nodes {}
+  foreach place $places {
+    set index [llength $nodes]
+    set buffer [place_buffer $lib_master $gated $place ${prefix}_place_$index ${prefix}_place_${index}_clk]
+    lappend nodes [list [$buffer findITerm A] {*}[centre $place]]
+  }
+
+  # Join the places by halves along the channel's longer side
+  set extent_x [expr {[tcl::mathfunc::max {*}[lmap node $nodes {lindex $node 1}]] - [tcl::mathfunc::min {*}[lmap node $nodes {lindex $node 1}]]}]
+  set extent_y [expr {[tcl::mathfunc::max {*}[lmap node $nodes {lindex $node 2}]] - [tcl::mathfunc::min {*}[lmap node $nodes {lindex $node 2}]]}]
+  set axis [expr {$extent_x > $extent_y ? 1 : 2}]
+  set top $nodes
+  if {[llength $nodes] > 2} {
+    set top [join_halves [lsort -integer -index $axis $nodes] $lib_master $gated $prefix]
+  }
+
+  # Drive the two halves from a strong buffer beside the gate, with a repeater
+  # half way to a half that lies more than 40 um away
+  lassign [centre $top] centre_x centre_y
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set driven {}
+  foreach node $top {
+    lassign $node pin x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > [ord::microns_to_dbu 40.0]} {
+      set index [llength $driven]
+      set buffer [place_buffer $strong $gated [list $node] ${prefix}_half_$index ${prefix}_half_${index}_clk]
+      set x [expr {($x + $centre_x) / 2}]
+      set y [expr {($y + $centre_y) / 2}]
+      $buffer setLocation $x $y
+      set node [list [$buffer findITerm A] $x $y]
+    }
+    lappend driven $node
+  }
+  place_buffer $strong $gated $driven ${prefix}_root ${prefix}_root_clk
+  $gate setLocation $centre_x $centre_y
+  return [llength $places]
+}
+
+# Give each place of a leaf net's registers a buffer of its own, where the
+# registers of a leaf below net span more than limit um, and return how many
+# buffers went in. The builder left a leaf of 30 top registers 65 um wide,
+# with 75 ps of slew at TT at global route.
+proc split_wide_leaves {net limit master} {
+  set lib_master [[ord::get_db] findMaster $master]
+  set added 0
+  foreach entry [tree_buffers $net] {
+    set output [[[lindex $entry 0] findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set points {}
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match SDF* $cell] && ![string match DFF* $cell]} {
+        incr others
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    if {$others || [llength $points] < 2} {
+      continue
+    }
+    set places [bisect_places [split_by_gaps $points [ord::microns_to_dbu $limit]] [ord::microns_to_dbu $limit]]
+    if {[llength $places] < 2} {
+      continue
+    }
+    foreach place $places {
+      place_buffer $lib_master $output $place clock_leaf_split_$added clock_leaf_split_${added}_net
+      incr added
+    }
+  }
+  return $added
+}

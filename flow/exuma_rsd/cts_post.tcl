@@ -57,9 +57,18 @@ foreach iterm $::fifo_gates {
   lappend fifo_sinks {*}[clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
 }
 puts "cts_post: [llength $::fifo_gates] launch FIFO clock gates taken off the builder's tree, [remove_dead_clock_buffers] buffers freed"
+
+# Rebuild each FIFO gate's tree along LAUNCH from places of at most 25 um
+foreach iterm $::fifo_gates {
+  set gate [$iterm getInst]
+  puts "cts_post: [$gate getName] drives [strip_tree $gate 25.0 BUFx12_ASAP7_75t_L] places along LAUNCH"
+}
 lassign [[[lindex $::fifo_gates 0] getInst] getLocation] fifo_x fifo_y
 set fifo_x [ord::dbu_to_microns $fifo_x]
 set fifo_y [ord::dbu_to_microns $fifo_y]
+
+# Split the leaves of the top's own registers that span more than 40 um
+puts "cts_post: [split_wide_leaves $port_net 40.0 BUFx12_ASAP7_75t_L] buffers for the places of wide leaves"
 
 estimate_parasitics -placement
 balance_leaves $port_net BUFx12_ASAP7_75t_L
