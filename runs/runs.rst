@@ -75,6 +75,8 @@ eco 1 change points         netlist only    n/a       n/a         n/a        n/a
 eco run 4, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_4.rst
 signoff 9, rsd_bank_eco     sign-off        -38.2     n/a         +1.3       n/a         13      48.1% util.      signoff_9.rst
 signoff 9, exuma_rsd_eco    sign-off        -165.1    n/a         +2.3       n/a         237     die 150,271      signoff_9.rst
+rtl change 3, top trial 1   global route    +3.05     0.0         +12.54     0           n/a     127,358 (85%)    rtl_change_3.rst
+rtl change 3, top trial 2   global route    +1.05     0.0         +13.75     0           n/a     not read         rtl_change_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
