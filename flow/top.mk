@@ -17,9 +17,12 @@ TOP_RTL_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 # The platform resets DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The partitions' stage settings reach the environment from flow/common/stages.mk. The top has
+# no hook after global routing, and the partitions' one stopped its route stage.
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
-  TOP_VIEWS=$(TOP_VIEWS) 'TOP_RTL_FILES=$(TOP_RTL_FILES)' 'DONT_USE_CELLS=$(TOP_DONT_USE)'
+  TOP_VIEWS=$(TOP_VIEWS) 'TOP_RTL_FILES=$(TOP_RTL_FILES)' 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
+  POST_GLOBAL_ROUTE_TCL=
 
 TOP_PARTITION_VIEWS = $(foreach p,rsd_lookup rsd_bank,$(addprefix $(TOP_VIEWS)/$(p)/$(p),.lef _slow.lib _typ.lib _fast.lib))
 TOP_CTS_FILES = $(TOP_ROOT)/flow/exuma_rsd/cts_pre.tcl $(TOP_ROOT)/flow/exuma_rsd/cts_post.tcl \
