@@ -77,6 +77,10 @@ signoff 9, rsd_bank_eco     sign-off        -38.2     n/a         +1.3       n/a
 signoff 9, exuma_rsd_eco    sign-off        -165.1    n/a         +2.3       n/a         237     die 150,271      signoff_9.rst
 rtl change 3, top trial 1   global route    +3.05     0.0         +12.54     0           n/a     127,358 (85%)    rtl_change_3.rst
 rtl change 3, top trial 2   global route    +1.05     0.0         +13.75     0           n/a     not read         rtl_change_3.rst
+rsd_bank route 3, trees     GDS             -53.13    -1,629.3    +2.43      0           0       36,778 cells     partitions_clock_4.rst
+rsd_lookup route 6, trees   GDS             -20.04    -117.27     -0.96      0           0       41,430 cells     partitions_clock_4.rst
+signoff 10, rsd_bank        sign-off        -43.2     n/a         +4.6       n/a         0       47.5% util.      partitions_clock_4.rst
+signoff 10, rsd_lookup      sign-off        -23.8     n/a         -0.6       n/a         0       48.6% util.      partitions_clock_4.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

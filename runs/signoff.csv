@@ -36,18 +36,18 @@ exuma_rsd_eco,wire_length_um,369297
 rsd_bank,bench_launch_rays_per_cycle,3.309
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3
-rsd_bank,cell_area_um2,5960.92
+rsd_bank,cell_area_um2,5825.98
 rsd_bank,core_area_um2,24318.7
 rsd_bank,die_area_um2,24656.8
 rsd_bank,excepted_endpoints,0
 rsd_bank,exceptions,4
-rsd_bank,hold_slack_ns,0.002074
+rsd_bank,hold_slack_ns,0.004585
 rsd_bank,period_ns,1.176
-rsd_bank,power_mw,46.6806
-rsd_bank,setup_slack_ns,-0.035433
+rsd_bank,power_mw,45.9902
+rsd_bank,setup_slack_ns,-0.043233
 rsd_bank,synth_cells,31568
 rsd_bank,timed_endpoints,33130
-rsd_bank,wire_length_um,390641
+rsd_bank,wire_length_um,390229
 rsd_bank_eco,bench_launch_rays_per_cycle,3.309
 rsd_bank_eco,bench_steady_end_ns,6938.3
 rsd_bank_eco,bench_steady_start_ns,2170.3
@@ -66,15 +66,15 @@ rsd_bank_eco,wire_length_um,390004
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
-rsd_lookup,cell_area_um2,6551.46
+rsd_lookup,cell_area_um2,6451.26
 rsd_lookup,core_area_um2,25101.7
 rsd_lookup,die_area_um2,25542.8
 rsd_lookup,excepted_endpoints,0
 rsd_lookup,exceptions,4
-rsd_lookup,hold_slack_ns,-0.023286
+rsd_lookup,hold_slack_ns,-0.000588
 rsd_lookup,period_ns,1.176
-rsd_lookup,power_mw,71.9884
-rsd_lookup,setup_slack_ns,-0.038365
+rsd_lookup,power_mw,70.0396
+rsd_lookup,setup_slack_ns,-0.023778
 rsd_lookup,synth_cells,33452
 rsd_lookup,timed_endpoints,39892
-rsd_lookup,wire_length_um,392451
+rsd_lookup,wire_length_um,388611
