@@ -198,7 +198,9 @@ proc strip_tree {gate limit master} {
 
   # Drive each place from a buffer of its own
   set places [bisect_places [split_by_gaps $points [ord::microns_to_dbu $limit]] [ord::microns_to_dbu $limit]]
-  set prefix [string map {. _ [ _ ] _} [$gate getName]]
+  # Name the new nets without the gate's escaped brackets, which the SPEF
+  # reader rejects
+  set prefix [string map {\\ {} . _ [ _ ] _} [$gate getName]]
   set nodes {}
   foreach place $places {
     set index [llength $nodes]
