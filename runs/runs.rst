@@ -81,6 +81,10 @@ rsd_bank route 3, trees     GDS             -53.13    -1,629.3    +2.43      0  
 rsd_lookup route 6, trees   GDS             -20.04    -117.27     -0.96      0           0       41,430 cells     partitions_clock_4.rst
 signoff 10, rsd_bank        sign-off        -43.2     n/a         +4.6       n/a         0       47.5% util.      partitions_clock_4.rst
 signoff 10, rsd_lookup      sign-off        -23.8     n/a         -0.6       n/a         0       48.6% util.      partitions_clock_4.rst
+exuma_rsd route 7           GDS             -68.26    -2,623.9    -26.10     0           33      127,337 (85%)    exuma_rsd_route_7.rst
+signoff 10, exuma_rsd       sign-off        -68.3     n/a         -26.2      n/a         33      85.2% util.      exuma_rsd_route_7.rst
+eco run 5, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_5.rst
+signoff 10, rsd_bank_eco    sign-off        -9.9      n/a         +4.3       n/a         7       47.5% util.      eco_5.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

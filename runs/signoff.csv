@@ -2,20 +2,20 @@ name,figure,value
 exuma_rsd,bench_launch_rays_per_cycle,3.309
 exuma_rsd,bench_steady_end_ns,6938.3
 exuma_rsd,bench_steady_start_ns,2170.3
-exuma_rsd,cell_area_um2,3024.84
+exuma_rsd,cell_area_um2,2857.59
 exuma_rsd,core_area_um2,149430
 exuma_rsd,die_area_um2,150271
 exuma_rsd,die_aspect,1.25031
 exuma_rsd,excepted_endpoints,2090
 exuma_rsd,exceptions,20
-exuma_rsd,hold_slack_ns,0.002326
+exuma_rsd,hold_slack_ns,-0.026207
 exuma_rsd,max_delays_ns,11.176
 exuma_rsd,period_ns,1.176
-exuma_rsd,power_mw,267.826
-exuma_rsd,setup_slack_ns,-0.172386
-exuma_rsd,synth_cells,12588
-exuma_rsd,timed_endpoints,17116
-exuma_rsd,wire_length_um,366243
+exuma_rsd,power_mw,262.875
+exuma_rsd,setup_slack_ns,-0.068256
+exuma_rsd,synth_cells,13317
+exuma_rsd,timed_endpoints,17188
+exuma_rsd,wire_length_um,369724
 exuma_rsd_eco,bench_launch_rays_per_cycle,3.309
 exuma_rsd_eco,bench_steady_end_ns,6938.3
 exuma_rsd_eco,bench_steady_start_ns,2170.3
@@ -51,18 +51,18 @@ rsd_bank,wire_length_um,390229
 rsd_bank_eco,bench_launch_rays_per_cycle,3.309
 rsd_bank_eco,bench_steady_end_ns,6938.3
 rsd_bank_eco,bench_steady_start_ns,2170.3
-rsd_bank_eco,cell_area_um2,5970.15
+rsd_bank_eco,cell_area_um2,5827.38
 rsd_bank_eco,core_area_um2,24318.7
 rsd_bank_eco,die_area_um2,24656.8
 rsd_bank_eco,excepted_endpoints,0
 rsd_bank_eco,exceptions,4
-rsd_bank_eco,hold_slack_ns,0.001334
+rsd_bank_eco,hold_slack_ns,0.00433
 rsd_bank_eco,period_ns,1.176
-rsd_bank_eco,power_mw,46.7123
-rsd_bank_eco,setup_slack_ns,-0.038227
+rsd_bank_eco,power_mw,46.0055
+rsd_bank_eco,setup_slack_ns,-0.009891
 rsd_bank_eco,synth_cells,31366
 rsd_bank_eco,timed_endpoints,33130
-rsd_bank_eco,wire_length_um,390004
+rsd_bank_eco,wire_length_um,390109
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
