@@ -65,10 +65,13 @@ Sign-off
      - -26.2 ps (167 endpoints, the worst a shift path inside the FIFO's store)
    * - clock slew at TT, against 60 ps
      - 251.2 ps (192 pins)
-     - met
-   * - port skew
-     - met
-     - met
+     - 47.0 ps
+   * - port skew at SS, against 58.8 ps
+     - 30.6 ps
+     - 58.7 ps
+   * - static IR drop (share 1.0%)
+     - 0.650%
+     - 0.761%
    * - pins over 320 ps of slew, SS
      - 539 (worst 610.9 ps)
      - 34 (worst 386.1 ps)
@@ -82,8 +85,10 @@ Sign-off
      - 266
      - 266 (the fill port, left unbuffered on purpose)
 
-The clocks check fails only on its pending row, which has no miss under it any more. IR drop,
-equivalence, rtl, gate-level simulation, coverage and mutants pass.
+The clocks check fails only on its pending row, which has no miss under it any more; the port
+skew passes by 0.1 ps. DRC in the windows drawn, IR drop, equivalence, rtl, gate-level
+simulation, coverage and mutants pass, and scan shift passes through all 24 chains
+(``make scan-shift-exuma_rsd``).
 
 Flat checks
 -----------
