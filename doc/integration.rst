@@ -73,6 +73,10 @@ exuma_rsd    run *Top route 6*, with 90 router   runs *ECO run 3* and *ECO run 4
              violations left in LAUNCH           frozen top with the ECO bank merged
 ===========  ==================================  ==================================================
 
+These are the views that ``make handoff`` last wrote. The layouts of runs *Partition clock trees
+4*, *Top level, seventh routing run* and *ECO run 5*, which this revision's figures come from,
+have not yet been through ``make handoff``.
+
 The top of the frozen revision is built on the partitions' views of their routed base layouts,
 so those stay the partitions' final layouts in this revision. The partitions' timing closure
 ECOs route to the end (run *Closure router 1*). The bank's closure layout meets its internal setup
@@ -114,10 +118,10 @@ and launch ports run flop to flop. You must deliver ``core_clk`` to the block's 
 arrival as the roots of those neighbours' trees. The fill port assumes a neighbour balanced the
 same way, and so does the AHB port on ``fabric_clk``, which you deliver in the same manner.
 
-Measured flat on the final layouts (run *Own checks 2*), ``core_clk`` reaches the block's
-registers and macros from 392.1 to 691.4 ps after its pin at SS, and the port registers from
-450.8 ps. The partitions' own trees spread 171.8 ps (lookup) and 212.8 ps (bank), so single
-registers fall outside the 500 to 600 ps window and the 100 ps skew is not met (299.3 ps at SS).
+Measured flat on the final layouts (run *Top level, seventh routing run*), ``core_clk`` reaches
+the block's registers and macros from 419.7 to 590.4 ps after its pin at SS, and the port
+registers from 467.6 ps. The partitions' registers come about 80 ps before the top's own, so
+registers fall below the 500 to 600 ps window and the 100 ps skew is not met (170.7 ps at SS).
 
 The port budgets are the outside share of each cycle, counted from the mean clock arrival at the
 block's registers. Your neighbour's output or input must fit in them, wiring included.
@@ -145,15 +149,15 @@ on top of that, because the block is analysed with its M9 pins as ideal sources.
 taken at 4 mW per ``fakeram_256x64`` and 7 mW per ``fakeram_256x128``, 144 mW a block in all
 (estimates), and the cell power comes from the sustained workload's activity.
 
-The figures of the partitions come from run *Whole sign-off run 7*, and those of the top from
-run *Whole sign-off run 8*.
+The figures of the partitions come from run *Partition clock trees 4*, and those of the top from
+run *Top level, seventh routing run*.
 
 ==========  ==========  ===================================  ==================================
 Level       Share       Static IR drop, worse rail           Power at TT on the workload
 ==========  ==========  ===================================  ==================================
-rsd_lookup  2.0%        0.709%                               72.0 mW
-rsd_bank    2.0%        0.479%                               46.7 mW each
-exuma_rsd   1.0%        0.650%                               267.8 mW with the partitions
+rsd_lookup  2.0%        0.613%                               70.0 mW
+rsd_bank    2.0%        0.467%                               46.0 mW each
+exuma_rsd   1.0%        0.761%                               262.9 mW with the partitions
 ==========  ==========  ===================================  ==================================
 
 Reset
@@ -190,23 +194,23 @@ Open items
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-- Timing of the partitions on their final layouts (run *Whole sign-off run 7*): the lookup misses
-  setup by 38.4 ps and hold by 23.3 ps, the bank misses setup on its chain outputs by 35.4 ps;
-  both miss the port skew and clock slew limits and have slew violations.
-- Timing and routing of the top (run *Whole sign-off run 8*): -172.4 ps setup and -104.1 ps at
-  the launch outputs from the launch FIFO's select, a clock slew of 251 ps at the FIFO's
-  registers, 539 slew violations, and 80 router violations with 13 shorts in LAUNCH, so the top's
-  GDS is not clean.
+- Timing of the partitions on their final layouts (run *Partition clock trees 4*): the lookup
+  misses setup by 23.8 ps and hold by 0.6 ps, the bank misses setup on its chain outputs by
+  43.2 ps and inside by 18.9 ps; both have slew violations. Their clock trees meet the skew, port
+  skew and clock slew limits.
+- Timing and routing of the top (run *Top level, seventh routing run*): -68.3 ps setup on the
+  launch chain from bank 1, hold misses of up to 26.2 ps at FF inside the launch FIFO, 34 slew
+  violations, and 33 router violations with 4 shorts at partition edges, so the top's GDS is not
+  clean. The launch port meets its output budget.
 - The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
-  hold at the block's outputs by up to 34.6 ps against the neighbours' clocks (run *Own checks 2*).
-- The ECO revision (run *Whole sign-off run 9*): both levels pass equivalence to the patched RTL
-  and gate-level simulation. The bank carries the closure layout's misses (chain outputs
-  -38.2 ps, port skew, clock slew, 26 slew pins), 13 corner spacings where ECO 1's new wires meet
-  frozen ones, and -0.2 ps at ``bank_in_ready`` through ECO 1's new compare. The top carries the
-  frozen top's misses and 121 corner spacings, with their DRC markers, where ECO 2's new wires meet
-  frozen ones in the south channel. Views of the ECO bank from runs before *ECO run 4* must not be
-  used.
-- The block places at about 217,500 cells against the requirement's 113,000, with ``BINS`` at 24,
+  setup by 54.7 ps and hold by up to 54.8 ps at FF on the chain into the launch FIFO (run *Top
+  level, seventh routing run*).
+- The ECO revision: the ECO bank (run *ECO run 5*) passes equivalence to the patched RTL,
+  gate-level simulation, DRC and LVS, and leaves 7 spacing items where ECO 1's new wires meet
+  frozen ones, -9.9 ps at ``bank_in_ready`` and 171 slew pins. ECO 2 was applied to the previous
+  top (run *Whole sign-off run 9*) and not yet to this one, so the ECO revision's top views are
+  those of the previous top. Views of the ECO bank from runs before *ECO run 4* must not be used.
+- The block places at about 210,400 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.
 - The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate,
