@@ -561,7 +561,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        ``launch_ready`` reaches four flops (run *RTL change 2*, review DR-24 to DR-29), and 22 with the
        select's copies of run *RTL change 3* (DR-44). The chain
        pins of banks 2 and 3 are spread over their east edges, so the FIFO can lie along LAUNCH.
-     - Top global route and sign-off slack on ``launch_ready``
+     - Top global route and sign-off slack on ``launch_ready``. Run *Top level, seventh routing
+       run*: output budgets met and the FIFO's clock slew 47.0 ps at TT with RTL change 3; 33
+       router violations remain at LAUNCH's west edge and X
      - open
    * - DR-32
      - major
@@ -592,11 +594,12 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - The lookup's routed tree spread 338.8 ps against 79 ps on its estimate.
      - The branch nets of the tree and the balance chains read up to 190 ps slower on the global
        route than on the estimate, and the global route gave the routed arrivals within 20 ps.
-       The gated groups are balanced again on the global route's parasitics.
+       The gated groups are balanced again on the global route's parasitics, and the tree is
+       built on the router's layers with each clock gate's places on branches of their own.
      - Run *Lookup route 5*: groups from 400.3 to 427.0 ps at global route, routed with no
-       router violation. Whole sign-off run 7 reads the routed tree's skew as 140.3 ps and its
-       port skew as 62.0 ps against 58.8; the measurement across the hierarchy is not yet run
-     - open
+       router violation. Run *Partition clock trees 4*: the routed tree's skew 52.5 ps, port skew
+       26.2 ps, clock slew 43.4 ps at TT, and the clocks check passes
+     - passed
    * - DR-36
      - serious
      - The lookup's timing was not repaired after its tree: setup -324.8 ps, hold -182.9 ps, 565
@@ -608,7 +611,8 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        slew violations. The closure ECO repaired to 4 setup endpoints but its detailed route stopped
        with the router's DRT-1231 (run *Lookup closure 1*), whose cause is found and mended (run
        *Closure router 1*). Run *Lookup closure 2*: routed with no violation, -38.3 ps setup on
-       3 endpoints and -7.7 ps hold on 2 at sign-off
+       3 endpoints and -7.7 ps hold on 2 at sign-off. Run *Partition clock trees 4*: the rebuilt
+       base layout at -23.8 ps setup (16 endpoints), -0.6 ps hold and 55 slew pins
      - open
    * - DR-37
      - major
@@ -692,8 +696,9 @@ difference at the port, and the proof failed on two planted faults, so it is not
        31. On route 6's layout each such group lies within 12.2 um.
      - The second trial at global route (run *RTL change 3*): copy 0's multiplexers within
        11.9 um and the worst launch output +122.46 ps at SS, against +28.38 ps in the first
-       trial; not yet routed in detail
-     - open
+       trial. Routed (run *Top level, seventh routing run*): every launch output meets its budget
+       at sign-off
+     - passed
    * - DR-44
      - minor
      - ``launch_ready`` now reaches 22 flops (``valid_a``, ``valid_b``, ``sel``, ``launched`` and
