@@ -1047,7 +1047,12 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
    partition's views report, land where the top's registers are. The FIFO's four gates each reach registers over
    the whole height of LAUNCH, so their leaves are balanced only up to the top's target. Balanced
    to their latest leaf, the beat registers came about 50 ps after the registers of banks 2
-   and 3, and the chain's hold repair put two buffers on nearly every bit.
+   and 3, and the chain's hold repair put two buffers on nearly every bit. The builder's leaf
+   clusters of the FIFO held 30 registers but spanned up to 256 um of the channel, so each
+   gate's tree is built again along LAUNCH: places of at most 25 um with a buffer each, joined
+   by halves up to a strong buffer beside the gate, with a repeater half way to a half more than
+   40 um away (run *RTL change 3*). Any leaf of the top's own registers wider than 40 um is split
+   the same way into places with a buffer each.
 5. The constraints are read again on the built tree, so that the port budgets count from the
    registers' mean arrival, and setup and hold are repaired.
 
