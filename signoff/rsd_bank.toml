@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/rsd_bank/results/asap7/rsd_bank/base/1_2_yosys.v"
-# The routed base layout: its closure ECO stops in the detailed route
-# (runs/rsd_bank_closure_2.rst)
+# The routed base layout, on whose views the top is built. The closure layout
+# is where the ECO revision starts.
 odb = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.odb"
 gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
 
