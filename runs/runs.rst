@@ -85,6 +85,7 @@ exuma_rsd route 7           GDS             -68.26    -2,623.9    -26.10     0  
 signoff 10, exuma_rsd       sign-off        -68.3     n/a         -26.2      n/a         33      85.2% util.      exuma_rsd_route_7.rst
 eco run 5, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_5.rst
 signoff 10, rsd_bank_eco    sign-off        -9.9      n/a         +4.3       n/a         7       47.5% util.      eco_5.rst
+rsd_lookup closure 3        sign-off        +11.3     n/a         +3.7       n/a         0       48.6% util.      rsd_lookup_closure_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -29,8 +29,10 @@ shorts. Across the hierarchy `core_clk` reaches its sinks from 419.7 to 590.4 ps
 170.7 ps), since the trunk's pads, chosen on the placement estimate, leave the partitions about
 80 ps before the top's registers.
 
-The partitions' closure ECO routes with no violation on the rebuilt bank (runs/eco_5.rst); the
-lookup's was still in its detailed route when these figures were taken. Since the top is built on
+The partitions' closure ECO routes with no violation on both rebuilt partitions. On the lookup
+it meets setup (+11.3 ps) and hold (+3.7 ps) at sign-off, and the closure layout's whole run
+fails only on the base layout's 55 slew pins (runs/rsd_lookup_closure_3.rst). The bank's closure
+layout, under ECO 1, comes to -9.9 ps inside and -4.1 ps at 5 chain outputs (runs/eco_5.rst). Since the top is built on
 the base layouts, those stay the final layouts of the frozen revision, and the closure layouts
 are where the ECO revision starts.
 
@@ -122,8 +124,8 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   the router does not check against a held wire, -9.9 ps at `bank_in_ready` and 171 slew pins
   (runs/eco_5.rst). ECO 2 has not been applied to this revision's top; its last whole run, on the
   previous top, keeps that top's misses and 121 corner spacings against held wires
-  (runs/signoff_9.rst). The lookup's closure, which the ECO revision takes, was still routing when
-  these figures were taken. Release 1.0 waits for both revisions to pass.
+  (runs/signoff_9.rst). The lookup's closure layout, which the ECO revision takes, fails only on
+  its 55 slew pins (runs/rsd_lookup_closure_3.rst). Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
   of every level of both revisions from the previous layouts (whole runs 7 to 9) and has not been
   run on this revision's.
