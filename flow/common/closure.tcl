@@ -103,17 +103,84 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 
-# Swap threshold voltages first, with 10 ps of margin, since a swap keeps the
-# cell's footprint and wiring. Other moves follow only where misses remain.
-# Nets that they change get the global route's estimate.
+# Nets that repair changes get the global route's estimate
 est::set_parasitics_src global_routing
 global_route -start_incremental
+
+# Repair slew and capacitance on the sign-off parasitics first. Nets that the
+# detailed router took round congestion come out up to three times longer than
+# their global route, and their slew up to twice the limit. The repair's new
+# nets get the placement's estimate, since the global routes of nets with
+# detached wires are partial (RSZ-0074).
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+est::set_parasitics_src global_routing
+set design_repaired [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set design_repaired $name 1
+  }
+}
+
+# List the load pins over the slew limit, by net
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set loads [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  return $loads
+}
+
+# Drive the loads that stay over the limit from a buffer at their centre. The
+# design repair leaves nets whose driver's own slew is met, such as a write
+# queue's data bit spread along the bank. The placement check readies the
+# legalizer, which insert_buffer calls for a single load and which otherwise
+# stops the tool (signal 8 in dpl::Opendp::pointOffMacro). It fails on the
+# repair's buffers, which are legalized further down.
+set slew_buffers 0
+catch {check_placement}
+dict for {net_name load_names} [slew_violators] {
+  set load_names [lsort -unique $load_names]
+  set x 0
+  set y 0
+  foreach name $load_names {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $load_names]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $load_names] \
+    -location $location -buffer_name closure_slew_$slew_buffers
+  dict set design_repaired closure_slew_$slew_buffers 1
+  incr slew_buffers
+}
+progress "design repair changed or added [dict size $design_repaired] cells, $slew_buffers of them at loads over the slew limit"
+report_closure_timing "after design repair"
+
+# Swap threshold voltages next, with 10 ps of margin, since a swap keeps the
+# cell's footprint and wiring. Other moves follow only where misses remain.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -verbose
-# The second pass only resizes. On the bank of RTL change 2, buffer removal
-# crashed the tool (segmentation fault in UnbufferMove), and rebuffering stopped
-# with RSZ-0074, since the global routes of nets with detached wires are partial.
+# The second pass resizes, swaps pins and buffers, on the placement's estimate
+# for the nets that it changes. Buffer removal crashed the tool on the bank of
+# RTL change 2 (segmentation fault in UnbufferMove), and on the global route's
+# estimate rebuffering stopped with RSZ-0074, since the global routes of nets
+# with detached wires are partial.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 10} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap,sizeup -verbose
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap,sizeup,swap,buffer -verbose
+  est::set_parasitics_src global_routing
 }
 progress "setup repair done"
 
@@ -139,13 +206,13 @@ proc pin_shapes {master} {
 }
 
 # Put back the old master on resized cells whose pins moved, where setup stays
-# met without them. A detailed route over the routed block, even for five nets,
+# met without them. Cells that the design repair changed stay. A detailed route over the routed block, even for five nets,
 # rerouted hundreds around them and stopped with DRT-1231 on an untouched net.
 set database [ord::get_db]
 set kept_resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
+  if {![dict exists $before $name] || [dict exists $design_repaired $name]} {
     continue
   }
   set old_master [$database findMaster [lindex [dict get $before $name] 0]]
@@ -224,16 +291,33 @@ dict for {name cell} $before {
 progress [format "cells added %d, removed %d, swapped in place %d, resized %d, moved %d, rewired %d" \
   [llength $added] [llength $removed] [llength $swapped] [llength $resized] [llength $moved] [llength $rewired]]
 
-# Collect the nets whose pins changed or moved
+# Collect the nets whose pins changed or moved. Of a rewired cell, only the
+# nets before and after each pin that changed nets count: a flop whose data
+# pin moved to a repair buffer keeps its clock wire.
 set touched [dict create]
-foreach name [concat $added $resized $moved $rewired] {
+foreach name [concat $added $resized $moved] {
   foreach {pin net} [lindex [dict get $placed $name] 3] {
     dict set touched $net 1
   }
 }
-foreach name [concat $removed $resized $moved $rewired] {
+foreach name [concat $removed $resized $moved] {
   foreach {pin net} [lindex [dict get $before $name] 3] {
     dict set touched $net 1
+  }
+}
+foreach name $rewired {
+  set old_pins [lindex [dict get $before $name] 3]
+  set new_pins [lindex [dict get $placed $name] 3]
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      foreach net [list $old_net $new_net] {
+        if {$net ne ""} {
+          dict set touched $net 1
+        }
+      }
+    }
   }
 }
 
