@@ -1055,6 +1055,11 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
    the same way into places with a buffer each.
 5. The constraints are read again on the built tree, so that the port budgets count from the
    registers' mean arrival, and setup and hold are repaired.
+6. After global routing, the partitions' gated groups are balanced again on the global route's
+   parasitics. At the top, each trunk line's pads are counted again on those parasitics, a
+   ``BUFx4`` for each 30 ps that its earliest partition or the launch FIFO lies before the
+   top's registers, since the routed trunk came 60 to 72 ps faster than the placement's
+   estimate. Setup and hold are then repaired on the global route's parasitics at every level.
 
 The partitions' own trees are longer than the planned 300 ps. On their routed layouts the
 lookup's registers come 360.5 ps after its clock pin on average and the bank's 391.5 ps, so the

@@ -2,19 +2,19 @@
 
 AREA_LEVELS := rsd_bank rsd_lookup exuma_rsd
 AREA_STAGE ?= 6_final
-# Every level's final layout is its routed base layout
-area_results = build/$(1)/results/asap7/$(1)/base
+# A partition's final layout is its closure layout, the top's its routed base layout
+area_results = build/$(1)/results/asap7/$(1)/$(if $(and $(filter rsd_%,$(1)),$(filter 6_final,$(2))),closure,base)
 
 .PHONY: $(addprefix area-,$(AREA_LEVELS)) four-state-netlist
 
 # Hold a level to the SLVT share and, at the top, the channel widths, and
 # report a partition's utilization
 $(addprefix area-,$(AREA_LEVELS)): area-%:
-	LEVEL=$* ODB=$(call area_results,$*)/$(AREA_STAGE).odb openroad -exit -no_init scripts/area_check.tcl
+	LEVEL=$* ODB=$(call area_results,$*,$(AREA_STAGE))/$(AREA_STAGE).odb openroad -exit -no_init scripts/area_check.tcl
 
 # Run the four-state reset check on the top's netlist with the partitions' netlists linked in
 FOUR_STATE_STAGE ?= 6_final
-FOUR_STATE_NETLISTS ?= $(foreach level,exuma_rsd rsd_lookup rsd_bank,$(call area_results,$(level))/$(FOUR_STATE_STAGE).v)
+FOUR_STATE_NETLISTS ?= $(foreach level,exuma_rsd rsd_lookup rsd_bank,$(call area_results,$(level),$(FOUR_STATE_STAGE))/$(FOUR_STATE_STAGE).v)
 FOUR_STATE_NETLIST_DIR ?= build/four_state_netlist
 
 four-state-netlist:

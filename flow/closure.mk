@@ -41,22 +41,31 @@ closure_stage = \
     echo $$hash > $$result.hash; \
   fi
 
-# Stop unless the base database and the sign-off parasitics are there
-closure_require = \
-  base=$(call partition_results,$(1))/6_final; \
-  for file in $$base.odb $$base.hash; do \
-    [ -f $$file ] || { echo "closure-$(1): $$file is missing; run make final-$(1) first" >&2; exit 1; }; \
-  done; \
-  for file in $(call closure_spef,$(1),SS) $(call closure_spef,$(1),FF); do \
-    [ -f $$file ] || { echo "closure-$(1): the sign-off parasitics $$file are missing; run" \
-      "signoff run --only parasitics on the base database first, as scripts/signoff.sh does" >&2; exit 1; }; \
-  done
+# Extract the base layout with the sign-off command, unless its parasitics have
+# beside them the hash of the base layout's stage
+closure_parasitics = \
+  out=build/signoff/$(1)_base; \
+  hash=$$( { signoff --version; cat $(call partition_results,$(1))/6_final.hash; } | sha256sum | cut -c1-64 ); \
+  if [ -f $(call closure_spef,$(1),SS) ] && [ -f $(call closure_spef,$(1),FF) ] && \
+     [ "$$hash" = "$$(cat $$out.hash 2>/dev/null)" ]; then \
+    echo "$(1): base parasitics are up to date"; \
+  else \
+    echo "$(1): base parasitics start"; \
+    rm -f $$out.hash; \
+    signoff run signoff/$(1).toml --only parasitics -D layout=base --out $$out > $$out.log 2>&1 || \
+      { tail -n 20 $$out.log >&2; exit 1; }; \
+    for corner in SS FF; do \
+      [ -f $$out/parasitics/$$corner.spef ] || { echo "$(1): no $$corner parasitics in $$out" >&2; exit 1; }; \
+    done; \
+    echo $$hash > $$out.hash; \
+  fi
 
 PARTITION_CLOSURE := $(addprefix closure-,$(PARTITIONS))
 .PHONY: $(PARTITION_CLOSURE)
 
 # Repair, route, then the flow's final report, parasitics, netlist and GDS
-$(PARTITION_CLOSURE): closure-%:
-	@$(call closure_require,$*)
+$(PARTITION_CLOSURE): closure-%: final-%
+	@mkdir -p build/signoff
+	@$(call closure_parasitics,$*)
 	@$(call closure_stage,$*,5_route,$(call closure_route_inputs,$*),$(call closure_route,$*))
 	@$(call closure_stage,$*,6_final,$(call closure_final_inputs,$*),$(call closure_orfs,$*,do-finish) && $(call closure_orfs,$*,do-gds))

@@ -248,7 +248,7 @@ $(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/base/6_final.v)
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/scan_chains.txt,rsd_bank/results/asap7/rsd_bank/base/scan_chains.txt)
 	@if [ $* = exuma_rsd ]; then \
-	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/base/6_final.v) && \
+	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/closure/6_final.v) && \
 	  $(call eco_scan_link,$(call partition_results,rsd_lookup)/scan_chains.txt,rsd_lookup/results/asap7/rsd_lookup/base/scan_chains.txt) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/6_final.v,exuma_rsd/results/asap7/exuma_rsd/base/6_final.v) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/scan_chains.txt,exuma_rsd/results/asap7/exuma_rsd/base/scan_chains.txt); \

@@ -3,9 +3,13 @@
 # These read the calling script's globals: tool, out and partitions, with verb, session, result,
 # result_file, stage and parasitics while measuring, and report and misses while summing up.
 
-# Every level's final layout is its routed base layout
+# A partition's final layout is its closure layout, the top's its routed base layout
 proc results {level} {
-  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/base"
+  set layout base
+  if {$level ne "exuma_rsd" && $::env(HIERARCHY_STAGE) eq "6_final"} {
+    set layout closure
+  }
+  return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$layout"
 }
 
 # Measuring step

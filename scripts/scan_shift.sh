@@ -32,9 +32,13 @@ mkdir -p "$work/models" "$work/netlists"
 start=$(date +%s)
 echo "scan_shift: $level, work folder $work"
 
-# Every level's final layout is its routed base layout
+# A partition's final layout is its closure layout, the top's its routed base layout
 results() {
-  echo "$build/$1/results/asap7/$1/base"
+  if [ "$1" != exuma_rsd ] && [ "$stage" = 6_final ]; then
+    echo "$build/$1/results/asap7/$1/closure"
+  else
+    echo "$build/$1/results/asap7/$1/base"
+  fi
 }
 
 # The chains are stitched at placement, so every level's chain list stays beside its base results

@@ -21,17 +21,12 @@ step() {
   fi
 }
 
-# Build every level to GDS, the partitions side by side. The top is built on
-# the partitions' routed base layouts.
+# Build the partitions to GDS side by side, close their timing on the routed
+# layouts from the sign-off parasitics of the base layouts, and build the top
+# on the closure layouts' views
 step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
-step build_top make final-exuma_rsd
-
-# Close the partitions' timing on their routed layouts, from the sign-off
-# parasitics of the base layouts. The closure layouts are where the ECOs start.
-for level in rsd_bank rsd_lookup; do
-  step parasitics_$level signoff run signoff/$level.toml --only parasitics --out build/signoff/${level}_base
-done
 step closure make -j 2 closure-rsd_bank closure-rsd_lookup
+step build_top make final-exuma_rsd
 
 # Apply both functional ECOs, as make eco does, with the ECO revision's scan
 # checks further down

@@ -6,10 +6,13 @@ patience = 4
 
 [files]
 synth = "build/rsd_bank/results/asap7/rsd_bank/base/1_2_yosys.v"
-# The routed base layout, on whose views the top is built. The closure layout
-# is where the ECO revision starts.
-odb = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.odb"
-gds = "build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds"
+# The closure layout, on whose views the top is built. Its repair starts from
+# the sign-off parasitics of the routed base layout (-D layout=base).
+odb = "build/rsd_bank/results/asap7/rsd_bank/$layout/6_final.odb"
+gds = "build/rsd_bank/results/asap7/rsd_bank/$layout/6_final.gds"
+
+[vars]
+layout = "closure"
 
 [[mode]]
 name = "func"

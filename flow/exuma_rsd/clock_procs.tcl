@@ -279,3 +279,26 @@ proc split_wide_leaves {net limit master} {
   }
   return $added
 }
+
+# Read each partition's own latency from its views, in ps
+proc partition_latencies {} {
+  set latencies [dict create]
+  foreach name {rsd_lookup rsd_bank} {
+    set file $::env(TOP_VIEWS)/$name/${name}_slow_clock.txt
+    if {![file exists $file]} {
+      error "clock: no clock latency of $name ($file)"
+    }
+    set source [open $file]
+    regexp {register_mean_ps ([0-9.]+)} [read $source] -> latency
+    close $source
+    # Views of a placed partition have ideal clocks: take the planned 300 ps
+    if {$latency < 1.0} {
+      puts "clock: $name views have ideal clocks, taking the planned 300 ps"
+      set latency 300.0
+    }
+    dict set latencies $name $latency
+    puts [format "clock: %s registers %.1f ps after its clock pin" $name $latency]
+  }
+  return $latencies
+}
+

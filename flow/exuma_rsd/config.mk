@@ -90,16 +90,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
-# Final stage: the partitions' routed base layouts go into the GDS, and the
+# Final stage: the partitions' closure layouts go into the GDS, and the
 # SRAMs have none
-export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/base/6_final.gds \
-  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds \
+  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routing: clock nets off M2, as at the partitions. The global route must end
 # without overflow, so that the repair after it can route its changes
 # incrementally. On overflow the stage stops before detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+# The hook after global routing pads the trunk on the global route's
+# parasitics, then repairs, so the flow's own repair before it is skipped
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The kit has no antenna rules, and antenna repair dropped the global routes of
 # the congested top, so that the estimate after it stopped with EST-0005

@@ -15,24 +15,7 @@ set port_y [ord::dbu_to_microns [$port_box yMax]]
 set ::target 570.0
 set pad_master BUFx4_ASAP7_75t_L
 
-# Read each partition's own latency from its views
-set ::partition_latency {}
-foreach name {rsd_lookup rsd_bank} {
-  set file $::env(TOP_VIEWS)/$name/${name}_slow_clock.txt
-  if {![file exists $file]} {
-    error "cts_post: no clock latency of $name ($file)"
-  }
-  set source [open $file]
-  regexp {register_mean_ps ([0-9.]+)} [read $source] -> latency
-  close $source
-  # Views of a placed partition have ideal clocks: take the planned 300 ps
-  if {$latency < 1.0} {
-    puts "cts_post: $name views have ideal clocks, taking the planned 300 ps"
-    set latency 300.0
-  }
-  dict set ::partition_latency $name $latency
-  puts [format "cts_post: %s registers %.1f ps after its clock pin" $name $latency]
-}
+set ::partition_latency [partition_latencies]
 
 # Take out the builder's delay buffers and balance the clock gates' branches
 # of both clocks

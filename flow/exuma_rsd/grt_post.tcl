@@ -1,0 +1,116 @@
+# Top clock trunk and repair, after global routing
+
+source $::env(EXUMA_ROOT)/flow/common/clock_procs.tcl
+source $::env(EXUMA_ROOT)/flow/exuma_rsd/clock_procs.tcl
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_clk] getNet]
+set pad_master BUFx4_ASAP7_75t_L
+estimate_parasitics -global_routing
+
+# Split the sinks into the launch FIFO's, on a line of their own, and the
+# top's other registers
+set fifo_driver [$block findInst clock_trunk_fifo_h_driver]
+if {$fifo_driver eq "NULL"} {
+  error "grt_post: no driver of the launch FIFO's clock line"
+}
+set ::fifo_sinks [clock_sinks [[$fifo_driver findITerm Y] getNet]]
+set ::top_sinks {}
+foreach sink [clock_sinks $port_net] {
+  if {[lsearch -exact $::fifo_sinks $sink] < 0} {
+    lappend ::top_sinks $sink
+  }
+}
+set ::partition_latency [partition_latencies]
+
+# Pad the trunk's lines again on the global route's parasitics. Padded on the
+# placement's estimate, the routed trunk reached the partitions' pins 60 to
+# 72 ps before the target (runs/exuma_rsd_route_7.rst). The partitions and
+# the launch FIFO aim at the top's registers, and at 570 ps at least.
+proc trunk_need {} {
+  set top_mean [mean_arrival $::top_sinks]
+  set target [expr {max(570.0, $top_mean)}]
+  set need [dict create]
+  foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
+    set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+    set arrival [rise_arrival $inst/core_clk]
+    dict set need $inst [expr {$target - [dict get $::partition_latency $master] - $arrival}]
+    puts [format "grt_post: %s clock pin at %.1f ps, %.1f ps short" $inst $arrival [dict get $need $inst]]
+  }
+  set fifo_mean [mean_arrival $::fifo_sinks]
+  dict set need fifo [expr {$target - $fifo_mean}]
+  puts [format "grt_post: top registers at %.1f ps, launch FIFO registers at %.1f ps, target %.1f ps" \
+    $top_mean $fifo_mean $target]
+  return $need
+}
+
+# The pads ahead of a line's driver, nearest first
+proc line_pads {driver} {
+  set pads {}
+  set net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
+  while 1 {
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      return $pads
+    }
+    lappend pads $pad
+    set net [[$pad findITerm A] getNet]
+  }
+}
+
+# A pad takes about 30 ps. Each line takes the need of its earliest
+# partition, so that none comes after the target.
+set step_ps 30.0
+for {set round 0} {$round < 3} {incr round} {
+  set need [trunk_need]
+  global_route -start_incremental
+  set added 0
+  set removed 0
+  foreach {driver members} {clock_trunk_lookup_driver {u_lookup} clock_trunk_west_driver {u_bank0 u_bank1}
+    clock_trunk_east_driver {u_bank2 u_bank3} clock_trunk_fifo_h_driver {fifo}} {
+    set line_need [tcl::mathfunc::min {*}[lmap member $members {dict get $need $member}]]
+    set count [expr {int(round($line_need / $step_ps))}]
+    if {$count > 0} {
+      insert_before [[$block findInst $driver] findITerm A] $count $pad_master clock_pad_$driver
+      incr added $count
+    } elseif {$count < 0} {
+      foreach pad [lrange [line_pads $driver] 0 [expr {-$count - 1}]] {
+        bypass_buffer $pad
+        incr removed
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_trunk.rpt
+  estimate_parasitics -global_routing
+  puts "grt_post: round $round, $added pads added, $removed taken out"
+  if {!$added && !$removed} {
+    break
+  }
+}
+trunk_need
+
+# Repair slew and capacitance, then setup and hold, on the global route's
+# parasitics, routing the changed nets after each. The flow's own repair is
+# skipped, since it would come before the trunk's padding. After the padding's
+# incremental routes, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) until the parasitics were estimated afresh.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+trunk_need
+report_worst_slack -max
+report_worst_slack -min
