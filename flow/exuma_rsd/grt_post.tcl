@@ -22,25 +22,40 @@ foreach sink [clock_sinks $port_net] {
 }
 set ::partition_latency [partition_latencies]
 
-# Pad the trunk's lines again on the global route's parasitics. Padded on the
+# Pad the trunk's lines again on the global route's parasitics, and take pads
+# off the top's own root where its registers came late. Padded on the
 # placement's estimate, the routed trunk reached the partitions' pins 60 to
-# 72 ps before the target (runs/exuma_rsd_route_7.rst). The partitions and
-# the launch FIFO aim at the top's registers, and at 570 ps at least.
+# 72 ps before the target (runs/exuma_rsd_route_7.rst). Every register aims
+# at 570 ps, since the partitions' own trees spread from 69 ps before their
+# mean to 29 ps after it, and all of them must lie within 500 to 600 ps.
+set ::target 570.0
 proc trunk_need {} {
-  set top_mean [mean_arrival $::top_sinks]
-  set target [expr {max(570.0, $top_mean)}]
   set need [dict create]
   foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
     set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
     set arrival [rise_arrival $inst/core_clk]
-    dict set need $inst [expr {$target - [dict get $::partition_latency $master] - $arrival}]
+    dict set need $inst [expr {$::target - [dict get $::partition_latency $master] - $arrival}]
     puts [format "grt_post: %s clock pin at %.1f ps, %.1f ps short" $inst $arrival [dict get $need $inst]]
   }
+  set top_mean [mean_arrival $::top_sinks]
   set fifo_mean [mean_arrival $::fifo_sinks]
-  dict set need fifo [expr {$target - $fifo_mean}]
+  dict set need top [expr {$::target - $top_mean}]
+  dict set need fifo [expr {$::target - $fifo_mean}]
   puts [format "grt_post: top registers at %.1f ps, launch FIFO registers at %.1f ps, target %.1f ps" \
-    $top_mean $fifo_mean $target]
+    $top_mean $fifo_mean $::target]
   return $need
+}
+
+# The pads of the top's own root, which the clock tree hook put between the
+# pin and the builder's root buffer
+proc top_pads {} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad_top_* [$inst getName]]} {
+      lappend pads $inst
+    }
+  }
+  return $pads
 }
 
 # The pads ahead of a line's driver, nearest first
@@ -63,13 +78,20 @@ proc line_pads {driver} {
 }
 
 # A pad takes about 30 ps. Each line takes the need of its earliest
-# partition, so that none comes after the target.
+# partition, so that none comes after the target. The top's root only loses
+# pads here: the clock tree hook padded it up to the target on the
+# placement's estimate, and global routing reads its registers later.
 set step_ps 30.0
 for {set round 0} {$round < 3} {incr round} {
   set need [trunk_need]
   global_route -start_incremental
   set added 0
   set removed 0
+  set count [expr {int(round([dict get $need top] / $step_ps))}]
+  foreach pad [lrange [top_pads] 0 [expr {-$count - 1}]] {
+    bypass_buffer $pad
+    incr removed
+  }
   foreach {driver members} {clock_trunk_lookup_driver {u_lookup} clock_trunk_west_driver {u_bank0 u_bank1}
     clock_trunk_east_driver {u_bank2 u_bank3} clock_trunk_fifo_h_driver {fifo}} {
     set line_need [tcl::mathfunc::min {*}[lmap member $members {dict get $need $member}]]
@@ -106,6 +128,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+
+# Free the fill port's inputs for hold buffers. They stay unbuffered through
+# placement (place_pre.tcl), since the placer's buffers turned aside and
+# overflowed the rows under the lookup, as did a buffer for each at global
+# route (4% more wire, cells moved up to 43 um). With the lookup's registers
+# at the target their hold at FF read up to 10 ps short at global route.
+unset_dont_touch [get_nets {fill_valid fill_addr[*] fill_data[*]}]
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
