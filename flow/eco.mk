@@ -132,13 +132,13 @@ eco_route = \
 
 # Repair rounds on the routed ECO: check the tiles that the routed nets reach,
 # in the frozen layout too, and route both nets of each violation that the
-# frozen layout lacks again, up to ECO_REPAIR_ROUNDS_<level> times. They are
-# off: on the scratch bank ECO each round removed every such violation and
-# made as many new ones (runs/eco_flow_1.rst). The bank's ECO 1 leaves 13
-# corner spacings against held wires, which the router does not check
-# (runs/eco_4.rst), and the rounds were not run on them.
+# frozen layout lacks again, up to ECO_REPAIR_ROUNDS_<level> times. On the
+# scratch bank ECO each round removed every such violation and made as many
+# new ones (runs/eco_flow_1.rst). On ECO 1 two rounds took the router's items
+# against held wires from 7 to 4, with 2 DRC markers in place of 1
+# (runs/partitions_closure_4.rst). The top's were not run.
 # $(1) level, $(2) step, $(3) database, $(4) report, $(5) log name.
-ECO_REPAIR_ROUNDS_rsd_bank ?= 0
+ECO_REPAIR_ROUNDS_rsd_bank ?= 2
 ECO_REPAIR_ROUNDS_exuma_rsd ?= 0
 eco_reports = $(ECO_HOME)/$(1)/reports/asap7/$(1)/eco
 eco_repair = \
