@@ -77,12 +77,12 @@ These are the views that ``make handoff`` last wrote. The layouts of runs *Parti
 4*, *Top level, seventh routing run* and *ECO run 5*, which this revision's figures come from,
 have not yet been through ``make handoff``.
 
-The top of the frozen revision is built on the partitions' views of their routed base layouts,
-so those stay the partitions' final layouts in this revision. The partitions' timing closure
-ECOs route to the end (run *Closure router 1*). The bank's closure layout meets its internal setup
-and hold but not its chain outputs (run *Bank closure 3*), and the lookup's leaves 3 setup and 2
-hold endpoints (run *Lookup closure 2*). The ECO revision starts from the closure layouts, since
-the ECOs are made on the routed databases where timing is closest to closed.
+Each partition's final layout is its closure layout: the routed base layout after a timing
+closure ECO (``make closure-rsd_lookup``, ``make closure-rsd_bank``) that repairs slew, setup and
+hold on the sign-off parasitics of the base layout and routes only the nets that it changed. The
+top of the frozen revision is built on the views of the closure layouts, and the ECO revision
+starts from them, since the ECOs are made on the routed databases where timing is closest to
+closed.
 
 Pins
 ----

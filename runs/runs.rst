@@ -86,6 +86,15 @@ signoff 10, exuma_rsd       sign-off        -68.3     n/a         -26.2      n/a
 eco run 5, bank points      GDS             n/a       n/a         n/a        n/a         0       3 cells new      eco_5.rst
 signoff 10, rsd_bank_eco    sign-off        -9.9      n/a         +4.3       n/a         7       47.5% util.      eco_5.rst
 rsd_lookup closure 3        sign-off        +11.3     n/a         +3.7       n/a         0       48.6% util.      rsd_lookup_closure_3.rst
+exuma_rsd grt 4, trial 1    global route    +3.5      not read    -10.0      0           n/a     702 hold bufs    exuma_rsd_grt_4.rst
+exuma_rsd grt 4, trial 2    global route    stopped   n/a         n/a        not read    n/a     +4% wire         exuma_rsd_grt_4.rst
+exuma_rsd grt 4, trial 3    global route    +3.0      not read    +19.2      0           n/a     287 hold bufs    exuma_rsd_grt_4.rst
+rsd_bank closure 4          GDS             -0.85     not read    +4.58      n/a         0       46 cells added   partitions_closure_4.rst
+signoff 11, rsd_bank        sign-off        -7.0      n/a         +4.2       n/a         0       47.6% util.      partitions_closure_4.rst
+rsd_lookup closure 4        GDS             +10.21    not read    +3.74      n/a         0       72 cells added   partitions_closure_4.rst
+signoff 11, rsd_lookup      sign-off        -7.0      n/a         +3.9       n/a         0       48.7% util.      partitions_closure_4.rst
+signoff 11, rsd_bank_eco    sign-off        -10.2     n/a         +4.2       n/a         7       47.6% util.      partitions_closure_4.rst
+signoff 12, rsd_bank_eco    sign-off        -8.8      n/a         +4.2       n/a         4       two rounds       partitions_closure_4.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
