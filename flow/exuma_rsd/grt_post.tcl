@@ -129,12 +129,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Free the fill port's inputs for hold buffers. They stay unbuffered through
-# placement (place_pre.tcl), since the placer's buffers turned aside and
-# overflowed the rows under the lookup, as did a buffer for each at global
-# route (4% more wire, cells moved up to 43 um). With the lookup's registers
-# at the target their hold at FF read up to 10 ps short at global route.
-unset_dont_touch [get_nets {fill_valid fill_addr[*] fill_data[*]}]
+# The fill port's inputs stay unbuffered (place_pre.tcl). Freed for hold
+# buffers, they took the rows under the lookup past their capacity, and the
+# incremental route after the repair stopped with GRT-0232
+# (runs/exuma_rsd_route_8.rst). A buffer for each at global route moved cells
+# up to 43 um and added 4% of wire (runs/exuma_rsd_grt_4.rst).
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
