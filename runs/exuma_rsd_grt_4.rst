@@ -2,7 +2,7 @@ Top level, fourth global route
 ==============================
 
 Development runs of the top through clock tree and global route, on 4 threads, with the
-partitions' views of session 13 (a copy of ``build/abstract`` in ``build/dev_views_s14``, written
+partitions' views of run *Top level, seventh routing run* (a copy of ``build/abstract`` in ``build/dev_views_s14``, written
 from the routed base layouts of run *Partition clock trees 4*). None of them counts for sign-off,
 and none was routed in detail::
 
@@ -14,8 +14,8 @@ No repair after global routing
 
 The partitions' settings in ``flow/common/stages.mk`` are exported to the environment, and the
 top's configuration did not set ``SKIP_INCREMENTAL_REPAIR`` itself, so the top's route stage
-took the partitions' value of 1. Since session 12, when the partitions' hook after global
-routing was cleared from the top's command line, the top has had no repair at all after global
+took the partitions' value of 1. Since commit ``29c25f7`` cleared the partitions' hook after
+global routing from the top's command line, the top has had no repair at all after global
 routing: ``5_1_grt.log`` of run *Top level, seventh routing run* holds no repair step. Its hold
 misses inside the launch FIFO's store (-26.2 ps at FF) and part of its setup misses date from
 that. The top's configuration now sets both route settings, and its own hook

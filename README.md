@@ -12,48 +12,51 @@ four times, and a top level.
 
 ![The top level's final layout before fill (run exuma_rsd route 7): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_7.png)
 
-The design is **not signed off**, and release 1.0 is not declared. This revision adds RTL change 3
-(the launch FIFO's port select in 18 copies, one for each group of 32 port bits as LAUNCH lays
-them out, runs/rtl_change_3.rst) and the partitions' new clock trees, and takes every level to
-GDS on the outlines of 45% partitions and a 433.458 x 346.680 um die (1.2503:1, 150,271 um2).
-The partitions route with no router violation, and their whole runs (runs/partitions_clock_4.rst)
-pass the clocks check: skew 49.0 ps (bank) and 52.5 ps (lookup), port skew 19.8 and 26.2 ps,
-clock slew 36.3 and 43.4 ps at TT. They fail only on small misses: the bank -43.2 ps at its chain
-outputs and -18.9 ps inside, the lookup -23.8 ps setup and -0.6 ps hold, and 172 and 55 pins over
-the slew limit; IR drop is 0.467% and 0.613% of their 2.0% share. The top, built on their views,
-routes to GDS with 33 router violations, all at partition edges (runs/exuma_rsd_route_7.rst). Its
-whole run meets the output budgets, clock slew (47.0 ps), port skew (58.7 ps) and IR drop (0.761%
-of its 1.0% share) and passes DRC, and misses setup by 68.3 ps on the launch chain from bank 1
-through bank 3 into the FIFO, hold by 26.2 ps inside the FIFO's store, 34 slew pins and 4 LVS
-shorts. Across the hierarchy `core_clk` reaches its sinks from 419.7 to 590.4 ps at SS (skew
-170.7 ps), since the trunk's pads, chosen on the placement estimate, leave the partitions about
-80 ps before the top's registers.
+The design is **not signed off**, and release 1.0 is not declared. In this revision each
+partition's final layout is its closure layout: the routed base layout after a timing closure ECO
+that repairs slew, setup and hold on the sign-off parasitics and routes only the nets that it
+changed (runs/partitions_closure_4.rst). Both partitions' whole runs now miss by 7.0 ps and
+nothing more: the bank at 7 of its 589 chain outputs, from the output buffer's entry select, and
+the lookup at 3 grant paths into its lanes, with 3 pins over the slew limit (172 and 55 on the
+base layouts). Every other check of the bank passes, DRC, LVS, equivalence, gate-level
+simulation, clocks (skew 48.6 ps, port skew 19.8 ps, clock slew 36.2 ps) and IR drop (0.466% of
+the partition's 2.0% share) among them, and so does every other check of the lookup.
 
-The partitions' closure ECO routes with no violation on both rebuilt partitions. On the lookup
-it meets setup (+11.3 ps) and hold (+3.7 ps) at sign-off, and the closure layout's whole run
-fails only on the base layout's 55 slew pins (runs/rsd_lookup_closure_3.rst). The bank's closure
-layout, under ECO 1, comes to -9.9 ps inside and -4.1 ps at 5 chain outputs (runs/eco_5.rst). Since the top is built on
-the base layouts, those stay the final layouts of the frozen revision, and the closure layouts
-are where the ECO revision starts.
+The top is being built again on the closure layouts' views (runs/exuma_rsd_route_8.rst), and
+its latest routed layout is still that of run 7 on the base layouts' views
+(runs/exuma_rsd_route_7.rst). That layout's whole run meets the output budgets, clock slew
+(47.0 ps), port skew (58.7 ps) and IR drop (0.761% of its 1.0% share) and passes DRC, and misses
+setup by 68.3 ps on the launch chain from bank 1 through bank 3 into the FIFO, hold by 26.2 ps
+inside the FIFO's store, 34 slew pins, 33 router violations at partition edges and 4 LVS shorts.
+Across the hierarchy `core_clk` reaches its sinks from 419.7 to 590.4 ps at SS (skew 170.7 ps),
+since the trunk's pads, chosen on the placement estimate, leave the partitions about 80 ps
+before the top's registers.
+
+The top's route stage had taken the partitions' setting that skips the flow's repair after global
+routing, so since commit `29c25f7` cleared the partitions' hook from its command line the top had
+no repair after global routing at all. Its own hook now
+pads each trunk line again on the global route's parasitics and then repairs slew, setup and hold
+(runs/exuma_rsd_grt_4.rst).
 
 ECO 1 is a list of changes at the pins where the frozen bank carries the changed signals, named
 as in the synthesized netlist and found at run time in front of the repair's buffers, clones and
-swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the rebuilt bank it rewires 7 pins, adds
-3 cells and removes 1, routes around held wires with no router violation, moves no frozen cell,
-and the scan shift passes. The ECO bank's whole run passes equivalence, rtl, gate-level
-simulation, DRC, LVS, clocks, IR drop and the frozen check; it leaves 7 spacing items against held
-wires in the router's check, -9.9 ps at `bank_in_ready` and -4.1 ps at 5 chain outputs, and 171
-slew pins. ECO 2 adds 146 cells to the top's own logic and was applied to the previous top
-(runs/eco_3.rst, runs/signoff_9.rst), not yet to the top of this revision. ECO 1 awaits the
-wave-launcher team's approval.
+swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the new closure layout it rewires 7 pins,
+adds 3 cells, removes 1 and moves none. The ECO bank's whole run passes equivalence, rtl,
+gate-level simulation, LVS, clocks, IR drop and the frozen check; it leaves 4 corner spacings
+against held wires with 2 DRC markers, -8.8 ps at `bank_in_ready` and -6.6 ps at 6 chain outputs.
+ECO 2 adds 146 cells to the top's own logic and was applied to an earlier top (runs/eco_3.rst,
+runs/signoff_9.rst), not yet to the top of this revision. ECO 1 awaits the wave-launcher team's
+approval.
 
-The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45).
+The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45). A change
+that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
+FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied, since ECO 1's
+points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
 
-Figures in this file come from the runs named beside them. The partitions were built with the
-scripts of commit `ed86796`, which later commits leave unchanged for them, and the top and ECO 1
-with those of commit `29c25f7`, the top's final stage by hand with one renaming step that its
-record describes. The whole runs used the sign-off configurations of commit `181418b`. The ECO
-top's figures are those of whole run 9 at commit `2a28835`, on the previous top.
+Figures in this file come from the runs named beside them. The partitions' closure layouts and
+ECO 1 were built with the scripts of commit `7c64be0` (ECO 1 with its two repair rounds of `d26c7e8`) and signed off with the configurations of
+commit `7c64be0`; the top of run 7 with those of commit `29c25f7`, its final stage by hand with one renaming step that its record describes, and signed off with the configurations of commit `181418b`. The ECO top's figures are those of whole run 9 at commit `2a28835`,
+on an earlier top.
 
 ## Targets and results
 
@@ -62,26 +65,26 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | lookup -23.8 ps setup (16 endpoints), -0.6 ps hold at FF (1); bank -43.2 ps at its chain outputs (104), -18.9 ps inside (9), hold +4.6 ps; top -68.3 ps setup (89, the launch chain from bank 1 through bank 3), output budgets met, hold -26.2 ps at FF (167, inside the launch FIFO's store) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | lookup -7.0 ps setup (3 endpoints, grant paths into a lane), hold +3.9 ps at FF; bank -7.0 ps at its chain outputs (7), +11.4 ps inside, hold +4.2 ps at FF; top (run 7, on the base views) -68.3 ps setup (89, the launch chain from bank 1 through bank 3), output budgets met, hold -26.2 ps at FF (167, inside the launch FIFO's store) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
-| Placed cells | about 113,000 | 210,393 as sign-off counts placed cells (lookup 41,430, bank 36,778 four times, top 21,851), 160,993 of them logic cells with buffers and ties aside | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
+| Placed cells | about 113,000 | 210,649 as sign-off counts placed cells (lookup 41,502, bank 36,824 four times, top 21,851 in run 7) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
 | SRAMs | 24 | 24 (8 x 256x64, 16 x 256x128) | placement records |
 | Partition utilization at floorplan | 45% | lookup 45.0%, bank 44.7% | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst |
 | Top channels | at most 12 um | X 11.916, V 11.952, LAUNCH 11.922, south 11.904, Hm 11.880, north strip 11.856 um | runs/exuma_rsd_place_2.rst |
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
-| SLVT share | at most 28% of cells | bank 17.2%, lookup 9.2%, top 5.5% on their final layouts (`make area-*`) | runs/exuma_rsd_route_7.rst |
-| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.4 ps (skew 52.5 ps), bank 359.6 ps (skew 49.0 ps) | runs/partitions_clock_4.rst |
+| SLVT share | at most 28% of cells | bank 18.2%, lookup 9.3% on their closure layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.5 ps (skew 54.6 ps), bank 360.0 ps (skew 48.6 ps) | runs/partitions_closure_4.rst |
 | Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 419.7 to 590.4 ps at SS, port registers from 467.6 ps (flat, on the final layouts) | runs/exuma_rsd_route_7.rst |
 | Skew across the block | at most 100 ps | not met: 170.7 ps at SS, 134.7 at TT, 114.1 at FF; the partitions' own trees spread 95.5 and 85.9 ps as flat sinks, their SRAMs included | runs/exuma_rsd_route_7.rst |
-| Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 26.2 ps and 43.4 ps; bank 19.8 ps and 36.3 ps; top 58.7 ps and 47.0 ps | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
+| Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 30.4 ps and 43.6 ps; bank 19.8 ps and 36.2 ps; top (run 7) 58.7 ps and 47.0 ps | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 (against 8,241 before) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top passes DRC in the windows drawn, with 33 router violations and 4 shorts left at partition edges | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.613%, bank 0.467%, top 0.761%: 1.37% at most in all | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank: 7 spacing items against held wires, -9.9 ps setup, -4.1 ps at 5 outputs, 171 slew pins; top, on the previous frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/eco_5.rst, runs/signoff_9.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank closure layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top passes DRC in the windows drawn, with 33 router violations and 4 shorts left at partition edges | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.614%, bank 0.466%, top 0.761% (run 7): 1.38% at most in all | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank: 4 corner spacings against held wires with 2 DRC markers, -8.8 ps setup, -6.6 ps at 6 outputs; top, on an earlier frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/partitions_closure_4.rst, runs/signoff_9.rst |
 
 ## What is closed and what is open
 
@@ -96,36 +99,34 @@ routed to GDS with no global-route overflow, the clocks check (skew, port skew a
 every level, IR drop within its share at every level, the project's own checks (scan shift, SLVT
 share and channels, four-state reset, clock tree and flat timing, each shown failing once on a bad
 input), both ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen
-failing once, runs/eco_flow_1.rst), ECO 1 on the rebuilt bank with its equivalence, rtl,
-gate-level simulation, DRC, LVS, moved-cell and scan shift checks passing (runs/eco_5.rst), and
+failing once, runs/eco_flow_1.rst), ECO 1 on the bank's closure layout with its equivalence, rtl,
+gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
 ECO 2 on the previous top with the same checks passing (runs/eco_3.rst, runs/signoff_9.rst).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
-- Timing of the partitions' base layouts (runs/partitions_clock_4.rst): the bank's chain outputs
-  miss by 43.2 ps from the output buffer's entry select, which fans out to 512 multiplexers as the
-  launch FIFO's select did before RTL change 3; the lookup misses by 23.8 ps from `grant_slot[3]`
-  into a lane's entry registers; both have slew violations. The bank's closure layout, under ECO 1,
-  comes to -9.9 ps inside and -4.1 ps at 5 outputs (runs/eco_5.rst). The closure layouts replace
-  the base layouts only together with a top built on their views.
-- The top (runs/exuma_rsd_route_7.rst): 33 router violations and 4 shorts at the partition edges
-  of LAUNCH and X, -68.3 ps setup on the launch chain from bank 1 through bank 3, hold misses of up
+- The partitions' closure layouts (runs/partitions_closure_4.rst): the bank's chain outputs miss
+  by 7.0 ps from the output buffer's entry select, whose buffers reach 128 multiplexers (a copy for
+  each 32 bits is tried in runs/rtl_change_4.rst and not applied); the lookup misses by 7.0 ps on
+  3 grant paths into a lane, and 3 of its pins stay over the slew limit, the worst on a net whose
+  driver the closure resized while its detoured wire stayed.
+- The top (runs/exuma_rsd_route_7.rst), built on the base layouts' views, so its levels check
+  cannot pass on the closure layouts: 33 router violations and 4 shorts at the partition edges of
+  LAUNCH and X, -68.3 ps setup on the launch chain from bank 1 through bank 3, hold misses of up
   to 26.2 ps at FF inside the launch FIFO's store, 34 slew pins, and the fill port's 266 inputs,
   which reach the lookup with no buffer because buffered they overflowed the rows under the
-  lookup. The top's final stage was run by hand to rename 112 nets and cells that the FIFO's clock
-  hook had named with escaped brackets; the hook is fixed, so `make` builds the top again from its
-  clock tree.
-- The block's clock window and skew: flat on the final layouts, `core_clk` reaches its sinks from
+  lookup. The top on the closure layouts' views is in runs/exuma_rsd_route_8.rst.
+- The block's clock window and skew: flat on run 7 and the base layouts, `core_clk` reaches its sinks from
   419.7 to 590.4 ps at SS (skew 170.7 ps), because the trunk's pads were chosen on the placement
   estimate and leave the partitions about 80 ps before the top's registers; flat timing misses
   setup by 54.7 ps and hold by up to 54.8 ps at FF on the chain into the launch FIFO
   (runs/exuma_rsd_route_7.rst).
-- The ECO revision: on the bank, 7 spacing items between ECO 1's new wires and held wires, which
-  the router does not check against a held wire, -9.9 ps at `bank_in_ready` and 171 slew pins
-  (runs/eco_5.rst). ECO 2 has not been applied to this revision's top; its last whole run, on the
-  previous top, keeps that top's misses and 121 corner spacings against held wires
-  (runs/signoff_9.rst). The lookup's closure layout, which the ECO revision takes, fails only on
-  its 55 slew pins (runs/rsd_lookup_closure_3.rst). Release 1.0 waits for both revisions to pass.
+- The ECO revision: on the bank, 4 corner spacings between ECO 1's new wires and held wires,
+  which the router does not check against a held wire, with 2 DRC markers, -8.8 ps at
+  `bank_in_ready` and -6.6 ps at 6 chain outputs (runs/partitions_closure_4.rst). ECO 2 has not
+  been applied to this revision's top; its last whole run, on an earlier top, keeps that top's
+  misses and 121 corner spacings against held wires (runs/signoff_9.rst). The ECO revision takes
+  the lookup's closure layout as it is. Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
   of every level of both revisions from the previous layouts (whole runs 7 to 9) and has not been
   run on this revision's.
@@ -155,9 +156,9 @@ Verilator 5 and Python 3.
 | `make model` | the reference model on the sustained workload |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
-| `make closure-rsd_bank` | the timing closure ECO on the routed bank, from sign-off's parasitics of its base layout, to GDS (the same for `rsd_lookup`) |
+| `make closure-rsd_bank` | the timing closure ECO on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`); the closure layout is the partition's final layout |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
-| `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the partitions' views, with their GDS merged at the end |
+| `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the views of the partitions' closure layouts, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
 | `make scan-shift-<level>` | shift through every scan chain of a level's final netlist |
 | `make area-<level>` | the SLVT share, and at the top the channel widths and utilization |
