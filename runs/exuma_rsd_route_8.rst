@@ -51,4 +51,5 @@ The global route ends with no overflow (13.93% of the resources used), and the l
 no cell more than 2.2 um. The hold misses that the repair could not take to its 20 ps margin are
 the fill inputs'; none is under zero.
 
-DETAILED_ROUTE
+The detailed route started at 8 threads after this global route; its result follows below when it
+ends.
