@@ -51,5 +51,43 @@ The global route ends with no overflow (13.93% of the resources used), and the l
 no cell more than 2.2 um. The hold misses that the repair could not take to its 20 ps margin are
 the fill inputs'; none is under zero.
 
-The detailed route started at 8 threads after this global route; its result follows below when it
-ends.
+The detailed route ran its 24 rounds in 62 minutes at 11.5 GB, from 12,324 violations to 37
+(33 in run 7), all on LAUNCH's west side between x = 421 and 429 um, where the chain wires of
+banks 2 and 3 leave their east pins (review DR-24): 18 metal spacings, 12 end-of-line items and 7
+shorts, 22 of them against the pins or obstructions of banks 2 and 3 and 5 against a launch FIFO
+register. The 6
+at the lookup's east edge in run 7 are gone. The last rounds stood at 37::
+
+    [INFO DRT-0199]   Number of violations = 37.
+
+The final stage wrote the GDS with both partitions' closure layouts merged. Its own report, on
+the flow's extraction, reads setup -39.6 ps at SS (TNS -782.8 ps), on the launch chain from bank 1
+into the FIFO's beat registers (-68.3 ps at sign-off on run 7), and slew over the flow's own
+250 ps limit at a few pins (worst 407.4 ps), which is tighter than sign-off's 320 ps.
+
+The trunk on the routed parasitics (the flow's SPEF, SS, late arrivals), against the global
+route's figures that chose its pads:
+
+======================  ===============  ==========
+Clock pin               Global route     Routed
+======================  ===============  ==========
+``u_lookup/core_clk``   227.9 ps         173.2 ps
+``u_bank0/core_clk``    227.7 ps         191.2 ps
+``u_bank2/core_clk``    233.0 ps         179.6 ps
+======================  ===============  ==========
+
+Routed, the trunk reaches the partitions 37 to 55 ps before the global route's estimate, so
+their registers come about 20 to 50 ps before the top's again, from one estimate to the next
+rather than 80 ps from the placement's. The global route reads the trunk's long clock nets
+slower than the extraction does; the pads must allow for that difference, or the estimate for
+the trunk's nets must follow the extraction rules.
+
+.. image:: exuma_rsd_route_8.png
+   :width: 450
+
+Not run
+-------
+
+- No whole sign-off run, ``make clock-tree`` or ``make flat-timing`` was made on this layout, and
+  ECO 2 was not applied to it.
+- The 37 router violations were not taken further by a routing ECO.

@@ -95,6 +95,8 @@ rsd_lookup closure 4        GDS             +10.21    not read    +3.74      n/a
 signoff 11, rsd_lookup      sign-off        -7.0      n/a         +3.9       n/a         0       48.7% util.      partitions_closure_4.rst
 signoff 11, rsd_bank_eco    sign-off        -10.2     n/a         +4.2       n/a         7       47.6% util.      partitions_closure_4.rst
 signoff 12, rsd_bank_eco    sign-off        -8.8      n/a         +4.2       n/a         4       two rounds       partitions_closure_4.rst
+exuma_rsd route 8, first    global route    n/a       n/a         n/a        GRT-0232    n/a     133 hold bufs    exuma_rsd_route_8.rst
+exuma_rsd route 8           GDS             -39.61    -782.8      not read   0           37      36 hold bufs     exuma_rsd_route_8.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -10,7 +10,7 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The top level's final layout before fill (run exuma_rsd route 7): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_7.png)
+![The top level's final layout (run exuma_rsd route 8): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_8.png)
 
 The design is **not signed off**, and release 1.0 is not declared. In this revision each
 partition's final layout is its closure layout: the routed base layout after a timing closure ECO
@@ -22,15 +22,16 @@ base layouts). Every other check of the bank passes, DRC, LVS, equivalence, gate
 simulation, clocks (skew 48.6 ps, port skew 19.8 ps, clock slew 36.2 ps) and IR drop (0.466% of
 the partition's 2.0% share) among them, and so does every other check of the lookup.
 
-The top is being built again on the closure layouts' views (runs/exuma_rsd_route_8.rst), and
-its latest routed layout is still that of run 7 on the base layouts' views
-(runs/exuma_rsd_route_7.rst). That layout's whole run meets the output budgets, clock slew
-(47.0 ps), port skew (58.7 ps) and IR drop (0.761% of its 1.0% share) and passes DRC, and misses
-setup by 68.3 ps on the launch chain from bank 1 through bank 3 into the FIFO, hold by 26.2 ps
-inside the FIFO's store, 34 slew pins, 33 router violations at partition edges and 4 LVS shorts.
-Across the hierarchy `core_clk` reaches its sinks from 419.7 to 590.4 ps at SS (skew 170.7 ps),
-since the trunk's pads, chosen on the placement estimate, leave the partitions about 80 ps
-before the top's registers.
+The top, built again on the closure layouts' views, routes to GDS with 37 router violations, all
+on LAUNCH's west side where the chain wires of banks 2 and 3 leave their pins, and the flow's own
+final report reads -39.6 ps setup on the launch chain from bank 1 into the FIFO
+(runs/exuma_rsd_route_8.rst, no whole run yet). On the routed parasitics its trunk reaches the
+partitions 37 to 55 ps before the global route's estimate that chose its pads, so the partitions'
+registers still come some 20 to 50 ps before the top's. The last whole run of the top is that of
+run 7 on the base layouts' views (runs/exuma_rsd_route_7.rst): output budgets, clock slew
+(47.0 ps), port skew (58.7 ps), IR drop (0.761% of its 1.0% share) and DRC met, and setup -68.3
+ps, hold -26.2 ps inside the FIFO's store, 34 slew pins and 4 LVS shorts missed. Across the
+hierarchy `core_clk` reached its sinks there from 419.7 to 590.4 ps at SS (skew 170.7 ps).
 
 The top's route stage had taken the partitions' setting that skips the flow's repair after global
 routing, so since commit `29c25f7` cleared the partitions' hook from its command line the top had
@@ -55,7 +56,7 @@ points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
 
 Figures in this file come from the runs named beside them. The partitions' closure layouts and
 ECO 1 were built with the scripts of commit `7c64be0` (ECO 1 with its two repair rounds of `d26c7e8`) and signed off with the configurations of
-commit `7c64be0`; the top of run 7 with those of commit `29c25f7`, its final stage by hand with one renaming step that its record describes, and signed off with the configurations of commit `181418b`. The ECO top's figures are those of whole run 9 at commit `2a28835`,
+commit `7c64be0`; the top of run 8 with those of commit `3417b5c`, and the top of run 7 with those of commit `29c25f7`, its final stage by hand with one renaming step that its record describes, signed off with the configurations of commit `181418b`. The ECO top's figures are those of whole run 9 at commit `2a28835`,
 on an earlier top.
 
 ## Targets and results
