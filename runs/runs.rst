@@ -97,6 +97,7 @@ signoff 11, rsd_bank_eco    sign-off        -10.2     n/a         +4.2       n/a
 signoff 12, rsd_bank_eco    sign-off        -8.8      n/a         +4.2       n/a         4       two rounds       partitions_closure_4.rst
 exuma_rsd route 8, first    global route    n/a       n/a         n/a        GRT-0232    n/a     133 hold bufs    exuma_rsd_route_8.rst
 exuma_rsd route 8           GDS             -39.61    -782.8      not read   0           37      36 hold bufs     exuma_rsd_route_8.rst
+signoff 13, exuma_rsd       sign-off        -39.6     n/a         +4.7       n/a         37      die 150,271      signoff_13.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
