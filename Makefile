@@ -15,6 +15,7 @@ include flow/scan.mk
 include flow/area.mk
 include flow/hierarchy.mk
 include flow/closure.mk
+include flow/closure2.mk
 include flow/eco.mk
 
 # Run the testbench and the source checks of every level
@@ -31,8 +32,8 @@ four-state:
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
 # level, and the partitions' LEF and Liberty at SS, TT and FF. The frozen revision's partitions
-# are their closure layouts, on whose views its top is built. The ECO revision starts from them,
-# and takes the lookup's as it is.
+# are the layouts of their second closure round, on whose views its top is built. The ECO
+# revision starts from them, and takes the lookup's as it is.
 # Each level also has a target of its own (handoff-frozen-rsd_bank, handoff-eco-exuma_rsd and so
 # on).
 HANDOFF = build/handoff
@@ -43,10 +44,10 @@ handoff: $(HANDOFF_LEVELS)
 	ls -l $(HANDOFF)/*/*
 
 handoff-frozen-rsd_bank: abstract-rsd_bank
-	@$(call handoff_level,frozen,rsd_bank,$(call closure_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,rsd_bank,$(call closure2_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
 
 handoff-frozen-rsd_lookup: abstract-rsd_lookup
-	@$(call handoff_level,frozen,rsd_lookup,$(call closure_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,rsd_lookup,$(call closure2_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
 
 handoff-frozen-exuma_rsd: final-exuma_rsd
 	@$(call handoff_level,frozen,exuma_rsd,$(TOP_RESULTS),flow/constraints,)

@@ -2,8 +2,8 @@
 
 AREA_LEVELS := rsd_bank rsd_lookup exuma_rsd
 AREA_STAGE ?= 6_final
-# A partition's final layout is its closure layout, the top's its routed base layout
-area_results = build/$(1)/results/asap7/$(1)/$(if $(and $(filter rsd_%,$(1)),$(filter 6_final,$(2))),closure,base)
+# A partition's final layout is that of its second closure round, the top's its routed base layout
+area_results = build/$(1)/results/asap7/$(1)/$(if $(and $(filter rsd_%,$(1)),$(filter 6_final,$(2))),closure_2,base)
 
 .PHONY: $(addprefix area-,$(AREA_LEVELS)) four-state-netlist
 

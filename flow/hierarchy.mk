@@ -37,7 +37,7 @@ hierarchy-views:
 	@views=$(HIERARCHY_VIEWS); \
 	for level in rsd_lookup rsd_bank exuma_rsd; do \
 	  results=$(HIERARCHY_BUILD)/$$level/results/asap7/$$level/base; \
-	  [ $$level = exuma_rsd ] || [ $(HIERARCHY_STAGE) != 6_final ] || results=$${results%/base}/closure; \
+	  [ $$level = exuma_rsd ] || [ $(HIERARCHY_STAGE) != 6_final ] || results=$${results%/base}/closure_2; \
 	  database=$$results/$(HIERARCHY_STAGE).odb; \
 	  [ -f $$database ] || { echo "hierarchy: $$level has no $$database"; continue; }; \
 	  netlist=0; estimate=0; \

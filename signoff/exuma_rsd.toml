@@ -28,13 +28,13 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "rsd_lookup"
 lef = "build/abstract/rsd_lookup/rsd_lookup.lef"
-gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds"
+gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure_2/6_final.gds"
 lib = { slow = "build/abstract/rsd_lookup/rsd_lookup_slow.lib", typical = "build/abstract/rsd_lookup/rsd_lookup_typ.lib", fast = "build/abstract/rsd_lookup/rsd_lookup_fast.lib" }
 
 [[macro]]
 name = "rsd_bank"
 lef = "build/abstract/rsd_bank/rsd_bank.lef"
-gds = "build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds"
+gds = "build/rsd_bank/results/asap7/rsd_bank/closure_2/6_final.gds"
 lib = { slow = "build/abstract/rsd_bank/rsd_bank_slow.lib", typical = "build/abstract/rsd_bank/rsd_bank_typ.lib", fast = "build/abstract/rsd_bank/rsd_bank_fast.lib" }
 
 [[inserted]]

@@ -6,13 +6,15 @@ patience = 4
 
 [files]
 synth = "build/rsd_bank/results/asap7/rsd_bank/base/1_2_yosys.v"
-# The closure layout, on whose views the top is built. Its repair starts from
-# the sign-off parasitics of the routed base layout (-D layout=base).
+# The layout of the second closure round, on whose views the top is built.
+# Each round's repair starts from the sign-off parasitics of the layout before
+# it: the routed base layout (-D layout=base) and the first round's
+# (-D layout=closure).
 odb = "build/rsd_bank/results/asap7/rsd_bank/$layout/6_final.odb"
 gds = "build/rsd_bank/results/asap7/rsd_bank/$layout/6_final.gds"
 
 [vars]
-layout = "closure"
+layout = "closure_2"
 
 [[mode]]
 name = "func"

@@ -6,7 +6,7 @@ patience = 4
 
 [vars]
 eco = "build/rsd_bank/results/asap7/rsd_bank/eco"
-frozen = "build/rsd_bank/results/asap7/rsd_bank/closure"
+frozen = "build/rsd_bank/results/asap7/rsd_bank/closure_2"
 
 # The netlist of the patched RTL, and the layout that make eco-rsd_bank writes
 [files]

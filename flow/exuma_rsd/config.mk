@@ -45,6 +45,7 @@ export CORE_AREA ?= 0.54 0.54 $(word 3,$(TOP_DIE)) $(word 4,$(TOP_DIE))
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 # The partitions are placed by script, so the macro placer only checks them
 export MACRO_PLACE_HALO = 0 0
@@ -92,8 +93,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 
 # Final stage: the partitions' closure layouts go into the GDS, and the
 # SRAMs have none
-export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure/6_final.gds \
-  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure/6_final.gds
+export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure_2/6_final.gds \
+  $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure_2/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routing: clock nets off M2, as at the partitions. The global route must end

@@ -12,7 +12,9 @@ set port_y [ord::dbu_to_microns [$port_box yMax]]
 # SS, and the port registers 560 to 600 ps, so the top's registers and the
 # partitions' mean aim at 570 ps. This leaves room for routing, and for the
 # 5 to 7 ps that legalizing the new buffers added to the top's registers.
-set ::target 570.0
+# The arrivals read here are late ones, with the 5% derate, while the flat
+# check takes the mean of early and late, so the target is taken late too.
+set ::target [expr {570.0 * 1.05}]
 set pad_master BUFx4_ASAP7_75t_L
 
 set ::partition_latency [partition_latencies]

@@ -28,7 +28,11 @@ set ::partition_latency [partition_latencies]
 # 72 ps before the target (runs/exuma_rsd_route_7.rst). Every register aims
 # at 570 ps, since the partitions' own trees spread from 69 ps before their
 # mean to 29 ps after it, and all of them must lie within 500 to 600 ps.
-set ::target 570.0
+# The target is taken late, as the arrivals here are, and the global route
+# reads the trunk 55 ps slower than the extraction: on the routed layout of
+# run 8 the flat check put the partitions' registers 45 to 62 ps and the
+# top's 49 ps (late) before this hook's figures (runs/exuma_rsd_route_8.rst).
+set ::target [expr {570.0 * 1.05 + 55.0}]
 proc trunk_need {} {
   set need [dict create]
   foreach inst {u_lookup u_bank0 u_bank1 u_bank2 u_bank3} {
