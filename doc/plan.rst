@@ -1058,8 +1058,15 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
 6. After global routing, the partitions' gated groups are balanced again on the global route's
    parasitics. At the top, each trunk line's pads are counted again on those parasitics, a
    ``BUFx4`` for each 30 ps that its earliest partition or the launch FIFO lies before the
-   top's registers, since the routed trunk came 60 to 72 ps faster than the placement's
-   estimate. Setup and hold are then repaired on the global route's parasitics at every level.
+   target, since the routed trunk came 60 to 72 ps faster than the placement's estimate.
+   Setup and hold are then repaired on the global route's parasitics at every level.
+
+The hooks read late arrivals, with the 5% derate, while the clock-tree check takes the mean of
+early and late, so the target of 570 ps is taken late, as 598.5 ps. The global route reads the
+trunk and the top's own tree slower than the extraction: on the routed layout of run *Top level,
+eighth routing run* the flat check put the partitions' registers 45 to 62 ps and the top's 49 ps
+before the hook's late figures (run *Whole sign-off run 13*). The hook after global routing
+therefore aims 55 ps past the late target.
 
 The partitions' own trees are longer than the planned 300 ps. On their routed layouts the
 lookup's registers come 360.5 ps after its clock pin on average and the bank's 391.5 ps, so the
@@ -1173,6 +1180,13 @@ That is 0.46% of 0.70 V, against the top's 1.0%. The lookup's pins carry 1.70 mA
 channel cells reach M8 through their M5 and M6 straps and the M7 mesh, with the same M8 and M9
 above them. These are derivations. The sign-off run on the routed database measures the drop.
 
+LAUNCH's first 4 um east of banks 2 and 3 has no M5 strap and no stack from the rails, and no
+M6 within 0.4 um of the banks' edges. The 577 chain outputs of each of those banks leave its
+east edge on M4 one track apart, and the M3 and M4 pads of the stacks 2.9 um from the edge, in
+every row, cost their wires 9 spacings, while wrong-way M6 jogs along the edge met the banks'
+obstruction in 22 more (run *Whole sign-off run 13*). The channel's rails there are fed from the
+next strap pair, 8.3 um from the edge.
+
 Scan and test
 -------------
 
@@ -1203,6 +1217,20 @@ The flow's SDC leaves ``scan_en`` and ``test_mode`` free (no case analysis). An 
 held at 1 passes no clock edge in OpenSTA, so constants there would leave the shift paths behind
 the clock gates without hold repair. Only the sign-off SDCs set the two inputs by case analysis, to
 0 in func mode and to 1 in shift mode.
+
+Timing closure on the routed partitions
+---------------------------------------
+
+Each partition's routed layout goes through two rounds of a timing closure ECO before the top is
+built on its views (``make closure-LEVEL``, then ``make closure2-LEVEL``). Each round reads the
+sign-off command's parasitics of the layout before it, repairs slew, setup and hold on them,
+puts back resized cells whose change setup does not need, legalizes, and routes only the nets
+whose pins changed, keeping every other wire. The nets it reroutes come out of the router with
+delays other than their estimate, so the first round's 10 ps of margin left both partitions 7 ps
+short, and the second round starts from the first round's own extraction. Before the closure
+script, the second round drives each net over the slew limit from a buffer halfway between its
+driver and its loads, and repairs setup with 20 ps of margin, changes that the put-back leaves in
+place. The second round's layout is each partition's final layout.
 
 Threshold voltage
 -----------------
@@ -1248,8 +1276,9 @@ existing clock tree leaves and existing scan chains of their level. The ECO revi
 equivalent to the patched RTL and signed off again at every level, with a sign-off configuration of
 its own that keeps the same limits and lists what is frozen.
 
-The bank's ECO starts from the bank's closure layout, and the top's from the top's final layout.
-The lookup has no ECO, so the ECO revision takes its closure layout as it is. In both ECOs the
+The bank's ECO starts from the bank's final layout, that of its second closure round, and the
+top's from the top's final layout. The lookup has no ECO, so the ECO revision takes its final
+layout as it is. In both ECOs the
 repair of the changed logic is kept off every net that the change does not touch. The two levels
 are routed in different ways. The bank's change reaches every bin's record, so its ECO keeps the
 wire of each net whose pins and cells are unchanged and lets the detailed router rework those wires

@@ -23,6 +23,11 @@ foreach line [split $report "\n"] {
   dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
 }
 
+# Route this hook's changes globally. Nets made before the closure script's
+# incremental route starts get no global route of their own there, and the
+# detailed router left three such nets unrouted in each partition.
+global_route -start_incremental
+
 # Place one buffer on each such net
 catch {check_placement}
 set repeaters 0
@@ -66,3 +71,4 @@ puts "closure2_pre: $repeaters repeaters on nets over the slew limit"
 est::set_parasitics_src placement
 repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence vt_swap,sizeup,swap,buffer -verbose
 puts [format "closure2_pre: setup repaired to %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+global_route -end_incremental
