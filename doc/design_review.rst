@@ -431,7 +431,10 @@ reset and scan                                 The valid flags and ``sel`` clear
      - Run *Top level, fifth routing run*: the global route holds the crossing with no overflow
        once every vertical track is given to it. Run *Top route 6*: the detailed route ends after
        24 rounds with 90 violations, every one in LAUNCH where the chain's wires turn into the
-       launch FIFO; *Whole sign-off run 8* reads 80 router violations and 13 shorts there
+       launch FIFO; *Whole sign-off run 8* reads 80 router violations and 13 shorts there.
+       *Whole sign-off run 13* (route 8): 37 violations and 1 short, 31 of them at the stacks of
+       the M5 straps 2.9 um from the banks' edge and at wrong-way M6 along it, which the top's
+       grid now keeps clear; not yet routed (run *Top level, ninth routing run*)
      - open
    * - DR-25
      - major

@@ -98,6 +98,17 @@ signoff 12, rsd_bank_eco    sign-off        -8.8      n/a         +4.2       n/a
 exuma_rsd route 8, first    global route    n/a       n/a         n/a        GRT-0232    n/a     133 hold bufs    exuma_rsd_route_8.rst
 exuma_rsd route 8           GDS             -39.61    -782.8      not read   0           37      36 hold bufs     exuma_rsd_route_8.rst
 signoff 13, exuma_rsd       sign-off        -39.6     n/a         +4.7       n/a         37      die 150,271      signoff_13.rst
+rsd_bank closure 5, first   GDS             +0.18     not read    +4.17      n/a         0       46 nets routed   partitions_closure_5.rst
+closure 5 trial, rsd_bank   sign-off        -9.7      n/a         +4.1       n/a         0       not recorded     partitions_closure_5.rst
+rsd_lookup closure 5, 1st   detailed route  stopped   n/a         n/a        n/a         n/a     out of memory    partitions_closure_5.rst
+closure 5, third, both      detailed route  stopped   n/a         n/a        n/a         0       3 unrouted nets  partitions_closure_5.rst
+rsd_bank closure 5          GDS             +0.68     not read    +4.17      n/a         0       509 nets routed  partitions_closure_5.rst
+rsd_lookup closure 5        GDS             +24.36    not read    +3.91      n/a         0       57 nets routed   partitions_closure_5.rst
+signoff 14, rsd_bank        sign-off        +2.1      n/a         +4.0       n/a         0       stale row        partitions_closure_5.rst
+signoff 14, rsd_lookup      sign-off        -12.6     n/a         +3.9       n/a         0       stale row        partitions_closure_5.rst
+signoff 15, rsd_bank        sign-off, PASS  +2.1      n/a         +4.0       n/a         0       28 passed        partitions_closure_5.rst
+signoff 15, rsd_lookup      sign-off        -12.6     n/a         +3.9       n/a         0       open: slack      partitions_closure_5.rst
+exuma_rsd route 9           global route    stopped   n/a         n/a        204         n/a     GRT-0116         exuma_rsd_route_9.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

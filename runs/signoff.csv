@@ -36,18 +36,18 @@ exuma_rsd_eco,wire_length_um,369297
 rsd_bank,bench_launch_rays_per_cycle,3.309
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3
-rsd_bank,cell_area_um2,5839.45
+rsd_bank,cell_area_um2,5845.34
 rsd_bank,core_area_um2,24318.7
 rsd_bank,die_area_um2,24656.8
 rsd_bank,excepted_endpoints,0
 rsd_bank,exceptions,4
-rsd_bank,hold_slack_ns,0.004174
+rsd_bank,hold_slack_ns,0.004009
 rsd_bank,period_ns,1.176
-rsd_bank,power_mw,45.9495
-rsd_bank,setup_slack_ns,-0.006954
+rsd_bank,power_mw,45.9616
+rsd_bank,setup_slack_ns,0.00208
 rsd_bank,synth_cells,31568
 rsd_bank,timed_endpoints,33130
-rsd_bank,wire_length_um,385975
+rsd_bank,wire_length_um,385348
 rsd_bank_eco,bench_launch_rays_per_cycle,3.309
 rsd_bank_eco,bench_steady_end_ns,6938.3
 rsd_bank_eco,bench_steady_start_ns,2170.3
@@ -66,15 +66,15 @@ rsd_bank_eco,wire_length_um,386022
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
-rsd_lookup,cell_area_um2,6468.17
+rsd_lookup,cell_area_um2,6468.91
 rsd_lookup,core_area_um2,25101.7
 rsd_lookup,die_area_um2,25542.8
 rsd_lookup,excepted_endpoints,0
 rsd_lookup,exceptions,4
-rsd_lookup,hold_slack_ns,0.003912
+rsd_lookup,hold_slack_ns,0.003874
 rsd_lookup,period_ns,1.176
-rsd_lookup,power_mw,70.0714
-rsd_lookup,setup_slack_ns,-0.007036
+rsd_lookup,power_mw,70.0702
+rsd_lookup,setup_slack_ns,-0.01255
 rsd_lookup,synth_cells,33452
 rsd_lookup,timed_endpoints,39892
-rsd_lookup,wire_length_um,386330
+rsd_lookup,wire_length_um,386168

@@ -12,40 +12,35 @@ four times, and a top level.
 
 ![The top level's final layout (run exuma_rsd route 8): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_8.png)
 
-The design is **not signed off**, and release 1.0 is not declared. In this revision each
-partition's final layout is its closure layout: the routed base layout after a timing closure ECO
-that repairs slew, setup and hold on the sign-off parasitics and routes only the nets that it
-changed (runs/partitions_closure_4.rst). Both partitions' whole runs now miss by 7.0 ps and
-nothing more: the bank at 7 of its 589 chain outputs, from the output buffer's entry select, and
-the lookup at 3 grant paths into its lanes, with 3 pins over the slew limit (172 and 55 on the
-base layouts). Every other check of the bank passes, DRC, LVS, equivalence, gate-level
-simulation, clocks (skew 48.6 ps, port skew 19.8 ps, clock slew 36.2 ps) and IR drop (0.466% of
-the partition's 2.0% share) among them, and so does every other check of the lookup.
+The design is **not signed off**, and release 1.0 is not declared. The bank partition passes
+sign-off: `SIGNOFF PASS rsd_bank` on its final layout, with setup +2.1 ps, hold +4.0 ps, no pin
+over an electrical limit, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0%
+share (runs/partitions_closure_5.rst). Each partition's final layout is now that of its second
+timing closure round: the routed base layout repaired twice, each time on the sign-off
+parasitics of the layout before it, with only the changed nets routed again. The lookup passes
+every check but setup, which misses by 12.6 ps at 9 of its 19,248 endpoints, lane 1's entry
+registers behind the grant's buffer tree (-7.0 ps after the first round).
 
-The top, built again on the closure layouts' views, routes to GDS with 37 router violations, all
-on LAUNCH's west side where the chain wires of banks 2 and 3 leave their pins, and the flow's own
-final report reads -39.6 ps setup on the launch chain from bank 1 into the FIFO
-(runs/exuma_rsd_route_8.rst, no whole run yet). On the routed parasitics its trunk reaches the
-partitions 37 to 55 ps before the global route's estimate that chose its pads, so the partitions'
-registers still come some 20 to 50 ps before the top's. The last whole run of the top is that of
-run 7 on the base layouts' views (runs/exuma_rsd_route_7.rst): output budgets, clock slew
-(47.0 ps), port skew (58.7 ps), IR drop (0.761% of its 1.0% share) and DRC met, and setup -68.3
-ps, hold -26.2 ps inside the FIFO's store, 34 slew pins and 4 LVS shorts missed. Across the
-hierarchy `core_clk` reached its sinks there from 419.7 to 590.4 ps at SS (skew 170.7 ps).
-
-The top's route stage had taken the partitions' setting that skips the flow's repair after global
-routing, so since commit `29c25f7` cleared the partitions' hook from its command line the top had
-no repair after global routing at all. Its own hook now
-pads each trunk line again on the global route's parasitics and then repairs slew, setup and hold
-(runs/exuma_rsd_grt_4.rst).
+The top's last routed layout is that of run 8, built on the first closure round's views. Its
+whole run (runs/signoff_13.rst) passes clocks (port skew 31.9 ps, clock slew 48.4 ps), hold
+(+4.7 ps), IR drop (0.681% of its 1.0% share), DRC in the windows drawn, coverage and mutants,
+and misses setup by 39.6 ps on the launch chain from bank 1 into the FIFO, output setup by 3.6
+ps, 21 slew pins, 37 router violations and 1 short on LAUNCH's west side, and its levels check.
+Flat across the hierarchy `core_clk` reaches its sinks from 410.9 to 543.1 ps at SS (skew 132.2
+ps), 60 to 90 ps early, because the clock hooks aimed late arrivals at 570 ps and the global
+route reads the trunk 45 to 62 ps slow; the hooks now aim at 570 ps taken late with an allowance
+for that reading. The top's rebuild on the second round's views (runs/exuma_rsd_route_9.rst),
+with those targets and with LAUNCH's first 4 um cleared of supply stacks where the router
+violations were, stopped in its first global route with 204 gcells over at the corner of X and
+Hm.
 
 ECO 1 is a list of changes at the pins where the frozen bank carries the changed signals, named
 as in the synthesized netlist and found at run time in front of the repair's buffers, clones and
-swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the new closure layout it rewires 7 pins,
-adds 3 cells, removes 1 and moves none. The ECO bank's whole run passes equivalence, rtl,
-gate-level simulation, LVS, clocks, IR drop and the frozen check; it leaves 4 corner spacings
-against held wires with 2 DRC markers, -8.8 ps at `bank_in_ready` and -6.6 ps at 6 chain outputs.
-ECO 2 adds 146 cells to the top's own logic and was applied to an earlier top (runs/eco_3.rst,
+swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the bank's new final layout it adds 3
+cells, removes 1 and moves none; its own detailed route ends with no violation, and sign-off's
+router check finds the same 4 corner spacings against held wires as on the first closure layout,
+with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 adds 146
+cells to the top's own logic and was applied to an earlier top (runs/eco_3.rst,
 runs/signoff_9.rst), not yet to the top of this revision. ECO 1 awaits the wave-launcher team's
 approval.
 
@@ -54,10 +49,11 @@ that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did
 FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied, since ECO 1's
 points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
 
-Figures in this file come from the runs named beside them. The partitions' closure layouts and
-ECO 1 were built with the scripts of commit `7c64be0` (ECO 1 with its two repair rounds of `d26c7e8`) and signed off with the configurations of
-commit `7c64be0`; the top of run 8 with those of commit `3417b5c`, and the top of run 7 with those of commit `29c25f7`, its final stage by hand with one renaming step that its record describes, signed off with the configurations of commit `181418b`. The ECO top's figures are those of whole run 9 at commit `2a28835`,
-on an earlier top.
+Figures in this file come from the runs named beside them. The partitions' final layouts and
+ECO 1 on the bank were built with the scripts of commit `add9aea` and signed off with the
+configurations and pending list committed with their records; the top of run 8 with the scripts of commit `3417b5c`, signed off
+at commit `bcc541c`; the ECO top's figures are those of whole run 9 at commit `2a28835`, on an
+earlier top.
 
 ## Targets and results
 
@@ -66,7 +62,7 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | lookup -7.0 ps setup (3 endpoints, grant paths into a lane), hold +3.9 ps at FF; bank -7.0 ps at its chain outputs (7), +11.4 ps inside, hold +4.2 ps at FF; top (run 7, on the base views) -68.3 ps setup (89, the launch chain from bank 1 through bank 3), output budgets met, hold -26.2 ps at FF (167, inside the launch FIFO's store) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup -12.6 ps setup (9 endpoints, grant paths into lane 1), hold +3.9 ps; top (run 8, on the first closure round's views) -39.6 ps setup (66, the launch chain from bank 1 into the FIFO), output -3.6 ps (10), hold +4.7 ps | runs/partitions_closure_5.rst, runs/signoff_13.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -75,17 +71,17 @@ so they are estimates.
 | Partition utilization at floorplan | 45% | lookup 45.0%, bank 44.7% | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst |
 | Top channels | at most 12 um | X 11.916, V 11.952, LAUNCH 11.922, south 11.904, Hm 11.880, north strip 11.856 um | runs/exuma_rsd_place_2.rst |
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
-| SLVT share | at most 28% of cells | bank 18.2%, lookup 9.3% on their closure layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| SLVT share | at most 28% of cells | bank 18.8%, lookup 9.3% on their final layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_5.rst, runs/exuma_rsd_route_7.rst |
 | Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.5 ps (skew 54.6 ps), bank 360.0 ps (skew 48.6 ps) | runs/partitions_closure_4.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 419.7 to 590.4 ps at SS, port registers from 467.6 ps (flat, on the final layouts) | runs/exuma_rsd_route_7.rst |
-| Skew across the block | at most 100 ps | not met: 170.7 ps at SS, 134.7 at TT, 114.1 at FF; the partitions' own trees spread 95.5 and 85.9 ps as flat sinks, their SRAMs included | runs/exuma_rsd_route_7.rst |
-| Port skew and clock slew | 58.8 ps, 60 ps at TT | lookup 30.4 ps and 43.6 ps; bank 19.8 ps and 36.2 ps; top (run 7) 58.7 ps and 47.0 ps | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 (against 8,241 before) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_7.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank closure layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top passes DRC in the windows drawn, with 33 router violations and 4 shorts left at partition edges | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
-| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.614%, bank 0.466%, top 0.761% (run 7): 1.38% at most in all | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank: 4 corner spacings against held wires with 2 DRC markers, -8.8 ps setup, -6.6 ps at 6 outputs; top, on an earlier frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/partitions_closure_4.rst, runs/signoff_9.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 410.9 to 543.1 ps at SS, port registers from 457.0 ps (flat, on run 8 and the first closure round) | runs/signoff_13.rst |
+| Skew across the block | at most 100 ps | not met: 132.2 ps at SS, 102.4 ps at TT; met at FF (85.4 ps) | runs/signoff_13.rst |
+| Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 26.5 ps and 43.9 ps; top (run 8) 31.9 ps and 48.4 ps | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 8; the top's rebuild of run 9 stopped with 204 gcells over at the corner of X and Hm | runs/partitions_clock_4.rst, runs/exuma_rsd_route_8.rst, runs/exuma_rsd_route_9.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 8) passes DRC in the windows drawn, with 37 router violations and 1 short left on LAUNCH's west side | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.681% (run 8): 1.30% at most in all | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on an earlier frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/eco_6.rst, runs/signoff_9.rst |
 
 ## What is closed and what is open
 
@@ -100,34 +96,36 @@ routed to GDS with no global-route overflow, the clocks check (skew, port skew a
 every level, IR drop within its share at every level, the project's own checks (scan shift, SLVT
 share and channels, four-state reset, clock tree and flat timing, each shown failing once on a bad
 input), both ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen
-failing once, runs/eco_flow_1.rst), ECO 1 on the bank's closure layout with its equivalence, rtl,
-gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
+failing once, runs/eco_flow_1.rst), ECO 1 on the bank's first closure layout with its equivalence,
+rtl, gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
 ECO 2 on the previous top with the same checks passing (runs/eco_3.rst, runs/signoff_9.rst).
+The bank partition is signed off: `SIGNOFF PASS rsd_bank` on the layout of its second closure
+round, whole run 15 (runs/partitions_closure_5.rst).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
-- The partitions' closure layouts (runs/partitions_closure_4.rst): the bank's chain outputs miss
-  by 7.0 ps from the output buffer's entry select, whose buffers reach 128 multiplexers (a copy for
-  each 32 bits is tried in runs/rtl_change_4.rst and not applied); the lookup misses by 7.0 ps on
-  3 grant paths into a lane, and 3 of its pins stay over the slew limit, the worst on a net whose
-  driver the closure resized while its detoured wire stayed.
-- The top (runs/exuma_rsd_route_7.rst), built on the base layouts' views, so its levels check
-  cannot pass on the closure layouts: 33 router violations and 4 shorts at the partition edges of
-  LAUNCH and X, -68.3 ps setup on the launch chain from bank 1 through bank 3, hold misses of up
-  to 26.2 ps at FF inside the launch FIFO's store, 34 slew pins, and the fill port's 266 inputs,
-  which reach the lookup with no buffer because buffered they overflowed the rows under the
-  lookup. The top on the closure layouts' views is in runs/exuma_rsd_route_8.rst.
-- The block's clock window and skew: flat on run 7 and the base layouts, `core_clk` reaches its sinks from
-  419.7 to 590.4 ps at SS (skew 170.7 ps), because the trunk's pads were chosen on the placement
-  estimate and leave the partitions about 80 ps before the top's registers; flat timing misses
-  setup by 54.7 ps and hold by up to 54.8 ps at FF on the chain into the launch FIFO
-  (runs/exuma_rsd_route_7.rst).
-- The ECO revision: on the bank, 4 corner spacings between ECO 1's new wires and held wires,
-  which the router does not check against a held wire, with 2 DRC markers, -8.8 ps at
-  `bank_in_ready` and -6.6 ps at 6 chain outputs (runs/partitions_closure_4.rst). ECO 2 has not
-  been applied to this revision's top; its last whole run, on an earlier top, keeps that top's
+- The lookup's final layout (runs/partitions_closure_5.rst): setup -12.6 ps at 9 entry registers
+  of lane 1 behind `grant_slot[3]`, whose input buffer drives 89 and then 31 loads. The second
+  closure round fixed its 3 slew pins and took the miss from -7.0 ps to -12.6 ps; what moved
+  these endpoints was not traced. A registered grant beside the lane's slots is the structural
+  fix.
+- The top (runs/signoff_13.rst), built on the first closure round's views, so its levels check
+  cannot pass on the final layouts: 37 router violations and 1 short on LAUNCH's west side,
+  -39.6 ps setup on the launch chain from bank 1 into the FIFO, -3.6 ps at 10 launch outputs, 21
+  slew pins, and the fill port's 266 inputs, which reach the lookup with no buffer because
+  buffered they overflowed the rows under the lookup. Its rebuild on the final layouts' views
+  stopped in global routing with 204 gcells over at the corner of X and Hm
+  (runs/exuma_rsd_route_9.rst), so the strap change for LAUNCH's router violations is not yet
+  seen routed.
+- The block's clock window and skew, flat on run 8: `core_clk` reaches its sinks from 410.9 to
+  543.1 ps at SS (skew 132.2 ps), and flat timing misses setup by 30.5 ps at a hit port and hold
+  by up to 38.8 ps at FF at the launch outputs, all from the early clock (runs/signoff_13.rst).
+  The lookup's own tree puts its port registers 23.5 ps before its mean and its latest register
+  26.7 ps after, so no trunk delay meets both 560 ps at the ports and 600 ps for every register.
+- The ECO revision: ECO 1 on the bank's final layout is in runs/eco_6.rst. ECO 2 has not been
+  applied to this revision's top; its last whole run, on an earlier top, keeps that top's
   misses and 121 corner spacings against held wires (runs/signoff_9.rst). The ECO revision takes
-  the lookup's closure layout as it is. Release 1.0 waits for both revisions to pass.
+  the lookup's final layout as it is. Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
   of every level of both revisions from the previous layouts (whole runs 7 to 9) and has not been
   run on this revision's.
@@ -140,9 +138,10 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   testbench's second round, each explained in runs/tests_2.rst.
 - Folding of repeated code that the duplicate finder lists: the random generator and seeding
   shared by the two testbenches, the top's clock and scan procedures beside the common ones (the
-  new FIFO tree and leaf split among them), and the two partitions' flow settings. Each change
-  would restart the flows or the ECO patches that read those files, so they were left for a
-  revision that rebuilds anyway.
+  new FIFO tree and leaf split among them), the two partitions' flow settings, and the second
+  closure round's stage rules and slew listing beside the first round's (flow/closure2.mk,
+  flow/common/closure2_pre.tcl). Each change would restart the flows, the closure rounds or the
+  ECO patches that read those files, so they were left for a revision that rebuilds anyway.
 
 ## Using the repository
 
@@ -157,9 +156,10 @@ Verilator 5 and Python 3.
 | `make model` | the reference model on the sustained workload |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
-| `make closure-rsd_bank` | the timing closure ECO on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`); the closure layout is the partition's final layout |
+| `make closure-rsd_bank` | the first timing closure round on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`) |
+| `make closure2-rsd_bank` | the second round, on the first round's layout and its own parasitics (`-D layout=closure`), with repeaters on nets over the slew limit and setup repaired at 20 ps of margin first; its layout is the partition's final layout |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
-| `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the views of the partitions' closure layouts, with their GDS merged at the end |
+| `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the views of the partitions' final layouts, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
 | `make scan-shift-<level>` | shift through every scan chain of a level's final netlist |
 | `make area-<level>` | the SLVT share, and at the top the channel widths and utilization |
@@ -167,10 +167,11 @@ Verilator 5 and Python 3.
 | `make four-state-netlist` | the four-state reset check on the final netlists |
 | `make eco-rsd_bank`, `make eco-exuma_rsd`, `make eco` | the ECO revision: the patch series of eco/ on a copy of the tree, its synthesis, and the ECO stage on the frozen routed database (the bank's from its list of changes, flow/eco/eco1_bank.tcl) with the moved-cell check |
 | `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, the partitions' closure, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
+| `make signoff` | every level from a clean checkout to GDS, the partitions' two closure rounds, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
 
-The bank runs at 6 threads, the lookup and the top at 8, the closure ECO at 4 and the functional
-ECO at 6, fixed, since results depend on the thread count.
+The bank runs at 6 threads, the lookup and the top at 8, the first closure round at 4, the
+second at 6 (bank) and 8 (lookup), and the functional ECO at 6, fixed, since results depend on
+the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
