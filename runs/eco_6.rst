@@ -18,7 +18,8 @@ Sign-off
 
 ``signoff run signoff/rsd_bank_eco.toml --record -j 4 --out build/signoff/rsd_bank_eco``.
 
-RESULT_LINE
+``SIGNOFF OPEN rsd_bank_eco (not signed off): 25 passed; open: routing, drc, slack; not
+applicable: antenna, rebuilt, levels, goals, faults, record``
 
 =============  ==========================================================================
 Check          Result
@@ -28,11 +29,17 @@ slack          open: setup -8.7 ps at SS, 1 of 15,976 endpoints, ``core_rst`` to
                the chain outputs meet their budget, as in the frozen bank
 routing        open: the same 4 corner spacings between ECO 1's rerouted nets and held wires,
                on M2 and M3, as on the first closure layout
+drc            open: 2 M3.S.6 corner-to-corner markers at (30.73, 96.53) and (33.04, 110.30) um,
+               at two of those corner spacings, in the 52 windows drawn
 equiv, rtl,    passed
 gatesim, lvs,
-frozen,
-electrical
+frozen, ir,
+electrical,
+mutants
 =============  ==========================================================================
+
+``make eco-scan-shift-rsd_bank`` passes through the 4 chains (1,920, 1,920, 1,920 and 1,917
+flops).
 
 Against ECO 1 on the first closure layout (run *Partition closure 4*): the 6 chain outputs at
 -6.6 ps now meet their budget; the miss at ``bank_in_ready`` stays.

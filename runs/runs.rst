@@ -108,6 +108,8 @@ signoff 14, rsd_bank        sign-off        +2.1      n/a         +4.0       n/a
 signoff 14, rsd_lookup      sign-off        -12.6     n/a         +3.9       n/a         0       stale row        partitions_closure_5.rst
 signoff 15, rsd_bank        sign-off, PASS  +2.1      n/a         +4.0       n/a         0       28 passed        partitions_closure_5.rst
 signoff 15, rsd_lookup      sign-off        -12.6     n/a         +3.9       n/a         0       open: slack      partitions_closure_5.rst
+eco run 6, bank             GDS             n/a       n/a         n/a        n/a         0       0 cells moved    eco_6.rst
+signoff 15, rsd_bank_eco    sign-off        -8.7      n/a         +4.0       n/a         4       open: 3          eco_6.rst
 exuma_rsd route 9           global route    stopped   n/a         n/a        204         n/a     GRT-0116         exuma_rsd_route_9.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 

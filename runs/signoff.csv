@@ -51,18 +51,18 @@ rsd_bank,wire_length_um,385348
 rsd_bank_eco,bench_launch_rays_per_cycle,3.309
 rsd_bank_eco,bench_steady_end_ns,6938.3
 rsd_bank_eco,bench_steady_start_ns,2170.3
-rsd_bank_eco,cell_area_um2,5839.8
+rsd_bank_eco,cell_area_um2,5845.69
 rsd_bank_eco,core_area_um2,24318.7
 rsd_bank_eco,die_area_um2,24656.8
 rsd_bank_eco,excepted_endpoints,0
 rsd_bank_eco,exceptions,4
-rsd_bank_eco,hold_slack_ns,0.004174
+rsd_bank_eco,hold_slack_ns,0.004009
 rsd_bank_eco,period_ns,1.176
-rsd_bank_eco,power_mw,45.9449
-rsd_bank_eco,setup_slack_ns,-0.008791
+rsd_bank_eco,power_mw,45.9554
+rsd_bank_eco,setup_slack_ns,-0.00874
 rsd_bank_eco,synth_cells,31366
 rsd_bank_eco,timed_endpoints,33130
-rsd_bank_eco,wire_length_um,386022
+rsd_bank_eco,wire_length_um,385395
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
