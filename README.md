@@ -92,7 +92,7 @@ every level, and a bank-level bench that forces the second review's case 1 and i
 the unfixed rule by the sign-off command's faults check), the constraints of both modes at every
 level, scan insertion and stitching by location at every level, the partitions' outlines at 45%
 with the floorplan check held to 45 +- 1%, the top's die within the outline goals, every level
-routed to GDS with no global-route overflow, the clocks check (skew, port skew and clock slew) at
+routed to GDS with no global-route overflow (the top in run 8), the clocks check (skew, port skew and clock slew) at
 every level, IR drop within its share at every level, the project's own checks (scan shift, SLVT
 share and channels, four-state reset, clock tree and flat timing, each shown failing once on a bad
 input), both ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen
@@ -122,7 +122,9 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   by up to 38.8 ps at FF at the launch outputs, all from the early clock (runs/signoff_13.rst).
   The lookup's own tree puts its port registers 23.5 ps before its mean and its latest register
   26.7 ps after, so no trunk delay meets both 560 ps at the ports and 600 ps for every register.
-- The ECO revision: ECO 1 on the bank's final layout is in runs/eco_6.rst. ECO 2 has not been
+- The ECO revision: ECO 1 on the bank's final layout leaves 4 corner spacings between its new
+  wires and held wires, which the router does not check against a held wire, with 2 DRC markers,
+  and -8.7 ps at `bank_in_ready` through its new compare (runs/eco_6.rst). ECO 2 has not been
   applied to this revision's top; its last whole run, on an earlier top, keeps that top's
   misses and 121 corner spacings against held wires (runs/signoff_9.rst). The ECO revision takes
   the lookup's final layout as it is. Release 1.0 waits for both revisions to pass.
