@@ -16,6 +16,7 @@ include flow/area.mk
 include flow/hierarchy.mk
 include flow/closure.mk
 include flow/closure2.mk
+include flow/closure3.mk
 include flow/eco.mk
 
 # Run the testbench and the source checks of every level
@@ -32,7 +33,7 @@ four-state:
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
 # level, and the partitions' LEF and Liberty at SS, TT and FF. The frozen revision's partitions
-# are the layouts of their second closure round, on whose views its top is built. The ECO
+# are the layouts of their last closure round, on whose views its top is built. The ECO
 # revision starts from them, and takes the lookup's as it is.
 # Each level also has a target of its own (handoff-frozen-rsd_bank, handoff-eco-exuma_rsd and so
 # on).
@@ -44,10 +45,10 @@ handoff: $(HANDOFF_LEVELS)
 	ls -l $(HANDOFF)/*/*
 
 handoff-frozen-rsd_bank: abstract-rsd_bank
-	@$(call handoff_level,frozen,rsd_bank,$(call closure2_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,rsd_bank,$(call final_results,rsd_bank),flow/constraints,$(TOP_VIEWS))
 
 handoff-frozen-rsd_lookup: abstract-rsd_lookup
-	@$(call handoff_level,frozen,rsd_lookup,$(call closure2_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
+	@$(call handoff_level,frozen,rsd_lookup,$(call final_results,rsd_lookup),flow/constraints,$(TOP_VIEWS))
 
 handoff-frozen-exuma_rsd: final-exuma_rsd
 	@$(call handoff_level,frozen,exuma_rsd,$(TOP_RESULTS),flow/constraints,)

@@ -77,10 +77,10 @@ These are the views that ``make handoff`` last wrote. The layouts of runs *Parti
 4*, *Top level, seventh routing run* and *ECO run 5*, which this revision's figures come from,
 have not yet been through ``make handoff``.
 
-Each partition's final layout is that of its second closure round: the routed base layout after
-two timing closure ECOs (``make closure-LEVEL``, then ``make closure2-LEVEL``), each of which
-repairs slew, setup and hold on the sign-off parasitics of the layout before it and routes only
-the nets that it changed. The top of the frozen revision is built on the views of those layouts,
+Each partition's final layout is that of its last closure round: the routed base layout after
+two timing closure ECOs for the bank (``make closure-LEVEL``, then ``make closure2-LEVEL``) and
+three for the lookup (then ``make closure3-rsd_lookup``), each of which works on the sign-off
+parasitics of the layout before it and routes only the nets that it changed. The top of the frozen revision is built on the views of those layouts,
 and the ECO revision starts from them, since the ECOs are made on the routed databases where
 timing is closest to closed.
 

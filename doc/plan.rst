@@ -909,6 +909,11 @@ at the corner of X and Hm (run *Top level, second routing run*). That led to the
 multiplexer into the lookup. The fourth routing run still kept 8,241 gcells over, 3,541 of them
 over the banks, where the global router has no track for the top.
 
+Hm has no rows for its first 30 um east of X, where the feeds of banks 2 and 3 enter it. Rows
+there took the crossbar's scheduler, which the placement put beside the lookup's slot pins, and
+its wires crossed the feeds' entry: 204 gcells over at global route (run *Top level, ninth
+routing run*), none without those rows (run *Top level, tenth routing run (trial)*).
+
 Launch FIFO in LAUNCH
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1221,16 +1226,24 @@ the clock gates without hold repair. Only the sign-off SDCs set the two inputs b
 Timing closure on the routed partitions
 ---------------------------------------
 
-Each partition's routed layout goes through two rounds of a timing closure ECO before the top is
-built on its views (``make closure-LEVEL``, then ``make closure2-LEVEL``). Each round reads the
-sign-off command's parasitics of the layout before it, repairs slew, setup and hold on them,
-puts back resized cells whose change setup does not need, legalizes, and routes only the nets
-whose pins changed, keeping every other wire. The nets it reroutes come out of the router with
-delays other than their estimate, so the first round's 10 ps of margin left both partitions 7 ps
-short, and the second round starts from the first round's own extraction. Before the closure
-script, the second round drives each net over the slew limit from a buffer halfway between its
-driver and its loads, and repairs setup with 20 ps of margin, changes that the put-back leaves in
-place. The second round's layout is each partition's final layout.
+Each partition's routed layout goes through rounds of a timing closure ECO before the top is
+built on its views (``make closure-LEVEL``, then ``make closure2-LEVEL``, and for the lookup
+``make closure3-rsd_lookup``). Each round reads the sign-off command's parasitics of the layout
+before it, repairs slew, setup and hold on them, puts back resized cells whose change setup does
+not need, legalizes, and routes only the nets whose pins changed, keeping every other wire. The
+nets it reroutes come out of the router with delays other than their estimate, so the first
+round's 10 ps of margin left both partitions 7 ps short, and the second round starts from the
+first round's own extraction. Before the closure script, the second round drives each net over
+the slew limit from a buffer halfway between its driver and its loads, and repairs setup with 20
+ps of margin, changes that the put-back leaves in place.
+
+A repair judges each change on the placement's estimate of the nets that it touches, which is
+far from the routed wire of a long net with many loads. The lookup's third round therefore
+changes nothing by repair. On the paths within 10 ps of failing it gives each load that sits
+behind more than 50 ps of wire a buffer of its own, beside the driver where other loads stay on
+the net and halfway to the load where none do, and holds every other cell and net for the
+closure script. The bank's final layout is that of its second round, the lookup's that of its
+third.
 
 Threshold voltage
 -----------------

@@ -2,8 +2,8 @@
 
 AREA_LEVELS := rsd_bank rsd_lookup exuma_rsd
 AREA_STAGE ?= 6_final
-# A partition's final layout is that of its second closure round, the top's its routed base layout
-area_results = build/$(1)/results/asap7/$(1)/$(if $(and $(filter rsd_%,$(1)),$(filter 6_final,$(2))),closure_2,base)
+# A partition's final layout is that of its last closure round, the top's its routed base layout
+area_results = $(if $(and $(filter rsd_%,$(1)),$(filter 6_final,$(2))),$(call final_results,$(1)),build/$(1)/results/asap7/$(1)/base)
 
 .PHONY: $(addprefix area-,$(AREA_LEVELS)) four-state-netlist
 

@@ -21,12 +21,12 @@ ECO_VIEWS = $(ECO_HOME)/eco/abstract
 ECO_LEVELS := rsd_bank exuma_rsd
 
 # Results of the revision, and what each level's ECO starts from: the
-# partitions' final layouts, of their second closure round, and the top's final one
+# partitions' final layouts, of their last closure round, and the top's final one
 eco_results = $(ECO_HOME)/$(1)/results/asap7/$(1)/eco
-ECO_FROZEN_BANK ?= $(call closure2_results,rsd_bank)/6_final
+ECO_FROZEN_BANK ?= $(call final_results,rsd_bank)/6_final
 ECO_FROZEN_TOP ?= $(TOP_RESULTS)/6_final
 # The lookup has no functional ECO, so the revision takes its final layout
-ECO_LOOKUP ?= $(call closure2_results,rsd_lookup)/6_final
+ECO_LOOKUP ?= $(call final_results,rsd_lookup)/6_final
 eco_frozen_rsd_bank = $(ECO_FROZEN_BANK)
 eco_frozen_exuma_rsd = $(ECO_FROZEN_TOP)
 
@@ -189,7 +189,7 @@ eco_moved = \
 # Patch, synthesise and route, then the flow's final report, parasitics,
 # netlist and GDS, and the moved-cell count. The top's route needs only the
 # frozen partitions, and its final stage the ECO bank.
-eco-route-rsd_bank: eco-synth-rsd_bank closure2-rsd_bank
+eco-route-rsd_bank: eco-synth-rsd_bank $(call final_round,rsd_bank)-rsd_bank
 eco-route-exuma_rsd: eco-synth-exuma_rsd final-exuma_rsd
 eco-route-rsd_bank eco-route-exuma_rsd: eco-route-%:
 	@$(call eco_require,$*)
@@ -197,7 +197,7 @@ eco-route-rsd_bank eco-route-exuma_rsd: eco-route-%:
 	@$(call eco_stage,$*,5_route,$(call eco_repair_inputs,$*),$(call eco_route_stage,$*),$(ECO_REPAIR_ROUNDS_$*) $(ECO_ROUTE_MODE_$*) $(ECO_GLOBAL_ROUTE_ARGS))
 
 eco-rsd_bank: eco-route-rsd_bank
-eco-exuma_rsd: eco-route-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup closure2-rsd_lookup
+eco-exuma_rsd: eco-route-exuma_rsd eco-abstract-rsd_bank eco-abstract-rsd_lookup $(call final_round,rsd_lookup)-rsd_lookup
 eco-rsd_bank eco-exuma_rsd: eco-%:
 	@$(call eco_stage,$*,6_final,$(call eco_final_inputs,$*),$(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-finish) && \
 	  $(call eco_orfs,$*,$(CURDIR)/flow/$*/config.mk,do-gds))
@@ -220,7 +220,7 @@ eco_abstract_corner = \
     > /dev/null && grep '^abstract:' $(ECO_VIEWS)/$(1)/$(1)_$(2).log
 
 eco-abstract-rsd_bank: eco-rsd_bank
-eco-abstract-rsd_lookup: closure2-rsd_lookup
+eco-abstract-rsd_lookup: $(call final_round,rsd_lookup)-rsd_lookup
 eco-abstract-rsd_bank eco-abstract-rsd_lookup: eco-abstract-%:
 	@mkdir -p $(ECO_VIEWS)/$*
 	@result=$(ECO_VIEWS)/$*/$*.lef; \
@@ -244,11 +244,11 @@ eco_scan_link = mkdir -p $(dir $(ECO_SCAN_BUILD)/$(2)) && ln -sfn $(abspath $(1)
 eco-scan-shift-rsd_bank: eco-rsd_bank
 eco-scan-shift-exuma_rsd: eco-exuma_rsd
 $(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
-	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/closure_2/6_final.v)
+	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/$(call final_variant,rsd_bank)/6_final.v)
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/6_final.v,rsd_bank/results/asap7/rsd_bank/base/6_final.v)
 	@$(call eco_scan_link,$(call eco_results,rsd_bank)/scan_chains.txt,rsd_bank/results/asap7/rsd_bank/base/scan_chains.txt)
 	@if [ $* = exuma_rsd ]; then \
-	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/closure_2/6_final.v) && \
+	  $(call eco_scan_link,$(ECO_LOOKUP).v,rsd_lookup/results/asap7/rsd_lookup/$(call final_variant,rsd_lookup)/6_final.v) && \
 	  $(call eco_scan_link,$(call partition_results,rsd_lookup)/scan_chains.txt,rsd_lookup/results/asap7/rsd_lookup/base/scan_chains.txt) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/6_final.v,exuma_rsd/results/asap7/exuma_rsd/base/6_final.v) && \
 	  $(call eco_scan_link,$(call eco_results,exuma_rsd)/scan_chains.txt,exuma_rsd/results/asap7/exuma_rsd/base/scan_chains.txt); \

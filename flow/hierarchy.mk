@@ -37,7 +37,8 @@ hierarchy-views:
 	@views=$(HIERARCHY_VIEWS); \
 	for level in rsd_lookup rsd_bank exuma_rsd; do \
 	  results=$(HIERARCHY_BUILD)/$$level/results/asap7/$$level/base; \
-	  [ $$level = exuma_rsd ] || [ $(HIERARCHY_STAGE) != 6_final ] || results=$${results%/base}/closure_2; \
+	  [ $$level = exuma_rsd ] || [ $(HIERARCHY_STAGE) != 6_final ] || \
+	    results=$${results%/base}/$$( [ $$level = rsd_lookup ] && echo $(call final_variant,rsd_lookup) || echo $(call final_variant,rsd_bank) ); \
 	  database=$$results/$(HIERARCHY_STAGE).odb; \
 	  [ -f $$database ] || { echo "hierarchy: $$level has no $$database"; continue; }; \
 	  netlist=0; estimate=0; \

@@ -16,6 +16,13 @@ include $(wildcard $(addprefix flow/,$(addsuffix /route.mk,$(PARTITIONS))))
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 partition_results = build/$(1)/results/asap7/$(1)/base
+# Each partition's final layout comes from its last timing closure round: the
+# lookup's third (flow/closure3.mk), the bank's second (flow/closure2.mk)
+FINAL_ROUND_rsd_lookup := closure3
+FINAL_ROUND_rsd_bank := closure2
+final_round = $(FINAL_ROUND_$(1))
+final_variant = $(subst closure,closure_,$(FINAL_ROUND_$(1)))
+final_results = build/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
 partition_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(PARTITION_CORES) DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
   $($(1)_stage_vars) $(2)

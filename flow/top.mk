@@ -43,7 +43,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) $(TOP_ROUTE_FILES) \
   $(TOP_PARTITION_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW_FILES) $(TOP_ROUTE_FILES) \
-  $(TOP_PARTITION_VIEWS) $(foreach p,rsd_lookup rsd_bank,$(TOP_ROOT)/$(call closure2_results,$(p))/6_final.gds)
+  $(TOP_PARTITION_VIEWS) $(foreach p,rsd_lookup rsd_bank,$(TOP_ROOT)/$(call final_results,$(p))/6_final.gds)
 
 # Run a stage when the content of its inputs, or the tools, differ from the hash kept beside its
 # result (1 stage, 2 result, 3 inputs, 4 flow targets)
@@ -79,19 +79,19 @@ route-exuma_rsd: cts-exuma_rsd
 	$(call top_stage,route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),do-route)
 
 # Final report, parasitics, netlist and GDS with the partitions' layouts
-final-exuma_rsd: route-exuma_rsd closure2-rsd_lookup closure2-rsd_bank
+final-exuma_rsd: route-exuma_rsd $(call final_round,rsd_lookup)-rsd_lookup $(call final_round,rsd_bank)-rsd_bank
 	$(call top_stage,final,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # Partition views (LEF, and Liberty at the slow, typical and fast corners), from the final
-# layouts of the second closure round, or from the placed ones (TOP_ABSTRACT_STAGE = 3_place) for a trial of the top
+# layouts of their last closure round, or from the placed ones (TOP_ABSTRACT_STAGE = 3_place) for a trial of the top
 TOP_ABSTRACT_STAGE ?= 6_final
 TOP_ABSTRACT_SCRIPT = $(TOP_ROOT)/scripts/abstract.tcl
 TOP_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(filter-out %_250407.lib.gz,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*)))) \
   $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib
-# A partition's final layout is that of its second closure round
-top_partition_db = $(TOP_ROOT)/build/$(1)/results/asap7/$(1)/$(if $(filter 6_final,$(TOP_ABSTRACT_STAGE)),closure_2,base)/$(TOP_ABSTRACT_STAGE)
+# A partition's final layout is that of its last closure round
+top_partition_db = $(TOP_ROOT)/$(if $(filter 6_final,$(TOP_ABSTRACT_STAGE)),$(call final_results,$(1)),build/$(1)/results/asap7/$(1)/base)/$(TOP_ABSTRACT_STAGE)
 
 # Write one corner of a partition's views (1 partition, 2 corner name, 3 Liberty corner, 4 write LEF)
 define top_abstract_corner
@@ -106,9 +106,9 @@ define top_abstract_corner
 endef
 
 .PHONY: abstract-rsd_bank abstract-rsd_lookup
-TOP_ABSTRACT_AFTER = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,closure2)
-abstract-rsd_bank: $(TOP_ABSTRACT_AFTER)-rsd_bank
-abstract-rsd_lookup: $(TOP_ABSTRACT_AFTER)-rsd_lookup
+top_abstract_after = $(if $(filter 3_%,$(TOP_ABSTRACT_STAGE)),place,$(call final_round,$(1)))
+abstract-rsd_bank: $(call top_abstract_after,rsd_bank)-rsd_bank
+abstract-rsd_lookup: $(call top_abstract_after,rsd_lookup)-rsd_lookup
 abstract-rsd_bank abstract-rsd_lookup: abstract-%:
 	@mkdir -p $(TOP_VIEWS)/$*
 	@result=$(TOP_VIEWS)/$*/$*.lef; \

@@ -3,10 +3,13 @@
 # These read the calling script's globals: tool, out and partitions, with verb, session, result,
 # result_file, stage and parasitics while measuring, and report and misses while summing up.
 
-# A partition's final layout is that of its second closure round, the top's its routed base layout
+# A partition's final layout is that of its last closure round (the lookup's third, the bank's
+# second), the top's its routed base layout
 proc results {level} {
   set layout base
-  if {$level ne "exuma_rsd" && $::env(HIERARCHY_STAGE) eq "6_final"} {
+  if {$level eq "rsd_lookup" && $::env(HIERARCHY_STAGE) eq "6_final"} {
+    set layout closure_3
+  } elseif {$level eq "rsd_bank" && $::env(HIERARCHY_STAGE) eq "6_final"} {
     set layout closure_2
   }
   return "$::env(HIERARCHY_BUILD)/$level/results/asap7/$level/$layout"

@@ -32,9 +32,12 @@ mkdir -p "$work/models" "$work/netlists"
 start=$(date +%s)
 echo "scan_shift: $level, work folder $work"
 
-# A partition's final layout is that of its second closure round, the top's its routed base layout
+# A partition's final layout is that of its last closure round (the lookup's third, the bank's
+# second), the top's its routed base layout
 results() {
-  if [ "$1" != exuma_rsd ] && [ "$stage" = 6_final ]; then
+  if [ "$1" = rsd_lookup ] && [ "$stage" = 6_final ]; then
+    echo "$build/$1/results/asap7/$1/closure_3"
+  elif [ "$1" = rsd_bank ] && [ "$stage" = 6_final ]; then
     echo "$build/$1/results/asap7/$1/closure_2"
   else
     echo "$build/$1/results/asap7/$1/base"

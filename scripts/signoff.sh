@@ -22,11 +22,13 @@ step() {
 }
 
 # Build the partitions to GDS side by side, close their timing on the routed
-# layouts in two rounds, each from the sign-off parasitics of the layout
-# before it, and build the top on the second round's views
+# layouts in rounds, each from the sign-off parasitics of the layout before
+# it (two for the bank, three for the lookup), and build the top on the last
+# round's views
 step build_partitions make -j 2 final-rsd_bank final-rsd_lookup
 step closure make -j 2 closure-rsd_bank closure-rsd_lookup
 step closure2 make -j 2 closure2-rsd_bank closure2-rsd_lookup
+step closure3 make closure3-rsd_lookup
 step build_top make final-exuma_rsd
 
 # Apply both functional ECOs, as make eco does, with the ECO revision's scan

@@ -28,7 +28,7 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "rsd_lookup"
 lef = "build/abstract/rsd_lookup/rsd_lookup.lef"
-gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure_2/6_final.gds"
+gds = "build/rsd_lookup/results/asap7/rsd_lookup/closure_3/6_final.gds"
 lib = { slow = "build/abstract/rsd_lookup/rsd_lookup_slow.lib", typical = "build/abstract/rsd_lookup/rsd_lookup_typ.lib", fast = "build/abstract/rsd_lookup/rsd_lookup_fast.lib" }
 
 [[macro]]

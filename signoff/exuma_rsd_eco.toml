@@ -8,7 +8,7 @@ patience = 6
 eco = "build/exuma_rsd/results/asap7/exuma_rsd/eco"
 frozen = "build/exuma_rsd/results/asap7/exuma_rsd/base"
 bank = "build/rsd_bank/results/asap7/rsd_bank/eco"
-lookup = "build/rsd_lookup/results/asap7/rsd_lookup/closure_2"
+lookup = "build/rsd_lookup/results/asap7/rsd_lookup/closure_3"
 views = "build/eco/abstract"
 
 # The netlist of the patched RTL, and the layout that make eco-exuma_rsd writes

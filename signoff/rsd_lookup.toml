@@ -6,15 +6,15 @@ patience = 4
 
 [files]
 synth = "build/rsd_lookup/results/asap7/rsd_lookup/base/1_2_yosys.v"
-# The layout of the second closure round, on whose views the top is built.
+# The layout of the third closure round, on whose views the top is built.
 # Each round's repair starts from the sign-off parasitics of the layout before
-# it: the routed base layout (-D layout=base) and the first round's
-# (-D layout=closure).
+# it: the routed base layout (-D layout=base), the first round's
+# (-D layout=closure) and the second's (-D layout=closure_2).
 odb = "build/rsd_lookup/results/asap7/rsd_lookup/$layout/6_final.odb"
 gds = "build/rsd_lookup/results/asap7/rsd_lookup/$layout/6_final.gds"
 
 [vars]
-layout = "closure_2"
+layout = "closure_3"
 
 [[mode]]
 name = "func"

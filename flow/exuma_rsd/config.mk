@@ -93,7 +93,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 
 # Final stage: the partitions' closure layouts go into the GDS, and the
 # SRAMs have none
-export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure_2/6_final.gds \
+export ADDITIONAL_GDS = $(EXUMA_ROOT)/build/rsd_lookup/results/asap7/rsd_lookup/closure_3/6_final.gds \
   $(EXUMA_ROOT)/build/rsd_bank/results/asap7/rsd_bank/closure_2/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
