@@ -553,7 +553,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
      - The top's global route on views of the routed partitions ends with no overflow (run *Top
        level, fifth routing run*). The 33 gcells over of run *Top level, second global route* came
        from the 10% of vertical tracks held back, which sent 381 nets round the banks (run *Top
-       level, third global route*)
+       level, third global route*). Run *Top level, ninth routing run* went 204 gcells over where
+       the crossbar's scheduler stood in Hm's entry; with those rows cut, run *Top level,
+       eleventh routing run* ends its global route without overflow
      - passed
    * - DR-31
      - serious
@@ -566,7 +568,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        pins of banks 2 and 3 are spread over their east edges, so the FIFO can lie along LAUNCH.
      - Top global route and sign-off slack on ``launch_ready``. Run *Top level, seventh routing
        run*: output budgets met and the FIFO's clock slew 47.0 ps at TT with RTL change 3; 33
-       router violations remain at LAUNCH's west edge and X
+       router violations remain at LAUNCH's west edge and X. Run *Top level, eleventh routing
+       run*: 71 router violations along the east edges of banks 2 and 3, 31 of them against the
+       M6 obstruction beside those edges
      - open
    * - DR-32
      - major
@@ -615,8 +619,10 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        with the router's DRT-1231 (run *Lookup closure 1*), whose cause is found and mended (run
        *Closure router 1*). Run *Lookup closure 2*: routed with no violation, -38.3 ps setup on
        3 endpoints and -7.7 ps hold on 2 at sign-off. Run *Partition clock trees 4*: the rebuilt
-       base layout at -23.8 ps setup (16 endpoints), -0.6 ps hold and 55 slew pins
-     - open
+       base layout at -23.8 ps setup (16 endpoints), -0.6 ps hold and 55 slew pins. Run
+       *Partition closure 6*: the third closure round signs the lookup off, setup +6.9 ps, hold
+       +4.1 ps and no pin over a limit (``SIGNOFF PASS rsd_lookup``)
+     - passed
    * - DR-37
      - major
      - IR drop of 2.764% in the lookup (share 2.0%) and 2.162% at the top (share 1.0%).

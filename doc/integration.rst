@@ -73,9 +73,9 @@ exuma_rsd    run *Top route 6*, with 90 router   runs *ECO run 3* and *ECO run 4
              violations left in LAUNCH           frozen top with the ECO bank merged
 ===========  ==================================  ==================================================
 
-These are the views that ``make handoff`` last wrote. The layouts of runs *Partition clock trees
-4*, *Top level, seventh routing run* and *ECO run 5*, which this revision's figures come from,
-have not yet been through ``make handoff``.
+These are the views that ``make handoff`` last wrote. The layouts of runs *Partition closure 5*,
+*Partition closure 6*, *Top level, eleventh routing run* and *ECO run 6*, which this revision's
+figures come from, have not yet been through ``make handoff``.
 
 Each partition's final layout is that of its last closure round: the routed base layout after
 two timing closure ECOs for the bank (``make closure-LEVEL``, then ``make closure2-LEVEL``) and
@@ -149,15 +149,15 @@ on top of that, because the block is analysed with its M9 pins as ideal sources.
 taken at 4 mW per ``fakeram_256x64`` and 7 mW per ``fakeram_256x128``, 144 mW a block in all
 (estimates), and the cell power comes from the sustained workload's activity.
 
-The figures of the partitions come from run *Partition clock trees 4*, and those of the top from
-run *Top level, seventh routing run*.
+The figures of the partitions come from runs *Partition closure 5* (bank) and *Partition closure
+6* (lookup), and those of the top from run *Whole sign-off run 16*.
 
 ==========  ==========  ===================================  ==================================
 Level       Share       Static IR drop, worse rail           Power at TT on the workload
 ==========  ==========  ===================================  ==================================
-rsd_lookup  2.0%        0.613%                               70.0 mW
-rsd_bank    2.0%        0.467%                               46.0 mW each
-exuma_rsd   1.0%        0.761%                               262.9 mW with the partitions
+rsd_lookup  2.0%        0.616%                               70.1 mW
+rsd_bank    2.0%        0.466%                               46.0 mW each
+exuma_rsd   1.0%        0.957%                               192.8 mW, the command's figure
 ==========  ==========  ===================================  ==================================
 
 Reset
@@ -194,22 +194,21 @@ Open items
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-- Timing of the partitions on their final layouts (run *Partition clock trees 4*): the lookup
-  misses setup by 23.8 ps and hold by 0.6 ps, the bank misses setup on its chain outputs by
-  43.2 ps and inside by 18.9 ps; both have slew violations. Their clock trees meet the skew, port
-  skew and clock slew limits.
-- Timing and routing of the top (run *Top level, seventh routing run*): -68.3 ps setup on the
-  launch chain from bank 1, hold misses of up to 26.2 ps at FF inside the launch FIFO, 34 slew
-  violations, and 33 router violations with 4 shorts at partition edges, so the top's GDS is not
-  clean. The launch port meets its output budget.
-- The block's clock window and skew across the hierarchy miss their limits, and flat timing misses
-  setup by 54.7 ps and hold by up to 54.8 ps at FF on the chain into the launch FIFO (run *Top
-  level, seventh routing run*).
-- The ECO revision: the ECO bank (run *ECO run 5*) passes equivalence to the patched RTL,
-  gate-level simulation, DRC and LVS, and leaves 7 spacing items where ECO 1's new wires meet
-  frozen ones, -9.9 ps at ``bank_in_ready`` and 171 slew pins. ECO 2 was applied to the previous
-  top (run *Whole sign-off run 9*) and not yet to this one, so the ECO revision's top views are
-  those of the previous top. Views of the ECO bank from runs before *ECO run 4* must not be used.
+- The partitions pass sign-off on their final layouts: the bank on its second closure round's
+  (run *Partition closure 5*), the lookup on its third (run *Partition closure 6*).
+- Timing and routing of the top (run *Top level, eleventh routing run*, run *Whole sign-off run
+  16*): -21.7 ps setup and -3.6 ps hold at FF inside the launch FIFO, port skew 87.7 ps and clock
+  slew 60.9 ps at TT at the FIFO's registers, 32 slew pins, and 71 router violations with 6
+  shorts along the east edges of banks 2 and 3, so the top's GDS is not clean. That top was built
+  on the views of the lookup's first attempt at its third round, not on the final one.
+- The block's clock window and skew across the hierarchy miss their limits: every group averages
+  555 to 569 ps at SS, but ``core_clk`` spans 485.2 to 656.3 ps, and flat timing misses hold by
+  up to 46.5 ps at FF on the chain into the launch FIFO.
+- The ECO revision: the ECO bank on the bank's final layout (run *ECO run 6*) passes equivalence
+  to the patched RTL, gate-level simulation and LVS, and leaves 4 corner spacings where ECO 1's
+  new wires meet held ones, 2 DRC markers and -8.7 ps at ``bank_in_ready``. ECO 2 was applied to
+  an earlier top (run *Whole sign-off run 9*) and not yet to this one, so the ECO revision's top
+  views are those of that top.
 - The block places at about 210,400 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.

@@ -111,6 +111,15 @@ signoff 15, rsd_lookup      sign-off        -12.6     n/a         +3.9       n/a
 eco run 6, bank             GDS             n/a       n/a         n/a        n/a         0       0 cells moved    eco_6.rst
 signoff 15, rsd_bank_eco    sign-off        -8.7      n/a         +4.0       n/a         4       open: 3          eco_6.rst
 exuma_rsd route 9           global route    stopped   n/a         n/a        204         n/a     GRT-0116         exuma_rsd_route_9.rst
+rsd_lookup closure 6, 1st   closure script  stopped   n/a         n/a        n/a         n/a     RSZ-3006         partitions_closure_6.rst
+rsd_lookup closure 6, 2nd   GDS             +6.73     not read    +3.87      n/a         0       4 buffers        partitions_closure_6.rst
+signoff 16, rsd_lookup      sign-off        +6.5      n/a         +4.1       n/a         0       2 slew pins      partitions_closure_6.rst
+rsd_lookup closure 6        GDS             +6.73     not read    +3.87      n/a         0       6 buffers        partitions_closure_6.rst
+signoff 17, rsd_lookup      sign-off, PASS  +6.9      n/a         +4.1       n/a         0       27 passed        partitions_closure_6.rst
+exuma_rsd route 10 trial    route, stopped  +18.86    not read    -11.74     0           80      Hm entry cut     exuma_rsd_route_10.rst
+route fix trial, route 8    route, stopped  n/a       n/a         n/a        n/a         52      8 nets ripped    exuma_rsd_route_11.rst
+exuma_rsd route 11          GDS             -21.71    -776.8      -17.44     0           71      1,213 hold bufs  exuma_rsd_route_11.rst
+signoff 16, exuma_rsd       sign-off        -21.7     n/a         -3.6       n/a         71      die 150,271      signoff_16.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -2,20 +2,20 @@ name,figure,value
 exuma_rsd,bench_launch_rays_per_cycle,3.309
 exuma_rsd,bench_steady_end_ns,6938.3
 exuma_rsd,bench_steady_start_ns,2170.3
-exuma_rsd,cell_area_um2,2822.22
+exuma_rsd,cell_area_um2,2991.68
 exuma_rsd,core_area_um2,149430
 exuma_rsd,die_area_um2,150271
 exuma_rsd,die_aspect,1.25031
 exuma_rsd,excepted_endpoints,2090
 exuma_rsd,exceptions,20
-exuma_rsd,hold_slack_ns,0.004722
+exuma_rsd,hold_slack_ns,-0.0036
 exuma_rsd,max_delays_ns,11.176
 exuma_rsd,period_ns,1.176
-exuma_rsd,power_mw,262.096
-exuma_rsd,setup_slack_ns,-0.039607
+exuma_rsd,power_mw,192.833
+exuma_rsd,setup_slack_ns,-0.021711
 exuma_rsd,synth_cells,13317
 exuma_rsd,timed_endpoints,17188
-exuma_rsd,wire_length_um,366756
+exuma_rsd,wire_length_um,374973
 exuma_rsd_eco,bench_launch_rays_per_cycle,3.309
 exuma_rsd_eco,bench_steady_end_ns,6938.3
 exuma_rsd_eco,bench_steady_start_ns,2170.3
@@ -66,15 +66,15 @@ rsd_bank_eco,wire_length_um,385395
 rsd_lookup,bench_launch_rays_per_cycle,3.309
 rsd_lookup,bench_steady_end_ns,6938.3
 rsd_lookup,bench_steady_start_ns,2170.3
-rsd_lookup,cell_area_um2,6468.91
+rsd_lookup,cell_area_um2,6469.61
 rsd_lookup,core_area_um2,25101.7
 rsd_lookup,die_area_um2,25542.8
 rsd_lookup,excepted_endpoints,0
 rsd_lookup,exceptions,4
-rsd_lookup,hold_slack_ns,0.003874
+rsd_lookup,hold_slack_ns,0.004056
 rsd_lookup,period_ns,1.176
-rsd_lookup,power_mw,70.0702
-rsd_lookup,setup_slack_ns,-0.01255
+rsd_lookup,power_mw,70.0712
+rsd_lookup,setup_slack_ns,0.006933
 rsd_lookup,synth_cells,33452
 rsd_lookup,timed_endpoints,39892
-rsd_lookup,wire_length_um,386168
+rsd_lookup,wire_length_um,386180

@@ -10,50 +10,55 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The top level's final layout (run exuma_rsd route 8): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_8.png)
+![The top level's final layout (run exuma_rsd route 11): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_11.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The bank partition passes
-sign-off: `SIGNOFF PASS rsd_bank` on its final layout, with setup +2.1 ps, hold +4.0 ps, no pin
-over an electrical limit, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0%
-share (runs/partitions_closure_5.rst). Each partition's final layout is now that of its second
-timing closure round: the routed base layout repaired twice, each time on the sign-off
-parasitics of the layout before it, with only the changed nets routed again. The lookup passes
-every check but setup, which misses by 12.6 ps at 9 of its 19,248 endpoints, lane 1's entry
-registers behind the grant's buffer tree (-7.0 ps after the first round).
+The design is **not signed off**, and release 1.0 is not declared. Both partitions pass sign-off.
+`SIGNOFF PASS rsd_bank` on the layout of its second timing closure round, with setup +2.1 ps,
+hold +4.0 ps, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0% share
+(runs/partitions_closure_5.rst). `SIGNOFF PASS rsd_lookup` on the layout of its third round,
+with setup +6.9 ps, hold +4.1 ps, no pin over an electrical limit, port skew 30.6 ps, clock slew
+43.7 ps and IR drop 0.616% (runs/partitions_closure_6.rst). The lookup's second round had missed
+by 12.6 ps because its repair resized a buffer at the far end of an 89-load grant net on the
+placement's estimate of that net. The third round gives such loads a buffer of their own, and the
+loads near the slew limit one halfway to them, and holds every other cell and net from the
+closure script's repair.
 
-The top's last routed layout is that of run 8, built on the first closure round's views. Its
-whole run (runs/signoff_13.rst) passes clocks (port skew 31.9 ps, clock slew 48.4 ps), hold
-(+4.7 ps), IR drop (0.681% of its 1.0% share), DRC in the windows drawn, coverage and mutants,
-and misses setup by 39.6 ps on the launch chain from bank 1 into the FIFO, output setup by 3.6
-ps, 21 slew pins, 37 router violations and 1 short on LAUNCH's west side, and its levels check.
-Flat across the hierarchy `core_clk` reaches its sinks from 410.9 to 543.1 ps at SS (skew 132.2
-ps), 60 to 90 ps early, because the clock hooks aimed late arrivals at 570 ps and the global
-route reads the trunk 45 to 62 ps slow; the hooks now aim at 570 ps taken late with an allowance
-for that reading. The top's rebuild on the second round's views (runs/exuma_rsd_route_9.rst),
-with those targets and with LAUNCH's first 4 um cleared of supply stacks where the router
-violations were, stopped in its first global route with 204 gcells over at the corner of X and
-Hm.
+The top's last layout is that of run 11 (runs/exuma_rsd_route_11.rst), built on the views of the
+lookup's first attempt at its third round, which differs from the final one by two buffers and a
+few rerouted wires inside the lookup. With Hm's first 30 um left without rows, the crossbar's
+scheduler stays in X and the global route ends without overflow (204 gcells over in run 9). The
+detailed route left 71 violations in LAUNCH along the east edges of banks 2 and 3, 31 of them
+against the M6 obstruction that the floorplan keeps beside those edges, and about 30 against the
+banks' own shapes. Its whole run (runs/signoff_16.rst) ends `SIGNOFF FAIL`
+on the clocks check (port skew 87.7 ps at the launch FIFO's registers), with setup -21.7 ps,
+hold -3.6 ps at FF, 32 slew pins, the router's violations with 6 shorts and the levels check
+open; DRC in the windows drawn, IR drop (0.957% of its 1.0% share), coverage and mutants pass.
+
+Flat across the hierarchy, every group of registers now averages 554.7 to 568.6 ps at SS, near
+the 570 ps aim (60 to 90 ps early in run 8), but their spread misses: the top's own registers span
+527.1 to 656.3 ps, the launch FIFO's beat registers latest, and the lookup's 485.2 to 581.8 ps.
+So `core_clk` spans 171.1 ps, and flat timing misses hold by up to 46.5 ps at FF on the banks'
+chain into the FIFO (`make clock-tree`, `make flat-timing`, runs/signoff_16.rst).
 
 ECO 1 is a list of changes at the pins where the frozen bank carries the changed signals, named
 as in the synthesized netlist and found at run time in front of the repair's buffers, clones and
-swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the bank's new final layout it adds 3
+swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the bank's final layout it adds 3
 cells, removes 1 and moves none; its own detailed route ends with no violation, and sign-off's
 router check finds the same 4 corner spacings against held wires as on the first closure layout,
-with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 adds 146
-cells to the top's own logic and was applied to an earlier top (runs/eco_3.rst,
-runs/signoff_9.rst), not yet to the top of this revision. ECO 1 awaits the wave-launcher team's
-approval.
+with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 adds 146 cells to the top's own
+logic and was applied to an earlier top (runs/eco_3.rst, runs/signoff_9.rst), not yet to the top
+of this revision. ECO 1 awaits the wave-launcher team's approval.
 
 The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45). A change
 that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
 FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied, since ECO 1's
 points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
 
-Figures in this file come from the runs named beside them. The partitions' final layouts and
-ECO 1 on the bank were built with the scripts of commit `add9aea` and signed off with the
-configurations and pending list committed with their records; the top of run 8 with the scripts of commit `3417b5c`, signed off
-at commit `bcc541c`; the ECO top's figures are those of whole run 9 at commit `2a28835`, on an
-earlier top.
+Figures in this file come from the runs named beside them. The lookup's final layout and the
+top of run 11 were built with the scripts of commit `c35c407` and signed off with the
+configurations and pending list committed with their records; the bank's final layout and ECO 1
+with those of commit `add9aea`; the ECO top's figures are those of whole run 9 at commit
+`2a28835`, on an earlier top.
 
 ## Targets and results
 
@@ -62,7 +67,7 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup -12.6 ps setup (9 endpoints, grant paths into lane 1), hold +3.9 ps; top (run 8, on the first closure round's views) -39.6 ps setup (66, the launch chain from bank 1 into the FIFO), output -3.6 ps (10), hold +4.7 ps | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup met: +6.9 ps, hold +4.1 ps; top (run 11) -21.7 ps setup (53 endpoints, the launch FIFO's store count to its beat registers), hold -3.6 ps at FF (8) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
@@ -71,16 +76,16 @@ so they are estimates.
 | Partition utilization at floorplan | 45% | lookup 45.0%, bank 44.7% | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst |
 | Top channels | at most 12 um | X 11.916, V 11.952, LAUNCH 11.922, south 11.904, Hm 11.880, north strip 11.856 um | runs/exuma_rsd_place_2.rst |
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
-| SLVT share | at most 28% of cells | bank 18.8%, lookup 9.3% on their final layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_5.rst, runs/exuma_rsd_route_7.rst |
-| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.5 ps (skew 54.6 ps), bank 360.0 ps (skew 48.6 ps) | runs/partitions_closure_4.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 410.9 to 543.1 ps at SS, port registers from 457.0 ps (flat, on run 8 and the first closure round) | runs/signoff_13.rst |
-| Skew across the block | at most 100 ps | not met: 132.2 ps at SS, 102.4 ps at TT; met at FF (85.4 ps) | runs/signoff_13.rst |
-| Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 26.5 ps and 43.9 ps; top (run 8) 31.9 ps and 48.4 ps | runs/partitions_closure_5.rst, runs/signoff_13.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 8; the top's rebuild of run 9 stopped with 204 gcells over at the corner of X and Hm | runs/partitions_clock_4.rst, runs/exuma_rsd_route_8.rst, runs/exuma_rsd_route_9.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 8) passes DRC in the windows drawn, with 37 router violations and 1 short left on LAUNCH's west side | runs/partitions_closure_5.rst, runs/signoff_13.rst |
-| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.681% (run 8): 1.30% at most in all | runs/partitions_closure_5.rst, runs/signoff_13.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_5.rst, runs/signoff_13.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/signoff_13.rst |
+| SLVT share | at most 28% of cells | bank 18.8%, lookup 9.3% on their final layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/exuma_rsd_route_7.rst |
+| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.3 ps (skew 96.3 ps), bank 360.0 ps (skew 84.7 ps), flat on run 11 | runs/signoff_16.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 485.2 to 656.3 ps at SS, port registers from 531.1 ps (flat, on run 11); every group's mean 554.7 to 568.6 ps | runs/signoff_16.rst |
+| Skew across the block | at most 100 ps | not met: 171.1 ps at SS, 137.5 ps at TT, 118.6 ps at FF | runs/signoff_16.rst |
+| Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 30.6 ps and 43.7 ps; top (run 11) not met: 87.7 ps and 60.9 ps | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 11 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_11.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 11) passes DRC in the windows drawn, with 71 router violations and 6 shorts in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
+| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.957% (run 11): 1.57% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_6.rst, runs/signoff_16.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
 | ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on an earlier frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/eco_6.rst, runs/signoff_9.rst |
 
 ## What is closed and what is open
@@ -99,29 +104,29 @@ input), both ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its move
 failing once, runs/eco_flow_1.rst), ECO 1 on the bank's first closure layout with its equivalence,
 rtl, gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
 ECO 2 on the previous top with the same checks passing (runs/eco_3.rst, runs/signoff_9.rst).
-The bank partition is signed off: `SIGNOFF PASS rsd_bank` on the layout of its second closure
-round, whole run 15 (runs/partitions_closure_5.rst).
+Both partitions are signed off: `SIGNOFF PASS rsd_bank` on the layout of its second closure
+round, whole run 15 (runs/partitions_closure_5.rst), and `SIGNOFF PASS rsd_lookup` on the layout
+of its third, whole run 17 (runs/partitions_closure_6.rst), each with its scan shift and SLVT
+checks passing on the final netlist. The top's global route ends without overflow
+(runs/exuma_rsd_route_11.rst).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
-- The lookup's final layout (runs/partitions_closure_5.rst): setup -12.6 ps at 9 entry registers
-  of lane 1 behind `grant_slot[3]`, whose input buffer drives 89 and then 31 loads. The second
-  closure round fixed its 3 slew pins and took the miss from -7.0 ps to -12.6 ps; what moved
-  these endpoints was not traced. A registered grant beside the lane's slots is the structural
-  fix.
-- The top (runs/signoff_13.rst), built on the first closure round's views, so its levels check
-  cannot pass on the final layouts: 37 router violations and 1 short on LAUNCH's west side,
-  -39.6 ps setup on the launch chain from bank 1 into the FIFO, -3.6 ps at 10 launch outputs, 21
-  slew pins, and the fill port's 266 inputs, which reach the lookup with no buffer because
-  buffered they overflowed the rows under the lookup. Its rebuild on the final layouts' views
-  stopped in global routing with 204 gcells over at the corner of X and Hm
-  (runs/exuma_rsd_route_9.rst), so the strap change for LAUNCH's router violations is not yet
-  seen routed.
-- The block's clock window and skew, flat on run 8: `core_clk` reaches its sinks from 410.9 to
-  543.1 ps at SS (skew 132.2 ps), and flat timing misses setup by 30.5 ps at a hit port and hold
-  by up to 38.8 ps at FF at the launch outputs, all from the early clock (runs/signoff_13.rst).
-  The lookup's own tree puts its port registers 23.5 ps before its mean and its latest register
-  26.7 ps after, so no trunk delay meets both 560 ps at the ports and 600 ps for every register.
+- The top (runs/exuma_rsd_route_11.rst, runs/signoff_16.rst): 71 router violations and 6 shorts
+  in LAUNCH along the east edges of banks 2 and 3, 31 of them against the M6 obstruction that the
+  floorplan hook keeps beside those edges, to be taken out in the next run; -21.7 ps setup
+  and -3.6 ps hold at FF in the launch FIFO; port skew 87.7 ps and clock slew 60.9 ps at TT at the
+  FIFO's registers; 32 slew pins; and the fill port's 266 inputs, which reach the lookup with no
+  buffer because buffered they overflowed the rows under the lookup. It was built on the views of
+  the lookup's first attempt at its third round, so its levels check cannot pass on the final
+  layouts. A script that routes again the nets of the router's last violations was tried on run
+  8 and did not bring them down (37 to 52 after six rounds).
+- The block's clock window and skew, flat on run 11: every group averages 554.7 to 568.6 ps at SS,
+  but the top's own registers span 527.1 to 656.3 ps, the launch FIFO's beat registers latest,
+  and the lookup's 485.2 to 581.8 ps, so `core_clk` spans 171.1 ps and flat timing misses hold by
+  up to 46.5 ps at FF on the banks' chain into the FIFO (runs/signoff_16.rst). The lookup's own
+  tree spreads 96.3 ps, so no trunk delay meets both 560 ps at its port registers and 600 ps for
+  every register; that needs a change to the lookup's tree.
 - The ECO revision: ECO 1 on the bank's final layout leaves 4 corner spacings between its new
   wires and held wires, which the router does not check against a held wire, with 2 DRC markers,
   and -8.7 ps at `bank_in_ready` through its new compare (runs/eco_6.rst). ECO 2 has not been
@@ -141,8 +146,9 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
 - Folding of repeated code that the duplicate finder lists: the random generator and seeding
   shared by the two testbenches, the top's clock and scan procedures beside the common ones (the
   new FIFO tree and leaf split among them), the two partitions' flow settings, and the second
-  closure round's stage rules and slew listing beside the first round's (flow/closure2.mk,
-  flow/common/closure2_pre.tcl). Each change would restart the flows, the closure rounds or the
+  and third closure rounds' stage rules and load listings beside the first round's
+  (flow/closure2.mk, flow/closure3.mk, flow/common/closure2_pre.tcl,
+  flow/common/closure3_pre.tcl). Each change would restart the flows, the closure rounds or the
   ECO patches that read those files, so they were left for a revision that rebuilds anyway.
 
 ## Using the repository
@@ -159,7 +165,8 @@ Verilator 5 and Python 3.
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
 | `make closure-rsd_bank` | the first timing closure round on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`) |
-| `make closure2-rsd_bank` | the second round, on the first round's layout and its own parasitics (`-D layout=closure`), with repeaters on nets over the slew limit and setup repaired at 20 ps of margin first; its layout is the partition's final layout |
+| `make closure2-rsd_bank` | the second round, on the first round's layout and its own parasitics (`-D layout=closure`), with repeaters on nets over the slew limit and setup repaired at 20 ps of margin first; its layout is the bank's final layout |
+| `make closure3-rsd_lookup` | the lookup's third round, on the second round's layout and its parasitics (`-D layout=closure_2`): buffers on the long wires of the paths within 10 ps of failing and on the loads within 20 ps of the slew limit, with every other cell and net held; its layout is the lookup's final layout |
 | `make abstract-rsd_bank`, `make abstract-rsd_lookup` | a partition's LEF, and Liberty at SS, TT and FF, one corner an OpenROAD session |
 | `make place-exuma_rsd` ... `make final-exuma_rsd` | the top on the views of the partitions' final layouts, with their GDS merged at the end |
 | `make check-rsd_bank` | the floorplan and scan check of a placed partition |
@@ -169,11 +176,11 @@ Verilator 5 and Python 3.
 | `make four-state-netlist` | the four-state reset check on the final netlists |
 | `make eco-rsd_bank`, `make eco-exuma_rsd`, `make eco` | the ECO revision: the patch series of eco/ on a copy of the tree, its synthesis, and the ECO stage on the frozen routed database (the bank's from its list of changes, flow/eco/eco1_bank.tcl) with the moved-cell check |
 | `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, the partitions' two closure rounds, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
+| `make signoff` | every level from a clean checkout to GDS, the partitions' closure rounds, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
 
 The bank runs at 6 threads, the lookup and the top at 8, the first closure round at 4, the
-second at 6 (bank) and 8 (lookup), and the functional ECO at 6, fixed, since results depend on
-the thread count.
+second at 6 (bank) and 8 (lookup), the lookup's third at 8, and the functional ECO at 6, fixed,
+since results depend on the thread count.
 
 The test command is `make ci`. Results go under `build/`, which you can make a link to a
 folder of your own. Each stage is skipped when the content of its inputs is unchanged.
