@@ -1,7 +1,6 @@
 # Top power grid, after the generator
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 
 # Find LAUNCH's west side, the east edges of banks 2 and 3, which may differ
 # by a placement step
@@ -59,12 +58,3 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 951 [format "Power grid: %d strap and via shapes taken out of LAUNCH within 4 um of x = %.3f um." \
   $removed [ord::dbu_to_microns $edge]]
-
-# Keep M6 off the banks' east edges in LAUNCH. Wrong-way M6 jogs along the
-# edge met the banks' M6 obstruction in 14 spacings and 6 shorts (run 8).
-set m6 [$tech findLayer M6]
-foreach inst $east_banks {
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [$box xMax] [$box yMin] [expr {[$box xMax] + [ord::microns_to_dbu 0.4]}] [$box yMax]
-  utl::info FLW 952 "Power grid: M6 kept 0.4 um off the east edge of [$inst getName]."
-}
