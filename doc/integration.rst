@@ -60,6 +60,13 @@ partition abstracts                ``LEVEL.lef`` and Liberty at SS, TT and FF
 Each Liberty view is written for one corner in an OpenROAD session of its own, from the partition's
 routed database with propagated clocks, so its arcs start at the partition's clock pin.
 
+A view gives each output a single arc from the clock pin, and OpenSTA writes the latest path at
+the view's corner, also in the fast view. Hold on a path that leaves a partition is therefore
+much better in the views than in silicon, and you must judge it flat, as ``make flat-timing``
+does. For example, the bank's fast view gives ``chain_out_data[113]`` 463.7 ps after the clock
+pin, while flat at FF its earliest path reaches that pin 259.1 ps after it (run *Whole sign-off
+run 16*).
+
 The views come from these runs:
 
 ===========  ==================================  ==================================================
