@@ -570,7 +570,9 @@ is either fixed at its cause, with the run that shows it, or shown wrong by a ru
        run*: output budgets met and the FIFO's clock slew 47.0 ps at TT with RTL change 3; 33
        router violations remain at LAUNCH's west edge and X. Run *Top level, eleventh routing
        run*: 71 router violations along the east edges of banks 2 and 3, 31 of them against the
-       M6 obstruction beside those edges
+       M6 obstruction beside those edges. Run *Top level, twelfth routing run*, without that
+       obstruction: 38, 35 of them chain wires against the banks' shapes and each other, and
+       the clocks check passes with the FIFO's gates padded apart (port skew 55.4 ps)
      - open
    * - DR-32
      - major

@@ -1064,14 +1064,19 @@ branch below each gate, so the flow finishes each tree with its own steps (hooks
    parasitics. At the top, each trunk line's pads are counted again on those parasitics, a
    ``BUFx4`` for each 30 ps that its earliest partition or the launch FIFO lies before the
    target, since the routed trunk came 60 to 72 ps faster than the placement's estimate.
-   Setup and hold are then repaired on the global route's parasitics at every level.
+   Each of the FIFO's four gates then gets pads of its own for what its line's pads left,
+   because one gate's registers could stand 55 to 65 ps from another's and the two beat
+   registers are the launch port's registers. The FIFO's leaves whose clock slew reads 55 ps or
+   more at SS are driven from ``BUFx16f``. Setup and hold are then repaired on the global
+   route's parasitics at every level, at the top with 20 ps of setup margin.
 
 The hooks read late arrivals, with the 5% derate, while the clock-tree check takes the mean of
 early and late, so the target of 570 ps is taken late, as 598.5 ps. The global route reads the
 trunk and the top's own tree slower than the extraction: on the routed layout of run *Top level,
 eighth routing run* the flat check put the partitions' registers 45 to 62 ps and the top's 49 ps
 before the hook's late figures (run *Whole sign-off run 13*). The hook after global routing
-therefore aims 55 ps past the late target.
+therefore aims 55 ps past the late target, and the FIFO's gates 20 ps past that, so that
+the chain's inputs into beat A keep their setup (run *Top level, twelfth routing run*).
 
 The partitions' own trees are longer than the planned 300 ps. On their routed layouts the
 lookup's registers come 360.5 ps after its clock pin on average and the bank's 391.5 ps, so the
@@ -1185,12 +1190,12 @@ That is 0.46% of 0.70 V, against the top's 1.0%. The lookup's pins carry 1.70 mA
 channel cells reach M8 through their M5 and M6 straps and the M7 mesh, with the same M8 and M9
 above them. These are derivations. The sign-off run on the routed database measures the drop.
 
-LAUNCH's first 4 um east of banks 2 and 3 has no M5 strap and no stack from the rails, and no
-M6 within 0.4 um of the banks' edges. The 577 chain outputs of each of those banks leave its
-east edge on M4 one track apart, and the M3 and M4 pads of the stacks 2.9 um from the edge, in
-every row, cost their wires 9 spacings, while wrong-way M6 jogs along the edge met the banks'
-obstruction in 22 more (run *Whole sign-off run 13*). The channel's rails there are fed from the
-next strap pair, 8.3 um from the edge.
+LAUNCH's first 4 um east of banks 2 and 3 has no M5 strap and no stack from the rails. The 577
+chain outputs of each of those banks leave its east edge on M4 three tracks apart, and the M3
+and M4 pads of the stacks 2.9 um from the edge, in every row, cost their wires 9 spacings (run
+*Whole sign-off run 13*). The channel's rails there are fed from the next strap pair, 8.3 um
+from the edge. An M6 obstruction 0.4 um wide along the banks' edges, against wrong-way M6 jogs,
+drew 31 violations of its own and was taken out again (run *Top level, twelfth routing run*).
 
 Scan and test
 -------------

@@ -64,4 +64,6 @@ round, so it was stopped and is not part of the flow::
 Sign-off
 --------
 
-WHOLE_RUN_RESULT
+Whole run 16 (run *Whole sign-off run 16*) ends ``SIGNOFF FAIL`` on the clocks check, port skew
+87.7 ps at the launch FIFO's beat registers and clock slew 60.9 ps at TT, with slack, electrical,
+routing, LVS and levels open.

@@ -120,6 +120,9 @@ exuma_rsd route 10 trial    route, stopped  +18.86    not read    -11.74     0  
 route fix trial, route 8    route, stopped  n/a       n/a         n/a        n/a         52      8 nets ripped    exuma_rsd_route_11.rst
 exuma_rsd route 11          GDS             -21.71    -776.8      -17.44     0           71      1,213 hold bufs  exuma_rsd_route_11.rst
 signoff 16, exuma_rsd       sign-off        -21.7     n/a         -3.6       n/a         71      die 150,271      signoff_16.rst
+grt 5 trial, bank pins      global route    n/a       n/a         n/a        144         n/a     chain to Hm      exuma_rsd_grt_5.rst
+exuma_rsd route 12          GDS             -22.05    -147.5      +2.00      0           38      27 hold bufs     exuma_rsd_route_12.rst
+route 12 items, exuma_rsd   sign-off, part  -22.1     n/a         -1.4       n/a         38      clocks pass      exuma_rsd_route_12.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
