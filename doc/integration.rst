@@ -125,10 +125,11 @@ and launch ports run flop to flop. You must deliver ``core_clk`` to the block's 
 arrival as the roots of those neighbours' trees. The fill port assumes a neighbour balanced the
 same way, and so does the AHB port on ``fabric_clk``, which you deliver in the same manner.
 
-Measured flat on the final layouts (run *Top level, seventh routing run*), ``core_clk`` reaches
-the block's registers and macros from 419.7 to 590.4 ps after its pin at SS, and the port
-registers from 467.6 ps. The partitions' registers come about 80 ps before the top's own, so
-registers fall below the 500 to 600 ps window and the 100 ps skew is not met (170.7 ps at SS).
+Measured flat on the final layouts (run *Top level, twelfth routing run*), ``core_clk`` reaches
+the block's registers and macros from 496.7 to 632.8 ps after its pin at SS, and the port
+registers from 542.6 ps. Every group of registers averages 566 to 577 ps, but the launch FIFO's
+registers reach 632.8 ps and a lookup SRAM comes at 496.7 ps, so the window and the 100 ps skew
+are not met (136.1 ps at SS).
 
 The port budgets are the outside share of each cycle, counted from the mean clock arrival at the
 block's registers. Your neighbour's output or input must fit in them, wiring included.

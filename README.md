@@ -10,7 +10,7 @@ AHB-Lite slave on a separate fabric clock. The block is implemented in ASAP7 at 
 0.63 V, 100 C) with OpenROAD-flow-scripts, as a lookup partition, a sort bank partition placed
 four times, and a top level.
 
-![The top level's final layout (run exuma_rsd route 11): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_11.png)
+![The top level's final layout (run exuma_rsd route 12): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_12.png)
 
 The design is **not signed off**, and release 1.0 is not declared. Both partitions pass sign-off.
 `SIGNOFF PASS rsd_bank` on the layout of its second timing closure round, with setup +2.1 ps,
@@ -23,22 +23,26 @@ placement's estimate of that net. The third round gives such loads a buffer of t
 loads near the slew limit one halfway to them, and holds every other cell and net from the
 closure script's repair.
 
-The top's last layout is that of run 11 (runs/exuma_rsd_route_11.rst), built on the views of the
-lookup's first attempt at its third round, which differs from the final one by two buffers and a
-few rerouted wires inside the lookup. With Hm's first 30 um left without rows, the crossbar's
-scheduler stays in X and the global route ends without overflow (204 gcells over in run 9). The
-detailed route left 71 violations in LAUNCH along the east edges of banks 2 and 3, 31 of them
-against the M6 obstruction that the floorplan keeps beside those edges, and about 30 against the
-banks' own shapes. Its whole run (runs/signoff_16.rst) ends `SIGNOFF FAIL`
-on the clocks check (port skew 87.7 ps at the launch FIFO's registers), with setup -21.7 ps,
-hold -3.6 ps at FF, 32 slew pins, the router's violations with 6 shorts and the levels check
-open; DRC in the windows drawn, IR drop (0.957% of its 1.0% share), coverage and mutants pass.
+The top's last layout is that of run 12 (runs/exuma_rsd_route_12.rst), the first built and
+merged with the partitions' final layouts. After global routing each of the launch FIFO's four
+clock gates is now padded to its own target, since in run 11 beat A's gate came 55 ps after the
+others and the two beat registers are the launch port's registers; the FIFO's leaves near the
+clock slew limit are driven from stronger buffers, and the M6 obstruction beside banks 2 and 3 is
+gone. The global route ends without overflow, the detailed route leaves 38 violations (71 in run
+11), 35 of them chain wires in LAUNCH against the banks' shapes. Its whole run
+(runs/signoff_18.rst) ends `SIGNOFF OPEN` with 25 checks passing, the clocks check (port skew
+55.4 ps, clock slew 53.7 ps) and the levels check among them, and four open: setup -22.1 ps inside
+the launch FIFO (its load select of beat B, a chain of buffers along LAUNCH), hold -1.4 ps at FF
+at two unbuffered fill inputs, 16 slew pins at SS, and the router's 38 violations with 4 shorts.
+DRC in the windows drawn, IR drop (0.815% of its 1.0% share), coverage and mutants pass.
 
-Flat across the hierarchy, every group of registers now averages 554.7 to 568.6 ps at SS, near
-the 570 ps aim (60 to 90 ps early in run 8), but their spread misses: the top's own registers span
-527.1 to 656.3 ps, the launch FIFO's beat registers latest, and the lookup's 485.2 to 581.8 ps.
-So `core_clk` spans 171.1 ps, and flat timing misses hold by up to 46.5 ps at FF on the banks'
-chain into the FIFO (`make clock-tree`, `make flat-timing`, runs/signoff_16.rst).
+Flat across the hierarchy, `core_clk` now spans 496.7 to 632.8 ps at SS (skew 136.1 ps, 171.1 in
+run 11), with the port registers from 542.6 ps: the FIFO's registers come latest, at up to 632.8
+ps, and a lookup SRAM earliest. Flat timing passes hold at SS and misses it by 32.7 ps at FF (228
+endpoints) on the banks' chain into the FIFO's beat B registers, and misses setup by 22.1 ps inside
+the FIFO (`make clock-tree`, `make flat-timing`, runs/signoff_18.rst). The partitions' Liberty
+views give each output one arc, from the latest path, so the top's own repair and its sign-off
+run see none of that hold miss (doc/integration.rst, section Hand-off views).
 
 ECO 1 is a list of changes at the pins where the frozen bank carries the changed signals, named
 as in the synthesized netlist and found at run time in front of the repair's buffers, clones and
