@@ -2,20 +2,20 @@ name,figure,value
 exuma_rsd,bench_launch_rays_per_cycle,3.309
 exuma_rsd,bench_steady_end_ns,6938.3
 exuma_rsd,bench_steady_start_ns,2170.3
-exuma_rsd,cell_area_um2,2991.68
+exuma_rsd,cell_area_um2,2899.9
 exuma_rsd,core_area_um2,149430
 exuma_rsd,die_area_um2,150271
 exuma_rsd,die_aspect,1.25031
 exuma_rsd,excepted_endpoints,2090
 exuma_rsd,exceptions,20
-exuma_rsd,hold_slack_ns,-0.0036
+exuma_rsd,hold_slack_ns,-0.001376
 exuma_rsd,max_delays_ns,11.176
 exuma_rsd,period_ns,1.176
-exuma_rsd,power_mw,192.833
-exuma_rsd,setup_slack_ns,-0.021711
+exuma_rsd,power_mw,262.802
+exuma_rsd,setup_slack_ns,-0.022054
 exuma_rsd,synth_cells,13317
 exuma_rsd,timed_endpoints,17188
-exuma_rsd,wire_length_um,374973
+exuma_rsd,wire_length_um,370801
 exuma_rsd_eco,bench_launch_rays_per_cycle,3.309
 exuma_rsd_eco,bench_steady_end_ns,6938.3
 exuma_rsd_eco,bench_steady_start_ns,2170.3
