@@ -204,20 +204,19 @@ Each open item stands in ``signoff/pending`` with its figure.
 
 - The partitions pass sign-off on their final layouts: the bank on its second closure round's
   (run *Partition closure 5*), the lookup on its third (run *Partition closure 6*).
-- Timing and routing of the top (run *Top level, eleventh routing run*, run *Whole sign-off run
-  16*): -21.7 ps setup and -3.6 ps hold at FF inside the launch FIFO, port skew 87.7 ps and clock
-  slew 60.9 ps at TT at the FIFO's registers, 32 slew pins, and 71 router violations with 6
-  shorts along the east edges of banks 2 and 3, so the top's GDS is not clean. That top was built
-  on the views of the lookup's first attempt at its third round, not on the final one.
+- Timing and routing of the top (run *Top level, twelfth routing run*, run *Whole sign-off run
+  18*, which ends OPEN with no failing check): -22.1 ps setup inside the launch FIFO, -1.4 ps
+  hold at FF at two fill inputs, 16 slew pins, and 38 router violations with 4 shorts, 35 of them
+  along the east edges of banks 2 and 3, so the top's GDS is not clean. Its clocks check passes.
 - The block's clock window and skew across the hierarchy miss their limits: every group averages
-  555 to 569 ps at SS, but ``core_clk`` spans 485.2 to 656.3 ps, and flat timing misses hold by
-  up to 46.5 ps at FF on the chain into the launch FIFO.
+  566 to 577 ps at SS, but ``core_clk`` spans 496.7 to 632.8 ps, and flat timing misses hold by
+  up to 32.7 ps at FF on the chain into the launch FIFO.
 - The ECO revision: the ECO bank on the bank's final layout (run *ECO run 6*) passes equivalence
   to the patched RTL, gate-level simulation and LVS, and leaves 4 corner spacings where ECO 1's
   new wires meet held ones, 2 DRC markers and -8.7 ps at ``bank_in_ready``. ECO 2 was applied to
   an earlier top (run *Whole sign-off run 9*) and not yet to this one, so the ECO revision's top
   views are those of that top.
-- The block places at about 210,400 cells against the requirement's 113,000, with ``BINS`` at 24,
+- The block places at about 211,400 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.
 - The fakeram macros have a typical timing view only, so every SRAM timing figure is an estimate,

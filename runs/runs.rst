@@ -123,6 +123,9 @@ signoff 16, exuma_rsd       sign-off        -21.7     n/a         -3.6       n/a
 grt 5 trial, bank pins      global route    n/a       n/a         n/a        144         n/a     chain to Hm      exuma_rsd_grt_5.rst
 exuma_rsd route 12          GDS             -22.05    -147.5      +2.00      0           38      27 hold bufs     exuma_rsd_route_12.rst
 route 12 items, exuma_rsd   sign-off, part  -22.1     n/a         -1.4       n/a         38      clocks pass      exuma_rsd_route_12.rst
+signoff 18, exuma_rsd       sign-off, OPEN  -22.1     n/a         -1.4       n/a         38      25 passed        signoff_18.rst
+eco run 7, top              GDS             n/a       n/a         n/a        n/a         0       0 cells moved    eco_7.rst
+signoff 19, exuma_rsd_eco   sign-off, OPEN  -469.7    n/a         -1.0       n/a         144     24 passed        eco_7.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -19,20 +19,20 @@ exuma_rsd,wire_length_um,370801
 exuma_rsd_eco,bench_launch_rays_per_cycle,3.309
 exuma_rsd_eco,bench_steady_end_ns,6938.3
 exuma_rsd_eco,bench_steady_start_ns,2170.3
-exuma_rsd_eco,cell_area_um2,3033.37
+exuma_rsd_eco,cell_area_um2,2908.93
 exuma_rsd_eco,core_area_um2,149430
 exuma_rsd_eco,die_area_um2,150271
 exuma_rsd_eco,die_aspect,1.25031
 exuma_rsd_eco,excepted_endpoints,2090
 exuma_rsd_eco,exceptions,20
-exuma_rsd_eco,hold_slack_ns,0.002326
+exuma_rsd_eco,hold_slack_ns,-0.000952
 exuma_rsd_eco,max_delays_ns,11.176
 exuma_rsd_eco,period_ns,1.176
-exuma_rsd_eco,power_mw,81.1315
-exuma_rsd_eco,setup_slack_ns,-0.165091
-exuma_rsd_eco,synth_cells,12736
-exuma_rsd_eco,timed_endpoints,17152
-exuma_rsd_eco,wire_length_um,369297
+exuma_rsd_eco,power_mw,262.791
+exuma_rsd_eco,setup_slack_ns,-0.469726
+exuma_rsd_eco,synth_cells,13273
+exuma_rsd_eco,timed_endpoints,17224
+exuma_rsd_eco,wire_length_um,374184
 rsd_bank,bench_launch_rays_per_cycle,3.309
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3

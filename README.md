@@ -49,20 +49,26 @@ as in the synthesized netlist and found at run time in front of the repair's buf
 swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the bank's final layout it adds 3
 cells, removes 1 and moves none; its own detailed route ends with no violation, and sign-off's
 router check finds the same 4 corner spacings against held wires as on the first closure layout,
-with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 adds 146 cells to the top's own
-logic and was applied to an earlier top (runs/eco_3.rst, runs/signoff_9.rst), not yet to the top
-of this revision. ECO 1 awaits the wave-launcher team's approval.
+with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 on the top of run 12 adds 121
+cells, sweeps 55 and moves none, and its nine new flops join existing clock leaves and a scan
+chain (runs/eco_7.rst). Its whole run 19 ends `SIGNOFF OPEN` with 24 checks passing, equivalence
+to the patched RTL, gate-level simulation, the frozen table and the clocks check among them; one
+copied gate stands in Hm, 157 um from the new count that it drives in the south channel, so the
+count misses setup by 469.7 ps, and ECO 2's new wires meet held frozen wires in 106 of the
+router's items and 77 DRC markers. ECO 1 awaits the wave-launcher team's approval.
 
 The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45). A change
 that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
 FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied, since ECO 1's
 points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
 
-Figures in this file come from the runs named beside them. The lookup's final layout and the
-top of run 11 were built with the scripts of commit `c35c407` and signed off with the
-configurations and pending list committed with their records; the bank's final layout and ECO 1
-with those of commit `add9aea`; the ECO top's figures are those of whole run 9 at commit
-`2a28835`, on an earlier top.
+Figures in this file come from the runs named beside them. The lookup's final layout was built
+with the scripts of commit `c35c407`, the top of run 12 and ECO 2 on it with those of commit
+`77779be`, and signed off with the configurations and pending list committed with their records
+(whole run 18 at commit `c41440a`); the bank's final layout and ECO 1 with those of commit
+`add9aea`. The commits after `77779be` change no script that builds a layout, apart from folding
+two procedures of the top's global-route hook into one, which was checked on the routed database
+and not run in a build.
 
 ## Targets and results
 
@@ -71,26 +77,26 @@ so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup met: +6.9 ps, hold +4.1 ps; top (run 11) -21.7 ps setup (53 endpoints, the launch FIFO's store count to its beat registers), hold -3.6 ps at FF (8) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup met: +6.9 ps, hold +4.1 ps; top (run 12) -22.1 ps setup (18 endpoints, the launch FIFO's store count to its beat B registers), hold -1.4 ps at FF (2 unbuffered fill inputs) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.309 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank | 4 hits per cycle (review DR-1) | 4.000 | `+test=full_rate` |
-| Placed cells | about 113,000 | 210,649 as sign-off counts placed cells (lookup 41,502, bank 36,824 four times, top 21,851 in run 7) | runs/partitions_closure_4.rst, runs/exuma_rsd_route_7.rst |
+| Placed cells | about 113,000 | 211,390 as sign-off counts placed cells (lookup 41,502, bank 36,824 four times, top 22,592 in run 12) | runs/partitions_closure_4.rst, runs/signoff_18.rst |
 | SRAMs | 24 | 24 (8 x 256x64, 16 x 256x128) | placement records |
 | Partition utilization at floorplan | 45% | lookup 45.0%, bank 44.7% | runs/rsd_lookup_route_5.rst, runs/rsd_bank_route_2.rst |
 | Top channels | at most 12 um | X 11.916, V 11.952, LAUNCH 11.922, south 11.904, Hm 11.880, north strip 11.856 um | runs/exuma_rsd_place_2.rst |
 | Die | 1.25:1, at most 150,500 um2 | 433.458 x 346.680 um (1.2503:1, 150,271 um2) | runs/exuma_rsd_place_2.rst |
-| SLVT share | at most 28% of cells | bank 18.8%, lookup 9.3% on their final layouts, top 5.5% on run 7 (`make area-*`) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/exuma_rsd_route_7.rst |
-| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.3 ps (skew 96.3 ps), bank 360.0 ps (skew 84.7 ps), flat on run 11 | runs/signoff_16.rst |
-| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 485.2 to 656.3 ps at SS, port registers from 531.1 ps (flat, on run 11); every group's mean 554.7 to 568.6 ps | runs/signoff_16.rst |
-| Skew across the block | at most 100 ps | not met: 171.1 ps at SS, 137.5 ps at TT, 118.6 ps at FF | runs/signoff_16.rst |
-| Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 30.6 ps and 43.7 ps; top (run 11) not met: 87.7 ps and 60.9 ps | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
-| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 11 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_11.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 11) passes DRC in the windows drawn, with 71 router violations and 6 shorts in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
-| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.957% (run 11): 1.57% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_6.rst, runs/signoff_16.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_16.rst |
-| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 146 added, 77 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on an earlier frozen top: that top's misses and 121 corner spacings where ECO 2's wires meet held ones | runs/eco_6.rst, runs/signoff_9.rst |
+| SLVT share | at most 28% of cells | bank 18.8%, lookup 9.3% on their final layouts, top 5.4% on run 12 (`make area-*`) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Partition clock tree | about 300 ps | registers' mean from the partition's pin at SS: lookup 349.3 ps (skew 96.3 ps), bank 360.0 ps (skew 84.7 ps), flat on run 12 | runs/signoff_18.rst |
+| Every register and macro from `core_clk` | 500 to 600 ps, port registers 560 to 600 ps | not met: 496.7 to 632.8 ps at SS, port registers from 542.6 ps (flat, on run 12); every group's mean 566.1 to 577.3 ps | runs/signoff_18.rst |
+| Skew across the block | at most 100 ps | not met: 136.1 ps at SS, 113.1 ps at TT, 102.6 ps at FF | runs/signoff_18.rst |
+| Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 30.6 ps and 43.7 ps; top (run 12) 55.4 ps and 53.7 ps | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 12 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_12.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 12) passes DRC in the windows drawn, with 38 router violations and 4 shorts, 35 of the violations in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.815% (run 12): 1.43% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 121 added, 55 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on the top of run 12: -469.7 ps setup on the new count, 106 router items and 87 DRC markers where ECO 2's wires meet held ones | runs/eco_6.rst, runs/eco_7.rst |
 
 ## What is closed and what is open
 
@@ -101,42 +107,48 @@ every level, and a bank-level bench that forces the second review's case 1 and i
 the unfixed rule by the sign-off command's faults check), the constraints of both modes at every
 level, scan insertion and stitching by location at every level, the partitions' outlines at 45%
 with the floorplan check held to 45 +- 1%, the top's die within the outline goals, every level
-routed to GDS with no global-route overflow (the top in run 8), the clocks check (skew, port skew and clock slew) at
-every level, IR drop within its share at every level, the project's own checks (scan shift, SLVT
+routed to GDS with no global-route overflow (the top in run 12), the clocks check (skew, port skew and clock slew) at
+every level (the top's again since run 12), IR drop within its share at every level, the project's own checks (scan shift, SLVT
 share and channels, four-state reset, clock tree and flat timing, each shown failing once on a bad
 input), both ECOs at RTL level (runs/eco_rtl_1.rst), the ECO stage with its moved-cell check (seen
 failing once, runs/eco_flow_1.rst), ECO 1 on the bank's first closure layout with its equivalence,
 rtl, gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
-ECO 2 on the previous top with the same checks passing (runs/eco_3.rst, runs/signoff_9.rst).
+ECO 2 on the top of run 12 with its equivalence, rtl, gate-level simulation, frozen, clocks,
+moved-cell and scan shift checks passing (runs/eco_7.rst).
 Both partitions are signed off: `SIGNOFF PASS rsd_bank` on the layout of its second closure
 round, whole run 15 (runs/partitions_closure_5.rst), and `SIGNOFF PASS rsd_lookup` on the layout
 of its third, whole run 17 (runs/partitions_closure_6.rst), each with its scan shift and SLVT
-checks passing on the final netlist. The top's global route ends without overflow
-(runs/exuma_rsd_route_11.rst).
+checks passing on the final netlist. The top of run 12, built and merged with those layouts,
+has no failing check in its whole run: 25 pass, among them clocks and levels, and four stay open
+(runs/signoff_18.rst).
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
-- The top (runs/exuma_rsd_route_11.rst, runs/signoff_16.rst): 71 router violations and 6 shorts
-  in LAUNCH along the east edges of banks 2 and 3, 31 of them against the M6 obstruction that the
-  floorplan hook keeps beside those edges, to be taken out in the next run; -21.7 ps setup
-  and -3.6 ps hold at FF in the launch FIFO; port skew 87.7 ps and clock slew 60.9 ps at TT at the
-  FIFO's registers; 32 slew pins; and the fill port's 266 inputs, which reach the lookup with no
-  buffer because buffered they overflowed the rows under the lookup. It was built on the views of
-  the lookup's first attempt at its third round, so its levels check cannot pass on the final
-  layouts. A script that routes again the nets of the router's last violations was tried on run
-  8 and did not bring them down (37 to 52 after six rounds).
-- The block's clock window and skew, flat on run 11: every group averages 554.7 to 568.6 ps at SS,
-  but the top's own registers span 527.1 to 656.3 ps, the launch FIFO's beat registers latest,
-  and the lookup's 485.2 to 581.8 ps, so `core_clk` spans 171.1 ps and flat timing misses hold by
-  up to 46.5 ps at FF on the banks' chain into the FIFO (runs/signoff_16.rst). The lookup's own
-  tree spreads 96.3 ps, so no trunk delay meets both 560 ps at its port registers and 600 ps for
-  every register; that needs a change to the lookup's tree.
+- The top (runs/exuma_rsd_route_12.rst, runs/signoff_18.rst): -22.1 ps setup on 18 endpoints
+  inside the launch FIFO, where the placement's repair built beat B's load select as a chain of
+  ten buffers along LAUNCH; -1.4 ps hold at FF at two fill inputs; 16 slew pins at SS; the fill
+  port's 266 inputs, which reach the lookup with no buffer because buffered they overflowed the
+  rows under the lookup; and 38 router violations with 4 shorts, 35 of them chain wires in
+  LAUNCH against the banks' shapes at the pins of banks 2 and 3. A script that routes again the
+  nets of the router's last violations was tried on run 8 and did not bring them down (37 to 52
+  after six rounds).
+- The block's clock window and skew, flat on run 12: every group averages 566.1 to 577.3 ps at
+  SS, but the launch FIFO's registers reach 632.8 ps, since its gates aim 20 ps after the other
+  lines to keep the chain's setup into beat A, and a lookup SRAM comes at 496.7 ps, so `core_clk`
+  spans 136.1 ps; flat timing misses hold by up to 32.7 ps at FF on the banks' chain into the
+  FIFO (runs/signoff_18.rst). Both need the chain's top-level part shorter. Moving the bank's
+  chain pins against Hm took 120 ps off it in a trial but put the tied inputs of banks 0 and 1 at
+  the corner of X and Hm (144 gcells over, runs/exuma_rsd_grt_5.rst). The lookup's own tree
+  spreads 96.3 ps, so no trunk delay meets both 560 ps at its port registers and 600 ps for every
+  register; that needs a change to the lookup's tree.
 - The ECO revision: ECO 1 on the bank's final layout leaves 4 corner spacings between its new
   wires and held wires, which the router does not check against a held wire, with 2 DRC markers,
-  and -8.7 ps at `bank_in_ready` through its new compare (runs/eco_6.rst). ECO 2 has not been
-  applied to this revision's top; its last whole run, on an earlier top, keeps that top's
-  misses and 121 corner spacings against held wires (runs/signoff_9.rst). The ECO revision takes
-  the lookup's final layout as it is. Release 1.0 waits for both revisions to pass.
+  and -8.7 ps at `bank_in_ready` through its new compare (runs/eco_6.rst). ECO 2 on the top of
+  run 12 leaves -469.7 ps of setup on the new count through a copied gate that the cone copy put
+  in Hm, 18 slew pins on its long wires, and 106 router items and 87 DRC markers where its new
+  wires meet held ones, besides the frozen top's 38 violations and 4 shorts; its levels check
+  stays open while the ECO bank's does (runs/eco_7.rst). The ECO revision takes the lookup's
+  final layout as it is. Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
   of every level of both revisions from the previous layouts (whole runs 7 to 9) and has not been
   run on this revision's.
