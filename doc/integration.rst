@@ -213,9 +213,10 @@ Each open item stands in ``signoff/pending`` with its figure.
   up to 32.7 ps at FF on the chain into the launch FIFO.
 - The ECO revision: the ECO bank on the bank's final layout (run *ECO run 6*) passes equivalence
   to the patched RTL, gate-level simulation and LVS, and leaves 4 corner spacings where ECO 1's
-  new wires meet held ones, 2 DRC markers and -8.7 ps at ``bank_in_ready``. ECO 2 was applied to
-  an earlier top (run *Whole sign-off run 9*) and not yet to this one, so the ECO revision's top
-  views are those of that top.
+  new wires meet held ones, 2 DRC markers and -8.7 ps at ``bank_in_ready``. ECO 2 on this
+  revision's top (run *ECO run 7*) passes equivalence, gate-level simulation and the frozen
+  table, and misses setup on the new count by 469.7 ps through a copied gate that stands in Hm,
+  with 87 DRC markers where its new wires meet held ones.
 - The block places at about 211,400 cells against the requirement's 113,000, with ``BINS`` at 24,
   the lowest value allowed. The corrected sizes are stated in *Exuma-RSD design plan*, section
   Partition sizes.

@@ -110,15 +110,34 @@ proc top_pads {} {
   return $pads
 }
 
-# The pads named by a pattern ahead of a clock pin, nearest first
-proc pads_before {iterm pattern} {
+# The pads ahead of a line's driver, nearest first
+proc line_pads {driver} {
   set pads {}
-  set net [$iterm getNet]
+  set net [[[[ord::get_db_block] findInst $driver] findITerm A] getNet]
   while 1 {
     set pad ""
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match $pattern [[$driver getInst] getName]]} {
-        set pad [$driver getInst]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_pad_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      return $pads
+    }
+    lappend pads $pad
+    set net [[$pad findITerm A] getNet]
+  }
+}
+
+# The pads ahead of a FIFO gate, nearest first
+proc gate_pads {gate} {
+  set pads {}
+  set net [[$gate findITerm CLK] getNet]
+  while 1 {
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_pad_fifo_gate_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
       }
     }
     if {$pad eq ""} {
@@ -153,7 +172,7 @@ for {set round 0} {$round < 3} {incr round} {
       insert_before [[$block findInst $driver] findITerm A] $count $pad_master clock_pad_$driver
       incr added $count
     } elseif {$count < 0} {
-      foreach pad [lrange [pads_before [[$block findInst $driver] findITerm A] clock_pad_*] 0 [expr {-$count - 1}]] {
+      foreach pad [lrange [line_pads $driver] 0 [expr {-$count - 1}]] {
         bypass_buffer $pad
         incr removed
       }
@@ -168,7 +187,7 @@ for {set round 0} {$round < 3} {incr round} {
       insert_before [$gate findITerm CLK] $count $pad_master clock_pad_fifo_gate
       incr added $count
     } elseif {$count < 0} {
-      foreach pad [lrange [pads_before [$gate findITerm CLK] clock_pad_fifo_gate_*] 0 [expr {-$count - 1}]] {
+      foreach pad [lrange [gate_pads $gate] 0 [expr {-$count - 1}]] {
         bypass_buffer $pad
         incr removed
       }

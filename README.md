@@ -66,9 +66,7 @@ Figures in this file come from the runs named beside them. The lookup's final la
 with the scripts of commit `c35c407`, the top of run 12 and ECO 2 on it with those of commit
 `77779be`, and signed off with the configurations and pending list committed with their records
 (whole run 18 at commit `c41440a`); the bank's final layout and ECO 1 with those of commit
-`add9aea`. The commits after `77779be` change no script that builds a layout, apart from folding
-two procedures of the top's global-route hook into one, which was checked on the routed database
-and not run in a build.
+`add9aea`. The commits after `77779be` change no script that builds a layout.
 
 ## Targets and results
 
