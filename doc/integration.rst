@@ -72,17 +72,17 @@ The views come from these runs:
 ===========  ==================================  ==================================================
 Level        Frozen revision                     ECO revision
 ===========  ==================================  ==================================================
-rsd_lookup   run *Lookup route 5*                its closure layout (run *Lookup closure 2*),
-                                                 since the lookup has no ECO
-rsd_bank     run *Bank route 2*                  run *ECO run 4*, ECO 1 on the bank's closure
-                                                 layout (run *Bank closure 3*)
-exuma_rsd    run *Top route 6*, with 90 router   runs *ECO run 3* and *ECO run 4*, ECO 2 on the
-             violations left in LAUNCH           frozen top with the ECO bank merged
+rsd_lookup   its third closure round (run        the same layout, since the lookup has no ECO
+             *Partition closure 6*)
+rsd_bank     its second closure round (run       run *ECO run 6*, ECO 1 on that layout
+             *Partition closure 5*)
+exuma_rsd    run *Top level, twelfth routing     run *ECO run 7*, ECO 2 on that top with the ECO
+             run*, with 38 router violations     bank merged
+             left
 ===========  ==================================  ==================================================
 
-These are the views that ``make handoff`` last wrote. The layouts of runs *Partition closure 5*,
-*Partition closure 6*, *Top level, eleventh routing run* and *ECO run 6*, which this revision's
-figures come from, have not yet been through ``make handoff``.
+``make handoff`` last wrote them from these layouts, whose whole runs are runs *Partition
+closure 5* and *6*, *Whole sign-off run 18* and *ECO run 7*.
 
 Each partition's final layout is that of its last closure round: the routed base layout after
 two timing closure ECOs for the bank (``make closure-LEVEL``, then ``make closure2-LEVEL``) and
@@ -158,14 +158,14 @@ taken at 4 mW per ``fakeram_256x64`` and 7 mW per ``fakeram_256x128``, 144 mW a 
 (estimates), and the cell power comes from the sustained workload's activity.
 
 The figures of the partitions come from runs *Partition closure 5* (bank) and *Partition closure
-6* (lookup), and those of the top from run *Whole sign-off run 16*.
+6* (lookup), and those of the top from run *Whole sign-off run 18*.
 
 ==========  ==========  ===================================  ==================================
 Level       Share       Static IR drop, worse rail           Power at TT on the workload
 ==========  ==========  ===================================  ==================================
 rsd_lookup  2.0%        0.616%                               70.1 mW
 rsd_bank    2.0%        0.466%                               46.0 mW each
-exuma_rsd   1.0%        0.957%                               192.8 mW, the command's figure
+exuma_rsd   1.0%        0.815%                               262.8 mW in all, the top's own 8.9 mW
 ==========  ==========  ===================================  ==================================
 
 Reset

@@ -148,8 +148,7 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   stays open while the ECO bank's does (runs/eco_7.rst). The ECO revision takes the lookup's
   final layout as it is. Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
-  of every level of both revisions from the previous layouts (whole runs 7 to 9) and has not been
-  run on this revision's.
+  of every level of both revisions from the layouts named above.
 - Placed size: the block is about 1.9 times the requirement's 113,000 placed cells (1.4 times in
   logic cells) even at 24 bins, the smallest allowed, so the planned sizes are corrected in the
   design plan. The locked limits plan 44,000, 40,000 and 22,000 cells for the three levels, and
