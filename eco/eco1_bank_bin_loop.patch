@@ -6,7 +6,7 @@ from the root of a copy of the repository (see eco/README).
 
 --- a/rtl/rsd_bank_bins.sv
 +++ b/rtl/rsd_bank_bins.sv
-@@ -91,6 +91,7 @@
+@@ -93,6 +93,7 @@
    logic [6:0]             hit_chunk;
    logic                   needs_chunk;
    logic                   stage_ready;
@@ -14,7 +14,7 @@ from the root of a copy of the repository (see eco/README).
    logic                   miss_ready;
    logic [BINS-1:0]        hit_update;
    logic [BINS-1:0]        allocate;
-@@ -109,8 +110,6 @@
+@@ -114,8 +115,6 @@
    logic                   evict_wanted;
    logic                   background_ok;
    logic                   background_go;
@@ -23,7 +23,7 @@ from the root of a copy of the repository (see eco/README).
    logic                   miss_evicts;
    logic                   miss_waits;
    logic                   miss_launch;
-@@ -232,29 +231,29 @@
+@@ -241,29 +240,29 @@
    assign evict_wanted = (binned_now > binned_ceiling) | (~bank_ready & ~waves_waiting);
    assign background_ok = (candidate_kind != KIND_OLDEST) & candidate_ready & launch_room;
  
@@ -60,7 +60,7 @@ from the root of a copy of the repository (see eco/README).
    assign launch_valid = miss_launch | background_go;
    assign launched = {BINS{launch_valid}} & candidate_onehot;
    assign bin_valid_next = (bin_valid & ~launched) | allocate;
-@@ -402,11 +401,11 @@
+@@ -414,11 +413,11 @@
    );
  
    // Reserve the next free bin. The reserved bin is left out of the search, so an allocation

@@ -31,9 +31,10 @@ module rsd_bank_bins #(
   output logic         evt_chunk_wait
 );
 
-  // The oldest-bin search registers every two levels
-  localparam int OLDEST_LEVELS = 2;
-  localparam int OLDEST_STAGES = (INDEX_WIDTH + OLDEST_LEVELS - 1) / OLDEST_LEVELS;
+  // The fullest-bin search registers every three levels, and the candidate register adds one
+  // cycle, so a bin settles at the age that the search takes to see it
+  localparam int FULLEST_LEVELS = 3;
+  localparam int SETTLED_AGE = (INDEX_WIDTH + FULLEST_LEVELS - 1) / FULLEST_LEVELS + 1;
 
   // Bin records. A full bin keeps its 32 rays until it launches in the next cycle.
   logic [BINS-1:0]        bin_valid;
@@ -44,16 +45,17 @@ module rsd_bank_bins #(
   logic [14:0]            bin_age [BINS];
   logic [BINS-1:0]        bin_aged;
   logic [BINS-1:0]        bin_settled;
+  logic [BINS-1:0]        bin_settling;
   logic [BINS*5-1:0]      count_keys;
-  logic [BINS*15-1:0]     age_keys;
+  logic [BINS-1:0]        age_saturating;
 
   // Precomputed state
   logic                   free_valid;
   logic [INDEX_WIDTH-1:0] free_index;
   logic                   fullest_found;
   logic [INDEX_WIDTH-1:0] fullest_index;
-  logic                   oldest_found;
   logic [INDEX_WIDTH-1:0] oldest_index;
+  logic [INDEX_WIDTH-1:0] oldest_other_index;
   logic [7:0]             binned;
   logic [2:0]             launched_chunks;
   logic [7:0]             binned_now;
@@ -104,6 +106,9 @@ module rsd_bank_bins #(
   logic                   aged_other_any;
   logic [INDEX_WIDTH-1:0] aged_other_index;
   logic [BINS-1:0]        candidate_onehot;
+  logic                   candidate_live;
+  logic [BINS-1:0]        fullest_onehot;
+  logic                   fullest_settled;
   logic                   candidate_settled;
   logic                   candidate_ready;
   logic                   evict_wanted;
@@ -156,7 +161,7 @@ module rsd_bank_bins #(
   // Choose the launch candidate a cycle ahead, so that its record is read with an early select:
   // a full bin first, then an aged bin, then the fullest bin when chunks run short, and
   // otherwise the oldest bin as the victim of a miss. Every launch takes the candidate, so an
-  // aged bin that launches in this cycle is left out of the next choice.
+  // aged or oldest bin that launches in this cycle is left out of the next choice.
   localparam logic [1:0] KIND_FULL = 2'd0;
   localparam logic [1:0] KIND_AGED = 2'd1;
   localparam logic [1:0] KIND_EVICT = 2'd2;
@@ -201,21 +206,25 @@ module rsd_bank_bins #(
       end else if (launch_valid ? aged_other_any : aged_any) begin
         candidate <= launch_valid ? aged_other_index : aged_index;
         candidate_kind <= KIND_AGED;
-      end else if (evict_wanted) begin
+      end else if (evict_wanted & fullest_settled) begin
         candidate <= fullest_index;
         candidate_kind <= KIND_EVICT;
       end else begin
-        candidate <= oldest_index;
+        candidate <= launch_valid ? oldest_other_index : oldest_index;
         candidate_kind <= KIND_OLDEST;
       end
     end
   end
 
-  // Check the candidate against the present state. The fullest and oldest searches are a few
-  // cycles old, and a bin reallocated since then is younger than they are, so an unsettled
-  // candidate is skipped. Any settled valid bin is a correct choice for an eviction, and the
-  // oldest search then names exactly the oldest bin.
+  // Check the candidate against the present state. The fullest search is a few cycles old, and
+  // a bin reallocated since then is younger than it, so it is chosen only when its bin is
+  // settled in the next cycle, and the oldest bin stands in for a miss meanwhile. The oldest bin is chosen from the
+  // state of the cycle before, so it is exact.
+  assign fullest_onehot = BINS'(1) << fullest_index;
+  assign fullest_settled = |(fullest_onehot & bin_valid & ~bin_full & bin_settling)
+                         & ~(launch_valid & (fullest_index == candidate));
   assign candidate_onehot = BINS'(1) << candidate;
+  assign candidate_live = |(candidate_onehot & bin_valid & ~bin_full);
   assign candidate_settled = |(candidate_onehot & bin_valid & ~bin_full & bin_settled);
 
   always_comb begin
@@ -223,7 +232,7 @@ module rsd_bank_bins #(
       KIND_FULL:   candidate_ready = full_pending;
       KIND_AGED:   candidate_ready = |(candidate_onehot & bin_aged);
       KIND_EVICT:  candidate_ready = evict_wanted & fullest_found & candidate_settled;
-      default:     candidate_ready = oldest_found & candidate_settled;
+      default:     candidate_ready = candidate_live;
     endcase
   end
 
@@ -323,9 +332,10 @@ module rsd_bank_bins #(
     assign at_last[bin] = (bin_count[bin] == 5'd31);
     assign slot_room[bin] = write_room[bin_count[bin][1:0]];
     assign current_chunk[bin] = 7'(bin_chunks[bin] >> (7 * bin_count[bin][4:3]));
-    assign bin_settled[bin] = (bin_age[bin] > 15'(OLDEST_STAGES));
+    assign bin_settled[bin] = (bin_age[bin] > 15'(SETTLED_AGE));
+    assign bin_settling[bin] = (bin_age[bin] >= 15'(SETTLED_AGE));
     assign count_keys[5*bin +: 5] = bin_count[bin];
-    assign age_keys[15*bin +: 15] = bin_age[bin];
+    assign age_saturating[bin] = (bin_age[bin] >= 15'h7ffe);
 
     // Load the staged chunk into the first place, or into the place the next slot starts
     for (genvar chunk = 0; chunk < 4; chunk++) begin : g_chunk
@@ -374,11 +384,11 @@ module rsd_bank_bins #(
     end
   end
 
-  // Search the fullest and the oldest bin
+  // Search the fullest bin
   rsd_bank_max_tree #(
     .BINS             (BINS),
     .KEY_WIDTH        (5),
-    .LEVELS_PER_STAGE (3)
+    .LEVELS_PER_STAGE (FULLEST_LEVELS)
   ) u_fullest (
     .clk   (clk),
     .rst   (rst),
@@ -388,17 +398,19 @@ module rsd_bank_bins #(
     .index (fullest_index)
   );
 
-  rsd_bank_max_tree #(
-    .BINS             (BINS),
-    .KEY_WIDTH        (15),
-    .LEVELS_PER_STAGE (OLDEST_LEVELS)
+  // Find the oldest bin in allocation order. The bin allocated in the last cycle is the
+  // youngest and is left out while its order is written. Ages that saturate in the next cycle
+  // rank by bin number.
+  rsd_bank_age_order #(
+    .BINS (BINS)
   ) u_oldest (
-    .clk   (clk),
-    .rst   (rst),
-    .valid (bin_valid & ~bin_full),
-    .keys  (age_keys),
-    .found (oldest_found),
-    .index (oldest_index)
+    .clk         (clk),
+    .allocated   (allocated_last),
+    .valid       (bin_valid & ~bin_full & ~allocated_last),
+    .saturated   (age_saturating),
+    .excluded    (candidate_onehot),
+    .index       (oldest_index),
+    .other_index (oldest_other_index)
   );
 
   // Reserve the next free bin. The reserved bin is left out of the search, so an allocation
