@@ -158,7 +158,8 @@ Cycle by cycle:
 
 The beats of one wave leave contiguously and in beat order: no beat of another wave comes between
 beat 0 and the last beat of a wave. ``launch_valid`` never falls while a wave is incomplete unless
-``launch_ready`` has been low, and then only for the cycles in which the FIFO is empty.
+``launch_ready`` has been low since the wave's first beat was on the port, and then only for the
+cycles in which the FIFO is empty.
 ``launch_ready`` may be held low for any number of cycles without loss. While ``launch_valid`` is
 low, ``launch_header`` and ``launch_data`` are undefined (after a reset they can be unknown), so you
 must not read them then.
@@ -170,9 +171,9 @@ A fill beat writes one row of four records into both copies of the table. ``fill
 whenever the core domain is out of reset. Fills have priority over lookups. A lookup whose hit was
 accepted in the same cycle as a fill beat or later, and whose record lies in the filled row, reads
 the new records. A hit accepted before the fill beat may read either the old or the new record of
-that row, so you should fill the table before you send hits that use the rows being filled. A fill
-cycle stalls every lookup for one cycle without counting as a group conflict. A fill beat accepted
-in the last cycle before a core reset is seen is still written.
+that row, so you should fill the table before you send hits that use the rows being filled. The reads due in
+a fill cycle move to the next cycle and arbitrate there with that cycle's reads. A lane that then
+loses counts a conflict.
 
 Reset
 ~~~~~
@@ -184,9 +185,11 @@ changes, E2 the second, and so on. A reset of either domain alone:
 - ``core_rst_n``: every core-domain register and counter returns to its reset value, all hits,
   entries and waves in the block are dropped, and the table contents are kept. ``hit_ready``,
   ``fill_ready`` and ``launch_valid`` are low from E2 of ``core_clk`` after the fall, so transfers
-  at E1 and E2 may be taken, and those into the block are dropped. A wave that is leaving the launch
-  port is cut short, so the receiver can see a wave without its last beat. ``hit_ready`` and ``fill_ready`` are low through E5 and
-  high from E6 of ``core_clk`` after the rise. An AHB access whose address phase is at E1 of
+  at E1 and E2 may be taken. Fill beats taken then are written into both copies of the table, and
+  hits taken then are dropped. A wave that is leaving the launch port is cut short, so the receiver
+  can see a wave without its last beat. ``hit_ready`` and ``fill_ready`` are low through E4 and
+  high from E5 or E6 of ``core_clk`` after the rise, depending on when the reset synchronizer
+  resolves. An AHB access whose address phase is at E1 of
   ``fabric_clk`` after the fall or later, up to E3 after the rise, ends with an ERROR response and
   has no effect. One at E4 to E6 after the rise gets either answer, depending on the phase of the
   two clocks, and one at E7 or later is performed.
@@ -195,7 +198,9 @@ changes, E2 the second, and so on. A reset of either domain alone:
   E1 after the fall an open access is dropped and the bus is ignored. A write that had reached the
   core domain before the reset was seen there is performed once. The master must drive IDLE
   while the pin is low, as AHB-Lite requires. An address phase at E1 or later after the rise is
-  taken: it is performed and answered OKAY, or it gets ERROR if the core domain is in reset.
+  taken: it is performed and answered OKAY, or it gets ERROR if the core domain is in reset. A
+  legal access whose address phase is at E1 to E4 after the rise is performed as if it were at E5
+  (E6 when the reset synchronizer resolves late), so it waits up to twelve ``fabric_clk`` cycles.
   Core-domain traffic on the hit, fill and launch ports continues.
 
 The first hit and fill may be offered while ``hit_ready`` is still low, and are taken at the first
@@ -218,9 +223,10 @@ field are ignored.
 =======  ===============  ====  ==========  =================================================
 Offset   Name             Type  Reset       Description
 =======  ===============  ====  ==========  =================================================
-0x000    CTRL             RW    0x00000001  bit 0 age_enable: bins launch when their age reaches AGE_LIMIT
+0x000    CTRL             RW    0x00000001  bit 0 age_enable: aged bins launch (see AGE_LIMIT)
 0x004    TABLE_BASE       RW    0x00000000  base added to every shader-table index
-0x008    AGE_LIMIT        RW    0x00000400  bits 14:0, age in cycles at which a bin launches
+0x008    AGE_LIMIT        RW    0x00000400  bits 14:0, an aged bin launches in the cycle after its age
+                                            reaches AGE_LIMIT, and at age 2 at the earliest
 0x00C    WATERMARK        RW    0x00000008  bits 6:0, the fullest bin is evicted when free chunks plus the
                                             chunks held by launched waves fall below this value
 0x010    STATUS           W1C   0x00000000  bit 0 range_error, set by an out-of-range index
@@ -344,8 +350,8 @@ cycle from the first ``take``. ``wave_ready_count`` gives the head wave's beats 
 wave are consecutive while the launch FIFO has room, and can pause when ``launch_ready`` has been
 low, so the bank must hold its next beat for as long as ``take`` is low. The bank lowers
 ``wave_request`` from the cycle after the first registered ``take`` until its next wave is ready, so
-the arbiter must not read a bank's ``wave_request`` in the two cycles after it raised that bank's
-first ``take`` of a wave. Event outputs are one-cycle pulses from registers.
+the arbiter must not read a bank's ``wave_request`` in the cycle in which ``take`` is high at the
+bank's pin and in the next cycle. Event outputs are one-cycle pulses from registers.
 
 Where requests meet
 -------------------
@@ -373,6 +379,8 @@ beats of banks 2 and 3 at the top's chain OR   never in one cycle: ``take`` is h
                                                bank a cycle, and every other bank drives zeros
 AHB access during a core reset                 ERROR, no effect
 write and event on one counter in one cycle    the write wins
+a range event and a write that clears          the bit stays set
+``STATUS.range_error`` in one cycle
 ============================================  ========================================================
 
 Each table group keeps a priority lane, lane 0 after a core reset. When more than two lanes read

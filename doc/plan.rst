@@ -154,7 +154,7 @@ dropped with the rest of the block's contents.
 
 On release the synchronizer output rises at the second or third edge after the pin rises,
 ``core_rst`` falls one edge later and the local reset one edge after that. The ports open at the
-next edge, within the eight edges that *Exuma-RSD interface*, section Reset, allows. The pipeline
+next edge, E5 or E6 after the rise as *Exuma-RSD interface*, section Reset, gives. The pipeline
 delays both edges of the reset alike, so its depth adds latency and never shortens the reset.
 
 A clock gate whose group holds registers with a reset value (the configuration registers, for
@@ -268,7 +268,8 @@ from each copy. When more than two lanes request one group, two are served and t
 the next cycle, lanes in round-robin order, and each lane that loses pulses ``evt_conflict``.
 
 A fill beat is registered and written into all eight macros at row ``fill_addr`` in the next cycle.
-It takes every macro for that cycle, and the reads due in that cycle move to the next one.
+It takes every macro for that cycle. The reads due in a fill cycle move to the next cycle and
+arbitrate there with that cycle's reads. A lane that then loses counts a conflict.
 ``fill_ready`` is high whenever the core domain is out of reset.
 
 Lane buffers
@@ -369,9 +370,20 @@ Reason  Name                    Condition
 ======  ======================  =================================================================
 
 At most one bin launches in a cycle. A full bin goes first, then an aged bin (the lowest-numbered
-of those due), then the fullest bin for chunks. A miss that finds no free bin takes the bin that
-launches in the same cycle, and only when none launches does it evict the oldest bin. Among
-equally full bins the lowest-numbered goes.
+of those due), then the fullest bin for chunks. A full bin launches in the cycle after its 32nd
+entry is placed. An aged bin launches in the cycle after its age reaches ``AGE_LIMIT``, and at age
+2 at the earliest. An entry that reaches the bin stage in the cycle of its bin's aged or chunk
+launch joins the bin, and the launch moves to the next cycle.
+
+An eviction for chunks ranks the bins by their counts of three cycles before it, and the watermark
+eviction comes two cycles after the entry whose chunk takes the bins over the limit. Among equally
+full bins the lowest-numbered goes.
+
+A miss that finds no free bin takes the bin that launches in the same cycle, and only when none
+launches does it evict the oldest bin. It allocates that bin in the same cycle, so such misses are
+taken one a cycle, each evicting the oldest bin of its cycle. Among bins of equal age, as once ages
+saturate at 32,767, the lowest-numbered counts as the oldest. The bin stage keeps the order in
+which the bins were allocated, so the oldest bin is known in every cycle.
 
 The watermark counts the chunks held by launched waves as well as the free ones. Counting free
 chunks alone, an eviction in every cycle below the watermark would empty every bin before the
@@ -550,7 +562,8 @@ The fabric half registers the address, the write flag and the write data, keeps 
 the access is open, and flips its request toggle. The core half sees the toggle through a two-stage
 synchronizer, performs the access in one core cycle, holds the read data and flips its acknowledge
 toggle. The fabric half sees that through its own synchronizer, loads ``ahb_hrdata`` and ends the
-data phase with OKAY. A legal access takes five to seven ``fabric_clk`` cycles of wait states.
+data phase with OKAY. A legal access takes five to seven ``fabric_clk`` cycles of wait states,
+except one just after a fabric reset (*Exuma-RSD interface*, section Reset).
 
 Register file
 ~~~~~~~~~~~~~
@@ -637,7 +650,10 @@ sustained workload, model with four slots a lane       2.39            the same
 each lane to its own bank, hits accepted               4.000           ``+test=full_rate``
 =====================================================  ==============  ================================
 
-Four slots a lane fall far short, so the lanes keep eight.
+Four slots a lane fall far short, so the lanes keep eight. The full rate of each lane to its own
+bank holds for one program a port, or programs in runs of 32, and with the testbench's table also
+for random programs among the eight of each bank (4.000 over 200,000 cycles). With each bank's
+programs taken in turn the block takes 3.418 hits a cycle (runs *Program patterns 1*).
 
 Memories
 --------
@@ -1382,8 +1398,10 @@ larger values of ``BINS``.
 ECO 1 adds no flop. The reference model gives 3.379 launched rays a cycle on the sustained workload
 in both revisions, because the workload sends eight programs to each bank and never runs a bank
 short of chunks (``python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
---revision eco``). On ``bin_miss``, with 33 programs in one bank, the ECO revision gives 0.940
-rays a cycle against 0.973.
+--revision eco``). With more programs in one bank than it has bins, the block at its built 24
+bins launches 0.853 rays a cycle in the frozen revision and 0.782 in the ECO revision, with four
+ports offering a hit in every cycle, each reading records of its own table group at random, every
+record holding one of 33 programs of bank 0, and aging off (runs *Program patterns 1*).
 
 ECO 2, partial-wave counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1421,8 +1439,3 @@ checks that ``bank_in_ready`` is high exactly while three chunks or more are fre
 entries where it sends two for the frozen revision, and holds bursts of misses to age order. The
 sustained workload gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run
 *ECO RTL 1: both functional ECOs on a patched copy*).
-
-The burst of misses fails on the frozen revision. There a miss can evict a bin that an earlier
-miss of the burst allocated four cycles before, because the pipelined oldest search still rests on
-the ages from before that allocation. The ECO revision leaves the evicted bin invalid for the
-cycle before its allocation, which keeps it out of the search, so it evicts in age order.

@@ -126,6 +126,7 @@ route 12 items, exuma_rsd   sign-off, part  -22.1     n/a         -1.4       n/a
 signoff 18, exuma_rsd       sign-off, OPEN  -22.1     n/a         -1.4       n/a         38      25 passed        signoff_18.rst
 eco run 7, top              GDS             n/a       n/a         n/a        n/a         0       0 cells moved    eco_7.rst
 signoff 19, exuma_rsd_eco   sign-off, OPEN  -469.7    n/a         -1.0       n/a         144     24 passed        eco_7.rst
+program patterns 1          RTL simulation  n/a       n/a         n/a        n/a         n/a     n/a              program_patterns_1.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
