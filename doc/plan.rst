@@ -381,7 +381,8 @@ full bins the lowest-numbered goes.
 
 A miss that finds no free bin takes the bin that launches in the same cycle, and only when none
 launches does it evict the oldest bin. It allocates that bin in the same cycle, so such misses are
-taken one a cycle, each evicting the oldest bin of its cycle. Among bins of equal age, as once ages
+taken one a cycle while macro 0's write queue and the launch queue have room, each evicting the
+oldest bin of its cycle. Among bins of equal age, as once ages
 saturate at 32,767, the lowest-numbered counts as the oldest. The bin stage keeps the order in
 which the bins were allocated, so the oldest bin is known in every cycle.
 
@@ -1436,6 +1437,7 @@ evict the oldest bins in their order. ``+test=waves`` counts mixed full and part
 CNT_PARTIAL to 254, to 255 and past it. ``+test=resets`` reads CNT_PARTIAL in the first
 ``fabric_clk`` cycle after each reset and after a core reset in mid-count. The bank's own bench
 checks that ``bank_in_ready`` is high exactly while three chunks or more are free, sends three late
-entries where it sends two for the frozen revision, and holds bursts of misses to age order. The
+entries where it sends two for the frozen revision, and in ``+test=evictions`` expects each miss
+that finds no free bin to leave the bin stage one cycle later than in the frozen revision. The
 sustained workload gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run
 *ECO RTL 1: both functional ECOs on a patched copy*).

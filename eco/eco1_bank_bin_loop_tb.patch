@@ -4,8 +4,8 @@ Adds the bank tests of ECO 1 to the bins run of the top-level bench: bank_in_rea
 threshold, a burst into the last free chunks, the delayed allocation after a launch and after a
 miss eviction, a burst of misses that must evict in age order, and a bank not ready for lack of
 chunks that must not evict. Moves the bank's own bench to the new threshold (three late entries
-where two were) and to misses that evict in age order. Second patch of the series, applied after
-eco1_bank_bin_loop.patch.
+where two were) and its misses with no free bin to the ECO revision's cycles, one cycle later
+each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
 
 --- a/tb/exuma_rsd_tb.sv
 +++ b/tb/exuma_rsd_tb.sv
@@ -499,7 +499,16 @@ eco1_bank_bin_loop.patch.
        stalled_header = launch_header;
 --- a/tb/rsd_bank_tb.sv
 +++ b/tb/rsd_bank_tb.sv
-@@ -524,7 +524,7 @@
+@@ -14,7 +14,7 @@
+   // The launch decision follows a registered age compare and a registered candidate
+   localparam int AGE_DECISION_CYCLES = 2;
+   // Cycles that a miss with no free bin stays in the bin stage after the cycle of its eviction
+-  localparam int MISS_HOLD_CYCLES = 0;
++  localparam int MISS_HOLD_CYCLES = 1;
+ 
+   // Take patterns of the launch side
+   localparam int TAKE_HOLD   = 0;
+@@ -548,7 +548,7 @@
      endfunction
  
      static task expect_ready(input int free, input string step);
@@ -508,7 +517,7 @@ eco1_bank_bin_loop.patch.
          fail($sformatf("%s: bank_in_ready %0b with %0d free chunks", step, bank_in_ready, free));
        end
      endtask
-@@ -567,22 +567,23 @@
+@@ -591,22 +591,23 @@
        free = free_chunks(32, counts);
        note($sformatf("%0d chunks free", free));
        expect_ready(free, "24 bins of 24 rays");
@@ -538,47 +547,7 @@ eco1_bank_bin_loop.patch.
        send_rays(program_number(6, BINS - 1), 1, 1'b1);
        send_rays(miss_program, 1, 1'b1);
        wait_cycles(60);
-@@ -683,13 +684,11 @@
-       drain();
-     endtask
- 
--    // Misses in consecutive cycles. Each evicts the oldest bin, or in this revision a bin that an
--    // earlier miss of the burst allocated four cycles before (its wave then has age 4), because the
--    // pipelined oldest search still holds the ages from before that allocation.
-+    // Misses in consecutive cycles. Each evicts the oldest bin, since the bin that a miss evicts is
-+    // invalid for a cycle before the miss allocates it, which keeps it out of the oldest search.
-     static task test_misses();
-       int live[$];
-       int counts[int];
--      bit from_miss[int];
-       int misses[$];
-       int since;
-       int next;
-@@ -730,7 +729,7 @@
-           fail($sformatf("miss %0d: wave of program %04h, reason %0d, is no eviction of a live bin", next,
-                          wave.program_index, wave.reason));
-         end else begin
--          if (index != 0 && !(from_miss.exists(live[index]) && wave.age == 4)) begin
-+          if (index != 0) begin
-             fail($sformatf("miss %0d evicted program %04h at age %0d, the oldest bin is program %04h", next,
-                            wave.program_index, wave.age, live[0]));
-           end
-@@ -742,13 +741,12 @@
-         end
-         live.push_back(misses[next]);
-         counts[misses[next]] = 1;
--        from_miss[misses[next]] = 1'b1;
-         next++;
-       end
-       if (next != misses.size()) begin
-         fail($sformatf("%0d misses sent, %0d evictions launched", misses.size(), next));
-       end
--      note($sformatf("%0d misses, each evicting the oldest bin or a bin of the burst at age 4", misses.size()));
-+      note($sformatf("%0d misses, each evicting the oldest bin", misses.size()));
-       bins_done();
-     endtask
- 
-@@ -907,7 +905,7 @@
+@@ -1128,7 +1129,7 @@
            credits = CREDITS;
          end
        end

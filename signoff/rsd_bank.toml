@@ -81,7 +81,7 @@ reason = "every register of the bank has a synchronous reset, so the bank has no
 top = "rsd_bank_tb"
 files = ["tb/rsd_tb_pkg.sv", "tb/rsd_bank_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=bins", "+test=age"]
+plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=evictions", "+test=bins", "+test=age"]
 
 # A read that passes a queued write to its own row must fail the bank's bench (review DR-15). The
 # bench is built and run by itself, since a failing run of an extra bench stops coverage and mutants
@@ -90,4 +90,12 @@ plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=bins", "+test
 name = "read_passes_write"
 patch = "tests/faults/read_passes_write.patch"
 command = "mkdir -p build/rsd_bank_tb && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rsd_bank_tb --timescale 1ns/1ps -j 3 -Mdir build/rsd_bank_tb -o bank_tb tb/rsd_tb_pkg.sv tb/rsd_bank_tb.sv rtl/rsd_bank*.sv rtl/rsd_sram_256x128.sv rtl/rsd_clock_gate.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv > build/rsd_bank_tb/build.log && build/rsd_bank_tb/bank_tb +test=hazard +period_ns=1.176 > build/rsd_bank_tb/hazard.log && ! grep -m1 'BENCH FAIL' build/rsd_bank_tb/hazard.log && grep -q '^BENCH PASS' build/rsd_bank_tb/hazard.log"
+says = "BENCH FAIL"
+
+# A miss that finds no free bin must evict the oldest bin at once. The bank's bench must fail on
+# the pipelined oldest-bin search that it replaced.
+[[fault]]
+name = "oldest_search_waits"
+patch = "tests/faults/oldest_search_waits.patch"
+command = "mkdir -p build/rsd_bank_tb_evictions && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rsd_bank_tb --timescale 1ns/1ps -j 3 -Mdir build/rsd_bank_tb_evictions -o bank_tb tb/rsd_tb_pkg.sv tb/rsd_bank_tb.sv rtl/rsd_bank*.sv rtl/rsd_sram_256x128.sv rtl/rsd_clock_gate.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv > build/rsd_bank_tb_evictions/build.log && build/rsd_bank_tb_evictions/bank_tb +test=evictions +period_ns=1.176 > build/rsd_bank_tb_evictions/evictions.log && ! grep -m1 'BENCH FAIL' build/rsd_bank_tb_evictions/evictions.log && grep -q '^BENCH PASS' build/rsd_bank_tb_evictions/evictions.log"
 says = "BENCH FAIL"

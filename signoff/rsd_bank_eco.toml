@@ -85,4 +85,4 @@ reason = "every register of the bank has a synchronous reset, so the bank has no
 top = "rsd_bank_tb"
 files = ["build/eco/tree/tb/rsd_tb_pkg.sv", "build/eco/tree/tb/rsd_bank_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=bins", "+test=age"]
+plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=evictions", "+test=bins", "+test=age"]

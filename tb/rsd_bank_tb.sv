@@ -13,6 +13,8 @@ module rsd_bank_tb;
   localparam int QUIET_CYCLES  = 40;
   // The launch decision follows a registered age compare and a registered candidate
   localparam int AGE_DECISION_CYCLES = 2;
+  // Cycles that a miss with no free bin stays in the bin stage after the cycle of its eviction
+  localparam int MISS_HOLD_CYCLES = 0;
 
   // Take patterns of the launch side
   localparam int TAKE_HOLD   = 0;
@@ -105,6 +107,26 @@ module rsd_bank_tb;
   // Bins of the exact model, in allocation order, used where the test makes every launch predictable
   int           model_programs[$];
   int           model_counts[int];
+
+  // Entries and credits since the last reset, and the bins in age order, for the timed eviction checks
+  typedef struct {
+    int     program_index;
+    longint cycle;
+  } arrival_t;
+
+  typedef struct {
+    int     program_index;
+    int     rays;
+    longint allocated;
+  } bin_record_t;
+
+  arrival_t     entry_log[$];
+  longint       credit_log[$];
+  bin_record_t  bins_by_age[$];
+  wave_t        predicted_waves[$];
+  int           tracked_entries = 0;
+  int           tracked_waves = 0;
+  longint       last_leave = -1;
 
   rsd_bank dut (
     .core_clk         (core_clk),
@@ -289,6 +311,8 @@ module rsd_bank_tb;
       @(negedge core_clk);
       waiting_rays.delete();
       expected_waves.delete();
+      entry_log.delete();
+      credit_log.delete();
       model_clear();
       wave_open = 1'b0;
       beats_left = 0;
@@ -683,13 +707,10 @@ module rsd_bank_tb;
       drain();
     endtask
 
-    // Misses in consecutive cycles. Each evicts the oldest bin, or in this revision a bin that an
-    // earlier miss of the burst allocated four cycles before (its wave then has age 4), because the
-    // pipelined oldest search still holds the ages from before that allocation.
+    // Misses in consecutive cycles, each evicting the oldest bin
     static task test_misses();
       int live[$];
       int counts[int];
-      bit from_miss[int];
       int misses[$];
       int since;
       int next;
@@ -730,7 +751,7 @@ module rsd_bank_tb;
           fail($sformatf("miss %0d: wave of program %04h, reason %0d, is no eviction of a live bin", next,
                          wave.program_index, wave.reason));
         end else begin
-          if (index != 0 && !(from_miss.exists(live[index]) && wave.age == 4)) begin
+          if (index != 0) begin
             fail($sformatf("miss %0d evicted program %04h at age %0d, the oldest bin is program %04h", next,
                            wave.program_index, wave.age, live[0]));
           end
@@ -742,14 +763,212 @@ module rsd_bank_tb;
         end
         live.push_back(misses[next]);
         counts[misses[next]] = 1;
-        from_miss[misses[next]] = 1'b1;
         next++;
       end
       if (next != misses.size()) begin
         fail($sformatf("%0d misses sent, %0d evictions launched", misses.size(), next));
       end
-      note($sformatf("%0d misses, each evicting the oldest bin or a bin of the burst at age 4", misses.size()));
+      note($sformatf("%0d misses, each evicting the oldest bin", misses.size()));
       bins_done();
+    endtask
+
+    // Start the timed eviction checks from an empty bank
+    static function void track_start();
+      bins_by_age.delete();
+      predicted_waves.delete();
+      tracked_entries = entry_log.size();
+      tracked_waves = wave_log.size();
+      last_leave = -1;
+    endfunction
+
+    // Time the entries sent since the last call. An entry reaches the bin stage in the cycle after
+    // it is sent or after the entry ahead of it leaves, and its credit comes in the cycle after it
+    // leaves. A miss with no free bin evicts the oldest bin on arrival and leaves MISS_HOLD_CYCLES
+    // later. Each entry is timed from the cycle in which the entry ahead actually left, so a late
+    // entry fails alone. The callers send no entry while a bin could launch for another reason.
+    static function void track_entries(input string step);
+      if (credit_log.size() != entry_log.size()) begin
+        fail($sformatf("%s: %0d entries sent since reset and %0d credits returned", step, entry_log.size(),
+                       credit_log.size()));
+        return;
+      end
+      for (int i = tracked_entries; i < entry_log.size(); i++) begin
+        int     found;
+        longint arrival;
+        longint leave;
+        arrival = entry_log[i].cycle + 1;
+        if (arrival <= last_leave) begin
+          arrival = last_leave + 1;
+        end
+        leave = arrival;
+        found = -1;
+        foreach (bins_by_age[k]) begin
+          if (bins_by_age[k].program_index == entry_log[i].program_index) begin
+            found = k;
+          end
+        end
+        if (found >= 0) begin
+          bins_by_age[found].rays++;
+          // A full bin launches in the cycle after its 32nd entry
+          if (bins_by_age[found].rays == 32) begin
+            predicted_waves.push_back('{16'(entry_log[i].program_index), 32, REASON_FULL,
+                                        int'(leave + 1 - bins_by_age[found].allocated), leave + 1});
+            bins_by_age.delete(found);
+          end
+        end else if (bins_by_age.size() == BINS) begin
+          bin_record_t victim;
+          victim = bins_by_age.pop_front();
+          predicted_waves.push_back('{16'(victim.program_index), victim.rays, REASON_MISS,
+                                      int'(arrival - victim.allocated), arrival});
+          leave = arrival + MISS_HOLD_CYCLES;
+        end
+        if (credit_log[i] != leave + 1) begin
+          fail($sformatf("%s: entry %0d (program %04h, sent in cycle %0d) returned bank_in_credit in cycle %0d, expected %0d",
+                         step, i, entry_log[i].program_index, entry_log[i].cycle, credit_log[i], leave + 1));
+        end
+        last_leave = credit_log[i] - 1;
+        if (found < 0) begin
+          bins_by_age.push_back('{entry_log[i].program_index, 1, last_leave});
+        end
+      end
+      tracked_entries = entry_log.size();
+    endfunction
+
+    // Wait for the predicted waves and compare them with the launched ones, in launch order. The
+    // predictions rest on every eviction before them, so they are not compared past the first wrong
+    // wave.
+    static task track_waves(input string step);
+      int due;
+      due = tracked_waves + predicted_waves.size();
+      for (int i = 0; i < 2000 && wave_log.size() < due; i++) begin
+        wait_cycles(1);
+      end
+      settle();
+      for (int i = tracked_waves; i < wave_log.size(); i++) begin
+        wave_t expected;
+        if (predicted_waves.size() == 0) begin
+          fail($sformatf("%s: unpredicted wave of program %04h, %0d rays, reason %0d, age %0d", step,
+                         wave_log[i].program_index, wave_log[i].rays, wave_log[i].reason, wave_log[i].age));
+          break;
+        end
+        expected = predicted_waves.pop_front();
+        if (wave_log[i].program_index != expected.program_index || wave_log[i].rays != expected.rays
+            || wave_log[i].reason != expected.reason || wave_log[i].age != expected.age) begin
+          fail($sformatf("%s: wave of program %04h, %0d rays, reason %0d, age %0d, expected program %04h, %0d rays, reason %0d, age %0d (decided in cycle %0d); %0d later waves not compared",
+                         step, wave_log[i].program_index, wave_log[i].rays, wave_log[i].reason, wave_log[i].age,
+                         expected.program_index, expected.rays, expected.reason, expected.age, expected.cycle,
+                         wave_log.size() - 1 - i));
+          predicted_waves.delete();
+          break;
+        end
+      end
+      if (predicted_waves.size() != 0) begin
+        fail($sformatf("%s: %0d predicted waves not launched, the first of program %04h", step, predicted_waves.size(),
+                       predicted_waves[0].program_index));
+        predicted_waves.delete();
+      end
+      tracked_waves = wave_log.size();
+    endtask
+
+    // Two misses with no free bin in consecutive cycles, a miss with entries right behind it, and
+    // misses one at a time until the bins of the first three are evicted in turn
+    static task evictions_pair();
+      int youngest;
+      int first_wave;
+      note("24 bins of one ray, then two new programs in consecutive cycles");
+      reset_bank();
+      track_start();
+      first_wave = wave_log.size();
+      take_mode = TAKE_STREAM;
+      cfg_age_enable = 1'b0;
+      cfg_watermark = 7'd0;
+      for (int bin = 0; bin < BINS; bin++) begin
+        send_rays(program_number(13, bin), 1);
+      end
+      settle();
+      track_entries("24 bins filled");
+      wait_cycles(100);
+      send_rays(program_number(14, 0), 1);
+      send_rays(program_number(14, 1), 1);
+      settle();
+      track_entries("two misses in consecutive cycles");
+
+      note("a miss, a second entry of its program and a hit on the next youngest bin, back to back");
+      youngest = bins_by_age[$].program_index;
+      send_rays(program_number(14, 2), 2);
+      send_rays(16'(youngest), 1);
+      settle();
+      track_entries("a miss with two entries behind it");
+
+      note("new programs one at a time until every bin is evicted once more");
+      for (int n = 3; n < 3 + BINS; n++) begin
+        send_rays(program_number(14, n), 1);
+        settle();
+      end
+      track_entries("misses one at a time");
+      track_waves("misses with no free bin");
+      note($sformatf("%0d entries timed, %0d evictions checked", entry_log.size(), wave_log.size() - first_wave));
+    endtask
+
+    // A burst of seven misses sent back to back. A full wave waits in the reader with the launch
+    // side held, so that no read takes macro 0 from the misses' writes. The launch queue then never
+    // holds more than seven waves, because a full queue would stop the bin stage. The five misses
+    // before the burst make the age order differ from the bin order.
+    static task evictions_burst();
+      int full_program;
+      int first_wave;
+      int waves_before;
+      note("24 bins of one to three rays, five of them taken over by misses one at a time");
+      reset_bank();
+      track_start();
+      first_wave = wave_log.size();
+      take_mode = TAKE_STREAM;
+      cfg_age_enable = 1'b0;
+      cfg_watermark = 7'd0;
+      for (int bin = 0; bin < BINS; bin++) begin
+        send_rays(program_number(15, bin), 1 + bin % 3);
+      end
+      settle();
+      for (int n = 0; n < 5; n++) begin
+        send_rays(program_number(16, n), 1);
+        settle();
+      end
+      track_entries("24 bins and five misses");
+
+      note("launch side held: the youngest bin is filled to 32 rays, and a new program takes its bin");
+      take_mode = TAKE_HOLD;
+      full_program = bins_by_age[$].program_index;
+      send_rays(16'(full_program), 32 - bins_by_age[$].rays);
+      settle();
+      send_rays(program_number(16, 5), 1);
+      settle();
+      track_entries("a full wave held in the reader");
+      wait_cycles(100);
+      if (!wave_request) begin
+        fail("bench: the held full wave does not request a launch");
+      end
+
+      note("seven new programs back to back");
+      waves_before = wave_log.size();
+      for (int n = 6; n < 13; n++) begin
+        send_rays(program_number(16, n), 1);
+      end
+      settle();
+      track_entries("a burst of seven misses");
+      if (wave_log.size() != waves_before) begin
+        fail("bench: a wave left with the launch side held");
+      end
+
+      note("launch side released: the full wave and the seven evictions leave");
+      take_mode = TAKE_STREAM;
+      track_waves("a burst of seven misses");
+      note($sformatf("%0d entries timed, %0d waves checked", entry_log.size(), wave_log.size() - first_wave));
+      drain();
+    endtask
+
+    static task test_evictions();
+      evictions_pair();
+      evictions_burst();
     endtask
 
     // Misses one at a time evict the oldest bin, and full bins launch at their 32nd ray
@@ -868,6 +1087,7 @@ module rsd_bank_tb;
       sent.entry = item.entry;
       sent.cycle = cycle;
       waiting_rays[int'(item.program_index)].push_back(sent);
+      entry_log.push_back('{int'(item.program_index), cycle});
     end
   end
 
@@ -902,6 +1122,7 @@ module rsd_bank_tb;
       if (bank_in_credit) begin
         credits++;
         last_accept_cycle = cycle;
+        credit_log.push_back(cycle);
         if (credits > CREDITS) begin
           bench_steps::fail("bank_in_credit returned more credits than entries were sent");
           credits = CREDITS;
@@ -959,6 +1180,7 @@ module rsd_bank_tb;
       "hazard": bench_steps::test_hazard();
       "chunks": bench_steps::test_chunks();
       "misses": bench_steps::test_misses();
+      "evictions": bench_steps::test_evictions();
       "bins": bench_steps::test_bins();
       "age": bench_steps::test_age();
       default: bench_steps::fail($sformatf("unknown test %s", test_name));
