@@ -9,7 +9,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
 
 --- a/tb/exuma_rsd_tb.sv
 +++ b/tb/exuma_rsd_tb.sv
-@@ -34,6 +34,7 @@
+@@ -36,6 +36,7 @@
    // launch_ready patterns
    localparam int READY_HIGH   = 0;
    localparam int READY_RANDOM = 1;
@@ -17,7 +17,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
    localparam int READY_BURSTS = 2;
    localparam int READY_TOGGLE = 3;
    localparam int READY_LOW    = 4;
-@@ -174,6 +175,7 @@
+@@ -176,6 +177,7 @@
    int           wave_next_beat;
    longint       wave_first_cycle;
    longint       wave_earliest_accept;
@@ -25,7 +25,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
    bit           wave_ready_dropped;
    longint       ready_low_cycle = -1000;
    longint       wave_last_order[4];
-@@ -189,6 +191,9 @@
+@@ -191,6 +193,9 @@
      logic [15:0] program_index;
      int          rays;
      logic [1:0]  reason;
@@ -35,7 +35,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
    } wave_record_t;
  
    wave_record_t wave_log[$];
-@@ -229,6 +234,7 @@
+@@ -257,6 +262,7 @@
    fill_beat_t   fill_queue[$];
    int           fill_rate = 100;
    bit           fill_taken = 1'b0;
@@ -43,7 +43,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
    int           ready_pattern = READY_HIGH;
    int           ready_percent = 50;
    int           ready_low_left = 0;
-@@ -637,6 +643,9 @@
+@@ -671,6 +677,9 @@
        if (ray.accept_cycle < wave_earliest_accept) begin
          wave_earliest_accept = ray.accept_cycle;
        end
@@ -53,7 +53,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
      endfunction
  
      static function void open_wave(input logic [63:0] header);
-@@ -652,6 +661,7 @@
+@@ -686,6 +695,7 @@
        wave_next_beat = 0;
        wave_first_cycle = core_cycle;
        wave_earliest_accept = core_cycle;
@@ -61,7 +61,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
  
        // A drop of launch_ready while the wave's first beats waited in the FIFO also allows a gap
        wave_ready_dropped = core_cycle - ready_low_cycle <= READY_MEMORY;
-@@ -702,7 +712,8 @@
+@@ -739,7 +749,8 @@
          count_event(CNT_WAVES, 1);
          count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
        end
@@ -71,7 +71,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
        last_wave_age = wave_age;
        last_wave_reason = wave_reason;
        stat_waves++;
-@@ -1952,9 +1963,9 @@
+@@ -1989,9 +2000,9 @@
        stop_hits(20000);
        wait_core(200);
  
@@ -84,7 +84,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
        note("a 25th ray for one bin of each bank every 12 cycles, then a miss: none may wait for a chunk");
        reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_before);
        for (int n = 0; n <= 24; n++) begin
-@@ -1969,7 +1980,7 @@
+@@ -2006,7 +2017,7 @@
        reg_read(REG_CNT_CHUNK_WAIT, chunk_waits_after);
        note($sformatf("CNT_CHUNK_WAIT %0d before the trickle and %0d after it", chunk_waits_before, chunk_waits_after));
        if (chunk_waits_after != chunk_waits_before) begin
@@ -93,9 +93,9 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
                         chunk_waits_after - chunk_waits_before));
        end
  
-@@ -2018,6 +2029,383 @@
-       hit_stall_limit = 3000;
+@@ -2469,6 +2480,383 @@
        drain();
+       replay_finish("33 programs per bank", 8);
        check_counters();
 +
 +      // Bank readiness and bin reuse
@@ -477,7 +477,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
      endtask
  
      // Read CNT_CONFLICTS once the ports are quiet
-@@ -2770,6 +3158,9 @@
+@@ -3221,6 +3609,9 @@
      end
  
      case (ready_pattern)
@@ -487,7 +487,7 @@ each. Second patch of the series, applied after eco1_bank_bin_loop.patch.
        READY_HIGH: begin
          launch_ready = 1'b1;
        end
-@@ -2911,6 +3302,9 @@
+@@ -3362,6 +3753,9 @@
          if (!in_reset || !closed) begin
            bench_steps::take_beat(launch_header, launch_data);
          end

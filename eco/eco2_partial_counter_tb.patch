@@ -6,7 +6,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
 
 --- a/tb/exuma_rsd_tb.sv
 +++ b/tb/exuma_rsd_tb.sv
-@@ -711,6 +711,9 @@
+@@ -748,6 +748,9 @@
        if (core_rst_n) begin
          count_event(CNT_WAVES, 1);
          count_event(CNT_WAVES_FULL + int'(wave_reason), 1);
@@ -16,7 +16,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
        end
        wave_log.push_back('{wave_bank, wave_program, wave_ray_count, wave_reason, wave_age, wave_earliest_accept,
                             wave_latest_accept});
-@@ -859,7 +862,7 @@
+@@ -896,7 +899,7 @@
          if (op.data[0]) begin
            status_known = 1'b0;
          end
@@ -25,7 +25,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          counter_known[counter_number(op.address)] = 1'b0;
        end
      endfunction
-@@ -879,7 +882,7 @@
+@@ -916,7 +919,7 @@
            status_clear_start = events_at(CNT_RANGE, result.start_cycle - COUNTER_LAG);
            status_clear_end = events_at(CNT_RANGE, result.end_cycle);
          end
@@ -34,7 +34,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          int k;
          k = counter_number(op.address);
          counter_known[k] = 1'b1;
-@@ -929,6 +932,18 @@
+@@ -966,6 +969,18 @@
          if (!counter_known[k]) begin
            return;
          end
@@ -53,7 +53,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          if (k == CNT_CONFLICTS || k == CNT_CHUNK_WAIT) begin
            if (free_counters_quiet && value != counter_written[k]) begin
              fail($sformatf("%s read %0d with no traffic, expected %0d", register_name(op.address), value, counter_written[k]));
-@@ -1126,7 +1141,7 @@
+@@ -1163,7 +1178,7 @@
        for (int a = 0; a <= int'(REG_STATUS); a += 4) begin
          ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
        end
@@ -62,7 +62,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          ahb_ops.push_back(plain_op(1'b0, 12'(a), '0));
        end
        ahb_run();
-@@ -1710,7 +1725,7 @@
+@@ -1747,7 +1762,7 @@
        ahb_claim();
        for (int round = 0; round < 3; round++) begin
          ahb_ops.delete();
@@ -71,7 +71,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
            logic [31:0] data;
            if (a == 'h14 || a == 'h18 || a == 'h1C) begin
              continue;
-@@ -1728,7 +1743,7 @@
+@@ -1765,7 +1780,7 @@
            continue;
          end
          ahb_ops.delete();
@@ -80,7 +80,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
            ahb_op_t op;
            op = plain_op(chance(50), 12'(a), random32());
            op.size = 3'(size);
-@@ -1740,7 +1755,7 @@
+@@ -1777,7 +1792,7 @@
        ahb_ops.delete();
        for (int a = 0; a < 24; a++) begin
          logic [11:0] address;
@@ -89,7 +89,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          ahb_ops.push_back(plain_op(chance(50), address, random32()));
          ahb_ops.push_back(plain_op(1'b0, address & 12'hFFC, '0));
        end
-@@ -1749,7 +1764,7 @@
+@@ -1786,7 +1801,7 @@
        end
        ahb_run();
        ahb_ops.delete();
@@ -98,7 +98,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
        for (int i = 0; i < 10; i++) begin
          ahb_ops.push_back(plain_op(chance(50), unmapped[i], random32()));
        end
-@@ -1782,7 +1797,7 @@
+@@ -1819,7 +1834,7 @@
          ahb_ops.delete();
          for (int i = 0; i < 30; i++) begin
            ahb_op_t op;
@@ -107,7 +107,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
            if (chance(15)) begin
              op.size = 3'(random32());
            end
-@@ -2408,6 +2423,204 @@
+@@ -2859,6 +2874,204 @@
        check_counters();
      endtask
  
@@ -312,7 +312,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
      // Read CNT_CONFLICTS once the ports are quiet
      static task expect_conflicts(input logic [31:0] expected, input string step);
        logic [31:0] conflicts;
-@@ -2723,12 +2936,13 @@
+@@ -3174,12 +3387,13 @@
        join
      endtask
  
@@ -331,7 +331,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
      endfunction
  
      // Release the fabric reset and start an access in the first full cycle after it, as a master leaving reset would
-@@ -3529,6 +3743,7 @@
+@@ -3980,6 +4194,7 @@
        end
        "waves": begin
          watchdog_ns = 40000.0;
@@ -339,7 +339,7 @@ after a core reset in mid-count in the resets runs. Last patch of the series.
          bench_steps::test_waves();
        end
        "bins": begin
-@@ -3539,6 +3754,7 @@
+@@ -3992,6 +4207,7 @@
        "resets": begin
          watchdog_ns = 40000.0;
          bench_steps::test_resets();

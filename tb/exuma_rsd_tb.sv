@@ -24,6 +24,8 @@ module exuma_rsd_tb;
   localparam real AHB_CORE_SETTLE_NS     = 40.0;
   localparam real MIN_RESET_NS           = 33.0;
   localparam int  READY_MEMORY           = 16;
+  localparam int  BANK_BINS              = 24;
+  localparam int  BANK_CHUNKS            = 128;
 
   // Hit sources
   localparam int HITS_QUEUED   = 0;
@@ -192,6 +194,32 @@ module exuma_rsd_tb;
   } wave_record_t;
 
   wave_record_t wave_log[$];
+
+  // Entries and waves of each bank in arrival and launch order, for a replay against the bin rules
+  typedef struct {
+    logic [15:0] program_index;
+    logic [1:0]  reason;
+    int          rays;
+  } replay_wave_t;
+
+  bit           replay_on = 1'b0;
+  logic [31:0]  replay_ids[4][$];
+  logic [15:0]  replay_programs[4][$];
+  int           replay_ports[4][$];
+  replay_wave_t replay_waves[4][$];
+  int           replay_wave_of[logic [31:0]];
+  string        replay_step;
+  int           replay_bank;
+  int           replay_entry_wave[$];
+  int           replay_first[$];
+  int           replay_last[$];
+  int           replay_size[$];
+  int           replay_count[$];
+  int           replay_entries[int];
+  int           replay_live[$];
+  int           replay_binned;
+  int           replay_head;
+  int           replay_ceiling;
 
   // Statistics
   longint       stat_hits = 0;
@@ -542,6 +570,9 @@ module exuma_rsd_tb;
       end
       pending_rays[id] = ray;
       programs_seen[program_bank(table_now[ray.index][15:0])][int'(table_now[ray.index][15:0])] = 1'b1;
+      if (replay_on) begin
+        replay_entry(port, id, table_now[ray.index][15:0]);
+      end
       stat_hits++;
       count_event(CNT_HITS, 1);
       if (ray.out_of_range) begin
@@ -625,6 +656,9 @@ module exuma_rsd_tb;
         return;
       end
       launched_ids[id] = 1'b1;
+      if (replay_on) begin
+        replay_wave_of[id] = replay_waves[wave_bank].size() - 1;
+      end
       if (!record_fits(ray, entry, wave_program, record)) begin
         fail($sformatf("ray %08h from port %0d, index %0d, accepted in cycle %0d: entry %032h under program %04h, expected %032h under program %04h",
                        id, ray.port, ray.index, ray.accept_cycle, entry, wave_program, ray_entry(ray.hit, record), record[15:0]));
@@ -677,6 +711,9 @@ module exuma_rsd_tb;
       if (wave_reason == REASON_MISS && programs_seen[wave_bank].num() <= 24) begin
         fail($sformatf("wave %0d of bank %0d was evicted on a bin miss, but the bank has seen only %0d programs since reset",
                        number, wave_bank, programs_seen[wave_bank].num()));
+      end
+      if (replay_on) begin
+        replay_waves[wave_bank].push_back('{wave_program, wave_reason, wave_ray_count});
       end
     endfunction
 
@@ -1983,25 +2020,438 @@ module exuma_rsd_tb;
       check_counters();
     endtask
 
-    // One program more than a bank has bins, with aging off
+    // Collect each bank's entries and waves from here on for a replay against the bin rules. A bank
+    // must take entries from one port alone, so that they reach its bin stage in the order taken.
+    static function void replay_start();
+      for (int b = 0; b < 4; b++) begin
+        replay_ids[b].delete();
+        replay_programs[b].delete();
+        replay_ports[b].delete();
+        replay_waves[b].delete();
+      end
+      replay_wave_of.delete();
+      replay_on = 1'b1;
+    endfunction
+
+    static function void replay_entry(input int port, input logic [31:0] id, input logic [15:0] program_index);
+      int bank;
+      bank = int'(program_bank(program_index));
+      replay_ids[bank].push_back(id);
+      replay_programs[bank].push_back(program_index);
+      replay_ports[bank].push_back(port);
+    endfunction
+
+    // Rays of a wave that reached the bin stage before a position in the replay
+    static function int replay_rays_before(input int wave, input int position);
+      int rays;
+      rays = 0;
+      for (int r = 0; r < replay_size[wave]; r++) begin
+        if (replay_entries[32 * wave + r] < position) begin
+          rays++;
+        end
+      end
+      return rays;
+    endfunction
+
+    // The fullest search sees counts three cycles old and leaves out bins allocated in the last few
+    // cycles, so an evicted bin must have been the fullest of the older bins at one of the last
+    // entries before its decision. Counts only grow, so a later position cannot do better.
+    static function bit replay_fullest(input int wave, output int rival);
+      int start;
+      rival = -1;
+      start = replay_last[wave] - 3 > replay_first[wave] + 1 ? replay_last[wave] - 3 : replay_first[wave] + 1;
+      for (int position = start; position <= replay_last[wave] + 1; position++) begin
+        int  own;
+        bit  fullest;
+        own = replay_rays_before(wave, position);
+        fullest = 1'b1;
+        foreach (replay_live[j]) begin
+          int other;
+          int rays;
+          other = replay_live[j];
+          rays = replay_rays_before(other, position);
+          if (other != wave && replay_first[other] + 4 < position && rays < 32 && rays > own) begin
+            fullest = 1'b0;
+            rival = other;
+          end
+        end
+        if (fullest) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Take the next wave in launch order as decided before the entry at a position, or in its cycle
+    // when that entry is a miss that finds every bin taken
+    static function bit replay_place(input int position, input bit on_miss);
+      int           wave;
+      int           place;
+      int           rival;
+      replay_wave_t record;
+      wave = replay_head;
+      if (wave >= replay_waves[replay_bank].size()) begin
+        fail($sformatf("%s: bank %0d launched fewer waves than its entries need", replay_step, replay_bank));
+        return 1'b0;
+      end
+      record = replay_waves[replay_bank][wave];
+      place = -1;
+      foreach (replay_live[j]) begin
+        if (replay_live[j] == wave) begin
+          place = j;
+        end
+      end
+      if (place < 0 || replay_last[wave] >= position) begin
+        fail($sformatf("%s: bank %0d launched program %04h (%0d rays, reason %0d) before its last ray reached the bin stage",
+                       replay_step, replay_bank, record.program_index, record.rays, record.reason));
+        return 1'b0;
+      end
+      case (record.reason)
+        REASON_FULL: begin
+          if (replay_count[wave] != 32) begin
+            fail($sformatf("%s: bank %0d launched program %04h as full with %0d rays in its bin",
+                           replay_step, replay_bank, record.program_index, replay_count[wave]));
+          end
+        end
+        REASON_MISS: begin
+          if (!on_miss) begin
+            fail($sformatf("%s: bank %0d evicted program %04h (%0d rays) on a bin miss where no miss found every bin taken",
+                           replay_step, replay_bank, record.program_index, record.rays));
+          end else if (place != 0) begin
+            fail($sformatf("%s: a miss with every bin of bank %0d taken evicted program %04h (%0d rays), but program %04h (%0d rays) was allocated before it",
+                           replay_step, replay_bank, record.program_index, record.rays,
+                           replay_waves[replay_bank][replay_live[0]].program_index, replay_count[replay_live[0]]));
+          end
+        end
+        REASON_EVICT: begin
+          if (replay_binned <= replay_ceiling) begin
+            fail($sformatf("%s: bank %0d evicted program %04h (%0d rays) for chunks while its bins held %0d chunks, not above 128 - WATERMARK = %0d",
+                           replay_step, replay_bank, record.program_index, record.rays, replay_binned, replay_ceiling));
+          end else if (!replay_fullest(wave, rival)) begin
+            fail($sformatf("%s: bank %0d evicted program %04h (%0d rays) for chunks, but program %04h held more rays three cycles before",
+                           replay_step, replay_bank, record.program_index, record.rays,
+                           replay_waves[replay_bank][rival].program_index));
+          end
+        end
+        default: begin
+        end
+      endcase
+      replay_binned -= (replay_count[wave] + 7) / 8;
+      replay_live.delete(place);
+      replay_head++;
+      return 1'b1;
+    endfunction
+
+    static function bit replay_place_until(input int wave, input int position);
+      while (replay_head <= wave) begin
+        if (!replay_place(position, 1'b0)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Walk one bank's entries in order. A full bin launches before the next entry, a miss that
+    // finds every bin taken meets the next launch, and an aged or chunk launch is placed as late
+    // as the entries allow, which leaves the bins no emptier than they were at its decision.
+    static function void replay_one_bank(input int bank, input int watermark);
+      int n;
+      int waves;
+      int full_due;
+      replay_bank = bank;
+      replay_ceiling = BANK_CHUNKS - watermark;
+      replay_entry_wave.delete();
+      replay_first.delete();
+      replay_last.delete();
+      replay_size.delete();
+      replay_count.delete();
+      replay_entries.delete();
+      replay_live.delete();
+      replay_binned = 0;
+      replay_head = 0;
+      n = replay_ids[bank].size();
+      waves = replay_waves[bank].size();
+
+      // Map each entry to its wave
+      for (int w = 0; w < waves; w++) begin
+        replay_first.push_back(-1);
+        replay_last.push_back(-1);
+        replay_size.push_back(0);
+        replay_count.push_back(0);
+      end
+      for (int i = 0; i < n; i++) begin
+        int w;
+        if (replay_ports[bank][i] != replay_ports[bank][0]) begin
+          fail($sformatf("bench: %s: bank %0d took entries from ports %0d and %0d", replay_step, bank,
+                         replay_ports[bank][0], replay_ports[bank][i]));
+          return;
+        end
+        if (!replay_wave_of.exists(replay_ids[bank][i])) begin
+          fail($sformatf("%s: ray %08h of bank %0d was not launched", replay_step, replay_ids[bank][i], bank));
+          return;
+        end
+        w = replay_wave_of[replay_ids[bank][i]];
+        if (replay_size[w] >= 32) begin
+          fail($sformatf("%s: bank %0d launched a wave of more than 32 rays", replay_step, bank));
+          return;
+        end
+        if (replay_first[w] < 0) begin
+          replay_first[w] = i;
+        end
+        replay_last[w] = i;
+        replay_entries[32 * w + replay_size[w]] = i;
+        replay_size[w]++;
+        replay_entry_wave.push_back(w);
+      end
+      for (int w = 0; w < waves; w++) begin
+        if (replay_size[w] != replay_waves[bank][w].rays) begin
+          fail($sformatf("bench: %s: wave %0d of bank %0d holds rays taken before the replay started", replay_step, w, bank));
+          return;
+        end
+      end
+
+      full_due = -1;
+      for (int i = 0; i <= n; i++) begin
+        int w;
+        int open_bin;
+        if (full_due >= 0) begin
+          if (!replay_place_until(full_due, i)) begin
+            return;
+          end
+          full_due = -1;
+        end
+        if (i == n) begin
+          break;
+        end
+        w = replay_entry_wave[i];
+
+        // An open bin of the same program that the entry does not join has launched before it
+        open_bin = -1;
+        foreach (replay_live[j]) begin
+          if (replay_live[j] != w && replay_waves[bank][replay_live[j]].program_index == replay_programs[bank][i]) begin
+            open_bin = replay_live[j];
+          end
+        end
+        if (open_bin >= 0 && !replay_place_until(open_bin, i)) begin
+          return;
+        end
+        if (w < replay_head) begin
+          fail($sformatf("%s: ray %08h reached bank %0d after its wave of program %04h had launched", replay_step,
+                         replay_ids[bank][i], bank, replay_programs[bank][i]));
+          return;
+        end
+        if (replay_count[w] == 0) begin
+          if (replay_live.size() >= BANK_BINS && !replay_place(i, 1'b1)) begin
+            return;
+          end
+          replay_live.push_back(w);
+        end
+        replay_count[w]++;
+        if (replay_count[w] % 8 == 1) begin
+          replay_binned++;
+        end
+        if (replay_count[w] == 32) begin
+          full_due = w;
+        end
+      end
+      if (waves > 0) begin
+        void'(replay_place_until(waves - 1, n));
+      end
+    endfunction
+
+    static function void replay_finish(input string step, input int watermark);
+      replay_on = 1'b0;
+      replay_step = step;
+      for (int b = 0; b < 4; b++) begin
+        int reasons[4];
+        reasons = '{0, 0, 0, 0};
+        foreach (replay_waves[b][w]) begin
+          reasons[replay_waves[b][w].reason]++;
+        end
+        note($sformatf("%s: bank %0d replayed %0d entries and %0d waves (full %0d, aged %0d, evicted %0d, miss %0d)", step, b,
+                       replay_ids[b].size(), replay_waves[b].size(), reasons[0], reasons[1], reasons[2], reasons[3]));
+        replay_one_bank(b, watermark);
+      end
+    endfunction
+
+    // Queue hits of one of a bank's programs on the port of the bank's own number
+    static function void bank_hits(input int bank, input int number, input int count);
+      int program_index;
+      program_index = bank_program(bank, number);
+      for (int n = 0; n < count; n++) begin
+        hit_queue[bank].push_back(hit_for_index(program_records[program_index][random_below(program_records[program_index].size())]));
+      end
+    endfunction
+
+    // A bin freed by a full wave is taken again after younger bins, so the allocation order stops
+    // following the bin numbers. Misses with every bin taken then evict in allocation order, in a
+    // burst and one at a time after quiet cycles.
+    static task test_miss_order();
+      int since;
+      load_table_banks(48, 600);
+      reg_write(REG_CTRL, 32'd0);
+      set_sources(HITS_QUEUED, 100);
+      ready_pattern = READY_HIGH;
+      hit_stall_limit = 300;
+      replay_start();
+
+      note("17 bins of one ray per bank, then the sixth filled to 32 rays, which launches full");
+      for (int n = 0; n < 17; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_hits(b, 600 + n, 1);
+        end
+      end
+      stop_hits(1000);
+      wait_core(20);
+      for (int b = 0; b < 4; b++) begin
+        bank_hits(b, 605, 31);
+      end
+      stop_hits(1000);
+      wait_core(60);
+
+      note("a new program, then one into the freed bin, then six more: the bank's 24 bins are taken");
+      for (int n = 617; n < 625; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_hits(b, n, 1);
+        end
+        stop_hits(1000);
+        wait_core(8);
+      end
+      wait_core(40);
+
+      note("16 new programs back to back per bank, then four one at a time after quiet cycles");
+      since = wave_log.size();
+      for (int n = 625; n < 641; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_hits(b, n, 1);
+        end
+      end
+      stop_hits(1000);
+      wait_core(60);
+      for (int n = 641; n < 645; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_hits(b, n, 1);
+        end
+        stop_hits(1000);
+        wait_core(40);
+      end
+      if (wave_log.size() - since != 80) begin
+        fail($sformatf("20 misses per bank with every bin taken launched %0d waves, expected 80", wave_log.size() - since));
+      end
+      drain();
+      replay_finish("misses in allocation order", 8);
+      hit_stall_limit = 3000;
+    endtask
+
+    // With WATERMARK above 32 the bins can pass the limit. A miss that evicts the oldest bin can
+    // take them back under it in the cycle after the entry that took them over, so the chunk
+    // eviction chosen for that cycle is no longer due and a miss right behind must evict the next
+    // oldest bin.
+    static task test_evictions_meet_misses();
+      int     sizes[24];
+      int     since;
+      int     count[4];
+      longint evicted_before;
+      longint missed_before;
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WATERMARK, 32'd48);
+      set_sources(HITS_QUEUED, 100);
+      ready_pattern = READY_HIGH;
+      hit_stall_limit = 300;
+      replay_start();
+
+      // Sixteen bins of four chunks with one fullest bin, and eight of two chunks, the last with 16 rays
+      note("24 bins per bank hold 80 chunks, which is 128 - WATERMARK 48, so none is evicted");
+      since = wave_log.size();
+      sizes = '{25, 25, 26, 27, 28, 29, 30, 31, 25, 26, 27, 28, 29, 30, 26, 27, 9, 10, 11, 12, 13, 14, 15, 16};
+      for (int n = 0; n < 24; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          bank_hits(b, 600 + n, sizes[n]);
+        end
+      end
+      stop_hits(2000);
+      wait_core(60);
+      expect_no_waves(since, "80 chunks in bins with WATERMARK 48");
+
+      note("a ray that takes an 81st chunk and two misses right behind it: each miss evicts the oldest bin");
+      for (int b = 0; b < 4; b++) begin
+        bank_hits(b, 623, 1);
+        bank_hits(b, 624, 1);
+        bank_hits(b, 625, 1);
+      end
+      stop_hits(1000);
+      wait_core(150);
+      count = '{0, 0, 0, 0};
+      for (int i = since; i < wave_log.size(); i++) begin
+        int b;
+        int expected;
+        b = wave_log[i].bank;
+        expected = bank_program(b, 600 + count[b]);
+        if (int'(wave_log[i].program_index) != expected || wave_log[i].reason != REASON_MISS) begin
+          fail($sformatf("over the limit by one chunk: bank %0d launched program %04h (%0d rays) with reason %0d, expected program %04h, its next oldest bin, evicted on a miss",
+                         b, wave_log[i].program_index, wave_log[i].rays, wave_log[i].reason, expected));
+        end
+        count[b]++;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (count[b] != 2) begin
+          fail($sformatf("two misses with every bin of bank %0d taken launched %0d waves, expected 2", b, count[b]));
+        end
+      end
+
+      drain();
+      replay_finish("a chunk eviction no longer due", 48);
+
+      note("random bursts into 21 programs per bank and now and then eight others, WATERMARK 100, aging off: chunk evictions meet misses");
+      evicted_before = stat_reason[REASON_EVICT];
+      missed_before = stat_reason[REASON_MISS];
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_WATERMARK, 32'd100);
+      replay_start();
+      for (int burst = 0; burst < 60; burst++) begin
+        for (int b = 0; b < 4; b++) begin
+          int length;
+          length = random_range(1, 12);
+          for (int k = 0; k < length; k++) begin
+            bank_hits(b, chance(96) ? random_range(600, 620) : random_range(621, 628), 1);
+          end
+        end
+        stop_hits(1000);
+        wait_core(random_range(0, 16));
+      end
+      stop_hits(1000);
+      drain();
+      replay_finish("chunk evictions meet misses", 100);
+      note($sformatf("%0d waves evicted for chunks and %0d on a miss", stat_reason[REASON_EVICT] - evicted_before,
+                     stat_reason[REASON_MISS] - missed_before));
+      if (stat_reason[REASON_EVICT] == evicted_before || stat_reason[REASON_MISS] == missed_before) begin
+        fail("random bursts with WATERMARK 100 evicted no bin for chunks or none on a miss");
+      end
+      reg_write(REG_WATERMARK, 32'd8);
+      hit_stall_limit = 3000;
+    endtask
+
+    // One program more than a bank has bins, with aging off. Each bank takes its entries from the
+    // port of its own number, so that every wave can be replayed against the bin rules.
     static task test_bins();
-      int port;
+      longint missed_before;
+      missed_before = stat_reason[REASON_MISS];
       load_table_banks(33, 500);
       reg_write(REG_CTRL, 32'd0);
       note("33 programs per bank in turn, aging off");
       hit_stall_limit = 300;
       ready_pattern = READY_HIGH;
-      port = 0;
+      replay_start();
       for (int round = 0; round < 6; round++) begin
         for (int n = 0; n < 33; n++) begin
           for (int b = 0; b < 4; b++) begin
-            queue_program_hits(bank_program(b, 500 + n), random_range(1, 3), port);
+            bank_hits(b, 500 + n, random_range(1, 3));
           end
         end
       end
       stop_hits(8000);
       wait_core(100);
-      if (stat_reason[REASON_MISS] == 0) begin
+      if (stat_reason[REASON_MISS] == missed_before) begin
         fail("no wave was evicted on a bin miss with 33 programs per bank");
       end
       note("the same with launch_ready random");
@@ -2010,13 +2460,14 @@ module exuma_rsd_tb;
       for (int round = 0; round < 4; round++) begin
         for (int n = 0; n < 33; n++) begin
           for (int b = 0; b < 4; b++) begin
-            queue_program_hits(bank_program(b, 500 + (n + 7 * round) % 33), random_range(1, 6), port);
+            bank_hits(b, 500 + (n + 7 * round) % 33, random_range(1, 6));
           end
         end
       end
       stop_hits(8000);
       hit_stall_limit = 3000;
       drain();
+      replay_finish("33 programs per bank", 8);
       check_counters();
     endtask
 
@@ -3139,6 +3590,8 @@ module exuma_rsd_tb;
       end
       "bins": begin
         watchdog_ns = 80000.0;
+        bench_steps::test_miss_order();
+        bench_steps::test_evictions_meet_misses();
         bench_steps::test_bins();
         bench_steps::test_chunks();
       end
