@@ -127,6 +127,7 @@ signoff 18, exuma_rsd       sign-off, OPEN  -22.1     n/a         -1.4       n/a
 eco run 7, top              GDS             n/a       n/a         n/a        n/a         0       0 cells moved    eco_7.rst
 signoff 19, exuma_rsd_eco   sign-off, OPEN  -469.7    n/a         -1.0       n/a         144     24 passed        eco_7.rst
 program patterns 1          RTL simulation  n/a       n/a         n/a        n/a         n/a     n/a              program_patterns_1.rst
+tests 3, bank mutants       RTL simulation  n/a       n/a         n/a        n/a         n/a     86.7% / 85.0%    tests_3.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
