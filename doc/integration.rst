@@ -67,6 +67,38 @@ does. For example, the bank's fast view gives ``chain_out_data[113]`` 463.7 ps a
 pin, while flat at FF its earliest path reaches that pin 259.1 ps after it (run *Whole sign-off
 run 16*).
 
+Each constraint file holds the level's constraints of one mode as the timer read them on the
+level's final layout, with its extracted parasitics and the libraries of SS, TT and FF loaded
+together (at the top with the partitions' views, and the macros' typical views at every level).
+It is written by ``write_sdc``, so it sources nothing and loads in any STA tool on its own. The
+file assumes the following:
+
+- The clocks are propagated (``set_propagated_clock``). You must time it on the hand-off netlist
+  and parasitics, with the clock tree that they contain.
+- Each port budget is a ``set_input_delay`` or ``set_output_delay`` with a ``-reference_pin``,
+  the clock pin of one register in ``LEVEL.v``. It is the register whose arrival lies nearest the
+  mean arrival of all registers on that clock at SS, TT and FF alike, with macros and partitions
+  left out. A budget therefore counts from the registers' mean clock arrival, about 570 ps after
+  the block's ``core_clk`` pin at SS, and not from the ideal edge. The file's header names the
+  corners.
+- The budgets are those of the section Clocks and port budgets at the top, and those derived in
+  *Exuma-RSD design plan*, section Port budgets, in the partitions. In the top's func file the
+  scan ports and the resets have a delay of 0 without a reference pin, because a
+  ``set_max_delay -ignore_clock_latency`` bounds them instead.
+- Times are in ps and capacitances in fF, as its ``set_units`` states.
+
+The reference pin must exist in the netlist that you time, so write the file again if you
+rename instances. ``write_sdc`` puts every port on a line of its own and leaves out the comments,
+and the reasons for the exceptions stay in the level's constraints in ``flow/constraints/``.
+It writes the derates without ``-cell_delay -net_delay`` and each driver with an input transition
+of 0, which means the same as the project's constraints.
+
+``make handoff`` loads each written file alone in a fresh ``sta`` session with ``LEVEL.v`` and the
+SS libraries, in which any ``source`` fails. It stops unless the file loads without a warning,
+every clock is propagated, every port other than a clock source has a delay, and every budget has
+a ``-reference_pin`` on a register clock pin of ``LEVEL.v``. Only a file that passes goes into
+the level's folder, and the logs are kept in ``build/handoff_logs/``.
+
 The views come from these runs:
 
 ===========  ==================================  ==================================================
@@ -82,7 +114,9 @@ exuma_rsd    run *Top level, twelfth routing     run *ECO run 7*, ECO 2 on that 
 ===========  ==================================  ==================================================
 
 ``make handoff`` last wrote them from these layouts, whose whole runs are runs *Partition
-closure 5* and *6*, *Whole sign-off run 18* and *ECO run 7*.
+closure 5* and *6*, *Whole sign-off run 18* and *ECO run 7*. The constraint files of that hand-off
+were copies of the project's constraints, which load only with the sign-off helper, so they must
+be written again as described above.
 
 Each partition's final layout is that of its last closure round: the routed base layout after
 two timing closure ECOs for the bank (``make closure-LEVEL``, then ``make closure2-LEVEL``) and
@@ -183,7 +217,8 @@ AHB-Lite
 Each instance is a 32-bit AHB-Lite slave on ``fabric_clk`` with a 4 KB window (``ahb_haddr`` of 12
 bits). Only 32-bit, word-aligned accesses are legal, and the others get the two-cycle ERROR. An
 access while the core domain is in reset also gets ERROR and has no effect. A legal access waits
-five to seven ``fabric_clk`` cycles while it crosses to the core domain and back. The registers are
+five to seven ``fabric_clk`` cycles while it crosses to the core domain and back, except one just
+after a fabric reset, which waits up to twelve (*Exuma-RSD interface*, section Reset). The registers are
 listed in *Exuma-RSD interface*, section AHB-Lite registers. A write to ``CNT_PARTIAL`` gets OKAY
 and changes nothing.
 

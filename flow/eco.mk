@@ -113,7 +113,7 @@ eco_final_inputs = $(eco_flow_$(1)) $(call eco_results,$(1))/5_route.hash \
 ECO_ROUTE_ITERATIONS ?= 20
 # The netlist change: the top's comes from the comparison of the frozen
 # netlist with the patched one. The bank's is a list of changes at the pins
-# where its frozen netlist carries the changed signals (runs/eco_points_1.rst),
+# where its frozen netlist carries the changed signals (runs/eco_points_2.rst),
 # since the comparison put 2,400 cells into its bin stage, which no route
 # took (runs/eco_3.rst).
 ECO_SCRIPT_rsd_bank := flow/eco/points.tcl
@@ -255,12 +255,48 @@ $(addprefix eco-scan-shift-,$(ECO_LEVELS)): eco-scan-shift-%:
 	fi
 	SCAN_BUILD=$(ECO_SCAN_BUILD) SCAN_WORK=$(ECO_HOME)/eco/scan_shift/$* scripts/scan_shift.sh $*
 
-# Copy one level's hand-off views: $(1) revision, $(2) level, $(3) results,
-# $(4) constraints folder, $(5) partition views folder or nothing
+# Hand-off constraints are written on the final layout with the corners that
+# sign-off times, the partitions' views at the top and the macros' typical views
+HANDOFF_LOGS = $(HANDOFF)_logs
+HANDOFF_CORNERS := SS TT FF
+handoff_view_SS := slow
+handoff_view_TT := typ
+handoff_view_FF := fast
+handoff_views_frozen = $(TOP_VIEWS)
+handoff_views_eco = $(ECO_VIEWS)
+handoff_macros_rsd_lookup := fakeram_256x64
+handoff_macros_rsd_bank := fakeram_256x128
+handoff_macros_exuma_rsd := fakeram_256x64 fakeram_256x128
+
+# Liberty of one level at one corner: $(1) corner, $(2) revision, $(3) level
+handoff_libs = $(filter-out $(TOP_LIB_DIR)/fakeram_%,$(call top_corner_libs,$(1))) \
+  $(foreach macro,$(handoff_macros_$(3)),$(TOP_LIB_DIR)/$(macro).lib) \
+  $(if $(filter exuma_rsd,$(3)),$(foreach p,rsd_lookup rsd_bank,$(handoff_views_$(2))/$(p)/$(p)_$(handoff_view_$(1)).lib))
+
+# Write one mode's constraints and load them alone on the hand-off netlist,
+# then take them: $(1) revision, $(2) level, $(3) results, $(4) constraints
+# folder, $(5) mode
+handoff_sdc = \
+  log=$(HANDOFF_LOGS)/$(1)/$(2)_$(5); \
+  { HANDOFF_ODB=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef HANDOFF_SDC=$(4)/$(2)_$(5).sdc \
+    HANDOFF_OUT=$$log.sdc HANDOFF_CORNERS='$(HANDOFF_CORNERS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(strip $(call handoff_libs,$(corner),$(1),$(2)))') \
+    openroad -exit -no_init -threads $(NUM_CORES) -log $$log.log scripts/handoff_sdc.tcl > /dev/null; \
+    status=$$?; grep '^handoff_sdc:' $$log.log; [ $$status -eq 0 ]; } && \
+  { CHECK_SDC=$$log.sdc CHECK_NETLIST=$(HANDOFF)/$(1)/$(2)/$(2).v CHECK_LEVEL=$(2) \
+    CHECK_LIBS='$(strip $(call handoff_libs,SS,$(1),$(2)))' \
+    sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl > $${log}_check.log 2>&1; \
+    status=$$?; grep '^handoff_sdc_check:' $${log}_check.log; [ $$status -eq 0 ]; } && \
+  cp $$log.sdc $(HANDOFF)/$(1)/$(2)/$(2)_$(5).sdc
+
+# Copy one level's hand-off views and write its constraints: $(1) revision,
+# $(2) level, $(3) results, $(4) constraints folder, $(5) partition views
+# folder or nothing
 handoff_level = \
-  rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2) && \
+  rm -rf $(HANDOFF)/$(1)/$(2) $(HANDOFF_LOGS)/$(1)/$(2)_* && mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF_LOGS)/$(1) && \
   cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds && \
   cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v && \
   cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2).spef && \
-  cp $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/ \
+  { $(call handoff_sdc,$(1),$(2),$(3),$(4),func); } && \
+  { $(call handoff_sdc,$(1),$(2),$(3),$(4),shift); } \
   $(if $(5),&& cp $(5)/$(2)/$(2).lef $(5)/$(2)/$(2)_slow.lib $(5)/$(2)/$(2)_typ.lib $(5)/$(2)/$(2)_fast.lib $(HANDOFF)/$(1)/$(2)/)
