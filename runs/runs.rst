@@ -129,6 +129,7 @@ signoff 19, exuma_rsd_eco   sign-off, OPEN  -469.7    n/a         -1.0       n/a
 program patterns 1          RTL simulation  n/a       n/a         n/a        n/a         n/a     n/a              program_patterns_1.rst
 tests 3, bank mutants       RTL simulation  n/a       n/a         n/a        n/a         n/a     86.7% / 85.0%    tests_3.rst
 eco 1 change points 2       netlist only    n/a       n/a         n/a        n/a         n/a     6 pins, 3 new    eco_points_2.rst
+hand-off constraints 1      clock tree      n/a       n/a         n/a        n/a         n/a     check seen fail  handoff_sdc_1.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
