@@ -21,7 +21,8 @@ The block is handed over in two revisions.
 ===========  ============================================================================
 Revision     Contents
 ===========  ============================================================================
-frozen       the netlist frozen for the first tape-out, with RTL changes 1 and 2
+frozen       the netlist frozen for the first tape-out, with RTL changes 1 to 3 and the bank's
+             bin stage that keeps the allocation order of its bins
 eco          the frozen revision with both functional ECOs, each made by a script on the
              frozen revision's routed databases (*Exuma-RSD design plan*, section ECO revision)
 ===========  ============================================================================
@@ -113,10 +114,13 @@ exuma_rsd    run *Top level, twelfth routing     run *ECO run 7*, ECO 2 on that 
              left
 ===========  ==================================  ==================================================
 
-``make handoff`` last wrote them from these layouts, whose whole runs are runs *Partition
-closure 5* and *6*, *Whole sign-off run 18* and *ECO run 7*. The constraint files of that hand-off
-were copies of the project's constraints, which load only with the sign-off helper, so they must
-be written again as described above.
+These runs were made before the bank's bin stage kept the allocation order of its bins, so the
+bank's views and every view built on them (the top of both revisions, ECO 1) belong to the earlier
+bank and must be made again from the new bank's layout, with ECO 1's new change list
+(runs *ECO 1 change points on the allocation-order netlist*). The lookup's layout is made again
+from unchanged scripts. ``make handoff`` last wrote views from the layouts above, with copied
+constraint files, which load only with the sign-off helper; the next ``make handoff`` writes them
+as described above.
 
 Each partition's final layout is that of its last closure round: the routed base layout after
 two timing closure ECOs for the bank (``make closure-LEVEL``, then ``make closure2-LEVEL``) and
@@ -237,8 +241,15 @@ Open items
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-- The partitions pass sign-off on their final layouts: the bank on its second closure round's
-  (run *Partition closure 5*), the lookup on its third (run *Partition closure 6*).
+- Every level is being laid out again for the bank's new bin stage, and no view of this
+  revision of the bank exists yet. The items below name runs of the earlier layouts, on which the
+  partitions passed sign-off (runs *Partition closure 5* and *6*).
+- A miss that finds no free bin waits one cycle when the chunk eviction chosen a cycle ahead is no
+  longer wanted in its own cycle, which needs ``WATERMARK`` above 32 at 24 bins.
+- With four lanes holding slots for one bank that takes an entry only every fourth cycle, one lane
+  can take every grant of that bank (run *Program patterns 1*).
+- In shift mode the sign-off timer passes no clock edge through the clock gates, whose ``scan_en``
+  is held at 1, so only the ungated registers are timed in that mode.
 - Timing and routing of the top (run *Top level, twelfth routing run*, run *Whole sign-off run
   18*, which ends OPEN with no failing check): -22.1 ps setup inside the launch FIFO, -1.4 ps
   hold at FF at two fill inputs, 16 slew pins, and 38 router violations with 4 shorts, 35 of them

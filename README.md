@@ -12,66 +12,65 @@ four times, and a top level.
 
 ![The top level's final layout (run exuma_rsd route 12): the partitions grey, the top's registers green, its other cells blue, pins red](runs/exuma_rsd_route_12.png)
 
-The design is **not signed off**, and release 1.0 is not declared. Both partitions pass sign-off.
-`SIGNOFF PASS rsd_bank` on the layout of its second timing closure round, with setup +2.1 ps,
-hold +4.0 ps, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0% share
-(runs/partitions_closure_5.rst). `SIGNOFF PASS rsd_lookup` on the layout of its third round,
-with setup +6.9 ps, hold +4.1 ps, no pin over an electrical limit, port skew 30.6 ps, clock slew
-43.7 ps and IR drop 0.616% (runs/partitions_closure_6.rst). The lookup's second round had missed
-by 12.6 ps because its repair resized a buffer at the far end of an 89-load grant net on the
-placement's estimate of that net. The third round gives such loads a buffer of their own, and the
-loads near the slew limit one halfway to them, and holds every other cell and net from the
-closure script's repair.
+The design is **not signed off**, and release 1.0 is not declared. The sort bank's bin stage
+changed at commit `06e92bd`: it now keeps the order in which its bins were allocated, so a miss
+that finds no free bin evicts the oldest bin in the cycle in which it reaches the bin stage (one
+a cycle in the frozen revision, one every two cycles in the ECO revision), where the pipelined
+search of the ages before it made such a miss wait up to four cycles after the last launch. The
+bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3.rst), and ECO
+1's change list was found again on the new netlist and proved equal to the patched RTL
+(runs/eco_points_2.rst). The hand-off constraints are now written with `write_sdc` on each
+level's final layout and load in any STA tool on their own, with every port budget counted from
+the registers' mean clock arrival (runs/handoff_sdc_1.rst).
 
-The top's last layout is that of run 12 (runs/exuma_rsd_route_12.rst), the first built and
-merged with the partitions' final layouts. After global routing each of the launch FIFO's four
-clock gates is now padded to its own target, since in run 11 beat A's gate came 55 ps after the
-others and the two beat registers are the launch port's registers; the FIFO's leaves near the
-clock slew limit are driven from stronger buffers, and the M6 obstruction beside banks 2 and 3 is
-gone. The global route ends without overflow, the detailed route leaves 38 violations (71 in run
-11), 35 of them chain wires in LAUNCH against the banks' shapes. Its whole run
-(runs/signoff_18.rst) ends `SIGNOFF OPEN` with 25 checks passing, the clocks check (port skew
-55.4 ps, clock slew 53.7 ps) and the levels check among them, and four open: setup -22.1 ps inside
-the launch FIFO (its load select of beat B, a chain of buffers along LAUNCH), hold -1.4 ps at FF
-at two unbuffered fill inputs, 16 slew pins at SS, and the router's 38 violations with 4 shorts.
-DRC in the windows drawn, IR drop (0.815% of its 1.0% share), coverage and mutants pass.
+None of this has a layout yet. Every level is being laid out again from this commit, the bank for
+its new bin stage and the lookup from the same scripts as before, and the top, both ECOs, the
+hand-off views and the whole sign-off runs of both revisions follow them. Until then the layout
+and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
 
-Flat across the hierarchy, `core_clk` now spans 496.7 to 632.8 ps at SS (skew 136.1 ps, 171.1 in
-run 11), with the port registers from 542.6 ps: the FIFO's registers come latest, at up to 632.8
-ps, and a lookup SRAM earliest. Flat timing passes hold at SS and misses it by 32.7 ps at FF (228
-endpoints) on the banks' chain into the FIFO's beat B registers, and misses setup by 22.1 ps inside
-the FIFO (`make clock-tree`, `make flat-timing`, runs/signoff_18.rst). The partitions' Liberty
-views give each output one arc, from the latest path, so the top's own repair and its sign-off
-run see none of that hold miss (doc/integration.rst, section Hand-off views).
+- `SIGNOFF PASS rsd_bank` on the layout of its second closure round, with setup +2.1 ps, hold
+  +4.0 ps, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0% share
+  (runs/partitions_closure_5.rst).
+- `SIGNOFF PASS rsd_lookup` on the layout of its third round, with setup +6.9 ps, hold +4.1 ps,
+  port skew 30.6 ps, clock slew 43.7 ps and IR drop 0.616% (runs/partitions_closure_6.rst). Its
+  scripts and RTL have not changed since.
+- The top of route 12 (runs/exuma_rsd_route_12.rst), built and merged with those partitions:
+  `SIGNOFF OPEN` with 25 checks passing, the clocks check (port skew 55.4 ps, clock slew 53.7 ps)
+  and the levels check among them, and four open: setup -22.1 ps inside the launch FIFO (its load
+  select of beat B, a chain of buffers along LAUNCH), hold -1.4 ps at FF at two unbuffered fill
+  inputs, 16 slew pins at SS, and the router's 38 violations with 4 shorts; DRC in the windows
+  drawn, IR drop (0.815% of its 1.0% share), coverage and mutants pass (runs/signoff_18.rst).
+- Flat across the hierarchy on that top, `core_clk` spans 496.7 to 632.8 ps at SS (skew 136.1 ps),
+  with the port registers from 542.6 ps; flat timing passes hold at SS and misses it by 32.7 ps at
+  FF on the banks' chain into the FIFO's beat B registers, and misses setup by 22.1 ps inside the
+  FIFO (runs/signoff_18.rst). The partitions' Liberty views give each output one arc, from the
+  latest path, so the top's own repair and its sign-off run see none of that hold miss
+  (doc/integration.rst, section Hand-off views).
+- ECO 1 on the earlier bank (3 cells added, 1 removed, none moved) left 4 corner spacings against
+  held wires and -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 on the top of route 12 (121
+  cells added, 55 swept, none moved) ended `SIGNOFF OPEN` with 24 checks passing, equivalence and
+  the frozen table among them, and -469.7 ps of setup on the new count through a copied gate that
+  stands in Hm, 157 um from its load, and 106 router items and 77 DRC markers where its new wires
+  meet held ones (runs/eco_7.rst). ECO 1 awaits the wave-launcher team's approval.
 
-ECO 1 is a list of changes at the pins where the frozen bank carries the changed signals, named
-as in the synthesized netlist and found at run time in front of the repair's buffers, clones and
-swapped pins (runs/eco_points_1.rst, runs/eco_5.rst). On the bank's final layout it adds 3
-cells, removes 1 and moves none; its own detailed route ends with no violation, and sign-off's
-router check finds the same 4 corner spacings against held wires as on the first closure layout,
-with setup -8.7 ps at `bank_in_ready` (runs/eco_6.rst). ECO 2 on the top of run 12 adds 121
-cells, sweeps 55 and moves none, and its nine new flops join existing clock leaves and a scan
-chain (runs/eco_7.rst). Its whole run 19 ends `SIGNOFF OPEN` with 24 checks passing, equivalence
-to the patched RTL, gate-level simulation, the frozen table and the clocks check among them; one
-copied gate stands in Hm, 157 um from the new count that it drives in the south channel, so the
-count misses setup by 469.7 ps, and ECO 2's new wires meet held frozen wires in 106 of the
-router's items and 77 DRC markers. ECO 1 awaits the wave-launcher team's approval.
+The earlier bank's layout and ECO 1 on it were built with the scripts of commit `add9aea`, the
+lookup's with those of `c35c407`, and the top of route 12 and ECO 2 on it with those of `77779be`;
+they were signed off with the configurations and pending list committed with their records (whole
+run 18 at `c41440a`). ECO 1's earlier RTL patch and change list, which need that bank's netlist,
+are kept in eco/archive/ and run at commit `9aa483b`. Figures of the RTL (bench, coverage,
+mutants, throughput) are those of this commit.
 
 The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45). A change
 that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
-FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied, since ECO 1's
-points must be found again on the renumbered netlist (runs/rtl_change_4.rst).
-
-Figures in this file come from the runs named beside them. The lookup's final layout was built
-with the scripts of commit `c35c407`, the top of run 12 and ECO 2 on it with those of commit
-`77779be`, and signed off with the configurations and pending list committed with their records
-(whole run 18 at commit `c41440a`); the bank's final layout and ECO 1 with those of commit
-`add9aea`. The commits after `77779be` change no script that builds a layout.
+FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied
+(runs/rtl_change_4.rst).
 
 ## Targets and results
 
-Figures before routing rest on estimated wires, and the SRAMs have a typical-only timing view,
-so they are estimates.
+Layout and sign-off figures are those of the earlier layouts named above, whose bank had the
+earlier bin stage; figures of the RTL (bench, throughput, coverage, mutants) are those of this
+commit. Figures before routing rest on estimated wires, and the SRAMs have a typical-only timing
+view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,14 +92,14 @@ so they are estimates.
 | DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 12) passes DRC in the windows drawn, with 38 router violations and 4 shorts, 35 of the violations in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.815% (run 12): 1.43% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_6.rst, runs/signoff_18.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 93.3% (100%), top 100% (95%) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 86.7% (85.0%) on this commit, top 100% (95%) | runs/tests_3.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 121 added, 55 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on the top of run 12: -469.7 ps setup on the new count, 106 router items and 87 DRC markers where ECO 2's wires meet held ones | runs/eco_6.rst, runs/eco_7.rst |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst and doc/interface.rst), the review table
 (doc/design_review.rst), the reference model, the RTL of every level at full size (frozen, with
-three recorded changes), the testbench (every run passing, with coverage and mutants passing at
+three recorded changes and the bin stage's allocation order), the testbench (every run passing, with coverage and mutants passing at
 every level, and a bank-level bench that forces the second review's case 1 and is seen failing on
 the unfixed rule by the sign-off command's faults check), the constraints of both modes at every
 level, scan insertion and stitching by location at every level, the partitions' outlines at 45%
@@ -113,15 +112,36 @@ failing once, runs/eco_flow_1.rst), ECO 1 on the bank's first closure layout wit
 rtl, gate-level simulation, LVS, moved-cell and scan shift checks passing (runs/partitions_closure_4.rst), and
 ECO 2 on the top of run 12 with its equivalence, rtl, gate-level simulation, frozen, clocks,
 moved-cell and scan shift checks passing (runs/eco_7.rst).
-Both partitions are signed off: `SIGNOFF PASS rsd_bank` on the layout of its second closure
-round, whole run 15 (runs/partitions_closure_5.rst), and `SIGNOFF PASS rsd_lookup` on the layout
-of its third, whole run 17 (runs/partitions_closure_6.rst), each with its scan shift and SLVT
-checks passing on the final netlist. The top of run 12, built and merged with those layouts,
-has no failing check in its whole run: 25 pass, among them clocks and levels, and four stay open
-(runs/signoff_18.rst).
+At this commit also closed: the bank's bin stage with the bins' allocation order, its tests
+(`+test=evictions` in the bank's bench, the replay of every bank's entries against its waves in
+the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
+change list on the new netlist, proved equal to the patched RTL before any layout
+(runs/eco_points_2.rst); and the hand-off constraint writer with its load check, seen failing on
+the copied files (runs/handoff_sdc_1.rst).
+On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
+runs/partitions_closure_5.rst; `SIGNOFF PASS rsd_lookup`, whole run 17,
+runs/partitions_closure_6.rst), and the top of run 12 had no failing check in its whole run (25
+pass, four open, runs/signoff_18.rst). The bank's RTL has changed since, so its pass no longer
+stands for this commit.
 
 Open, each listed in signoff/pending where the sign-off command or an own check judges it:
 
+- The layouts of this commit: the bank with its new bin stage, the lookup again, the top on
+  their views, ECO 1 (its new change list) and ECO 2 on them, the hand-off views with the written
+  constraints, and the whole sign-off runs of both revisions. The items below that name a run
+  of the earlier layouts stay until those runs are repeated.
+- A miss that finds no free bin still waits one cycle when the chunk eviction chosen a cycle
+  ahead is no longer wanted in its own cycle, which needs `WATERMARK` above 32 at 24 bins; the
+  plan's rule says at once. The top's bench accepts that cycle (runs/tests_3.rst).
+- Crossbar fairness: with four lanes holding slots for one bank that takes an entry only every
+  fourth cycle, one lane took every grant for 40,000 cycles and the bench's stall check failed
+  (`bin_miss_rotation` in runs/program_patterns_1.rst), where *Exuma-RSD interface*, section
+  Where requests meet, promises any two lanes equal wins over eight cycles.
+- Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
+  gates, so sign-off's shift mode times only the ungated registers (395 of the lookup's 9,291
+  register clock pins get an arrival, runs/handoff_sdc_1.rst). The scan shift simulation covers
+  the chains' function, and the flow's repair sees the gated shift paths, but their shift-mode
+  timing is not signed off.
 - The top (runs/exuma_rsd_route_12.rst, runs/signoff_18.rst): -22.1 ps setup on 18 endpoints
   inside the launch FIFO, where the placement's repair built beat B's load select as a chain of
   ten buffers along LAUNCH; -1.4 ps hold at FF at two fill inputs; 16 slew pins at SS; the fill
@@ -148,14 +168,16 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   stays open while the ECO bank's does (runs/eco_7.rst). The ECO revision takes the lookup's
   final layout as it is. Release 1.0 waits for both revisions to pass.
 - `make signoff` has not been run end to end from a clean checkout. `make handoff` wrote the views
-  of every level of both revisions from the layouts named above.
+  of every level of both revisions from the earlier layouts, with copied constraint files, before
+  the constraint writer existed.
 - Placed size: the block is about 1.9 times the requirement's 113,000 placed cells (1.4 times in
   logic cells) even at 24 bins, the smallest allowed, so the planned sizes are corrected in the
   design plan. The locked limits plan 44,000, 40,000 and 22,000 cells for the three levels, and
   every level stays within them.
 - The eviction for a bank that is not ready for lack of chunks (second review, case 3) cannot fire
-  at 24 bins in either revision, so no test reaches it. Three mutants survive draws made for the
-  testbench's second round, each explained in runs/tests_2.rst.
+  at 24 bins in either revision, so no test reaches it. Three of the bank's mutants survive the
+  top-level bench: two are equivalent by the reasons given (one not proved), and one changes only
+  a launch's timing, which the top cannot see (runs/tests_3.rst).
 - Folding of repeated code that the duplicate finder lists: the random generator and seeding
   shared by the two testbenches, the top's clock and scan procedures beside the common ones (the
   new FIFO tree and leaf split among them), the two partitions' flow settings, and the second
@@ -163,7 +185,7 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   (flow/closure2.mk, flow/closure3.mk, flow/common/closure2_pre.tcl,
   flow/common/closure3_pre.tcl), and the two pad walks of the top's global-route hook
   (flow/exuma_rsd/grt_post.tcl). Each change would restart the flows, the closure rounds or the
-  ECO patches that read those files, so they were left for a revision that rebuilds anyway.
+  ECO patches that read those files, so they are left as they are.
 
 ## Using the repository
 
