@@ -726,3 +726,56 @@ difference at the port, and the proof failed on two planted faults, so it is not
        resets, at their minimum length, after shift and before traffic.
      - The interface; no test in the repository runs traffic after a shift
      - passed
+
+Allocation order of the bins
+----------------------------
+
+The bin stage keeps the order in which its bins were allocated (commit ``06e92bd``), so that a miss
+that finds no free bin evicts the oldest bin at once. The change was reviewed from the
+requirements, *Exuma-RSD design plan*, *Exuma-RSD interface* and the change itself, in both
+revisions. A bank-level simulation compared the bin stage's choice in every cycle with a reference
+of the rule (true ages, the lowest-numbered bin among equal ages) in 3,276 random runs of 20,000
+cycles in each revision, across program counts, watermarks, aging settings and take rates, and
+48 runs of about 36,000 cycles reached saturated ages. A bounded SymbiYosys check (abc bmc3, 4
+bins, ages cut to 7) held the oldest choice, the ages, the validity of the launched bin and the
+allocation target to depth 30 in both revisions, and it failed on the bin stage of ``9aa483b`` at
+step 9, so it is not vacuous. Launch and accept traces with no miss that finds no free bin were
+identical to those of ``9aa483b`` in 1,008 runs of each revision, so the chunk eviction's timing is
+unchanged. No unknown value reached a bin-stage control term after reset in Icarus. The
+harnesses were made for the review and are not kept in the repository. The review found no fault
+in the oldest choice and two cases in which a miss that finds no free bin still waits one cycle,
+both present before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-46
+     - minor
+     - Frozen revision, ``WATERMARK`` 100, 26 programs: a miss takes the 29th chunk, the next
+       miss evicts the oldest bin while the chunk eviction for the cycle after is chosen, the
+       eviction's chunks bring the bins back to the limit, so that eviction is withdrawn and the
+       third miss waits a cycle before it evicts the oldest bin. 15 of 3,024 random runs, all at
+       ``WATERMARK`` 70 to 100. The ECO revision cannot reach it, since a miss after any launch
+       finds the launched bin free.
+     - None in the RTL: a select of the next cycle's chunk count in front of the candidate
+       register would renumber the netlist on which ECO 1's change list rests. *Exuma-RSD design
+       plan*, section Launch conditions, states the wait.
+     - The top's ``+test=bins`` accepts the cycle in its replay of each bank's entries
+     - open
+   * - DR-47
+     - minor
+     - Both revisions: a write that clears ``CTRL.age_enable`` withdraws the aged bin chosen for
+       the next cycle, and a miss that finds no free bin in that cycle waits one cycle before it
+       evicts the oldest bin. A write that raises ``AGE_LIMIT`` can do the same (reasoned, not
+       run).
+     - *Exuma-RSD design plan*, section Launch conditions, states the wait. A second register
+       for the oldest bin would remove it and is not worth its cost.
+     - The plan; no test in the repository writes ``CTRL`` while misses find no free bin
+     - open

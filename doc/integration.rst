@@ -244,8 +244,8 @@ Each open item stands in ``signoff/pending`` with its figure.
 - Every level is being laid out again for the bank's new bin stage, and no view of this
   revision of the bank exists yet. The items below name runs of the earlier layouts, on which the
   partitions passed sign-off (runs *Partition closure 5* and *6*).
-- A miss that finds no free bin waits one cycle when the chunk eviction chosen a cycle ahead is no
-  longer wanted in its own cycle, which needs ``WATERMARK`` above 32 at 24 bins.
+- A miss that finds no free bin waits one cycle when the launch chosen a cycle ahead for its cycle
+  is withdrawn (*Exuma-RSD design plan*, section Launch conditions).
 - With four lanes holding slots for one bank that takes an entry only every fourth cycle, one lane
   can take every grant of that bank (run *Program patterns 1*).
 - In shift mode the sign-off timer passes no clock edge through the clock gates, whose ``scan_en``

@@ -409,7 +409,8 @@ An entry that misses when no bin is free stays in the bin stage for one cycle mo
 which it reaches the bin stage, a bin launches: the one that launches in that cycle anyway, or else
 the oldest bin, evicted with reason 3. The entry allocates that bin in the next cycle, so its
 ``bank_in_credit`` comes one cycle later than in the frozen revision, and its bin's age counts from
-the cycle of the allocation.
+the cycle of the allocation. In the cycle after a write that clears ``CTRL.age_enable`` or raises
+``AGE_LIMIT``, such an entry can wait one cycle before the oldest bin launches.
 
 ============================================  ========================================================
 Case                                          Outcome in the ECO revision

@@ -384,7 +384,11 @@ launches does it evict the oldest bin. It allocates that bin in the same cycle, 
 taken one a cycle while macro 0's write queue and the launch queue have room, each evicting the
 oldest bin of its cycle. Among bins of equal age, as once ages
 saturate at 32,767, the lowest-numbered counts as the oldest. The bin stage keeps the order in
-which the bins were allocated, so the oldest bin is known in every cycle.
+which the bins were allocated, so the oldest bin is known in every cycle. The launch is chosen a
+cycle ahead, so such a miss waits one cycle when the launch chosen for its cycle is withdrawn:
+an aged launch after a write that clears ``CTRL.age_enable`` or raises ``AGE_LIMIT``, and, in the
+frozen revision with ``WATERMARK`` above 32, a chunk eviction that the last launch has made
+unneeded.
 
 The watermark counts the chunks held by launched waves as well as the free ones. Counting free
 chunks alone, an eviction in every cycle below the watermark would empty every bin before the

@@ -60,7 +60,7 @@ run 18 at `c41440a`). ECO 1's earlier RTL patch and change list, which need that
 are kept in eco/archive/ and run at commit `9aa483b`. Figures of the RTL (bench, coverage,
 mutants, throughput) are those of this commit.
 
-The review's findings and their state are in doc/design_review.rst (DR-30 to DR-45). A change
+The review's findings and their state are in doc/design_review.rst (DR-30 to DR-47). A change
 that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
 FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied
 (runs/rtl_change_4.rst).
@@ -130,9 +130,11 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   their views, ECO 1 (its new change list) and ECO 2 on them, the hand-off views with the written
   constraints, and the whole sign-off runs of both revisions. The items below that name a run
   of the earlier layouts stay until those runs are repeated.
-- A miss that finds no free bin still waits one cycle when the chunk eviction chosen a cycle
-  ahead is no longer wanted in its own cycle, which needs `WATERMARK` above 32 at 24 bins; the
-  plan's rule says at once. The top's bench accepts that cycle (runs/tests_3.rst).
+- A miss that finds no free bin still waits one cycle when the launch chosen a cycle ahead for
+  its cycle is withdrawn: a chunk eviction that the last launch made unneeded (frozen revision,
+  `WATERMARK` above 32 at 24 bins), or an aged launch after a write to `CTRL` or `AGE_LIMIT`. The
+  plan states both waits; the review of the new bin stage found them (doc/design_review.rst,
+  DR-46 and DR-47).
 - Crossbar fairness: with four lanes holding slots for one bank that takes an entry only every
   fourth cycle, one lane took every grant for 40,000 cycles and the bench's stall check failed
   (`bin_miss_rotation` in runs/program_patterns_1.rst), where *Exuma-RSD interface*, section
