@@ -870,18 +870,23 @@ module rsd_bank_tb;
       tracked_waves = wave_log.size();
     endtask
 
-    // Two misses with no free bin in consecutive cycles, a miss with entries right behind it, and
-    // misses one at a time until the bins of the first three are evicted in turn
-    static task evictions_pair();
-      int youngest;
-      int first_wave;
-      note("24 bins of one ray, then two new programs in consecutive cycles");
+    // Start an eviction step from an empty bank, with aging and the watermark off
+    static task evictions_start(output int first_wave);
       reset_bank();
       track_start();
       first_wave = wave_log.size();
       take_mode = TAKE_STREAM;
       cfg_age_enable = 1'b0;
       cfg_watermark = 7'd0;
+    endtask
+
+    // Two misses with no free bin in consecutive cycles, a miss with entries right behind it, and
+    // misses one at a time until the bins of the first three are evicted in turn
+    static task evictions_pair();
+      int youngest;
+      int first_wave;
+      note("24 bins of one ray, then two new programs in consecutive cycles");
+      evictions_start(first_wave);
       for (int bin = 0; bin < BINS; bin++) begin
         send_rays(program_number(13, bin), 1);
       end
@@ -919,12 +924,7 @@ module rsd_bank_tb;
       int first_wave;
       int waves_before;
       note("24 bins of one to three rays, five of them taken over by misses one at a time");
-      reset_bank();
-      track_start();
-      first_wave = wave_log.size();
-      take_mode = TAKE_STREAM;
-      cfg_age_enable = 1'b0;
-      cfg_watermark = 7'd0;
+      evictions_start(first_wave);
       for (int bin = 0; bin < BINS; bin++) begin
         send_rays(program_number(15, bin), 1 + bin % 3);
       end
