@@ -185,8 +185,9 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   new FIFO tree and leaf split among them), the two partitions' flow settings, and the second
   and third closure rounds' stage rules and load listings beside the first round's
   (flow/closure2.mk, flow/closure3.mk, flow/common/closure2_pre.tcl,
-  flow/common/closure3_pre.tcl), and the two pad walks of the top's global-route hook
-  (flow/exuma_rsd/grt_post.tcl). Each change would restart the flows, the closure rounds or the
+  flow/common/closure3_pre.tcl), the two pad walks of the top's global-route hook
+  (flow/exuma_rsd/grt_post.tcl), and two replay functions of the top's bench that share a shape
+  but not their logic (tb/exuma_rsd_tb.sv). Each change would restart the flows, the closure rounds or the
   ECO patches that read those files, so they are left as they are.
 
 ## Using the repository
