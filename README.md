@@ -214,7 +214,7 @@ Verilator 5 and Python 3.
 | `make clock-tree`, `make flat-timing` | insertion delay, skew and clock slew, and setup and hold, flat across the hierarchy at every corner and mode |
 | `make four-state-netlist` | the four-state reset check on the final netlists |
 | `make eco-rsd_bank`, `make eco-exuma_rsd`, `make eco` | the ECO revision: the patch series of eco/ on a copy of the tree, its synthesis, and the ECO stage on the frozen routed database (the bank's from its list of changes, flow/eco/eco1_bank.tcl) with the moved-cell check |
-| `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/` |
+| `make handoff`, `make handoff-<revision>-<level>` | the hand-off views of both revisions (`frozen`, `eco`) under `build/handoff/`: GDS, netlist, SPEF, the constraints of each mode written on the final layout and loaded alone before they are taken, and for the partitions LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level from a clean checkout to GDS, the partitions' closure rounds, both ECOs, the hand-off views, `signoff run` on each level of both revisions, and the checks above |
 
 The bank runs at 6 threads, the lookup and the top at 8, the first closure round at 4, the
