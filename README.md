@@ -23,9 +23,12 @@ bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3
 level's final layout and load in any STA tool on their own, with every port budget counted from
 the registers' mean clock arrival (runs/handoff_sdc_1.rst).
 
-None of this has a layout yet. Every level is being laid out again from this commit, the bank for
-its new bin stage and the lookup from the same scripts as before, and the top, both ECOs, the
-hand-off views and the whole sign-off runs of both revisions follow them. Until then the layout
+Every level is being laid out again from this commit, the bank for its new bin stage and the
+lookup from the same scripts as before. The bank's base layout is routed with no router
+violation and no global-route overflow, at -40.67 ps in the flow's final report before its two
+closure rounds (runs/rsd_bank_route_4.rst, -53.13 ps for the earlier stage); nothing else of this
+commit has a layout yet. The closure rounds, the top, both ECOs, the hand-off views and the whole
+sign-off runs of both revisions follow. Until then the layout
 and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
 
 - `SIGNOFF PASS rsd_bank` on the layout of its second closure round, with setup +2.1 ps, hold
