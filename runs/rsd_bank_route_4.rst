@@ -35,3 +35,19 @@ the change, *Exuma-RSD design review*, section Allocation order of the bins). As
 layouts, the two closure rounds that follow (``make closure-rsd_bank``, ``make closure2-rsd_bank``)
 repair setup and slew on sign-off's parasitics, and the bank's whole sign-off run comes after them.
 They had not ended when this record was written, and no sign-off figure of this layout exists yet.
+
+The lookup beside it
+--------------------
+
+The lookup's base layout was made again beside the bank, from scripts and RTL that have not
+changed since its earlier layouts, at eight threads. Its detailed route ended with no violation
+after ten rounds (22,418, 4,867, 4,148, 661, 186, 99, 14, 10, 10, 0) in 4 h 6 min at 18.7 GB, and
+the flow's final report gives the figures of route 6 again to the last digit::
+
+    finish report_tns
+    tns max -117.27
+    finish report_wns
+    wns max -20.04
+
+So the flow repeats at a fixed thread count, and the lookup's closure rounds, which follow, are
+expected to give its earlier final layout again.
