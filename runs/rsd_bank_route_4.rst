@@ -51,3 +51,24 @@ the flow's final report gives the figures of route 6 again to the last digit::
 
 So the flow repeats at a fixed thread count, and the lookup's closure rounds, which follow, are
 expected to give its earlier final layout again.
+
+The bank's first closure round
+------------------------------
+
+The first closure round read sign-off's parasitics of route 4 (``signoff run --only parasitics
+-D layout=base``) and repaired on them::
+
+    closure: timing before repair (114 s)
+    worst slack max -34.13
+    worst slack min 0.52
+    tns max -2226.32
+    ...
+    closure: timing after putting back (260 s)
+    worst slack max -10.00
+    worst slack min 3.77
+    tns max -11.53
+    closure: cells added 85, removed 0, swapped in place 561, resized 28, moved 47, rewired 360 (267 s)
+    closure: 382 nets to route (277 s)
+
+Its route of the 382 changed nets was still running when this record was written, and the
+second round follows it.
