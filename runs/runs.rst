@@ -132,7 +132,7 @@ eco 1 change points 2       netlist only    n/a       n/a         n/a        n/a
 hand-off constraints 1      clock tree      n/a       n/a         n/a        n/a         n/a     check seen fail  handoff_sdc_1.rst
 rsd_bank route 4, order     GDS             -40.67    -3,387.1    +0.73      0           0       40,505 cells     rsd_bank_route_4.rst
 rsd_lookup route 7, again   GDS             -20.04    -117.27     not read   0           0       as route 6       rsd_bank_route_4.rst
-hand-off constraints 2        routed, base      n/a         n/a           n/a          n/a           n/a       4 files load       handoff_sdc_2.rst
+hand-off constraints 2      routed, base    n/a       n/a         n/a        n/a         n/a     4 files load     handoff_sdc_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
