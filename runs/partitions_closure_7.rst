@@ -1,0 +1,86 @@
+Partition closure 7: the bank's closure rounds on bank route 4
+==============================================================
+
+The closure rounds of the bank with the allocation-order bin stage (run *Bank route 4*), with the
+scripts and thread counts of the earlier layouts (``make closure2-rsd_bank``: round 1 at 4
+threads, round 2 at 6), and the lookup's first round beside it (``make closure3-rsd_lookup``, 4
+threads). Nothing in the closure scripts changed since run *Partition closure 6*.
+
+Bank, round 1
+-------------
+
+The repair on sign-off's parasitics of the base layout took the worst setup from -34.13 to
+-10.00 ps (4 endpoints) and added 85 cells, and the detailed route of the 382 changed nets ended
+with no violation. The routed layout then read 10 to 12 ps worse than the repair had left it::
+
+    closure: timing after putting back (227 s)
+    worst slack max -10.00
+    ...
+    finish report_wns
+    wns max -20.14
+    finish report_tns
+    tns max -225.01
+
+=========================================  ===============================================
+Figure                                     Round 1
+=========================================  ===============================================
+setup, sign-off parasitics of the base     -34.13 ps, TNS -2,226.3 ps
+setup after repair and put-back            -10.00 ps (4 endpoints), TNS -11.5 ps
+hold after repair                          +3.77 ps
+cells added, resized, moved                85, 28, 47 (561 swapped in place)
+nets routed                                382
+router violations by round                 3,422, 847, 790, 13, 2, 2, 0
+detailed route time, peak memory           2 h 56 min, 19.2 GB
+setup, flow's final report                 -20.14 ps, TNS -225.0 ps
+setup, its own sign-off parasitics         -21.82 ps (52 endpoints), TNS -302.3 ps
+=========================================  ===============================================
+
+Every failing endpoint on the round's own extraction is a chain output. The worst, read in an
+``sta`` session on the round's netlist and sign-off's SS parasitics (-21.0 ps there), starts at
+the output buffer's entry select::
+
+    412.2 ^ u_outbuf.drive_entry[4]$_SDFF_PP0_/CLK
+    467.0 v u_outbuf.drive_entry[4]$_SDFF_PP0_/QN
+    591.3 v rebuffer9848/Y (BUFx2), after three buffers of the select's tree
+    618.3 v _32715_/Y (OA222x2)
+    683.1 v _32717_/Y (OA211x2)         16.5 fF, slew 81.2 ps
+    740.8 v place5100/Y (BUFx10)        24.0 fF
+    780.2 ^ _32718_/Y (INVx1)
+    811.1 ^ chain_out_data[103] (out)
+    790.1   data required time (reference register at 1551.1 - 1176 = 375.1 ps, 726 ps outside)
+
+The select register is clocked 37 ps after the reference register, and the path crosses the
+partition from the output buffer beside the west macros to the chain pins on the east edge
+(orange below: the path's ten cells, widened). The select's tree, the multiplexer and the long
+wire after it take 344 ps of the 399 ps data path.
+
+.. image:: rsd_bank_closure_7.png
+   :width: 400
+
+Bank, round 2
+-------------
+
+The second round read the first round's extraction. Its hook found no net over the slew limit
+and repaired setup only to -6.36 ps at its 20 ps margin, and the closure script's repair left
+-4.93 ps at two chain outputs (``chain_out_data[16]`` and ``[127]``), with 28 cells added and
+647 nets to route::
+
+    closure: timing before repair (102 s)
+    worst slack max -21.82
+    ...
+    closure: timing after putting back (213 s)
+    worst slack max -4.93
+    worst slack min 3.40
+    tns max -9.09
+
+Its first router round left 2,746 violations after 35.6 minutes.
+
+The lookup's first round
+------------------------
+
+The lookup's first round repeated run *Partition closure 4* to this point: the repair left
++10.21 ps and +3.74 ps hold with 72 cells added, 194 nets to route, and its first router round
+ended with the same 5,975 violations. The next two rounds left 3,087 and 3,041. The three rounds
+took 58, 76 and 52 minutes (the whole route of 25 rounds took 153 minutes in run 4), so the round
+could not end within the time left for this commit, and it was stopped after 3 h 32 min, which
+gave the bank's second round the machine alone. The lookup has no closure layout of this commit.

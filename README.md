@@ -25,10 +25,14 @@ the registers' mean clock arrival (runs/handoff_sdc_1.rst).
 
 Every level is being laid out again from this commit, the bank for its new bin stage and the
 lookup from the same scripts as before. The bank's base layout is routed with no router
-violation and no global-route overflow, at -40.67 ps in the flow's final report before its two
-closure rounds (runs/rsd_bank_route_4.rst, -53.13 ps for the earlier stage); nothing else of this
-commit has a layout yet. The closure rounds, the top, both ECOs, the hand-off views and the whole
-sign-off runs of both revisions follow. Until then the layout
+violation and no global-route overflow, at -40.67 ps in the flow's final report
+(runs/rsd_bank_route_4.rst, -53.13 ps for the earlier stage). Its first closure round is routed
+with no violation and misses setup by 21.8 ps at 52 chain outputs on sign-off's extraction; its
+second round had repaired that to -4.93 ps before routing and has no routed layout yet
+(runs/partitions_closure_7.rst). The lookup has its base layout, which repeats its earlier one,
+and no closure round of this commit. The hand-off constraint writer passes its load check on
+both partitions' routed base layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both
+ECOs, the hand-off views and the whole sign-off runs of both revisions follow. Until then the layout
 and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
 
 - `SIGNOFF PASS rsd_bank` on the layout of its second closure round, with setup +2.1 ps, hold
