@@ -73,7 +73,17 @@ and repaired setup only to -6.36 ps at its 20 ps margin, and the closure script'
     worst slack min 3.40
     tns max -9.09
 
-Its first router round left 2,746 violations after 35.6 minutes.
+The detailed route ended with no violation after nine rounds (2,746, 578, 506, 21, 2, 2, 0
+among them) in 1 h 44 min at 20.1 GB, and the round's layout was written to GDS. The flow's
+final report on its own extraction reads worse than the first round's::
+
+    finish report_tns
+    tns max -546.84
+    finish report_wns
+    wns max -45.21
+
+Its worst paths were not read and sign-off's extraction of this layout was not run, so whether
+the loss is the flow's extraction or the route is not known.
 
 The lookup's first round
 ------------------------

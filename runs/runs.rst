@@ -134,7 +134,7 @@ rsd_bank route 4, order     GDS             -40.67    -3,387.1    +0.73      0  
 rsd_lookup route 7, again   GDS             -20.04    -117.27     not read   0           0       as route 6       rsd_bank_route_4.rst
 hand-off constraints 2      routed, base    n/a       n/a         n/a        n/a         n/a     4 files load     handoff_sdc_2.rst
 rsd_bank closure 7, 1st     GDS             -20.14    -225.0      not read   n/a         0       85 cells added   partitions_closure_7.rst
-rsd_bank closure 7, 2nd     closure repair  -4.93     -9.09       +3.40      n/a         n/a     not routed       partitions_closure_7.rst
+rsd_bank closure 7, 2nd     GDS             -45.21    -546.8      not read   n/a         0       28 cells added   partitions_closure_7.rst
 rsd_lookup closure 7, 1st   route, stopped  +10.21    0.0         +3.74      n/a         3,041   3 of 25 rounds   partitions_closure_7.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 

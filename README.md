@@ -28,7 +28,8 @@ lookup from the same scripts as before. The bank's base layout is routed with no
 violation and no global-route overflow, at -40.67 ps in the flow's final report
 (runs/rsd_bank_route_4.rst, -53.13 ps for the earlier stage). Its first closure round is routed
 with no violation and misses setup by 21.8 ps at 52 chain outputs on sign-off's extraction; its
-second round had repaired that to -4.93 ps before routing and has no routed layout yet
+second round repaired that to -4.93 ps and routed with no violation, but the flow's final report
+on that layout reads -45.21 ps, and no sign-off run of it exists yet
 (runs/partitions_closure_7.rst). The lookup has its base layout, which repeats its earlier one,
 and no closure round of this commit. The hand-off constraint writer passes its load check on
 both partitions' routed base layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both
