@@ -362,11 +362,17 @@ Case                                          Outcome
 fill beat and a lookup on the same record      the fill is written first; see Fill port
 more than two lanes read one table group       two are served, the others retry next cycle, in
 in a cycle                                     round-robin order between lanes
-several lanes hold slots for one bank          one slot a cycle goes to the bank, chosen by a
-                                               wavefront arbiter whose priority rotates every cycle,
-                                               so that any two lanes win a bank equally often over
-                                               eight cycles; oldest slot first within a lane
-one lane holds slots for several banks         at most one slot a cycle leaves the lane
+several lanes hold slots for one bank          one slot a cycle goes to the bank. Each bank keeps
+                                               a lane priority of its own, takes the first lane from
+                                               it that no other bank took in that cycle, and then
+                                               moves the priority past the granted lane. Lanes that
+                                               keep asking for a bank therefore win it in turn, in
+                                               whatever rhythm the bank opens. Oldest slot first
+                                               within a lane
+one lane holds slots for several banks         at most one slot a cycle leaves the lane. The banks
+                                               choose one after another, the first of them changing
+                                               every cycle, and the lane goes to the first open bank
+                                               in that order that chooses it
 a launch and an allocation on one bin          the launched bin is free for allocation in the same
                                                cycle (this revision)
 bank read and write on one macro               a read for the head beat of the output buffer, or for

@@ -292,11 +292,13 @@ drives them, with no capture register at the top. Each cycle it grants at most o
 lane and one slot to each bank, and only to banks that have credit and whose ``bank_in_ready`` is
 high.
 
-The match is a wavefront arbiter over the 4x4 lane-by-bank request matrix. The cells of one
-diagonal share no lane and no bank, so each diagonal grants all its open requests at once, and
-four diagonals give a maximal match in one cycle. The first diagonal moves on every cycle and the
-direction turns every four cycles, so any two lanes that want one bank win it equally often over
-eight cycles. Within a lane the oldest slot for the granted bank goes first. The scheduler learns
+The match runs over the 4x4 lane-by-bank request matrix. The banks choose one after another, and
+each takes the requesting lane that no earlier bank has taken and that comes first from its own
+lead lane. A bank's lead then moves past the lane that it granted, so lanes that keep asking for
+one bank win it in turn whatever the rhythm in which its credits and ``bank_in_ready`` open it.
+The bank that chooses first rotates every cycle. The four bank orders are matched in parallel and
+the turn selects one, so the turn register is off the request path, and every match is maximal.
+Within a lane the oldest slot for the granted bank goes first. The scheduler learns
 the age order of a lane's slots from the cycle in which each ``slot_valid`` bit rises, at most one
 a cycle. ``grant_valid`` and ``grant_slot`` are registered, and a granted slot stays masked until
 ``slot_valid`` shows it empty.

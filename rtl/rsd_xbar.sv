@@ -16,34 +16,37 @@ module rsd_xbar (
   logic [3:0]  credit [4];
   logic [3:0]  bank_granted;
   logic [3:0]  bank_open;
-  logic [7:0]  turn;
+  logic [3:0]  turn;
+  logic [1:0]  lead_lane [4];
+  logic [3:0][3:0][3:0] ahead;
   logic [3:0]  lane_request [4];
   logic [15:0] request_matrix;
-  logic [15:0] match [8];
+  logic [15:0] match [4];
   logic [15:0] match_selected;
   logic [3:0]  lane_accept [4];
   logic [2:0]  chosen_slot [4];
   logic [3:0]  bank_taken;
 
-  // Match lanes to banks one diagonal at a time. The cells of a diagonal never share a lane or a
-  // bank, so each diagonal grants all its free requests at once.
-  function automatic logic [15:0] wavefront(input logic [15:0] requests, input int start,
-                                            input int direction);
+  // Let the banks choose one after another from the given one. Each bank takes the requesting
+  // lane that no earlier bank has taken and that comes first from its own lead lane.
+  function automatic logic [15:0] allocate(input logic [15:0] requests,
+                                           input logic [3:0][3:0][3:0] order, input int first);
     logic [3:0] lane_free;
-    logic [3:0] bank_free;
+    logic [3:0] eligible;
+    logic [3:0] winner;
     int bank;
-    wavefront = '0;
+    allocate = '0;
     lane_free = '1;
-    bank_free = '1;
     for (int step = 0; step < 4; step++) begin
+      bank = (first + step) % 4;
       for (int lane = 0; lane < 4; lane++) begin
-        bank = (direction == 0) ? ((start + step + lane) % 4) : ((start + step + 4 - lane) % 4);
-        if (requests[4*lane+bank] && lane_free[lane] && bank_free[bank]) begin
-          wavefront[4*lane+bank] = 1'b1;
-          lane_free[lane] = 1'b0;
-          bank_free[bank] = 1'b0;
-        end
+        eligible[lane] = requests[4*lane+bank] & lane_free[lane];
       end
+      for (int lane = 0; lane < 4; lane++) begin
+        winner[lane] = eligible[lane] & ~(|(eligible & order[bank][lane]));
+        allocate[4*lane+bank] = winner[lane];
+      end
+      lane_free = lane_free & ~winner;
     end
   endfunction
 
@@ -85,14 +88,26 @@ module rsd_xbar (
     end
   end
 
-  // Match in all eight priority orders at once and keep the one whose turn it is
-  for (genvar v = 0; v < 8; v++) begin : g_order
-    assign match[v] = wavefront(request_matrix, v % 4, v / 4);
+  // Rank the lanes of each bank from its lead lane. ahead[b][l][m] is set when lane m comes
+  // ahead of lane l at bank b.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int m = 0; m < 4; m++) begin
+          ahead[b][l][m] = 2'(2'(m) - lead_lane[b]) < 2'(2'(l) - lead_lane[b]);
+        end
+      end
+    end
+  end
+
+  // Match in all four bank orders at once and keep the one whose turn it is
+  for (genvar v = 0; v < 4; v++) begin : g_order
+    assign match[v] = allocate(request_matrix, ahead, v);
   end
 
   always_comb begin
     match_selected = '0;
-    for (int v = 0; v < 8; v++) begin
+    for (int v = 0; v < 4; v++) begin
       match_selected = match_selected | ({16{turn[v]}} & match[v]);
     end
     bank_taken = '0;
@@ -102,13 +117,28 @@ module rsd_xbar (
     end
   end
 
-  // Rotate the first diagonal every cycle and flip the diagonals' direction every four cycles,
-  // so that any two lanes that want one bank win it equally often
+  // Rotate the bank that chooses first every cycle. Which of several banks takes a lane is free.
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      turn <= 8'd1;
+      turn <= 4'd1;
     end else begin
-      turn <= {turn[6:0], turn[7]};
+      turn <= {turn[2:0], turn[3]};
+    end
+  end
+
+  // Move a bank's lead past the lane that it granted, so that lanes that keep asking for one bank
+  // win it in turn, whatever the rhythm in which the bank opens
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        lead_lane[b] <= 2'd0;
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          if (match_selected[4*l+b]) begin
+            lead_lane[b] <= 2'(l + 1);
+          end
+        end
+      end
     end
   end
 

@@ -89,3 +89,11 @@ reason = "held until the next request, taken into ahb_hrdata through u_ahb.u_rea
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer alike, so an address phase is taken from htrans[1] alone"
+
+# A crossbar priority that moves every cycle, whatever was granted, must fail the fairness test,
+# which sends four ports to one bank while the launch port sets the rhythm in which it opens
+[[fault]]
+name = "xbar_turn_every_cycle"
+patch = "tests/faults/xbar_turn_every_cycle.patch"
+command = "mkdir -p build/exuma_rsd_tb_fairness && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module exuma_rsd_tb --timescale 1ns/1ps -j 3 -Mdir build/exuma_rsd_tb_fairness -o top_tb tb/rsd_tb_pkg.sv tb/rsd_tb_ahb_checker.sv tb/exuma_rsd_tb.sv rtl/*.sv sim/*.sv > build/exuma_rsd_tb_fairness/build.log && build/exuma_rsd_tb_fairness/top_tb +test=fairness +period_ns=1.176 > build/exuma_rsd_tb_fairness/fairness.log && ! grep -m1 'BENCH FAIL' build/exuma_rsd_tb_fairness/fairness.log && grep -q '^BENCH PASS' build/exuma_rsd_tb_fairness/fairness.log"
+says = "BENCH FAIL"

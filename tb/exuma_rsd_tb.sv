@@ -26,12 +26,19 @@ module exuma_rsd_tb;
   localparam int  READY_MEMORY           = 16;
   localparam int  BANK_BINS              = 24;
   localparam int  BANK_CHUNKS            = 128;
+  // A bank that serves its lanes in turn grants each of four lanes once in four openings, every
+  // 32 cycles when it opens one cycle in eight. The bound allows two such rounds.
+  localparam int  FAIR_WAIT_LIMIT        = 64;
+  // A lane's hits lead its entries at the bank by at most its eight slots and six pipeline stages,
+  // 14 of the 500 entries that a bank open one cycle in eight takes in a 4,000-cycle window
+  localparam real FAIR_SHARE_TOLERANCE   = 0.03;
 
   // Hit sources
   localparam int HITS_QUEUED   = 0;
   localparam int HITS_UNIFORM  = 1;
   localparam int HITS_LISTED   = 2;
   localparam int HITS_ROWS     = 3;
+  localparam int HITS_STRIDE   = 4;
 
   // launch_ready patterns
   localparam int READY_HIGH   = 0;
@@ -40,6 +47,7 @@ module exuma_rsd_tb;
   localparam int READY_TOGGLE = 3;
   localparam int READY_LOW    = 4;
   localparam int READY_BEAT   = 7;
+  localparam int READY_EVERY  = 8;
 
   // AHB outcomes
   localparam int AHB_OKAY    = 0;
@@ -239,6 +247,9 @@ module exuma_rsd_tb;
   longint       window_hits = 0;
   longint       window_launch_idle = 0;
   longint       window_port_stall[4];
+  longint       window_port_hits[4];
+  int           window_port_wait[4];
+  int           window_port_longest[4];
 
   // Port sources
   typedef struct {
@@ -251,6 +262,7 @@ module exuma_rsd_tb;
   int           hit_rate[4];
   int           lane_records[4][$];
   int           hit_rows[$];
+  int           hit_stride[4];
   bit           hit_taken[4];
   int           hit_stall[4];
   int           hit_stall_limit = 3000;
@@ -264,6 +276,7 @@ module exuma_rsd_tb;
   int           drop_length = 1;
   logic [63:0]  drop_wave = '1;
   int           drop_count = 0;
+  int           ready_period = 2;
 
   // AHB-Lite transfers
   typedef struct {
@@ -813,6 +826,11 @@ module exuma_rsd_tb;
         HITS_ROWS: begin
           index = 4 * hit_rows[random_below(hit_rows.size())] + random_below(4);
         end
+        HITS_STRIDE: begin
+          index = (4 * hit_stride[port] + port) % TABLE_RECORDS;
+          hit_stride[port]++;
+          return hit_record(next_ray_id(), random32(), 24'(random32()), 32'd0, 24'(index), 8'd0, 8'd0);
+        end
         default: begin
           index = 0;
         end
@@ -1242,6 +1260,17 @@ module exuma_rsd_tb;
       load_table(records);
     endtask
 
+    // Load a table whose records cycle through a number of programs of one bank
+    static task load_table_one_bank(input int bank, input int programs, input int first_number);
+      logic [63:0] records[TABLE_RECORDS];
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        records[i] = {16'(random32()), random32(), program_of_bank(2'(bank), first_number + i % programs)};
+      end
+      note($sformatf("filling the shader table with %0d programs of bank %0d, record i holding program i mod %0d", programs,
+                     bank, programs));
+      load_table(records);
+    endtask
+
     static function int bank_program(input int bank, input int number);
       return int'(program_of_bank(2'(bank), number));
     endfunction
@@ -1349,6 +1378,9 @@ module exuma_rsd_tb;
       window_launch_idle = 0;
       for (int p = 0; p < 4; p++) begin
         window_port_stall[p] = 0;
+        window_port_hits[p] = 0;
+        window_port_wait[p] = 0;
+        window_port_longest[p] = 0;
       end
       window_open = 1'b1;
     endtask
@@ -1609,6 +1641,77 @@ module exuma_rsd_tb;
       stop_hits(4000);
       drain();
       check_counters();
+    endtask
+
+    // Judge each port's share of one bank's entries over the window, and its longest wait
+    static function void judge_fairness(input string step);
+      longint total;
+      real    share[4];
+      total = 0;
+      for (int p = 0; p < 4; p++) begin
+        total += window_port_hits[p];
+      end
+      if (total == 0) begin
+        fail($sformatf("%s: no hit taken in a window of %0d cycles", step, window_cycles));
+        return;
+      end
+      for (int p = 0; p < 4; p++) begin
+        share[p] = real'(window_port_hits[p]) / real'(total);
+      end
+      note($sformatf("%s: %0d entries in %0d cycles, shares %0.3f %0.3f %0.3f %0.3f, longest waits %0d %0d %0d %0d cycles", step,
+                     total, window_cycles, share[0], share[1], share[2], share[3], window_port_longest[0], window_port_longest[1],
+                     window_port_longest[2], window_port_longest[3]));
+      for (int p = 0; p < 4; p++) begin
+        if (share[p] < 0.25 - FAIR_SHARE_TOLERANCE || share[p] > 0.25 + FAIR_SHARE_TOLERANCE) begin
+          fail($sformatf("%s: port %0d won %0d of %0d entries of bank 0 (share %0.3f), expected 0.25 +- %0.2f", step, p,
+                         window_port_hits[p], total, share[p], FAIR_SHARE_TOLERANCE));
+        end
+        if (window_port_longest[p] > FAIR_WAIT_LIMIT) begin
+          fail($sformatf("%s: port %0d waited %0d cycles with hit_valid high and hit_ready low, limit %0d", step, p,
+                         window_port_longest[p], FAIR_WAIT_LIMIT));
+        end
+      end
+    endfunction
+
+    // Four ports that all want bank 0 share it equally, whatever the rhythm in which it opens
+    static task test_fairness();
+      int periods[3];
+      periods = '{1, 6, 8};
+      load_table_one_bank(0, 33, 600);
+      reg_write(REG_CTRL, 32'd0);
+      reg_write(REG_TABLE_BASE, 32'd0);
+      for (int p = 0; p < 4; p++) begin
+        hit_stride[p] = 0;
+      end
+      note("port p sends indices 4k + p at full rate, every hit to bank 0, aging off");
+      set_sources(HITS_STRIDE, 100);
+
+      // Set the rhythm of bank 0 from the launch port. With the ports served in turn every entry misses
+      // and leaves as a one-ray wave, so a launch port slower than the bank lets in one entry a beat.
+      // Six and eight cycles share a factor with any priority that repeats every two, four or eight.
+      foreach (periods[i]) begin
+        string step;
+        if (periods[i] == 1) begin
+          step = "launch_ready high";
+          ready_pattern = READY_HIGH;
+        end else begin
+          step = $sformatf("launch_ready high one cycle in %0d", periods[i]);
+          ready_pattern = READY_EVERY;
+          ready_period = periods[i];
+        end
+        note(step);
+        wait_core(1000);
+        open_window();
+        wait_core(4000);
+        close_window();
+        judge_fairness(step);
+      end
+      stop_hits(4000);
+      drain();
+      check_counters();
+
+      // Leave AGE_LIMIT at its reset value for the tests that follow
+      reg_write(REG_AGE_LIMIT, register_reset(REG_AGE_LIMIT));
     endtask
 
     // Indices out of range
@@ -3260,6 +3363,9 @@ module exuma_rsd_tb;
       READY_TOGGLE: begin
         launch_ready = ~launch_ready;
       end
+      READY_EVERY: begin
+        launch_ready = core_cycle % ready_period == 0;
+      end
       default: begin
         launch_ready = 1'b0;
       end
@@ -3375,8 +3481,17 @@ module exuma_rsd_tb;
         window_launch_idle++;
       end
       for (int p = 0; p < 4; p++) begin
+        if (hit_valid[p] && hit_ready[p]) begin
+          window_port_hits[p]++;
+        end
         if (hit_valid[p] && !hit_ready[p]) begin
           window_port_stall[p]++;
+          window_port_wait[p]++;
+          if (window_port_wait[p] > window_port_longest[p]) begin
+            window_port_longest[p] = window_port_wait[p];
+          end
+        end else begin
+          window_port_wait[p] = 0;
         end
       end
     end
@@ -3573,8 +3688,13 @@ module exuma_rsd_tb;
         bench_steps::test_launch_stall();
       end
       "stream": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 50000.0;
+        bench_steps::test_fairness();
         bench_steps::test_stream();
+      end
+      "fairness": begin
+        watchdog_ns = 30000.0;
+        bench_steps::test_fairness();
       end
       "range": begin
         watchdog_ns = 30000.0;

@@ -21,7 +21,9 @@ bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3
 1's change list was found again on the new netlist and proved equal to the patched RTL
 (runs/eco_points_2.rst). The hand-off constraints are now written with `write_sdc` on each
 level's final layout and load in any STA tool on their own, with every port budget counted from
-the registers' mean clock arrival (runs/handoff_sdc_1.rst).
+the registers' mean clock arrival (runs/handoff_sdc_1.rst). The crossbar's scheduler keeps a
+lane priority for each bank, so lanes that share a bank win it in turn in whatever rhythm the
+bank opens (runs/tests_4.rst).
 
 Every level is being laid out again from this commit, the bank for its new bin stage and the
 lookup from the same scripts as before. The bank's base layout is routed with no router
@@ -125,7 +127,8 @@ At this commit also closed: the bank's bin stage with the bins' allocation order
 the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
 change list on the new netlist, proved equal to the patched RTL before any layout
 (runs/eco_points_2.rst); and the hand-off constraint writer with its load check, seen failing on
-the copied files (runs/handoff_sdc_1.rst).
+the copied files (runs/handoff_sdc_1.rst); the crossbar's lane priority for each bank, with the
+bench's `+test=fairness` and the fault that plants the earlier rotation (runs/tests_4.rst).
 On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
 runs/partitions_closure_5.rst; `SIGNOFF PASS rsd_lookup`, whole run 17,
 runs/partitions_closure_6.rst), and the top of run 12 had no failing check in its whole run (25
@@ -143,10 +146,6 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   `WATERMARK` above 32 at 24 bins), or an aged launch after a write to `CTRL` or `AGE_LIMIT`. The
   plan states both waits; the review of the new bin stage found them (doc/design_review.rst,
   DR-46 and DR-47).
-- Crossbar fairness: with four lanes holding slots for one bank that takes an entry only every
-  fourth cycle, one lane took every grant for 40,000 cycles and the bench's stall check failed
-  (`bin_miss_rotation` in runs/program_patterns_1.rst), where *Exuma-RSD interface*, section
-  Where requests meet, promises any two lanes equal wins over eight cycles.
 - Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
   gates, so sign-off's shift mode times only the ungated registers (395 of the lookup's 9,291
   register clock pins get an arrival, runs/handoff_sdc_1.rst). The scan shift simulation covers
