@@ -18,7 +18,7 @@ module rsd_xbar (
   logic [3:0]  bank_open;
   logic [3:0]  turn;
   logic [1:0]  lead_lane [4];
-  logic [3:0][3:0][3:0] ahead;
+  logic [63:0] ahead;
   logic [3:0]  lane_request [4];
   logic [15:0] request_matrix;
   logic [15:0] match [4];
@@ -30,7 +30,7 @@ module rsd_xbar (
   // Let the banks choose one after another from the given one. Each bank takes the requesting
   // lane that no earlier bank has taken and that comes first from its own lead lane.
   function automatic logic [15:0] allocate(input logic [15:0] requests,
-                                           input logic [3:0][3:0][3:0] order, input int first);
+                                           input logic [63:0] order, input int first);
     logic [3:0] lane_free;
     logic [3:0] eligible;
     logic [3:0] winner;
@@ -43,7 +43,7 @@ module rsd_xbar (
         eligible[lane] = requests[4*lane+bank] & lane_free[lane];
       end
       for (int lane = 0; lane < 4; lane++) begin
-        winner[lane] = eligible[lane] & ~(|(eligible & order[bank][lane]));
+        winner[lane] = eligible[lane] & ~(|(eligible & order[16*bank+4*lane +: 4]));
         allocate[4*lane+bank] = winner[lane];
       end
       lane_free = lane_free & ~winner;
@@ -88,13 +88,13 @@ module rsd_xbar (
     end
   end
 
-  // Rank the lanes of each bank from its lead lane. ahead[b][l][m] is set when lane m comes
-  // ahead of lane l at bank b.
+  // Rank the lanes of each bank from its lead lane. Bit 16b + 4l + m of ahead is set when
+  // lane m comes ahead of lane l at bank b.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int l = 0; l < 4; l++) begin
         for (int m = 0; m < 4; m++) begin
-          ahead[b][l][m] = 2'(2'(m) - lead_lane[b]) < 2'(2'(l) - lead_lane[b]);
+          ahead[16*b+4*l+m] = 2'(2'(m) - lead_lane[b]) < 2'(2'(l) - lead_lane[b]);
         end
       end
     end
