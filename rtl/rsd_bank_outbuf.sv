@@ -42,9 +42,10 @@ module rsd_bank_outbuf #(
   logic [63:0]                  head_header;
   logic                         head_blocked;
   logic [OUT_BEATS-1:0]         head_slot_next;
-  logic [OUT_BEATS-1:0]         drive_header;
-  logic [OUT_BEATS-1:0][3:0]    drive_entry;
+  logic [2*OUT_BEATS-1:0]       drive_header;
+  logic [3:0][OUT_BEATS-1:0][3:0] drive_entry;
   logic [63:0]                  own_header;
+  logic [63:0]                  header_selected [OUT_BEATS];
   logic [511:0]                 own_data;
 
   // Store each entry as its macro's read data arrives
@@ -101,15 +102,29 @@ module rsd_bank_outbuf #(
   end
 
   // Register take as one select per slot and entry, with the entry mask folded in, so the
-  // chain sees only a select and an OR after these registers
-  for (genvar slot = 0; slot < OUT_BEATS; slot++) begin : g_drive
+  // chain sees only a select and an OR after these registers. Each select is registered once
+  // for every 32 bits that it gates, to keep its load small, and the copies are kept apart
+  // from synthesis, which would merge them.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_entry_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < OUT_BEATS; slot++) begin
+        if (rst) begin
+          drive_entry[copy][slot] <= 4'd0;
+        end else begin
+          drive_entry[copy][slot] <= {4{take & head_slot_next[slot]}} & {slot_header[slot][48:46], 1'b1};
+        end
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_header_copy
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        drive_header[slot] <= 1'b0;
-        drive_entry[slot] <= 4'd0;
+        drive_header[OUT_BEATS*copy +: OUT_BEATS] <= '0;
       end else begin
-        drive_header[slot] <= take & head_slot_next[slot];
-        drive_entry[slot] <= {4{take & head_slot_next[slot]}} & {slot_header[slot][48:46], 1'b1};
+        drive_header[OUT_BEATS*copy +: OUT_BEATS] <= {OUT_BEATS{take}} & head_slot_next;
       end
     end
   end
@@ -149,10 +164,15 @@ module rsd_bank_outbuf #(
   end
 
   // Drive the head beat in the cycle after take, with unused entries as zero
+  for (genvar slot = 0; slot < OUT_BEATS; slot++) begin : g_header
+    assign header_selected[slot] = {{32{drive_header[OUT_BEATS+slot]}}, {32{drive_header[slot]}}}
+                                 & slot_header[slot];
+  end
+
   always_comb begin
     own_header = '0;
     for (int slot = 0; slot < OUT_BEATS; slot++) begin
-      own_header = own_header | ({64{drive_header[slot]}} & slot_header[slot]);
+      own_header = own_header | header_selected[slot];
     end
   end
 
@@ -161,7 +181,10 @@ module rsd_bank_outbuf #(
     logic [127:0] merged;
 
     for (genvar slot = 0; slot < OUT_BEATS; slot++) begin : g_slot
-      assign selected[slot] = {128{drive_entry[slot][macro]}} & slot_data[slot][macro];
+      for (genvar copy = 0; copy < 4; copy++) begin : g_part
+        assign selected[slot][32*copy +: 32] = {32{drive_entry[copy][slot][macro]}}
+                                             & slot_data[slot][macro][32*copy +: 32];
+      end
     end
 
     always_comb begin

@@ -82,8 +82,21 @@ final report on its own extraction reads worse than the first round's::
     finish report_wns
     wns max -45.21
 
-Its worst paths were not read and sign-off's extraction of this layout was not run, so whether
-the loss is the flow's extraction or the route is not known.
+Sign-off's extraction and slack check of this layout (``signoff run signoff/rsd_bank.toml --only
+parasitics,slack -D layout=closure_2 -j 4``) agree with the flow's report, and find an open net::
+
+    FAIL  parasitics   0 of 3 items passed, 272 s
+            fail SS: 1 of 37616 loaded nets have no or partial parasitics (unrouted or open?): net9306
+    FAIL  slack        35 of 36 items passed, 272 s
+            fail output_setup/func/SS: -0.044719 ns (at least 0), u_outbuf.drive_entry[0]$_SDFF_PP0_/QN to chain_out_data[126]; 74 of 589 endpoints miss, by 0.5089 ns in all
+
+The extractor reports ``net9306 does not start from an iterm or a bterm``: the wire of the net
+that the repair's ``clone9310`` drives to 17 ``C2`` pins does not reach the clone's output. The
+worst path is the first round's, from a ``drive_entry`` register clocked at 414.0 ps against a
+reference register at 374.5 ps, through four buffers of its 128-load select tree (93 ps), the
+``OA222`` and ``OA211`` of the chain merge, and a ``BUFx16f`` whose 41.8 fF wire to the east edge
+takes 92 ps with a slew of 277 ps at its end. The second round is therefore not used. The first
+round stays the bank's best layout of this RTL, at -21.8 ps.
 
 The lookup's first round
 ------------------------

@@ -137,6 +137,9 @@ rsd_bank closure 7, 1st     GDS             -20.14    -225.0      not read   n/a
 rsd_bank closure 7, 2nd     GDS             -45.21    -546.8      not read   n/a         0       28 cells added   partitions_closure_7.rst
 rsd_lookup closure 7, 1st   route, stopped  +10.21    0.0         +3.74      n/a         3,041   3 of 25 rounds   partitions_closure_7.rst
 tests 4, crossbar fairness  RTL simulation  n/a       n/a         n/a        n/a         n/a     100% / 95% top   tests_4.rst
+eco 1 change points 3       netlist only    n/a       n/a         n/a        n/a         n/a     10 pins, 3 new   eco_points_3.rst
+rsd_bank closure 8, copies  global route    -319.94   n/a         +9.80      0           n/a     36,473 cells     partitions_closure_8.rst
+rsd_bank closure 8, hook    global route    -1.10     n/a         +6.87      0 first     n/a     36,589 cells     partitions_closure_8.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

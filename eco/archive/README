@@ -1,14 +1,20 @@
 Earlier ECO sources
 ===================
 
-These files belong to the bank's earlier layout and are not read by ``make`` or CI. Check out
-commit ``9aa483b`` to run them: there the bank's bin stage found the oldest bin with a pipelined
-search, and its synthesized netlist carries the names that the change list uses.
+These files belong to earlier states of the bank and are not read by ``make`` or CI. Check out
+the commit in a file's row to run it. The patch applies to the bank's RTL of that commit, and the
+bank's synthesized netlist there carries the names that the change list uses.
 
-======================================  ============================================================
-File                                    At commit ``9aa483b``
-======================================  ============================================================
-``eco1_bank_bin_loop_9aa483b.patch``    ``eco/eco1_bank_bin_loop.patch``, ECO 1's RTL patch
-``eco1_bank_9aa483b.tcl``               ``flow/eco/eco1_bank.tcl``, ECO 1's change list on the
-                                        bank's closure netlist (runs/eco_points_1.rst)
-======================================  ============================================================
+======================================  ===========  ===============================================
+File                                    Commit       Role there
+======================================  ===========  ===============================================
+``eco1_bank_bin_loop_9aa483b.patch``    ``9aa483b``  ``eco/eco1_bank_bin_loop.patch``, ECO 1's RTL
+                                                     patch on the pipelined oldest-bin search
+``eco1_bank_9aa483b.tcl``               ``9aa483b``  ``flow/eco/eco1_bank.tcl``, ECO 1's change list
+                                                     on the bank's closure netlist (run record
+                                                     *ECO 1 change points*)
+``eco1_bank_bbc14e4.tcl``               ``bbc14e4``  ``flow/eco/eco1_bank.tcl``, ECO 1's change list
+                                                     on the allocation-order netlist (run record
+                                                     *ECO 1 change points on the allocation-order
+                                                     netlist*)
+======================================  ===========  ===============================================

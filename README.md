@@ -17,25 +17,27 @@ changed at commit `06e92bd`: it now keeps the order in which its bins were alloc
 that finds no free bin evicts the oldest bin in the cycle in which it reaches the bin stage (one
 a cycle in the frozen revision, one every two cycles in the ECO revision), where the pipelined
 search of the ages before it made such a miss wait up to four cycles after the last launch. The
-bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3.rst), and ECO
-1's change list was found again on the new netlist and proved equal to the patched RTL
-(runs/eco_points_2.rst). The hand-off constraints are now written with `write_sdc` on each
+bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3.rst). The hand-off constraints are now written with `write_sdc` on each
 level's final layout and load in any STA tool on their own, with every port budget counted from
 the registers' mean clock arrival (runs/handoff_sdc_1.rst). The crossbar's scheduler keeps a
 lane priority for each bank, so lanes that share a bank win it in turn in whatever rhythm the
 bank opens (runs/tests_4.rst).
 
-Every level is being laid out again from this commit, the bank for its new bin stage and the
-lookup from the same scripts as before. The bank's base layout is routed with no router
-violation and no global-route overflow, at -40.67 ps in the flow's final report
-(runs/rsd_bank_route_4.rst, -53.13 ps for the earlier stage). Its first closure round is routed
-with no violation and misses setup by 21.8 ps at 52 chain outputs on sign-off's extraction; its
-second round repaired that to -4.93 ps and routed with no violation, but the flow's final report
-on that layout reads -45.21 ps, and no sign-off run of it exists yet
-(runs/partitions_closure_7.rst). The lookup has its base layout, which repeats its earlier one,
-and no closure round of this commit. The hand-off constraint writer passes its load check on
-both partitions' routed base layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both
-ECOs, the hand-off views and the whole sign-off runs of both revisions follow. Until then the layout
+Every level is being laid out again from this commit. The bank's output buffer now registers
+each entry select once for every 32 bits that it gates, and ECO 1's change list was found again
+on the new netlist and proved equal to the patched RTL (runs/partitions_closure_8.rst,
+runs/eco_points_3.rst). The bank's layouts of the previous RTL (commit `bbc14e4`) missed the
+chain output budget at those selects: its first closure round by 21.8 ps at 52 outputs on
+sign-off's extraction, its second by 44.7 ps at 74, with one open net
+(runs/partitions_closure_7.rst). A first build of the select copies read -319.94 ps at the end of
+global route, from detours of chain output nets on M2 and M3 that the incremental routes after
+the hold repair made. The bank's hook after global routing now routes every net again,
+resistance-aware, and a build of this commit's bank reads -1.10 ps at the end of its global route
+(the base layout's route read -36.72 ps there); its detailed route and closure rounds follow. The lookup
+has its base layout, which repeats its earlier one, and its first closure round is being
+routed. The hand-off constraint writer passes its load check on both partitions' routed base
+layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both ECOs, the hand-off views and
+the whole sign-off runs of both revisions follow. Until then the layout
 and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
 
 - `SIGNOFF PASS rsd_bank` on the layout of its second closure round, with setup +2.1 ps, hold
@@ -67,13 +69,14 @@ The earlier bank's layout and ECO 1 on it were built with the scripts of commit 
 lookup's with those of `c35c407`, and the top of route 12 and ECO 2 on it with those of `77779be`;
 they were signed off with the configurations and pending list committed with their records (whole
 run 18 at `c41440a`). ECO 1's earlier RTL patch and change list, which need that bank's netlist,
-are kept in eco/archive/ and run at commit `9aa483b`. Figures of the RTL (bench, coverage,
+are kept in eco/archive/ and run at commit `9aa483b`, and the change list of the bank without
+the select copies runs at commit `bbc14e4`. Figures of the RTL (bench, coverage,
 mutants, throughput) are those of this commit.
 
-The review's findings and their state are in doc/design_review.rst (DR-30 to DR-47). A change
-that gives the bank's entry selects a copy for each 32 bits, as RTL change 3 did for the launch
-FIFO, passed its bench, a lockstep run and an equivalence proof, and is not applied
-(runs/rtl_change_4.rst).
+The review's findings and their state are in doc/design_review.rst (DR-30 to DR-47). The bank's entry
+selects are registered once for every 32 bits, as RTL change 3 did for the launch FIFO
+(runs/partitions_closure_8.rst). runs/rtl_change_4.rst records an earlier form of that change,
+which was not applied.
 
 ## Targets and results
 
@@ -125,8 +128,8 @@ moved-cell and scan shift checks passing (runs/eco_7.rst).
 At this commit also closed: the bank's bin stage with the bins' allocation order, its tests
 (`+test=evictions` in the bank's bench, the replay of every bank's entries against its waves in
 the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
-change list on the new netlist, proved equal to the patched RTL before any layout
-(runs/eco_points_2.rst); and the hand-off constraint writer with its load check, seen failing on
+change list on the netlist with the output buffer's select copies, proved equal to the patched RTL
+before any layout (runs/eco_points_3.rst); and the hand-off constraint writer with its load check, seen failing on
 the copied files (runs/handoff_sdc_1.rst); the crossbar's lane priority for each bank, with the
 bench's `+test=fairness` and the fault that plants the earlier rotation (runs/tests_4.rst).
 On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
