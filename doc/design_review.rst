@@ -779,3 +779,55 @@ both present before the change.
        for the oldest bin would remove it and is not worth its cost.
      - The plan; no test in the repository writes ``CTRL`` while misses find no free bin
      - open
+
+Lane priority of each bank
+--------------------------
+
+The crossbar's scheduler gives each bank a lane priority of its own, which moves past the lane
+that the bank granted, and lets the banks choose one after another in an order that rotates every
+cycle. The change was reviewed from the requirements, *Exuma-RSD design plan*, *Exuma-RSD
+interface* and the change itself. A standalone bench of the scheduler with its lanes checked, on
+random traffic and random ``bank_in_ready`` (three seeds of 200,000 cycles), one grant a lane and
+a bank, a request behind every grant, a maximal match, credits between 0 and 8 with returns after
+1, 5 or 11 cycles, no empty or repeated grant, and the reset values. Its timing was estimated by
+synthesizing the module alone with Yosys and ABC at the SS corner, unplaced, and timing it in
+OpenSTA with no input delay. The bench and the synthesis were made for the review and are not
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-48
+     - major
+     - A bank that chooses earlier can take a lane in every cycle in which a later bank opens.
+       Lane 0 holds one entry for bank 1 and is fed bank 0 hits, lane 1 only bank 1 hits, and
+       bank 1 opens every fourth cycle, always in the order 0, 1, 2, 3: bank 0 takes lane 0 each
+       time, bank 1's lead moves past lane 1 each time, and lane 0's entry waited more than 2,000
+       cycles. With three lanes sending one hit in 16 to a bank that opens every fourth cycle,
+       ports lost 7.5 to 25% of their hits, with waits of up to 130 cycles. The rotating order of
+       the earlier scheduler had the same fault.
+     - A lane whose oldest slot has waited 16 cycles asks only for that slot's bank in the cycles
+       in which that bank is open. In the review's bench the entry above then waited 20 cycles at
+       most, and every lane of the three-lane case was served within 26 cycles.
+     - The top's ``+test=fairness``, its part with other banks busy: longest lane wait 0
+       cycles, where the earlier scheduler gave 138 to 270 (run *Testbench, fourth round*). With
+       one hit in 16 instead of one in 32 the lanes do not win strictly in turn.
+     - passed
+   * - DR-49
+     - major
+     - The banks' choice is a chain of four priority pickers where the wavefront had two gates a
+       diagonal. Synthesized alone at SS without wires, the path from ``slot_valid`` to
+       ``grant_slot`` grew from 593 to 747 ps in LVT cells (12 to 15 levels). The top's first
+       placement had +143.2 ps on that path with the earlier scheduler, so the new one may miss
+       by about 11 ps there before routing.
+     - None yet. A single-pass propose and accept match, or a register on the request matrix at
+       the cost of one cycle of the hit-to-bin budget, would shorten it.
+     - The top's next placement
+     - open

@@ -365,14 +365,18 @@ in a cycle                                     round-robin order between lanes
 several lanes hold slots for one bank          one slot a cycle goes to the bank. Each bank keeps
                                                a lane priority of its own, takes the first lane from
                                                it that no other bank took in that cycle, and then
-                                               moves the priority past the granted lane. Lanes that
-                                               keep asking for a bank therefore win it in turn, in
+                                               moves the priority past the granted lane. A lane
+                                               whose oldest slot has waited 16 cycles asks only for
+                                               that slot's bank in the cycles in which it is open,
+                                               so no other bank takes the lane then, and the slot is
+                                               granted within four openings of its bank, in
                                                whatever rhythm the bank opens. Oldest slot first
                                                within a lane
 one lane holds slots for several banks         at most one slot a cycle leaves the lane. The banks
                                                choose one after another, the first of them changing
                                                every cycle, and the lane goes to the first open bank
-                                               in that order that chooses it
+                                               in that order that chooses it. A closed bank never
+                                               holds the lane
 a launch and an allocation on one bin          the launched bin is free for allocation in the same
                                                cycle (this revision)
 bank read and write on one macro               a read for the head beat of the output buffer, or for

@@ -296,7 +296,11 @@ The match runs over the 4x4 lane-by-bank request matrix. The banks choose one af
 each takes the requesting lane that no earlier bank has taken and that comes first from its own
 lead lane. A bank's lead then moves past the lane that it granted, so lanes that keep asking for
 one bank win it in turn whatever the rhythm in which its credits and ``bank_in_ready`` open it.
-The bank that chooses first rotates every cycle. The four bank orders are matched in parallel and
+A bank that chooses earlier can still take a lane in every cycle in which a later bank opens, so
+a lane whose oldest slot has waited 16 cycles asks only for that slot's bank in the cycles in
+which that bank is open, and is granted within four of its openings. A closed bank holds nothing,
+so a blocked bank never stops a lane's other slots. The bank that chooses first rotates every
+cycle. The four bank orders are matched in parallel and
 the turn selects one, so the turn register is off the request path, and every match is maximal.
 Within a lane the oldest slot for the granted bank goes first. The scheduler learns
 the age order of a lane's slots from the cycle in which each ``slot_valid`` bit rises, at most one

@@ -58,6 +58,7 @@ module rsd_xbar (
       .slot_valid  (slot_valid[8*l +: 8]),
       .slot_bank   (slot_bank[16*l +: 16]),
       .accept      (lane_accept[l]),
+      .bank_open   (bank_open),
       .request     (lane_request[l]),
       .chosen_slot (chosen_slot[l])
     );

@@ -6,6 +6,7 @@ module rsd_xbar_lane (
   input  logic [7:0]  slot_valid,
   input  logic [15:0] slot_bank,
   input  logic [3:0]  accept,
+  input  logic [3:0]  bank_open,
   output logic [3:0]  request,
   output logic [2:0]  chosen_slot
 );
@@ -17,6 +18,13 @@ module rsd_xbar_lane (
   logic [7:0] in_bank [4];
   logic [7:0] oldest [4];
   logic [7:0] chosen;
+  logic [7:0] oldest_any;
+  logic [7:0] waiting;
+  logic [7:0] watched;
+  logic [4:0] wait_count;
+  logic [1:0] held_bank;
+  logic [1:0] waiting_bank;
+  logic       held;
 
   // older[i][j] is set when slot i became valid before slot j
   logic [7:0] older [8];
@@ -65,7 +73,49 @@ module rsd_xbar_lane (
       assign oldest[b][s] = in_bank[b][s] & ~(|beaten_by);
     end
 
-    assign request[b] = |in_bank[b];
+    assign request[b] = |in_bank[b] & ~(held & bank_open[held_bank] & (held_bank != BANK));
+  end
+
+  // Find the oldest available slot of any bank
+  for (genvar s = 0; s < 8; s++) begin : g_oldest_any
+    logic [7:0] beaten_by;
+
+    for (genvar j = 0; j < 8; j++) begin : g_rival
+      assign beaten_by[j] = available[j] & older[j][s];
+    end
+
+    assign oldest_any[s] = available[s] & ~(|beaten_by);
+  end
+
+  assign waiting = oldest_any & ~chosen;
+
+  always_comb begin
+    waiting_bank = 2'd0;
+    for (int s = 0; s < 8; s++) begin
+      waiting_bank = waiting_bank | ({2{waiting[s]}} & slot_bank[2*s +: 2]);
+    end
+  end
+
+  // Hold the lane to the bank of its oldest slot once that slot has waited 16 cycles, in the
+  // cycles in which that bank is open. Otherwise a bank that chooses earlier can take the lane
+  // in every cycle in which the later bank opens, and the slot waits for ever. A closed bank holds
+  // nothing, so a blocked bank still never stops the lane's other slots.
+  assign held = wait_count[4];
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      watched <= '0;
+      wait_count <= '0;
+      held_bank <= '0;
+    end else begin
+      watched <= waiting;
+      held_bank <= waiting_bank;
+      if ((waiting == watched) && (|waiting)) begin
+        wait_count <= wait_count + {4'd0, ~wait_count[4]};
+      end else begin
+        wait_count <= '0;
+      end
+    end
   end
 
   // Take the oldest slot of the accepted bank

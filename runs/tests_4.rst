@@ -51,9 +51,47 @@ ECO revision, for example::
     BENCH FAIL 18079.236 ns: launch_ready high one cycle in 8: port 2 won 0 of 541 entries of bank 0 (share 0.000), expected 0.25 +- 0.03
     BENCH FAIL 15731.940 ns: hit port 3 has waited 3000 cycles for hit_ready
 
+Other banks busy
+----------------
+
+A review of the new scheduler (*Exuma-RSD design review*, DR-48) showed that a bank choosing
+earlier in the cycle's order could take a lane in every cycle in which a later bank opened, so a
+slot of that lane for the later bank waited for ever. A lane whose oldest slot has waited 16
+cycles now asks only for that slot's bank in the cycles in which that bank is open. A second part
+of ``+test=fairness`` covers it through the ports. Ports 0, 1 and 2 send to banks 2, 3 and 0 and
+one hit in 32 to bank 1, port 3 sends every hit to bank 1, and every bank 1 entry misses, so bank
+1 launches one-ray waves. ``launch_ready`` high one cycle in four then paces bank 1 alone, since
+the other banks fill no bin. Each of the four phases of that rhythm has a 500-cycle window, in
+which no bank 1 ray of ports 0 to 2 may have waited more than 64 cycles in its lane (judged from
+the order in which the rays leave), ports 0 to 2 must each take a third +- 0.03 of their hits,
+and no port may stall more than 64 cycles.
+
+=========================  ==========================================  ====================
+Scheduler, revision        longest lane wait of a bank 1 ray, phase     result
+                           0 to 3 (cycles)
+=========================  ==========================================  ====================
+earlier, frozen            184, 138, 184, 138                          14 failed checks
+earlier, ECO               190, 231, 270, 270                          17 failed checks
+new, frozen                0 in every phase, longest stall 15          pass
+new, ECO                   0 in every phase                            pass
+=========================  ==========================================  ====================
+
+::
+
+    BENCH FAIL 19887.924 ns: bank 1 shared, launch_ready high in cycle 0 of every four: a ray of port 2 for bank 1 waited at least 184 cycles in its lane, limit 64
+
+The earlier figures are those of git's scheduler of commit ``0318cf1`` with the rest of the RTL
+of this round. With one hit in 16 to bank 1 instead of one in 32, the new scheduler also fails
+this check: port 2 took 384 of 500 hits in phases 0 and 1, with waits of at least 70 cycles,
+while port 3, which asks for bank 1 in every cycle, took its share of bank 1's turns. A held slot
+is granted within four openings, 16 cycles at one opening in four after its 16 cycles of waiting,
+so three lanes that each need bank 1 once in 16 cycles outrun that bound. The lanes then do not
+win bank 1 strictly in turn. This is listed as a weakness and not tested.
+
 A ``[[fault]]`` of ``signoff/exuma_rsd.toml`` (``tests/faults/xbar_turn_every_cycle.patch``) puts
-the earlier scheduler back and requires ``+test=fairness`` to fail. Its command was run by hand in
-a copy of the tree: it fails with the fault planted and passes without it. The sign-off command's
+the earlier scheduler and lanes back and requires ``+test=fairness`` to fail. Its command was run
+by hand in a copy of the tree: it fails with the fault planted (35 failed checks) and passes
+without it. The sign-off command's
 faults check itself was not run in this round.
 
 With the new scheduler the sustained workload gives 3.364 launched rays per cycle in the bench,

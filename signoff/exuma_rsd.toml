@@ -90,8 +90,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer alike, so an address phase is taken from htrans[1] alone"
 
-# A crossbar priority that moves every cycle, whatever was granted, must fail the fairness test,
-# which sends four ports to one bank while the launch port sets the rhythm in which it opens
+# The earlier crossbar scheduler, whose priority moved every cycle whatever was granted, must fail
+# the fairness test, in which the launch port sets the rhythm in which a shared bank opens
 [[fault]]
 name = "xbar_turn_every_cycle"
 patch = "tests/faults/xbar_turn_every_cycle.patch"

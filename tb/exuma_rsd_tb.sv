@@ -32,6 +32,13 @@ module exuma_rsd_tb;
   // A lane's hits lead its entries at the bank by at most its eight slots and six pipeline stages,
   // 14 of the 500 entries that a bank open one cycle in eight takes in a 4,000-cycle window
   localparam real FAIR_SHARE_TOLERANCE   = 0.03;
+  // Bank 1 of the shared-bank case opens one cycle in four, and a slot that has waited 16 cycles is
+  // granted within four openings, so ports 0 to 2 send one hit in 32 there to keep their full rate.
+  // Their own banks spread the entries over 24 programs and fill no bin within a phase, so nothing but
+  // bank 1 launches.
+  localparam int  SHARED_WARM_CYCLES     = 150;
+  localparam int  SHARED_WINDOW_CYCLES   = 500;
+  localparam int  SHARED_HIT_SPACING     = 32;
 
   // Hit sources
   localparam int HITS_QUEUED   = 0;
@@ -251,6 +258,17 @@ module exuma_rsd_tb;
   int           window_port_wait[4];
   int           window_port_longest[4];
 
+  // Rays in launch order, kept while launch_log_on is set
+  typedef struct {
+    int     bank;
+    int     port;
+    longint accept_cycle;
+    int     rays;
+  } launched_ray_t;
+
+  bit            launch_log_on = 1'b0;
+  launched_ray_t launch_log[$];
+
   // Port sources
   typedef struct {
     logic [7:0]   row;
@@ -277,6 +295,7 @@ module exuma_rsd_tb;
   logic [63:0]  drop_wave = '1;
   int           drop_count = 0;
   int           ready_period = 2;
+  int           ready_phase = 0;
 
   // AHB-Lite transfers
   typedef struct {
@@ -669,6 +688,9 @@ module exuma_rsd_tb;
         return;
       end
       launched_ids[id] = 1'b1;
+      if (launch_log_on) begin
+        launch_log.push_back('{int'(wave_bank), ray.port, ray.accept_cycle, wave_ray_count});
+      end
       if (replay_on) begin
         replay_wave_of[id] = replay_waves[wave_bank].size() - 1;
       end
@@ -1709,9 +1731,151 @@ module exuma_rsd_tb;
       stop_hits(4000);
       drain();
       check_counters();
+      test_fairness_shared();
 
       // Leave AGE_LIMIT at its reset value for the tests that follow
       reg_write(REG_AGE_LIMIT, register_reset(REG_AGE_LIMIT));
+    endtask
+
+    // Judge the waits of one bank's rays from ports 0 to 2 accepted within [first, last]. The bank
+    // launches one-ray waves in the order in which it took the entries, and no entry is in its lane
+    // buffer before cycle 6 after its hit was accepted. A ray that leaves after a ray accepted n
+    // cycles later has therefore waited at least n cycles in its lane.
+    static function void judge_shared_waits(input string step, input int bank, input longint first, input longint last);
+      longint latest;
+      int     longest[3];
+      int     rays[3];
+      latest = -1;
+      for (int p = 0; p < 3; p++) begin
+        longest[p] = 0;
+        rays[p] = 0;
+      end
+
+      // Walk the launches in order, keeping the latest acceptance seen so far
+      foreach (launch_log[i]) begin
+        if (launch_log[i].bank != bank) begin
+          fail($sformatf("%s: bank %0d launched a ray, so the launch port did not pace bank %0d alone", step,
+                         launch_log[i].bank, bank));
+        end else begin
+          if (launch_log[i].rays != 1) begin
+            fail($sformatf("%s: bank %0d launched a wave of %0d rays, the case needs one-ray waves", step, bank,
+                           launch_log[i].rays));
+          end
+          if (launch_log[i].port < 3 && launch_log[i].accept_cycle >= first && launch_log[i].accept_cycle <= last) begin
+            rays[launch_log[i].port]++;
+            if (latest - launch_log[i].accept_cycle > longest[launch_log[i].port]) begin
+              longest[launch_log[i].port] = int'(latest - launch_log[i].accept_cycle);
+            end
+          end
+          if (launch_log[i].accept_cycle > latest) begin
+            latest = launch_log[i].accept_cycle;
+          end
+        end
+      end
+
+      // Count every launched ray as passing the rays still in the block
+      foreach (pending_rays[id]) begin
+        if (int'(program_bank(table_now[pending_rays[id].index][15:0])) == bank && pending_rays[id].port < 3
+            && pending_rays[id].accept_cycle >= first && pending_rays[id].accept_cycle <= last) begin
+          rays[pending_rays[id].port]++;
+          if (latest - pending_rays[id].accept_cycle > longest[pending_rays[id].port]) begin
+            longest[pending_rays[id].port] = int'(latest - pending_rays[id].accept_cycle);
+          end
+        end
+      end
+
+      note($sformatf("%s: rays of bank %0d from ports 0 to 2: %0d %0d %0d, waited at least %0d %0d %0d cycles", step, bank,
+                     rays[0], rays[1], rays[2], longest[0], longest[1], longest[2]));
+      for (int p = 0; p < 3; p++) begin
+        if (rays[p] == 0) begin
+          fail($sformatf("%s: port %0d sent no ray to bank %0d in the window", step, p, bank));
+        end
+        if (longest[p] > FAIR_WAIT_LIMIT) begin
+          fail($sformatf("%s: a ray of port %0d for bank %0d waited at least %0d cycles in its lane, limit %0d", step, p,
+                         bank, longest[p], FAIR_WAIT_LIMIT));
+        end
+      end
+    endfunction
+
+    // Ports 0, 1 and 2 keep banks 2, 3 and 0 busy and send one hit in SHARED_HIT_SPACING to bank 1, and
+    // port 3 sends every hit to bank 1. A bank that chooses before bank 1 could then take ports 0 to 2
+    // in every cycle in which bank 1 opens. Port p reads only records 4k + p, so no two lanes meet in a
+    // table group.
+    static task test_fairness_shared();
+      logic [63:0] records[TABLE_RECORDS];
+      int          own_bank[3];
+      own_bank = '{2, 3, 0};
+      for (int i = 0; i < TABLE_RECORDS; i++) begin
+        int          port;
+        int          number;
+        logic [15:0] program_index;
+        port = i % 4;
+        number = i / 4;
+        if (port == 3) begin
+          program_index = program_of_bank(2'd1, 3000 + number);
+        end else if (number % SHARED_HIT_SPACING == 5) begin
+          program_index = program_of_bank(2'd1, 1000 + 16 * port + number / SHARED_HIT_SPACING);
+        end else begin
+          program_index = program_of_bank(2'(own_bank[port]), 2000 + 24 * port + number % 24);
+        end
+        records[i] = {16'(random32()), random32(), program_index};
+      end
+      note($sformatf("ports 0 to 2 to banks 2, 3 and 0 and one hit in %0d to bank 1, port 3 to bank 1, aging off",
+                     SHARED_HIT_SPACING));
+      load_table(records);
+      reg_write(REG_CTRL, 32'd0);
+
+      // Set the rhythm of bank 1 alone from the launch port. Every entry of bank 1 misses and leaves as
+      // a one-ray wave, so once its launch queue is full it takes one entry a beat, and its credit comes
+      // back at a fixed phase of four cycles. The other banks launch nothing in a phase, so the launch
+      // port does not hold them back.
+      for (int phase = 0; phase < 4; phase++) begin
+        string  step;
+        longint first;
+        longint last;
+        longint total;
+        step = $sformatf("bank 1 shared, launch_ready high in cycle %0d of every four", phase);
+        note(step);
+        for (int p = 0; p < 4; p++) begin
+          hit_stride[p] = 0;
+        end
+        ready_pattern = READY_EVERY;
+        ready_period = 4;
+        ready_phase = phase;
+        launch_log.delete();
+        launch_log_on = 1'b1;
+        set_sources(HITS_STRIDE, 100);
+        wait_core(SHARED_WARM_CYCLES);
+        open_window();
+        first = core_cycle;
+        wait_core(SHARED_WINDOW_CYCLES);
+        close_window();
+        last = core_cycle;
+        stop_hits(4000);
+        launch_log_on = 1'b0;
+
+        // Check equal shares for ports 0 to 2, which send alike
+        total = window_port_hits[0] + window_port_hits[1] + window_port_hits[2];
+        note($sformatf("%s: hits taken %0d %0d %0d %0d in %0d cycles, longest stalls %0d %0d %0d %0d cycles", step,
+                       window_port_hits[0], window_port_hits[1], window_port_hits[2], window_port_hits[3], window_cycles,
+                       window_port_longest[0], window_port_longest[1], window_port_longest[2], window_port_longest[3]));
+        for (int p = 0; p < 4; p++) begin
+          if (p < 3 && total > 0 && (real'(window_port_hits[p]) / real'(total) < 1.0 / 3.0 - FAIR_SHARE_TOLERANCE
+                                     || real'(window_port_hits[p]) / real'(total) > 1.0 / 3.0 + FAIR_SHARE_TOLERANCE)) begin
+            fail($sformatf("%s: port %0d took %0d of the %0d hits of ports 0 to 2, expected a third +- %0.2f", step, p,
+                           window_port_hits[p], total, FAIR_SHARE_TOLERANCE));
+          end
+          if (window_port_longest[p] > FAIR_WAIT_LIMIT) begin
+            fail($sformatf("%s: port %0d waited %0d cycles with hit_valid high and hit_ready low, limit %0d", step, p,
+                           window_port_longest[p], FAIR_WAIT_LIMIT));
+          end
+        end
+        judge_shared_waits(step, 1, first, last);
+        drain();
+        reg_write(REG_CTRL, 32'd0);
+      end
+      ready_phase = 0;
+      check_counters();
     endtask
 
     // Indices out of range
@@ -3364,7 +3528,7 @@ module exuma_rsd_tb;
         launch_ready = ~launch_ready;
       end
       READY_EVERY: begin
-        launch_ready = core_cycle % ready_period == 0;
+        launch_ready = core_cycle % ready_period == ready_phase;
       end
       default: begin
         launch_ready = 1'b0;

@@ -20,8 +20,9 @@ search of the ages before it made such a miss wait up to four cycles after the l
 bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3.rst). The hand-off constraints are now written with `write_sdc` on each
 level's final layout and load in any STA tool on their own, with every port budget counted from
 the registers' mean clock arrival (runs/handoff_sdc_1.rst). The crossbar's scheduler keeps a
-lane priority for each bank, so lanes that share a bank win it in turn in whatever rhythm the
-bank opens (runs/tests_4.rst).
+lane priority for each bank, and holds a lane whose oldest slot has waited 16 cycles to that
+slot's bank while the bank is open, so no port waits long for a bank, in whatever rhythm the bank
+opens (runs/tests_4.rst).
 
 Every level is being laid out again from this commit. The bank's output buffer now registers
 each entry select once for every 32 bits that it gates, and ECO 1's change list was found again
@@ -149,6 +150,12 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   `WATERMARK` above 32 at 24 bins), or an aged launch after a write to `CTRL` or `AGE_LIMIT`. The
   plan states both waits; the review of the new bin stage found them (doc/design_review.rst,
   DR-46 and DR-47).
+- Crossbar: the banks' choice is now a chain of four priority pickers, and the path from
+  `slot_valid` to the grant registers may miss by about 11 ps at the top's placement, on an
+  estimate of the module synthesized alone (doc/design_review.rst, DR-49); no placement of the top
+  with the new scheduler exists. With three lanes that each send one hit in 16 to a bank that
+  opens every fourth cycle, while a fourth lane asks for it always, the three ports run at about
+  0.8 of their rate and the lanes do not win that bank strictly in turn (runs/tests_4.rst).
 - Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
   gates, so sign-off's shift mode times only the ungated registers (395 of the lookup's 9,291
   register clock pins get an arrival, runs/handoff_sdc_1.rst). The scan shift simulation covers
