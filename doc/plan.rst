@@ -654,7 +654,7 @@ of it.
 =====================================================  ==============  ================================
 Figure                                                 Rays a cycle    Run
 =====================================================  ==============  ================================
-sustained workload, testbench                          3.309           ``+test=workload``
+sustained workload, testbench                          3.364           ``+test=workload``
 sustained workload, reference model                    3.379           runs *Reference model
                                                                        throughput*
 sustained workload, model with four slots a lane       2.39            the same
@@ -1449,5 +1449,5 @@ CNT_PARTIAL to 254, to 255 and past it. ``+test=resets`` reads CNT_PARTIAL in th
 checks that ``bank_in_ready`` is high exactly while three chunks or more are free, sends three late
 entries where it sends two for the frozen revision, and in ``+test=evictions`` expects each miss
 that finds no free bin to leave the bin stage one cycle later than in the frozen revision. The
-sustained workload gives 3.309 launched rays a cycle on the ECO revision, as on the frozen one (run
-*ECO RTL 1: both functional ECOs on a patched copy*).
+sustained workload gives 3.364 launched rays a cycle on the ECO revision, as on the frozen one (run
+*Testbench, fourth round*).

@@ -95,7 +95,7 @@ without it. The sign-off command's
 faults check itself was not run in this round.
 
 With the new scheduler the sustained workload gives 3.364 launched rays per cycle in the bench,
-where the earlier one gave 3.309. The banks now choose one after another, so the scheduler's
+in both revisions, where the earlier one gave 3.309. The banks now choose one after another, so the scheduler's
 longest path grew from 22 to 33 gates in a generic two-input mapping of the module alone (Yosys
 ``abc -g`` and ``ltp``, 3,537 and 3,627 cells). Its timing is first read at the top's next
 placement.
