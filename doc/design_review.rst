@@ -829,5 +829,7 @@ kept in the repository.
        by about 11 ps there before routing.
      - None yet. A single-pass propose and accept match, or a register on the request matrix at
        the cost of one cycle of the hit-to-bin budget, would shorten it.
-     - The top's next placement
+     - A trial of the top to placement on the partitions' placed views: the scheduler's worst
+       endpoint +81.6 ps at SS, ideal clocks (run *Testbench, fourth round*). Paths from the
+       lookup's slots need the routed views
      - open

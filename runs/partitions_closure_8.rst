@@ -76,6 +76,16 @@ The detours therefore come from the incremental routes that follow the repair, n
 placement. The worst path of the resistance-aware route is no longer a chain output but the
 configuration input ``cfg_age_limit[1]``, which the hold repair had given 12 buffers (-78.5 ps).
 
+.. image:: rsd_bank_closure_8.png
+   :width: 400
+
+The build of the committed RTL at global route (registers green, other cells blue, SRAMs grey,
+pins red). The placer keeps the logic in the western two thirds, near the feed and the chain
+inputs on the west edge and the SRAMs, and leaves the strip in front of the chain output pins on
+the east edge empty but for the output buffers, so every chain output crosses about 130 um after
+its merge. Drawing the merge towards the east edge, for example with a placement region, was not
+tried.
+
 What follows
 ------------
 
