@@ -38,7 +38,7 @@ First review
        top scheduler sees every slot's bank and grants, so a lane's flow control stays inside the
        lookup.
      - ``+test=full_rate`` (each lane to its own bank at 4.000 hits a cycle, all lanes to one
-       bank), ``+test=workload`` (3.364 rays a cycle), model run (3.379)
+       bank), ``+test=workload`` (3.364 rays a cycle), model run (3.451)
      - passed
    * - DR-2
      - serious

@@ -655,7 +655,7 @@ of it.
 Figure                                                 Rays a cycle    Run
 =====================================================  ==============  ================================
 sustained workload, testbench                          3.364           ``+test=workload``
-sustained workload, reference model                    3.379           runs *Reference model
+sustained workload, reference model                    3.451           runs *Reference model
                                                                        throughput*
 sustained workload, model with four slots a lane       2.39            the same
 each lane to its own bank, hits accepted               4.000           ``+test=full_rate``
@@ -1406,7 +1406,7 @@ chunks held by launched waves, and the rule cannot fire in either revision. The 
 for those waves to be read and takes entries again as their chunks return. The rule stays for
 larger values of ``BINS``.
 
-ECO 1 adds no flop. The reference model gives 3.379 launched rays a cycle on the sustained workload
+ECO 1 adds no flop. The reference model gives 3.451 launched rays a cycle on the sustained workload
 in both revisions, because the workload sends eight programs to each bank and never runs a bank
 short of chunks (``python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
 --revision eco``). With more programs in one bank than it has bins, the block at its built 24

@@ -84,7 +84,7 @@ class Params:
         self.slot_release = "clear"
         self.slot_view = "direct"
         self.arbiter_register = False
-        self.matching = "wavefront"
+        self.matching = "lead"
         self.read_lead = 2
         self.launch_queue = 32
         self.fifo_beats = 4
@@ -300,6 +300,9 @@ class Crossbar:
         self.turn = 0
         self.bank_pointer = [0] * BANKS
         self.lane_pointer = [0] * LANES
+        self.bank_lead = [0] * BANKS
+        self.watched = [None] * LANES
+        self.wait_count = [0] * LANES
 
     def offer_matching(self, open_bank):
         # Each open bank offers itself to one requesting lane, and each lane accepts one offer
@@ -382,6 +385,55 @@ class Crossbar:
                     bank_free[bank] = False
         return allowed
 
+    def oldest_slot(self, lane):
+        best = None
+        for slot in range(self.params.lane_slots):
+            if self.seen_valid[lane][slot] and not self.mask[lane][slot]:
+                if best is None or self.order[lane][slot] < self.order[lane][best]:
+                    best = slot
+        return best
+
+    def lead_matching(self, open_bank):
+        # The banks choose one after another from the one whose turn it is, each taking the first
+        # free lane from its own lead. A lane whose oldest slot has waited 16 cycles asks only for
+        # that slot's bank while the bank is open, as in the RTL.
+        wanted = [[False] * BANKS for _ in range(LANES)]
+        for lane in range(LANES):
+            for slot in range(self.params.lane_slots):
+                if self.seen_valid[lane][slot] and not self.mask[lane][slot]:
+                    bank = self.seen_bank[lane][slot]
+                    if open_bank[bank]:
+                        wanted[lane][bank] = True
+            oldest = self.oldest_slot(lane)
+            if self.wait_count[lane] >= 16 and oldest is not None:
+                held_bank = self.seen_bank[lane][oldest]
+                if open_bank[held_bank]:
+                    wanted[lane] = [bank == held_bank for bank in range(BANKS)]
+        lane_free = [True] * LANES
+        allowed = [[False] * BANKS for _ in range(LANES)]
+        for step in range(BANKS):
+            bank = (self.turn + step) % BANKS
+            for offset in range(LANES):
+                lane = (self.bank_lead[bank] + offset) % LANES
+                if wanted[lane][bank] and lane_free[lane]:
+                    allowed[lane][bank] = True
+                    lane_free[lane] = False
+                    self.bank_lead[bank] = (lane + 1) % LANES
+                    break
+        return allowed
+
+    def count_waits(self, oldest_slots, grant):
+        # Count the cycles in which a lane's oldest slot stays oldest and is not granted
+        for lane in range(LANES):
+            oldest = oldest_slots[lane]
+            if oldest is not None and oldest == grant[lane]:
+                oldest = None
+            if oldest is not None and oldest == self.watched[lane]:
+                self.wait_count[lane] = min(self.wait_count[lane] + 1, 16)
+            else:
+                self.wait_count[lane] = 0
+            self.watched[lane] = oldest
+
     def step(self, cycle, lane_slots, lane_out, bank_credit, bank_ready):
         counters = self.counters
         measure = self.measure
@@ -414,6 +466,9 @@ class Crossbar:
             chosen = self.offer_matching(open_bank)
         elif self.params.matching == "wavefront":
             chosen = self.wavefront_matching(open_bank)
+        elif self.params.matching == "lead":
+            chosen = self.lead_matching(open_bank)
+        oldest_slots = [self.oldest_slot(lane) for lane in range(LANES)]
         for step in range(LANES):
             lane = (self.pointer + step) % LANES
             seen_valid = self.seen_valid[lane]
@@ -438,6 +493,8 @@ class Crossbar:
                 spent[bank] += 1
             elif waiting and measure:
                 counters.add("crossbar_unmatched")
+        if self.params.matching == "lead":
+            self.count_waits(oldest_slots, grant)
         self.pointer = (self.pointer + 1) % LANES
         self.turn = (self.turn + 1) % 8
         self.grant = grant
@@ -1094,7 +1151,7 @@ def main():
     parser.add_argument("--slot-release", choices=("grant", "clear", "output"), default=None)
     parser.add_argument("--slot-view", choices=("registered", "direct"), default=None)
     parser.add_argument("--arbiter-register", action="store_const", const=True, default=None)
-    parser.add_argument("--matching", choices=("wavefront", "greedy", "offer", "maximum"), default=None)
+    parser.add_argument("--matching", choices=("lead", "wavefront", "greedy", "offer", "maximum"), default=None)
     parser.add_argument("--ready-percent", type=int, default=70)
     parser.add_argument("--revision", choices=("frozen", "eco"), default=None,
                         help="eco: bank_in_ready low at two free chunks, a missed bin allocated a cycle after its eviction, CNT_PARTIAL")

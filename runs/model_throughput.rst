@@ -135,6 +135,27 @@ took its oldest visible slot. The other workloads give ``own_bank`` 3.998, ``one
 Releasing the reservation in the cycle after the clear, as the earlier model did
 (``--slot-release clear``), would bring the sustained figure back to 3.379.
 
+Lane priority of each bank
+--------------------------
+
+The scheduler now gives each bank a lane priority of its own and lets the banks choose one after
+another (*Exuma-RSD design plan*, section Crossbar). The model follows it as ``--matching lead``,
+now the default, with the hold of a lane to the bank of a slot that has waited 16 cycles. On seed
+1 and 20,000 cycles:
+
+==============================  ==========  ==========
+Workload                        wavefront   lead
+==============================  ==========  ==========
+``sustained``                   3.379       3.451
+``sustained``, ECO revision     3.379       3.451
+``own_bank``                    3.998       3.998
+``one_bank``                    0.988       0.989
+``stream``                      1.000       1.000
+``random_ready``                2.767       2.814
+==============================  ==========  ==========
+
+Hit to bin stays 12 cycles at least, and no run has a check error.
+
 Settled parameters
 ------------------
 

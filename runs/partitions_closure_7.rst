@@ -107,3 +107,17 @@ ended with the same 5,975 violations. The next two rounds left 3,087 and 3,041. 
 took 58, 76 and 52 minutes (the whole route of 25 rounds took 153 minutes in run 4), so the round
 could not end within the time left for this commit, and it was stopped after 3 h 32 min, which
 gave the bank's second round the machine alone. The lookup has no closure layout of this commit.
+
+The round was started again from the same database and scripts at 4 threads, beside the bank's
+trials and the testbench runs of the next commits. It repeated the first counts exactly, and then
+went on to converge:
+
+==========  =====================  ============
+Round       violations after it    time
+==========  =====================  ============
+1 to 3      5,975, 3,087, 3,041    63, 63, 44 min
+4 to 8      1,199, 915, 729, 653,  41, 12, 10, 9,
+            586                    8 min
+==========  =====================  ============
+
+LOOKUP_TAIL

@@ -89,7 +89,7 @@ view, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup met: +6.9 ps, hold +4.1 ps; top (run 12) -22.1 ps setup (18 endpoints, the launch FIFO's store count to its beat B registers), hold -1.4 ps at FF (2 unbuffered fill inputs) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
-| Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.364 (testbench), 3.379 (reference model) | `+test=workload`, runs/model_throughput.rst |
+| Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.364 (testbench), 3.451 (reference model) | `+test=workload`, runs/model_throughput.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank, one program a port or programs in runs of 32 | 4 hits per cycle (review DR-1) | 4.000 (3.418 with each bank's programs taken in turn) | `+test=full_rate`, runs/program_patterns_1.rst |
 | Placed cells | about 113,000 | 211,390 as sign-off counts placed cells (lookup 41,502, bank 36,824 four times, top 22,592 in run 12) | runs/partitions_closure_4.rst, runs/signoff_18.rst |
