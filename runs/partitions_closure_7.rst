@@ -120,4 +120,6 @@ Round       violations after it    time
             586                    8 min
 ==========  =====================  ============
 
-LOOKUP_TAIL
+The round was still routing when it had to stop for the landing of this commit, so the lookup
+still has no closure layout of this commit. In run *Partition closure 4* all 25 router rounds took
+153 minutes.
