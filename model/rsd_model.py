@@ -304,8 +304,8 @@ class Crossbar:
         self.watched = [None] * LANES
         self.wait_count = [0] * LANES
 
-    def offer_matching(self, open_bank):
-        # Each open bank offers itself to one requesting lane, and each lane accepts one offer
+    def requests(self, open_bank):
+        # Mark the open banks for which each lane holds a slot
         wanted = [[False] * BANKS for _ in range(LANES)]
         for lane in range(LANES):
             for slot in range(self.params.lane_slots):
@@ -313,6 +313,11 @@ class Crossbar:
                     bank = self.seen_bank[lane][slot]
                     if open_bank[bank]:
                         wanted[lane][bank] = True
+        return wanted
+
+    def offer_matching(self, open_bank):
+        # Each open bank offers itself to one requesting lane, and each lane accepts one offer
+        wanted = self.requests(open_bank)
         offered = [[False] * BANKS for _ in range(LANES)]
         for bank in range(BANKS):
             for step in range(LANES):
@@ -361,13 +366,7 @@ class Crossbar:
     def wavefront_matching(self, open_bank):
         # Grant along the diagonals of the lane-by-bank requests. The first diagonal moves on every
         # cycle and the diagonals turn the other way every four cycles, in the RTL's order.
-        wanted = [[False] * BANKS for _ in range(LANES)]
-        for lane in range(LANES):
-            for slot in range(self.params.lane_slots):
-                if self.seen_valid[lane][slot] and not self.mask[lane][slot]:
-                    bank = self.seen_bank[lane][slot]
-                    if open_bank[bank]:
-                        wanted[lane][bank] = True
+        wanted = self.requests(open_bank)
         start = self.turn % 4
         backward = self.turn >= 4
         lane_free = [True] * LANES
@@ -397,13 +396,8 @@ class Crossbar:
         # The banks choose one after another from the one whose turn it is, each taking the first
         # free lane from its own lead. A lane whose oldest slot has waited 16 cycles asks only for
         # that slot's bank while the bank is open, as in the RTL.
-        wanted = [[False] * BANKS for _ in range(LANES)]
+        wanted = self.requests(open_bank)
         for lane in range(LANES):
-            for slot in range(self.params.lane_slots):
-                if self.seen_valid[lane][slot] and not self.mask[lane][slot]:
-                    bank = self.seen_bank[lane][slot]
-                    if open_bank[bank]:
-                        wanted[lane][bank] = True
             oldest = self.oldest_slot(lane)
             if self.wait_count[lane] >= 16 and oldest is not None:
                 held_bank = self.seen_bank[lane][oldest]
