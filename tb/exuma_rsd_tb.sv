@@ -1688,6 +1688,13 @@ module exuma_rsd_tb;
           fail($sformatf("%s: port %0d won %0d of %0d entries of bank 0 (share %0.3f), expected 0.25 +- %0.2f", step, p,
                          window_port_hits[p], total, share[p], FAIR_SHARE_TOLERANCE));
         end
+      end
+      judge_stalls(step);
+    endfunction
+
+    // Fail each port that waited longer than the limit with hit_valid high and hit_ready low
+    static function void judge_stalls(input string step);
+      for (int p = 0; p < 4; p++) begin
         if (window_port_longest[p] > FAIR_WAIT_LIMIT) begin
           fail($sformatf("%s: port %0d waited %0d cycles with hit_valid high and hit_ready low, limit %0d", step, p,
                          window_port_longest[p], FAIR_WAIT_LIMIT));
@@ -1865,11 +1872,8 @@ module exuma_rsd_tb;
             fail($sformatf("%s: port %0d took %0d of the %0d hits of ports 0 to 2, expected a third +- %0.2f", step, p,
                            window_port_hits[p], total, FAIR_SHARE_TOLERANCE));
           end
-          if (window_port_longest[p] > FAIR_WAIT_LIMIT) begin
-            fail($sformatf("%s: port %0d waited %0d cycles with hit_valid high and hit_ready low, limit %0d", step, p,
-                           window_port_longest[p], FAIR_WAIT_LIMIT));
-          end
         end
+        judge_stalls(step);
         judge_shared_waits(step, 1, first, last);
         drain();
         reg_write(REG_CTRL, 32'd0);
