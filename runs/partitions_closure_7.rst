@@ -112,14 +112,16 @@ The round was started again from the same database and scripts at 4 threads, bes
 trials and the testbench runs of the next commits. It repeated the first counts exactly, and then
 went on to converge:
 
-==========  =====================  ============
+==========  =====================  ================
 Round       violations after it    time
-==========  =====================  ============
+==========  =====================  ================
 1 to 3      5,975, 3,087, 3,041    63, 63, 44 min
 4 to 8      1,199, 915, 729, 653,  41, 12, 10, 9,
             586                    8 min
-==========  =====================  ============
+9 to 13     530, 382, 204, 119,    12, 11, 8, 8,
+            112                    13 min
+==========  =====================  ================
 
-The round was still routing when it had to stop for the landing of this commit, so the lookup
-still has no closure layout of this commit. In run *Partition closure 4* all 25 router rounds took
-153 minutes.
+The round was stopped after 13 of its 25 router rounds, at 112 violations, for the landing of
+this commit, so the lookup still has no closure layout of this commit. In run *Partition closure
+4* all 25 router rounds took 153 minutes.

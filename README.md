@@ -36,7 +36,7 @@ the hold repair made. The bank's hook after global routing now routes every net 
 resistance-aware, and a build of this commit's bank reads -1.10 ps at the end of its global route
 (the base layout's route read -36.72 ps there); its detailed route and closure rounds follow. The lookup
 has its base layout, which repeats its earlier one, and no closure round of this commit: its
-first round was still routing at 586 router violations after 8 of its 25 rounds when it stopped. The hand-off constraint writer passes its load check on both partitions' routed base
+first round was stopped at 112 router violations after 13 of its 25 rounds. The hand-off constraint writer passes its load check on both partitions' routed base
 layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both ECOs, the hand-off views and
 the whole sign-off runs of both revisions follow. Until then the layout
 and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
