@@ -136,6 +136,7 @@ hand-off constraints 2      routed, base    n/a       n/a         n/a        n/a
 rsd_bank closure 7, 1st     GDS             -20.14    -225.0      not read   n/a         0       85 cells added   partitions_closure_7.rst
 rsd_bank closure 7, 2nd     GDS             -45.21    -546.8      not read   n/a         0       28 cells added   partitions_closure_7.rst
 rsd_lookup closure 7, 1st   route, stopped  +10.21    0.0         +3.74      n/a         3,041   3 of 25 rounds   partitions_closure_7.rst
+rsd_lookup closure 7, 2nd   route, stopped  +10.21    0.0         +3.74      n/a         112     13 of 25 rounds  partitions_closure_7.rst
 tests 4, crossbar fairness  RTL simulation  n/a       n/a         n/a        n/a         n/a     100% / 95% top   tests_4.rst
 eco 1 change points 3       netlist only    n/a       n/a         n/a        n/a         n/a     10 pins, 3 new   eco_points_3.rst
 rsd_bank closure 8, copies  global route    -319.94   n/a         +9.80      0           n/a     36,473 cells     partitions_closure_8.rst
