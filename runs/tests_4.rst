@@ -99,7 +99,7 @@ in both revisions, where the earlier one gave 3.309. The banks now choose one af
 longest path grew from 22 to 33 gates in a generic two-input mapping of the module alone (Yosys
 ``abc -g`` and ``ltp``, 3,537 and 3,627 cells). A trial of the top to placement (``make place-exuma_rsd
 TOP_ABSTRACT_STAGE=3_place`` in a checkout of its own, on the partitions' placed views, with the
-scheduler of this round and the bank's select copies) was read in an own OpenSTA session at SS
+scheduler of this round and the bank's select copies) was timed in OpenSTA at SS
 with placement parasitics and ideal clocks. The scheduler's worst endpoint was
 ``u_xbar.g_lane[3].u_lane.masked[4]`` at +81.6 ps, from ``bank_granted[3]`` through the credit
 check and the banks' chain of choices (1,030.7 ps of arrival), with ``grant_slot`` at +99.1 ps and
