@@ -829,7 +829,8 @@ kept in the repository.
        by about 11 ps there before routing.
      - None yet. A single-pass propose and accept match, or a register on the request matrix at
        the cost of one cycle of the hit-to-bin budget, would shorten it.
-     - A trial of the top to placement on the partitions' placed views: the scheduler's worst
-       endpoint +81.6 ps at SS, ideal clocks (run *Testbench, fourth round*). Paths from the
-       lookup's slots need the routed views
+     - A trial of the top to placement on the lookup's routed views: the scheduler's worst
+       endpoint +10.85 ps at SS with ideal top clocks, a lane's wait counter at the end of the
+       banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). The routed top on
+       final views decides the row.
      - open

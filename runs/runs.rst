@@ -141,6 +141,7 @@ tests 4, crossbar fairness  RTL simulation  n/a       n/a         n/a        n/a
 eco 1 change points 3       netlist only    n/a       n/a         n/a        n/a         n/a     10 pins, 3 new   eco_points_3.rst
 rsd_bank closure 8, copies  global route    -319.94   n/a         +9.80      0           n/a     36,473 cells     partitions_closure_8.rst
 rsd_bank closure 8, hook    global route    -1.10     n/a         +6.87      0 first     n/a     36,589 cells     partitions_closure_8.rst
+scheduler timing 1, top     detailed place  +4.35     not read    not run    not run     n/a     xbar +10.85      scheduler_timing_1.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

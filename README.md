@@ -152,8 +152,9 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   DR-46 and DR-47).
 - Crossbar: the banks' choice is now a chain of four priority pickers. Synthesized alone, the
   path from `slot_valid` to the grant registers grew by about 155 ps (doc/design_review.rst,
-  DR-49). A trial of the top to placement on the partitions' placed views left the scheduler's
-  worst endpoint at +81.6 ps, but those views do not time the lookup's slots as routed ones do. With three lanes that each send one hit in 16 to a bank that
+  DR-49). A trial of the top to placement on the lookup's routed views left the scheduler's
+  worst endpoint at +10.85 ps at SS, a lane's wait counter (runs/scheduler_timing_1.rst); the
+  routed top decides it. With three lanes that each send one hit in 16 to a bank that
   opens every fourth cycle, while a fourth lane asks for it always, the three ports run at about
   0.8 of their rate and the lanes do not win that bank strictly in turn (runs/tests_4.rst).
 - Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
