@@ -1,8 +1,9 @@
 # Timing closure on the routed partitions
 
-# The closure runs on a fixed thread count beside the other flows, since
-# detailed routing depends on it and the hashes count it
-CLOSURE_CORES := 4
+# The closure runs on a fixed thread count, since detailed routing depends on
+# it and the hashes count it. At 4 threads beside another level's route, the
+# lookup's router rounds took 50 to 60 minutes each at first.
+CLOSURE_CORES := 8
 
 closure_results = build/$(1)/results/asap7/$(1)/closure
 # Sign-off's parasitics of the base layout, from scripts/signoff.sh
