@@ -33,10 +33,12 @@ sign-off's extraction, its second by 44.7 ps at 74, with one open net
 (runs/partitions_closure_7.rst). A first build of the select copies read -319.94 ps at the end of
 global route, from detours of chain output nets on M2 and M3 that the incremental routes after
 the hold repair made. The bank's hook after global routing now routes every net again,
-resistance-aware, and a build of this commit's bank reads -1.10 ps at the end of its global route
-(the base layout's route read -36.72 ps there); its detailed route and closure rounds follow. The lookup
-has its base layout, which repeats its earlier one, and no closure round of this commit: its
-first round was stopped at 112 router violations after 13 of its 25 rounds. The hand-off constraint writer passes its load check on both partitions' routed base
+resistance-aware. This commit's bank base layout (route 5) routed with no violation, and
+sign-off's extraction of it gives -15.3 ps at 33 chain outputs and one clock-gate enable, with
+hold +0.08 ps (runs/rsd_bank_route_5.rst); its two closure rounds follow. The lookup's first
+closure round, now at 8 threads, routed with no violation after 25 router rounds, and the flow's
+final report gives it -7.85 ps (runs/partitions_closure_9.rst); its second and third rounds,
+which repair on sign-off's extraction, follow. The hand-off constraint writer passes its load check on both partitions' routed base
 layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both ECOs, the hand-off views and
 the whole sign-off runs of both revisions follow. Until then the layout
 and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
