@@ -35,6 +35,12 @@ setup, flow's final report            not reached                 -7.85 ps (TNS 
 hold violations, flow's final report  not reached                 0
 ====================================  ==========================  ==========================
 
-The flow's final report estimates the layout's parasitics. The second and third rounds repair on
-sign-off's extraction, as for the earlier layouts, and follow. No sign-off figure of this layout
-exists yet.
+The flow's final report estimates the layout's parasitics. The second round read sign-off's
+extraction of this layout (``signoff run --only parasitics``) and timed it before its repair::
+
+    closure: timing before repair (97 s)
+    worst slack max -6.90
+    worst slack min 3.91
+
+The second and third rounds repair on that extraction, as for the earlier layouts, and follow.
+The sign-off command's own slack check was not run on this layout.
