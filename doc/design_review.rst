@@ -818,7 +818,7 @@ kept in the repository.
        most, and every lane of the three-lane case was served within 26 cycles.
      - The top's ``+test=fairness``, its part with other banks busy: longest lane wait 0
        cycles, where the earlier scheduler gave 138 to 270 (run *Testbench, fourth round*). With
-       one hit in 16 instead of one in 32 the lanes do not win strictly in turn.
+       one hit in 16 instead of one in 32 the turn was still lost, which DR-50 mends.
      - passed
    * - DR-49
      - major
@@ -831,6 +831,22 @@ kept in the repository.
        the cost of one cycle of the hit-to-bin budget, would shorten it.
      - A trial of the top to placement on the lookup's routed views: the scheduler's worst
        endpoint +10.85 ps at SS with ideal top clocks, a lane's wait counter at the end of the
-       banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). The routed top on
-       final views decides the row.
+       banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). The turn rule of
+       DR-50 adds no logic to the path into the grant registers (run *Testbench, fifth round*).
+       The routed top on final views decides the row.
      - open
+   * - DR-50
+     - major
+     - The bank that chooses first moved on every cycle, whatever was open. A bank that opens every
+       fourth cycle always chose at the same place in the order, and a bank that chose before it
+       took the lane whose turn it was at every such opening. The bank then granted the next lane
+       and moved its lead past it, so the lane lost its turn. With three ports that send one hit
+       in 16 to bank 1, which opens every fourth cycle, and a fourth port that sends every hit to
+       it, ports ran at 0.768 to 0.882 hits a cycle and a ray waited up to 70 cycles in its lane.
+     - The first place passes on only after a cycle in which its bank was open, and a bank's lead
+       stays on a lane that asked first and was taken by an earlier bank. Both change only the
+       next values of ``turn`` and the leads.
+     - The top's ``+test=fairness``, its step with one hit in 16: 1.000 hits a cycle on ports 0
+       to 2 and no lane wait in every phase and both revisions, and the fault
+       ``xbar_order_every_cycle`` (run *Testbench, fifth round*).
+     - passed

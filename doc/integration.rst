@@ -270,5 +270,5 @@ Each open item stands in ``signoff/pending`` with its figure.
   and the IR drop rests on the assumed macro powers above.
 - ECO 1 awaits the approval of the wave-launcher team.
 
-The sustained workload gives 3.364 launched rays a cycle in the testbench (``+test=workload``)
+The sustained workload gives 3.382 launched rays a cycle in the testbench (``+test=workload``)
 against the required 3.0.

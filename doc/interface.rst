@@ -362,20 +362,23 @@ Case                                          Outcome
 fill beat and a lookup on the same record      the fill is written first; see Fill port
 more than two lanes read one table group       two are served, the others retry next cycle, in
 in a cycle                                     round-robin order between lanes
-several lanes hold slots for one bank          one slot a cycle goes to the bank. Each bank keeps
-                                               a lane priority of its own, takes the first lane from
-                                               it that no other bank took in that cycle, and then
-                                               moves the priority past the granted lane. A lane
-                                               whose oldest slot has waited 16 cycles asks only for
-                                               that slot's bank in the cycles in which it is open,
-                                               so no other bank takes the lane then, and the slot is
-                                               granted within four openings of its bank, in
-                                               whatever rhythm the bank opens. Oldest slot first
+several lanes hold slots for one bank          one slot a cycle goes to the bank. Each bank keeps a
+                                               lane priority of its own and takes the first lane
+                                               from it that no other bank took in that cycle. The
+                                               priority then moves past the granted lane, or stays
+                                               on a lane ahead of it that asked and was taken by
+                                               another bank. Lanes that keep asking for one bank
+                                               win it in turn, whatever the rhythm in which it
+                                               opens. While another bank stays closed and keeps the
+                                               first choice, a lane whose oldest slot has waited 16
+                                               cycles asks only for that slot's bank and is granted
+                                               within four of its openings. Oldest slot first
                                                within a lane
 one lane holds slots for several banks         at most one slot a cycle leaves the lane. The banks
-                                               choose one after another, the first of them changing
-                                               every cycle, and the lane goes to the first open bank
-                                               in that order that chooses it. A closed bank never
+                                               choose one after another, and the first of them
+                                               passes the first choice on after each cycle in which
+                                               it is open. The lane goes to the first open bank in
+                                               that order that chooses it. A closed bank never
                                                holds the lane
 a launch and an allocation on one bin          the launched bin is free for allocation in the same
                                                cycle (this revision)

@@ -294,14 +294,17 @@ high.
 
 The match runs over the 4x4 lane-by-bank request matrix. The banks choose one after another, and
 each takes the requesting lane that no earlier bank has taken and that comes first from its own
-lead lane. A bank's lead then moves past the lane that it granted, so lanes that keep asking for
-one bank win it in turn whatever the rhythm in which its credits and ``bank_in_ready`` open it.
-A bank that chooses earlier can still take a lane in every cycle in which a later bank opens, so
-a lane whose oldest slot has waited 16 cycles asks only for that slot's bank in the cycles in
-which that bank is open, and is granted within four of its openings. A closed bank holds nothing,
-so a blocked bank never stops a lane's other slots. The bank that chooses first rotates every
-cycle. The four bank orders are matched in parallel and
-the turn selects one, so the turn register is off the request path, and every match is maximal.
+lead lane. A bank's lead then moves past the lane that it granted. If a lane ahead of that one
+asked for the bank as well, an earlier bank took it, and the lead stays on the first such lane.
+The bank that chooses first keeps that place until a cycle in which it is open, and then passes
+it to the next bank. A bank that opens rarely therefore chooses first at its next opening and
+takes the lane whose turn it is, so lanes that keep asking for one bank win it in turn whatever
+the rhythm in which its credits and ``bank_in_ready`` open it. Only while a closed bank keeps the
+first place can a bank that chooses earlier take a lane in every cycle in which a later bank
+opens. For that case a lane whose oldest slot has waited 16 cycles asks only for that slot's bank
+in the cycles in which that bank is open. A closed bank holds nothing, so a blocked bank never
+stops a lane's other slots. The four bank orders are matched in parallel and the turn selects
+one, so the turn register is off the request path, and every match is maximal.
 Within a lane the oldest slot for the granted bank goes first. The scheduler learns
 the age order of a lane's slots from the cycle in which each ``slot_valid`` bit rises, at most one
 a cycle. ``grant_valid`` and ``grant_slot`` are registered, and a granted slot stays masked until
@@ -654,10 +657,11 @@ of it.
 =====================================================  ==============  ================================
 Figure                                                 Rays a cycle    Run
 =====================================================  ==============  ================================
-sustained workload, testbench                          3.364           ``+test=workload``
-sustained workload, reference model                    3.451           runs *Reference model
+sustained workload, testbench                          3.382           ``+test=workload``
+sustained workload, reference model                    3.441           runs *Testbench, fifth
+                                                                       round*
+sustained workload, model with four slots a lane       2.39            runs *Reference model
                                                                        throughput*
-sustained workload, model with four slots a lane       2.39            the same
 each lane to its own bank, hits accepted               4.000           ``+test=full_rate``
 =====================================================  ==============  ================================
 
@@ -1406,7 +1410,7 @@ chunks held by launched waves, and the rule cannot fire in either revision. The 
 for those waves to be read and takes entries again as their chunks return. The rule stays for
 larger values of ``BINS``.
 
-ECO 1 adds no flop. The reference model gives 3.451 launched rays a cycle on the sustained workload
+ECO 1 adds no flop. The reference model gives 3.441 launched rays a cycle on the sustained workload
 in both revisions, because the workload sends eight programs to each bank and never runs a bank
 short of chunks (``python3 model/rsd_model.py --workload sustained --cycles 20000 --seed 1
 --revision eco``). With more programs in one bank than it has bins, the block at its built 24
@@ -1449,5 +1453,5 @@ CNT_PARTIAL to 254, to 255 and past it. ``+test=resets`` reads CNT_PARTIAL in th
 checks that ``bank_in_ready`` is high exactly while three chunks or more are free, sends three late
 entries where it sends two for the frozen revision, and in ``+test=evictions`` expects each miss
 that finds no free bin to leave the bin stage one cycle later than in the frozen revision. The
-sustained workload gives 3.364 launched rays a cycle on the ECO revision, as on the frozen one (run
-*Testbench, fourth round*).
+sustained workload gives 3.382 launched rays a cycle on the ECO revision, as on the frozen one (run
+*Testbench, fifth round*).

@@ -394,8 +394,9 @@ class Crossbar:
 
     def lead_matching(self, open_bank):
         # The banks choose one after another from the one whose turn it is, each taking the first
-        # free lane from its own lead. A lane whose oldest slot has waited 16 cycles asks only for
-        # that slot's bank while the bank is open, as in the RTL.
+        # free lane from its own lead. The turn passes on only after a cycle in which its bank was
+        # open. A lane whose oldest slot has waited 16 cycles asks only for that slot's bank while
+        # the bank is open, as in the RTL.
         wanted = self.requests(open_bank)
         for lane in range(LANES):
             oldest = self.oldest_slot(lane)
@@ -407,12 +408,18 @@ class Crossbar:
         allowed = [[False] * BANKS for _ in range(LANES)]
         for step in range(BANKS):
             bank = (self.turn + step) % BANKS
-            for offset in range(LANES):
-                lane = (self.bank_lead[bank] + offset) % LANES
-                if wanted[lane][bank] and lane_free[lane]:
+            asking = [(self.bank_lead[bank] + offset) % LANES for offset in range(LANES)]
+            asking = [lane for lane in asking if wanted[lane][bank]]
+            for lane in asking:
+                if lane_free[lane]:
                     allowed[lane][bank] = True
                     lane_free[lane] = False
-                    self.bank_lead[bank] = (lane + 1) % LANES
+
+                    # Keep the lead on a lane that asked first and was taken by an earlier bank
+                    if lane == asking[0]:
+                        self.bank_lead[bank] = (lane + 1) % LANES
+                    else:
+                        self.bank_lead[bank] = asking[0]
                     break
         return allowed
 
@@ -450,6 +457,7 @@ class Crossbar:
 
         # Match at most one slot a lane and one a bank, oldest slot first within a lane
         open_bank = [self.credits[bank] > 0 and self.ready_seen[bank] for bank in range(BANKS)]
+        first_open = open_bank[self.turn % BANKS]
         grant = [None] * LANES
         grant_bank = [None] * LANES
         spent = [0] * BANKS
@@ -490,7 +498,8 @@ class Crossbar:
         if self.params.matching == "lead":
             self.count_waits(oldest_slots, grant)
         self.pointer = (self.pointer + 1) % LANES
-        self.turn = (self.turn + 1) % 8
+        if self.params.matching != "lead" or first_open:
+            self.turn = (self.turn + 1) % 8
         self.grant = grant
         self.grant_bank = grant_bank
 

@@ -19,6 +19,8 @@ module rsd_xbar (
   logic [3:0]  turn;
   logic [1:0]  lead_lane [4];
   logic [63:0] ahead;
+  logic [3:0]  first_asking [4];
+  logic [1:0]  first_lane [4];
   logic [3:0]  lane_request [4];
   logic [15:0] request_matrix;
   logic [15:0] match [4];
@@ -118,27 +120,39 @@ module rsd_xbar (
     end
   end
 
-  // Rotate the bank that chooses first every cycle. Which of several banks takes a lane is free.
+  // Pass the first choice on only after a cycle in which its bank was open. A bank that opens
+  // rarely then waits at the head of the order and chooses first at its next opening, whatever
+  // the rhythm in which it opens.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       turn <= 4'd1;
-    end else begin
+    end else if (|(turn & bank_open)) begin
       turn <= {turn[2:0], turn[3]};
     end
   end
 
-  // Move a bank's lead past the lane that it granted, so that lanes that keep asking for one bank
-  // win it in turn, whatever the rhythm in which the bank opens
+  // Find the first lane from each bank's lead that asks for it
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < 4; l++) begin
+        first_asking[b][l] = request_matrix[4*l+b]
+                           & ~(|({request_matrix[12+b], request_matrix[8+b], request_matrix[4+b], request_matrix[b]}
+                                 & ahead[16*b+4*l +: 4]));
+      end
+      first_lane[b] = {first_asking[b][2] | first_asking[b][3], first_asking[b][1] | first_asking[b][3]};
+    end
+  end
+
+  // Move a bank's lead past the lane that it granted. A lane ahead of that one that asked as well
+  // was taken by a bank that chose earlier, so the lead stays on the first such lane and it keeps
+  // its turn.
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
         lead_lane[b] <= 2'd0;
-      end else begin
-        for (int l = 0; l < 4; l++) begin
-          if (match_selected[4*l+b]) begin
-            lead_lane[b] <= 2'(l + 1);
-          end
-        end
+      end else if (bank_taken[b]) begin
+        lead_lane[b] <= first_lane[b] + {1'b0, |({match_selected[12+b], match_selected[8+b], match_selected[4+b],
+                                                  match_selected[b]} & first_asking[b])};
       end
     end
   end

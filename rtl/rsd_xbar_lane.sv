@@ -97,9 +97,10 @@ module rsd_xbar_lane (
   end
 
   // Hold the lane to the bank of its oldest slot once that slot has waited 16 cycles, in the
-  // cycles in which that bank is open. Otherwise a bank that chooses earlier can take the lane
-  // in every cycle in which the later bank opens, and the slot waits for ever. A closed bank holds
-  // nothing, so a blocked bank still never stops the lane's other slots.
+  // cycles in which that bank is open. While a closed bank keeps the first choice, a bank that
+  // chooses earlier can otherwise take the lane in every cycle in which the later bank opens, and
+  // the slot waits for ever. A closed bank holds nothing, so a blocked bank still never stops the
+  // lane's other slots.
   assign held = wait_count[4];
 
   always_ff @(posedge core_clk) begin

@@ -145,6 +145,7 @@ scheduler timing 1, top     detailed place  +4.35     not read    not run    not
 rsd_bank route 5, copies    GDS             -9.66     -65.09      +1.60      0           0       40,249 cells     rsd_bank_route_5.rst
 rsd_bank route 5, sign-off  slack only      -15.3     n/a         +0.08      n/a         n/a     34 endpoints     rsd_bank_route_5.rst
 rsd_lookup closure 9, 1st   GDS             -7.85     -15.87      not read   n/a         0       194 nets routed  partitions_closure_9.rst
+tests 5, bank order         RTL simulation  n/a       n/a         n/a        n/a         n/a     100% / 95% top   tests_5.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

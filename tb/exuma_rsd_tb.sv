@@ -39,6 +39,12 @@ module exuma_rsd_tb;
   localparam int  SHARED_WARM_CYCLES     = 150;
   localparam int  SHARED_WINDOW_CYCLES   = 500;
   localparam int  SHARED_HIT_SPACING     = 32;
+  // The same case with one hit in 16 to bank 1. A slot that has waited 16 cycles is granted within
+  // four openings of bank 1, 16 cycles when it opens one cycle in four, and the wait limit allows two
+  // openings more. The lanes must not stop their ports for bank 1.
+  localparam int  TURN_HIT_SPACING       = 16;
+  localparam int  TURN_WAIT_LIMIT        = 40;
+  localparam real TURN_PORT_RATE         = 0.95;
 
   // Hit sources
   localparam int HITS_QUEUED   = 0;
@@ -1211,6 +1217,7 @@ module exuma_rsd_tb;
 
     static task initial_reset();
       #0.1;
+      step_off_edges();
       core_reset_pin(1'b0);
       fabric_reset_pin(1'b0);
       #(min_reset_ns + 6.0);
@@ -1739,16 +1746,18 @@ module exuma_rsd_tb;
       drain();
       check_counters();
       test_fairness_shared();
+      test_fairness_turns();
 
       // Leave AGE_LIMIT at its reset value for the tests that follow
       reg_write(REG_AGE_LIMIT, register_reset(REG_AGE_LIMIT));
     endtask
 
-    // Judge the waits of one bank's rays from ports 0 to 2 accepted within [first, last]. The bank
-    // launches one-ray waves in the order in which it took the entries, and no entry is in its lane
-    // buffer before cycle 6 after its hit was accepted. A ray that leaves after a ray accepted n
-    // cycles later has therefore waited at least n cycles in its lane.
-    static function void judge_shared_waits(input string step, input int bank, input longint first, input longint last);
+    // Judge the waits of one bank's rays from ports 0 to 2 accepted within [first, last] against a
+    // limit. The bank launches one-ray waves in the order in which it took the entries, and no entry
+    // is in its lane buffer before cycle 6 after its hit was accepted. A ray that leaves after a ray
+    // accepted n cycles later has therefore waited at least n cycles in its lane.
+    static function void judge_shared_waits(input string step, input int bank, input longint first, input longint last,
+                                            input int limit);
       longint latest;
       int     longest[3];
       int     rays[3];
@@ -1797,18 +1806,18 @@ module exuma_rsd_tb;
         if (rays[p] == 0) begin
           fail($sformatf("%s: port %0d sent no ray to bank %0d in the window", step, p, bank));
         end
-        if (longest[p] > FAIR_WAIT_LIMIT) begin
+        if (longest[p] > limit) begin
           fail($sformatf("%s: a ray of port %0d for bank %0d waited at least %0d cycles in its lane, limit %0d", step, p,
-                         bank, longest[p], FAIR_WAIT_LIMIT));
+                         bank, longest[p], limit));
         end
       end
     endfunction
 
-    // Ports 0, 1 and 2 keep banks 2, 3 and 0 busy and send one hit in SHARED_HIT_SPACING to bank 1, and
-    // port 3 sends every hit to bank 1. A bank that chooses before bank 1 could then take ports 0 to 2
-    // in every cycle in which bank 1 opens. Port p reads only records 4k + p, so no two lanes meet in a
-    // table group.
-    static task test_fairness_shared();
+    // Fill the table of the shared-bank cases. Ports 0, 1 and 2 keep banks 2, 3 and 0 busy and send one
+    // hit in a spacing to bank 1, and port 3 sends every hit to bank 1. A bank that chooses before
+    // bank 1 could then take ports 0 to 2 in every cycle in which bank 1 opens. Port p reads only
+    // records 4k + p, so no two lanes meet in a table group.
+    static task load_shared_table(input int spacing);
       logic [63:0] records[TABLE_RECORDS];
       int          own_bank[3];
       own_bank = '{2, 3, 0};
@@ -1820,22 +1829,46 @@ module exuma_rsd_tb;
         number = i / 4;
         if (port == 3) begin
           program_index = program_of_bank(2'd1, 3000 + number);
-        end else if (number % SHARED_HIT_SPACING == 5) begin
-          program_index = program_of_bank(2'd1, 1000 + 16 * port + number / SHARED_HIT_SPACING);
+        end else if (number % spacing == 5) begin
+          program_index = program_of_bank(2'd1, 1000 + 16 * port + number / spacing);
         end else begin
           program_index = program_of_bank(2'(own_bank[port]), 2000 + 24 * port + number % 24);
         end
         records[i] = {16'(random32()), random32(), program_index};
       end
       note($sformatf("ports 0 to 2 to banks 2, 3 and 0 and one hit in %0d to bank 1, port 3 to bank 1, aging off",
-                     SHARED_HIT_SPACING));
+                     spacing));
       load_table(records);
       reg_write(REG_CTRL, 32'd0);
+    endtask
 
-      // Set the rhythm of bank 1 alone from the launch port. Every entry of bank 1 misses and leaves as
-      // a one-ray wave, so once its launch queue is full it takes one entry a beat, and its credit comes
-      // back at a fixed phase of four cycles. The other banks launch nothing in a phase, so the launch
-      // port does not hold them back.
+    // Set the rhythm of bank 1 alone from the launch port. Every entry of bank 1 misses and leaves as a
+    // one-ray wave, so once its launch queue is full it takes one entry a beat, and its credit comes back
+    // at a fixed phase of four cycles. The other banks launch nothing in a phase, so the launch port does
+    // not hold them back.
+    static task run_shared_phase(input int phase, output longint first, output longint last);
+      for (int p = 0; p < 4; p++) begin
+        hit_stride[p] = 0;
+      end
+      ready_pattern = READY_EVERY;
+      ready_period = 4;
+      ready_phase = phase;
+      launch_log.delete();
+      launch_log_on = 1'b1;
+      set_sources(HITS_STRIDE, 100);
+      wait_core(SHARED_WARM_CYCLES);
+      open_window();
+      first = core_cycle;
+      wait_core(SHARED_WINDOW_CYCLES);
+      close_window();
+      last = core_cycle;
+      stop_hits(4000);
+      launch_log_on = 1'b0;
+    endtask
+
+    // Ports 0 to 2 share bank 1 with port 3 at one hit in SHARED_HIT_SPACING
+    static task test_fairness_shared();
+      load_shared_table(SHARED_HIT_SPACING);
       for (int phase = 0; phase < 4; phase++) begin
         string  step;
         longint first;
@@ -1843,23 +1876,7 @@ module exuma_rsd_tb;
         longint total;
         step = $sformatf("bank 1 shared, launch_ready high in cycle %0d of every four", phase);
         note(step);
-        for (int p = 0; p < 4; p++) begin
-          hit_stride[p] = 0;
-        end
-        ready_pattern = READY_EVERY;
-        ready_period = 4;
-        ready_phase = phase;
-        launch_log.delete();
-        launch_log_on = 1'b1;
-        set_sources(HITS_STRIDE, 100);
-        wait_core(SHARED_WARM_CYCLES);
-        open_window();
-        first = core_cycle;
-        wait_core(SHARED_WINDOW_CYCLES);
-        close_window();
-        last = core_cycle;
-        stop_hits(4000);
-        launch_log_on = 1'b0;
+        run_shared_phase(phase, first, last);
 
         // Check equal shares for ports 0 to 2, which send alike
         total = window_port_hits[0] + window_port_hits[1] + window_port_hits[2];
@@ -1874,7 +1891,47 @@ module exuma_rsd_tb;
           end
         end
         judge_stalls(step);
-        judge_shared_waits(step, 1, first, last);
+        judge_shared_waits(step, 1, first, last, FAIR_WAIT_LIMIT);
+        drain();
+        reg_write(REG_CTRL, 32'd0);
+      end
+      ready_phase = 0;
+      check_counters();
+    endtask
+
+    // Ports 0 to 2 send one hit in TURN_HIT_SPACING to bank 1. Each lane must win bank 1 in turn and
+    // keep its port at full rate, since a lane whose slots wait for a bank stops its port once its
+    // buffer is full.
+    static task test_fairness_turns();
+      // Start from reset, so that the scheduler's turn and lead lanes do not depend on the steps before
+      note("resetting both domains");
+      initial_reset();
+      reg_write(REG_TABLE_BASE, 32'd0);
+      load_shared_table(TURN_HIT_SPACING);
+      for (int phase = 0; phase < 4; phase++) begin
+        string  step;
+        longint first;
+        longint last;
+        real    rate[4];
+        step = $sformatf("bank 1 in turn, one hit in %0d, launch_ready high in cycle %0d of every four", TURN_HIT_SPACING,
+                         phase);
+        note(step);
+        run_shared_phase(phase, first, last);
+
+        // Check the rate of ports 0 to 2
+        for (int p = 0; p < 4; p++) begin
+          rate[p] = real'(window_port_hits[p]) / real'(window_cycles);
+        end
+        note($sformatf("%s: hits per cycle %0.3f %0.3f %0.3f %0.3f over %0d cycles, longest stalls %0d %0d %0d %0d cycles",
+                       step, rate[0], rate[1], rate[2], rate[3], window_cycles, window_port_longest[0],
+                       window_port_longest[1], window_port_longest[2], window_port_longest[3]));
+        for (int p = 0; p < 3; p++) begin
+          if (rate[p] < TURN_PORT_RATE) begin
+            fail($sformatf("%s: port %0d took %0.3f hits per cycle (%0d in %0d cycles), expected at least %0.2f", step, p,
+                           rate[p], window_port_hits[p], window_cycles, TURN_PORT_RATE));
+          end
+        end
+        judge_shared_waits(step, 1, first, last, TURN_WAIT_LIMIT);
         drain();
         reg_write(REG_CTRL, 32'd0);
       end
@@ -3861,7 +3918,7 @@ module exuma_rsd_tb;
         bench_steps::test_stream();
       end
       "fairness": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 40000.0;
         bench_steps::test_fairness();
       end
       "range": begin

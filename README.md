@@ -20,9 +20,10 @@ search of the ages before it made such a miss wait up to four cycles after the l
 bank's bench times every such miss to the cycle (`+test=evictions`, runs/tests_3.rst). The hand-off constraints are now written with `write_sdc` on each
 level's final layout and load in any STA tool on their own, with every port budget counted from
 the registers' mean clock arrival (runs/handoff_sdc_1.rst). The crossbar's scheduler keeps a
-lane priority for each bank, and holds a lane whose oldest slot has waited 16 cycles to that
-slot's bank while the bank is open, so no port waits long for a bank, in whatever rhythm the bank
-opens (runs/tests_4.rst).
+lane priority for each bank, which stays on a lane that an earlier bank took, and the bank that
+chooses first passes that place on only after a cycle in which it was open, so lanes that keep
+asking for one bank win it in turn, whatever the rhythm in which it opens (runs/tests_4.rst,
+runs/tests_5.rst).
 
 Every level is being laid out again from this commit. The bank's output buffer now registers
 each entry select once for every 32 bits that it gates, and ECO 1's change list was found again
@@ -76,7 +77,7 @@ are kept in eco/archive/ and run at commit `9aa483b`, and the change list of the
 the select copies runs at commit `bbc14e4`. Figures of the RTL (bench, coverage,
 mutants, throughput) are those of this commit.
 
-The review's findings and their state are in doc/design_review.rst (DR-30 to DR-47). The bank's entry
+The review's findings and their state are in doc/design_review.rst (DR-30 to DR-50). The bank's entry
 selects are registered once for every 32 bits, as RTL change 3 did for the launch FIFO
 (runs/partitions_closure_8.rst). runs/rtl_change_4.rst records an earlier form of that change,
 which was not applied.
@@ -91,7 +92,7 @@ view, so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, sign-off | 1,176 ps, no setup or hold miss | bank met: +2.1 ps at its chain outputs, +10.7 ps inside, hold +4.0 ps at FF; lookup met: +6.9 ps, hold +4.1 ps; top (run 12) -22.1 ps setup (18 endpoints, the launch FIFO's store count to its beat B registers), hold -1.4 ps at FF (2 unbuffered fill inputs) | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
-| Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.364 (testbench), 3.451 (reference model) | `+test=workload`, runs/model_throughput.rst |
+| Sustained workload (32 programs, 1,024 records) | at least 3.0 launched rays per cycle | 3.382 (testbench), 3.441 (reference model) | `+test=workload`, runs/tests_5.rst |
 | Hit accepted to bin stage | at most 12 cycles | 11 | doc/plan.rst, cycle budget |
 | Each port to its own bank, one program a port or programs in runs of 32 | 4 hits per cycle (review DR-1) | 4.000 (3.418 with each bank's programs taken in turn) | `+test=full_rate`, runs/program_patterns_1.rst |
 | Placed cells | about 113,000 | 211,390 as sign-off counts placed cells (lookup 41,502, bank 36,824 four times, top 22,592 in run 12) | runs/partitions_closure_4.rst, runs/signoff_18.rst |
@@ -107,8 +108,8 @@ view, so they are estimates.
 | Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 12 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_12.rst |
 | DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 12) passes DRC in the windows drawn, with 38 router violations and 4 shorts, 35 of the violations in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.815% (run 12): 1.43% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
-| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.5% and 99.1% | runs/partitions_closure_6.rst, runs/signoff_18.rst |
-| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 86.7% (85.0%) on this commit, top 100% (95%) | runs/tests_3.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.33% and 98.78% | runs/partitions_closure_6.rst, runs/tests_5.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 86.7% (85.0%) on this commit, top 100% (95%) | runs/tests_3.rst, runs/partitions_closure_6.rst, runs/tests_5.rst |
 | ECO revision | both ECOs on the routed layouts, equivalent, at most 300 cells moved | 0 frozen cells moved at every level (bank 3 added, 1 removed; top 121 added, 55 swept); equivalence, rtl and gate-level simulation pass on both; bank, on its final layout: 4 corner spacings against held wires, -8.7 ps setup at `bank_in_ready`; top, on the top of run 12: -469.7 ps setup on the new count, 106 router items and 87 DRC markers where ECO 2's wires meet held ones | runs/eco_6.rst, runs/eco_7.rst |
 
 ## What is closed and what is open
@@ -133,8 +134,9 @@ At this commit also closed: the bank's bin stage with the bins' allocation order
 the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
 change list on the netlist with the output buffer's select copies, proved equal to the patched RTL
 before any layout (runs/eco_points_3.rst); and the hand-off constraint writer with its load check, seen failing on
-the copied files (runs/handoff_sdc_1.rst); the crossbar's lane priority for each bank, with the
-bench's `+test=fairness` and the fault that plants the earlier rotation (runs/tests_4.rst).
+the copied files (runs/handoff_sdc_1.rst); the crossbar's lane priority for each bank and its
+turn rule, with the bench's `+test=fairness` and the faults that plant the earlier rotation and
+the earlier bank order (runs/tests_4.rst, runs/tests_5.rst).
 On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
 runs/partitions_closure_5.rst; `SIGNOFF PASS rsd_lookup`, whole run 17,
 runs/partitions_closure_6.rst), and the top of run 12 had no failing check in its whole run (25
@@ -156,9 +158,8 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   path from `slot_valid` to the grant registers grew by about 155 ps (doc/design_review.rst,
   DR-49). A trial of the top to placement on the lookup's routed views left the scheduler's
   worst endpoint at +10.85 ps at SS, a lane's wait counter (runs/scheduler_timing_1.rst); the
-  routed top decides it. With three lanes that each send one hit in 16 to a bank that
-  opens every fourth cycle, while a fourth lane asks for it always, the three ports run at about
-  0.8 of their rate and the lanes do not win that bank strictly in turn (runs/tests_4.rst).
+  routed top decides it. The turn rule adds no logic to the path into the grant registers
+  (runs/tests_5.rst).
 - Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
   gates, so sign-off's shift mode times only the ungated registers (395 of the lookup's 9,291
   register clock pins get an arrival, runs/handoff_sdc_1.rst). The scan shift simulation covers
@@ -221,6 +222,7 @@ Verilator 5 and Python 3.
 | `make ci` | the landing checks, also run by `.ci/run`: sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make model` | the reference model on the sustained workload |
+| `scripts/scheduler_paths.sh OUT [RTL]` | the crossbar scheduler synthesized alone in LVT cells at SS, with the longest path into each register group |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
 | `make closure-rsd_bank` | the first timing closure round on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`) |
