@@ -132,15 +132,16 @@ module rsd_xbar (
   end
 
   // Find the first lane from each bank's lead that asks for it
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int l = 0; l < 4; l++) begin
-        first_asking[b][l] = request_matrix[4*l+b]
-                           & ~(|({request_matrix[12+b], request_matrix[8+b], request_matrix[4+b], request_matrix[b]}
-                                 & ahead[16*b+4*l +: 4]));
-      end
-      first_lane[b] = {first_asking[b][2] | first_asking[b][3], first_asking[b][1] | first_asking[b][3]};
+  for (genvar b = 0; b < 4; b++) begin : g_first
+    logic [3:0] asking;
+
+    assign asking = {request_matrix[12+b], request_matrix[8+b], request_matrix[4+b], request_matrix[b]};
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign first_asking[b][l] = asking[l] & ~(|(asking & ahead[16*b+4*l +: 4]));
     end
+
+    assign first_lane[b] = {first_asking[b][2] | first_asking[b][3], first_asking[b][1] | first_asking[b][3]};
   end
 
   // Move a bank's lead past the lane that it granted. A lane ahead of that one that asked as well

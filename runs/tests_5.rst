@@ -16,7 +16,10 @@ Two rules of ``rtl/rsd_xbar.sv`` now keep the turn (*Exuma-RSD design plan*, sec
 - A bank's lead moves past the lane that it granted, unless a lane ahead of that one asked for the
   bank as well and was taken by an earlier bank. The lead then stays on the first such lane.
 
-Both rules change only the next values of ``turn`` and of the leads. The match, the selection by
+Both rules change only the next values of ``turn`` and of the leads. The first asking lane of each
+bank is found with continuous assignments, since Icarus, which runs the four-state reset check,
+does not compile a procedural loop that writes and reads the same array ("sorry: constant
+selects in always_* processes are not fully supported"). The match, the selection by
 the turn and the grant registers are as they were. The reference model follows both rules.
 
 New test
@@ -78,20 +81,20 @@ into each register group, setup included:
 =============  ==========  ==========
 Registers      earlier     new
 =============  ==========  ==========
-grant_valid    677.4 ps    663.2 ps
-grant_slot     779.6 ps    743.7 ps
-lead_lane      688.0 ps    727.9 ps
-turn           187.0 ps    321.5 ps
-wait_count     854.4 ps    830.2 ps
-held_bank      797.5 ps    783.0 ps
-masked         746.6 ps    731.1 ps
+grant_valid    677.4 ps    681.5 ps
+grant_slot     779.6 ps    749.8 ps
+lead_lane      688.0 ps    744.8 ps
+turn           187.0 ps    361.5 ps
+wait_count     854.4 ps    808.9 ps
+held_bank      797.5 ps    770.2 ps
+masked         746.6 ps    721.3 ps
 =============  ==========  ==========
 
 The paths into the grant registers carry no new logic, and their change comes from ABC mapping the
 whole module differently. A version that took the first asking lane from ``lane_request`` instead
 of the request matrix mapped 30 to 50 ps slower on the same paths, so these figures bound nothing
-closer than that. The new logic lengthens the lead registers' path by about 40 ps, which stays below
-the grant path. The routed top decides the scheduler's timing (*Exuma-RSD design review*, DR-49).
+closer than that. The new logic lengthens the lead registers' path by about 57 ps, to about the
+grant path's length. The routed top decides the scheduler's timing (*Exuma-RSD design review*, DR-49).
 
 Reference model
 ---------------
