@@ -1866,6 +1866,19 @@ module exuma_rsd_tb;
       launch_log_on = 1'b0;
     endtask
 
+    // Judge bank 1's lane waits of a phase, then drain the block
+    static task finish_shared_phase(input string step, input longint first, input longint last, input int limit);
+      judge_shared_waits(step, 1, first, last, limit);
+      drain();
+      reg_write(REG_CTRL, 32'd0);
+    endtask
+
+    // Leave the launch port's phase at 0 and check the counters
+    static task finish_shared_case();
+      ready_phase = 0;
+      check_counters();
+    endtask
+
     // Ports 0 to 2 share bank 1 with port 3 at one hit in SHARED_HIT_SPACING
     static task test_fairness_shared();
       load_shared_table(SHARED_HIT_SPACING);
@@ -1891,12 +1904,9 @@ module exuma_rsd_tb;
           end
         end
         judge_stalls(step);
-        judge_shared_waits(step, 1, first, last, FAIR_WAIT_LIMIT);
-        drain();
-        reg_write(REG_CTRL, 32'd0);
+        finish_shared_phase(step, first, last, FAIR_WAIT_LIMIT);
       end
-      ready_phase = 0;
-      check_counters();
+      finish_shared_case();
     endtask
 
     // Ports 0 to 2 send one hit in TURN_HIT_SPACING to bank 1. Each lane must win bank 1 in turn and
@@ -1931,12 +1941,9 @@ module exuma_rsd_tb;
                            rate[p], window_port_hits[p], window_cycles, TURN_PORT_RATE));
           end
         end
-        judge_shared_waits(step, 1, first, last, TURN_WAIT_LIMIT);
-        drain();
-        reg_write(REG_CTRL, 32'd0);
+        finish_shared_phase(step, first, last, TURN_WAIT_LIMIT);
       end
-      ready_phase = 0;
-      check_counters();
+      finish_shared_case();
     endtask
 
     // Indices out of range
