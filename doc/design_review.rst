@@ -831,9 +831,11 @@ kept in the repository.
        the cost of one cycle of the hit-to-bin budget, would shorten it.
      - A trial of the top to placement on the lookup's routed views: the scheduler's worst
        endpoint +10.85 ps at SS with ideal top clocks, a lane's wait counter at the end of the
-       banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). The turn rule of
-       DR-50 adds no logic to the path into the grant registers (run *Testbench, fifth round*).
-       The routed top on final views decides the row.
+       banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). With the turn rule
+       of DR-50, placed twice on the partitions' routed base views: worst scheduler endpoint
+       +5.95 ps (a lane's ``held_bank``) against +14.56 ps before the rule, ``grant_slot``
+       +14.28 ps against +32.87 ps (run *Scheduler timing 2*). The routed top on final views
+       decides the row.
      - open
    * - DR-50
      - major

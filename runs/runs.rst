@@ -146,6 +146,10 @@ rsd_bank route 5, copies    GDS             -9.66     -65.09      +1.60      0  
 rsd_bank route 5, sign-off  slack only      -15.3     n/a         +0.08      n/a         n/a     34 endpoints     rsd_bank_route_5.rst
 rsd_lookup closure 9, 1st   GDS             -7.85     -15.87      not read   n/a         0       194 nets routed  partitions_closure_9.rst
 tests 5, bank order         RTL simulation  n/a       n/a         n/a        n/a         n/a     100% / 95% top   tests_5.rst
+rsd_bank base, rebuilt      GDS             -9.66     -65.09      +1.60      0           0       as route 5       partitions_closure_10.rst
+rsd_lookup base, rebuilt    GDS             -20.04    -117.27     -0.96      0           0       as route 7       partitions_closure_10.rst
+scheduler 2, earlier order  detailed place  -30.32    -92.44      not run    not run     n/a     xbar +14.56      scheduler_timing_2.rst
+scheduler 2, turn rule      detailed place  +5.95     0.0         not run    not run     n/a     xbar +5.95       scheduler_timing_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

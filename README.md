@@ -157,9 +157,11 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
 - Crossbar: the banks' choice is now a chain of four priority pickers. Synthesized alone, the
   path from `slot_valid` to the grant registers grew by about 155 ps (doc/design_review.rst,
   DR-49). A trial of the top to placement on the lookup's routed views left the scheduler's
-  worst endpoint at +10.85 ps at SS, a lane's wait counter (runs/scheduler_timing_1.rst); the
-  routed top decides it. The turn rule adds no logic to the path into the grant registers
-  (runs/tests_5.rst).
+  worst endpoint at +10.85 ps at SS, a lane's wait counter (runs/scheduler_timing_1.rst). The
+  turn rule adds no logic to the path into the grant registers (runs/tests_5.rst), but placed on
+  the partitions' routed base views of this commit the scheduler's worst endpoint is +5.95 ps
+  with it and +14.56 ps without it, and `grant_slot` +14.28 ps against +32.87 ps
+  (runs/scheduler_timing_2.rst); the routed top decides it.
 - Shift-mode timing: with `scan_en` held at 1, OpenSTA passes no clock edge through the clock
   gates, so sign-off's shift mode times only the ungated registers (395 of the lookup's 9,291
   register clock pins get an arrival, runs/handoff_sdc_1.rst). The scan shift simulation covers
