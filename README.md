@@ -25,24 +25,35 @@ chooses first passes that place on only after a cycle in which it was open, so l
 asking for one bank win it in turn, whatever the rhythm in which it opens (runs/tests_4.rst,
 runs/tests_5.rst).
 
-Every level is being laid out again from this commit. The bank's output buffer now registers
-each entry select once for every 32 bits that it gates, and ECO 1's change list was found again
-on the new netlist and proved equal to the patched RTL (runs/partitions_closure_8.rst,
-runs/eco_points_3.rst). The bank's layouts of the previous RTL (commit `bbc14e4`) missed the
-chain output budget at those selects: its first closure round by 21.8 ps at 52 outputs on
-sign-off's extraction, its second by 44.7 ps at 74, with one open net
-(runs/partitions_closure_7.rst). A first build of the select copies read -319.94 ps at the end of
-global route, from detours of chain output nets on M2 and M3 that the incremental routes after
-the hold repair made. The bank's hook after global routing now routes every net again,
-resistance-aware. This commit's bank base layout (route 5) routed with no violation, and
-sign-off's extraction of it gives -15.3 ps at 33 chain outputs and one clock-gate enable, with
-hold +0.08 ps (runs/rsd_bank_route_5.rst); its two closure rounds follow. The lookup's first
-closure round, now at 8 threads, routed with no violation after 25 router rounds, and the flow's
-final report gives it -7.85 ps (runs/partitions_closure_9.rst); its second and third rounds,
-which repair on sign-off's extraction, follow. The hand-off constraint writer passes its load check on both partitions' routed base
-layouts (runs/handoff_sdc_2.rst). The closure rounds, the top, both ECOs, the hand-off views and
-the whole sign-off runs of both revisions follow. Until then the layout
-and sign-off figures below are those of the earlier layouts, whose bank had the earlier bin stage:
+Every level is being laid out again from this commit, and none has reached sign-off. The
+bank's output buffer now registers each entry select once for every 32 bits that it gates, and
+ECO 1's change list was found again on the new netlist and proved equal to the patched RTL
+(runs/partitions_closure_8.rst, runs/eco_points_3.rst). The bank's layouts of the previous RTL
+(commit `bbc14e4`) missed the chain output budget at those selects by 21.8 and 44.7 ps on
+sign-off's extraction (runs/partitions_closure_7.rst), and the bank's hook after global routing
+now routes every net again, resistance-aware. Where each level stands at this commit:
+
+- Bank: the base layout routes with no violation, -9.66 ps in the flow's final report and
+  -15.3 ps at 33 chain outputs and one clock-gate enable on sign-off's extraction, hold +0.08 ps
+  (runs/rsd_bank_route_5.rst). Built again from an empty build folder it repeats to the digit
+  (runs/partitions_closure_10.rst). Its first closure round repairs it to +10.03 ps before its
+  route; its two closure rounds have not been completed at this commit.
+- Lookup: the base layout repeats route 7 (runs/partitions_closure_10.rst). Its first closure
+  round routed with no violation at commit `855a114` in 3 h 35 min (-7.85 ps in the flow's
+  report, -6.90 ps on sign-off's extraction, runs/partitions_closure_9.rst); its second and third
+  rounds have not been run.
+- Top: no top layout has this crossbar scheduler, with its lane priority and hold
+  (runs/tests_4.rst) and its turn rule (runs/tests_5.rst). Placed at 4 threads on the
+  partitions' routed base views, its scheduler meets timing by 5.95 ps
+  (runs/scheduler_timing_2.rst).
+- ECO 1 on the new bank, ECO 2 on the new top, the hand-off views written with the written
+  constraints, and the whole sign-off runs of both revisions have not been made. The hand-off
+  constraint writer passes its load check on both partitions' routed base layouts
+  (runs/handoff_sdc_2.rst).
+
+Until then the layout and sign-off figures below are those of the earlier layouts. They lack the
+mends above: the earlier bank has the pipelined oldest-bin search, the top of route 12 has the
+earlier crossbar scheduler, and every hand-off view was written with copied constraint files.
 
 - `SIGNOFF PASS rsd_bank` on the layout of its second closure round, with setup +2.1 ps, hold
   +4.0 ps, port skew 20.0 ps, clock slew 36.2 ps and IR drop 0.466% of its 2.0% share
