@@ -83,6 +83,27 @@ remove_fillers
 set before [cell_state $block]
 progress "recorded [dict size $before] cells"
 
+# Lock every cell on a clock net for the whole round. The legalization inside
+# the repair moved 14 of the bank's clock buffers and 6 of its clock tree's dummy
+# loads by a few rows, the route of each net on a moved cell was rebuilt, and one
+# branch came out 51 ps slower, which took 33 chain outputs 42 ps over their
+# budget and put hold 22 ps under.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+progress "locked [llength $clock_cells] cells on clock nets"
+
 # Detach every signal wire from its net. The incremental global router destroys
 # the wire of each net on a cell that repair changes, even where a threshold
 # voltage swap leaves every pin in place, and the detailed router then reroutes
@@ -250,7 +271,7 @@ progress "locked [llength $locked] unchanged cells"
 
 # Legalize the new and resized cells
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $clock_cells] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -330,7 +351,14 @@ dict for {name wire} $wires {
     incr destroyed
   }
 }
-progress "destroyed the wires of $destroyed nets, [dict size $touched] nets touched"
+set clock_nets 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+progress "destroyed the wires of $destroyed nets, [dict size $touched] nets touched, $clock_nets of them clock nets"
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_closure.rpt
