@@ -50,8 +50,29 @@ update, and the placement differs, and the trial does not separate the two. In t
 scheduler but the register block's count of launched rays (-30.32 ps), the path of run *Scheduler
 timing 1*; in the new trial that path met, so the block's worst endpoint is the scheduler's.
 
+After the clock tree
+--------------------
+
+Both placed tops were taken on through the clock tree with ``make cts-exuma_rsd TOP_CORES=4`` and
+timed again with propagated clocks and placement parasitics:
+
+=============================  ===============  ===============
+Registers                      5f44c9f          5c2e609
+=============================  ===============  ===============
+lane wait counters             -4.46            +1.39
+held banks                     -4.92            +10.50
+grant slot                     +22.18           +15.64
+masked slots                   +21.96           +44.70
+lead lanes                     +34.33           +11.33
+=============================  ===============  ===============
+
+With the clock tree the earlier scheduler misses by 4.92 ps and the new one meets by 1.39 ps, so
+the placement's spread is as large as the cost of the turn rule, and neither is far from zero.
+
 Verdict
 -------
 
-The scheduler still meets timing at placement, with 5.95 ps to spare instead of 14.56 ps. Row
-DR-49 stays open until the top's routed layout on final views has been timed.
+The scheduler still meets timing at placement, with 5.95 ps to spare instead of 14.56 ps, and by
+1.39 ps after the clock tree, where the earlier one misses by 4.92 ps. Both trials put the
+scheduler within a few picoseconds of failing, so row DR-49 stays open until the top's routed
+layout on final views has been timed.
