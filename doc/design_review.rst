@@ -834,8 +834,9 @@ kept in the repository.
        banks' chain, and ``grant_slot`` +41.0 ps (run *Scheduler timing 1*). With the turn rule
        of DR-50, placed twice on the partitions' routed base views: worst scheduler endpoint
        +5.95 ps (a lane's ``held_bank``) against +14.56 ps before the rule, ``grant_slot``
-       +14.28 ps against +32.87 ps, and after a trial clock tree +1.39 ps against -4.92 ps (run
-       *Scheduler timing 2*). The routed top on final views decides the row.
+       +14.28 ps against +32.87 ps, and +24.46 ps once a lane's wait counter compares before the
+       grant. Trial clock trees leave it within about 11 ps of zero (run *Scheduler timing 2*).
+       The routed top on final views decides the row.
      - open
    * - DR-50
      - major

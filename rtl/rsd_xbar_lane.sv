@@ -19,11 +19,11 @@ module rsd_xbar_lane (
   logic [7:0] oldest [4];
   logic [7:0] chosen;
   logic [7:0] oldest_any;
-  logic [7:0] waiting;
   logic [7:0] watched;
   logic [4:0] wait_count;
   logic [1:0] held_bank;
-  logic [1:0] waiting_bank;
+  logic [1:0] oldest_bank;
+  logic       oldest_stays;
   logic       held;
 
   // older[i][j] is set when slot i became valid before slot j
@@ -87,14 +87,16 @@ module rsd_xbar_lane (
     assign oldest_any[s] = available[s] & ~(|beaten_by);
   end
 
-  assign waiting = oldest_any & ~chosen;
-
   always_comb begin
-    waiting_bank = 2'd0;
+    oldest_bank = 2'd0;
     for (int s = 0; s < 8; s++) begin
-      waiting_bank = waiting_bank | ({2{waiting[s]}} & slot_bank[2*s +: 2]);
+      oldest_bank = oldest_bank | ({2{oldest_any[s]}} & slot_bank[2*s +: 2]);
     end
   end
+
+  // Compare the oldest slot with last cycle's before the grant is known, so that little logic
+  // follows the match. A slot granted last cycle is masked now and no longer the oldest.
+  assign oldest_stays = (oldest_any == watched) & (|oldest_any);
 
   // Hold the lane to the bank of its oldest slot once that slot has waited 16 cycles, in the
   // cycles in which that bank is open. While a closed bank keeps the first choice, a bank that
@@ -109,9 +111,9 @@ module rsd_xbar_lane (
       wait_count <= '0;
       held_bank <= '0;
     end else begin
-      watched <= waiting;
-      held_bank <= waiting_bank;
-      if ((waiting == watched) && (|waiting)) begin
+      watched <= oldest_any;
+      held_bank <= oldest_bank;
+      if (oldest_stays && !(|(oldest_any & chosen))) begin
         wait_count <= wait_count + {4'd0, ~wait_count[4]};
       end else begin
         wait_count <= '0;

@@ -150,6 +150,8 @@ rsd_bank base, rebuilt      GDS             -9.66     -65.09      +1.60      0  
 rsd_lookup base, rebuilt    GDS             -20.04    -117.27     -0.96      0           0       as route 7       partitions_closure_10.rst
 scheduler 2, earlier order  detailed place  -30.32    -92.44      not run    not run     n/a     xbar +14.56      scheduler_timing_2.rst
 scheduler 2, turn rule      detailed place  +5.95     0.0         not run    not run     n/a     xbar +5.95       scheduler_timing_2.rst
+scheduler 2, lane compare   clock tree      -63.69    not read    not run    not run     n/a     xbar -11.02      scheduler_timing_2.rst
+rsd_bank closure 11, 1st    GDS             -42.66    -8,567.98   not read   n/a         0       14 clock cells   partitions_closure_11.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

@@ -69,10 +69,47 @@ lead lanes                     +34.33           +11.33
 With the clock tree the earlier scheduler misses by 4.92 ps and the new one meets by 1.39 ps, so
 the placement's spread is as large as the cost of the turn rule, and neither is far from zero.
 
+Wait counter before the grant
+-----------------------------
+
+The worst endpoints of both trials are a lane's wait counter and held bank, which compared the
+oldest slot with last cycle's only after the grant was known. ``rtl/rsd_xbar_lane.sv`` now keeps
+the oldest slot itself, compares it before the grant, and clears the count when the grant takes
+that slot. A slot granted in one cycle is masked in the next and is then no longer the oldest, so
+the count and the lane's requests are the same in every cycle. The held bank may differ only in
+the cycle after the oldest slot is granted, when the count is 0 and the bank is not used. The
+top-level bench's fairness run prints the same lines as before, and every bench run, coverage
+(99.33% of lines, 98.78% of branches) and mutants (100%, 95% in control) pass. A bounded check of
+the two lanes' equivalence (a Yosys miter under ``sat -tempinduct``) proved every base case up to
+14 cycles after reset but no induction step, and the same check to 40 cycles timed out after 25
+minutes, so the equivalence rests on the argument above and the bench, not on a proof. ``scripts/scheduler_paths.sh`` gives the wait counter 762.6 ps instead of
+808.9 ps and the held bank 454.1 ps instead of 770.2 ps.
+
+Placed again with this lane in the same way (commit 5c2e609 and the new lane), and taken through
+a trial clock tree:
+
+=============================  ===============  ===============
+Registers                      placement        clock tree
+=============================  ===============  ===============
+lane wait counters             +24.46           -11.02
+banks granted                  +27.33           -7.67
+lead lanes                     +40.39           -5.32
+masked slots                   +25.65           +0.58
+grant slot                     +28.86           +2.29
+held banks                     +366.69          +299.31
+=============================  ===============  ===============
+
+At placement the scheduler now has 24.46 ps to spare. After the trial clock tree every group lost
+25 to 45 ps. That tree puts the lookup's clock pin at 331.8 ps, so with the lookup's own tree
+(mean 337.6 ps) its registers average about 669 ps, while it clocks the scheduler's registers
+at about 589 ps, 80 ps earlier. The plan asks for every register within 500 to 600 ps, so these
+trial trees, built at 4 threads on base views, do not judge the scheduler. The three clock tree
+trials above differ by up to 16 ps at the same endpoints.
+
 Verdict
 -------
 
-The scheduler still meets timing at placement, with 5.95 ps to spare instead of 14.56 ps, and by
-1.39 ps after the clock tree, where the earlier one misses by 4.92 ps. Both trials put the
-scheduler within a few picoseconds of failing, so row DR-49 stays open until the top's routed
-layout on final views has been timed.
+With the turn rule the scheduler meets timing at placement by 5.95 ps, and by 24.46 ps once the
+wait counter compares before the grant. The trial clock trees leave it within about 11 ps of zero
+either way, with the lookup's registers clocked 80 ps after the scheduler's. Row DR-49 stays open
+until the top's routed layout on final views has been timed.
