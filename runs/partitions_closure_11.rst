@@ -64,3 +64,33 @@ net is touched::
     worst slack min 3.09
     closure: cells added 67, removed 0, swapped in place 141, resized 1, moved 212, rewired 299 (152 s)
     closure: destroyed the wires of 449 nets, 516 nets touched, 0 of them clock nets (152 s)
+
+The router ended with no violation after five rounds (3,308, 868, 798, 17, 0). Results of the
+round with the fix, against the round without it:
+
+=====================================  ==========================  ==========================
+Figure                                 clock cells free            clock cells locked
+=====================================  ==========================  ==========================
+setup, flow's final report             -42.66 ps (TNS -8,567.98)   +2.16 ps (TNS 0)
+hold, flow's final report              not read                    +1.98 ps
+setup, sign-off extraction             -42.14 ps, 441 endpoints    +2.16 ps
+hold, sign-off extraction              -22.10 ps, 74 endpoints     +3.29 ps
+=====================================  ==========================  ==========================
+
+The sign-off figures of the locked round come from ``signoff run signoff/rsd_bank.toml --only
+parasitics,slack -D layout=closure``, which passed both checks::
+
+    figures: period_ns=1.176 setup_slack_ns=0.002163 hold_slack_ns=0.003294
+
+.. image:: partitions_closure_11.png
+   :alt: The bank after its first closure round: SRAMs grey, cells green and blue, pins red
+
+The bank's earlier first and second rounds at commit ``bbc14e4`` (run *Partition closure 7*) also
+ended far below their repair; whether clock cells moved there was not checked. The lookup's first
+round (run *Partition closure 9*) moved no cell.
+
+Not run
+-------
+
+The bank's second round, which the flow takes as its final layout, and the lookup's rounds with
+the locked clock cells.

@@ -152,6 +152,8 @@ scheduler 2, earlier order  detailed place  -30.32    -92.44      not run    not
 scheduler 2, turn rule      detailed place  +5.95     0.0         not run    not run     n/a     xbar +5.95       scheduler_timing_2.rst
 scheduler 2, lane compare   clock tree      -63.69    not read    not run    not run     n/a     xbar -11.02      scheduler_timing_2.rst
 rsd_bank closure 11, 1st    GDS             -42.66    -8,567.98   not read   n/a         0       14 clock cells   partitions_closure_11.rst
+rsd_bank closure 11, lock   GDS             +2.16     0.0         +1.98      n/a         0       0 clock nets     partitions_closure_11.rst
+rsd_bank closure 11, slack  slack only      +2.16     n/a         +3.29      n/a         n/a     2 checks pass    partitions_closure_11.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the

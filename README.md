@@ -36,12 +36,15 @@ now routes every net again, resistance-aware. Where each level stands at this co
 - Bank: the base layout routes with no violation, -9.66 ps in the flow's final report and
   -15.3 ps at 33 chain outputs and one clock-gate enable on sign-off's extraction, hold +0.08 ps
   (runs/rsd_bank_route_5.rst). Built again from an empty build folder it repeats to the digit
-  (runs/partitions_closure_10.rst). Its first closure round repairs it to +10.03 ps before its
-  route; its two closure rounds have not been completed at this commit.
+  (runs/partitions_closure_10.rst). Its first closure round, with every cell on a clock net now
+  locked, routes with no violation and meets setup by 2.16 ps and hold by 3.29 ps on sign-off's
+  extraction (runs/partitions_closure_11.rst). Its second round, the flow's final layout, has
+  not been run.
 - Lookup: the base layout repeats route 7 (runs/partitions_closure_10.rst). Its first closure
   round routed with no violation at commit `855a114` in 3 h 35 min (-7.85 ps in the flow's
-  report, -6.90 ps on sign-off's extraction, runs/partitions_closure_9.rst); its second and third
-  rounds have not been run.
+  report, -6.90 ps on sign-off's extraction, runs/partitions_closure_9.rst). The closure script
+  now locks the clock tree's cells, so that round runs again, and its second and third rounds have
+  not been run.
 - Top: no top layout has this crossbar scheduler, with its lane priority and hold
   (runs/tests_4.rst) and its turn rule (runs/tests_5.rst). Placed at 4 threads on the
   partitions' routed base views, its scheduler meets timing by 24.46 ps; trial clock trees on
