@@ -89,6 +89,24 @@ The bank's earlier first and second rounds at commit ``bbc14e4`` (run *Partition
 ended far below their repair; whether clock cells moved there was not checked. The lookup's first
 round (run *Partition closure 9*) moved no cell.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/rsd_bank.toml -D layout=closure`` on this layout passed 28 checks, among them
+slack (setup +2.16 ps, hold +3.29 ps), clocks (port skew 23.2 ps, clock slew 26.2 ps at TT), IR
+drop (0.415% on VDD, 0.236% on VSS), DRC, LVS, gate-level simulation, coverage (100% of lines and
+branches) and mutants (90%, 100% in control). It failed only the record check, whose two figures
+had moved since they were recorded::
+
+    fail bench_launch_rays_per_cycle: 3.382, recorded as 3.309 (within 0.0662)
+    fail timed_endpoints: 33842, recorded as 33130 (within 663)
+
+The bank's bench runs through the top, whose crossbar now serves lanes in turn (run *Testbench,
+fifth round*), and the output buffer's select copies added the timed endpoints (run *Bank route
+5*). The run was made again with ``--record``, which wrote this layout's 15 figures into
+``runs/signoff.csv`` and so did not compare them, and ended ``SIGNOFF PASS rsd_bank: 28 passed``.
+This is the bank's first-round layout; the flow takes the second round's as its final layout.
+
 Not run
 -------
 

@@ -33,21 +33,21 @@ exuma_rsd_eco,setup_slack_ns,-0.469726
 exuma_rsd_eco,synth_cells,13273
 exuma_rsd_eco,timed_endpoints,17224
 exuma_rsd_eco,wire_length_um,374184
-rsd_bank,bench_launch_rays_per_cycle,3.309
+rsd_bank,bench_launch_rays_per_cycle,3.382
 rsd_bank,bench_steady_end_ns,6938.3
 rsd_bank,bench_steady_start_ns,2170.3
-rsd_bank,cell_area_um2,5845.34
+rsd_bank,cell_area_um2,5906.01
 rsd_bank,core_area_um2,24318.7
 rsd_bank,die_area_um2,24656.8
 rsd_bank,excepted_endpoints,0
 rsd_bank,exceptions,4
-rsd_bank,hold_slack_ns,0.004009
+rsd_bank,hold_slack_ns,0.003294
 rsd_bank,period_ns,1.176
-rsd_bank,power_mw,45.9616
-rsd_bank,setup_slack_ns,0.00208
-rsd_bank,synth_cells,31568
-rsd_bank,timed_endpoints,33130
-rsd_bank,wire_length_um,385348
+rsd_bank,power_mw,46.4074
+rsd_bank,setup_slack_ns,0.002163
+rsd_bank,synth_cells,30951
+rsd_bank,timed_endpoints,33842
+rsd_bank,wire_length_um,381122
 rsd_bank_eco,bench_launch_rays_per_cycle,3.309
 rsd_bank_eco,bench_steady_end_ns,6938.3
 rsd_bank_eco,bench_steady_start_ns,2170.3

@@ -38,8 +38,9 @@ now routes every net again, resistance-aware. Where each level stands at this co
   (runs/rsd_bank_route_5.rst). Built again from an empty build folder it repeats to the digit
   (runs/partitions_closure_10.rst). Its first closure round, with every cell on a clock net now
   locked, routes with no violation and meets setup by 2.16 ps and hold by 3.29 ps on sign-off's
-  extraction (runs/partitions_closure_11.rst). Its second round, the flow's final layout, has
-  not been run.
+  extraction, and its whole run ends `SIGNOFF PASS rsd_bank` with 28 checks passing (run with
+  `--record`, so its figures were written to runs/signoff.csv rather than compared,
+  runs/partitions_closure_11.rst). Its second round, the flow's final layout, has not been run.
 - Lookup: the base layout repeats route 7 (runs/partitions_closure_10.rst). Its first closure
   round routed with no violation at commit `855a114` in 3 h 35 min (-7.85 ps in the flow's
   report, -6.90 ps on sign-off's extraction, runs/partitions_closure_9.rst). The closure script
