@@ -5,7 +5,7 @@ export NUM_CORES
 
 LEVELS := rsd_bank rsd_lookup exuma_rsd
 
-.PHONY: all bench ci model four-state clean signoff handoff
+.PHONY: all bench ci model four-state metal-spacing-case clean signoff handoff
 
 all: final-exuma_rsd
 
@@ -30,6 +30,11 @@ model:
 # Check that no control output is unknown after reset, in a four-state simulation
 four-state:
 	scripts/four_state.sh
+
+# Hold the project's metal spacing deck to the gaps drawn in its test case
+PYTHON_EXE ?= python3
+metal-spacing-case:
+	$(PYTHON_EXE) tests/metal_spacing_case.py build/metal_spacing
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
 # level, and the partitions' LEF and Liberty at SS, TT and FF. The frozen revision's partitions

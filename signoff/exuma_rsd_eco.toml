@@ -103,3 +103,7 @@ reason = "held until the next request, taken into ahb_hrdata through u_ahb.u_rea
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer alike, so an address phase is taken from htrans[1] alone"
+
+# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+[decks]
+own = ["signoff/rules/metal_spacing.drc"]
