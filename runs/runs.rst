@@ -154,6 +154,9 @@ scheduler 2, lane compare   clock tree      -63.69    not read    not run    not
 rsd_bank closure 11, 1st    GDS             -42.66    -8,567.98   not read   n/a         0       14 clock cells   partitions_closure_11.rst
 rsd_bank closure 11, lock   GDS             +2.16     0.0         +1.98      n/a         0       0 clock nets     partitions_closure_11.rst
 rsd_bank closure 11, slack  slack only      +2.16     n/a         +3.29      n/a         n/a     2 checks pass    partitions_closure_11.rst
+metal spacing deck, case    own deck        n/a       n/a         n/a        n/a         8 of 8  seen fail        metal_spacing_1.rst
+exuma_rsd route 13, base    GDS             -57.84    -1,295.71   -8.64      0           682     54 gaps < min    metal_spacing_1.rst
+route 13 trial, spread      route, stopped  +17.00    not read    +1.90      0           3,418   2,991 hold bufs  metal_spacing_1.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
@@ -169,7 +172,10 @@ flow's own stage, whose repair stopped on the overflow. From grt 8 on, the dev r
 partitions' routed base layouts. Grt 9 and 10 are sessions without repair that read timing on
 the global route's parasitics, and grt 11 is the flow's own stage with its repair. Route 5 gives
 the global route's figures after its repair and the detailed router's violations after its 23rd
-round, since the route had not ended when it was recorded. The clock 2 rows are trials of the
+round, since the route had not ended when it was recorded. Route 13 is the top on the partitions' base views
+("54 gaps < min" counts the whole-die spacing deck's markers in its GDS); its trial row gives the
+global route's figures after the hook and the router's violations after its 5th round, where it was
+stopped. The deck's case row counts the markers that the deck must and did find. The clock 2 rows are trials of the
 partitions' new clock trees in build folders of their own, the bank's at 4 threads and the
 lookup's at 2. The ECO run 3 rows give the detailed router's violations on the changed nets: on
 the top, after its last round; on the bank, where each route was stopped.

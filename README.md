@@ -50,6 +50,19 @@ now routes every net again, resistance-aware. Where each level stands at this co
   (runs/tests_4.rst) and its turn rule (runs/tests_5.rst). Placed at 4 threads on the
   partitions' routed base views, its scheduler meets timing by 24.46 ps; trial clock trees on
   those views leave it within about 11 ps of zero (runs/scheduler_timing_2.rst).
+- Metal spacing: sign-off's drc check also runs the project's deck
+  signoff/rules/metal_spacing.drc on each level's whole GDS, both revisions. It marks every pair
+  of M1 to M3 shapes closer than 18 nm at any edge length, and M4 to M7 wires closer than the
+  kit's minimum across the tracks. The flow's deck, which the check runs otherwise, reads a draw
+  of 10 um windows and drops every M1 to M3 spacing marker at an edge under 36 nm, so a gap at a
+  line end passed unseen (a `tool:` row in signoff/pending). The partitions' base layouts have no
+  marker. A top of this commit built on those base views has 54 (49 on M3, 5 on M2), all in
+  LAUNCH beside bank 3, each at one of the 682 violations that the detailed router leaves after
+  its 25th round, where the launch chain's wires that cross Hm run through the launch FIFO's
+  packed cells; a top built from a clean checkout of commit `675bc85` had two such gaps, at
+  (423.927, 245.205) and (429.791, 244.620) um. The gaps are not mended: a trial that spread the
+  FIFO's cells over the whole channel only moved the place where the router fails
+  (runs/metal_spacing_1.rst).
 - ECO 1 on the new bank, ECO 2 on the new top, the hand-off views written with the written
   constraints, and the whole sign-off runs of both revisions have not been made. The hand-off
   constraint writer passes its load check on both partitions' routed base layouts
@@ -71,6 +84,9 @@ earlier crossbar scheduler, and every hand-off view was written with copied cons
   select of beat B, a chain of buffers along LAUNCH), hold -1.4 ps at FF at two unbuffered fill
   inputs, 16 slew pins at SS, and the router's 38 violations with 4 shorts; DRC in the windows
   drawn, IR drop (0.815% of its 1.0% share), coverage and mutants pass (runs/signoff_18.rst).
+  Its GDS was never measured on the whole die, and the same flow leaves spacing gaps under the
+  kit's minimum at the router's violations (runs/metal_spacing_1.rst), so its DRC pass does not
+  stand for the die.
 - Flat across the hierarchy on that top, `core_clk` spans 496.7 to 632.8 ps at SS (skew 136.1 ps),
   with the port registers from 542.6 ps; flat timing passes hold at SS and misses it by 32.7 ps at
   FF on the banks' chain into the FIFO's beat B registers, and misses setup by 22.1 ps inside the
@@ -121,7 +137,7 @@ view, so they are estimates.
 | Skew across the block | at most 100 ps | not met: 136.1 ps at SS, 113.1 ps at TT, 102.6 ps at FF | runs/signoff_18.rst |
 | Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 30.6 ps and 43.7 ps; top (run 12) 55.4 ps and 53.7 ps | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 12 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_12.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); top (run 12) passes DRC in the windows drawn, with 38 router violations and 4 shorts, 35 of the violations in LAUNCH | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins), and this commit's base layouts of both have no marker of the whole-die spacing deck; top not met: on this commit's base views the whole-die deck marks 54 gaps under the minimum spacing (M3 49, M2 5) in LAUNCH at x 421.7 to 430.1, y 241.1 to 257.0 um, at the router's 682 violations; the top of run 12 passed DRC only in the windows drawn, with 38 router violations and 4 shorts; a top of `675bc85` from a clean checkout had M2 and M3 gaps at (423.927, 245.205) and (429.791, 244.620) um | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst, runs/metal_spacing_1.rst |
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.815% (run 12): 1.43% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.33% and 98.78% | runs/partitions_closure_6.rst, runs/tests_5.rst |
 | Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 86.7% (85.0%) on this commit, top 100% (95%) | runs/tests_3.rst, runs/partitions_closure_6.rst, runs/tests_5.rst |
@@ -149,7 +165,9 @@ At this commit also closed: the bank's bin stage with the bins' allocation order
 the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
 change list on the netlist with the output buffer's select copies, proved equal to the patched RTL
 before any layout (runs/eco_points_3.rst); and the hand-off constraint writer with its load check, seen failing on
-the copied files (runs/handoff_sdc_1.rst); the crossbar's lane priority for each bank and its
+the copied files (runs/handoff_sdc_1.rst); the whole-die metal spacing deck that sign-off's drc
+check runs at every level, with its drawn case, on which its test fails when the flow deck's
+short-edge filter is put into it (runs/metal_spacing_1.rst); the crossbar's lane priority for each bank and its
 turn rule, with the bench's `+test=fairness` and the faults that plant the earlier rotation and
 the earlier bank order (runs/tests_4.rst, runs/tests_5.rst).
 On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
@@ -188,7 +206,11 @@ Open, each listed in signoff/pending where the sign-off command or an own check 
   ten buffers along LAUNCH; -1.4 ps hold at FF at two fill inputs; 16 slew pins at SS; the fill
   port's 266 inputs, which reach the lookup with no buffer because buffered they overflowed the
   rows under the lookup; and 38 router violations with 4 shorts, 35 of them chain wires in
-  LAUNCH against the banks' shapes at the pins of banks 2 and 3. A script that routes again the
+  LAUNCH against the banks' shapes at the pins of banks 2 and 3. Such violations leave metal
+  gaps under the kit's minimum spacing in the GDS: 54 on a top of this commit on the partitions'
+  base views, where the router left 682, all in LAUNCH where the launch chain's crossing wires
+  meet the FIFO's packed cells, and two on a top of `675bc85` from a clean checkout
+  (runs/metal_spacing_1.rst). A script that routes again the
   nets of the router's last violations was tried on run 8 and did not bring them down (37 to 52
   after six rounds).
 - The block's clock window and skew, flat on run 12: every group averages 566.1 to 577.3 ps at
@@ -237,11 +259,12 @@ Verilator 5 and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
+| `make ci` | the landing checks, also run by `.ci/run`: the metal spacing deck's case, sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make model` | the reference model on the sustained workload |
 | `scripts/scheduler_paths.sh OUT [RTL]` | the crossbar scheduler synthesized alone in LVT cells at SS, with the longest path into each register group |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
+| `make metal-spacing-case` | the project's metal spacing deck (signoff/rules/metal_spacing.drc) on a drawn case of 8 gaps under 18 nm, which it must mark and nothing else |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
 | `make closure-rsd_bank` | the first timing closure round on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`) |
 | `make closure2-rsd_bank` | the second round, on the first round's layout and its own parasitics (`-D layout=closure`), with repeaters on nets over the slew limit and setup repaired at 20 ps of margin first; its layout is the bank's final layout |
@@ -275,7 +298,7 @@ folder of your own. Each stage is skipped when the content of its inputs is unch
 | designs/ | the design description of each level for the sign-off command |
 | flow/ | flow settings, hooks and constraints by level and mode |
 | scripts/ | the floorplan check, partition views, the project's own checks and the CI steps |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
+| signoff/ | sign-off configurations, the locked limits, the pending list and the project's own DRC deck (signoff/rules/) |
 | doc/ | the design plan, the interface, the review table and integration notes |
 | runs/ | run records and the run table |
-| tests/cases/ | test inputs that the project generates, with their generator |
+| tests/ | the four-state reset bench, planted faults (tests/faults/), the metal spacing deck's test, and in tests/cases/ the test inputs that the project generates, with their generators |
