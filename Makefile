@@ -5,7 +5,7 @@ export NUM_CORES
 
 LEVELS := rsd_bank rsd_lookup exuma_rsd
 
-.PHONY: all bench ci model four-state metal-spacing-case clean signoff handoff
+.PHONY: all bench ci model four-state spacing-case clean signoff handoff
 
 all: final-exuma_rsd
 
@@ -31,10 +31,10 @@ model:
 four-state:
 	scripts/four_state.sh
 
-# Hold the project's metal spacing deck to the gaps drawn in its test case
+# Hold the project's spacing deck to the breaches and legal layouts drawn in its test case
 PYTHON_EXE ?= python3
-metal-spacing-case:
-	$(PYTHON_EXE) tests/metal_spacing_case.py build/metal_spacing
+spacing-case:
+	$(PYTHON_EXE) tests/spacing_case.py build/spacing_case
 
 # Hand-off views of both revisions: GDS, netlist, parasitics and the SDC of each mode at every
 # level, and the partitions' LEF and Liberty at SS, TT and FF. The frozen revision's partitions

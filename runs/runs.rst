@@ -157,6 +157,9 @@ rsd_bank closure 11, slack  slack only      +2.16     n/a         +3.29      n/a
 metal spacing deck, case    own deck        n/a       n/a         n/a        n/a         8 of 8  seen fail        metal_spacing_1.rst
 exuma_rsd route 13, base    GDS             -57.84    -1,295.71   -8.64      0           682     54 gaps < min    metal_spacing_1.rst
 route 13 trial, spread      route, stopped  +17.00    not read    +1.90      0           3,418   2,991 hold bufs  metal_spacing_1.rst
+spacing deck, case          own deck        n/a       n/a         n/a        n/a         102     seen fail        spacing_2.rst
+gcd, stock design           GDS             not read  -6,527.24   not read   n/a         485     10 rules broken  spacing_2.rst
+gcd, V1 and V2 at 27 nm     GDS             not read  -6,586.77   not read   n/a         308     V2.S.1 0         spacing_2.rst
 ==========================  ==============  ========  ==========  =========  ==========  ======  ===============  ==============================
 
 From the clock tree on, slack is with propagated clocks; global-route figures are after the
@@ -175,7 +178,10 @@ the global route's figures after its repair and the detailed router's violations
 round, since the route had not ended when it was recorded. Route 13 is the top on the partitions' base views
 ("54 gaps < min" counts the whole-die spacing deck's markers in its GDS); its trial row gives the
 global route's figures after the hook and the router's violations after its 5th round, where it was
-stopped. The deck's case row counts the markers that the deck must and did find. The clock 2 rows are trials of the
+stopped. The deck's case row counts the markers that the deck must and did find. In the spacing rows
+"DRC" counts the whole-die spacing deck's markers: the case row the rules marked in their tiles,
+the gcd rows the markers on the flow's stock design, built with the stock flow and with a copy of
+the technology LEF that holds V1 and V2 to 27 nm. The clock 2 rows are trials of the
 partitions' new clock trees in build folders of their own, the bank's at 4 threads and the
 lookup's at 2. The ECO run 3 rows give the detailed router's violations on the changed nets: on
 the top, after its last round; on the bank, where each route was stopped.

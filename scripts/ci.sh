@@ -44,9 +44,9 @@ rm -f build/ci/*.rc
 scripts/four_state.sh > build/ci/four_state.log 2>&1; echo $? > build/ci/four_state.rc
 finish four_state
 
-# Hold the metal spacing deck that sign-off runs on every level's GDS to its test case
-make metal-spacing-case > build/ci/metal_spacing.log 2>&1; echo $? > build/ci/metal_spacing.rc
-finish metal_spacing
+# Hold the spacing deck that sign-off runs on every level's GDS to its test case
+make spacing-case > build/ci/spacing_case.log 2>&1; echo $? > build/ci/spacing_case.rc
+finish spacing_case
 
 # The three levels' benches run side by side with the flow, four threads each
 for level in rsd_bank rsd_lookup exuma_rsd; do

@@ -107,6 +107,7 @@ patch = "tests/faults/xbar_order_every_cycle.patch"
 command = "mkdir -p build/exuma_rsd_tb_order && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module exuma_rsd_tb --timescale 1ns/1ps -j 3 -Mdir build/exuma_rsd_tb_order -o top_tb tb/rsd_tb_pkg.sv tb/rsd_tb_ahb_checker.sv tb/exuma_rsd_tb.sv rtl/*.sv sim/*.sv > build/exuma_rsd_tb_order/build.log && build/exuma_rsd_tb_order/top_tb +test=fairness +period_ns=1.176 > build/exuma_rsd_tb_order/fairness.log && ! grep -m1 'BENCH FAIL' build/exuma_rsd_tb_order/fairness.log && grep -q '^BENCH PASS' build/exuma_rsd_tb_order/fairness.log"
 says = "BENCH FAIL"
 
-# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+# Every same-layer spacing rule of the kit on the whole die, at every edge length (the deck's
+# header says why)
 [decks]
-own = ["signoff/rules/metal_spacing.drc"]
+own = ["signoff/rules/spacing.drc"]

@@ -104,6 +104,7 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[0] only separates SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer alike, so an address phase is taken from htrans[1] alone"
 
-# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+# Every same-layer spacing rule of the kit on the whole die, at every edge length (the deck's
+# header says why)
 [decks]
-own = ["signoff/rules/metal_spacing.drc"]
+own = ["signoff/rules/spacing.drc"]

@@ -100,6 +100,7 @@ patch = "tests/faults/oldest_search_waits.patch"
 command = "mkdir -p build/rsd_bank_tb_evictions && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rsd_bank_tb --timescale 1ns/1ps -j 3 -Mdir build/rsd_bank_tb_evictions -o bank_tb tb/rsd_tb_pkg.sv tb/rsd_bank_tb.sv rtl/rsd_bank*.sv rtl/rsd_sram_256x128.sv rtl/rsd_clock_gate.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv > build/rsd_bank_tb_evictions/build.log && build/rsd_bank_tb_evictions/bank_tb +test=evictions +period_ns=1.176 > build/rsd_bank_tb_evictions/evictions.log && ! grep -m1 'BENCH FAIL' build/rsd_bank_tb_evictions/evictions.log && grep -q '^BENCH PASS' build/rsd_bank_tb_evictions/evictions.log"
 says = "BENCH FAIL"
 
-# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+# Every same-layer spacing rule of the kit on the whole die, at every edge length (the deck's
+# header says why)
 [decks]
-own = ["signoff/rules/metal_spacing.drc"]
+own = ["signoff/rules/spacing.drc"]

@@ -87,6 +87,7 @@ files = ["build/eco/tree/tb/rsd_tb_pkg.sv", "build/eco/tree/tb/rsd_bank_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hazard", "+test=chunks", "+test=misses", "+test=evictions", "+test=bins", "+test=age"]
 
-# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+# Every same-layer spacing rule of the kit on the whole die, at every edge length (the deck's
+# header says why)
 [decks]
-own = ["signoff/rules/metal_spacing.drc"]
+own = ["signoff/rules/spacing.drc"]

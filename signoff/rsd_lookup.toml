@@ -90,6 +90,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "every register of the lookup has a synchronous reset, so the lookup has no reset bypass for test_mode to select; the port keeps the test interface of both partitions the same"
 
-# Minimum metal spacing on the whole die, at every edge length (the deck's header says why)
+# Every same-layer spacing rule of the kit on the whole die, at every edge length (the deck's
+# header says why)
 [decks]
-own = ["signoff/rules/metal_spacing.drc"]
+own = ["signoff/rules/spacing.drc"]

@@ -50,19 +50,20 @@ now routes every net again, resistance-aware. Where each level stands at this co
   (runs/tests_4.rst) and its turn rule (runs/tests_5.rst). Placed at 4 threads on the
   partitions' routed base views, its scheduler meets timing by 24.46 ps; trial clock trees on
   those views leave it within about 11 ps of zero (runs/scheduler_timing_2.rst).
-- Metal spacing: sign-off's drc check also runs the project's deck
-  signoff/rules/metal_spacing.drc on each level's whole GDS, both revisions. It marks every pair
-  of M1 to M3 shapes closer than 18 nm at any edge length, and M4 to M7 wires closer than the
-  kit's minimum across the tracks. The flow's deck, which the check runs otherwise, reads a draw
-  of 10 um windows and drops every M1 to M3 spacing marker at an edge under 36 nm, so a gap at a
-  line end passed unseen (a `tool:` row in signoff/pending). The partitions' base layouts have no
-  marker. A top of this commit built on those base views has 54 (49 on M3, 5 on M2), all in
-  LAUNCH beside bank 3, each at one of the 682 violations that the detailed router leaves after
-  its 25th round, where the launch chain's wires that cross Hm run through the launch FIFO's
-  packed cells; a top built from a clean checkout of commit `675bc85` had two such gaps, at
-  (423.927, 245.205) and (429.791, 244.620) um. The gaps are not mended: a trial that spread the
-  FIFO's cells over the whole channel only moved the place where the router fails
-  (runs/metal_spacing_1.rst).
+- Spacing: sign-off's drc check also runs the project's deck signoff/rules/spacing.drc on each
+  level's whole GDS, both revisions, and fails on any marker. It holds every same-layer spacing
+  rule of the kit's design rule manual, from the wells to M9 (102 rules, each with a drawn breach
+  that its test sees marked, runs/spacing_2.rst). The flow's deck, which the check runs
+  otherwise, reads a draw of 10 um windows and drops every M1 to M3 spacing marker at an edge
+  under 36 nm (a `tool:` row in signoff/pending). The router, held to the technology LEF, leaves
+  breaches of the manual's rules that the LEF does not give it, and the cells' pins break M1's
+  tip rules where cells abut: the flow's own stock design gcd has 485 markers in 10 rules.
+  No layout of this commit has yet been read with this deck. The earlier minimum-spacing
+  deck marked 54 gaps under 18 nm (49 on M3, 5 on M2) on a top of this commit built on the
+  partitions' base views, all in LAUNCH beside bank 3 at the router's 682 leftover violations,
+  where the launch chain's wires that cross Hm run through the launch FIFO's packed cells; a top
+  built from a clean checkout of commit `675bc85` had two such gaps, at (423.927, 245.205) and
+  (429.791, 244.620) um (runs/metal_spacing_1.rst). None of these is mended.
 - ECO 1 on the new bank, ECO 2 on the new top, the hand-off views written with the written
   constraints, and the whole sign-off runs of both revisions have not been made. The hand-off
   constraint writer passes its load check on both partitions' routed base layouts
@@ -137,7 +138,7 @@ view, so they are estimates.
 | Skew across the block | at most 100 ps | not met: 136.1 ps at SS, 113.1 ps at TT, 102.6 ps at FF | runs/signoff_18.rst |
 | Port skew and clock slew | 58.8 ps, 60 ps at TT | bank 20.0 ps and 36.2 ps; lookup 30.6 ps and 43.7 ps; top (run 12) 55.4 ps and 53.7 ps | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Routing congestion | no global-route overflow | bank 0, lookup 0, top 0 in run 12 (204 gcells over in run 9, before Hm's entry was left without rows) | runs/partitions_clock_4.rst, runs/exuma_rsd_route_9.rst, runs/exuma_rsd_route_12.rst |
-| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts pass (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins), and this commit's base layouts of both have no marker of the whole-die spacing deck; top not met: on this commit's base views the whole-die deck marks 54 gaps under the minimum spacing (M3 49, M2 5) in LAUNCH at x 421.7 to 430.1, y 241.1 to 257.0 um, at the router's 682 violations; the top of run 12 passed DRC only in the windows drawn, with 38 router violations and 4 shorts; a top of `675bc85` from a clean checkout had M2 and M3 gaps at (423.927, 245.205) and (429.791, 244.620) um | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst, runs/metal_spacing_1.rst |
+| DRC, LVS | no violation beyond a stock block's | lookup and bank final layouts of the earlier commits pass sign-off's drc check in the windows drawn (0 router violations; ASAP7 has no LVS deck, so metal is traced to pins); not measured at this commit with the whole-die spacing deck, on which the stock design gcd has 485 markers in 10 rules; the earlier minimum-spacing deck found no gap on this commit's partition base layouts and 54 under 18 nm (M3 49, M2 5) on a top of this commit on their views, in LAUNCH at x 421.7 to 430.1, y 241.1 to 257.0 um, at the router's 682 violations; the top of run 12 passed only in the windows drawn, with 38 router violations and 4 shorts; a top of `675bc85` from a clean checkout had M2 and M3 gaps at (423.927, 245.205) and (429.791, 244.620) um | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst, runs/metal_spacing_1.rst, runs/spacing_2.rst |
 | Static IR drop | 3% per rail: 2.0% a partition, 1.0% the top | lookup 0.616%, bank 0.466%, top 0.815% (run 12): 1.43% at most in all | runs/partitions_closure_5.rst, runs/partitions_closure_6.rst, runs/signoff_18.rst |
 | Line and branch coverage | 90% each | 100% and 100% in the lookup and the bank; top 99.33% and 98.78% | runs/partitions_closure_6.rst, runs/tests_5.rst |
 | Mutants | 85% of 30, 70% of 20 in control | lookup 100% (100% in control), bank 86.7% (85.0%) on this commit, top 100% (95%) | runs/tests_3.rst, runs/partitions_closure_6.rst, runs/tests_5.rst |
@@ -165,9 +166,10 @@ At this commit also closed: the bank's bin stage with the bins' allocation order
 the top's `+test=bins`) and the fault that plants the earlier search (runs/tests_3.rst); ECO 1's
 change list on the netlist with the output buffer's select copies, proved equal to the patched RTL
 before any layout (runs/eco_points_3.rst); and the hand-off constraint writer with its load check, seen failing on
-the copied files (runs/handoff_sdc_1.rst); the whole-die metal spacing deck that sign-off's drc
-check runs at every level, with its drawn case, on which its test fails when the flow deck's
-short-edge filter is put into it (runs/metal_spacing_1.rst); the crossbar's lane priority for each bank and its
+the copied files (runs/handoff_sdc_1.rst); the whole-die spacing deck of every same-layer
+spacing rule of the kit that sign-off's drc check runs at every level, with its drawn case, on
+which its test fails when a rule is taken out or short edges are filtered as in the flow's deck
+(runs/spacing_2.rst); the crossbar's lane priority for each bank and its
 turn rule, with the bench's `+test=fairness` and the faults that plant the earlier rotation and
 the earlier bank order (runs/tests_4.rst, runs/tests_5.rst).
 On the earlier layouts both partitions were signed off (`SIGNOFF PASS rsd_bank`, whole run 15,
@@ -259,12 +261,12 @@ Verilator 5 and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: the metal spacing deck's case, sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
+| `make ci` | the landing checks, also run by `.ci/run`: the spacing deck's case, sources, bench, coverage, mutants, the bank through global placement with its floorplan check, the lookup and top synthesis, and the early sign-off of every level |
 | `make bench` | `signoff run --only lock,design,bench` on every level |
 | `make model` | the reference model on the sustained workload |
 | `scripts/scheduler_paths.sh OUT [RTL]` | the crossbar scheduler synthesized alone in LVT cells at SS, with the longest path into each register group |
 | `make four-state` | a four-state simulation in Icarus: no control output may be unknown after reset |
-| `make metal-spacing-case` | the project's metal spacing deck (signoff/rules/metal_spacing.drc) on a drawn case of 8 gaps under 18 nm, which it must mark and nothing else |
+| `make spacing-case` | the project's spacing deck (signoff/rules/spacing.drc) on a drawn case with one breach of each of its 102 rules and 22 legal layouts: each rule must be marked in its own tile and nothing in the legal ones |
 | `make place-rsd_bank`, `make cts-rsd_bank`, `make route-rsd_bank`, `make final-rsd_bank` | a partition through placement, clock tree, routing, and final report with GDS (the same for `rsd_lookup`) |
 | `make closure-rsd_bank` | the first timing closure round on the routed bank: sign-off's parasitics of its base layout (`signoff run --only parasitics -D layout=base`), repair of slew, setup and hold, and a route of the changed nets, to GDS (the same for `rsd_lookup`) |
 | `make closure2-rsd_bank` | the second round, on the first round's layout and its own parasitics (`-D layout=closure`), with repeaters on nets over the slew limit and setup repaired at 20 ps of margin first; its layout is the bank's final layout |
@@ -301,4 +303,4 @@ folder of your own. Each stage is skipped when the content of its inputs is unch
 | signoff/ | sign-off configurations, the locked limits, the pending list and the project's own DRC deck (signoff/rules/) |
 | doc/ | the design plan, the interface, the review table and integration notes |
 | runs/ | run records and the run table |
-| tests/ | the four-state reset bench, planted faults (tests/faults/), the metal spacing deck's test, and in tests/cases/ the test inputs that the project generates, with their generators |
+| tests/ | the four-state reset bench, planted faults (tests/faults/), the spacing deck's test, and in tests/cases/ the test inputs that the project generates, with their generators |
