@@ -97,6 +97,12 @@ does not give it (vias on adjacent tracks not aligned, corners of line ends, tip
 and the cells' pins break M1's tip rules where cells abut. Sign-off's drc check counts such
 rules as ones that stock blocks break (drc_stock_markers); the project's deck fails on them.
 
+Matched against gcd's routed signal nets (``scripts/marker_nets.py``, which reads the DEF's wires,
+vias and patches at their layers' minimum width and counts the nets within 2 nm of each marker): all 118 V2.S.1 markers lie between vias of two nets; of the corners, 38 of
+M2.S.6's 57 and 30 of M3.S.6's 71 lie within one net, whose shapes the router does not space
+from each other, and 6 and 29 between two nets; the rest (13 and 12 corners, 70 of the 76 V1.S.1 pairs
+and 5 M3.S.2) met no wire of a signal net there.
+
 Trial: the router held to 27 nm between V1 and between V2
 ---------------------------------------------------------
 
