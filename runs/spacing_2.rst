@@ -124,8 +124,19 @@ not found. The cells' M1 markers do not change. Nothing of this is in the projec
 Not run
 -------
 
-- The partitions: their layouts of this commit were being made again when the deck was written
-  and were not read with it here.
+- The partitions: the lookup's base layout of this commit routed again with no violation
+  (router rounds 22418 4867 4148 661 186 99 14 10 10 0, as before). The deck, run alone on its
+  GDS (``klayout -b -r signoff/rules/spacing.drc``, one thread, beside the partitions' routes),
+  had not ended after 48 minutes at about 2.1 GB, where it takes 21 s on gcd and the earlier
+  minimum-spacing deck took 74 s on the bank (a first start ran 22 minutes and was stopped to
+  try a reading of the corner rules that reads only edges near convex corners; on gcd that
+  reading changed the corner counts, M2.S.6 57 to 47 and M1.S.6 40 to 162, and ran no faster, so
+  it was dropped). The run was stopped for lack of time, so the
+  lookup's markers, and whether sign-off's drc check lets the deck run that long, are not known.
+  Which rules take the time was not measured: the corner rules' candidate pairs include every
+  pair of wires at the minimum spacing on M1 to M3, and they are filtered one by one in the
+  deck's Ruby, which is the first suspect. The bank's base route was in its last router round
+  and was not read.
 - The top: the build cache was empty at the start of this run, and no top GDS exists, so the
   deck has not been seen failing at the two reported places, (423.927, 245.205) and
   (429.791, 244.620) um. The deck marks any gap under 18 nm there under M2.S.1 to S.5 or M3.S.1

@@ -58,7 +58,9 @@ now routes every net again, resistance-aware. Where each level stands at this co
   under 36 nm (a `tool:` row in signoff/pending). The router, held to the technology LEF, leaves
   breaches of the manual's rules that the LEF does not give it, and the cells' pins break M1's
   tip rules where cells abut: the flow's own stock design gcd has 485 markers in 10 rules.
-  No layout of this commit has yet been read with this deck. The earlier minimum-spacing
+  No layout of this commit has yet been read with it: on the lookup's base GDS it had not ended
+  after 48 minutes (it takes 21 s on gcd), so its markers there, and whether sign-off's drc check
+  allows it that long, are not known. The earlier minimum-spacing
   deck marked 54 gaps under 18 nm (49 on M3, 5 on M2) on a top of this commit built on the
   partitions' base views, all in LAUNCH beside bank 3 at the router's 682 leftover violations,
   where the launch chain's wires that cross Hm run through the launch FIFO's packed cells; a top
